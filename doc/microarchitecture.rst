@@ -204,28 +204,41 @@ queue_room         576    per queue, 9 bits: units that may still be admitted,
 Engine to response builders
 ---------------------------
 
-A verdict that makes a response owed on port ``p`` where none was owed for
-that QP pushes the QPN to builder ``p``:
+Every verdict that owes a response on port ``p`` pushes its location to
+builder ``p``:
 
-``resp_push[7:0]``, ``resp_qpn[23:0]`` (shared). The builder never refuses a
-push, and a push into a full builder FIFO is dropped and counted. A duplicate
-pushes even when a response is already owed, so a push lost to a full FIFO or
-a builder reset is repaired by the host's retry. A write or invalidate of a
-location clears its owed state, and a move carries it along.
+``resp_push[7:0]``, ``resp_loc[12:0]`` (shared). A push sets bit ``loc`` of
+the builder's owed bitmap, which has one bit for each of the 4,112 locations
+(4,096 in the table and 16 in the stash). Setting a bit that is already set
+changes nothing, so a QP that owes on a port takes one bit however many of
+its packets arrive, and the builder never refuses a push. A move pushes its
+destination on every port whose owed state it carries, all in one cycle. A
+write or an invalidate pushes nothing. It clears the owed state, so a bit
+left set for that location finds nothing owed when it is served.
 
-The builder asks for the response it owes with an ACK read, which clears the
-owed state of that QP on its port and returns what the frame needs:
+The builder serves the set bits in location order, starting after the one it
+served last and wrapping at 4,111, so every owed location is served within
+one sweep. It clears a bit in the cycle its ACK read is accepted
+(``ackrd_valid`` and ``ackrd_ready``). A push to the same bit in that cycle
+wins and leaves the bit set. The bitmap is cleared only by a ``core_clk``
+reset. A port reset does not touch it.
+
+The ACK read addresses a location. The engine reads that location like a
+management read, matches its result history by location, clears the owed
+state of that location on the builder's port, and returns what the frame
+needs:
 
 =================  =====  =====================================================
 Signal             Width  Meaning
 =================  =====  =====================================================
 ackrd_valid[p]     1      request from builder ``p``
 ackrd_ready[p]     1
-ackrd_qpn[p]       24
+ackrd_loc[p]       13     location to answer for
 ackres_valid       1      shared result bus, one result per request
 ackres_port        3
 ackres_kind        3      0 none owed, 1 ACK, 2 NAK PSN sequence error,
-                          3 NAK invalid request, 4 RNR NAK, 5 QP gone
+                          3 NAK invalid request, 4 RNR NAK, 5 location not
+                          valid
 ackres_psn         24     ACK: expected PSN minus one, NAK and RNR: expected PSN
 ackres_msn         24
 ackres_dqpn        24     remote QPN
@@ -302,7 +315,7 @@ Index      Event
 99         context ECC uncorrectable
 100        capsule refused for namespace access
 101        invalid request
-102        response FIFO overflow
+102        reserved, never counted
 103        pool ECC corrected
 104        pool ECC uncorrectable
 105        pool empty at allocation
@@ -316,6 +329,24 @@ Index      Event
 113 + 8l   link l trained
 122..127   reserved
 =========  =====================================================
+
+Pool ECC flag
+-------------
+
+With each event 104 the backend names the word it could not correct, for the
+POOL_ECC_FLAG register: ``pool_flag_valid`` (the same cycle as the event),
+``pool_flag_unit[9:0]`` and ``pool_flag_word[2:0]`` (the 72-bit word of the
+unit, 0 first). The statistics side holds the first flag until software
+clears it, as for ECC_FLAG.
+
+Unit resets
+-----------
+
+Each unit takes its reset from its own ``reset_sync`` fed by the domain's
+reset, so that no reset net drives more than one unit and the release comes
+a fixed number of edges after the domain's. Every unit of a domain uses the
+same depth, so the units of a domain leave reset on the same edge. Datapath
+registers that are never read before their valid bit is set carry no reset.
 
 Link unit frame and control words
 ---------------------------------

@@ -224,9 +224,11 @@ window at the FPGA pins                                1.1 ns       1.1 ns
 ECP5 undelayed input on a primary clock (A)            -1.9 ns      2.7 ns
 =====================================================  ===========  =========
 
-The 2.7 ns hold requirement is the ECP5 family data sheet figure for an input
-register clocked from a primary clock pin with no input delay, and comes from
-the clock insertion delay. The -1.9 ns setup requirement takes the capture
+The 2.7 ns hold requirement stands for the ECP5 and ECP5-5G Family Data
+Sheet's figure for an input register clocked from a primary clock pin with
+no input delay (external switching characteristics). It comes from the clock
+insertion delay, and it is marked assumed because the data sheet was not at
+hand to check it. The -1.9 ns setup requirement takes the capture
 window as 0.8 ns (A). RXC crosses the primary network while RXD and RX_CTL go
 straight into the IDDRX1F, so each data pin passes a DELAYG of ``Td`` first.
 The setup requirement becomes ``Td - 1.9 ns`` and the hold requirement
@@ -297,9 +299,73 @@ clock jitter (A)                                 0.10 ns    0.10 ns
 eye left at the receiving flops                  1.07 ns    1.07 ns
 ===============================================  =========  =========
 
-The eye is 1.667 - 2 x (0.20 + 0.05) - 0.10 = 1.07 ns. The controller's
-receiver and the ECP5 GDDRX2 centred input must each need less than that at
-600 Mb/s (A, not checked here).
+The eye is 1.667 - 2 x (0.20 + 0.05) - 0.10 = 1.07 ns. The ±0.20 ns at our
+transmit pins is rounded up from the ±0.16 ns that the ECP5 and ECP5-5G
+High-Speed I/O Interface technical note gives for an aligned GDDRX2 transmit
+interface at 400 MHz (section 5.13 of version 1.3, the example of its
+clock-to-out constraints). The same section gives 0.32 ns of setup and
+0.32 ns of hold for a centred GDDRX2 receive interface at 400 MHz,
+so our receiver needs 0.64 ns of the 1.07 ns eye and keeps 0.21 ns on each
+side. Both are the note's figures at its maximum speed, which we take to hold
+at 300 MHz, and the data sheet's external switching characteristics are the
+final word (A). The controller's receiver must also need less than 1.07 ns
+(A, a rule of the controller design).
+
+Management and reset timing
+---------------------------
+
+The SPI slave, MDIO and the resets are slow next to ``mgmt_clk``, so the
+design samples or drives them from ``mgmt_clk`` and no I/O register is used.
+nextpnr times none of these pins. It times the paths from the first
+synchronizer flop on, and the budgets below are by hand. The pin to flop
+routing skew between two pins of one port is taken as at most 3 ns (A).
+
+SPI, mode 0, with ``spi_sck`` up to 6.25 MHz (160 ns period) and a duty cycle
+of 40 to 60 % (A). ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` pass one
+three-bit two-flop synchronizer, so all three are sampled at the same
+``mgmt_clk`` edge. The slave takes MOSI from the same sample that first shows
+SCK high, which comes 0 to 40 ns after the rising edge at the pin. MISO is
+loaded two ``mgmt_clk`` edges after that sample, so it changes 80 to 120 ns
+after the rising edge that the master has just used.
+
+=============================================  =========  ========  ========
+Item                                           Needed     Has       Margin
+=============================================  =========  ========  ========
+MOSI hold after SCK rise (master changes it    43 ns      64 ns     21 ns
+on the falling edge, 40 % of 160 ns)
+MOSI setup before SCK rise                     3 ns       64 ns     61 ns
+CS_N fall to first SCK rise                    43 ns      master    (A)
+last SCK rise to CS_N rise                     43 ns      master    (A)
+CS_N high between frames                       80 ns      master    (A)
+MISO valid at the next SCK rise: 160 ns less   138 ns     160 ns    22 ns
+120 ns, 8 ns output delay (A), 1 ns board
+(A) and a master setup of 9 ns (A)
+MISO hold after SCK rise, master needs 10 ns   10 ns      80 ns     70 ns
+(A)
+=============================================  =========  ========  ========
+
+The three rows marked "master" are requirements on the management
+controller's SPI master. The 22 ns of MISO margin shrinks as SCK speeds up,
+and SCK may not exceed 6.25 MHz for this reason.
+
+MDIO runs at ``mgmt_clk`` / 16, so MDC is 1.5625 MHz (640 ns). A bit slot is
+16 ``mgmt_clk`` cycles. MDIO changes at the start of phase 1 and MDC rises
+at the start of phase 8, which gives the PHY 280 ns of setup and 360 ns of
+hold against the 10 ns and 10 ns of IEEE 802.3 clause 22. On a read the PHY
+drives MDIO up to 300 ns after a rising MDC edge (clause 22). The design
+samples the pin through a two-flop synchronizer at phase 8 of the next slot,
+so the value it uses is the pin at phase 6 or 7, 520 to 560 ns after that
+edge. That leaves 220 ns for the board's pull-up, the bus capacitance of
+eight PHYs and the synchronizer's 40 ns of uncertainty. The rise time with
+the pull-up must stay under 200 ns (A, a board rule).
+
+``rst_n`` is asynchronous. It clears every reset synchronizer at once, and
+each domain leaves reset three of its own edges after the pin rises, so the
+pin needs no setup or hold to any clock. A low pulse must last at least
+100 ns (A) so that every synchronizer sees it. ``phy_rst_n`` and
+``ctrl_rst_n`` are register bits in ``mgmt_clk``, with no timing beyond the
+pulse length that software holds (the PHY's and controller's data sheets,
+A).
 
 Checks
 ------

@@ -242,6 +242,8 @@ ackres_kind        3      0 none owed, 1 ACK, 2 NAK PSN sequence error,
 ackres_psn         24     ACK: expected PSN minus one, NAK and RNR: expected PSN
 ackres_msn         24
 ackres_dqpn        24     remote QPN
+ackres_qpn         24     local QPN, the entry's tag (the UDP source port
+                          of the response takes its low 14 bits)
 ackres_pkey        16     from the P_Key table
 ackres_credit      5      AETH credit count code
 ackres_dst_mac     48     from the host table

@@ -9,3 +9,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-20-first-place-route` | first place and route of the whole image: routed and packed on the committed pins; core_clk 61.3 MHz and tx_clk 124.5 MHz missed, every other clock met |
 | `2026-12-20-committed-tree-b22cf1a` | the committed tree at b22cf1a, exported and routed in 38 minutes on seed 1: core_clk 69.6 MHz and tx_clk 109.1 MHz missed, every other clock met, 58,435 logic cells, 119 block RAMs |
 | `2026-12-20-committed-tree-a7ea2ed` | routed in 37 minutes on seed 1: tx_clk met at 163.5 MHz after the MAC fix; core_clk 72.6 MHz, still the verdict path into the pool |
+| `2026-12-20-four-seeds-7f129cd` | four seeds side by side: seed 4 meets every clock (core_clk 95.5 MHz), seeds 1 to 3 miss core_clk at 91.0 to 92.0 MHz; the routed crossing check fails on seeds 3 and 4 on a reset path |

@@ -154,6 +154,7 @@ Responder::Responder() : ram_(4096 + stash_slots, encode_entry(Word128())), acce
     for (unsigned p = 0; p < 8; p++) {
         port_mac_[p] = 0;
         port_ip_[p] = 0;
+        owed_bits_[p].assign(owed_bitmap_size, false);
     }
     for (unsigned q = 0; q < queue_count_total; q++) {
         limit_[q] = link_unit_cap;
@@ -370,6 +371,9 @@ MgmtResult Responder::management(const MgmtOp &op) {
                 break;
             }
             ram_[storage_index(target)] = encode_entry(bits);
+            for (unsigned port = 0; port < 8; port++)
+                if (owed(port, uint32_t(get_bits(bits, 1, 24))) != kind_none)
+                    owed_bits_[port][storage_index(target)] = true;
             Word128 cleared = bits;
             set_bits(cleared, 0, 1, 0);
             ram_[storage_index(source)] = encode_entry(cleared);
@@ -654,14 +658,14 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
             entry.nak_sent = true;
             entry.nak_code = false;
             store(location, entry);
-            owe(port, desc.qpn, kind_nak_sequence, false, outcome);
+            owe(port, location, desc.qpn, kind_nak_sequence, false, outcome);
         }
         return;
     }
     if (distance != 0) {
         outcome.verdict = verdict_duplicate;
         event(&outcome, event_duplicate(port));
-        owe(port, desc.qpn, kind_ack, true, outcome);
+        owe(port, location, desc.qpn, kind_ack, true, outcome);
         return;
     }
 
@@ -674,7 +678,7 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
             entry.nak_sent = true;
             entry.nak_code = true;
             store(location, entry);
-            owe(port, desc.qpn, kind_nak_invalid, false, outcome);
+            owe(port, location, desc.qpn, kind_nak_invalid, false, outcome);
         }
         return;
     }
@@ -688,7 +692,7 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
             entry.nak_sent = true;
             store(location, entry);
         }
-        owe(port, desc.qpn, kind_rnr, false, outcome);
+        owe(port, location, desc.qpn, kind_rnr, false, outcome);
         return;
     }
 
@@ -708,12 +712,16 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
     if (desc.opcode == op_write_last) entry.msg_state = 0;
     entry.nak_sent = false;
     store(location, entry);
-    owe(port, desc.qpn, kind_ack, false, outcome);
+    owe(port, location, desc.qpn, kind_ack, false, outcome);
 }
 
 // Owed responses
 
-void Responder::owe(unsigned port, uint32_t qpn, int kind, bool duplicate, Outcome &outcome) {
+// Every verdict that owes sets the location's bit, whatever was owed before
+void Responder::owe(unsigned port, unsigned location, uint32_t qpn, int kind, bool duplicate,
+                    Outcome &outcome) {
+    owed_bits_[port][storage_index(location)] = true;
+    outcome.owed_location = int(location);
     uint32_t key = (port << 24) | qpn;
     auto it = owed_.find(key);
     bool fresh = it == owed_.end() || it->second.gone;
@@ -828,22 +836,87 @@ Bytes Responder::expected_response(unsigned port, uint32_t qpn) const {
     return build_response(params);
 }
 
+void Responder::clear_bit(unsigned port, uint32_t qpn) {
+    int location = find_qp(qpn);
+    if (location >= 0) owed_bits_[port][storage_index(unsigned(location))] = false;
+}
+
 void Responder::mark_sent(unsigned port, uint32_t qpn) {
+    clear_bit(port, qpn);
     owed_.erase((port << 24) | qpn);
     step_++;
 }
 
 AckResult Responder::ack_read(unsigned port, uint32_t qpn) {
-    AckResult result;
     step_++;
-    uint32_t key = (port << 24) | qpn;
+    clear_bit(port, qpn);
     Lookup found = lookup_and_repair(qpn, nullptr);
-    result.ecc_flag = found.flag;
     if (found.location < 0 || found.ecc_error) {
+        AckResult result;
+        result.ecc_flag = found.flag;
         result.kind = kind_qp_gone;
-        owed_.erase(key);
+        owed_.erase((port << 24) | qpn);
         return result;
     }
+    AckResult result = answer(port, qpn);
+    result.ecc_flag = found.flag;
+    return result;
+}
+
+bool Responder::owed_bit(unsigned port, unsigned location) const {
+    return location_ok(location) && owed_bits_[port][storage_index(location)];
+}
+
+std::vector<unsigned> Responder::owed_bits(unsigned port) const {
+    std::vector<unsigned> locations;
+    for (unsigned index = 0; index < owed_bitmap_size; index++)
+        if (owed_bits_[port][index]) locations.push_back(index < 4096 ? index : stash_location(index - 4096));
+    return locations;
+}
+
+int Responder::next_owed_bit(unsigned port, int after) const {
+    unsigned start = after < 0 ? 0 : storage_index(unsigned(after)) + 1;
+    for (unsigned step = 0; step < owed_bitmap_size; step++) {
+        unsigned index = (start + step) % owed_bitmap_size;
+        if (owed_bits_[port][index]) return int(index < 4096 ? index : stash_location(index - 4096));
+    }
+    return -1;
+}
+
+// The engine reads the location like a management read, so an ECC error is
+// repaired or counted there, and a damaged or empty location answers kind 5
+AckResult Responder::serve(unsigned port, unsigned location) {
+    AckResult result;
+    step_++;
+    if (!location_ok(location)) {
+        result.kind = kind_qp_gone;
+        return result;
+    }
+    owed_bits_[port][storage_index(location)] = false;
+    Word128 bits;
+    bool corrected, uncorrectable;
+    decode_at(location, bits, corrected, uncorrectable);
+    if (uncorrectable) {
+        counters_[event_ecc_uncorrectable]++;
+        result.ecc_flag = int(location);
+        result.kind = kind_qp_gone;
+        return result;
+    }
+    if (corrected) {
+        ram_[storage_index(location)] = encode_entry(bits);
+        counters_[event_ecc_corrected]++;
+    }
+    ContextEntry entry = ContextEntry::unpack(bits);
+    if (!entry.valid) {
+        result.kind = kind_qp_gone;
+        return result;
+    }
+    return answer(port, entry.qpn);
+}
+
+AckResult Responder::answer(unsigned port, uint32_t qpn) {
+    AckResult result;
+    uint32_t key = (port << 24) | qpn;
     ResponseParams params;
     if (!response_params(port, qpn, params)) {
         owed_.erase(key);
@@ -894,6 +967,7 @@ ResponseMatch Responder::match_response(unsigned port, const Bytes &frame) {
                 candidate.owing = false;
             }
             match.still_owed = owed(port, record.qpn) != kind_none;
+            if (!match.still_owed) clear_bit(port, record.qpn);
             if (record.candidates.empty()) owed_.erase(item.first);
             return match;
         }

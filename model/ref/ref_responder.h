@@ -51,6 +51,8 @@ const unsigned context_buckets = 512;
 const unsigned context_ways = 4;
 const unsigned stash_slots = 16;
 const unsigned stash_flag = 1u << 12;
+// Bits of a builder's owed bitmap, one per location, served in this order
+const unsigned owed_bitmap_size = 4096 + stash_slots;
 
 unsigned bucket_location(unsigned half, unsigned bucket, unsigned way);
 unsigned stash_location(unsigned slot);
@@ -138,6 +140,9 @@ struct Outcome {
     // silent) and whether the QPN is pushed to the port's response builder
     int owed = kind_none;
     bool push = false;
+    // Location whose owed bit the verdict sets in the port's response
+    // builder, -1 when the verdict owes nothing
+    int owed_location = -1;
     unsigned queue = 0;
     unsigned units_linked = 0;
     // Location raised on the ECC flag, -1 for none
@@ -246,6 +251,15 @@ class Responder {
     void mark_sent(unsigned port, uint32_t qpn);
     // The engine's ACK read: present fields, then the owed state is cleared
     AckResult ack_read(unsigned port, uint32_t qpn);
+    // Owed bitmap of a port's builder. serve() is the ACK read by location:
+    // it clears the bit and the owed state and answers as on ackres_*, with
+    // kind_qp_gone for a location that holds no valid entry.
+    bool owed_bit(unsigned port, unsigned location) const;
+    std::vector<unsigned> owed_bits(unsigned port) const;
+    // The location a builder that served `after` last serves next, -1 for
+    // none. Pass -1 for a builder that has served nothing yet.
+    int next_owed_bit(unsigned port, int after) const;
+    AckResult serve(unsigned port, unsigned location);
     // Check a response frame seen on a port against the candidates of every
     // QP owed there. A match retires that candidate and all older ones.
     ResponseMatch match_response(unsigned port, const Bytes &frame);
@@ -307,7 +321,10 @@ class Responder {
                                  unsigned queue, bool refused) const;
     void decide_into(unsigned port, const Descriptor &desc, const ParsedFrame *parsed,
                      Outcome &outcome);
-    void owe(unsigned port, uint32_t qpn, int kind, bool duplicate, Outcome &outcome);
+    void owe(unsigned port, unsigned location, uint32_t qpn, int kind, bool duplicate,
+             Outcome &outcome);
+    AckResult answer(unsigned port, uint32_t qpn);
+    void clear_bit(unsigned port, uint32_t qpn);
     bool current_params(const OwedRecord &record, ResponseParams &params) const;
     void refresh();
     void event(Outcome *outcome, unsigned index);
@@ -328,6 +345,7 @@ class Responder {
     uint16_t pkey_[16];
 
     std::map<uint32_t, OwedRecord> owed_;
+    std::vector<bool> owed_bits_[8];
     std::deque<ReplayEntry> replay_[2];
     unsigned next_seq_[2] = {0, 0};
     unsigned protocol_errors_[2] = {0, 0};

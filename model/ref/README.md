@@ -33,6 +33,7 @@ against the order within each queue.
 | `decide(port, descriptor)` | the same from a descriptor, for engine-level benches |
 | `match_response(port, frame)` | checks a response seen on a port |
 | `expected_response`, `mark_sent`, `ack_read` | the response at the present state |
+| `owed_bit`, `owed_bits`, `next_owed_bit`, `serve` | a builder's owed bitmap and its ACK read by location |
 | `check_unit_frame(link, words)` | checks a unit frame seen on a link |
 | `unit_frame_size(length)`, `unit_frame_size(words)` | words a unit frame takes on the link |
 | `link_acknowledge(link, seq)` | ACK value from the controller |
@@ -66,6 +67,30 @@ The owed state only says that a NAK is owed. Its syndrome is the entry's NAK cod
 the frame is built, so `owed`, `ack_read` and the candidates give NAK invalid request
 to a port that was owed a sequence NAK once another port has opened an invalid-request
 episode. `nak_kind_per_port.scn` walks through both directions.
+
+## Owed bitmap
+
+Each port's response builder keeps one owed bit per location, 4,096 for the table and 16
+for the stash, and the model keeps the same bitmap. Every verdict that owes a response
+sets the bit of its location, so `Outcome::owed_location` names it, and a silent verdict
+leaves it at -1. Setting a bit that is already set changes nothing, so a QP flooded with
+duplicates takes one bit and gets one response a sweep. A move sets the destination's
+bit on every port that owes, and the source's bit stays set but finds nothing there.
+
+`serve(port, location)` is the builder's ACK read. It clears the bit and the owed state
+and answers as `ackres_*` does, with the PSN and MSN at the time of the read. A location
+that holds no valid entry, or an uncorrectable one, answers `kind_qp_gone` (kind 5,
+location not valid), and a valid one with nothing owed answers `kind_none`.
+`next_owed_bit(port, last)` gives the location a builder serves after `last`, in
+location order and wrapping from 4,111 to 0, so every owed location is served within one
+sweep. For example, with locations 0x010, 0x48C and 0x1003 owed and 0x48C served last,
+the builder goes on with 0x1003 (stash slot 3) and then 0x010. A port reset leaves the
+bitmap alone, and only a core reset, which a testbench models with a fresh `Responder`,
+clears it.
+
+`Outcome::push` still gives the push of a QPN FIFO builder (nothing owed before, or any
+duplicate), which the engine bench compares with `resp_push` until the engine pushes
+locations.
 
 ## Unit frames on the links
 

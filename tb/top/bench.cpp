@@ -31,7 +31,7 @@ TopBench::TopBench(int argc, char **argv)
           Bytes seen = frame.bytes;
           if (plant == "response" && seen.size() > 40) seen[40] ^= 0x01;
           ResponseMatch match = model.match_response(frame.port, seen);
-          if (!match.matched) {
+          if (!response_seen(frame.port, seen, match)) {
               char text[96];
               snprintf(text, sizeof text, "port %u: response frame not owed by the model (", frame.port);
               error(text + match.detail + "): " + hex_text(frame.bytes));
@@ -256,6 +256,7 @@ void TopBench::core_reset_model() {
         responses[port] = 0;
     }
     count_adjust.clear();
+    forget_responses();
 }
 
 bool TopBench::set_port(unsigned port, uint64_t mac, uint32_t ip) {
@@ -359,6 +360,7 @@ void TopBench::decided(SentFrame &frame) {
                  frame.port, frame.qpn, frame.psn, kind_name(frame.outcome.owed), kind_name(frame.expected_owed));
         error(text);
     }
+    note_owed(frame.port, frame.outcome);
     if (on_decision) on_decision(frame.port, frame.outcome, frame);
 }
 
@@ -374,6 +376,7 @@ void TopBench::observe_core() {
         return;
     }
     snapshot.grant = root->nvmeof_top__DOT__engine__DOT__grant;
+    sample_result();
     snapshot.desc_valid = root->nvmeof_top__DOT__desc_valid;
     if (snapshot.desc_valid) {
         snapshot.desc_no_unit = root->nvmeof_top__DOT__desc_no_unit;
@@ -396,6 +399,7 @@ void TopBench::core_edge() {
             valid_since_time[port] = sim.now;
         }
     valid_last = snapshot.desc_valid;
+    take_result();
 
     uint32_t grant = snapshot.grant;
     if (!grant) return;
@@ -410,6 +414,7 @@ void TopBench::core_edge() {
             error("management operation issued that the bench did not commit");
         } else {
             model_results.push_back(model.management(armed.front()));
+            note_edit(armed.front());
             armed.pop_front();
         }
     }

@@ -72,6 +72,7 @@ class TopBench {
     Management management;
 
     std::vector<std::string> errors;
+    std::vector<std::string> notes;
     uint64_t core_cycles = 0;
     uint64_t lookups = 0;
     uint64_t descriptors = 0;
@@ -103,6 +104,25 @@ class TopBench {
     // are kept
     void core_reset_model();
     void forget_frames(unsigned port);
+
+    // Owed responses as the builders serve them (responses.cpp)
+    struct Read {
+        uint32_t qpn = 0;
+        unsigned location = 0;
+        Bytes frame;
+        Time time = 0;
+        bool may_vanish = false;
+    };
+    std::deque<Read> reads[8];
+    std::map<unsigned, Time> owed_since[8];
+    std::map<unsigned, Time> last_served[8];
+    uint64_t results_sent[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    uint64_t results_empty = 0;
+    size_t owed_peak[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    Time reset_window[8][2] = {};
+    void port_reset_begin(unsigned port);
+    void port_reset_end(unsigned port);
+    bool check_all_statistics();
     Time core_period_ps() const { return 10667; }
 
   private:
@@ -111,6 +131,12 @@ class TopBench {
     void handshake(unsigned port);
     void decided(SentFrame &frame);
     void clock25();
+    void sample_result();
+    void take_result();
+    void note_owed(unsigned port, const refmodel::Outcome &outcome);
+    void note_edit(const refmodel::MgmtOp &op);
+    void forget_responses();
+    bool response_seen(unsigned port, const Bytes &frame, const refmodel::ResponseMatch &match);
 
     struct Snapshot {
         uint32_t grant = 0;
@@ -119,6 +145,12 @@ class TopBench {
         uint32_t desc_status = 0;
         uint32_t qpn[8] = {0, 0, 0, 0, 0, 0, 0, 0};
         uint32_t psn[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+        uint8_t result_valid = 0;
+        unsigned result_port = 0;
+        unsigned result_kind = 0;
+        uint32_t result_psn = 0;
+        uint32_t result_msn = 0;
+        uint32_t result_dqpn = 0;
     } snapshot;
     bool core_clock = false;
     bool link_started[2] = {false, false};

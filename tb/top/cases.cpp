@@ -69,6 +69,8 @@ bool CaseRunner::run_file(const std::string &path) {
             good = false;
             if (bench.errors.size() > 50) break;
         }
+        notes.insert(notes.end(), bench.notes.begin(), bench.notes.end());
+        bench.notes.clear();
         if (bench.management.spi.timed_out) {
             fail("SPI access timed out, stopping");
             return false;
@@ -210,6 +212,7 @@ bool CaseRunner::run_line(const std::string &line) {
         if (command == "latency") return command_latency(words);
         if (command == "sweep_ports") return command_sweep_ports(words);
         if (command == "sweep_mgmt") return command_sweep_mgmt(words);
+        if (traffic.handles(command)) return traffic.run(command, words);
     } catch (const std::exception &problem) {
         return fail("cannot read '" + line + "': " + problem.what());
     }
@@ -752,7 +755,10 @@ bool CaseRunner::command_reset(const Words &words) {
     }
     uint32_t control = bench.management.read(reg::control);
 
-    if (what == "port") bench.forget_frames(port);
+    if (what == "port") {
+        bench.forget_frames(port);
+        bench.port_reset_begin(port);
+    }
     bench.management.write(reg::control, control | bit);
     if (what == "core") {
         bench.ignore_responses_until = bench.sim.now + Time((hold_us + 20.0) * microseconds);
@@ -787,6 +793,7 @@ bool CaseRunner::command_reset(const Words &words) {
         };
         bench.sim.watch(watcher);
         bench.management.write(reg::control, control & ~bit);
+        bench.port_reset_end(port);
         bench.sim.run_until(bench.sim.now + 20 * microseconds,
                             [state] { return state->frame && state->frame->decided; });
         state->armed = false;
@@ -804,6 +811,7 @@ bool CaseRunner::command_reset(const Words &words) {
     }
 
     bench.management.write(reg::control, control & ~bit);
+    if (what == "port") bench.port_reset_end(port);
     if (what == "core") {
         bench.core_reset_model();
         // wait out the engine's owed-RAM sweep before any commit

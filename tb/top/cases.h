@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "bench.h"
+#include "cases_traffic.h"
 
 struct QueuePairInfo {
     unsigned host = 7;
@@ -19,7 +20,7 @@ struct QueuePairInfo {
 
 class CaseRunner {
   public:
-    explicit CaseRunner(TopBench &bench) : bench(bench) {}
+    explicit CaseRunner(TopBench &bench) : bench(bench), traffic(bench, *this) {}
 
     bool run_file(const std::string &path);
     bool run_line(const std::string &line);
@@ -53,6 +54,7 @@ class CaseRunner {
     bool command_sweep_mgmt(const Words &words);
 
     TopBench &bench;
+    TrafficCommands traffic;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;
     uint16_t pkeys[16] = {};

@@ -1,0 +1,211 @@
+// Owed responses between the engine's result bus and the transmit pins
+#include "bench.h"
+
+#include <cstdio>
+
+using namespace refmodel;
+
+namespace {
+
+// A location counts as waiting for the sweep rule once it has been owed this
+// long, which covers the push after the verdict and a builder that has
+// already picked its next location
+const Time sweep_slack = 2 * microseconds;
+
+// A port reset loses what its builder and transmit FIFO hold, and the frame
+// on the wire may be cut short until the FIFO is empty again
+const Time reset_tail = 5 * microseconds;
+
+}  // namespace
+
+// ackres_* is registered in core_clk, so the value at the falling edge is
+// the one the builder takes at the next rising edge
+void TopBench::sample_result() {
+    auto *root = sim.root;
+    snapshot.result_valid = root->nvmeof_top__DOT__ackres_valid;
+    if (!snapshot.result_valid) return;
+    snapshot.result_port = root->nvmeof_top__DOT__ackres_port;
+    snapshot.result_kind = root->nvmeof_top__DOT__ackres_kind;
+    snapshot.result_psn = root->nvmeof_top__DOT__ackres_psn;
+    snapshot.result_msn = root->nvmeof_top__DOT__ackres_msn;
+    snapshot.result_dqpn = root->nvmeof_top__DOT__ackres_dqpn;
+}
+
+// An ACK result names no QP, so it is matched to the owed response of its
+// port with the same kind, PSN, MSN and remote QPN
+void TopBench::take_result() {
+    if (!snapshot.result_valid) return;
+    snapshot.result_valid = 0;
+    unsigned port = snapshot.result_port;
+    unsigned kind = snapshot.result_kind;
+    if (kind < kind_ack || kind > kind_rnr) {
+        results_empty++;
+        return;
+    }
+    results_sent[port]++;
+    bool ignored = sim.now < ignore_responses_until;
+
+    Read read;
+    read.time = sim.now;
+    bool found = false;
+    for (const auto &item : model.owed_records()) {
+        const OwedRecord &record = item.second;
+        if (record.port != port) continue;
+        for (const ResponseCandidate &candidate : record.candidates) {
+            const ResponseParams &params = candidate.params;
+            if (params.kind != int(kind) || params.psn != snapshot.result_psn ||
+                params.msn != snapshot.result_msn || params.remote_qpn != snapshot.result_dqpn)
+                continue;
+            read.qpn = record.qpn;
+            read.frame = build_response(params);
+            found = true;
+            break;
+        }
+        if (found) break;
+    }
+    if (!found) {
+        if (ignored) return;
+        char text[160];
+        snprintf(text, sizeof text,
+                 "port %u: ACK result %s PSN 0x%06X MSN 0x%06X remote QPN 0x%06X is owed by no QP", port,
+                 kind_name(int(kind)), snapshot.result_psn, snapshot.result_msn, snapshot.result_dqpn);
+        error(text);
+        return;
+    }
+    int location = model.find_qp(read.qpn);
+    read.location = location < 0 ? 0 : unsigned(location);
+    if (!ignored) reads[port].push_back(read);
+    if (location < 0) return;
+
+    // Sweep rule: no location is served twice while another one waits
+    auto last = last_served[port].find(read.location);
+    if (last != last_served[port].end()) {
+        std::vector<unsigned> skipped;
+        for (const auto &waiting : owed_since[port])
+            if (waiting.first != read.location && waiting.second + sweep_slack < last->second)
+                skipped.push_back(waiting.first);
+        for (unsigned other : skipped) {
+            char text[200];
+            snprintf(text, sizeof text,
+                     "port %u: location 0x%04X served at %.1f and %.1f us while location 0x%04X waited from "
+                     "%.1f us",
+                     port, read.location, last->second / 1e6, sim.now / 1e6, other,
+                     owed_since[port][other] / 1e6);
+            error(text);
+            owed_since[port].erase(other);
+        }
+    }
+    last_served[port][read.location] = sim.now;
+    owed_since[port].erase(read.location);
+}
+
+void TopBench::note_owed(unsigned port, const Outcome &outcome) {
+    if (outcome.owed_location < 0) return;
+    owed_since[port].emplace(unsigned(outcome.owed_location), sim.now);
+    if (owed_since[port].size() > owed_peak[port]) owed_peak[port] = owed_since[port].size();
+}
+
+// A write or an invalidate ends what a location owed, and a move takes it
+// along
+void TopBench::note_edit(const MgmtOp &op) {
+    if (op.table != table_context) return;
+    if (op.code != code_write && op.code != code_invalidate && op.code != code_move) return;
+    for (unsigned port = 0; port < 8; port++) {
+        auto since = owed_since[port].find(op.index);
+        bool carried = since != owed_since[port].end();
+        Time when = carried ? since->second : 0;
+        if (carried) owed_since[port].erase(since);
+        last_served[port].erase(op.index);
+        if (op.code == code_move && carried && model.entry_at(op.index2).valid)
+            owed_since[port].emplace(op.index2, when);
+    }
+}
+
+void TopBench::forget_responses() {
+    for (unsigned port = 0; port < 8; port++) {
+        reads[port].clear();
+        owed_since[port].clear();
+        last_served[port].clear();
+    }
+}
+
+// Frames leave a port in the order of its reads. A read lost to a port
+// reset is retired in the model, since its owed state is already gone.
+bool TopBench::response_seen(unsigned port, const Bytes &frame, const ResponseMatch &match) {
+    bool in_reset = reset_window[port][0] && sim.now >= reset_window[port][0] &&
+                    (!reset_window[port][1] || sim.now <= reset_window[port][1]);
+    if (!match.matched) {
+        if (!in_reset || frame.size() == 66) return false;
+        char text[96];
+        snprintf(text, sizeof text, "port %u: %zu-byte frame cut short by the port reset", port, frame.size());
+        notes.push_back(text);
+        return true;
+    }
+
+    auto &queue = reads[port];
+    size_t position = 0;
+    while (position < queue.size() && queue[position].qpn != match.qpn) position++;
+    if (position == queue.size()) return true;
+    for (size_t i = 0; i < position; i++) {
+        if (queue[i].may_vanish) continue;
+        char text[160];
+        snprintf(text, sizeof text, "port %u: response for QPN 0x%06X left before the one read earlier for 0x%06X",
+                 port, match.qpn, queue[i].qpn);
+        error(text);
+    }
+    for (size_t i = 0; i < position; i++)
+        if (queue[i].may_vanish) model.match_response(port, queue[i].frame);
+    queue.erase(queue.begin(), queue.begin() + long(position) + 1);
+    return true;
+}
+
+void TopBench::port_reset_begin(unsigned port) {
+    reset_window[port][0] = sim.now;
+    reset_window[port][1] = 0;
+    for (Read &read : reads[port]) read.may_vanish = true;
+}
+
+void TopBench::port_reset_end(unsigned port) {
+    reset_window[port][1] = sim.now + reset_tail;
+    sim.at(sim.now + reset_tail, [this, port] {
+        auto &queue = reads[port];
+        while (!queue.empty() && queue.front().may_vanish) {
+            ResponseMatch retired = model.match_response(port, queue.front().frame);
+            char text[120];
+            snprintf(text, sizeof text, "port %u: response for QPN 0x%06X read before the reset, lost%s", port,
+                     queue.front().qpn, retired.matched ? "" : " (already retired)");
+            notes.push_back(text);
+            queue.pop_front();
+        }
+    });
+}
+
+// Every counter the bench can predict: all ports, the engine's events, the
+// link events the controllers saw and the reserved indices
+bool TopBench::check_all_statistics() {
+    std::vector<std::pair<unsigned, long>> expected;
+    for (unsigned index = 0; index < 102; index++) {
+        long value = long(model.counter(index)) + count_adjust[index];
+        if (index < 96 && index % 12 == 11) value = long(responses[index / 12]);
+        expected.push_back({index, value});
+    }
+    for (unsigned index = 102; index <= 104; index++) expected.push_back({index, 0});
+    for (unsigned link = 0; link < 2; link++) {
+        long trainings = long(links[link]->trainings);
+        expected.push_back({110 + 8 * link, long(links[link]->naks_sent)});
+        expected.push_back({112 + 8 * link, trainings > 0 ? trainings - 1 : 0});
+        expected.push_back({113 + 8 * link, trainings});
+    }
+    for (unsigned index = 122; index < 128; index++) expected.push_back({index, 0});
+
+    bool good = true;
+    for (const auto &item : expected) {
+        uint32_t seen = management.statistic(item.first);
+        if (long(seen) == item.second) continue;
+        char text[96];
+        snprintf(text, sizeof text, "statistics counter %u reads %u, expected %ld", item.first, seen, item.second);
+        error(text);
+        good = false;
+    }
+    return good;
+}

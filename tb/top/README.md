@@ -70,6 +70,24 @@ consecutive sends on different ports overlap on the wire.
 | `latency <port> <qpn> <bytes>` | no-load latency against 1.5 us |
 | `sweep_ports <qpn> <port a> <port b> <cycles>` | one QP from two ports at every descriptor spacing |
 | `sweep_mgmt host\|move\|invalidate <qpn> <port> <from> <to>` | a request at every issue offset from an edit |
+| `owe_all <port> <count> [from <qpn>] [rounds <r>] [nowait]` | count QPs placed, then a minimum-size capsule each and r - 1 rounds of duplicates on one port |
+| `flood <port> <qpn> <count> every <k> others <qpn>...` | duplicates of one QP at line rate, every k-th frame a new capsule of another QP |
+| `owed <port>` | locations owed and not yet read on a port, now and at most |
+| `traffic begin`, `traffic end [lookups] [links]` | frames offered at the pins and decided per port over a window, against line rate, link occupancy and pool units held |
+| `statistics` | every counter the bench can predict, all ports, engine events, link losses, trainings and NAKs, reserved indices |
 
 Every case ends with a drain: nothing undecided, no response still owed, no
 unit queued or unacknowledged.
+
+## Owed responses
+
+The bench follows each response from the engine's result bus to the pins.
+An ACK result (`ackres_*`) carries no QPN, so it is matched to the owed
+response of its port with the same kind, PSN, MSN and remote QPN, and a
+result that no QP owes is an error. Frames must leave a port in the order
+of its reads. The reads also check the builder's sweep: once a location has
+been owed for 2 us, no other location of the port is served twice before
+it. A port reset loses what its builder and transmit FIFO hold, so the
+reads seen before the reset may go missing, and a frame cut short in the
+5 us after the release is noted rather than failed. Everything owed and
+not yet read must still come out.

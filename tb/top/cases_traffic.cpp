@@ -40,8 +40,10 @@ bool TrafficCommands::run(const std::string &command, const Words &words) {
     if (command == "owed") {
         unsigned port = number(words.at(0));
         char text[120];
-        snprintf(text, sizeof text, "port %u: %zu locations owed and not yet read, at most %zu so far", port,
-                 bench.owed_since[port].size(), bench.owed_peak[port]);
+        snprintf(text, sizeof text,
+                 "port %u: %zu locations owed and not yet read, at most %zu so far, %llu responses read, %llu sent",
+                 port, bench.owed_since[port].size(), bench.owed_peak[port],
+                 (unsigned long long)bench.results_sent[port], (unsigned long long)bench.responses[port]);
         runner.notes.push_back(text);
         good = true;
     }

@@ -73,6 +73,9 @@ void TopBench::take_result() {
         return;
     }
     int location = model.find_qp(read.qpn);
+    // A planted fault takes every read as one of location 0, which the sweep
+    // rule must catch as soon as a second location waits
+    if (plant == "sweep" && location >= 0) location = 0;
     read.location = location < 0 ? 0 : unsigned(location);
     if (!ignored) reads[port].push_back(read);
     if (location < 0) return;

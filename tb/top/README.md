@@ -45,7 +45,9 @@ by `top.vlt`.
 One case runs as `build/topbench/obj/Vnvmeof_top tests/cases/top/basic.case`.
 `TOP_LINK_LOG=0` prints every non-idle word of link 0. `TOP_PLANT=response`
 or `TOP_PLANT=unit` flips one bit of every response or unit frame before it
-is compared, which must fail any case with traffic.
+is compared, which must fail any case with traffic. `TOP_PLANT=sweep` takes
+every ACK read as one of location 0, which must fail any case in which two
+locations owe on one port.
 
 ## Case files
 

@@ -233,6 +233,7 @@ bool TrafficCommands::window_end(const Words &words) {
     for (unsigned port = 0; port < 8; port++) {
         offered_total += offered[port];
         decided_total += decided[port];
+        if (!offered[port] && !decided[port]) continue;
         // preamble and gap add 20 byte times, and a byte takes one RXC cycle
         double line_rate = 1e9 / ((frame_bytes[port] + 20) * bench.ports[port]->period_ns());
         if (frame_bytes[port]) needed += line_rate;

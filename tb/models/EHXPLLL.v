@@ -1,5 +1,8 @@
 // Simulation model of the ECP5 EHXPLLL. It measures the CLKI period, locks
 // after 32 rising edges and runs each enabled output from one VCO time base.
+// A reference that stops for two periods drops LOCK and stops the outputs,
+// and the model starts again as from power-up when CLKI returns. The
+// testbench can also hold it out of lock with its outputs running (upset).
 `timescale 1ns / 1ps
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -77,10 +80,12 @@ module EHXPLLL #(
     FEEDBK_PATH == "INT_OS3" ? CLKOS3_DIV : CLKOP_DIV;
 
   realtime last_rise;
+  realtime reference_period;
   realtime vco_period;
   realtime start_time;
   integer  rises;
   reg      running;
+  reg      upset;
 
   initial begin
     CLKOP      = 1'b0;
@@ -89,7 +94,9 @@ module EHXPLLL #(
     CLKOS3     = 1'b0;
     LOCK       = 1'b0;
     running    = 1'b0;
+    upset      = 1'b0;
     rises      = 0;
+    reference_period = 0.0;
     last_rise  = 0.0;
     vco_period = 0.0;
     start_time = 0.0;
@@ -101,9 +108,15 @@ module EHXPLLL #(
       rises   <= 0;
       LOCK    <= 1'b0;
       running <= 1'b0;
+    end else if (upset) begin
+      rises     <= 5;
+      LOCK      <= 1'b0;
+      last_rise <= $realtime;
     end else begin
-      if (rises > 0)
-        vco_period <= ($realtime - last_rise) * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
+      if (rises > 0) begin
+        reference_period <= $realtime - last_rise;
+        vco_period       <= ($realtime - last_rise) * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
+      end
       last_rise <= $realtime;
       if (rises < 32)
         rises <= rises + 1;
@@ -114,6 +127,23 @@ module EHXPLLL #(
       if (rises == 31)
         LOCK <= 1'b1;
     end
+
+  // The bench sets upset at any time, so lock falls at once rather than at
+  // the next reference edge.
+  always @(posedge upset)
+    LOCK = 1'b0;
+
+  // reference watchdog
+  always @(posedge running) begin : watchdog
+    while (running) begin
+      #(reference_period);
+      if ($realtime - last_rise > 2.0 * reference_period) begin
+        LOCK    = 1'b0;
+        running = 1'b0;
+        rises   = 0;
+      end
+    end
+  end
 
   // Each output keeps an exact edge time in real numbers and waits for the
   // rounded difference, so 1 ps rounding never accumulates into a frequency

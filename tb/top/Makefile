@@ -7,12 +7,12 @@ export TMPDIR := /tmp
 RTL_DIRS := rtl/common rtl/mac rtl/parser rtl/engine rtl/queue rtl/link rtl/resp rtl/mgmt rtl/top
 RTL := $(foreach d,$(RTL_DIRS),$(wildcard $(ROOT)/$(d)/*.v))
 MODELS := $(wildcard $(ROOT)/tb/models/*.v)
-SOURCES := $(abspath main.cpp sim.cpp rgmii.cpp controller.cpp spi.cpp bench.cpp cases.cpp)
+SOURCES := $(abspath main.cpp sim.cpp rgmii.cpp controller.cpp spi.cpp bench.cpp cases.cpp cases_reset.cpp mdio_phy.cpp)
 HEADERS := $(wildcard *.h)
 REFMODEL := $(BUILD)/refmodel/librefmodel.a
 JOBS ?= 2
 
-VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) --top-module nvmeof_top \
+VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) --top-module nvmeof_top --pins-inout-enables \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O3 -I$(ROOT)/rtl/common \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/ref" -LDFLAGS "$(REFMODEL)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1"
 

@@ -105,6 +105,12 @@ void TopBench::report(FILE *out) {
 // clocks and reset
 
 void TopBench::clock25() {
+    if (sim.now >= oscillator_stop_at && !sim.top->clk25) {
+        oscillator_stop_at = never;
+        clk25_next_ps += double(oscillator_stopped_for);
+        sim.at(Time(std::llround(clk25_next_ps)), [this] { clock25(); });
+        return;
+    }
     sim.top->clk25 = !sim.top->clk25;
     clk25_next_ps += 20000.0 * (1.0 + 15e-6);
     sim.at(Time(std::llround(clk25_next_ps)), [this] { clock25(); });

@@ -92,6 +92,9 @@ class TopBench {
     Time mgmt_issue_time = 0;
     Time ignore_responses_until = 0;
     unsigned rnr_timer = 5;
+    // The oscillator stops at its next low phase after this time
+    Time oscillator_stop_at = never;
+    Time oscillator_stopped_for = 0;
     std::string plant;
     unsigned queue_limits[64];
 

@@ -1,4 +1,5 @@
 #include "cases.h"
+#include "cases_reset.h"
 
 #include <algorithm>
 #include <cmath>
@@ -210,6 +211,8 @@ bool CaseRunner::run_line(const std::string &line) {
         if (command == "latency") return command_latency(words);
         if (command == "sweep_ports") return command_sweep_ports(words);
         if (command == "sweep_mgmt") return command_sweep_mgmt(words);
+        if (!reset_commands) reset_commands = std::make_shared<ResetCommands>(bench, *this);
+        if (reset_commands->handles(command)) return reset_commands->run(command, words);
     } catch (const std::exception &problem) {
         return fail("cannot read '" + line + "': " + problem.what());
     }

@@ -9,6 +9,8 @@
 
 #include "bench.h"
 
+class ResetCommands;
+
 struct QueuePairInfo {
     unsigned host = 7;
     unsigned pkey_index = 0;
@@ -27,6 +29,7 @@ class CaseRunner {
     std::vector<std::string> notes;
 
   private:
+    friend class ResetCommands;
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
@@ -53,6 +56,7 @@ class CaseRunner {
     bool command_sweep_mgmt(const Words &words);
 
     TopBench &bench;
+    std::shared_ptr<ResetCommands> reset_commands;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;
     uint16_t pkeys[16] = {};

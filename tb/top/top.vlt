@@ -11,3 +11,18 @@ public_flat_rd -module "nvmeof_top" -var "link_up"
 public_flat_rd -module "nvmeof_top" -var "port_soft_rst"
 public_flat_rd -module "nvmeof_top" -var "core_soft_rst"
 public_flat_rd -module "ctx_engine" -var "grant"
+// clock, reset and fault hooks of the reset, ECC and MDIO cases
+public_flat_rd -module "nvmeof_top" -var "core_pll_lock"
+public_flat_rd -module "nvmeof_top" -var "link_pll_lock"
+public_flat_rd -module "nvmeof_top" -var "mgmt_rst_n"
+public_flat_rd -module "nvmeof_top" -var "tx_rst_n"
+public_flat_rd -module "nvmeof_top" -var "mop_done"
+public_flat_rw -module "EHXPLLL" -var "upset"
+public_flat_rw -module "reset_sync" -var "stages"
+public_flat_rw -module "ctx_ram" -var "mem"
+public_flat_rw -module "queue_pool" -var "payload_ram"
+public_flat_rd -module "queue_pool" -var "store_en"
+public_flat_rd -module "queue_pool" -var "store_addr"
+public_flat_rd -module "queue_list" -var "free_count"
+public_flat_rd -module "queue_list" -var "fresh"
+public_flat_rd -module "rx_parser" -var "hand_valid"

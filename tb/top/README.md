@@ -45,7 +45,43 @@ by `top.vlt`.
 One case runs as `build/topbench/obj/Vnvmeof_top tests/cases/top/basic.case`.
 `TOP_LINK_LOG=0` prints every non-idle word of link 0. `TOP_PLANT=response`
 or `TOP_PLANT=unit` flips one bit of every response or unit frame before it
-is compared, which must fail any case with traffic.
+is compared, which must fail any case with traffic. `TOP_PLANT=pool` fails
+every `pool` check, and `TOP_PLANT=ecc` flips context bits in the image
+only, so the model expects no error.
+
+## Clock, reset and RAM faults
+
+The PLL model (`tb/models/EHXPLLL.v`) drops LOCK and stops its outputs when
+its reference has not toggled for two periods, and starts again as from
+power-up once the reference returns. A bench-only register, `upset`, holds
+it out of lock with its outputs still running, which is how a lone PLL is
+taken out of lock. The bench stops `clk25` with `oscillator_stop_at`, so an
+oscillator stop reaches all three PLLs and freezes `mgmt_clk` with no reset.
+
+Only the pin resets the management domain in the built image. For a
+management reset alone, the bench clears the three stages of `mgmt_reset`,
+which then lets go after three `mgmt_clk` edges as it would after the pin.
+
+RAM errors are planted by writing the Verilator arrays directly
+(`public_flat_rw` in `top.vlt`), so no RTL changes. A context entry is
+flipped in `way_column[half * 4 + way].ram.mem[bucket]` and the same bit is
+flipped in the model's copy, so the model decides the outcome as usual. A
+pool word is flipped one `core_clk` edge after its store lands, in the
+`payload_ram` of each 9-bit slice, and the bench counts what the link's read
+must report. A double error is planted in two check bits, so the unit that
+goes out as read still matches the model byte for byte. The pool flag's word
+is taken as `2 x word + half`, with half 0 for data bits 63 to 0.
+
+The pool has no register for its free count, so `pool` reads `free_count`
+and `fresh` in `queue_list` and each parser's `hand_valid`.
+
+The MDIO PHY model (`mdio_phy.cpp`) answers at one address, checks the
+preamble, the start and turnaround bits, MDC high, low and period and the
+master's setup and hold, and drives read data 300 ns after each rising MDC
+edge, the latest that clause 22 allows (`mdio delay` changes it). The bus
+has the board's pull-up, so an absent PHY reads 0xFFFF. The build uses
+`--pins-inout-enables` so that the bench sees `mdio__en` and `mdio__out`
+apart from the pin.
 
 ## Case files
 
@@ -70,6 +106,16 @@ consecutive sends on different ports overlap on the wire.
 | `latency <port> <qpn> <bytes>` | no-load latency against 1.5 us |
 | `sweep_ports <qpn> <port a> <port b> <cycles>` | one QP from two ports at every descriptor spacing |
 | `sweep_mgmt host\|move\|invalidate <qpn> <port> <from> <to>` | a request at every issue offset from an edit |
+| `pll core\|link0\|link1 unlock <us> [first <qpn> <port>]` | one PLL out of lock, with STATUS, the resets and the link counters checked |
+| `oscillator stop <us> [first <qpn> <port>]` | `clk25` stops and restarts, and the management domain must keep its registers |
+| `core_first <qpn> <port> [hold <us>]` | core soft reset with a capsule starting in the first RXC cycle after it |
+| `mgmt_reset [traffic <port> <qpn> <count>] [mid_frame]` | a management reset alone during a burst, register values checked against the register map, with a read of ID in the first cycle after it or a commit frame cut by it |
+| `commit_reset mgmt\|core <qpn> [after <cycles>]` | a masked write followed by a lone reset of one side, which must run it once |
+| `edit_reset_sweep <qpn> <from> <to>` | a core reset at every `core_clk` cycle around an edit's issue, against TABLE_STATUS |
+| `pool` | free list, units not yet used and units in hand add up to 1,024 |
+| `ecc context <qpn> <bits>`, `ecc pool <bits>` | flip stored bits of a context entry, or of the next pool word stored |
+| `ecc counts`, `ecc flag`, `ecc pool_flag` | STAT 98, 99, 103 and 104, then ECC_FLAG or POOL_ECC_FLAG, which is cleared |
+| `mdio phy <address>`, `mdio delay <ns>`, `mdio read\|write\|busy_write <phy> <reg> <hex>`, `mdio phy_reset on\|off` | clause 22 frames against the PHY model |
 
 Every case ends with a drain: nothing undecided, no response still owed, no
 unit queued or unacknowledged.

@@ -548,7 +548,8 @@ void ResetCommands::watch_pool_store() {
     });
 }
 
-// ecc context <qpn> <bit>[,<bit>]   bits 0 to 143 of the stored word
+// ecc context <qpn> <bit>[,<bit>] [neighbour]
+//                                   bits 0 to 143 of the stored word
 // ecc pool <bit>[,<bit>]            bits of the next 144-bit pool word stored
 // ecc read|repair <qpn>             read the damaged location, or write
 //                                   back the entry it held before
@@ -561,6 +562,13 @@ bool ResetCommands::command_ecc(const Words &words) {
         uint32_t qpn = uint32_t(hex_number(words.at(1)));
         int location = bench.model.find_qp(qpn);
         if (location < 0 || (unsigned(location) & stash_flag)) return fail("QP not in a bucket");
+        // With "neighbour" the next way of the same bucket is damaged, which
+        // every lookup of the QP meets, its ACK reads too. The model sees no
+        // ACK reads, so the bench adds them to event 99 at the repair.
+        if (runner.flag(words, "neighbour")) {
+            location = int((unsigned(location) & ~3u) | ((unsigned(location) + 1) & 3));
+            neighbour_ack_reads = bench.ack_reads;
+        }
         unsigned way = unsigned(location) & 3;
         unsigned half = (unsigned(location) >> 11) & 1;
         unsigned bucket = (unsigned(location) >> 2) & 0x1FF;
@@ -583,7 +591,11 @@ bool ResetCommands::command_ecc(const Words &words) {
         op.code = what == "read" ? code_read : code_write;
         op.index = found->second.first;
         op.data = found->second.second.pack();
-        if (what == "repair") damaged.erase(found);
+        if (what == "repair") {
+            damaged.erase(found);
+            if (neighbour_ack_reads != never) bench.count_adjust[99] += long(bench.ack_reads - neighbour_ack_reads);
+            neighbour_ack_reads = never;
+        }
         return bench.table_op(op);
     }
     if (what == "pool") {
@@ -604,7 +616,8 @@ bool ResetCommands::command_ecc(const Words &words) {
             unsigned index;
             long expected;
         } counts[] = {{98, long(bench.model.counter(98))},
-                      {99, long(bench.model.counter(99)) + bench.count_adjust[99]},
+                      {99, long(bench.model.counter(99)) + bench.count_adjust[99] +
+                               (neighbour_ack_reads == never ? 0 : long(bench.ack_reads - neighbour_ack_reads))},
                       {103, pool_corrected},
                       {104, pool_uncorrectable}};
         bool good = true;

@@ -113,7 +113,8 @@ consecutive sends on different ports overlap on the wire.
 | `commit_reset mgmt\|core <qpn> [after <cycles>]` | a masked write followed by a lone reset of one side, which must run it once |
 | `edit_reset_sweep <qpn> <from> <to>` | a core reset at every `core_clk` cycle around an edit's issue, against TABLE_STATUS |
 | `pool` | free list, units not yet used and units in hand add up to 1,024 |
-| `ecc context <qpn> <bits>`, `ecc pool <bits>` | flip stored bits of a context entry, or of the next pool word stored |
+| `ecc context <qpn> <bits> [neighbour]`, `ecc pool <bits>` | flip stored bits of a context entry (or of the next way of its bucket), or of the next pool word stored |
+| `ecc read\|repair <qpn>` | read the damaged location, or write back what it held |
 | `ecc counts`, `ecc flag`, `ecc pool_flag` | STAT 98, 99, 103 and 104, then ECC_FLAG or POOL_ECC_FLAG, which is cleared |
 | `mdio phy <address>`, `mdio delay <ns>`, `mdio read\|write\|busy_write <phy> <reg> <hex>`, `mdio phy_reset on\|off` | clause 22 frames against the PHY model |
 

@@ -15,6 +15,7 @@ pins with it.
 | RGMII transmit | one monitor for eight ports | preamble, gap, TX_ER, every response byte against the model's candidates |
 | Backend links | one controller model per link | lane alignment, frame CRC, sequence, order within a queue, every header and payload byte |
 | SPI | mode 0 master at 6.25 MHz | table edits, configuration, statistics |
+| MDIO | one clause 22 PHY model with the board's pull-up, added by `mdio phy` | preamble, start, turnaround, MDC timing, setup and hold, read and write data |
 
 The receive data moves 1.1 ns (minimum skew) or 2.9 ns (maximum) plus 2.3 ns
 ahead of the RXC edge that takes it. The simulated RXC has no clock tree, so

@@ -10,6 +10,8 @@
 #include "bench.h"
 #include "cases_traffic.h"
 
+class ResetCommands;
+
 struct QueuePairInfo {
     unsigned host = 7;
     unsigned pkey_index = 0;
@@ -28,6 +30,7 @@ class CaseRunner {
     std::vector<std::string> notes;
 
   private:
+    friend class ResetCommands;
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
@@ -55,6 +58,7 @@ class CaseRunner {
 
     TopBench &bench;
     TrafficCommands traffic;
+    std::shared_ptr<ResetCommands> reset_commands;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;
     uint16_t pkeys[16] = {};

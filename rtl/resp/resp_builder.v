@@ -1,25 +1,30 @@
-// Response builder of one port. The engine pushes the QPN of every queue pair
-// that owes this port a response into a 512-entry FIFO. The builder asks the
-// engine for the oldest one with an ACK read, keeps the answer in a pending
-// register while the previous frame goes out, and then builds the 62-byte
-// ACK, NAK or RNR NAK frame (the MAC adds the FCS). The iCRC and the IPv4
-// checksum take ten cycles before the first word leaves.
+// Response builder of one port. The engine marks every location that owes
+// this port a response in the owed bitmap, and the builder asks the engine
+// for the next one with an ACK read, keeps the answer in a pending register
+// while the previous frame goes out, and then builds the 62-byte ACK, NAK or
+// RNR NAK frame (the MAC adds the FCS). The iCRC and the IPv4 checksum take
+// ten cycles before the first word leaves.
 module resp_builder #(
   parameter [2:0] PORT = 3'd0
 ) (
   input         clk,
-  input         rst_n,
+  input         core_rst_n,
+  input         port_rst_n,
 
   input         resp_push,
-  input  [23:0] resp_qpn,
+  input  [12:0] resp_loc,
 
   output        ackrd_valid,
   input         ackrd_ready,
-  output [23:0] ackrd_qpn,
+  output [12:0] ackrd_loc,
 
   input         ackres_valid,
   input  [2:0]  ackres_port,
   input  [2:0]  ackres_kind,
+  // only the low 14 bits of the local QPN reach the UDP source port
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [23:0] ackres_qpn,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  [23:0] ackres_psn,
   input  [23:0] ackres_msn,
   input  [23:0] ackres_dqpn,
@@ -38,8 +43,7 @@ module resp_builder #(
   output reg        frm_last,
   output reg [1:0]  frm_bytes,
 
-  output        ev_sent,
-  output        ev_overflow
+  output        ev_sent
 );
 
   localparam [2:0] KIND_ACK     = 3'd1;
@@ -47,67 +51,46 @@ module resp_builder #(
   localparam [2:0] KIND_NAK_INV = 3'd3;
   localparam [2:0] KIND_RNR     = 3'd4;
 
-  // owed QPN FIFO
-  reg [23:0] owed_ram [0:511];
-  reg [23:0] owed_ram_q;
-  reg [8:0]  owed_write_ptr;
-  reg [8:0]  owed_read_ptr;
-  reg [9:0]  owed_count;
-  reg        owed_read_busy;
-  reg        head_valid;
-  reg [23:0] head_qpn;
+  // owed locations
+  wire        head_valid;
+  wire [12:0] head_loc;
+  wire        ackrd_fire;
 
-  wire owed_full  = owed_count[9];
-  wire owed_write = resp_push && !owed_full;
-  wire owed_read  = owed_count != 10'd0 && !head_valid && !owed_read_busy;
+  resp_owed owed (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .push       (resp_push),
+    .push_loc   (resp_loc),
+    .head_valid (head_valid),
+    .head_loc   (head_loc),
+    .take       (ackrd_fire)
+  );
 
-  always @(posedge clk)
-    if (owed_write)
-      owed_ram[owed_write_ptr] <= resp_qpn;
+  // port reset
+  // The frame path is cleared synchronously from two flops behind the
+  // port's reset, so no flop on the core reset samples one that the port's
+  // reset clears at any time. The bitmap, the ACK read and the pending
+  // result live on through a port reset.
+  (* async_reg = "true" *) reg [1:0] port_alive;
 
-  // A read never meets a write to the same entry, because an entry is only
-  // read once the count shows it, one edge after its write.
-  always @(posedge clk)
-    if (owed_read)
-      owed_ram_q <= owed_ram[owed_read_ptr];
+  always @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      port_alive <= 2'b00;
+    else
+      port_alive <= {port_alive[0], port_rst_n};
+
+  wire port_live = port_alive[1];
 
   // ACK read
-  reg        ack_waiting;
-  reg [13:0] ack_local_qpn;
-  reg        pend_valid;
+  reg ack_waiting;
+  reg pend_valid;
 
   assign ackrd_valid = head_valid && !ack_waiting && !pend_valid;
-  assign ackrd_qpn   = head_qpn;
-
-  wire ackrd_fire = ackrd_valid && ackrd_ready;
-
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      owed_write_ptr <= 9'd0;
-      owed_read_ptr  <= 9'd0;
-      owed_count     <= 10'd0;
-      owed_read_busy <= 1'b0;
-      head_valid     <= 1'b0;
-      head_qpn       <= 24'd0;
-    end else begin
-      if (owed_write)
-        owed_write_ptr <= owed_write_ptr + 9'd1;
-      if (owed_read)
-        owed_read_ptr <= owed_read_ptr + 9'd1;
-      owed_count <= owed_count + {9'd0, owed_write} - {9'd0, owed_read};
-
-      owed_read_busy <= owed_read;
-      if (owed_read_busy) begin
-        head_valid <= 1'b1;
-        head_qpn   <= owed_ram_q;
-      end else if (ackrd_fire)
-        head_valid <= 1'b0;
-    end
-
-  assign ev_overflow = resp_push && owed_full;
+  assign ackrd_loc   = head_loc;
+  assign ackrd_fire  = ackrd_valid && ackrd_ready;
 
   // Results are taken only while a read of ours is out, so a result that
-  // was asked for before a port reset is dropped.
+  // was asked for before a core reset is dropped.
   wire result_hit   = ackres_valid && ackres_port == PORT && ack_waiting;
   wire result_sends = ackres_kind == KIND_ACK || ackres_kind == KIND_NAK_SEQ ||
                       ackres_kind == KIND_NAK_INV || ackres_kind == KIND_RNR;
@@ -133,16 +116,14 @@ module resp_builder #(
 
   wire build_load;
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ack_waiting   <= 1'b0;
-      ack_local_qpn <= 14'd0;
-      pend_valid    <= 1'b0;
+  always @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      ack_waiting <= 1'b0;
+      pend_valid  <= 1'b0;
     end else begin
-      if (ackrd_fire) begin
-        ack_waiting   <= 1'b1;
-        ack_local_qpn <= head_qpn[13:0];
-      end else if (result_hit)
+      if (ackrd_fire)
+        ack_waiting <= 1'b1;
+      else if (result_hit)
         ack_waiting <= 1'b0;
 
       if (result_hit && result_sends)
@@ -160,7 +141,7 @@ module resp_builder #(
       pend_dest_qpn  <= ackres_dqpn;
       pend_pkey      <= ackres_pkey;
       pend_syndrome  <= result_syndrome;
-      pend_local_qpn <= ack_local_qpn;
+      pend_local_qpn <= ackres_qpn[13:0];
     end
 
   // frame fields
@@ -178,7 +159,7 @@ module resp_builder #(
   reg        build_busy;
   reg [3:0]  step;
 
-  assign build_load = pend_valid && !build_busy;
+  assign build_load = pend_valid && !build_busy && port_live;
 
   always @(posedge clk)
     if (build_load) begin
@@ -327,49 +308,53 @@ module resp_builder #(
       for (group = 0; group < 4; group = group + 1)
         group_word[group] <= frame_word({group[1:0], offset_next});
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      build_busy  <= 1'b0;
-      step        <= 4'd0;
-      word_offset <= 2'd3;
-      word_count  <= 4'd0;
-      icrc        <= 32'd0;
-      frm_valid   <= 1'b0;
-      frm_data    <= 32'd0;
-      frm_last    <= 1'b0;
-      frm_bytes   <= 2'd0;
+  // frame state
+  always @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      build_busy <= 1'b0;
+      frm_valid  <= 1'b0;
+      frm_last   <= 1'b0;
+      frm_bytes  <= 2'd0;
+    end else if (!port_live) begin
+      build_busy <= 1'b0;
+      frm_valid  <= 1'b0;
     end else begin
-      if (build_load) begin
-        build_busy  <= 1'b1;
-        step        <= 4'd0;
-        word_offset <= 2'd3;
-        word_count  <= 4'd0;
-        icrc        <= crc_fixed[5];
-      end else if (build_busy && step != 4'd10) begin
-        step <= step + 4'd1;
-        if (step >= 4'd2)
-          icrc <= icrc_next;
-      end
-
-      if (group_update)
-        word_offset <= offset_next;
-
       // The fields are free once the last word is in the output register,
       // so the next frame can start its iCRC while that word waits.
-      if (word_load) begin
-        word_count <= word_count + 4'd1;
-        if (word_count == 4'd15)
-          build_busy <= 1'b0;
-      end
+      if (build_load)
+        build_busy <= 1'b1;
+      else if (word_load && word_count == 4'd15)
+        build_busy <= 1'b0;
 
       if (word_load) begin
         frm_valid <= 1'b1;
-        frm_data  <= group_word[word_count[3:2]];
         frm_last  <= word_count == 4'd15;
         frm_bytes <= word_count == 4'd15 ? 2'd2 : 2'd0;
       end else if (frm_ready)
         frm_valid <= 1'b0;
     end
+
+  // steps, CRC and output word
+  always @(posedge clk) begin
+    if (build_load) begin
+      step        <= 4'd0;
+      word_offset <= 2'd3;
+      word_count  <= 4'd0;
+      icrc        <= crc_fixed[5];
+    end else if (build_busy && step != 4'd10) begin
+      step <= step + 4'd1;
+      if (step >= 4'd2)
+        icrc <= icrc_next;
+    end
+
+    if (group_update)
+      word_offset <= offset_next;
+
+    if (word_load) begin
+      word_count <= word_count + 4'd1;
+      frm_data   <= group_word[word_count[3:2]];
+    end
+  end
 
   assign ev_sent = frm_valid && frm_ready && frm_last;
 

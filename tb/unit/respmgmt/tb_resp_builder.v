@@ -8,15 +8,17 @@ module tb_resp_builder;
   reg clk = 1'b0;
   always #5.333 clk = !clk;
 
-  reg         rst_n = 1'b0;
+  reg         core_rst_n = 1'b0;
+  reg         port_rst_n = 1'b0;
   reg         resp_push = 1'b0;
-  reg  [23:0] resp_qpn = 24'd0;
+  reg  [12:0] resp_loc = 13'd0;
   wire        ackrd_valid;
   reg         ackrd_ready = 1'b0;
-  wire [23:0] ackrd_qpn;
+  wire [12:0] ackrd_loc;
   reg         ackres_valid = 1'b0;
   reg  [2:0]  ackres_port = 3'd0;
   reg  [2:0]  ackres_kind = 3'd0;
+  reg  [23:0] ackres_qpn = 24'd0;
   reg  [23:0] ackres_psn = 24'd0;
   reg  [23:0] ackres_msn = 24'd0;
   reg  [23:0] ackres_dqpn = 24'd0;
@@ -33,20 +35,19 @@ module tb_resp_builder;
   wire        frm_last;
   wire [1:0]  frm_bytes;
   wire        ev_sent;
-  wire        ev_overflow;
 
   resp_builder #(.PORT(PORT)) dut (
-    .clk(clk), .rst_n(rst_n),
-    .resp_push(resp_push), .resp_qpn(resp_qpn),
-    .ackrd_valid(ackrd_valid), .ackrd_ready(ackrd_ready), .ackrd_qpn(ackrd_qpn),
+    .clk(clk), .core_rst_n(core_rst_n), .port_rst_n(port_rst_n),
+    .resp_push(resp_push), .resp_loc(resp_loc),
+    .ackrd_valid(ackrd_valid), .ackrd_ready(ackrd_ready), .ackrd_loc(ackrd_loc),
     .ackres_valid(ackres_valid), .ackres_port(ackres_port), .ackres_kind(ackres_kind),
-    .ackres_psn(ackres_psn), .ackres_msn(ackres_msn), .ackres_dqpn(ackres_dqpn),
+    .ackres_qpn(ackres_qpn), .ackres_psn(ackres_psn), .ackres_msn(ackres_msn), .ackres_dqpn(ackres_dqpn),
     .ackres_pkey(ackres_pkey), .ackres_credit(ackres_credit),
     .ackres_dst_mac(ackres_dst_mac), .ackres_dst_ip(ackres_dst_ip),
     .port_mac(port_mac), .port_ip(port_ip), .rnr_timer(rnr_timer),
     .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_data(frm_data),
     .frm_last(frm_last), .frm_bytes(frm_bytes),
-    .ev_sent(ev_sent), .ev_overflow(ev_overflow)
+    .ev_sent(ev_sent)
   );
 
   integer passed = 0;
@@ -154,7 +155,13 @@ module tb_resp_builder;
   integer engine_latency_max = 20;
   integer ready_percent = 70;
   integer send_percent = 85;
-  reg [23:0] pushed_qpn [0:4095];
+  // dense index of a location: table 0 to 4,095, stash 4,096 to 4,111
+  function integer dense;
+    input [12:0] loc;
+    dense = loc[12] ? 4096 + loc[3:0] : loc[11:0];
+  endfunction
+
+  reg     owed [0:4111];
   integer push_count = 0;
   integer read_count = 0;
   integer order_errors = 0;
@@ -177,11 +184,12 @@ module tb_resp_builder;
         $display("FAIL second ACK read while one is out at %0t", $time);
       end
       engine_busy  <= 1'b1;
-      current_qpn  = ackrd_qpn;
+      current_qpn  = $random;
       wait_count   = engine_latency_min +
                      ($random & 32'h7FFFFFFF) % (engine_latency_max - engine_latency_min + 1);
-      if (ackrd_qpn !== pushed_qpn[read_count % 4096])
+      if (owed[dense(ackrd_loc)] !== 1'b1)
         order_errors = order_errors + 1;
+      owed[dense(ackrd_loc)] = 1'b0;
       read_count = read_count + 1;
     end else if (engine_busy) begin
       if (wait_count == 0) begin
@@ -193,6 +201,7 @@ module tb_resp_builder;
         else
           kind = ($random & 1) ? 3'd5 : 3'd0;
         ackres_kind    <= kind;
+        ackres_qpn     = current_qpn;
         ackres_psn     = $random;
         ackres_msn     = $random;
         ackres_dqpn    = $random;
@@ -227,7 +236,6 @@ module tb_resp_builder;
   integer frames_seen = 0;
   integer frame_errors = 0;
   integer sent_pulses = 0;
-  integer overflow_pulses = 0;
   integer first_frame_time = 0;
   integer mark_frames = 0;
   integer last_frame_time = 0;
@@ -236,7 +244,6 @@ module tb_resp_builder;
 
   always @(posedge clk) begin
     if (ev_sent) sent_pulses = sent_pulses + 1;
-    if (ev_overflow) overflow_pulses = overflow_pulses + 1;
     if (frm_valid && frm_ready) begin
       if (word_count < 15)
         expect_word = {expect_fifo[4*word_count][expect_head % 256],
@@ -265,26 +272,38 @@ module tb_resp_builder;
     end
   end
 
+  // Pushes step through the locations by 1,031, which is prime to 4,112, so
+  // no location is pushed twice while it is owed.
+  function [12:0] location;
+    input integer count;
+    integer index;
+    begin
+      index = (count * 1031) % 4112;
+      location = index >= 4096 ? {1'b1, 8'd0, index[3:0]} : index[12:0];
+    end
+  endfunction
+
   task push;
-    input [23:0] qpn;
     begin
       @(negedge clk);
       resp_push = 1'b1;
-      resp_qpn  = qpn;
-      pushed_qpn[push_count % 4096] = qpn;
+      resp_loc  = location(push_count);
+      owed[dense(resp_loc)] = 1'b1;
       push_count = push_count + 1;
       @(negedge clk);
       resp_push = 1'b0;
     end
   endtask
 
+  // Sampled at the falling edge, because the engine model counts a read
+  // with a blocking assignment and marks itself busy with a nonblocking one.
   task wait_idle;
     integer guard;
     begin
       guard = 0;
       while ((read_count < push_count || engine_busy || frames_seen < frames_expected ||
               frm_valid) && guard < 200000) begin
-        @(posedge clk);
+        @(negedge clk);
         guard = guard + 1;
       end
       repeat (20) @(posedge clk);
@@ -293,31 +312,31 @@ module tb_resp_builder;
 
   integer n;
   integer period;
-  reg [23:0] qpn_value;
 
   initial begin
+    for (n = 0; n < 4112; n = n + 1)
+      owed[n] = 1'b0;
     dump = $fopen("resp_frames.hex", "w");
     repeat (5) @(posedge clk);
-    rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    port_rst_n = 1'b1;
     repeat (5) @(posedge clk);
-    check(^{ackrd_valid, frm_valid, frm_last, frm_bytes, ev_sent, ev_overflow} !== 1'bx,
+    check(^{ackrd_valid, frm_valid, frm_last, frm_bytes, ev_sent} !== 1'bx,
           "no unknown control output after reset");
 
     // random traffic with stalls on both sides
     for (n = 0; n < 400; n = n + 1) begin
-      qpn_value = $random;
-      push(qpn_value);
+      push;
       repeat (($random & 32'h7FFFFFFF) % 40) @(negedge clk);
       if (n % 50 == 0) frm_ready = 1'b0;
       if (n % 50 == 10) frm_ready = 1'b1;
     end
     frm_ready = 1'b1;
     wait_idle;
-    check(order_errors == 0, "ACK reads in push order");
+    check(order_errors == 0, "ACK reads name owed locations");
     check(frame_errors == 0, "frames match the reference");
     check(frames_seen == frames_expected, "one frame per ACK, NAK or RNR result");
     check(sent_pulses == frames_seen, "ev_sent once per frame");
-    check(overflow_pulses == 0, "no overflow under light load");
     $display("random traffic: %0d pushes, %0d results, %0d frames", push_count, results_sent, frames_seen);
 
     // back-to-back rate with every result sending
@@ -327,10 +346,8 @@ module tb_resp_builder;
     engine_latency_max = 12;
     frames_expected = frames_seen;
     mark_frames = frames_seen;
-    for (n = 0; n < 100; n = n + 1) begin
-      qpn_value = $random;
-      push(qpn_value);
-    end
+    for (n = 0; n < 100; n = n + 1)
+      push;
     wait_idle;
     period = (last_frame_time - first_frame_time) / (frames_seen - mark_frames - 1);
     $display("back-to-back: %0d frames, %0d ns apart (84 byte times are 672 ns)",
@@ -339,7 +356,7 @@ module tb_resp_builder;
     check(period <= 672, "one response per 84 byte times");
     check(frame_errors == 0, "back-to-back frames match");
 
-    // overflow: 513 owed with the engine stalled, then 7 more dropped
+    // 520 owed with the engine stalled, one push every cycle
     ready_percent = 0;
     engine_latency_min = 2;
     engine_latency_max = 6;
@@ -347,49 +364,49 @@ module tb_resp_builder;
     for (n = 0; n < 520; n = n + 1) begin
       @(negedge clk);
       resp_push = 1'b1;
-      resp_qpn  = 24'h100000 + n;
-      if (n < 513) begin
-        pushed_qpn[push_count % 4096] = resp_qpn;
-        push_count = push_count + 1;
-      end
+      resp_loc  = location(push_count);
+      owed[dense(resp_loc)] = 1'b1;
+      push_count = push_count + 1;
     end
     @(negedge clk);
     resp_push = 1'b0;
-    check(overflow_pulses == 7, "seven overflow pulses past 513 entries");
     ready_percent = 100;
     wait_idle;
-    check(order_errors == 0, "entries after overflow in order");
-    check(frame_errors == 0, "frames after overflow match");
+    check(order_errors == 0, "reads after 520 owed name owed locations");
+    check(read_count == push_count, "all 520 owed locations read");
+    check(frame_errors == 0, "frames after 520 owed match");
 
-    // port reset with a read out: the late result is dropped
+    // port reset over the whole read: the result is kept and sent after it
     ready_percent = 100;
     engine_latency_min = 30;
     engine_latency_max = 30;
     send_percent = 101;
     n = frames_seen;
-    push(24'hABCDEF);
+    push;
     while (!engine_busy) @(posedge clk);
     @(negedge clk);
-    rst_n = 1'b0;
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-    while (engine_busy) @(posedge clk);
-    repeat (40) @(posedge clk);
-    check(frames_seen == n, "no frame from a result asked before reset");
-    check(!frm_valid && !ackrd_valid, "idle after reset");
-    expect_head = expect_tail;
-    frames_expected = frames_seen;
+    port_rst_n = 1'b0;
+    repeat (40) @(negedge clk);
+    check(!frm_valid, "no frame during a port reset");
+    port_rst_n = 1'b1;
+    wait_idle;
+    check(frames_seen == n + 1, "result asked before a port reset sent after it");
+    check(frame_errors == 0, "frame after a port reset matches");
+    check(!frm_valid && !ackrd_valid, "idle after port reset");
+    n = frames_seen;
 
-    // first cycle after reset: a push is taken
+    // first cycle after a core reset: a push is taken
     engine_latency_min = 3;
     engine_latency_max = 3;
     @(negedge clk);
-    rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    port_rst_n = 1'b0;
     @(negedge clk);
-    rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    port_rst_n = 1'b1;
     resp_push = 1'b1;
-    resp_qpn  = 24'h000777;
-    pushed_qpn[push_count % 4096] = resp_qpn;
+    resp_loc  = location(push_count);
+    owed[dense(resp_loc)] = 1'b1;
     push_count = push_count + 1;
     @(negedge clk);
     resp_push = 1'b0;

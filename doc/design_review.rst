@@ -242,15 +242,20 @@ which ``ecc_double_low`` no longer catches.
        512 QPs owe on one port (a response takes 86 byte times and a request
        84). A QP written over an invalidated one inherits its owed bits.
      - high
-     - A duplicate always pushes, so a lost push costs one host
-       retransmission timeout. A write or invalidate clears the location's
-       owed bits and a move carries them. A FIFO of one entry per QP was
-       rejected, because 4,112 QPNs a port would take about 48 block RAMs
-       against the 8 planned.
-     - Engine bench ``owed_rules`` passes (duplicate pushes, NAK kept, move
-       carries, write and invalidate clear), and so do the reference model
-       unit tests. The top-level port reset with responses owed and the 600-QP
-       case are not built.
+     - Each builder keeps an owed bitmap, one bit per location in one block
+       RAM, in place of the FIFO. Every owing verdict pushes its location,
+       and a push only sets a bit, so none is refused or dropped and 600 QPs
+       owing on a port take 600 bits. A port reset leaves the bitmap alone.
+       A write or invalidate clears the location's owed bits in the engine,
+       and a move carries them and pushes the destination. With responses at
+       86 byte times and requests at 84, every owed location is served
+       within one sweep of at most 4,112 responses, 2.83 ms a port at
+       1.453 M responses a second.
+     - The builder unit bench, adapted to the location ports, passes at
+       cd37e2f, including a port reset held over a whole ACK read. Engine
+       bench ``owed_rules`` passed at 71e6dd8 under the earlier push rule.
+       Tests of the bitmap itself, the top-level port reset with responses
+       owed and the 600-QP case are not built.
    * - 17
      - A port reset that also resets the parser loses the units of the
        frame in arrival. A 1,024-byte WRITE holds 17 units and one in hand,
@@ -446,13 +451,13 @@ which ``ecc_double_low`` no longer catches.
        From then on the first pushes of other QPs on that port are dropped,
        and each of their hosts waits a retransmission timeout for its ACK.
      - low
-     - None in this release, kept as a known limit. Only zero-length
-       requests (84 byte times) outpace responses (86), so the FIFO fills
-       after 14.8 ms of such a flood, and then about one push in 43 is
-       dropped and counted, whatever its QP. The hosts' retries repair the
-       lost pushes, and other ports are not affected. The specification
-       records the arithmetic.
-     - Not built yet.
+     - Fixed by the owed bitmap of row 16. The flooding QP holds one bit
+       however many duplicates arrive and gets one ACK a sweep. Every other
+       QP owing on that port is served within one sweep of at most 4,112
+       responses, 2.83 ms at 1.453 M responses a second, and no push is
+       dropped. Event 102 is no longer counted. The specification records
+       the arithmetic.
+     - Not built.
 
 Changes since the plan
 ----------------------

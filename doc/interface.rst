@@ -610,12 +610,14 @@ Where requests meet
    * - A PSN refused for no room and resent while its queue stays full
      - Every resend owes an RNR NAK. The packets behind it stay silent
        until the first accept.
-   * - Pushes of several QPs into one port's response FIFO
-     - The 512-entry FIFO takes pushes in arrival order. A push that finds
-       it full is dropped and counted (event 102) whatever its QP, and the
-       QP's next duplicate pushes again. A flood of zero-length duplicates
-       on one QP can keep the FIFO full, which is a known limit of this
-       release.
+   * - Pushes of several QPs into one port's owed bitmap
+     - Each push sets its location's bit, and a push to a bit already set
+       changes nothing. No push is refused or dropped, and nothing is
+       counted. The port answers the set locations in location order from
+       just after the one it answered last, so each waits at most one sweep,
+       whose length the specification derives. A push to a location in the
+       cycle its ACK read is accepted, or later, leaves it owed for the next
+       sweep.
    * - Eight parsers drawing units
      - Each gets a distinct unit, in an order that is free.
    * - Management write to the namespace, access, host or P_Key table
@@ -643,7 +645,9 @@ Where requests meet
      - The frame is cut off and its units are freed, and the unit in hand
        is kept. Counted as 12p+5.
    * - Port or transmit reset with responses owed
-     - Responses in the builder or transmit path are lost. The host's
+     - Owed locations not yet read stay owed, and a response already read
+       but not yet built is sent after a port reset. The frame being built
+       and the frames in the transmit FIFO are lost. The host's
        retransmission is a duplicate, which owes and pushes a fresh ACK.
    * - Statistics read while counting
      - A read returns one counter's 32-bit value at one core_clk cycle.

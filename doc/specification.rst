@@ -179,10 +179,12 @@ invalid request with PSN 0x101, the same frame that port 1 sends, so the
 host learns nothing that port 1 does not tell it anyway.
 
 The owed state belongs to the location, so it must follow the entry. A move
-carries the owed bits of the source to the destination, and a write or an
-invalidate clears them on every port. Without this a new QP written over a
-torn-down one would inherit a stale owed bit, and no response would ever be
-pushed for it (see the design review table).
+carries the owed bits of the source to the destination and pushes the
+destination to the builder of every port whose bits it carries. A write or
+an invalidate clears them on every port and pushes nothing. Without the
+clear, a new QP written over a torn-down one would inherit a stale owed
+kind, and a bit still set for that location in a builder would send its host
+a response to a request it never made (see the design review table).
 
 Context pipeline
 ----------------
@@ -419,39 +421,103 @@ Responses
 ---------
 
 A verdict that owes a response writes the kind into the owed state of its
-QP on its port. The latest kind replaces the earlier one, except that a
-duplicate never replaces an owed NAK or RNR NAK. The NAK must survive,
+location on its port. The latest kind replaces the earlier one, except that
+a duplicate never replaces an owed NAK or RNR NAK. The NAK must survive,
 because the NAK-sent flag stops a second one in the same episode.
 
-If nothing was owed before, the QPN is pushed into the response builder of
-that port, which keeps a FIFO of 512 QPNs in one block RAM. A duplicate
-pushes even when a response is already owed. A duplicate means the host is
-missing a response, and this repairs a push that was lost (FIFO overflow or
-a port reset).
+Every such verdict also pushes its location to the response builder of that
+port. The builder keeps an owed bitmap with one bit for each of the 4,112
+locations, and a push sets the location's bit. A bit that is already set
+stays set, so a QP that owes on a port holds one bit however many of its
+packets arrive. The builder takes a push in every cycle and never refuses or
+drops one.
 
-The builder takes the oldest QPN and issues an ACK read. The read clears the
-owed state and returns what the frame needs, with the PSN and MSN at the
-time of the read. An ACK carries the expected PSN minus one, so one ACK
-acknowledges everything accepted so far. A NAK and an RNR NAK carry the
-expected PSN. If nothing is owed (already sent) the builder sends nothing,
-and if the QP is gone it sends nothing either.
+The builder serves the set bits in location order, starting just after the
+location it served last. The 4,096 table locations come first, then the 16
+stash slots, and the order wraps from the last stash slot to location 0. For
+each location it issues an ACK read, which clears the engine's owed state
+and returns what the frame needs, with the PSN and MSN at the time of the
+read. An ACK carries the expected PSN minus one, so one ACK acknowledges
+everything accepted so far. A NAK and an RNR NAK carry the expected PSN. If
+nothing is owed (already sent) or the location holds no valid entry, the
+builder sends nothing.
 
-A response is 66 bytes with its FCS and takes 86 byte times. A request with
-any payload is a frame of at least 66 bytes and takes as long, so only
-zero-length requests (64-byte frames, 84 byte times) can arrive faster than
-responses leave. For new packets coalescing absorbs the difference, because
-a QP that already owes a response pushes nothing.
+The bit is cleared in the cycle its ACK read is accepted. A push to that
+location in the same cycle or later sets it again, and the location is
+served once more in the next sweep, where the read may find nothing owed. A
+push in an earlier cycle is covered by the read. The bitmap is emptied by a
+core_clk reset and by nothing else.
 
-Duplicates push every time, and this leaves a known limit in this release. A
-host that floods one QP with zero-length duplicates at line rate pushes
-1.488 M QPNs a second into a port that sends at most 1.453 M responses. The
-512-entry FIFO then grows by 34.6 k entries a second and is full after
-14.8 ms. From then on about one push in 43 (2.3 %) finds it full and is
-dropped and counted (event 102), whatever its QP. A host of another QP on
-that port whose push is lost waits its retransmission timeout and resends,
-and the resend, a duplicate, pushes again with the same odds. More than 512
-QPs owing at once on one port at minimum frames fill the FIFO the same way.
-Other ports are not affected, and no fix is made in this release.
+Owed bitmap
+~~~~~~~~~~~
+
+The bitmap of a port is one block RAM of 129 words of 32 bits. Word ``w``
+holds table locations ``32w`` to ``32w + 31``, and word 128 holds the 16
+stash slots in its low bits. A summary bit per word is set while the word
+holds a set bit. The summary bits sit in LUT RAM in nine rows of 16 words,
+and nine flip-flops say which rows have been written since the last core
+reset. A row not yet written reads as empty, and so does a word whose
+summary bit is clear, whatever the block RAM holds. A core reset therefore
+empties the bitmap in one cycle, and the RAMs are never swept.
+
+Every change to a word is a read-modify-write over three cycles: the word is
+read, merged with the bit to set and the bit to clear, and written back with
+its summary bit. A push (registered at the builder's input) always gets the
+slot. The clear of a served bit goes with a push to the same word or takes
+the next slot without a push, and the search reads in the slots left over.
+The block RAM gives old data when a write to the same word lands on its read
+edge, so the two writes still in flight are forwarded into the merge, and a
+push and a clear that meet on one word both land.
+
+To find the next location, the builder scans the summary one row a cycle:
+the cursor's row from the cursor's word on, then the rows after it, then the
+cursor's row again from its first word, and round again until a bit is
+found. It reads the first word found and serves its lowest set bit at or
+after the cursor. The cursor is the location just after the one served
+last. The scan starts only once the clear of that location is written, so a
+location set after the scan has passed it waits for the next sweep. We scan
+rows in turn, rather than searching all 129 summary bits at once, because
+the wide search took more LUTs than the rest of the builder, while a pass of
+the scan takes at most eleven cycles (117 ns) against the 688 ns that a
+response takes on the wire.
+
+The search and the clear use the RAM only in slots without a push. The
+engine issues one operation every second cycle and pushes a port at most
+once per operation, so at least every other slot is free. Pushes in every
+cycle would pause the service but lose nothing.
+
+Rates and worst wait
+~~~~~~~~~~~~~~~~~~~~
+
+A response is 66 bytes with its FCS and takes 86 byte times, so a port sends
+at most 1.453 M responses a second. A request with any payload is a frame of
+at least 66 bytes and takes as long, so only zero-length requests (64-byte
+frames, 84 byte times, 1.488 M a second) can arrive faster than responses
+leave. The bitmap cannot overflow under any traffic, because it has a bit for
+every location and a push only ever sets one. Requests beyond the response
+rate coalesce into bits already set, and each ACK then acknowledges more.
+
+The worst wait of an owed location is one sweep. Once its bit is set, each
+other location of the port is served at most once before it, so at most
+4,111 responses go first. At 86 byte times (688 ns) a response that is
+4,112 x 688 ns = 2.83 ms, per port. For example, a host that floods one QP
+with stale PSNs in minimum frames holds a single bit, gets one ACK a sweep,
+and every other QP owing on that port is served in its turn. A host whose
+local ACK timeout is shorter than 2.83 ms can time out under this worst
+load, and its retry, a duplicate, only sets the bit again.
+
+Every ACK read clears a bit that a push set, so a port never reads more
+often than its requests arrive, and the engine's figure of 23.81 M
+operations a second holds. The builder keeps up with the wire. The ACK read
+for the next response goes out as soon as the previous result has moved
+into the frame, and the unit testbench (commit cd37e2f) sends frames 287 ns
+apart with a 12-cycle engine.
+
+A port reset clears only the frame path. The frame being built is lost, and
+so are the frames in the port's transmit FIFO, whose write side is reset
+with it. The bitmap, an ACK read in flight and a pending result are kept,
+and the pending frame is built once the reset ends. A host whose response
+was lost retries, and its duplicate sets the bit again.
 
 AETH
 ~~~~
@@ -993,9 +1059,10 @@ Errors
    * - no room in the queue or the pool
      - RNR NAK every time, units freed
      - 12p+9 (and 105 for an empty pool)
-   * - response FIFO full
-     - push dropped, repaired by the host's retry
-     - 102
+   * - more responses owed on a port than it can send
+     - coalesced per location, each served within one sweep (2.83 ms),
+       no push dropped
+     - none (102 is reserved)
    * - context ECC, single bit
      - corrected and written back, packet goes on
      - 98

@@ -52,6 +52,8 @@ module resp_builder #(
   localparam [2:0] KIND_RNR     = 3'd4;
 
   // owed locations
+  reg         ack_waiting;
+  reg         pend_valid;
   wire        head_valid;
   wire [12:0] head_loc;
   wire        ackrd_fire;
@@ -63,6 +65,7 @@ module resp_builder #(
     .push_loc   (resp_loc),
     .head_valid (head_valid),
     .head_loc   (head_loc),
+    .hold       (ack_waiting || pend_valid),
     .take       (ackrd_fire)
   );
 
@@ -82,9 +85,6 @@ module resp_builder #(
   wire port_live = port_alive[1];
 
   // ACK read
-  reg ack_waiting;
-  reg pend_valid;
-
   assign ackrd_valid = head_valid && !ack_waiting && !pend_valid;
   assign ackrd_loc   = head_loc;
   assign ackrd_fire  = ackrd_valid && ackrd_ready;

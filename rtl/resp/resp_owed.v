@@ -13,6 +13,7 @@ module resp_owed (
 
   output            head_valid,
   output     [12:0] head_loc,
+  input             hold,
   input             take
 );
 
@@ -158,6 +159,10 @@ module resp_owed (
     last_merged <= merged;
   end
 
+  // A bit that was clear and is now set makes the chosen location stale
+  // until the builder offers it.
+  wire new_bit = d2_write && d2_set && !merge_base[d2_set_bit];
+
   // summary
   // One bit per word says that it holds a set bit, in rows of 16 words (row
   // 8 has only the stash word). The rows sit in LUT RAM, and a row counts as
@@ -211,6 +216,7 @@ module resp_owed (
   reg [1:0]  state;
   reg [3:0]  scan_group;
   reg        scan_wrapped;
+  reg        fresh;
   reg [31:0] pick_bits;
   reg [7:0]  pick_word;
 
@@ -230,8 +236,11 @@ module resp_owed (
   wire [15:0] group_ahead  = at_cursor && !scan_wrapped ? group_bits & (16'hFFFF << cursor_word[3:0])
                                                         : group_bits;
 
-  // The summary is only exact once the last clear has been written.
-  wire scan_ready = state == FIND && !clear_pending && !d1_clear && !d2_clear;
+  // The summary is only exact once the last clear has been written. A new
+  // bit sends the scan back to the cursor, so the location offered is the
+  // first in order of all bits set before the offer.
+  wire restart    = state == FIND && fresh;
+  wire scan_ready = state == FIND && !fresh && !clear_pending && !d1_clear && !d2_clear;
 
   reg [15:0] seen_bits;
   reg [3:0]  seen_group;
@@ -243,10 +252,13 @@ module resp_owed (
   end
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       seen_valid <= 1'b0;
-    else
+      fresh      <= 1'b0;
+    end else begin
       seen_valid <= scan_ready;
+      fresh      <= new_bit || (fresh && !restart);
+    end
 
   wire scan_hit = scan_ready && seen_valid && seen_bits != 16'd0;
 
@@ -278,7 +290,10 @@ module resp_owed (
     end else
       case (state)
         FIND:
-          if (scan_hit)
+          if (restart) begin
+            scan_group   <= cursor_group;
+            scan_wrapped <= 1'b0;
+          end else if (scan_hit)
             state <= READ;
           else if (scan_ready) begin
             if (at_cursor && scan_wrapped)
@@ -299,7 +314,9 @@ module resp_owed (
             scan_group   <= word_past_pick[7:4];
             scan_wrapped <= 1'b0;
             state        <= FIND;
-          end else begin
+          end else if (fresh)
+            state <= FIND;
+          else begin
             head_word <= pick_word;
             head_bit  <= first_of_32(pick_bits);
             state     <= HEAD;
@@ -311,7 +328,8 @@ module resp_owed (
             scan_group   <= word_past_head[7:4];
             scan_wrapped <= 1'b0;
             state        <= FIND;
-          end
+          end else if (hold && fresh)
+            state <= FIND;
       endcase
 
 endmodule

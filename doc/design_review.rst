@@ -252,7 +252,7 @@ which ``ecc_double_low`` no longer catches.
        within one sweep of at most 4,112 responses, 2.83 ms a port at
        1.453 M responses a second.
      - The builder unit bench, adapted to the location ports, passes at
-       cd37e2f, including a port reset held over a whole ACK read. Engine
+       2e187e5, including a port reset held over a whole ACK read. Engine
        bench ``owed_rules`` passed at 71e6dd8 under the earlier push rule.
        Tests of the bitmap itself, the top-level port reset with responses
        owed and the 600-QP case are not built.

@@ -472,14 +472,24 @@ push and a clear that meet on one word both land.
 To find the next location, the builder scans the summary one row a cycle:
 the cursor's row from the cursor's word on, then the rows after it, then the
 cursor's row again from its first word, and round again until a bit is
-found. It reads the first word found and serves its lowest set bit at or
+found. It reads the first word found and offers its lowest set bit at or
 after the cursor. The cursor is the location just after the one served
-last. The scan starts only once the clear of that location is written, so a
-location set after the scan has passed it waits for the next sweep. We scan
-rows in turn, rather than searching all 129 summary bits at once, because
-the wide search took more LUTs than the rest of the builder, while a pass of
-the scan takes at most eleven cycles (117 ns) against the 688 ns that a
-response takes on the wire.
+last, and the scan starts once the clear of that location is written.
+
+A bit that becomes set before the location is offered sends the scan back to
+the cursor, so the location offered is the first in order of all locations
+pushed five or more cycles before ``ackrd_valid`` rises. Once offered, the
+location is held until the engine accepts the read, as the valid and ready
+rule demands, and a location pushed later that lies before it waits for the
+next sweep. For example, with location 100 found and the builder waiting
+for its previous result, a push of location 50 four cycles before the read
+goes out leaves 100 offered, and one five cycles before it gets 50 offered
+first.
+
+We scan rows in turn, rather than searching all 129 summary bits at once,
+because the wide search took about as many LUTs as the rest of the builder,
+while a pass of the scan takes at most eleven cycles (117 ns) against the
+688 ns that a response takes on the wire.
 
 The search and the clear use the RAM only in slots without a push. The
 engine issues one operation every second cycle and pushes a port at most
@@ -510,7 +520,7 @@ Every ACK read clears a bit that a push set, so a port never reads more
 often than its requests arrive, and the engine's figure of 23.81 M
 operations a second holds. The builder keeps up with the wire. The ACK read
 for the next response goes out as soon as the previous result has moved
-into the frame, and the unit testbench (commit cd37e2f) sends frames 287 ns
+into the frame, and the unit testbench (commit 2e187e5) sends frames 287 ns
 apart with a 12-cycle engine.
 
 A port reset clears only the frame path. The frame being built is lost, and

@@ -509,8 +509,8 @@ rate coalesce into bits already set, and each ACK then acknowledges more.
 
 The worst wait of an owed location is one sweep. Once its bit is set, each
 other location of the port is served at most once before it, so at most
-4,111 responses go first. At 86 byte times (688 ns) a response that is
-4,112 x 688 ns = 2.83 ms, per port. For example, a host that floods one QP
+4,111 responses go first. A response takes 86 byte times (688 ns), so the
+wait is at most 4,112 x 688 ns = 2.83 ms on each port. For example, a host that floods one QP
 with stale PSNs in minimum frames holds a single bit, gets one ACK a sweep,
 and every other QP owing on that port is served in its turn. A host whose
 local ACK timeout is shorter than 2.83 ms can time out under this worst

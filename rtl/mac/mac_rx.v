@@ -34,14 +34,15 @@ module mac_rx (
 
   always @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
-      rx_byte <= 8'h00;
-      rx_dv   <= 1'b0;
-      rx_er   <= 1'b0;
+      rx_dv <= 1'b0;
+      rx_er <= 1'b0;
     end else begin
-      rx_byte <= {rxd_fall, rxd_rise};
-      rx_dv   <= ctl_rise;
-      rx_er   <= ctl_rise ^ ctl_fall;
+      rx_dv <= ctl_rise;
+      rx_er <= ctl_rise ^ ctl_fall;
     end
+
+  always @(posedge rx_clk)
+    rx_byte <= {rxd_fall, rxd_rise};
 
   // frame state
   reg [2:0]  state;
@@ -108,17 +109,13 @@ module mac_rx (
   always @(posedge rx_clk or negedge rx_rst_n)
     if (!rx_rst_n) begin
       state          <= ST_WAIT_IDLE;
-      crc            <= 32'hFFFFFFFF;
       length         <= 11'd0;
       byte_slot      <= 2'd0;
-      pack           <= 24'h0;
       error_seen     <= 1'b0;
       frame_cut      <= 1'b0;
       storing        <= 1'b1;
       status_pending <= 1'b0;
-      status_word    <= 36'h0;
       out_valid      <= 1'b0;
-      fifo_wr_data   <= 36'h0;
     end else if (ready_lost) begin
       // far side in reset: forget everything, resume at the next frame
       state          <= ST_WAIT_IDLE;
@@ -147,7 +144,6 @@ module mac_rx (
       endcase
 
       if (state != ST_FRAME) begin
-        crc        <= 32'hFFFFFFFF;
         length     <= 11'd0;
         byte_slot  <= 2'd0;
         error_seen <= 1'b0;
@@ -157,18 +153,11 @@ module mac_rx (
 
       // frame bytes
       if (frame_byte) begin
-        crc        <= crc_next;
         length     <= length == 11'h7FF ? length : length + 1'b1;
         if (length == STORE_LIMIT - 1'b1)
           storing <= 1'b0;
         byte_slot  <= byte_slot + 1'b1;
         error_seen <= error_seen | rx_er;
-        case (byte_slot)
-          2'd0: pack[23:16] <= rx_byte;
-          2'd1: pack[15:8]  <= rx_byte;
-          2'd2: pack[7:0]   <= rx_byte;
-          default: ;
-        endcase
       end
       if (data_lost)
         frame_cut <= 1'b1;
@@ -176,14 +165,36 @@ module mac_rx (
       if (out_valid && !fifo_wr_full)
         out_valid <= 1'b0;
       if (data_write) begin
-        out_valid    <= 1'b1;
-        fifo_wr_data <= word_done ? {1'b0, 2'd3, 1'b0, full_word}
-                                  : {1'b0, tail_count, 1'b0, tail_word};
+        out_valid <= 1'b1;
       end else if (status_write) begin
         out_valid      <= 1'b1;
-        fifo_wr_data   <= status_word;
         status_pending <= 1'b0;
       end
+      if (frame_end && !(status_pending && !status_write))
+        status_pending <= 1'b1;
+    end
+
+  // Frame data, CRC and the status word carry no reset. Each is preset or
+  // written before the flag that guards it is set.
+  always @(posedge rx_clk)
+    if (!ready_lost) begin
+      if (state != ST_FRAME)
+        crc <= 32'hFFFFFFFF;
+      if (frame_byte) begin
+        crc <= crc_next;
+        case (byte_slot)
+          2'd0: pack[23:16] <= rx_byte;
+          2'd1: pack[15:8]  <= rx_byte;
+          2'd2: pack[7:0]   <= rx_byte;
+          default: ;
+        endcase
+      end
+
+      if (data_write)
+        fifo_wr_data <= word_done ? {1'b0, 2'd3, 1'b0, full_word}
+                                  : {1'b0, tail_count, 1'b0, tail_word};
+      else if (status_write)
+        fifo_wr_data <= status_word;
 
       // A frame that ends while the previous status still waits stored
       // nothing, so it only bumps the lost count of that status.
@@ -191,10 +202,8 @@ module mac_rx (
         if (status_pending && !status_write) begin
           if (status_word[31:24] != 8'hFF)
             status_word[31:24] <= status_word[31:24] + 1'b1;
-        end else begin
-          status_pending <= 1'b1;
-          status_word    <= {1'b1, 3'b000, 8'h00, 6'h0, cut_now, fcs_ok, 5'h0, length};
-        end
+        end else
+          status_word <= {1'b1, 3'b000, 8'h00, 6'h0, cut_now, fcs_ok, 5'h0, length};
       end
     end
 

@@ -71,17 +71,18 @@ module mac_tx (
   assign fifo_rd_en = fifo_ready && !fifo_empty && (!word_valid || word_used);
 
   always @(posedge tx_clk or negedge tx_rst_n)
-    if (!tx_rst_n) begin
-      word       <= 35'h0;
+    if (!tx_rst_n)
       word_valid <= 1'b0;
-    end else if (!fifo_ready) begin
+    else if (!fifo_ready)
       word_valid <= 1'b0;
-    end else if (fifo_rd_en) begin
-      word       <= {fifo_data[35:33], fifo_data[31:0]};
+    else if (fifo_rd_en)
       word_valid <= 1'b1;
-    end else if (word_used) begin
+    else if (word_used)
       word_valid <= 1'b0;
-    end
+
+  always @(posedge tx_clk)
+    if (fifo_rd_en)
+      word <= {fifo_data[35:33], fifo_data[31:0]};
 
   // byte sequencer
   always @(posedge tx_clk or negedge tx_rst_n)

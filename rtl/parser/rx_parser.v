@@ -111,21 +111,26 @@ module rx_parser (
 
   assign fifo_rd_en = advance && !fifo_dropped && !fifo_empty;
 
+  always @(posedge clk)
+    if (advance) begin
+      if (fifo_dropped)
+        a_data <= {1'b1, 8'h00, 6'h0, 1'b1, 1'b0, 16'h0};
+      else if (!fifo_empty)
+        a_data <= {fifo_data[35], fifo_data[31:0]};
+    end
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       a_valid      <= 1'b0;
-      a_data       <= 33'h0;
       a_in_frame   <= 1'b0;
       fifo_dropped <= 1'b0;
     end else begin
       if (advance) begin
         if (fifo_dropped) begin
           a_valid      <= 1'b1;
-          a_data       <= {1'b1, 8'h00, 6'h0, 1'b1, 1'b0, 16'h0};
           fifo_dropped <= 1'b0;
         end else if (!fifo_empty) begin
           a_valid    <= 1'b1;
-          a_data     <= {fifo_data[35], fifo_data[31:0]};
           a_in_frame <= !fifo_data[35];
         end else begin
           a_valid <= 1'b0;
@@ -195,38 +200,15 @@ module rx_parser (
       mac_low_ok         <= 1'b0;
       vlan               <= 1'b0;
       ip_active          <= 1'b0;
-      carry              <= 16'h0;
       ip_index           <= 11'd0;
-      crc_last_index     <= 14'd0;
-      crc_tail_bytes     <= 2'd0;
-      payload_end_base   <= 16'h0;
-      last_payload_index <= 14'd0;
       b_word_valid       <= 1'b0;
       b_end              <= 1'b0;
-      b_word             <= 32'h0;
-      b_crc_word         <= 32'h0;
-      b_j                <= 11'd0;
-      b_in_crc           <= 1'b0;
-      b_crc_last         <= 1'b0;
-      b_in_payload       <= 1'b0;
-      b_is_last_payload  <= 1'b0;
-      b_past_bth         <= 1'b0;
-      b_mac_ok           <= 1'b0;
-      b_vlan             <= 1'b0;
-      b_lost             <= 8'h0;
-      b_cut              <= 1'b0;
-      b_fcs_ok           <= 1'b0;
-      b_length           <= 11'h0;
     end else if (advance) begin
       b_word_valid <= 1'b0;
       b_end        <= 1'b0;
 
       if (a_valid && a_is_status) begin
         b_end       <= 1'b1;
-        b_lost      <= a_data[31:24];
-        b_cut       <= a_data[17];
-        b_fcs_ok    <= a_data[16];
-        b_length    <= a_data[10:0];
         raw_index   <= 3'd0;
         mac_high_ok <= 1'b0;
         mac_low_ok  <= 1'b0;
@@ -250,11 +232,27 @@ module rx_parser (
         end
         if (raw_index == 3'd4 && vlan && !ip_active && ether_type == 16'h0800)
           ip_active <= 1'b1;
-        carry <= a_word[15:0];
 
-        // realigned IPv4 words
         if (ip_active) begin
-          b_word_valid      <= 1'b1;
+          b_word_valid <= 1'b1;
+          if (ip_index != 11'h7FF)
+            ip_index <= ip_index + 1'b1;
+        end
+      end
+    end
+
+  // realigned IPv4 words and the frame's status, valid with b_word_valid
+  // and b_end
+  always @(posedge clk)
+    if (advance && a_valid) begin
+      if (a_is_status) begin
+        b_lost   <= a_data[31:24];
+        b_cut    <= a_data[17];
+        b_fcs_ok <= a_data[16];
+        b_length <= a_data[10:0];
+      end else begin
+        carry <= a_word[15:0];
+        if (ip_active) begin
           b_word            <= aligned;
           b_crc_word        <= (aligned | crc_mask) & crc_keep;
           b_j               <= ip_index;
@@ -265,8 +263,6 @@ module rx_parser (
           b_in_payload      <= index_wide <= last_payload_index;
           b_is_last_payload <= ip_index != 11'd0 && index_wide == last_payload_index;
           b_past_bth        <= ip_index >= FIRST_PAYLOAD_J;
-          if (ip_index != 11'h7FF)
-            ip_index <= ip_index + 1'b1;
 
           // The datagram may end at any byte, and the payload ends before
           // the pad bytes and the iCRC. The pad count comes with the BTH,
@@ -364,16 +360,17 @@ module rx_parser (
   );
   crc32_update #(.DATA_W(32)) icrc_step (.crc_in(icrc), .data(32'h0), .crc_out(icrc_shift));
 
+  always @(posedge clk) begin
+    crc_term_high <= data_term_high;
+    crc_term_low  <= data_term_low;
+  end
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      crc_term_high  <= 32'h0;
-      crc_term_low   <= 32'h0;
       crc_term_valid <= 1'b0;
       crc_term_last  <= 1'b0;
       crc_final      <= 1'b0;
     end else begin
-      crc_term_high  <= data_term_high;
-      crc_term_low   <= data_term_low;
       crc_term_valid <= c_word && b_in_crc;
       crc_term_last  <= c_word && b_crc_last;
       crc_final      <= crc_term_last;
@@ -520,18 +517,7 @@ module rx_parser (
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      ip_length           <= 16'h0;
-      payload_plain       <= 12'h0;
-      payload_reth        <= 12'h0;
-      length_ge_60        <= 1'b0;
-      plain_over          <= 1'b0;
-      plain_tiny          <= 1'b0;
-      reth_bad            <= 1'b0;
-      reth_tiny           <= 1'b0;
-      udp_length_expected <= 16'h0;
       frame_length_needed <= 17'h0;
-      checksum_sum        <= 20'h0;
-      checksum_fold       <= 17'h0;
       ecn_ce              <= 1'b0;
       not_ours            <= 1'b0;
       malformed           <= 1'b0;
@@ -543,7 +529,6 @@ module rx_parser (
       ack_req             <= 1'b0;
       nsid                <= 32'h0;
       payload_length      <= 11'h0;
-      last_bytes          <= 3'd4;
       store_enable        <= 1'b0;
       reth_op             <= 1'b0;
       capsule_op          <= 1'b0;
@@ -551,58 +536,27 @@ module rx_parser (
       icrc                <= ICRC_START;
       icrc_ok             <= 1'b0;
       end_pending         <= 1'b0;
-      end_cut             <= 1'b0;
-      end_fcs_ok          <= 1'b0;
-      end_length          <= 11'h0;
       queue_write         <= 2'd0;
       queue_read          <= 2'd0;
       queue_count         <= 3'd0;
       head_valid          <= 1'b0;
-      head                <= 41'h0;
       hand_valid          <= 1'b0;
-      hand_unit           <= 10'h0;
       hand_wait           <= 4'h0;
       unit_open           <= 1'b0;
-      unit_now            <= 10'h0;
       unit_word           <= 2'd0;
       slot                <= 2'd0;
       unit_bytes          <= 7'h0;
-      unit_kind           <= 3'd0;
-      unit_first          <= 1'b0;
       pending_valid       <= 1'b0;
-      pending_unit        <= 10'h0;
-      pending_length      <= 7'h0;
-      pending_kind        <= 3'd0;
-      pending_first       <= 1'b0;
       first_unit          <= 10'h0;
       last_unit           <= 10'h0;
       unit_count          <= 5'd0;
       no_unit             <= 1'b0;
       running             <= 1'b0;
-      meta_head           <= 57'h0;
-      meta_tail           <= 57'h0;
       meta_count          <= 2'd0;
       wr_valid            <= 1'b0;
-      wr_unit             <= 10'h0;
-      wr_word             <= 2'd0;
-      wr_data             <= 128'h0;
       end_state           <= END_NONE;
       lost_frames         <= 9'd0;
       desc_valid          <= 1'b0;
-      desc_status         <= 3'd0;
-      desc_qpn            <= 24'h0;
-      desc_psn            <= 24'h0;
-      desc_opcode         <= 8'h0;
-      desc_pkey           <= 16'h0;
-      desc_ack_req        <= 1'b0;
-      desc_ecn_ce         <= 1'b0;
-      desc_has_nsid       <= 1'b0;
-      desc_nsid           <= 32'h0;
-      desc_length         <= 11'h0;
-      desc_no_unit        <= 1'b0;
-      desc_unit_first     <= 10'h0;
-      desc_unit_last      <= 10'h0;
-      desc_unit_count     <= 5'd0;
       port_event          <= 6'h0;
     end else begin
       running    <= 1'b1;
@@ -616,45 +570,26 @@ module rx_parser (
 
         case (j)
           11'd0: begin
-            ip_length    <= w[15:0];
-            ecn_ce       <= w[17:16] == 2'b11;
-            checksum_sum <= {4'h0, w[31:16]} + {4'h0, w[15:0]};
+            ecn_ce <= w[17:16] == 2'b11;
             if (w[31:24] != 8'h45)
               not_ours <= 1'b1;
             if (w[15:0] > 16'd1500 || w[15:0] < 16'd44)
               malformed <= 1'b1;
           end
           11'd1: begin
-            payload_plain       <= ip_length[11:0] - 12'd44;
-            payload_reth        <= ip_length[11:0] - 12'd60;
-            length_ge_60        <= ip_length >= 16'd60;
-            udp_length_expected <= ip_length - 16'd20;
             frame_length_needed <= {1'b0, ip_length} + (b_vlan ? 17'd22 : 17'd18);
-            checksum_sum        <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
             if (w[13] || w[12:0] != 13'h0)
               not_ours <= 1'b1;
           end
-          11'd2: begin
-            plain_over   <= payload_plain > 12'd1024;
-            plain_tiny   <= payload_plain[11:2] == 10'h0;
-            reth_bad     <= !length_ge_60 || payload_reth > 12'd1024;
-            reth_tiny    <= payload_reth[11:2] == 10'h0;
-            checksum_sum <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
+          11'd2:
             if (w[23:16] != 8'd17)
               not_ours <= 1'b1;
-          end
-          11'd3:
-            checksum_sum <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
-          11'd4: begin
-            checksum_sum <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
+          11'd4:
             if (w != port_ip)
               not_ours <= 1'b1;
-          end
-          11'd5: begin
-            checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
+          11'd5:
             if (w[15:0] != 16'd4791)
               not_ours <= 1'b1;
-          end
           11'd6:
             if (checksum_total != 16'hFFFF || w[31:16] != udp_length_expected)
               malformed <= 1'b1;
@@ -666,7 +601,6 @@ module rx_parser (
             capsule_op     <= op_capsule;
             message_end_op <= op_capsule || op_now == OP_WRITE_LAST || op_now == OP_WRITE_ONLY;
             payload_length <= stored_now;
-            last_bytes     <= {1'b0, last_low} + 3'd1;
             store_enable   <= op_store && !bth_fail && !payload_fail && !not_ours && !malformed;
             if (bth_fail)
               not_ours <= 1'b1;
@@ -693,9 +627,6 @@ module rx_parser (
 
       if (c_end) begin
         end_pending <= 1'b1;
-        end_cut     <= b_cut;
-        end_fcs_ok  <= b_fcs_ok;
-        end_length  <= b_length;
         lost_frames <= lost_frames + {1'b0, b_lost};
       end
 
@@ -704,7 +635,6 @@ module rx_parser (
         queue_write <= queue_write + 1'b1;
       if (queue_pop) begin
         queue_read <= queue_read + 1'b1;
-        head       <= queue[queue_read];
         head_valid <= 1'b1;
       end else if (take_entry) begin
         head_valid <= 1'b0;
@@ -716,18 +646,14 @@ module rx_parser (
       // output handshakes
       if (wr_valid && wr_ready)
         wr_valid <= 1'b0;
-      if (meta_pop) begin
-        meta_head  <= meta_tail;
+      if (meta_pop)
         meta_count <= meta_count - 1'b1;
-      end
       if (desc_valid && desc_ready)
         desc_valid <= 1'b0;
 
       // unit in hand
-      if (alloc_req && alloc_ack) begin
+      if (alloc_req && alloc_ack)
         hand_valid <= 1'b1;
-        hand_unit  <= alloc_unit;
-      end
       if (writer_free && hand_stall)
         hand_wait <= hand_wait + 1'b1;
 
@@ -741,28 +667,15 @@ module rx_parser (
           hand_valid <= 1'b0;
           hand_wait  <= 4'h0;
           unit_open  <= 1'b1;
-          unit_now   <= hand_unit;
-          unit_kind  <= head_kind;
-          unit_first <= unit_count == 5'd0;
           unit_count <= unit_count + 1'b1;
           last_unit  <= hand_unit;
           if (unit_count == 5'd0)
             first_unit <= hand_unit;
         end
 
-        // Words gather in wr_data itself, which is free whenever the writer
-        // takes a word. The first word of a group clears the rest.
         unit_bytes <= bytes_after;
-        case (word_slot)
-          2'd0: wr_data <= {word_masked, 96'h0};
-          2'd1: wr_data[95:64] <= word_masked;
-          2'd2: wr_data[63:32] <= word_masked;
-          default: wr_data[31:0] <= word_masked;
-        endcase
         if (flush) begin
           wr_valid  <= 1'b1;
-          wr_unit   <= target_unit;
-          wr_word   <= word_index;
           slot      <= 2'd0;
           unit_word <= word_index + 1'b1;
         end else begin
@@ -775,29 +688,15 @@ module rx_parser (
         // unit of the packet closes at once with next pointing to itself.
         if (take_hand && pending_valid) begin
           pending_valid <= 1'b0;
-          meta_head  <= {pending_unit, hand_unit, pending_length, pending_kind,
-                         pending_first, 1'b0, 1'b0, qpn};
-          meta_count <= 2'd1;
-          if (head_last) begin
-            meta_tail  <= {target_unit, target_unit, bytes_after, target_kind,
-                           target_first, 1'b1, message_end_op, qpn};
-            meta_count <= 2'd2;
-          end
+          meta_count    <= head_last ? 2'd2 : 2'd1;
         end else if (head_last) begin
-          meta_head  <= {target_unit, target_unit, bytes_after, target_kind,
-                         target_first, 1'b1, message_end_op, qpn};
           meta_count <= 2'd1;
         end
 
         if (close_unit) begin
           unit_open <= 1'b0;
-          if (!head_last) begin
-            pending_valid  <= 1'b1;
-            pending_unit   <= target_unit;
-            pending_length <= bytes_after;
-            pending_kind   <= target_kind;
-            pending_first  <= target_first;
-          end
+          if (!head_last)
+            pending_valid <= 1'b1;
         end
       end
 
@@ -809,18 +708,12 @@ module rx_parser (
         end_state <= END_ISSUE;
         if (unit_open) begin
           unit_open  <= 1'b0;
-          meta_head  <= {unit_now, unit_now, unit_bytes, unit_kind, unit_first, 1'b1, 1'b0, qpn};
           meta_count <= 2'd1;
-          if (slot != 2'd0) begin
+          if (slot != 2'd0)
             wr_valid <= 1'b1;
-            wr_unit  <= unit_now;
-            wr_word  <= unit_word;
-          end
         end else if (pending_valid) begin
           pending_valid <= 1'b0;
-          meta_head  <= {pending_unit, pending_unit, pending_length, pending_kind,
-                         pending_first, 1'b1, 1'b0, qpn};
-          meta_count <= 2'd1;
+          meta_count    <= 2'd1;
         end
       end
 
@@ -831,23 +724,8 @@ module rx_parser (
         // events: received, then the first failing check
         port_event <= {verdict_event, 1'b1};
 
-        if (for_us) begin
-          desc_valid      <= 1'b1;
-          desc_status     <= verdict_status;
-          desc_qpn        <= qpn;
-          desc_psn        <= psn;
-          desc_opcode     <= opcode;
-          desc_pkey       <= pkey;
-          desc_ack_req    <= ack_req;
-          desc_ecn_ce     <= ecn_ce;
-          desc_has_nsid   <= verdict_has_nsid;
-          desc_nsid       <= nsid;
-          desc_length     <= payload_length;
-          desc_no_unit    <= no_unit;
-          desc_unit_first <= first_unit;
-          desc_unit_last  <= last_unit;
-          desc_unit_count <= unit_count;
-        end
+        if (for_us)
+          desc_valid <= 1'b1;
 
         // per-frame state back to idle
         not_ours            <= 1'b0;
@@ -883,5 +761,121 @@ module rx_parser (
         port_event[5] <= 1'b1;
       end
     end
+
+  // Header fields, unit contents, metadata and descriptor fields carry no
+  // reset. Each is written before the flag or count that guards it is set,
+  // and the conditions match the control block above.
+  always @(posedge clk) begin
+    if (c_word)
+      case (j)
+        11'd0: begin
+          ip_length    <= w[15:0];
+          checksum_sum <= {4'h0, w[31:16]} + {4'h0, w[15:0]};
+        end
+        11'd1: begin
+          payload_plain       <= ip_length[11:0] - 12'd44;
+          payload_reth        <= ip_length[11:0] - 12'd60;
+          length_ge_60        <= ip_length >= 16'd60;
+          udp_length_expected <= ip_length - 16'd20;
+          checksum_sum        <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
+        end
+        11'd2: begin
+          plain_over   <= payload_plain > 12'd1024;
+          plain_tiny   <= payload_plain[11:2] == 10'h0;
+          reth_bad     <= !length_ge_60 || payload_reth > 12'd1024;
+          reth_tiny    <= payload_reth[11:2] == 10'h0;
+          checksum_sum <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
+        end
+        11'd3, 11'd4:
+          checksum_sum <= checksum_sum + {4'h0, w[31:16]} + {4'h0, w[15:0]};
+        11'd5:
+          checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'h0, checksum_sum[19:16]};
+        11'd7:
+          last_bytes <= {1'b0, last_low} + 3'd1;
+        default: ;
+      endcase
+
+    if (c_end) begin
+      end_cut    <= b_cut;
+      end_fcs_ok <= b_fcs_ok;
+      end_length <= b_length;
+    end
+
+    if (queue_pop)
+      head <= queue[queue_read];
+
+    if (alloc_req && alloc_ack)
+      hand_unit <= alloc_unit;
+
+    if (meta_pop)
+      meta_head <= meta_tail;
+
+    if (take_word && store_word && (unit_open || hand_valid)) begin
+      if (take_hand) begin
+        unit_now   <= hand_unit;
+        unit_kind  <= head_kind;
+        unit_first <= unit_count == 5'd0;
+      end
+
+      // Words gather in wr_data itself, which is free whenever the writer
+      // takes a word. The first word of a group clears the rest.
+      case (word_slot)
+        2'd0: wr_data <= {word_masked, 96'h0};
+        2'd1: wr_data[95:64] <= word_masked;
+        2'd2: wr_data[63:32] <= word_masked;
+        default: wr_data[31:0] <= word_masked;
+      endcase
+      if (flush) begin
+        wr_unit <= target_unit;
+        wr_word <= word_index;
+      end
+
+      if (take_hand && pending_valid) begin
+        meta_head <= {pending_unit, hand_unit, pending_length, pending_kind,
+                      pending_first, 1'b0, 1'b0, qpn};
+        if (head_last)
+          meta_tail <= {target_unit, target_unit, bytes_after, target_kind,
+                        target_first, 1'b1, message_end_op, qpn};
+      end else if (head_last) begin
+        meta_head <= {target_unit, target_unit, bytes_after, target_kind,
+                      target_first, 1'b1, message_end_op, qpn};
+      end
+
+      if (close_unit && !head_last) begin
+        pending_unit   <= target_unit;
+        pending_length <= bytes_after;
+        pending_kind   <= target_kind;
+        pending_first  <= target_first;
+      end
+    end
+
+    if (end_state == END_CLOSE && !wr_valid && meta_count == 2'd0) begin
+      if (unit_open) begin
+        meta_head <= {unit_now, unit_now, unit_bytes, unit_kind, unit_first, 1'b1, 1'b0, qpn};
+        wr_unit   <= unit_now;
+        wr_word   <= unit_word;
+      end else if (pending_valid) begin
+        meta_head <= {pending_unit, pending_unit, pending_length, pending_kind,
+                      pending_first, 1'b1, 1'b0, qpn};
+      end
+    end
+
+    if (issue && for_us) begin
+      desc_status     <= verdict_status;
+      desc_qpn        <= qpn;
+      desc_psn        <= psn;
+      desc_opcode     <= opcode;
+      desc_pkey       <= pkey;
+      desc_ack_req    <= ack_req;
+      desc_ecn_ce     <= ecn_ce;
+      desc_has_nsid   <= verdict_has_nsid;
+      desc_nsid       <= nsid;
+      desc_length     <= payload_length;
+      desc_no_unit    <= no_unit;
+      desc_unit_first <= first_unit;
+      desc_unit_last  <= last_unit;
+      desc_unit_count <= unit_count;
+    end
+  end
 
 endmodule

@@ -68,6 +68,7 @@ Address            Name                    Access  Reset        Contents
 0x0021             ECC_FLAG                RW1C    0x00000000   context entry with an ECC error
 0x0022             MDIO_COMMAND            RW      0x00000000   a write starts an MDIO frame
 0x0023             MDIO_STATUS             RO      0x00000000   busy and read data
+0x0024             POOL_ECC_FLAG           RW1C    0x00000000   pool word with an ECC error
 0x0040 + 4p        PORT_MAC_LO(p)          RW      0x00000000   MAC bits [31:0] of port p
 0x0041 + 4p        PORT_MAC_HI(p)          RW      0x00000000   [15:0] MAC bits [47:32] of port p
 0x0042 + 4p        PORT_IP(p)              RW      0x00000000   IPv4 address of port p
@@ -126,8 +127,8 @@ Bits     Name      Meaning
 [0]      BUSY      an edit is out, or the core is in reset
 [1]      REFUSED   the last write to TABLE_COMMAND came while BUSY was set
                    and was not carried out
-[2]      ABORTED   a core reset came before the edit was done. The edit
-                   ran at most once, so read the entry back.
+[2]      ABORTED   a core reset came before the engine finished the edit,
+                   which then did not take effect
 [5:4]    RESULT    ``mop_status`` of the last edit: 0 done, 1 ECC corrected,
                    2 ECC uncorrectable, 3 refused by the engine
 =======  ========  ========================================================
@@ -141,7 +142,8 @@ at once, so the first poll normally finds it done.
 
 Writes to the staging words wait on the bus while an edit is out, so the
 staged words never change under the core. TABLE_RDATA is valid once BUSY is
-clear. Writes to it are ignored.
+clear and ABORTED is not set. Writes to it are ignored. What an edit that
+meets a core reset reports is given in the specification, section Resets.
 
 Configuration
 -------------
@@ -184,6 +186,20 @@ held are lost, but each is counted in STAT(99).
 Bits     Name      Meaning
 =======  ========  ========================================================
 [12:0]   LOCATION  location of the entry, valid with VALID
+[31]     VALID     a flag is held
+=======  ========  ========================================================
+
+POOL_ECC_FLAG works the same way for the command pool. It holds the first
+72-bit pool word that the backend found uncorrectable since it was last
+cleared, and further flags are counted in STAT(104) only. The unit is sent
+to its link as it was read, so the flag tells software which command went
+out damaged. For example, VALID with 0x00000C05 names word 3 of unit 5.
+
+=======  ========  ========================================================
+Bits     Name      Meaning
+=======  ========  ========================================================
+[9:0]    UNIT      pool unit, valid with VALID
+[12:10]  WORD      72-bit word of the unit, 0 first
 [31]     VALID     a flag is held
 =======  ========  ========================================================
 
@@ -235,7 +251,7 @@ Address           Counter
 0x0163            context ECC uncorrectable
 0x0164            capsules refused for namespace access
 0x0165            invalid requests
-0x0166            response FIFO overflows
+0x0166            reserved, never counted (reads zero)
 0x0167            pool ECC corrected
 0x0168            pool ECC uncorrectable
 0x0169            pool empty at allocation
@@ -268,9 +284,11 @@ configuration words)
 configuration outputs       kept                    kept
 statistics counters         kept                    cleared, not counting
                                                     while in reset
-edit or apply that is out   carried out once, its   dropped or finished,
-                            status is lost          ABORTED set
-ECC flag that is held       cleared                 kept
+edit or apply that is out   carried out once, its   finished with its status
+                            status is lost          if the engine had answered,
+                                                    otherwise dropped with
+                                                    ABORTED set
+ECC flags that are held     cleared                 kept
 ==========================  ======================  =========================
 
 Commits and applies written while the core is in reset are refused (BUSY
@@ -280,9 +298,9 @@ values only when the FPGA is configured.
 Clock crossings
 ---------------
 
-Four toggle handshakes cross between ``mgmt_clk`` and ``core_clk``: table
-edit, configuration apply and statistics read toward the core, ECC flag
-back. Each toggle goes through a two-flop synchronizer. The source toggle is
+Five toggle handshakes cross between ``mgmt_clk`` and ``core_clk``: table
+edit, configuration apply and statistics read toward the core, the context
+and pool ECC flags back. Each toggle goes through a two-flop synchronizer. The source toggle is
 never reset, and a destination in reset copies the synchronized source
 toggle, so a reset release never makes an edge. The data beside each toggle
 is held still from the toggle until its answer and is read without a
@@ -295,7 +313,7 @@ TABLE_COMMAND code and table            ``mgmt_clk``      edit is out
 statistics index                        ``mgmt_clk``      read is out
 statistics value, edit result,          ``core_clk``      until the next
 "done" flags of edit and apply                            request
-ECC flag location                       ``core_clk``      flag is held
+ECC flag locations                      ``core_clk``      flag is held
 register RAM port B                     dual-clock RAM    --
 ======================================  ================  ================
 

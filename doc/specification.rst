@@ -947,6 +947,48 @@ Note that a port reset reaches the parser only through the FIFO, whose
 ready falls in mid-frame. If the parser were reset with the port, the units
 of the frame in arrival and the unit in hand would never return to the pool.
 
+A table edit that meets a core reset is either carried out once and
+reported done, or dropped and reported aborted. It counts as carried out
+when the core side of management samples ``mop_done`` out of reset. From
+that edge on, the result, the read-data write-back and the executed mark
+ignore the core reset. Before it, the core reset drops the edit, and the
+engine never starts it again after the release. In every row but the last,
+BUSY reads 1 until the answer is back and the core is out of reset, and
+REFUSED is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Core reset asserted
+     - TABLE_STATUS
+     - Table and TABLE_RDATA
+   * - before the commit crosses to ``core_clk``, including a commit that
+       the bus took in the two ``mgmt_clk`` cycles before it saw the reset
+     - ABORTED 1, RESULT kept
+     - both unchanged
+   * - while the staged words are read, or while ``mop_valid`` waits for
+       ``mop_done``
+     - ABORTED 1, RESULT kept
+     - TABLE_RDATA unchanged, table unchanged unless the engine had
+       already written the entry (see below)
+   * - on or after the edge where ``mop_done`` is sampled, during the
+       eight-cycle write-back of the read data or while the answer crosses
+     - ABORTED 0, RESULT from ``mop_status``
+     - the edit took effect, TABLE_RDATA complete
+   * - while the core is in reset as seen by the bus (STATUS bit 5)
+     - REFUSED 1, ABORTED kept
+     - both unchanged
+
+A configuration apply follows the same rule with the cycle in which the
+staged copy moves to the outputs in place of ``mop_done``. The apply is
+aborted, with the old values kept, exactly when the reset came before that
+cycle. If the engine writes a context entry some cycles before it raises
+``mop_done``, a core reset in that gap leaves the entry written while
+TABLE_STATUS shows ABORTED. Software that sees ABORTED therefore reads the
+entry back before it repeats an edit that is not idempotent, such as a
+move.
+
 Errors
 ------
 

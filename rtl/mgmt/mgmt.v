@@ -1,7 +1,9 @@
 // Management: SPI slave, register bus, register RAM, MDIO master, and the
-// core-side table commit, configuration apply and statistics. Four toggle
+// core-side table commit, configuration apply and statistics. Five toggle
 // handshakes cross between mgmt_clk and core_clk: table commit, configuration
-// apply and statistics read go to the core, and the ECC flag comes back.
+// apply and statistics read go to the core, and the context and pool ECC
+// flags come back. The core side and the statistics each have their own
+// reset, released on the same core_clk edge.
 module mgmt (
   // The handshakes also use the resets as synchronous levels, to copy the
   // far toggle while held in reset.
@@ -10,6 +12,7 @@ module mgmt (
   input          mgmt_rst_n,
   input          core_clk,
   input          core_rst_n,
+  input          stats_rst_n,
   /* verilator lint_on SYNCASYNCNET */
 
   input          spi_sck,
@@ -35,6 +38,10 @@ module mgmt (
 
   input          ecc_flag_valid,
   input  [12:0]  ecc_flag_location,
+
+  input          pool_flag_valid,
+  input  [9:0]   pool_flag_unit,
+  input  [2:0]   pool_flag_word,
 
   input  [127:0] stat_event,
 
@@ -91,17 +98,21 @@ module mgmt (
   wire        table_start;
   wire        table_busy;
   wire        table_done;
+  wire        table_request;
   wire [5:0]  table_command;
   wire        table_executed;
   wire [1:0]  table_result;
   wire        table_pending;
+  wire        table_request_seen;
   wire        table_finish;
 
   wire        config_start;
   wire        config_busy;
   wire        config_done;
+  wire        config_request;
   wire        config_executed;
   wire        config_pending;
+  wire        config_request_seen;
   wire        config_finish;
 
   wire        stat_start;
@@ -116,6 +127,10 @@ module mgmt (
   wire        ecc_finish;
   wire        ecc_busy;
 
+  wire        pool_pending;
+  wire        pool_finish;
+  wire        pool_busy;
+
   wire        mdio_start;
   wire        mdio_busy;
   wire [15:0] mdio_read_data;
@@ -123,14 +138,21 @@ module mgmt (
   // Each ECC flag location is held in core_clk until management clears
   // the flag. Flags that arrive meanwhile are only counted.
   reg [12:0] ecc_location;
-  wire       ecc_start = ecc_flag_valid && !ecc_busy && core_rst_n;
+  reg [12:0] pool_location;
+  wire       ecc_start  = ecc_flag_valid && !ecc_busy && core_rst_n;
+  wire       pool_start = pool_flag_valid && !pool_busy && core_rst_n;
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     if (ecc_start)
       ecc_location <= ecc_flag_location;
+    if (pool_start)
+      pool_location <= {pool_flag_word, pool_flag_unit};
+  end
 
-  initial
+  initial begin
     ecc_location = 13'd0;
+    pool_location = 13'd0;
+  end
 
   mgmt_regs registers (
     .clk(mgmt_clk), .rst_n(mgmt_rst_n),
@@ -140,12 +162,14 @@ module mgmt (
     .ram_write(ram_a_write), .ram_address(ram_a_address),
     .ram_wdata(ram_a_wdata), .ram_rdata(ram_a_rdata),
     .table_start(table_start), .table_busy(table_busy), .table_done(table_done),
-    .table_command(table_command), .table_executed(table_executed), .table_result(table_result),
+    .table_request(table_request), .table_command(table_command),
+    .table_executed(table_executed), .table_result(table_result),
     .config_start(config_start), .config_busy(config_busy), .config_done(config_done),
-    .config_executed(config_executed),
+    .config_request(config_request), .config_executed(config_executed),
     .stat_start(stat_start), .stat_busy(stat_busy), .stat_done(stat_done),
     .stat_index(stat_index), .stat_value(stat_value),
     .ecc_pending(ecc_pending), .ecc_finish(ecc_finish), .ecc_location(ecc_location),
+    .pool_pending(pool_pending), .pool_finish(pool_finish), .pool_location(pool_location),
     .mdio_start(mdio_start), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .port_soft_rst(port_soft_rst), .link_soft_rst(link_soft_rst), .core_soft_rst(core_soft_rst),
     .phy_rst_n(phy_rst_n), .ctrl_rst_n(ctrl_rst_n)
@@ -170,40 +194,50 @@ module mgmt (
   mgmt_handshake table_handshake (
     .src_clk(mgmt_clk), .src_rst_n(mgmt_rst_n),
     .src_start(table_start), .src_busy(table_busy), .src_done(table_done),
+    .src_request(table_request),
     .dst_clk(core_clk), .dst_rst_n(core_rst_n),
-    .dst_pending(table_pending), .dst_finish(table_finish)
+    .dst_pending(table_pending), .dst_request(table_request_seen), .dst_finish(table_finish)
   );
 
   mgmt_handshake config_handshake (
     .src_clk(mgmt_clk), .src_rst_n(mgmt_rst_n),
     .src_start(config_start), .src_busy(config_busy), .src_done(config_done),
+    .src_request(config_request),
     .dst_clk(core_clk), .dst_rst_n(core_rst_n),
-    .dst_pending(config_pending), .dst_finish(config_finish)
-  );
-
-  mgmt_handshake stat_handshake (
-    .src_clk(mgmt_clk), .src_rst_n(mgmt_rst_n),
-    .src_start(stat_start), .src_busy(stat_busy), .src_done(stat_done),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n),
-    .dst_pending(stat_pending), .dst_finish(stat_finish)
+    .dst_pending(config_pending), .dst_request(config_request_seen), .dst_finish(config_finish)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
+  mgmt_handshake stat_handshake (
+    .src_clk(mgmt_clk), .src_rst_n(mgmt_rst_n),
+    .src_start(stat_start), .src_busy(stat_busy), .src_done(stat_done), .src_request(),
+    .dst_clk(core_clk), .dst_rst_n(stats_rst_n),
+    .dst_pending(stat_pending), .dst_request(), .dst_finish(stat_finish)
+  );
+
   mgmt_handshake ecc_handshake (
     .src_clk(core_clk), .src_rst_n(core_rst_n),
-    .src_start(ecc_flag_valid), .src_busy(ecc_busy), .src_done(),
+    .src_start(ecc_flag_valid), .src_busy(ecc_busy), .src_done(), .src_request(),
     .dst_clk(mgmt_clk), .dst_rst_n(mgmt_rst_n),
-    .dst_pending(ecc_pending), .dst_finish(ecc_finish)
+    .dst_pending(ecc_pending), .dst_request(), .dst_finish(ecc_finish)
+  );
+
+  mgmt_handshake pool_handshake (
+    .src_clk(core_clk), .src_rst_n(core_rst_n),
+    .src_start(pool_flag_valid), .src_busy(pool_busy), .src_done(), .src_request(),
+    .dst_clk(mgmt_clk), .dst_rst_n(mgmt_rst_n),
+    .dst_pending(pool_pending), .dst_request(), .dst_finish(pool_finish)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // core side
   mgmt_core core (
     .clk(core_clk), .rst_n(core_rst_n),
-    .table_pending(table_pending), .table_command(table_command),
+    .table_pending(table_pending), .table_request(table_request_seen),
+    .table_command(table_command),
     .table_finish(table_finish), .table_executed(table_executed), .table_result(table_result),
-    .config_pending(config_pending), .config_finish(config_finish),
-    .config_executed(config_executed),
+    .config_pending(config_pending), .config_request(config_request_seen),
+    .config_finish(config_finish), .config_executed(config_executed),
     .ram_write(ram_b_write), .ram_address(ram_b_address),
     .ram_wdata(ram_b_wdata), .ram_rdata(ram_b_rdata),
     .mop_valid(mop_valid), .mop_table(mop_table), .mop_code(mop_code),
@@ -214,7 +248,7 @@ module mgmt (
   );
 
   mgmt_stats statistics (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(stats_rst_n),
     .stat_event(stat_event),
     .read_pending(stat_pending), .read_index(stat_index),
     .read_finish(stat_finish), .read_value(stat_value)

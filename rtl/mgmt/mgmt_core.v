@@ -2,23 +2,26 @@
 // mask from the register RAM, runs them as one engine operation and writes
 // the read data back. A configuration apply reads every configuration word
 // into a staging copy and then moves the whole copy to the outputs in one
-// cycle. The outputs keep their values through resets.
+// cycle. Outputs, results and the read-data write-back keep going through a
+// core reset, which therefore never changes the outcome of a finished edit.
 module mgmt_core (
   input              clk,
   input              rst_n,
 
   input              table_pending,
+  input              table_request,
   input      [5:0]   table_command,
   output reg         table_finish,
   output reg         table_executed,
   output reg [1:0]   table_result,
 
   input              config_pending,
+  input              config_request,
   output reg         config_finish,
   output reg         config_executed,
 
   output reg         ram_write,
-  output reg [8:0]   ram_address,
+  output     [8:0]   ram_address,
   output reg [15:0]  ram_wdata,
   input      [15:0]  ram_rdata,
 
@@ -40,89 +43,77 @@ module mgmt_core (
 );
 
   // RAM halfword addresses
-  localparam [8:0] STAGING_FIRST   = 9'h024;
   localparam [8:0] STAGING_END     = 9'h037;
+  localparam [8:0] STAGING_FIRST   = 9'h024;
   localparam [8:0] READ_DATA_FIRST = 9'h038;
   localparam [8:0] CONFIG_FIRST    = 9'h080;
   localparam [8:0] CONFIG_END      = 9'h17F;
 
-  localparam [2:0] IDLE         = 3'd0;
-  localparam [2:0] TABLE_READ   = 3'd1;
-  localparam [2:0] TABLE_RUN    = 3'd2;
-  localparam [2:0] TABLE_WRITE  = 3'd3;
-  localparam [2:0] CONFIG_READ  = 3'd4;
-  localparam [2:0] READ_DRAIN   = 3'd5;
+  localparam [2:0] IDLE        = 3'd0;
+  localparam [2:0] TABLE_READ  = 3'd1;
+  localparam [2:0] TABLE_RUN   = 3'd2;
+  localparam [2:0] TABLE_WRITE = 3'd3;
+  localparam [2:0] CONFIG_READ = 3'd4;
+  localparam [2:0] READ_DRAIN  = 3'd5;
 
   // The RAM data is registered once more before use, because the block
   // RAM's own clock-to-out is 5.6 ns and the staging flops are spread wide.
   reg [15:0]  ram_data;
+  reg [2:0]   state;
+  reg [8:0]   read_address;
   reg         fetch_valid;
-  reg [8:0]   fetch_address;
   reg         load_valid;
-  reg [8:0]   load_address;
   reg         reading_config;
   reg [1:0]   drain_count;
+  reg [8:0]   fetch_address;
+  reg [8:0]   load_address;
+  reg [8:0]   write_address;
+  reg [2:0]   write_count;
+  reg [127:0] read_data;
+  reg [15:0]  read_slice;
+  reg         table_request_last;
+  reg         config_request_last;
 
   always @(posedge clk)
     ram_data <= ram_rdata;
 
-  reg [2:0]   state;
-  reg [127:0] read_data;
-  reg [2:0]   write_count;
-  reg [15:0]  read_slice;
+  wire table_done_now = state == TABLE_RUN && mop_done;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state           <= IDLE;
-      fetch_valid     <= 1'b0;
-      fetch_address   <= 9'd0;
-      load_valid      <= 1'b0;
-      load_address    <= 9'd0;
-      reading_config  <= 1'b0;
-      drain_count     <= 2'd0;
-      ram_write       <= 1'b0;
-      ram_address     <= 9'd0;
-      ram_wdata       <= 16'd0;
-      write_count     <= 3'd0;
-      table_finish    <= 1'b0;
-      table_executed  <= 1'b0;
-      table_result    <= 2'd0;
-      config_finish   <= 1'b0;
-      config_executed <= 1'b0;
-      mop_valid       <= 1'b0;
-      mop_table       <= 3'd0;
-      mop_code        <= 3'd0;
+      state          <= IDLE;
+      read_address   <= 9'd0;
+      fetch_valid    <= 1'b0;
+      load_valid     <= 1'b0;
+      reading_config <= 1'b0;
+      drain_count    <= 2'd0;
+      table_finish   <= 1'b0;
+      config_finish  <= 1'b0;
+      mop_valid      <= 1'b0;
     end else begin
       fetch_valid   <= state == TABLE_READ || state == CONFIG_READ;
-      fetch_address <= ram_address;
       load_valid    <= fetch_valid;
-      load_address  <= fetch_address;
       table_finish  <= 1'b0;
       config_finish <= 1'b0;
-      ram_write     <= 1'b0;
 
       case (state)
         // A pending flag drops one cycle after its finish pulse, so IDLE
         // skips it while the pulse is out.
         IDLE:
-          if (table_pending && !table_finish) begin
-            table_executed <= 1'b0;
+          if (table_pending && !table_finish && write_count == 3'd0) begin
             reading_config <= 1'b0;
-            mop_table      <= table_command[5:3];
-            mop_code       <= table_command[2:0];
-            ram_address    <= STAGING_FIRST;
+            read_address   <= STAGING_FIRST;
             state          <= TABLE_READ;
-          end else if (config_pending && !config_finish) begin
-            config_executed <= 1'b0;
-            reading_config  <= 1'b1;
-            ram_address     <= CONFIG_FIRST;
-            state           <= CONFIG_READ;
+          end else if (config_pending && !config_finish && write_count == 3'd0) begin
+            reading_config <= 1'b1;
+            read_address   <= CONFIG_FIRST;
+            state          <= CONFIG_READ;
           end
 
         TABLE_READ: begin
-          ram_address <= ram_address + 9'd1;
-          drain_count <= 2'd0;
-          if (ram_address == STAGING_END)
+          read_address <= read_address + 9'd1;
+          drain_count  <= 2'd0;
+          if (read_address == STAGING_END)
             state <= READ_DRAIN;
         end
 
@@ -131,9 +122,8 @@ module mgmt_core (
           drain_count <= drain_count + 2'd1;
           if (drain_count == 2'd1) begin
             if (reading_config) begin
-              config_executed <= 1'b1;
-              config_finish   <= 1'b1;
-              state           <= IDLE;
+              config_finish <= 1'b1;
+              state         <= IDLE;
             end else begin
               mop_valid <= 1'b1;
               state     <= TABLE_RUN;
@@ -143,31 +133,20 @@ module mgmt_core (
 
         TABLE_RUN:
           if (mop_done) begin
-            mop_valid    <= 1'b0;
-            table_result <= mop_status;
-            ram_write    <= 1'b1;
-            ram_address  <= READ_DATA_FIRST;
-            ram_wdata    <= mop_rdata[15:0];
-            write_count  <= 3'd1;
-            state        <= TABLE_WRITE;
+            mop_valid <= 1'b0;
+            state     <= TABLE_WRITE;
           end
 
         TABLE_WRITE:
           if (write_count == 3'd0) begin
-            table_executed <= 1'b1;
-            table_finish   <= 1'b1;
-            state          <= IDLE;
-          end else begin
-            ram_write   <= 1'b1;
-            ram_address <= ram_address + 9'd1;
-            ram_wdata   <= read_slice;
-            write_count <= write_count + 3'd1;
+            table_finish <= 1'b1;
+            state        <= IDLE;
           end
 
         CONFIG_READ: begin
-          ram_address <= ram_address + 9'd1;
-          drain_count <= 2'd0;
-          if (ram_address == CONFIG_END)
+          read_address <= read_address + 9'd1;
+          drain_count  <= 2'd0;
+          if (read_address == CONFIG_END)
             state <= READ_DRAIN;
         end
 
@@ -176,21 +155,42 @@ module mgmt_core (
       endcase
     end
 
-  always @(posedge clk)
-    if (state == TABLE_RUN && mop_done)
-      read_data <= mop_rdata;
+  // No reset below. A mark equals the request toggle once that request has
+  // run, and is set unequal as soon as a new request arrives.
+  always @(posedge clk) begin
+    table_request_last <= table_request;
+    if (table_request != table_request_last)
+      table_executed <= !table_request;
+    else if (table_done_now)
+      table_executed <= table_request;
+    if (table_done_now)
+      table_result <= mop_status;
+  end
 
-  always @(*)
-    case (write_count)
-      3'd1:    read_slice = read_data[31:16];
-      3'd2:    read_slice = read_data[47:32];
-      3'd3:    read_slice = read_data[63:48];
-      3'd4:    read_slice = read_data[79:64];
-      3'd5:    read_slice = read_data[95:80];
-      3'd6:    read_slice = read_data[111:96];
-      3'd7:    read_slice = read_data[127:112];
-      default: read_slice = read_data[15:0];
-    endcase
+  always @(posedge clk) begin
+    config_request_last <= config_request;
+    if (config_request != config_request_last)
+      config_executed <= !config_request;
+    else if (config_finish)
+      config_executed <= config_request;
+  end
+
+  // read-data write-back
+  always @(posedge clk) begin
+    ram_write <= 1'b0;
+    if (table_done_now) begin
+      read_data     <= mop_rdata;
+      ram_write     <= 1'b1;
+      write_address <= READ_DATA_FIRST;
+      ram_wdata     <= mop_rdata[15:0];
+      write_count   <= 3'd1;
+    end else if (write_count != 3'd0) begin
+      ram_write     <= 1'b1;
+      write_address <= write_address + 9'd1;
+      ram_wdata     <= read_slice;
+      write_count   <= write_count + 3'd1;
+    end
+  end
 
   // staged table operation
   wire [7:0] load_word = load_address[8:1];
@@ -210,6 +210,30 @@ module mgmt_core (
           mop_mask[16 * slice +: 16] <= ram_data;
       end
     end
+
+  always @(*)
+    case (write_count)
+      3'd1:    read_slice = read_data[31:16];
+      3'd2:    read_slice = read_data[47:32];
+      3'd3:    read_slice = read_data[63:48];
+      3'd4:    read_slice = read_data[79:64];
+      3'd5:    read_slice = read_data[95:80];
+      3'd6:    read_slice = read_data[111:96];
+      3'd7:    read_slice = read_data[127:112];
+      default: read_slice = read_data[15:0];
+    endcase
+
+  assign ram_address = ram_write ? write_address : read_address;
+
+  // RAM address pipeline and operation fields
+  always @(posedge clk) begin
+    fetch_address <= read_address;
+    load_address  <= fetch_address;
+    if (state == IDLE && table_pending) begin
+      mop_table <= table_command[5:3];
+      mop_code  <= table_command[2:0];
+    end
+  end
 
   // configuration staging
   reg [383:0] staged_mac;
@@ -266,6 +290,17 @@ module mgmt_core (
     mop_data     = 128'd0;
     mop_mask     = 128'd0;
     read_data    = 128'd0;
+    mop_table    = 3'd0;
+    mop_code     = 3'd0;
+    table_executed  = 1'b0;
+    table_result    = 2'd0;
+    config_executed = 1'b0;
+    table_request_last  = 1'b0;
+    config_request_last = 1'b0;
+    ram_write       = 1'b0;
+    ram_wdata       = 16'd0;
+    write_address   = 9'd0;
+    write_count     = 3'd0;
   end
 
 endmodule

@@ -4,17 +4,20 @@
 // so a source reset neither cancels nor repeats a request that is out. While
 // the destination is in reset it copies the synchronized source toggle, so it
 // drops a waiting request (the source sees it answered) and its release
-// never makes an edge.
+// never makes an edge. Both toggles are visible, so that the destination can
+// mark which request it carried out and the source can check that mark.
 module mgmt_handshake (
   input  src_clk,
   input  src_rst_n,
   input  src_start,
   output src_busy,
   output src_done,
+  output src_request,
 
   input  dst_clk,
   input  dst_rst_n,
   output dst_pending,
+  output dst_request,
   input  dst_finish
 );
 
@@ -35,6 +38,7 @@ module mgmt_handshake (
   sync_bit #(.W(1)) request_sync (.clk(dst_clk), .d(request_toggle), .q(request_seen));
 
   // source
+  assign src_request = request_toggle;
   assign src_busy = request_toggle != answer_seen;
   assign src_done = src_rst_n && busy_last && !src_busy;
 
@@ -45,6 +49,7 @@ module mgmt_handshake (
   end
 
   // destination
+  assign dst_request = request_seen;
   assign dst_pending = dst_rst_n && request_seen != answer_toggle;
 
   always @(posedge dst_clk)

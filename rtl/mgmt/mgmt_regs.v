@@ -25,6 +25,7 @@ module mgmt_regs (
   output            table_start,
   input             table_busy,
   input             table_done,
+  input             table_request,
   output reg [5:0]  table_command,
   input             table_executed,
   input      [1:0]  table_result,
@@ -32,6 +33,7 @@ module mgmt_regs (
   output            config_start,
   input             config_busy,
   input             config_done,
+  input             config_request,
   input             config_executed,
 
   output            stat_start,
@@ -43,6 +45,10 @@ module mgmt_regs (
   input             ecc_pending,
   output            ecc_finish,
   input      [12:0] ecc_location,
+
+  input             pool_pending,
+  output            pool_finish,
+  input      [12:0] pool_location,
 
   output            mdio_start,
   input             mdio_busy,
@@ -67,6 +73,7 @@ module mgmt_regs (
   localparam [15:0] ADDR_ECC_FLAG      = 16'h0021;
   localparam [15:0] ADDR_MDIO_COMMAND  = 16'h0022;
   localparam [15:0] ADDR_MDIO_STATUS   = 16'h0023;
+  localparam [15:0] ADDR_POOL_ECC_FLAG = 16'h0024;
 
   localparam [31:0] ID_VALUE      = 32'h4E564D46;
   localparam [31:0] VERSION_VALUE = 32'h00010000;
@@ -138,6 +145,7 @@ module mgmt_regs (
   assign config_start = apply_write && !config_busy && !core_in_reset;
   assign stat_start   = idle_read && is_statistic && !core_in_reset && !stat_busy;
   assign ecc_finish   = idle_write && rb_addr == ADDR_ECC_FLAG && rb_wdata[31] && ecc_pending;
+  assign pool_finish  = idle_write && rb_addr == ADDR_POOL_ECC_FLAG && rb_wdata[31] && pool_pending;
   assign mdio_start   = idle_write && rb_addr == ADDR_MDIO_COMMAND && !mdio_busy;
 
   // flop registers as read
@@ -157,6 +165,7 @@ module mgmt_regs (
       ADDR_ECC_FLAG:      register_value = {ecc_pending, 18'd0, ecc_pending ? ecc_location : 13'd0};
       ADDR_MDIO_COMMAND:  register_value = {5'd0, mdio_command};
       ADDR_MDIO_STATUS:   register_value = {mdio_busy, 15'd0, mdio_read_data};
+      ADDR_POOL_ECC_FLAG: register_value = {pool_pending, 18'd0, pool_pending ? pool_location : 13'd0};
       default:            register_value = 32'd0;
     endcase
 
@@ -265,14 +274,15 @@ module mgmt_regs (
           state <= IDLE;
       endcase
 
-      // results of the handshakes
+      // Results of the handshakes. The core marks a request as carried out
+      // by copying its toggle, and a core reset never clears that mark.
       if (table_done) begin
-        if (table_executed)
+        if (table_executed == table_request)
           table_status_code <= table_result;
         else
           table_aborted <= 1'b1;
       end
-      if (config_done && !config_executed)
+      if (config_done && config_executed != config_request)
         config_aborted <= 1'b1;
     end
 

@@ -168,14 +168,6 @@ module mgmt_stats (
       sweep_valid_1 <= 1'b0;
       sweep_valid_2 <= 1'b0;
       sweep_valid_3 <= 1'b0;
-      index_1       <= 7'd0;
-      index_2       <= 7'd0;
-      index_3       <= 7'd0;
-      picked_2      <= 9'd0;
-      count_3       <= 8'd0;
-      carry_3       <= 1'b0;
-      total_2       <= 32'd0;
-      total_3       <= 32'd0;
       first_2       <= 1'b1;
       first_3       <= 1'b1;
       first_pass    <= 1'b1;
@@ -185,60 +177,62 @@ module mgmt_stats (
       clash_1       <= 1'b0;
       clash_2       <= 1'b0;
       clash_3       <= 1'b0;
-      clash_value_1 <= 32'd0;
-      clash_value_2 <= 32'd0;
-      clash_value_3 <= 32'd0;
       write_enable  <= 1'b0;
-      write_address <= 7'd0;
-      write_data    <= 32'd0;
       read_finish   <= 1'b0;
-      read_value    <= 32'd0;
     end else begin
       // 0
       sweep_valid_1 <= !idle_slot;
-      index_1       <= sweep_index;
       stat_valid_1  <= read_now;
       clash_1       <= read_clash;
-      clash_value_1 <= write_data;
 
       // 1
       sweep_valid_2 <= sweep_valid_1;
-      index_2       <= index_1;
-      picked_2      <= picked;
-      total_2       <= total_q;
       first_2       <= first_pass;
       if (sweep_valid_1 && index_1 == 7'd127)
         first_pass <= 1'b0;
       stat_valid_2  <= stat_valid_1;
       clash_2       <= clash_1;
-      clash_value_2 <= clash_value_1;
 
       // 2
       sweep_valid_3 <= sweep_valid_2;
-      index_3       <= index_2;
-      count_3       <= lfsr_count[picked_2[7:0]];
-      carry_3       <= picked_2[8];
-      total_3       <= total_2;
       first_3       <= first_2;
       stat_valid_3  <= stat_valid_2;
       clash_3       <= clash_2;
-      clash_value_3 <= clash_value_2;
 
       // 3
-      write_enable  <= sweep_valid_3;
-      write_address <= index_3;
-      write_data    <= (first_3 ? 32'd0 : total_3) + {24'd0, count_3} + {31'd0, carry_3};
+      write_enable <= sweep_valid_3;
 
       // management read
       read_finish <= 1'b0;
       if (read_now)
         served <= 1'b1;
-      if (stat_valid_3) begin
-        read_value  <= clash_3 ? clash_value_3 : total_3;
+      if (stat_valid_3)
         read_finish <= 1'b1;
-      end
       if (!read_pending)
         served <= 1'b0;
     end
+
+  // pipeline data, valid with the flags above
+  always @(posedge clk) begin
+    index_1       <= sweep_index;
+    clash_value_1 <= write_data;
+
+    index_2       <= index_1;
+    picked_2      <= picked;
+    total_2       <= total_q;
+    clash_value_2 <= clash_value_1;
+
+    index_3       <= index_2;
+    count_3       <= lfsr_count[picked_2[7:0]];
+    carry_3       <= picked_2[8];
+    total_3       <= total_2;
+    clash_value_3 <= clash_value_2;
+
+    write_address <= index_3;
+    write_data    <= (first_3 ? 32'd0 : total_3) + {24'd0, count_3} + {31'd0, carry_3};
+
+    if (stat_valid_3)
+      read_value <= clash_3 ? clash_value_3 : total_3;
+  end
 
 endmodule

@@ -31,6 +31,9 @@ module tb_mgmt;
   reg  [1:0]   mop_status = 2'd0;
   reg          ecc_flag_valid = 1'b0;
   reg  [12:0]  ecc_flag_location = 13'd0;
+  reg          pool_flag_valid = 1'b0;
+  reg  [9:0]   pool_flag_unit = 10'd0;
+  reg  [2:0]   pool_flag_word = 3'd0;
   reg  [127:0] stat_event = 128'd0;
   reg  [2:0]   pll_lock = 3'b101;
   reg  [1:0]   link_up = 2'b10;
@@ -46,12 +49,15 @@ module tb_mgmt;
 
   mgmt dut (
     .mgmt_clk(mgmt_clk), .mgmt_rst_n(mgmt_rst_n), .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .stats_rst_n(core_rst_n),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_line),
     .mop_valid(mop_valid), .mop_table(mop_table), .mop_code(mop_code),
     .mop_index(mop_index), .mop_index2(mop_index2), .mop_data(mop_data), .mop_mask(mop_mask),
     .mop_done(mop_done), .mop_rdata(mop_rdata), .mop_status(mop_status),
     .ecc_flag_valid(ecc_flag_valid), .ecc_flag_location(ecc_flag_location),
+    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit),
+    .pool_flag_word(pool_flag_word),
     .stat_event(stat_event), .pll_lock(pll_lock), .link_up(link_up),
     .port_mac(port_mac), .port_ip(port_ip), .queue_limit(queue_limit), .rnr_timer(rnr_timer),
     .port_soft_rst(port_soft_rst), .link_soft_rst(link_soft_rst), .core_soft_rst(core_soft_rst),

@@ -127,9 +127,13 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released after
-three edges of its own clock by a ``reset_sync``. The rules for what a reset
-of one domain alone may do are those of the specification, section Resets.
-The table gives the sources of each reset as built.
+three edges of its own clock by a ``reset_sync``. Behind it every unit of
+the domain has a ``reset_sync`` of its own, so no reset net spans two units
+and the units leave reset together, three edges after the domain. Before
+this split the core reset alone drove 11,730 flip-flops across the middle
+of the die. The rules for what a reset of one domain alone may do are those
+of the specification, section Resets. The table gives the sources of each
+reset as built.
 
 .. list-table::
    :header-rows: 1
@@ -147,20 +151,37 @@ The table gives the sources of each reset as built.
    * - ``core_reset``
      - ``core_clk``
      - ``rst_n``, PLL A lock, CONTROL core soft reset
-     - engine, pool, queues, link cores, statistics, core side of
-       management, core side of every crossing FIFO
+     - the unit resets of ``core_clk`` below, nothing else
+   * - ``engine_reset``, ``backend_reset``, ``management_reset``,
+       ``statistics_reset``
+     - ``core_clk``
+     - ``core_rst_n``
+     - context engine, backend (pool, queues, link cores), core side of
+       management, statistics
+   * - ``receive[n].parser_reset``
+     - ``core_clk``
+     - ``core_rst_n``
+     - parser n, read side of frame FIFO n
+   * - ``transmit[n].builder_reset``
+     - ``core_clk``
+     - ``core_rst_n``, CONTROL port soft reset n
+     - response builder n
+   * - ``transmit[n].fifo_core_reset``
+     - ``core_clk``
+     - ``core_rst_n``, CONTROL port soft reset n
+     - write side of both transmit FIFOs of port n
    * - ``tx_reset``
      - ``tx_clk``
      - ``rst_n``, PLL A lock
-     - transmit MACs, read side of every transmit FIFO
+     - the eight ``transmit[n].mac_reset``, nothing else
+   * - ``transmit[n].mac_reset``
+     - ``tx_clk``
+     - ``tx_rst_n``
+     - transmit MAC n, read side of both transmit FIFOs of port n
    * - ``receive[n].rx_reset``
      - ``rx_clk[n]``
      - ``rst_n``, CONTROL port soft reset n
      - receive MAC n, write side of frame FIFO n
-   * - ``receive[n].core_side_reset``
-     - ``core_clk``
-     - ``core_rst_n``, CONTROL port soft reset n
-     - response builder n, write side of both transmit FIFOs of port n
    * - ``link_reset_sync`` (two-flop)
      - ``core_clk``
      - CONTROL link soft resets
@@ -168,7 +189,7 @@ The table gives the sources of each reset as built.
        transmit word clock reset
    * - ``link[l].transmit.sclk_reset``
      - ``link_tx_sclk[l]``
-     - ``core_rst_n``, PLL L or R lock, link hold
+     - the backend's unit reset, PLL L or R lock, link hold
      - word serializer and ODDRX2F, read side of the transmit FIFO
    * - ``link[l].receive.sclk_reset``
      - ``link_rx_sclk[l]``
@@ -176,7 +197,7 @@ The table gives the sources of each reset as built.
      - IDDRX2F, word alignment, write side of the receive FIFO
    * - ``link[l].receive.monitor_reset``
      - ``link_rx_sclk[l]``
-     - ``core_rst_n``
+     - the backend's unit reset
      - activity counter only
 
 ``rx_enable`` is low while the core is in reset, while the link is held, and
@@ -187,8 +208,8 @@ rest of its domain is held, which is what lets the monitor see the clock
 return.
 
 Every crossing FIFO ANDs the resets of its two sides and releases each side
-through its own ``reset_sync`` (``fifo_reset`` in ``frame_fifo``, the same logic
-inline in ``async_fifo``). Either reset therefore
+through its own ``reset_sync`` (``fifo_reset``, in both ``frame_fifo`` and
+``async_fifo``). Either reset therefore
 resets both pointers, and each side's ready stays low until the other side's
 release has crossed back through a two-flop synchronizer. A side whose ready
 is low does not move, so the two Gray pointers never disagree. Ready rises one
@@ -208,8 +229,9 @@ them.
 
 A port soft reset (CONTROL bit n) resets more than the receive side. It
 resets receive MAC n and both sides of frame FIFO n, and through
-``receive[n].core_side_reset`` also response builder n and both sides of the
-data and token FIFOs of transmit port n. The parser is not reset. It sees
+``transmit[n].builder_reset`` and ``transmit[n].fifo_core_reset`` also
+response builder n and both sides of the data and token FIFOs of transmit
+port n. The parser is not reset. It sees
 the FIFO's ready fall, closes the frame with a cut-off mark and frees its
 units, as the specification's row for ``rx_clk[n]`` says. Owed responses
 pushed into builder n and frames in transmit FIFO n are lost. The engine

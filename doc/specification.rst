@@ -947,6 +947,13 @@ Note that a port reset reaches the parser only through the FIFO, whose
 ready falls in mid-frame. If the parser were reset with the port, the units
 of the frame in arrival and the unit in hand would never return to the pool.
 
+Inside a domain every unit has its own reset synchronizer behind the
+domain's synchronized reset, all three stages deep, so the units of a
+domain leave reset on the same edge, three edges after the domain's own
+release. A crossing FIFO side adds its own three stages and its ready
+handshake on top. Registers that are never read before their valid bit is
+set carry no reset.
+
 A table edit that meets a core reset is either carried out once and
 reported done, or dropped and reported aborted. It counts as carried out
 when the core side of management samples ``mop_done`` out of reset. From

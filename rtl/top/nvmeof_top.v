@@ -48,7 +48,7 @@ module nvmeof_top (
   pll #(.LOCATION("X124/Y94/EHXPLL_LR"), .CLKFB_DIV(12), .CLKOP_DIV(2), .CLKOS_ENABLE("DISABLED"))
     link1_pll (.clk25(clk25), .clkop(link_pll_clk[1]), .clkos(), .locked(link_pll_lock[1]));
 
-  // resets
+  // domain resets
   wire [7:0] port_soft_rst;
   wire [1:0] link_soft_rst;
   wire       core_soft_rst;
@@ -59,6 +59,19 @@ module nvmeof_top (
   reset_sync mgmt_reset (.clk(mgmt_clk), .arst_n(rst_n), .rst_n(mgmt_rst_n));
   reset_sync core_reset (.clk(core_clk), .arst_n(rst_n & core_pll_lock & ~core_soft_rst), .rst_n(core_rst_n));
   reset_sync tx_reset (.clk(tx_clk), .arst_n(rst_n & core_pll_lock), .rst_n(tx_rst_n));
+
+  // Every unit has its own reset synchronizer behind its domain's reset, so
+  // no reset net spans two units and the units of a domain leave reset on
+  // the same edge. The port units also take their port's soft reset.
+  wire engine_rst_n;
+  wire backend_rst_n;
+  wire management_rst_n;
+  wire statistics_rst_n;
+
+  reset_sync engine_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(engine_rst_n));
+  reset_sync backend_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(backend_rst_n));
+  reset_sync management_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(management_rst_n));
+  reset_sync statistics_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(statistics_rst_n));
 
   wire [1:0] link_soft_rst_core;
   sync_bit #(.W(2)) link_reset_sync (.clk(core_clk), .d(link_soft_rst), .q(link_soft_rst_core));
@@ -110,23 +123,21 @@ module nvmeof_top (
   // statistics
   wire [47:0]  port_event;
   wire [7:0]   response_sent;
-  wire [7:0]   response_overflow;
   wire [127:0] engine_event;
   wire [127:0] backend_event;
   reg  [127:0] port_stat_event;
 
   // receive paths
   wire [7:0] rx_clk;
-  wire [7:0] port_core_rst_n;
 
   genvar port;
   generate
     for (port = 0; port < 8; port = port + 1) begin : receive
       wire rx_rst_n;
+      wire parser_rst_n;
 
       reset_sync rx_reset (.clk(rx_clk[port]), .arst_n(rst_n & ~port_soft_rst[port]), .rst_n(rx_rst_n));
-      reset_sync core_side_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
-                                  .rst_n(port_core_rst_n[port]));
+      reset_sync parser_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(parser_rst_n));
 
       port_rx path (
         .rgmii_rxc       (rgmii_rxc[port]),
@@ -135,7 +146,7 @@ module nvmeof_top (
         .rx_clk          (rx_clk[port]),
         .rx_rst_n        (rx_rst_n),
         .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
+        .core_rst_n      (parser_rst_n),
         .port_mac        (port_mac[48*port +: 48]),
         .port_ip         (port_ip[32*port +: 32]),
         .desc_valid      (desc_valid[port]),
@@ -218,7 +229,7 @@ module nvmeof_top (
 
   ctx_engine engine (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (engine_rst_n),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_status       (desc_status),
@@ -278,7 +289,7 @@ module nvmeof_top (
 
   backend queues_and_links (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (backend_rst_n),
     .link_pll_clk    (link_pll_clk),
     .link_pll_lock   (link_pll_lock),
     .link_soft_rst   (link_soft_rst_core),
@@ -325,10 +336,19 @@ module nvmeof_top (
       wire [31:0] frm_data;
       wire        frm_last;
       wire [1:0]  frm_bytes;
+      wire        builder_rst_n;
+      wire        fifo_core_rst_n;
+      wire        mac_rst_n;
+
+      reset_sync builder_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
+                                .rst_n(builder_rst_n));
+      reset_sync fifo_core_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
+                                  .rst_n(fifo_core_rst_n));
+      reset_sync mac_reset (.clk(tx_clk), .arst_n(tx_rst_n), .rst_n(mac_rst_n));
 
       resp_builder #(.PORT(port)) builder (
         .clk            (core_clk),
-        .rst_n          (port_core_rst_n[port]),
+        .rst_n          (builder_rst_n),
         .resp_push      (resp_push[port]),
         .resp_qpn       (resp_qpn),
         .ackrd_valid    (ackrd_valid[port]),
@@ -353,14 +373,14 @@ module nvmeof_top (
         .frm_last       (frm_last),
         .frm_bytes      (frm_bytes),
         .ev_sent        (response_sent[port]),
-        .ev_overflow    (response_overflow[port])
+        .ev_overflow    ()
       );
 
       port_tx path (
         .tx_clk       (tx_clk),
-        .tx_rst_n     (tx_rst_n),
+        .tx_rst_n     (mac_rst_n),
         .core_clk     (core_clk),
-        .core_rst_n   (port_core_rst_n[port]),
+        .core_rst_n   (fifo_core_rst_n),
         .frm_valid    (frm_valid),
         .frm_ready    (frm_ready),
         .frm_data     (frm_data),
@@ -373,7 +393,7 @@ module nvmeof_top (
     end
   endgenerate
 
-  // statistics events
+  // statistics events, 102 reserved
   integer index;
   always @(*) begin
     port_stat_event = 128'd0;
@@ -381,7 +401,6 @@ module nvmeof_top (
       port_stat_event[12*index +: 6] = port_event[6*index +: 6];
       port_stat_event[12*index + 11] = response_sent[index];
     end
-    port_stat_event[102] = |response_overflow;
   end
 
   wire [127:0] stat_event = port_stat_event | engine_event | backend_event;
@@ -394,7 +413,8 @@ module nvmeof_top (
     .mgmt_clk          (mgmt_clk),
     .mgmt_rst_n        (mgmt_rst_n),
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (management_rst_n),
+    .stats_rst_n       (statistics_rst_n),
     .spi_sck           (spi_sck),
     .spi_cs_n          (spi_cs_n),
     .spi_mosi          (spi_mosi),
@@ -415,6 +435,9 @@ module nvmeof_top (
     .mop_status        (mop_status),
     .ecc_flag_valid    (ecc_flag_valid),
     .ecc_flag_location (ecc_flag_location),
+    .pool_flag_valid   (1'b0),
+    .pool_flag_unit    (10'd0),
+    .pool_flag_word    (3'd0),
     .stat_event        (stat_event),
     .pll_lock          ({link_pll_lock, core_pll_lock}),
     .link_up           (link_up),

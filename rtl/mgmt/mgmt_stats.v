@@ -127,7 +127,9 @@ module mgmt_stats (
   // sweep pipeline
   // 0: take, group pick and RAM address, 1: pick and RAM data, 2: LFSR
   // decode, 3: add, 4: write. The RAM data goes straight into a flop,
-  // because the block RAM's clock-to-out is 5.8 ns. The first sweep after
+  // because the block RAM's clock-to-out is 5.8 ns. The decode looks up
+  // both halves of the table and the add picks one, because the 8-input
+  // lookup alone was the slowest core_clk path. The first sweep after
   // reset writes the prescalers alone, which clears the totals.
   reg        served;
   reg        sweep_valid_1;
@@ -137,7 +139,9 @@ module mgmt_stats (
   reg [6:0]  index_2;
   reg [6:0]  index_3;
   reg [8:0]  picked_2;
-  reg [7:0]  count_3;
+  reg [7:0]  count_low_3;
+  reg [7:0]  count_high_3;
+  reg        high_3;
   reg        carry_3;
   reg [31:0] total_2;
   reg [31:0] total_3;
@@ -223,13 +227,16 @@ module mgmt_stats (
     clash_value_2 <= clash_value_1;
 
     index_3       <= index_2;
-    count_3       <= lfsr_count[picked_2[7:0]];
+    count_low_3   <= lfsr_count[{1'b0, picked_2[6:0]}];
+    count_high_3  <= lfsr_count[{1'b1, picked_2[6:0]}];
+    high_3        <= picked_2[7];
     carry_3       <= picked_2[8];
     total_3       <= total_2;
     clash_value_3 <= clash_value_2;
 
     write_address <= index_3;
-    write_data    <= (first_3 ? 32'd0 : total_3) + {24'd0, count_3} + {31'd0, carry_3};
+    write_data    <= (first_3 ? 32'd0 : total_3) + {24'd0, high_3 ? count_high_3 : count_low_3} +
+                     {31'd0, carry_3};
 
     if (stat_valid_3)
       read_value <= clash_3 ? clash_value_3 : total_3;

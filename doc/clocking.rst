@@ -165,7 +165,12 @@ reset as built.
    * - ``transmit[n].builder_reset``
      - ``core_clk``
      - ``core_rst_n``, CONTROL port soft reset n
-     - response builder n
+     - response builder n except its owed bitmap
+   * - ``transmit[n].bitmap_reset``
+     - ``core_clk``
+     - ``core_rst_n``
+     - owed bitmap of response builder n, so a port reset keeps what the
+       port is owed
    * - ``transmit[n].fifo_core_reset``
      - ``core_clk``
      - ``core_rst_n``, CONTROL port soft reset n
@@ -233,11 +238,12 @@ resets receive MAC n and both sides of frame FIFO n, and through
 response builder n and both sides of the data and token FIFOs of transmit
 port n. The parser is not reset. It sees
 the FIFO's ready fall, closes the frame with a cut-off mark and frees its
-units, as the specification's row for ``rx_clk[n]`` says. Owed responses
-pushed into builder n and frames in transmit FIFO n are lost. The engine
-cleared their owed state when the builder read it, and the host's retry (a
-duplicate) gets a fresh ACK. The specification's row does not mention the
-transmit side, and this is the behaviour as built.
+units, as the specification's row for ``rx_clk[n]`` says. The owed bitmap
+of builder n takes the core reset only, so the locations the port is owed
+are served after the release. Frames already in transmit FIFO n are lost.
+The engine cleared their owed state when the builder read it, and the
+host's retry (a duplicate) gets a fresh ACK. The specification's row does
+not mention the transmit side, and this is the behaviour as built.
 
 A core soft reset (CONTROL bit 10) resets every FIFO that has a ``core_clk``
 side, both link cores (so both links retrain with an empty replay list), the

@@ -199,10 +199,10 @@ module nvmeof_top (
   wire [575:0] queue_room;
 
   wire [7:0]   resp_push;
-  wire [23:0]  resp_qpn;
+  wire [12:0]  resp_loc;
   wire [7:0]   ackrd_valid;
   wire [7:0]   ackrd_ready;
-  wire [191:0] ackrd_qpn;
+  wire [103:0] ackrd_loc;
   wire         ackres_valid;
   wire [2:0]   ackres_port;
   wire [2:0]   ackres_kind;
@@ -255,10 +255,10 @@ module nvmeof_top (
     .vd_unit_count     (vd_unit_count),
     .queue_room        (queue_room),
     .resp_push         (resp_push),
-    .resp_qpn          (resp_qpn),
+    .resp_loc          (resp_loc),
     .ackrd_valid       (ackrd_valid),
     .ackrd_ready       (ackrd_ready),
-    .ackrd_qpn         (ackrd_qpn),
+    .ackrd_loc         (ackrd_loc),
     .ackres_valid      (ackres_valid),
     .ackres_port       (ackres_port),
     .ackres_kind       (ackres_kind),
@@ -286,6 +286,9 @@ module nvmeof_top (
 
   // queues and links
   wire [1:0] link_up;
+  wire       pool_flag_valid;
+  wire [9:0] pool_flag_unit;
+  wire [2:0] pool_flag_word;
 
   backend queues_and_links (
     .core_clk        (core_clk),
@@ -325,7 +328,10 @@ module nvmeof_top (
     .queue_room      (queue_room),
     .queue_limit     (queue_limit),
     .link_up         (link_up),
-    .stat_event      (backend_event)
+    .stat_event      (backend_event),
+    .pool_flag_valid (pool_flag_valid),
+    .pool_flag_unit  (pool_flag_unit),
+    .pool_flag_word  (pool_flag_word)
   );
 
   // responses and transmit paths
@@ -337,11 +343,15 @@ module nvmeof_top (
       wire        frm_last;
       wire [1:0]  frm_bytes;
       wire        builder_rst_n;
+      wire        bitmap_rst_n;
       wire        fifo_core_rst_n;
       wire        mac_rst_n;
 
+      // The owed bitmap takes the core reset alone, so a port reset keeps
+      // the responses that port owes.
       reset_sync builder_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
                                 .rst_n(builder_rst_n));
+      reset_sync bitmap_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(bitmap_rst_n));
       reset_sync fifo_core_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
                                   .rst_n(fifo_core_rst_n));
       reset_sync mac_reset (.clk(tx_clk), .arst_n(tx_rst_n), .rst_n(mac_rst_n));
@@ -349,11 +359,12 @@ module nvmeof_top (
       resp_builder #(.PORT(port)) builder (
         .clk            (core_clk),
         .rst_n          (builder_rst_n),
+        .core_rst_n     (bitmap_rst_n),
         .resp_push      (resp_push[port]),
-        .resp_qpn       (resp_qpn),
+        .resp_loc       (resp_loc),
         .ackrd_valid    (ackrd_valid[port]),
         .ackrd_ready    (ackrd_ready[port]),
-        .ackrd_qpn      (ackrd_qpn[24*port +: 24]),
+        .ackrd_loc      (ackrd_loc[13*port +: 13]),
         .ackres_valid   (ackres_valid),
         .ackres_port    (ackres_port),
         .ackres_kind    (ackres_kind),
@@ -372,8 +383,7 @@ module nvmeof_top (
         .frm_data       (frm_data),
         .frm_last       (frm_last),
         .frm_bytes      (frm_bytes),
-        .ev_sent        (response_sent[port]),
-        .ev_overflow    ()
+        .ev_sent        (response_sent[port])
       );
 
       port_tx path (
@@ -435,9 +445,9 @@ module nvmeof_top (
     .mop_status        (mop_status),
     .ecc_flag_valid    (ecc_flag_valid),
     .ecc_flag_location (ecc_flag_location),
-    .pool_flag_valid   (1'b0),
-    .pool_flag_unit    (10'd0),
-    .pool_flag_word    (3'd0),
+    .pool_flag_valid   (pool_flag_valid),
+    .pool_flag_unit    (pool_flag_unit),
+    .pool_flag_word    (pool_flag_word),
     .stat_event        (stat_event),
     .pll_lock          ({link_pll_lock, core_pll_lock}),
     .link_up           (link_up),

@@ -983,15 +983,17 @@ REFUSED is 0.
        eight-cycle write-back of the read data or while the answer crosses
      - ABORTED 0, RESULT from ``mop_status``
      - the edit took effect, TABLE_RDATA complete
-   * - while the core is in reset as seen by the bus (STATUS bit 5)
+   * - before the commit is written, and still seen by the bus (STATUS
+       bit 5) when it is
      - REFUSED 1, ABORTED kept
      - both unchanged
 
 A configuration apply follows the same rule with the cycle in which the
 staged copy moves to the outputs in place of ``mop_done``. The apply is
 aborted, with the old values kept, exactly when the reset came before that
-cycle. If the engine writes a context entry some cycles before it raises
-``mop_done``, a core reset in that gap leaves the entry written while
+cycle. Note that the engine writes a context entry at the edge that ends
+cycle 7 of its pipeline and raises ``mop_done`` only in cycle 8 (Context
+pipeline), so a core reset between the two leaves the entry written while
 TABLE_STATUS shows ABORTED. Software that sees ABORTED therefore reads the
 entry back before it repeats an edit that is not idempotent, such as a
 move.

@@ -1,8 +1,9 @@
 #!/bin/sh
-# Out-of-context synthesis and timing of the MAC receive and transmit paths
+# Out-of-context timing of the MAC receive and transmit paths: mac.sh [SEED]
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/mac/ooc
+SEED=${1:-1}
+OUT=$ROOT/build/mac/ooc/seed$SEED
 mkdir -p "$OUT"
 export TMPDIR=/tmp
 COMMON="$ROOT/rtl/common/sync_bit.v $ROOT/rtl/common/reset_sync.v $ROOT/rtl/common/crc32_update.v $ROOT/rtl/common/fifo_reset.v"
@@ -37,7 +38,8 @@ module rgmii_tx_io (
 endmodule
 V
 
-# receive: rx_clk logic (aim 167 MHz) with the parser in core_clk
+# receive: rx_clk logic (aim 167 MHz) with the frame FIFO read and the
+# parser in core_clk (aim 125 MHz)
 RX="$ROOT/rtl/mac/frame_fifo.v $ROOT/rtl/mac/mac_rx.v $OUT/pins_standin.v"
 RX="$RX $ROOT/rtl/parser/rx_parser.v $ROOT/rtl/mac/port_rx.v"
 yosys -q -l "$OUT/port_rx_yosys.log" -p "
@@ -50,10 +52,10 @@ ctx.addClock("rgmii_rxc", 167)
 ctx.addClock("core_clk", 125)
 PY
 nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static \
-  --json "$OUT/port_rx.json" --pre-pack "$OUT/port_rx_clocks.py" \
-  --report "$OUT/port_rx_report.json" -l "$OUT/port_rx_pnr.log"
+  --seed "$SEED" --json "$OUT/port_rx.json" --pre-pack "$OUT/port_rx_clocks.py" \
+  --report "$OUT/port_rx_report.json" --detailed-timing-report -l "$OUT/port_rx_pnr.log"
 
-# transmit: tx_clk (aim 167 MHz) and the core_clk write side
+# transmit: tx_clk (aim 167 MHz) and the core_clk write side (aim 125 MHz)
 TX="$ROOT/rtl/common/async_fifo.v $ROOT/rtl/mac/frame_fifo.v $ROOT/rtl/mac/mac_tx.v"
 TX="$TX $OUT/pins_standin.v $ROOT/rtl/mac/port_tx.v"
 yosys -q -l "$OUT/port_tx_yosys.log" -p "
@@ -66,8 +68,8 @@ ctx.addClock("tx_clk", 167)
 ctx.addClock("core_clk", 125)
 PY
 nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static \
-  --json "$OUT/port_tx.json" --pre-pack "$OUT/port_tx_clocks.py" \
-  --report "$OUT/port_tx_report.json" -l "$OUT/port_tx_pnr.log"
+  --seed "$SEED" --json "$OUT/port_tx.json" --pre-pack "$OUT/port_tx_clocks.py" \
+  --report "$OUT/port_tx_report.json" --detailed-timing-report -l "$OUT/port_tx_pnr.log"
 
 # Pin wrappers alone, placed on bank 0 pins picked for this check only, to
 # show that DELAYG, IDDRX1F and ODDRX1F pack and which delay nextpnr sets

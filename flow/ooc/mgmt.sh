@@ -1,8 +1,9 @@
 #!/bin/sh
-# Out-of-context synthesis and place-and-route of the management block
+# Out-of-context synthesis and place-and-route of the management block: mgmt.sh [SEED]
 set -e
 cd "$(dirname "$0")/../.."
-out=build/respmgmt/ooc/mgmt
+seed=${1:-1}
+out=build/mgmt/ooc/seed$seed
 mkdir -p $out
 
 TMPDIR=/tmp yosys -q -l $out/yosys.log -p "
@@ -20,5 +21,5 @@ ctx.addClock("mgmt_clk", 33.3)
 PY
 
 nextpnr-ecp5 --85k --package CABGA756 --out-of-context --placer static \
-  --json $out/mgmt.json --pre-pack $out/clocks.py --seed 1 \
-  --report $out/report.json --log $out/nextpnr.log
+  --json $out/mgmt.json --pre-pack $out/clocks.py --seed $seed \
+  --report $out/report.json --detailed-timing-report --log $out/nextpnr.log

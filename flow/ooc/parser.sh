@@ -1,8 +1,9 @@
 #!/bin/sh
-# Out-of-context synthesis and timing of the request parser (core_clk, aim 125 MHz)
+# Out-of-context timing of the request parser (core_clk, aim 125 MHz): parser.sh [SEED]
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/mac/ooc
+SEED=${1:-1}
+OUT=$ROOT/build/parser/ooc/seed$SEED
 mkdir -p "$OUT"
 export TMPDIR=/tmp
 
@@ -12,5 +13,5 @@ yosys -q -l "$OUT/parser_yosys.log" -p "
   tee -o $OUT/rx_parser_stat.txt stat"
 
 nextpnr-ecp5 --85k --speed 8 --package CABGA756 --out-of-context --placer static \
-  --json "$OUT/rx_parser.json" --freq 125 \
-  --report "$OUT/rx_parser_report.json" -l "$OUT/rx_parser_pnr.log"
+  --seed "$SEED" --json "$OUT/rx_parser.json" --freq 125 \
+  --report "$OUT/rx_parser_report.json" --detailed-timing-report -l "$OUT/rx_parser_pnr.log"

@@ -87,11 +87,12 @@ module fifo_tb;
     end
   endtask
 
-  task drain;
+  task read_for;
+    input integer count;
     begin
       @(negedge rd_clk);
       rd_en = 1'b1;
-      repeat (40) @(negedge rd_clk);
+      repeat (count) @(negedge rd_clk);
       rd_en = 1'b0;
     end
   endtask
@@ -116,12 +117,7 @@ module fifo_tb;
     // order across the clocks
     fork
       write_words(100);
-      begin
-        @(negedge rd_clk);
-        rd_en = 1'b1;
-        repeat (200) @(negedge rd_clk);
-        rd_en = 1'b0;
-      end
+      read_for(200);
     join
     expect(written == 100 && read == 100 && order_errors == 0, "100 words in order");
 
@@ -165,7 +161,7 @@ module fifo_tb;
     @(negedge wr_clk);
     wr_en = 1'b0;
     expect(written == first_after + 1, "write in the first ready cycle taken");
-    drain;
+    read_for(40);
     expect(read == written && order_errors == 0 && rd_data !== 8'hEE,
            "first word after the reset read back, none from the reset");
 
@@ -188,7 +184,7 @@ module fifo_tb;
     expect(wr_ready === 1'b1, "write side ready once the read clock runs");
     written = read;
     write_words(3);
-    drain;
+    read_for(40);
     expect(read == written && order_errors == 0, "words after the clock stop read back");
 
     expect(moved_while_held == 0, "no transfer while a ready was low");

@@ -7,6 +7,9 @@ module reset_sync (
 
   (* async_reg = "true" *) reg [2:0] stages;
 
+  // Kept, so that synthesis does not merge the synchronizers of units that
+  // share a domain reset back into one net.
+  (* keep *)
   always @(posedge clk or negedge arst_n)
     if (!arst_n)
       stages <= 3'b000;

@@ -129,11 +129,14 @@ Resets
 Every domain has its own reset, asserted asynchronously and released after
 three edges of its own clock by a ``reset_sync``. Behind it every unit of
 the domain has a ``reset_sync`` of its own, so no reset net spans two units
-and the units leave reset together, three edges after the domain. Before
-this split the core reset alone drove 11,730 flip-flops across the middle
-of the die. The rules for what a reset of one domain alone may do are those
-of the specification, section Resets. The table gives the sources of each
-reset as built.
+and the units leave reset together, three edges after the domain. The
+synchronizer's process carries a keep attribute, because Yosys otherwise
+merges synchronizers with the same clock and input back into one. In the
+synthesized image the core reset drove 11,637 flip-flops at fd5777c, and
+the largest unit reset, the backend's, drives 1,951 at 645c6ae (run record
+``runs/2026-12-20-ooc-mac-parser-mgmt.md``). The rules for what a reset of
+one domain alone may do are those of the specification, section Resets.
+The table gives the sources of each reset as built.
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,26 @@ Flip-flop bits with an asynchronous reset, counted after `proc` in Yosys:
 | mac_tx | 75 | 40 |
 | mgmt (both clocks) | 1,017 | 699 |
 
+## Reset nets of the whole image
+
+The whole image was synthesized (`flow/synth.sh`, no place and route) from
+fd5777c and from 645c6ae with the top level of 501f550, because the top
+level of b6bff35 needs the new engine, builder and backend ports. Counted
+are the flip-flops on each asynchronous reset net of the netlist.
+
+| Netlist | Async-reset flip-flops | Nets | Largest net |
+|---|---|---|---|
+| fd5777c | 16,815 | 108 | 11,637, `core_rst_n` |
+| 501f550 | 8,518 | 110 | 4,582, unit resets merged |
+| 645c6ae, top of 501f550 | 8,700 | 144 | 1,951, `backend_rst_n` |
+
+At 501f550 Yosys had merged every unit synchronizer fed by `core_rst_n`
+into one, since they are identical cells with identical inputs, and the
+eight transmit MAC resets likewise. The keep attribute in 645c6ae stops
+that. The next nets are the management clock's 399, the statistics' 276,
+about 274 for each parser, 179 for each link receive side, 148 for the
+engine and 147 for each builder.
+
 ## Cause and fix
 
 Management had the thinnest margin. At fd5777c its worst `core_clk` path

@@ -951,8 +951,11 @@ Inside a domain every unit has its own reset synchronizer behind the
 domain's synchronized reset, all three stages deep, so the units of a
 domain leave reset on the same edge, three edges after the domain's own
 release. A crossing FIFO side adds its own three stages and its ready
-handshake on top. Registers that are never read before their valid bit is
-set carry no reset.
+handshake on top. A port soft reset comes from ``mgmt_clk`` and is released
+asynchronously, so the builder and the transmit FIFO side of a port can
+leave it one edge apart. The builder then waits for the FIFO's ready, as it
+does after every reset. Registers that are never read before their valid
+bit is set carry no reset.
 
 A table edit that meets a core reset is either carried out once and
 reported done, or dropped and reported aborted. It counts as carried out

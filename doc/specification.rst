@@ -974,7 +974,8 @@ REFUSED is 0.
      - TABLE_STATUS
      - Table and TABLE_RDATA
    * - before the commit crosses to ``core_clk``, including a commit that
-       the bus took in the two ``mgmt_clk`` cycles before it saw the reset
+       the bus took in the two or three ``mgmt_clk`` cycles before it saw
+       the reset
      - ABORTED 1, RESULT kept
      - both unchanged
    * - while the staged words are read, or while ``mop_valid`` waits for

@@ -127,7 +127,9 @@ module mgmt_stats (
   // sweep pipeline
   // 0: take, group pick and RAM address, 1: pick and RAM data, 2: LFSR
   // decode, 3: add, 4: write. The RAM data goes straight into a flop,
-  // because the block RAM's clock-to-out is 5.8 ns. The first sweep after
+  // because the block RAM's clock-to-out is 5.8 ns. The decode looks up
+  // both halves of the table and the add picks one, because the 8-input
+  // lookup alone was the slowest core_clk path. The first sweep after
   // reset writes the prescalers alone, which clears the totals.
   reg        served;
   reg        sweep_valid_1;
@@ -137,7 +139,9 @@ module mgmt_stats (
   reg [6:0]  index_2;
   reg [6:0]  index_3;
   reg [8:0]  picked_2;
-  reg [7:0]  count_3;
+  reg [7:0]  count_low_3;
+  reg [7:0]  count_high_3;
+  reg        high_3;
   reg        carry_3;
   reg [31:0] total_2;
   reg [31:0] total_3;
@@ -168,14 +172,6 @@ module mgmt_stats (
       sweep_valid_1 <= 1'b0;
       sweep_valid_2 <= 1'b0;
       sweep_valid_3 <= 1'b0;
-      index_1       <= 7'd0;
-      index_2       <= 7'd0;
-      index_3       <= 7'd0;
-      picked_2      <= 9'd0;
-      count_3       <= 8'd0;
-      carry_3       <= 1'b0;
-      total_2       <= 32'd0;
-      total_3       <= 32'd0;
       first_2       <= 1'b1;
       first_3       <= 1'b1;
       first_pass    <= 1'b1;
@@ -185,60 +181,65 @@ module mgmt_stats (
       clash_1       <= 1'b0;
       clash_2       <= 1'b0;
       clash_3       <= 1'b0;
-      clash_value_1 <= 32'd0;
-      clash_value_2 <= 32'd0;
-      clash_value_3 <= 32'd0;
       write_enable  <= 1'b0;
-      write_address <= 7'd0;
-      write_data    <= 32'd0;
       read_finish   <= 1'b0;
-      read_value    <= 32'd0;
     end else begin
       // 0
       sweep_valid_1 <= !idle_slot;
-      index_1       <= sweep_index;
       stat_valid_1  <= read_now;
       clash_1       <= read_clash;
-      clash_value_1 <= write_data;
 
       // 1
       sweep_valid_2 <= sweep_valid_1;
-      index_2       <= index_1;
-      picked_2      <= picked;
-      total_2       <= total_q;
       first_2       <= first_pass;
       if (sweep_valid_1 && index_1 == 7'd127)
         first_pass <= 1'b0;
       stat_valid_2  <= stat_valid_1;
       clash_2       <= clash_1;
-      clash_value_2 <= clash_value_1;
 
       // 2
       sweep_valid_3 <= sweep_valid_2;
-      index_3       <= index_2;
-      count_3       <= lfsr_count[picked_2[7:0]];
-      carry_3       <= picked_2[8];
-      total_3       <= total_2;
       first_3       <= first_2;
       stat_valid_3  <= stat_valid_2;
       clash_3       <= clash_2;
-      clash_value_3 <= clash_value_2;
 
       // 3
-      write_enable  <= sweep_valid_3;
-      write_address <= index_3;
-      write_data    <= (first_3 ? 32'd0 : total_3) + {24'd0, count_3} + {31'd0, carry_3};
+      write_enable <= sweep_valid_3;
 
       // management read
       read_finish <= 1'b0;
       if (read_now)
         served <= 1'b1;
-      if (stat_valid_3) begin
-        read_value  <= clash_3 ? clash_value_3 : total_3;
+      if (stat_valid_3)
         read_finish <= 1'b1;
-      end
       if (!read_pending)
         served <= 1'b0;
     end
+
+  // pipeline data, valid with the flags above
+  always @(posedge clk) begin
+    index_1       <= sweep_index;
+    clash_value_1 <= write_data;
+
+    index_2       <= index_1;
+    picked_2      <= picked;
+    total_2       <= total_q;
+    clash_value_2 <= clash_value_1;
+
+    index_3       <= index_2;
+    count_low_3   <= lfsr_count[{1'b0, picked_2[6:0]}];
+    count_high_3  <= lfsr_count[{1'b1, picked_2[6:0]}];
+    high_3        <= picked_2[7];
+    carry_3       <= picked_2[8];
+    total_3       <= total_2;
+    clash_value_3 <= clash_value_2;
+
+    write_address <= index_3;
+    write_data    <= (first_3 ? 32'd0 : total_3) + {24'd0, high_3 ? count_high_3 : count_low_3} +
+                     {31'd0, carry_3};
+
+    if (stat_valid_3)
+      read_value <= clash_3 ? clash_value_3 : total_3;
+  end
 
 endmodule

@@ -48,7 +48,7 @@ module nvmeof_top (
   pll #(.LOCATION("X124/Y94/EHXPLL_LR"), .CLKFB_DIV(12), .CLKOP_DIV(2), .CLKOS_ENABLE("DISABLED"))
     link1_pll (.clk25(clk25), .clkop(link_pll_clk[1]), .clkos(), .locked(link_pll_lock[1]));
 
-  // resets
+  // domain resets
   wire [7:0] port_soft_rst;
   wire [1:0] link_soft_rst;
   wire       core_soft_rst;
@@ -59,6 +59,19 @@ module nvmeof_top (
   reset_sync mgmt_reset (.clk(mgmt_clk), .arst_n(rst_n), .rst_n(mgmt_rst_n));
   reset_sync core_reset (.clk(core_clk), .arst_n(rst_n & core_pll_lock & ~core_soft_rst), .rst_n(core_rst_n));
   reset_sync tx_reset (.clk(tx_clk), .arst_n(rst_n & core_pll_lock), .rst_n(tx_rst_n));
+
+  // Every unit has its own reset synchronizer behind its domain's reset, so
+  // no reset net spans two units and the units of a domain leave reset on
+  // the same edge. The port units also take their port's soft reset.
+  wire engine_rst_n;
+  wire backend_rst_n;
+  wire management_rst_n;
+  wire statistics_rst_n;
+
+  reset_sync engine_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(engine_rst_n));
+  reset_sync backend_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(backend_rst_n));
+  reset_sync management_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(management_rst_n));
+  reset_sync statistics_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(statistics_rst_n));
 
   wire [1:0] link_soft_rst_core;
   sync_bit #(.W(2)) link_reset_sync (.clk(core_clk), .d(link_soft_rst), .q(link_soft_rst_core));
@@ -110,23 +123,21 @@ module nvmeof_top (
   // statistics
   wire [47:0]  port_event;
   wire [7:0]   response_sent;
-  wire [7:0]   response_overflow;
   wire [127:0] engine_event;
   wire [127:0] backend_event;
   reg  [127:0] port_stat_event;
 
   // receive paths
   wire [7:0] rx_clk;
-  wire [7:0] port_core_rst_n;
 
   genvar port;
   generate
     for (port = 0; port < 8; port = port + 1) begin : receive
       wire rx_rst_n;
+      wire parser_rst_n;
 
       reset_sync rx_reset (.clk(rx_clk[port]), .arst_n(rst_n & ~port_soft_rst[port]), .rst_n(rx_rst_n));
-      reset_sync core_side_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
-                                  .rst_n(port_core_rst_n[port]));
+      reset_sync parser_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(parser_rst_n));
 
       port_rx path (
         .rgmii_rxc       (rgmii_rxc[port]),
@@ -135,7 +146,7 @@ module nvmeof_top (
         .rx_clk          (rx_clk[port]),
         .rx_rst_n        (rx_rst_n),
         .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
+        .core_rst_n      (parser_rst_n),
         .port_mac        (port_mac[48*port +: 48]),
         .port_ip         (port_ip[32*port +: 32]),
         .desc_valid      (desc_valid[port]),
@@ -188,10 +199,10 @@ module nvmeof_top (
   wire [575:0] queue_room;
 
   wire [7:0]   resp_push;
-  wire [23:0]  resp_qpn;
+  wire [12:0]  resp_loc;
   wire [7:0]   ackrd_valid;
   wire [7:0]   ackrd_ready;
-  wire [191:0] ackrd_qpn;
+  wire [103:0] ackrd_loc;
   wire         ackres_valid;
   wire [2:0]   ackres_port;
   wire [2:0]   ackres_kind;
@@ -218,7 +229,7 @@ module nvmeof_top (
 
   ctx_engine engine (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (engine_rst_n),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_status       (desc_status),
@@ -244,10 +255,10 @@ module nvmeof_top (
     .vd_unit_count     (vd_unit_count),
     .queue_room        (queue_room),
     .resp_push         (resp_push),
-    .resp_qpn          (resp_qpn),
+    .resp_loc          (resp_loc),
     .ackrd_valid       (ackrd_valid),
     .ackrd_ready       (ackrd_ready),
-    .ackrd_qpn         (ackrd_qpn),
+    .ackrd_loc         (ackrd_loc),
     .ackres_valid      (ackres_valid),
     .ackres_port       (ackres_port),
     .ackres_kind       (ackres_kind),
@@ -275,10 +286,13 @@ module nvmeof_top (
 
   // queues and links
   wire [1:0] link_up;
+  wire       pool_flag_valid;
+  wire [9:0] pool_flag_unit;
+  wire [2:0] pool_flag_word;
 
   backend queues_and_links (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (backend_rst_n),
     .link_pll_clk    (link_pll_clk),
     .link_pll_lock   (link_pll_lock),
     .link_soft_rst   (link_soft_rst_core),
@@ -314,7 +328,10 @@ module nvmeof_top (
     .queue_room      (queue_room),
     .queue_limit     (queue_limit),
     .link_up         (link_up),
-    .stat_event      (backend_event)
+    .stat_event      (backend_event),
+    .pool_flag_valid (pool_flag_valid),
+    .pool_flag_unit  (pool_flag_unit),
+    .pool_flag_word  (pool_flag_word)
   );
 
   // responses and transmit paths
@@ -325,15 +342,29 @@ module nvmeof_top (
       wire [31:0] frm_data;
       wire        frm_last;
       wire [1:0]  frm_bytes;
+      wire        builder_rst_n;
+      wire        bitmap_rst_n;
+      wire        fifo_core_rst_n;
+      wire        mac_rst_n;
+
+      // The owed bitmap takes the core reset alone, so a port reset keeps
+      // the responses that port owes.
+      reset_sync builder_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
+                                .rst_n(builder_rst_n));
+      reset_sync bitmap_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(bitmap_rst_n));
+      reset_sync fifo_core_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
+                                  .rst_n(fifo_core_rst_n));
+      reset_sync mac_reset (.clk(tx_clk), .arst_n(tx_rst_n), .rst_n(mac_rst_n));
 
       resp_builder #(.PORT(port)) builder (
         .clk            (core_clk),
-        .rst_n          (port_core_rst_n[port]),
+        .rst_n          (builder_rst_n),
+        .core_rst_n     (bitmap_rst_n),
         .resp_push      (resp_push[port]),
-        .resp_qpn       (resp_qpn),
+        .resp_loc       (resp_loc),
         .ackrd_valid    (ackrd_valid[port]),
         .ackrd_ready    (ackrd_ready[port]),
-        .ackrd_qpn      (ackrd_qpn[24*port +: 24]),
+        .ackrd_loc      (ackrd_loc[13*port +: 13]),
         .ackres_valid   (ackres_valid),
         .ackres_port    (ackres_port),
         .ackres_kind    (ackres_kind),
@@ -352,15 +383,14 @@ module nvmeof_top (
         .frm_data       (frm_data),
         .frm_last       (frm_last),
         .frm_bytes      (frm_bytes),
-        .ev_sent        (response_sent[port]),
-        .ev_overflow    (response_overflow[port])
+        .ev_sent        (response_sent[port])
       );
 
       port_tx path (
         .tx_clk       (tx_clk),
-        .tx_rst_n     (tx_rst_n),
+        .tx_rst_n     (mac_rst_n),
         .core_clk     (core_clk),
-        .core_rst_n   (port_core_rst_n[port]),
+        .core_rst_n   (fifo_core_rst_n),
         .frm_valid    (frm_valid),
         .frm_ready    (frm_ready),
         .frm_data     (frm_data),
@@ -373,7 +403,7 @@ module nvmeof_top (
     end
   endgenerate
 
-  // statistics events
+  // statistics events, 102 reserved
   integer index;
   always @(*) begin
     port_stat_event = 128'd0;
@@ -381,7 +411,6 @@ module nvmeof_top (
       port_stat_event[12*index +: 6] = port_event[6*index +: 6];
       port_stat_event[12*index + 11] = response_sent[index];
     end
-    port_stat_event[102] = |response_overflow;
   end
 
   wire [127:0] stat_event = port_stat_event | engine_event | backend_event;
@@ -394,7 +423,8 @@ module nvmeof_top (
     .mgmt_clk          (mgmt_clk),
     .mgmt_rst_n        (mgmt_rst_n),
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (management_rst_n),
+    .stats_rst_n       (statistics_rst_n),
     .spi_sck           (spi_sck),
     .spi_cs_n          (spi_cs_n),
     .spi_mosi          (spi_mosi),
@@ -415,6 +445,9 @@ module nvmeof_top (
     .mop_status        (mop_status),
     .ecc_flag_valid    (ecc_flag_valid),
     .ecc_flag_location (ecc_flag_location),
+    .pool_flag_valid   (pool_flag_valid),
+    .pool_flag_unit    (pool_flag_unit),
+    .pool_flag_word    (pool_flag_word),
     .stat_event        (stat_event),
     .pll_lock          ({link_pll_lock, core_pll_lock}),
     .link_up           (link_up),

@@ -167,16 +167,11 @@ The table gives the sources of each reset as built.
      - parser n, read side of frame FIFO n
    * - ``transmit[n].builder_reset``
      - ``core_clk``
-     - ``core_rst_n``, CONTROL port soft reset n
-     - response builder n except its owed bitmap
-   * - ``transmit[n].bitmap_reset``
-     - ``core_clk``
      - ``core_rst_n``
-     - owed bitmap of response builder n, so a port reset keeps what the
-       port is owed
+     - response builder n with its owed bitmap
    * - ``transmit[n].fifo_core_reset``
      - ``core_clk``
-     - ``core_rst_n``, CONTROL port soft reset n
+     - ``core_rst_n``
      - write side of both transmit FIFOs of port n
    * - ``tx_reset``
      - ``tx_clk``
@@ -235,18 +230,12 @@ still built for a lone reset on either side, as the specification's table
 requires, and a later soft reset of these domains would need no change to
 them.
 
-A port soft reset (CONTROL bit n) resets more than the receive side. It
-resets receive MAC n and both sides of frame FIFO n, and through
-``transmit[n].builder_reset`` and ``transmit[n].fifo_core_reset`` also
-response builder n and both sides of the data and token FIFOs of transmit
-port n. The parser is not reset. It sees
-the FIFO's ready fall, closes the frame with a cut-off mark and frees its
-units, as the specification's row for ``rx_clk[n]`` says. The owed bitmap
-of builder n takes the core reset only, so the locations the port is owed
-are served after the release. Frames already in transmit FIFO n are lost.
-The engine cleared their owed state when the builder read it, and the
-host's retry (a duplicate) gets a fresh ACK. The specification's row does
-not mention the transmit side, and this is the behaviour as built.
+A port soft reset (CONTROL bit n) resets the receive side of port n alone:
+receive MAC n and both sides of frame FIFO n. The parser is not reset. It
+sees the FIFO's ready fall, closes the frame with a cut-off mark and frees
+its units, as the specification's row for ``rx_clk[n]`` says. Builder n and
+transmit port n are not touched, so the responses the port owes and the
+frames already read go out as if nothing had happened.
 
 A core soft reset (CONTROL bit 10) resets every FIFO that has a ``core_clk``
 side, both link cores (so both links retrain with an empty replay list), the

@@ -644,11 +644,13 @@ Where requests meet
    * - Port reset with a frame in arrival
      - The frame is cut off and its units are freed, and the unit in hand
        is kept. Counted as 12p+5.
-   * - Port or transmit reset with responses owed
-     - Owed locations not yet read stay owed, and a response already read
-       but not yet built is sent after a port reset. The frame being built
-       and the frames in the transmit FIFO are lost. The host's
-       retransmission is a duplicate, which owes and pushes a fresh ACK.
+   * - Port reset with responses owed
+     - A port reset stops at the receive side. Owed locations, responses
+       read and frames in the transmit FIFO all go out as usual.
+   * - Transmit reset (PLL A losing lock) with responses owed
+     - The core is reset with it, so the owed state goes too. The frames in
+       the transmit FIFOs are lost, and the hosts' retransmissions find
+       their QPs as management sets them up again.
    * - Statistics read while counting
      - A read returns one counter's 32-bit value at one core_clk cycle.
        Counters wrap at 2^32, are not cleared by a read, and two counters

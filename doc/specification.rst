@@ -986,8 +986,9 @@ first cycle after a reset ends waits for it and is never lost.
        reset and holds the frame's first word until the FIFO is ready. The
        ready must come before the second word is complete, and it does in
        the MAC unit bench and the top-level resets case. If it came later,
-       the frame would be cut off and counted (12p+5). Other ports see
-       nothing.
+       the frame would be cut off and counted (12p+5). The transmit side
+       of port n, its builder and its owed responses are not reset, so no
+       response is lost. Other ports see nothing.
    * - tx_clk
      - All eight transmit FIFOs are reset with their core sides. Responses
        in them are lost and a frame on the wire is cut short, so the host's

@@ -206,6 +206,7 @@ module nvmeof_top (
   wire         ackres_valid;
   wire [2:0]   ackres_port;
   wire [2:0]   ackres_kind;
+  wire [23:0]  ackres_qpn;
   wire [23:0]  ackres_psn;
   wire [23:0]  ackres_msn;
   wire [23:0]  ackres_dqpn;
@@ -265,6 +266,7 @@ module nvmeof_top (
     .ackres_psn        (ackres_psn),
     .ackres_msn        (ackres_msn),
     .ackres_dqpn       (ackres_dqpn),
+    .ackres_qpn        (ackres_qpn),
     .ackres_pkey       (ackres_pkey),
     .ackres_credit     (ackres_credit),
     .ackres_dst_mac    (ackres_dst_mac),
@@ -343,23 +345,19 @@ module nvmeof_top (
       wire        frm_last;
       wire [1:0]  frm_bytes;
       wire        builder_rst_n;
-      wire        bitmap_rst_n;
       wire        fifo_core_rst_n;
       wire        mac_rst_n;
 
-      // The owed bitmap takes the core reset alone, so a port reset keeps
-      // the responses that port owes.
-      reset_sync builder_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
-                                .rst_n(builder_rst_n));
-      reset_sync bitmap_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(bitmap_rst_n));
-      reset_sync fifo_core_reset (.clk(core_clk), .arst_n(core_rst_n & ~port_soft_rst[port]),
-                                  .rst_n(fifo_core_rst_n));
+      // A port reset stops at the receive side, so the builder keeps the
+      // responses its port owes and the frames it has read.
+      reset_sync builder_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(builder_rst_n));
+      reset_sync fifo_core_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(fifo_core_rst_n));
       reset_sync mac_reset (.clk(tx_clk), .arst_n(tx_rst_n), .rst_n(mac_rst_n));
 
       resp_builder #(.PORT(port)) builder (
         .clk            (core_clk),
-        .rst_n          (builder_rst_n),
-        .core_rst_n     (bitmap_rst_n),
+        .core_rst_n     (builder_rst_n),
+        .port_rst_n     (builder_rst_n),
         .resp_push      (resp_push[port]),
         .resp_loc       (resp_loc),
         .ackrd_valid    (ackrd_valid[port]),
@@ -368,6 +366,7 @@ module nvmeof_top (
         .ackres_valid   (ackres_valid),
         .ackres_port    (ackres_port),
         .ackres_kind    (ackres_kind),
+        .ackres_qpn     (ackres_qpn),
         .ackres_psn     (ackres_psn),
         .ackres_msn     (ackres_msn),
         .ackres_dqpn    (ackres_dqpn),

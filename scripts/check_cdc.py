@@ -114,6 +114,9 @@ QUASI_STATIC = [
      "ecc_location loads in the core_clk cycle that flips the ECC flag request toggle and holds "
      "until the bus clears the flag and the answer toggle returns, two mgmt_clk edges or more "
      "before ecc_pending can select it"),
+    ("management.registers.rb_rdata", "management.pool_location",
+     "pool_location loads in the core_clk cycle that flips the pool flag request toggle and holds "
+     "until the bus clears the flag and the answer toggle returns"),
     ("management.registers.rb_rdata", "management.statistics.read_value",
      "read_value is written in the cycle whose read_finish flips the statistics answer toggle and "
      "does not change again before the next request toggle, well after stat_done has sampled it"),
@@ -121,16 +124,16 @@ QUASI_STATIC = [
      "table_result is written with mop_done, before table_finish flips the answer toggle, and "
      "holds until the next commit request crosses"),
     ("management.registers.table_status_code", "management.core.table_executed",
-     "table_executed rises with table_finish and falls when the next commit is taken or the core "
-     "is reset. A core reset inside the few mgmt_clk cycles before table_done can show an edit "
-     "that ran as aborted"),
+     "table_executed is the request toggle of the last edit that ran, loaded with mop_done before "
+     "table_finish flips the answer toggle, kept through a core reset, and changed only when the "
+     "next commit request crosses"),
     ("management.registers.table_aborted", "management.core.table_executed",
-     "table_executed rises with table_finish and falls when the next commit is taken or the core "
-     "is reset. A core reset inside the few mgmt_clk cycles before table_done can show an edit "
-     "that ran as aborted"),
+     "table_executed is the request toggle of the last edit that ran, loaded with mop_done before "
+     "table_finish flips the answer toggle, kept through a core reset, and changed only when the "
+     "next commit request crosses"),
     ("management.registers.config_aborted", "management.core.config_executed",
-     "config_executed rises with config_finish and falls when the next apply is taken or the core "
-     "is reset, as for table_executed"),
+     "config_executed is the request toggle of the last apply that reached the outputs, kept "
+     "through a core reset, as for table_executed"),
     ("management.core.mop_table", "management.registers.table_command",
      "table_command loads in the mgmt_clk cycle that flips the commit request toggle, has no "
      "reset, and is settled before the core sees table_pending"),

@@ -487,11 +487,11 @@ Command queues
 --------------
 
 The pool holds 1,024 units of 64 bytes in 4,096 words of 144 bits, each word
-two SECDED words of 64 data bits, in 32 block RAMs. A next-pointer RAM and
-per-queue head, tail and count registers form 64 linked lists and a free
-list. Queues 0 to 31 drain to link 0 and 32 to 63 to link 1. A unit counts
-against its queue and its link from its admission until the controller
-acknowledges it.
+two SECDED words of 64 data bits, in 36 block RAMs of 4,096 x 4. A
+next-pointer RAM and per-queue head, tail and count registers form 64 linked
+lists and a free list. Queues 0 to 31 drain to link 0 and 32 to 63 to link 1.
+A unit counts against its queue and its link from its admission until the
+controller acknowledges it.
 
 The pool reads and writes 16 bytes a cycle, 1.5 GB/s each way. The parsers
 write most often with WRITE Only packets of 1,009 to 1,012 bytes, 65 writes

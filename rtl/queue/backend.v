@@ -46,7 +46,10 @@ module backend #(
   input      [575:0]  queue_limit,
 
   output     [1:0]    link_up,
-  output     [127:0]  stat_event
+  output     [127:0]  stat_event,
+  output              pool_flag_valid,
+  output     [9:0]    pool_flag_unit,
+  output     [2:0]    pool_flag_word
 );
 
   wire [1:0]   tx_wr_en;
@@ -75,7 +78,8 @@ module backend #(
     .tx_wr_en(tx_wr_en), .tx_wr_data(tx_wr_data), .tx_wr_full(tx_wr_full), .tx_wr_ready(tx_wr_ready),
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_rd_empty(rx_rd_empty), .rx_rd_ready(rx_rd_ready),
     .rx_activity(rx_activity), .rx_training(rx_training), .rx_aligned(rx_aligned), .rx_enable(rx_enable),
-    .link_up(link_up), .stat_event(stat_event)
+    .link_up(link_up), .stat_event(stat_event),
+    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
   );
 
   genvar l;

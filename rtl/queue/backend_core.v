@@ -52,7 +52,10 @@ module backend_core #(
   output     [1:0]    rx_enable,
 
   output     [1:0]    link_up,
-  output     [127:0]  stat_event
+  output     [127:0]  stat_event,
+  output              pool_flag_valid,
+  output     [9:0]    pool_flag_unit,
+  output     [2:0]    pool_flag_word
 );
 
   // pool and lists
@@ -103,8 +106,11 @@ module backend_core #(
     .fetch_req(fetch_req), .fetch_unit(fetch_unit), .fetch_ack(fetch_ack),
     .fetch_valid(fetch_valid), .fetch_link(fetch_link), .fetch_word(fetch_word),
     .fetch_data(fetch_data), .fetch_meta(fetch_meta),
-    .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable)
+    .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
+    .ecc_flag_unit(pool_flag_unit), .ecc_flag_word(pool_flag_word)
   );
+
+  assign pool_flag_valid = ecc_uncorrectable;
 
   // links
   wire [15:0] link_events;

@@ -29,7 +29,9 @@ module queue_pool (
   output reg [35:0]   fetch_meta,
 
   output reg          ecc_corrected,
-  output reg          ecc_uncorrectable
+  output reg          ecc_uncorrectable,
+  output reg [9:0]    ecc_flag_unit,
+  output reg [2:0]    ecc_flag_word
 );
 
   reg alive;
@@ -155,9 +157,10 @@ module queue_pool (
     end
 
   // storage
-  // The payload RAM is built from sixteen 4,096 x 9 slices, which map to
-  // pairs of 2,048 x 9 blocks. A 512 x 36 mapping would need an 8:1 bank
-  // mux behind the RAM's slow clock-to-output, and that does not close.
+  // The payload RAM is built from 36 slices of 4,096 x 4, one block each. A
+  // wider mapping pairs blocks that share every net, and the static placer
+  // can leave such twins stacked on one site for good. It also needs a bank
+  // mux behind the RAM's slow clock-to-output.
   wire [143:0] store_word = {check_high, store_data[127:64], check_low, store_data[63:0]};
   wire [143:0] payload_q;
   reg  [35:0]  meta_ram [0:1023];
@@ -165,18 +168,18 @@ module queue_pool (
 
   genvar s;
   generate
-    for (s = 0; s < 16; s = s + 1) begin : slice
-      reg [8:0] payload_ram [0:4095];
-      reg [8:0] slice_q;
+    for (s = 0; s < 36; s = s + 1) begin : slice
+      reg [3:0] payload_ram [0:4095];
+      reg [3:0] slice_q;
 
       always @(posedge clk) begin
         if (store_en)
-          payload_ram[store_addr] <= store_word[9 * s +: 9];
+          payload_ram[store_addr] <= store_word[4 * s +: 4];
         if (fetch_busy)
           slice_q <= payload_ram[{current_unit, current_word}];
       end
 
-      assign payload_q[9 * s +: 9] = slice_q;
+      assign payload_q[4 * s +: 4] = slice_q;
     end
   endgenerate
 
@@ -191,9 +194,11 @@ module queue_pool (
   // clock-to-output time leaves too little of the cycle for the decoder
   reg         ram_valid;
   reg         ram_link;
+  reg [9:0]   ram_unit;
   reg [1:0]   ram_word;
   reg         read_valid;
   reg         read_link;
+  reg [9:0]   read_unit;
   reg [1:0]   read_word;
   reg         read_used;
   reg [143:0] read_data;
@@ -212,8 +217,10 @@ module queue_pool (
   // are random and their ECC result is ignored.
   always @(posedge clk) begin
     ram_link  <= current_link;
+    ram_unit  <= current_unit;
     ram_word  <= current_word;
     read_link <= ram_link;
+    read_unit <= ram_unit;
     read_word <= ram_word;
     read_used <= {1'b0, ram_word, 4'b0000} < meta_q[11:5];
     read_data <= payload_q;
@@ -240,6 +247,8 @@ module queue_pool (
   // the decoder alone nearly fills the cycle.
   reg [1:0] corrected_half;
   reg [1:0] failed_half;
+  reg [9:0] failed_unit;
+  reg [1:0] failed_word;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -255,6 +264,14 @@ module queue_pool (
       ecc_corrected     <= |corrected_half;
       ecc_uncorrectable <= |failed_half;
     end
+
+  // uncorrectable word, bytes 0 to 7 of the 16-byte word first
+  always @(posedge clk) begin
+    failed_unit   <= read_unit;
+    failed_word   <= read_word;
+    ecc_flag_unit <= failed_unit;
+    ecc_flag_word <= {failed_word, !failed_half[1]};
+  end
 
   always @(posedge clk) begin
     fetch_link <= read_link;

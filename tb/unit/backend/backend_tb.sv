@@ -79,6 +79,9 @@ module backend_tb;
   logic [575:0] queue_limit;
   logic [1:0]   link_up;
   logic [127:0] stat_event;
+  logic         pool_flag_valid;
+  logic [9:0]   pool_flag_unit;
+  logic [2:0]   pool_flag_word;
 
   logic [1:0]  link_tx_clk;
   logic [15:0] link_tx_data;
@@ -98,7 +101,8 @@ module backend_tb;
     .vd_valid(vd_valid), .vd_link(vd_link), .vd_refused(vd_refused), .vd_queue(vd_queue),
     .vd_unit_first(vd_unit_first), .vd_unit_last(vd_unit_last), .vd_unit_count(vd_unit_count),
     .queue_room(queue_room), .queue_limit(queue_limit),
-    .link_up(link_up), .stat_event(stat_event)
+    .link_up(link_up), .stat_event(stat_event),
+    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
   );
 
   link_controller #(.LINK(0), .UI_NS(1.66675)) controller0 (
@@ -132,6 +136,22 @@ module backend_tb;
     for (int i = 0; i < 128; i++)
       if (stat_event[i])
         event_count[i]++;
+
+  // pool ECC flags, each checked against the event of its cycle
+  int          pool_flags = 0;
+  int          pool_flags_apart = 0;
+  logic [9:0]  pool_flag_unit_seen;
+  logic [2:0]  pool_flag_word_seen;
+
+  always @(posedge core_clk) begin
+    if (pool_flag_valid != stat_event[104])
+      pool_flags_apart++;
+    if (pool_flag_valid) begin
+      pool_flags++;
+      pool_flag_unit_seen = pool_flag_unit;
+      pool_flag_word_seen = pool_flag_word;
+    end
+  end
 
   always @(posedge core_clk)
     if ($test$plusargs("verbose") && stat_event[121:103] != 0)
@@ -649,12 +669,12 @@ module backend_tb;
     check(queue_room[9 * 5 +: 9] >= 9'd300, "link 0 queues keep their room");
 
     // ECC: one flipped bit is corrected, two are counted
-    // stored bit 17 is slice 1 bit 8, bits 80 and 81 are slice 8 bit 8 and slice 9 bit 0
+    // stored bit 17 is slice 4 bit 1, bits 80 and 81 are slice 20 bits 0 and 1
     flipped = expected_units[33][0];
-    dut.core.pool.slice[1].payload_ram[{flipped.unit, 2'd0}][8] ^= 1'b1;
+    dut.core.pool.slice[4].payload_ram[{flipped.unit, 2'd0}][1] ^= 1'b1;
     flipped = expected_units[34][1];
-    dut.core.pool.slice[8].payload_ram[{flipped.unit, 2'd1}][8] ^= 1'b1;
-    dut.core.pool.slice[9].payload_ram[{flipped.unit, 2'd1}][0] ^= 1'b1;
+    dut.core.pool.slice[20].payload_ram[{flipped.unit, 2'd1}][0] ^= 1'b1;
+    dut.core.pool.slice[20].payload_ram[{flipped.unit, 2'd1}][1] ^= 1'b1;
     expected_units[34][1].check_payload = 1'b0;
 
     link_soft_rst[1] = 1'b0;
@@ -664,6 +684,11 @@ module backend_tb;
     wait_drained(200us, "held link drains after release");
     check(event_count[103] == 1, "pool ECC corrected event 103");
     check(event_count[104] == 1, "pool ECC uncorrectable event 104");
+    // bits 80 and 81 lie in bytes 0 to 7 of the unit's second 16-byte word
+    check(pool_flags == 1 && pool_flags_apart == 0 && pool_flag_unit_seen == flipped.unit &&
+          pool_flag_word_seen == 3'd2,
+          $sformatf("pool ECC flag with event 104: %0d flags, %0d apart, unit %0d word %0d, want unit %0d word 2",
+                    pool_flags, pool_flags_apart, pool_flag_unit_seen, pool_flag_word_seen, flipped.unit));
 
     // full rate: 200 full one-unit frames on each link, queued while both are held
     full_units = 1'b1;

@@ -337,7 +337,6 @@ module link_core #(
       control_seen   <= 1'b0;
       control_valid  <= 1'b0;
       frame_active   <= 1'b0;
-      frame_left     <= 5'd0;
       fill_slot      <= 1'b0;
       send_slot      <= 1'b1;
       hold_valid     <= 1'b0;
@@ -350,25 +349,9 @@ module link_core #(
       events <= 8'd0;
 
       // control word intake
-      control_seen <= rx_rd_en && control_good;
-      seen_type    <= rx_rd_data[23:20];
-      seen_value   <= rx_rd_data[19:8];
-      ack_span     <= rx_rd_data[19:8] - ack_target;
-      sent_span    <= high_sent - ack_target;
-      next_span    <= next_seq - ack_target;
-      send_span    <= send_seq - ack_target;
-      credit_step  <= rx_rd_data[19:8] - credit_limit;
-      events[3]    <= rx_rd_en && !control_good;
-
-      control_valid    <= control_seen;
-      control_type     <= seen_type;
-      control_value    <= seen_value;
-      ack_in_window    <= ack_span <= sent_span;
-      resume_in_window <= ack_span <= next_span;
-      ack_passes_send  <= send_span < ack_span;
-      ack_moves        <= ack_span != 12'd0;
-      ack_beyond_sent  <= ack_span > sent_span;
-      credit_in_window <= credit_step < 12'd2048;
+      control_seen  <= rx_rd_en && control_good;
+      control_valid <= control_seen;
+      events[3]     <= rx_rd_en && !control_good;
 
       // pops into the ring
       if (pop_valid) begin
@@ -386,23 +369,15 @@ module link_core #(
         ring_turn <= !ring_turn;
       stage_reading <= send_read;
       free_reading  <= free_read;
-      if (send_read) begin
-        stage_seq <= send_seq;
-        send_seq  <= send_seq + 12'd1;
-      end
-      if (stage_reading) begin
-        stage_valid   <= link_up;
-        stage_unit    <= ring_q[9:0];
-        stage_queue   <= ring_q[15:10];
-        stage_refused <= ring_q[16];
-      end
+      if (send_read)
+        send_seq <= send_seq + 12'd1;
+      if (stage_reading)
+        stage_valid <= link_up;
 
       // freeing acknowledged units
-      if (free_reading) begin
-        free_req  <= 1'b1;
-        free_unit  <= ring_q[9:0];
-        free_queue <= ring_q[15:10];
-      end else if (free_ack) begin
+      if (free_reading)
+        free_req <= 1'b1;
+      else if (free_ack) begin
         free_req <= 1'b0;
         oldest   <= oldest + 12'd1;
         events[2] <= 1'b1;
@@ -413,9 +388,6 @@ module link_core #(
         fetch_req      <= 1'b0;
         fetch_pending  <= 1'b1;
         stage_valid    <= 1'b0;
-        buffer_seq     <= stage_seq;
-        buffer_queue   <= stage_queue;
-        buffer_refused <= stage_refused;
         events[0]      <= stage_seq == high_sent;
         events[1]      <= stage_seq != high_sent;
         if (stage_seq == high_sent)
@@ -423,50 +395,26 @@ module link_core #(
       end else if (stage_valid && !buffer_valid && !fetch_pending && link_up)
         fetch_req <= 1'b1;
 
-      if (fetch_valid) begin
-        buffer_meta <= fetch_meta;
-        if (fetch_word == 2'd3) begin
-          fetch_pending <= 1'b0;
-          fetch_dropped <= 1'b0;
-          buffer_valid  <= !fetch_dropped && link_up;
-        end
+      if (fetch_valid && fetch_word == 2'd3) begin
+        fetch_pending <= 1'b0;
+        fetch_dropped <= 1'b0;
+        buffer_valid  <= !fetch_dropped && link_up;
       end
 
       // framer step
       if (can_write) begin
-        case ({hold_valid, emit_count})
-          {1'b0, 2'd1}: begin
-            hold_valid <= 1'b1;
-            hold_word  <= emit_a;
-          end
-          {1'b1, 2'd2}:
-            hold_word <= emit_b;
-          {1'b1, 2'd1}, {1'b1, 2'd0}:
-            hold_valid <= 1'b0;
-          default: ;
-        endcase
+        if (!hold_valid && emit_count == 2'd1)
+          hold_valid <= 1'b1;
+        else if (hold_valid && emit_count != 2'd2)
+          hold_valid <= 1'b0;
 
-        // The header pair goes out first, and each step reads the next
-        // payload pair, one cycle ahead of its use.
         if (load) begin
-          buffer_valid  <= 1'b0;
-          frame_active  <= 1'b1;
-          frame_left    <= frame_length;
-          frame_crc     <= 32'hFFFFFFFF;
-          pair_words    <= {8'hD5, buffer_seq, buffer_queue, frame_kind, buffer_meta[2:0],
-                            buffer_meta[35:12], 1'b0, buffer_meta[11:5]};
-          payload_index <= 3'd0;
-          send_slot     <= fill_slot;
-          fill_slot     <= !fill_slot;
-        end else if (frame_active) begin
-          frame_crc     <= crc_pair;
-          pair_words    <= payload_pair;
-          payload_index <= payload_index + 3'd1;
-          if (frame_left[4:1] != 4'd0)
-            frame_left <= frame_left - 5'd2;
-          else
-            frame_active <= 1'b0;
-        end
+          buffer_valid <= 1'b0;
+          frame_active <= 1'b1;
+          send_slot    <= fill_slot;
+          fill_slot    <= !fill_slot;
+        end else if (frame_active && frame_left[4:1] == 4'd0)
+          frame_active <= 1'b0;
 
         // TRAIN_BASE goes out every 128 pairs, 256 words
         if (!frame_active && !link_up) begin
@@ -533,5 +481,67 @@ module link_core #(
         events[7]    <= 1'b1;
       end
     end
+
+  // datapath, qualified by the state above and never reset
+  always @(posedge clk) begin
+    seen_type   <= rx_rd_data[23:20];
+    seen_value  <= rx_rd_data[19:8];
+    ack_span    <= rx_rd_data[19:8] - ack_target;
+    sent_span   <= high_sent - ack_target;
+    next_span   <= next_seq - ack_target;
+    send_span   <= send_seq - ack_target;
+    credit_step <= rx_rd_data[19:8] - credit_limit;
+
+    control_type     <= seen_type;
+    control_value    <= seen_value;
+    ack_in_window    <= ack_span <= sent_span;
+    resume_in_window <= ack_span <= next_span;
+    ack_passes_send  <= send_span < ack_span;
+    ack_moves        <= ack_span != 12'd0;
+    ack_beyond_sent  <= ack_span > sent_span;
+    credit_in_window <= credit_step < 12'd2048;
+
+    if (send_read)
+      stage_seq <= send_seq;
+    if (stage_reading) begin
+      stage_unit    <= ring_q[9:0];
+      stage_queue   <= ring_q[15:10];
+      stage_refused <= ring_q[16];
+    end
+    if (free_reading) begin
+      free_unit  <= ring_q[9:0];
+      free_queue <= ring_q[15:10];
+    end
+    if (fetch_ack) begin
+      buffer_seq     <= stage_seq;
+      buffer_queue   <= stage_queue;
+      buffer_refused <= stage_refused;
+    end
+    if (fetch_valid)
+      buffer_meta <= fetch_meta;
+
+    // The header pair goes out first, and each step reads the next payload
+    // pair, one cycle ahead of its use.
+    if (can_write) begin
+      if (!hold_valid && emit_count == 2'd1)
+        hold_word <= emit_a;
+      else if (hold_valid && emit_count == 2'd2)
+        hold_word <= emit_b;
+
+      if (load) begin
+        frame_left    <= frame_length;
+        frame_crc     <= 32'hFFFFFFFF;
+        pair_words    <= {8'hD5, buffer_seq, buffer_queue, frame_kind, buffer_meta[2:0],
+                          buffer_meta[35:12], 1'b0, buffer_meta[11:5]};
+        payload_index <= 3'd0;
+      end else if (frame_active) begin
+        frame_crc     <= crc_pair;
+        pair_words    <= payload_pair;
+        payload_index <= payload_index + 3'd1;
+        if (frame_left[4:1] != 4'd0)
+          frame_left <= frame_left - 5'd2;
+      end
+    end
+  end
 
 endmodule

@@ -56,13 +56,11 @@ module link_rx_word (
       always @(posedge sclk or negedge rst_n)
         if (!rst_n) begin
           seen        <= 1'b0;
-          seen_offset <= 2'd0;
           offset      <= 2'd0;
           match_count <= 4'd0;
           locked[k]   <= 1'b0;
         end else begin
-          seen        <= found;
-          seen_offset <= found_offset;
+          seen <= found;
           if (!locked[k]) begin
             if (!seen)
               match_count <= 4'd0;
@@ -76,22 +74,19 @@ module link_rx_word (
           end
         end
 
+      always @(posedge sclk)
+        seen_offset <= found_offset;
+
       assign aligned_lanes[4 * k +: 4] = window[{1'b0, offset} +: 4];
     end
   endgenerate
 
   always @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
-      current    <= 32'd0;
-      previous   <= 32'd0;
-      word       <= IDLE_WORD;
       word_valid <= 1'b0;
       aligned    <= 1'b0;
       training   <= 1'b0;
     end else begin
-      current    <= lanes;
-      previous   <= current;
-      word       <= aligned_lanes;
       word_valid <= aligned;
       aligned    <= &locked;
       if (word_valid && word == TRAIN_WORD)
@@ -99,6 +94,13 @@ module link_rx_word (
       else if (word_valid && word != IDLE_WORD)
         training <= 1'b0;
     end
+
+  // lanes run through in reset too
+  always @(posedge sclk) begin
+    current  <= lanes;
+    previous <= current;
+    word     <= aligned_lanes;
+  end
 
   // Control words are written as they come. The controller leaves at least
   // one word between two of them, which keeps the core reader ahead.

@@ -31,30 +31,39 @@ module link_tx_word (
 
   always @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
-      word      <= TRAIN_WORD;
       low_valid <= 1'b0;
       draining  <= 1'b0;
       settle    <= 3'd0;
     end else if (!fifo_ready) begin
-      word      <= TRAIN_WORD;
       low_valid <= 1'b0;
       draining  <= 1'b0;
       settle    <= 3'd0;
-    end else if (low_valid) begin
-      word      <= low_word;
+    end else if (low_valid)
       low_valid <= 1'b0;
-    end else if (fifo_read) begin
-      word      <= fifo_data[63:32];
-      low_word  <= fifo_data[31:0];
+    else if (fifo_read) begin
       low_valid <= 1'b1;
       draining  <= 1'b1;
     end else begin
-      word     <= IDLE_WORD;
       draining <= 1'b0;
       if (fifo_empty)
         settle <= 3'd0;
       else if (settle != 3'd6)
         settle <= settle + 3'd1;
     end
+
+  // The FIFO's read side is not ready while this domain is in reset, so the
+  // word register sends training words then without a reset of its own.
+  always @(posedge sclk) begin
+    if (!fifo_ready)
+      word <= TRAIN_WORD;
+    else if (low_valid)
+      word <= low_word;
+    else if (fifo_read)
+      word <= fifo_data[63:32];
+    else
+      word <= IDLE_WORD;
+    if (fifo_read)
+      low_word <= fifo_data[31:0];
+  end
 
 endmodule

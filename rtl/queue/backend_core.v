@@ -58,6 +58,21 @@ module backend_core #(
   output     [2:0]    pool_flag_word
 );
 
+  // unit resets, one synchronizer each and all of the same depth
+  wire       list_rst_n;
+  wire       pool_rst_n;
+  wire [1:0] link_rst_n;
+
+  // The link holds come from a synchronizer elsewhere, so one more flop here
+  // only delays a hold that is asynchronous to the traffic anyway.
+  reg [1:0] link_hold_q;
+
+  always @(posedge core_clk)
+    link_hold_q <= link_hold;
+
+  reset_sync list_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(list_rst_n));
+  reset_sync pool_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(pool_rst_n));
+
   // pool and lists
   wire        meta_write;
   wire [9:0]  meta_write_unit;
@@ -84,7 +99,7 @@ module backend_core #(
   wire        pool_empty_event;
 
   queue_list lists (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(list_rst_n),
     .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit), .meta_next(meta_next),
     .meta_length(meta_length), .meta_kind(meta_kind), .meta_first(meta_first), .meta_last(meta_last),
@@ -100,7 +115,7 @@ module backend_core #(
   );
 
   queue_pool pool (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(pool_rst_n),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word), .wr_data(wr_data),
     .meta_write(meta_write), .meta_write_unit(meta_write_unit), .meta_write_data(meta_write_data),
     .fetch_req(fetch_req), .fetch_unit(fetch_unit), .fetch_ack(fetch_ack),
@@ -118,8 +133,10 @@ module backend_core #(
   genvar l;
   generate
     for (l = 0; l < 2; l = l + 1) begin : link
+      reset_sync core_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(link_rst_n[l]));
+
       link_core #(.REPLAY_TIMEOUT(REPLAY_TIMEOUT)) core (
-        .clk(core_clk), .rst_n(core_rst_n), .link_hold(link_hold[l]),
+        .clk(core_clk), .rst_n(link_rst_n[l]), .link_hold(link_hold_q[l]),
         .pop_req(pop_req[l]), .pop_valid(pop_valid[l]), .pop_queue(pop_queue), .pop_unit(pop_unit),
         .pop_refused(pop_refused),
         .free_req(free_req[l]), .free_unit(free_unit[10 * l +: 10]), .free_queue(free_queue[6 * l +: 6]),

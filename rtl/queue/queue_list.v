@@ -59,6 +59,12 @@ module queue_list (
 
   localparam signed [11:0] LINK_CAP = 12'sd444;
 
+  // Limits are management settings, taken into flops at the boundary.
+  reg [575:0] limit;
+
+  always @(posedge clk)
+    limit <= queue_limit;
+
   reg alive;
 
   always @(posedge clk or negedge rst_n)
@@ -361,16 +367,13 @@ module queue_list (
         if (!rst_n) begin
           pop_state[g]      <= POP_SELECT;
           pop_above[g]      <= 32'd0;
-          pop_candidates[g] <= 32'd0;
           pop_more[g]       <= 1'b0;
           store_pending[g]  <= 1'b0;
         end else begin
           case (pop_state[g])
             POP_SELECT:
-              if (pop_req[g] && |waiting && !store_pending[g]) begin
-                pop_candidates[g] <= |upper ? upper : waiting;
-                pop_state[g]      <= POP_PICK;
-              end
+              if (pop_req[g] && |waiting && !store_pending[g])
+                pop_state[g] <= POP_PICK;
             POP_PICK:
               pop_state[g] <= POP_INDEX;
             POP_INDEX:
@@ -405,6 +408,8 @@ module queue_list (
       wire       only_unit = pop_head[g] == pop_tail[g] && !pop_appended[g] && !verdict_look;
 
       always @(posedge clk) begin
+        if (pop_state[g] == POP_SELECT)
+          pop_candidates[g] <= |upper ? upper : waiting;
         if (pop_state[g] == POP_PICK)
           pop_picked[g] <= onehot;
         if (pop_state[g] == POP_INDEX)
@@ -446,7 +451,6 @@ module queue_list (
       busy_mask        <= 64'd0;
       meta_write       <= 1'b0;
       meta_grant       <= 8'd0;
-      meta_choice      <= 3'd0;
       stage_valid      <= 1'b0;
       pool_empty_event <= 1'b0;
     end else begin
@@ -469,7 +473,6 @@ module queue_list (
       if (free_go)
         free_turn <= !free_turn;
       meta_grant  <= (|meta_valid && alive) ? (8'd1 << meta_next_choice) : 8'd0;
-      meta_choice <= meta_next_choice;
       if (meta_take) begin
         meta_turn   <= meta_choice + 3'd1;
         stage_valid <= 1'b1;
@@ -504,6 +507,7 @@ module queue_list (
       pop_refused <= pop_start[issue_link] ? pop_flag[issue_link] : pop_refused_run[issue_link];
     end
 
+    meta_choice <= meta_next_choice;
     if (meta_take)
       stage_port <= meta_grant;
     meta_write_unit <= stage_unit;
@@ -520,8 +524,8 @@ module queue_list (
   //
   // The count and limit of the verdict's queue are read in the cycle the
   // verdict arrives, from its early fields. This relies on the engine's
-  // spacing of at least two cycles between verdicts. A limit written in that
-  // very cycle reaches the verdict's queue a cycle later.
+  // spacing of at least two cycles between verdicts. Limits pass the boundary
+  // flops first, so a limit write reaches every room two cycles later.
   //
   // Likewise each link's pending release has its new count read and its
   // queue decoded a cycle ahead, so the release only selects registers. Only
@@ -606,19 +610,17 @@ module queue_list (
       always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
           link_space[g]      <= LINK_CAP;
-          link_room_now[g]   <= 9'd0;
-          link_room_after[g] <= 9'd0;
           verdict_on_link[g] <= 1'b0;
         end else begin
           link_space[g]      <= space_next;
-          link_room_now[g]   <= space_next < 0 ? 9'd0 : space_next[8:0];
-          link_room_after[g] <= space_after < 0 ? 9'd0 : space_after[8:0];
           verdict_on_link[g] <= verdict_taken && here;
         end
 
       always @(posedge clk) begin
+        link_room_now[g]      <= space_next < 0 ? 9'd0 : space_next[8:0];
+        link_room_after[g]    <= space_after < 0 ? 9'd0 : space_after[8:0];
         verdict_link_total[g] <= here ? verdict_sum_now : 9'd0;
-        verdict_link_limit[g] <= here ? queue_limit[9 * {g[0], vd_queue[4:0]} +: 9] : 9'd0;
+        verdict_link_limit[g] <= here ? limit[9 * {g[0], vd_queue[4:0]} +: 9] : 9'd0;
       end
 
       assign link_room[g]     = taken ? link_room_after[g] : link_room_now[g];
@@ -632,20 +634,20 @@ module queue_list (
       reg  [8:0] count;
       reg  [8:0] room_held;
 
-      wire [9:0] queue_space = {1'b0, queue_limit[9 * g +: 9]} - {1'b0, count};
+      wire [9:0] queue_space = {1'b0, limit[9 * g +: 9]} - {1'b0, count};
       wire [9:0] space_next = (verdict_select[g] && verdict_link) ? verdict_space[g / 32] : queue_space;
       wire [8:0] room_link = link_room[g / 32];
 
       always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-          count     <= 9'd0;
-          room_held <= 9'd0;
-        end else begin
-          if ((verdict_enqueue && verdict_select[g]) || (free_ack[g / 32] && release_select[g / 32][g % 32]))
-            count <= count_update;
-          room_held <= space_next[9] ? 9'd0 :
-                       space_next[8:0] < room_link ? space_next[8:0] : room_link;
-        end
+        if (!rst_n)
+          count <= 9'd0;
+        else if ((verdict_enqueue && verdict_select[g]) || (free_ack[g / 32] && release_select[g / 32][g % 32]))
+          count <= count_update;
+
+      // reloaded every cycle, in reset too
+      always @(posedge clk)
+        room_held <= space_next[9] ? 9'd0 :
+                     space_next[8:0] < room_link ? space_next[8:0] : room_link;
 
       assign queue_room[9 * g +: 9] = room_held;
     end

@@ -521,8 +521,11 @@ module backend_tb;
     link_pll_lock = 2'b11;
     @(posedge core_clk);
     #1 core_rst_n = 1'b1;
-    @(negedge core_clk);
-    early_acks += alloc_ack[0];
+    // the pool's own reset synchronizer releases three edges later
+    repeat (4) begin
+      @(negedge core_clk);
+      early_acks += alloc_ack[0];
+    end
     check(early_acks == 0, "no allocation during reset or its release cycle");
     @(negedge core_clk);
     check(alloc_ack[0] == 1'b1, "allocation in the first cycle the pool is out of reset");

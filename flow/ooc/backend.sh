@@ -8,7 +8,7 @@ mkdir -p $out
 export TMPDIR=/tmp
 status=0
 
-common="rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v rtl/common/crc32_update.v"
+common="rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v rtl/common/fifo_reset.v rtl/common/crc32_update.v"
 common="$common rtl/common/secded72_enc.v rtl/common/secded72_dec.v"
 core="rtl/queue/backend_core.v rtl/queue/queue_list.v rtl/queue/queue_pool.v"
 core="$core rtl/link/link_core.v rtl/link/link_crc8.v rtl/link/link_crc_step.v"

@@ -4,7 +4,7 @@ OUT  ?= $(ROOT)/build/respmgmt/unit
 RTL  ?= $(ROOT)/rtl
 
 COMMON   = $(RTL)/common/sync_bit.v $(RTL)/common/crc32_update.v
-RESP_RTL = $(RTL)/resp/resp_builder.v
+RESP_RTL = $(wildcard $(RTL)/resp/*.v)
 MGMT_RTL = $(RTL)/mgmt/mgmt_handshake.v $(RTL)/mgmt/mgmt_spi.v $(RTL)/mgmt/mgmt_mdio.v \
            $(RTL)/mgmt/mgmt_ram.v $(RTL)/mgmt/mgmt_regs.v $(RTL)/mgmt/mgmt_core.v \
            $(RTL)/mgmt/mgmt_stats.v $(RTL)/mgmt/mgmt.v

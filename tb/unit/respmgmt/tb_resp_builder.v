@@ -437,6 +437,23 @@ module tb_resp_builder;
     end
   endtask
 
+  // until the engine model holds a read, or holds none
+  task wait_engine;
+    input busy;
+    integer guard;
+    begin
+      guard = 0;
+      while (engine_busy !== busy && guard < 20000) begin
+        @(posedge clk);
+        guard = guard + 1;
+      end
+      if (guard == 20000) begin
+        idle_timeouts = idle_timeouts + 1;
+        $display("engine model busy never became %b at %0t", busy, $time);
+      end
+    end
+  endtask
+
   // From a held head, ready is high for exactly one cycle (offset 0) and a
   // push of loc lands at the given offset from it
   task accept_with_push;
@@ -638,9 +655,9 @@ module tb_resp_builder;
     engine_latency_max = 30;
     n = frames_seen;
     push(location(1234));
-    while (!engine_busy) @(posedge clk);
+    wait_engine(1'b1);
     reset_pulse(1'b0);
-    while (engine_busy) @(posedge clk);
+    wait_engine(1'b0);
     repeat (200) @(posedge clk);
     check(frames_seen == n || frames_seen == n + 1, "port reset: at most the one frame asked before it");
     check(frame_errors == 0 && !frm_valid && !ackrd_valid, "port reset: idle after it, no broken frame");

@@ -60,6 +60,8 @@ mutants:
 ci:
 	python3 scripts/ci_steps.py
 
+netlist-smoke: synth ; $(MAKE) -C tb/netlist run JSON=$(abspath $(BUILD)/top/nvmeof.json)
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi model

@@ -2,6 +2,7 @@
 """Statement line coverage of the RTL from Verilator coverage files."""
 import argparse
 import collections
+import glob
 import os
 import re
 import sys
@@ -97,7 +98,7 @@ def main():
 
     total = covered = 0
     below = []
-    print(f"{'module':36} {'file':28} {'lines':>6} {'covered':>8} {'%':>6}")
+    print(f"{'module':40} {'file':28} {'lines':>6} {'covered':>8} {'%':>6}")
     for path in sorted(lines, key=lambda name: os.path.relpath(name, arguments.root)):
         held = lines[path]
         module = ", ".join(sorted(modules[path]))
@@ -106,9 +107,16 @@ def main():
         total += len(held)
         covered += hit
         name = os.path.relpath(path, arguments.root)
-        print(f"{module:36} {name:28} {len(held):6} {hit:8} {percent:6.1f}")
+        print(f"{module:40} {name:28} {len(held):6} {hit:8} {percent:6.1f}")
         if percent < arguments.list_below:
             below.append((module, name, [line for line, count in held.items() if count == 0]))
+
+    seen = {os.path.relpath(path, arguments.root) for path in lines}
+    sources = sorted(glob.glob(os.path.join(arguments.root, "rtl", "*", "*.v")))
+    bare = [os.path.relpath(path, arguments.root) for path in sources]
+    bare = [name for name in bare if name not in seen]
+    if bare:
+        print(f"without statement lines (assignments and instances only): {', '.join(bare)}")
 
     percent = 100.0 * covered / total
     print(f"RTL statement lines covered: {covered} of {total}, {percent:.1f} % (release bar {arguments.bar:.0f} %)")

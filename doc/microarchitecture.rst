@@ -338,8 +338,10 @@ Pool ECC flag
 With each event 104 the backend names the word it could not correct, for the
 POOL_ECC_FLAG register: ``pool_flag_valid`` (the same cycle as the event),
 ``pool_flag_unit[9:0]`` and ``pool_flag_word[2:0]`` (the 72-bit word of the
-unit, 0 first). The statistics side holds the first flag until software
-clears it, as for ECC_FLAG.
+unit, 0 first). The pool reads two 72-bit words (16 bytes) at a time, so a
+read with errors in both counts once and names the first of the two. The
+statistics side holds the first flag until software clears it, as for
+ECC_FLAG.
 
 Unit resets
 -----------

@@ -997,7 +997,10 @@ first cycle after a reset ends waits for it and is never lost.
        gets a fresh ACK. Receive goes on.
    * - core_clk
      - Queues, replay lists, owed responses, statistics and the stash are
-       cleared and the pool's free list is rebuilt. Every crossing FIFO is
+       cleared and the pool's free list is rebuilt. The engine clears its
+       owed RAM and the stash bodies in a sweep of 4,096 cycles (44 µs)
+       after the release and issues nothing until the sweep ends, and the
+       builders' bitmaps are emptied at once. Every crossing FIFO is
        reset on both sides, so frames in arrival are cut off and both links
        retrain with an empty replay list. Block RAM tables keep their
        contents, but every connection has lost its queued commands, so
@@ -1138,10 +1141,11 @@ Errors
      - 12p+10, 99 (and 96)
    * - pool ECC, single bit
      - corrected
-     - 103
+     - 103, once a 16-byte read
    * - pool ECC, double bit
-     - unit sent as read, reported
-     - 104
+     - unit sent as read, the first failing 72-bit word of the read in
+       POOL_ECC_FLAG
+     - 104, once a 16-byte read
    * - unit frame CRC error at the controller
      - controller NAKs, link resends from the NAK value
      - 110+8l, 107+8l

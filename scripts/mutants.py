@@ -175,9 +175,16 @@ def run(args):
             lines = handle.read().split("\n")
         number = int(row["line"])
         if number > len(lines) or lines[number - 1].strip() != row["original"]:
-            print(f"{row['id']}: line {number} of {row['file']} no longer reads as drawn; FAIL")
-            escaped += 1
-            continue
+            # A line that moved is still the drawn line. One that is gone,
+            # or now appears twice, fails until its row leaves the table.
+            places = [index + 1 for index, text in enumerate(lines) if text.strip() == row["original"]]
+            if len(places) != 1:
+                print(f"{row['id']}: line {number} of {row['file']} no longer reads as drawn "
+                      f"and is found {len(places)} times; FAIL")
+                escaped += 1
+                continue
+            print(f"{row['id']}: drawn at line {number}, now at line {places[0]}")
+            number = places[0]
         pattern, replace = OPERATORS[row["operator"]]
         lines[number - 1] = pattern.sub(replace, lines[number - 1], count=1)
         if lines[number - 1].strip() != row["faulty"]:

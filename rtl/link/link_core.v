@@ -145,6 +145,7 @@ module link_core #(
   reg  [5:0]  stage_queue;
   reg         stage_refused;
   reg         free_reading;
+  reg         free_taken;
   reg         ring_turn;
 
   // The credit test is registered. A read follows a read by three cycles at
@@ -330,6 +331,7 @@ module link_core #(
       send_credit_ok <= 1'b0;
       send_moved     <= 1'b0;
       free_reading   <= 1'b0;
+      free_taken     <= 1'b0;
       ring_turn      <= 1'b0;
       buffer_valid   <= 1'b0;
       fetch_pending  <= 1'b0;
@@ -375,9 +377,13 @@ module link_core #(
         stage_valid <= link_up;
 
       // freeing acknowledged units
+      // The pool's acknowledge comes late in its cycle, so it is taken into a
+      // flop first. The pool does not grant the request again meanwhile,
+      // because after a grant it waits a cycle before it arms a request.
+      free_taken <= free_ack;
       if (free_reading)
         free_req <= 1'b1;
-      else if (free_ack) begin
+      else if (free_taken) begin
         free_req <= 1'b0;
         oldest   <= oldest + 12'd1;
         events[2] <= 1'b1;

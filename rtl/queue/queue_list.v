@@ -173,14 +173,22 @@ module queue_list (
                               (pop_issue && !issue_link) ? pop_last_mask[0] : 32'd0};
 
   // The verdict's queue is looked up in the busy mask while the verdict
-  // arrives, with this cycle's last pop folded in. No verdict can set the
-  // bit in that cycle, because verdicts are at least two cycles apart.
+  // arrives. A last pop in that cycle is compared with the registered
+  // verdict a cycle later, like a last pop in that later cycle, which keeps
+  // it out of the lookup. No verdict can set a bit in between, because
+  // verdicts are at least two cycles apart.
   reg         busy_at_verdict;
+  reg         popped_last;
+  reg  [5:0]  popped_queue;
 
-  always @(posedge clk)
-    busy_at_verdict <= busy_mask[vd_queue] && !issuing_last[vd_queue];
+  always @(posedge clk) begin
+    busy_at_verdict <= busy_mask[vd_queue];
+    popped_last     <= pop_issue && pop_last[issue_link];
+    popped_queue    <= issue_q;
+  end
 
-  wire        verdict_queue_empty = !busy_at_verdict || (pop_issue && pop_last[issue_link] && issue_q == verdict_queue);
+  wire        verdict_queue_empty = !busy_at_verdict || (popped_last && popped_queue == verdict_queue) ||
+                                    (pop_issue && pop_last[issue_link] && issue_q == verdict_queue);
 
   // allocation grant
   wire        fresh_left = !fresh[10];
@@ -266,12 +274,16 @@ module queue_list (
   reg         free_turn;
 
   // A release waits one cycle after its request rises, so that the count it
-  // writes can be read ahead (release_count below).
+  // writes can be read ahead (release_count below). It also waits while a
+  // verdict arrives, so the verdict's count read never needs a release of
+  // the same cycle forwarded into it. Verdicts and releases then share the
+  // port at most one to one, while the engine decides at most once every
+  // four cycles.
   reg  [1:0]  release_armed;
 
   wire [1:0]  free_ready = free_req & release_armed;
   wire        free_wanted = |free_ready && alive;
-  wire        free_go = !verdict_valid && free_wanted && (write_turn || !stage_valid);
+  wire        free_go = !verdict_valid && !vd_valid && free_wanted && (write_turn || !stage_valid);
   wire        meta_go = !verdict_valid && stage_valid && !free_go;
   wire        free_link = free_ready[1] && (!free_ready[0] || free_turn);
   wire [9:0]  free_one = free_unit[10 * free_link +: 10];
@@ -538,12 +550,9 @@ module queue_list (
   reg  [8:0]  release_count [0:1];
   reg  [31:0] release_select [0:1];
 
-  wire        release_same = free_go && free_one_queue == vd_queue;
   wire [8:0]  count_at_vd = count_table[vd_queue];
-  wire [8:0]  verdict_sum = count_at_vd + {4'd0, vd_unit_count};
-  wire [8:0]  verdict_sum_less = count_at_vd + {4'd0, vd_unit_count - 5'd1};
-  wire [8:0]  verdict_sum_now = !count_known[vd_queue] ? {4'd0, vd_unit_count} :
-                                release_same ? verdict_sum_less : verdict_sum;
+  wire [8:0]  verdict_sum_now = count_known[vd_queue] ? count_at_vd + {4'd0, vd_unit_count} :
+                                {4'd0, vd_unit_count};
   wire [8:0]  count_update = verdict_enqueue ? verdict_total : release_count[free_link];
   wire        count_write = verdict_enqueue || free_go;
   wire [5:0]  count_queue = verdict_enqueue ? verdict_queue : free_one_queue;
@@ -556,10 +565,10 @@ module queue_list (
 
   generate
     for (g = 0; g < 2; g = g + 1) begin : release_read
-      // a link releases only into its own half of the queues
+      // A link releases only into its own half of the queues, and only into
+      // a queue that has admitted units, so its count is always known.
       wire [5:0] queue = {g[0], free_queue[6 * g +: 5]};
-      wire [8:0] count_now = (verdict_enqueue && verdict_queue == queue) ? verdict_total :
-                             count_known[queue] ? count_table[queue] : 9'd0;
+      wire [8:0] count_now = (verdict_enqueue && verdict_queue == queue) ? verdict_total : count_table[queue];
 
       always @(posedge clk) begin
         release_count[g]  <= count_now - 9'd1;
@@ -573,8 +582,8 @@ module queue_list (
       count_known   <= 64'd0;
       release_armed <= 2'b00;
     end else begin
-      if (count_write)
-        count_known[count_queue] <= 1'b1;
+      if (verdict_enqueue)
+        count_known <= count_known | verdict_select;
       release_armed <= free_req & ~free_ack;
     end
 
@@ -602,7 +611,7 @@ module queue_list (
     for (g = 0; g < 2; g = g + 1) begin : space
       wire               here = vd_queue[5] == g[0];
       wire               taken = verdict_on_link[g] && verdict_link;
-      wire               given = free_go && free_one_queue[5] == g[0];
+      wire               given = free_ack[g];
       wire signed [11:0] space_next = link_space[g] - (taken ? {7'd0, verdict_count} : 12'sd0)
                                                     + (given ? 12'sd1 : 12'sd0);
       wire signed [11:0] space_after = link_space[g] - {7'd0, vd_unit_count};

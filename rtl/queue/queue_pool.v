@@ -227,24 +227,60 @@ module queue_pool (
     read_meta <= meta_q;
   end
 
-  wire [63:0] data_low;
-  wire [63:0] data_high;
+  // The decoder is split in two cycles. The syndrome of each half is found
+  // by encoding its data again, and the registered syndrome then goes
+  // through the shared decoder as the check bits of an all-zero word, whose
+  // output is the bit to flip.
+  wire [7:0] recheck_low;
+  wire [7:0] recheck_high;
+
+  secded72_enc recode_low (.data(read_data[63:0]), .check(recheck_low));
+  secded72_enc recode_high (.data(read_data[135:72]), .check(recheck_high));
+
+  reg         check_valid;
+  reg         check_link;
+  reg [9:0]   check_unit;
+  reg [1:0]   check_word;
+  reg         check_used;
+  reg [127:0] check_data;
+  reg [35:0]  check_meta;
+  reg [7:0]   syndrome_low;
+  reg [7:0]   syndrome_high;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      check_valid <= 1'b0;
+    else
+      check_valid <= read_valid;
+
+  always @(posedge clk) begin
+    check_link    <= read_link;
+    check_unit    <= read_unit;
+    check_word    <= read_word;
+    check_used    <= read_used;
+    check_data    <= {read_data[135:72], read_data[63:0]};
+    check_meta    <= read_meta;
+    syndrome_low  <= recheck_low ^ read_data[71:64];
+    syndrome_high <= recheck_high ^ read_data[143:136];
+  end
+
+  wire [63:0] flip_low;
+  wire [63:0] flip_high;
   wire        corrected_low;
   wire        corrected_high;
   wire        failed_low;
   wire        failed_high;
 
   secded72_dec decode_low (
-    .data(read_data[63:0]), .check(read_data[71:64]),
-    .data_out(data_low), .corrected(corrected_low), .uncorrectable(failed_low)
+    .data(64'd0), .check(syndrome_low),
+    .data_out(flip_low), .corrected(corrected_low), .uncorrectable(failed_low)
   );
   secded72_dec decode_high (
-    .data(read_data[135:72]), .check(read_data[143:136]),
-    .data_out(data_high), .corrected(corrected_high), .uncorrectable(failed_high)
+    .data(64'd0), .check(syndrome_high),
+    .data_out(flip_high), .corrected(corrected_high), .uncorrectable(failed_high)
   );
 
-  // The flags of each half are registered before they are combined, since
-  // the decoder alone nearly fills the cycle.
+  // flags of each half registered before they are combined
   reg [1:0] corrected_half;
   reg [1:0] failed_half;
   reg [9:0] failed_unit;
@@ -258,26 +294,26 @@ module queue_pool (
       ecc_corrected     <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
-      fetch_valid       <= read_valid;
-      corrected_half    <= {2{read_valid && read_used}} & {corrected_high, corrected_low};
-      failed_half       <= {2{read_valid && read_used}} & {failed_high, failed_low};
+      fetch_valid       <= check_valid;
+      corrected_half    <= {2{check_valid && check_used}} & {corrected_high, corrected_low};
+      failed_half       <= {2{check_valid && check_used}} & {failed_high, failed_low};
       ecc_corrected     <= |corrected_half;
       ecc_uncorrectable <= |failed_half;
     end
 
   // uncorrectable word, bytes 0 to 7 of the 16-byte word first
   always @(posedge clk) begin
-    failed_unit   <= read_unit;
-    failed_word   <= read_word;
+    failed_unit   <= check_unit;
+    failed_word   <= check_word;
     ecc_flag_unit <= failed_unit;
     ecc_flag_word <= {failed_word, !failed_half[1]};
   end
 
   always @(posedge clk) begin
-    fetch_link <= read_link;
-    fetch_word <= read_word;
-    fetch_data <= {data_high, data_low};
-    fetch_meta <= read_meta;
+    fetch_link <= check_link;
+    fetch_word <= check_word;
+    fetch_data <= check_data ^ {flip_high, flip_low};
+    fetch_meta <= check_meta;
   end
 
 endmodule

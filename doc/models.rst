@@ -157,6 +157,11 @@ Cycle  What the model does at the edge ending the cycle
 7      writes the RAM
 =====  ===================================================================
 
+The engine compares the results in flight in cycle 2 and chooses its source
+in cycle 3, but against the same three results that the model selects from
+at cycle 4, so the model needs no change for that split. It was not rerun
+for it.
+
 The copy at cycle 1 is taken before the write of cycle 7 at the same edge,
 because the RAM gives old data to a read in the cycle of a write. An
 operation issued 2, 4 or 6 cycles after a write therefore reads the old

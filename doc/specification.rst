@@ -197,19 +197,22 @@ call the issue, falls in cycle -2.
 =====  ================================================================
 Cycle  Stage
 =====  ================================================================
+-4     request bits and the management operation registered at the
+       engine's inputs
 -3     arbiter picks the winner, grant registered
 -2     handshake (``desc_ready``, ``ackrd_ready``, or the grant of a
        management edit), winner's fields captured at the end of the cycle
 -1     bucket hashes, or the locations an edit names, registered
 0      RAM read address registered at the edge ending the cycle
 1      RAM read, data in the RAM output register at the end of the cycle
-2      syndromes and tag difference on the way to the centre, stash tag
-       search
-3      correction and tag compare on all nine candidates, choice of source
-       (history, way or stash), namespace entry and access row read at the
-       end of the cycle
+2      syndromes, and the tag of each way corrected and compared, on the
+       way to the centre, stash tag search, tag and location compares
+       against the three results in flight, namespace entry and access row
+       read at the end of the cycle
+3      correction of the entries, choice of source (history, way or stash)
+       from registered match bits
 4      select, PSN window, opcode and message state, P_Key compare, queue
-       decode
+       decode, access bits and broadcast bits of the host's group of 16
 5      admission against ``queue_room``, namespace right, verdict on the
        ``vd_*`` outputs, update, result into the history at the end of the
        cycle, host table and owed state read
@@ -219,7 +222,7 @@ Cycle  Stage
        a move's source cleared
 =====  ================================================================
 
-On an idle engine a request waits at most 3 cycles from its valid to the
+On an idle engine a request waits at most 4 cycles from its valid to the
 handshake, and its verdict follows 7 cycles after the handshake. The engine
 bench measures these latencies once after reset and then holds every output
 to them.
@@ -238,10 +241,13 @@ So the three operations issued 2, 4 and 6 cycles after A read stale data,
 and the history must hold exactly the last three results. A result enters the
 history at the end of its cycle 5. The operation issued two cycles later is
 then in its cycle 3 and chooses its source. A's location and tag are already
-known from A's cycle 4, so they take part in that choice, and B takes A's
-entry in its own cycle 4, from the history. A's result is kept in both forms
-(as if admitted and as if not), and B picks one by A's admission flop, so the
-room compare of cycle 5 never feeds select. There is no gap. The history
+known in A's cycle 4, which is B's cycle 2, so B compares them with its own
+QPN or location there, as it does with the two older results. Only A's
+exists flag (whether A writes at all) is left to B's cycle 3, where it gates
+the registered match. B then takes A's entry in its own cycle 4, from the
+history. A's result is kept in both forms (as if admitted and as if not),
+and B picks one by A's admission flop, so the room compare of cycle 5 never
+feeds select. There is no gap. The history
 shifts once per slot, and an idle slot pushes an empty entry, so a result
 always leaves after three slots whatever the traffic. The plan first asked
 for four entries. Three is the derived depth, and a fourth would only
@@ -276,8 +282,8 @@ one wrote the same location, over what the RAM returns.
 
 The other tables are read and written inside the slot, so an edit of them
 takes effect in issue order like a context edit. The namespace and access
-tables are read at the end of cycle 3 and written by an edit at the end of
-its cycle 3. The P_Key table is compared in cycle 4, the host table is read
+tables are read at the end of cycle 2 and written by an edit at the end of
+its cycle 2. The P_Key table is compared in cycle 4, the host table is read
 at the end of cycle 5, and an edit writes both at the end of its cycle 5. In
 each case an operation issued before the edit sees the old value and one
 issued after sees the new one.
@@ -288,14 +294,21 @@ Arbiter
 Seventeen requesters share the issue slot: eight descriptor inputs, eight
 ACK-read inputs and management. The arbiter is a round robin over all
 seventeen, so a requester waits at most 16 slots (32 cycles, 341 ns) behind
-the others, plus up to 3 cycles to its first grant, and management never
+the others, plus up to 4 cycles to its first grant, and management never
 holds traffic for more than one slot per edit. The engine bench measured 34
-cycles from ``mop_valid`` to issue with all seventeen inputs busy. The order
+cycles from ``mop_valid`` to issue with all seventeen inputs busy.
+
+The arbiter works from registered request bits, so no input path reaches the
+grant logic in the cycle it arrives. A valid seen in the cycle after a
+handshake may still belong to the transfer just made, so an input is not
+granted in two slots running and takes at most one slot in two. That is one
+operation every 4 cycles, far above what a parser (one descriptor in at least
+63 cycles) or a builder needs. The order
 of two requests pending in the same cycle is the arbiter's and is free as
 far as the interface is concerned.
 
 A namespace or access edit reports done in its cycle 8. A capsule issued
-before the edit was decided on the old bits by the edit's cycle 3, and every
+before the edit was decided on the old bits by the edit's cycle 2, and every
 capsule issued after it uses the new bits. So a revoke is in force for
 every capsule decided after done, and management needs no wait.
 

@@ -128,8 +128,39 @@ module ctx_engine (
   // Arbiter (grant in cycle -3, handshake in cycle -2)
   // ------------------------------------------------------------------
 
+  // Input registers. The request bits are registered, so a requester is not
+  // requested again in the cycle after its handshake, when its valid may
+  // still belong to the transfer just made. The descriptor and ACK-read
+  // fields stay live, because they pass only the winner select below.
+  reg  [15:0] port_request;
+  reg         mgmt_valid;
+  reg  [2:0]  mgmt_table;
+  reg  [2:0]  mgmt_code;
+  reg  [12:0] mgmt_index;
+  reg  [12:0] mgmt_index2;
+  reg  [127:0] mgmt_data;
+  reg  [127:0] mgmt_mask;
   reg         mop_busy;
-  wire [16:0] request = {mop_valid && !mop_busy, ackrd_valid, desc_valid};
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      port_request <= 16'd0;
+      mgmt_valid   <= 1'b0;
+    end else begin
+      port_request <= {ackrd_valid & ~ackrd_ready, desc_valid & ~desc_ready};
+      mgmt_valid   <= mop_valid && !mop_done;
+    end
+
+  always @(posedge clk) begin
+    mgmt_table  <= mop_table;
+    mgmt_code   <= mop_code;
+    mgmt_index  <= mop_index;
+    mgmt_index2 <= mop_index2;
+    mgmt_data   <= mop_data;
+    mgmt_mask   <= mop_mask;
+  end
+
+  wire [16:0] request = {mgmt_valid && !mop_busy, port_request};
   wire [16:0] grant;
 
   ctx_arbiter #(.N(17)) arbiter (
@@ -210,6 +241,7 @@ module ctx_engine (
   reg [9:0]  a_unit_first;
   reg [9:0]  a_unit_last;
   reg [4:0]  a_unit_count;
+  reg [12:0] a_loc;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -233,31 +265,39 @@ module ctx_engine (
       a_unit_first <= win_unit_first;
       a_unit_last  <= win_unit_last;
       a_unit_count <= win_unit_count;
+      a_loc        <= mgmt_index;
     end
 
-  // management decode
-  wire loc_bad       = mop_index[12] && mop_index[11:4] != 8'd0;
-  wire loc2_bad      = mop_index2[12] && mop_index2[11:4] != 8'd0;
-  wire move_same     = !mop_index[12] && !mop_index2[12] && mop_index[11] == mop_index2[11];
-  wire table_context = mop_table == 3'd0;
-  wire table_ns      = mop_table == 3'd1;
-  wire table_access  = mop_table == 3'd2;
-  wire table_host    = mop_table == 3'd3;
-  wire table_pkey    = mop_table == 3'd4;
-  wire index_fits    = table_ns     ? mop_index[12:10] == 3'd0 :
-                       table_access ? mop_index[12:11] == 2'd0 :
-                       table_host   ? mop_index[12:8] == 5'd0 :
-                                      mop_index[12:4] == 9'd0;
+  // Management decode, registered once more. The edit is held until
+  // mop_done and its first decode is used in cycle 3, so the extra cycle
+  // behind the field registers costs nothing.
+  wire loc_bad    = mgmt_index[12] && mgmt_index[11:4] != 8'd0;
+  wire loc2_bad   = mgmt_index2[12] && mgmt_index2[11:4] != 8'd0;
+  wire move_same  = !mgmt_index[12] && !mgmt_index2[12] && mgmt_index[11] == mgmt_index2[11];
+  wire index_fits = mgmt_table == 3'd1 ? mgmt_index[12:10] == 3'd0 :
+                    mgmt_table == 3'd2 ? mgmt_index[12:11] == 2'd0 :
+                    mgmt_table == 3'd3 ? mgmt_index[12:8] == 5'd0 :
+                                         mgmt_index[12:4] == 9'd0;
 
-  wire m_ctx_read    = table_context && mop_code == 3'd0 && !loc_bad;
-  wire m_ctx_write   = table_context && mop_code == 3'd1 && !loc_bad;
-  wire m_ctx_masked  = table_context && mop_code == 3'd2 && !loc_bad;
-  wire m_ctx_inval   = table_context && mop_code == 3'd3 && !loc_bad;
-  wire m_ctx_move    = table_context && mop_code == 3'd4 && !loc_bad && !loc2_bad && !move_same;
-  wire m_table_ok    = (table_ns || table_access || table_host || table_pkey) && index_fits &&
-                       mop_code[2:1] == 2'b00;
-  wire m_table_write = m_table_ok && mop_code[0];
-  wire m_bad         = !(m_ctx_read || m_ctx_write || m_ctx_masked || m_ctx_inval || m_ctx_move || m_table_ok);
+  reg table_context, table_ns, table_access, table_host, table_pkey;
+  reg m_ctx_read, m_ctx_write, m_ctx_masked, m_ctx_inval, m_ctx_move;
+  reg m_table_write, m_bad;
+
+  always @(posedge clk) begin
+    table_context <= mgmt_table == 3'd0;
+    table_ns      <= mgmt_table == 3'd1;
+    table_access  <= mgmt_table == 3'd2;
+    table_host    <= mgmt_table == 3'd3;
+    table_pkey    <= mgmt_table == 3'd4;
+    m_ctx_read    <= mgmt_table == 3'd0 && mgmt_code == 3'd0 && !loc_bad;
+    m_ctx_write   <= mgmt_table == 3'd0 && mgmt_code == 3'd1 && !loc_bad;
+    m_ctx_masked  <= mgmt_table == 3'd0 && mgmt_code == 3'd2 && !loc_bad;
+    m_ctx_inval   <= mgmt_table == 3'd0 && mgmt_code == 3'd3 && !loc_bad;
+    m_ctx_move    <= mgmt_table == 3'd0 && mgmt_code == 3'd4 && !loc_bad && !loc2_bad && !move_same;
+    m_table_write <= mgmt_table >= 3'd1 && mgmt_table <= 3'd4 && index_fits && mgmt_code == 3'd1;
+    m_bad         <= !(mgmt_table == 3'd0 && !loc_bad && (mgmt_code <= 3'd3 || mgmt_code == 3'd4 && !loc2_bad && !move_same) ||
+                       mgmt_table >= 3'd1 && mgmt_table <= 3'd4 && index_fits && mgmt_code[2:1] == 2'b00);
+  end
 
   // bucket of each half: hashes for lookups, the named locations for edits
   wire [8:0] hash0 = a_qpn[8:0] ^ a_qpn[17:9] ^ {3'b000, a_qpn[23:18]};
@@ -269,8 +309,8 @@ module ctx_engine (
   always @(posedge clk)
     if (odd) begin
       if (a_kind == KIND_MGMT) begin
-        read_bucket0 <= (!mop_index[12] && !mop_index[11]) ? mop_index[10:2] : mop_index2[10:2];
-        read_bucket1 <= (!mop_index[12] &&  mop_index[11]) ? mop_index[10:2] : mop_index2[10:2];
+        read_bucket0 <= (!mgmt_index[12] && !mgmt_index[11]) ? mgmt_index[10:2] : mgmt_index2[10:2];
+        read_bucket1 <= (!mgmt_index[12] &&  mgmt_index[11]) ? mgmt_index[10:2] : mgmt_index2[10:2];
       end else begin
         read_bucket0 <= hash0;
         read_bucket1 <= hash1;
@@ -306,6 +346,8 @@ module ctx_engine (
   reg [4:0]  b_unit_count;
   reg [8:0]  b_bucket0;
   reg [8:0]  b_bucket1;
+  reg        b_lookup;
+  reg [12:0] b_loc;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -333,6 +375,8 @@ module ctx_engine (
       b_unit_count  <= a_unit_count;
       b_bucket0     <= read_bucket0;
       b_bucket1     <= read_bucket1;
+      b_lookup      <= a_kind != KIND_MGMT;
+      b_loc         <= a_loc;
     end
 
   // context RAM: eight way columns, two halves of four, 512 x 144 each
@@ -374,7 +418,9 @@ module ctx_engine (
   reg [127:0] centre_data     [0:7];
   reg [13:0]  centre_syndrome [0:7];
   reg [1:0]   centre_parity   [0:7];
-  reg [24:0]  centre_tag_diff [0:7];
+  reg [24:0]  centre_tag      [0:7];
+  reg [7:0]   centre_match;
+  reg [7:0]   centre_low_bad;
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : way_syndrome
@@ -384,12 +430,31 @@ module ctx_engine (
       ctx_syndrome low  (.word(way_out[g][71:0]),   .syndrome(syndrome_low),  .parity_error(parity_low));
       ctx_syndrome high (.word(way_out[g][143:72]), .syndrome(syndrome_high), .parity_error(parity_high));
 
+      // The tag is corrected and compared here, so that cycle 3 starts its
+      // source choice from a registered match of each way.
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [63:0] flip;
+      wire        flip_corrected;
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire        low_bad;
+
+      ctx_correct tag_flip (
+        .data          (64'd0),
+        .syndrome      (syndrome_low),
+        .parity_error  (parity_low),
+        .data_out      (flip),
+        .corrected     (flip_corrected),
+        .uncorrectable (low_bad)
+      );
+
       always @(posedge clk)
         if (!odd) begin
           centre_data[g]     <= {way_out[g][135:72], way_out[g][63:0]};
           centre_syndrome[g] <= {syndrome_high, syndrome_low};
           centre_parity[g]   <= {parity_high, parity_low};
-          centre_tag_diff[g] <= way_out[g][24:0] ^ {b_qpn, 1'b1};
+          centre_tag[g]      <= way_out[g][24:0] ^ flip[24:0];
+          centre_match[g]    <= (way_out[g][24:0] ^ flip[24:0]) == {b_qpn, 1'b1} && !low_bad;
+          centre_low_bad[g]  <= low_bad;
         end
     end
   endgenerate
@@ -399,35 +464,6 @@ module ctx_engine (
   reg  [15:0]  stash_valid;
   reg  [23:0]  stash_tag  [0:15];
   reg  [126:0] stash_body [0:15];
-
-  // Management places every entry, so a QPN stored twice is its mistake. The
-  // lowest slot wins then, as in the reference model.
-  reg  [15:0]  stash_hits;
-  reg  [3:0]   stash_hit_slot;
-
-  always @* begin : stash_search
-    integer i;
-    stash_hit_slot = 4'd0;
-    for (i = 15; i >= 0; i = i - 1) begin
-      stash_hits[i] = stash_valid[i] && stash_tag[i] == b_qpn;
-      if (stash_hits[i])
-        stash_hit_slot = i[3:0];
-    end
-  end
-
-  reg [3:0]  stash_slot;
-  reg        stash_match;
-
-  always @(posedge clk)
-    if (!odd) begin
-      if (b_kind == KIND_MGMT) begin
-        stash_slot  <= mop_index[3:0];
-        stash_match <= mop_index[12];
-      end else begin
-        stash_slot  <= stash_hit_slot;
-        stash_match <= |stash_hits;
-      end
-    end
 
   // ------------------------------------------------------------------
   // Pair c: cycles 3 and 4
@@ -444,7 +480,6 @@ module ctx_engine (
   reg        c_ns_zero;
   reg        c_ns_every;
   reg        c_ns_in_range;
-  reg [9:0]  c_ns_index;
   reg        c_oversize;
   reg        c_no_unit;
   reg [9:0]  c_unit_first;
@@ -452,6 +487,7 @@ module ctx_engine (
   reg [4:0]  c_unit_count;
   reg [8:0]  c_bucket0;
   reg [8:0]  c_bucket1;
+  reg [12:0] c_loc;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -471,7 +507,6 @@ module ctx_engine (
       c_ns_zero     <= b_ns_zero;
       c_ns_every    <= b_ns_every;
       c_ns_in_range <= b_ns_in_range;
-      c_ns_index    <= b_ns_index;
       c_oversize    <= b_oversize;
       c_no_unit     <= b_no_unit;
       c_unit_first  <= b_unit_first;
@@ -479,28 +514,24 @@ module ctx_engine (
       c_unit_count  <= b_unit_count;
       c_bucket0     <= b_bucket0;
       c_bucket1     <= b_bucket1;
+      c_loc         <= b_loc;
     end
 
-  // The cycle 3 compares are split by operation kind in flops, so the kind
-  // steers only their last gate and each way compares against a registered
-  // location.
+  // The kind is split in flops, so it steers only the last gate of the
+  // cycle 3 way match.
   reg        c_lookup;
   reg [7:0]  c_index_way;
-  reg [12:0] c_where [0:7];
 
   always @(posedge clk)
     if (!odd)
-      c_lookup <= b_kind != KIND_MGMT;
+      c_lookup <= b_lookup;
 
   generate
-    for (g = 0; g < 8; g = g + 1) begin : way_where
+    for (g = 0; g < 8; g = g + 1) begin : way_index
       localparam [2:0] INDEX = g;
       always @(posedge clk)
-        if (!odd) begin
-          c_index_way[g] <= !mop_index[12] && {mop_index[11], mop_index[1:0]} == INDEX;
-          c_where[g]     <= b_kind == KIND_MGMT ? mop_index :
-                            {1'b0, INDEX[2], INDEX[2] ? b_bucket1 : b_bucket0, INDEX[1:0]};
-        end
+        if (!odd)
+          c_index_way[g] <= !b_loc[12] && {b_loc[11], b_loc[1:0]} == INDEX;
     end
   endgenerate
 
@@ -547,6 +578,9 @@ module ctx_engine (
     for (g = 0; g < 8; g = g + 1) begin : way_correct
       localparam [2:0] INDEX = g;
       wire corrected_low, corrected_high, uncorrectable_high;
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire uncorrectable_low;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       ctx_correct low (
         .data          (centre_data[g][63:0]),
@@ -554,7 +588,7 @@ module ctx_engine (
         .parity_error  (centre_parity[g][0]),
         .data_out      (fixed_data[g][63:0]),
         .corrected     (corrected_low),
-        .uncorrectable (low_uncorrectable[g])
+        .uncorrectable (uncorrectable_low)
       );
       ctx_correct high (
         .data          (centre_data[g][127:64]),
@@ -565,105 +599,43 @@ module ctx_engine (
         .uncorrectable (uncorrectable_high)
       );
 
-      // The tag was XORed with the QPN on the way in, so the corrected
-      // difference must be zero. It shares the syndrome decode above.
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire [63:0] tag_diff;
-      wire        diff_corrected, diff_uncorrectable;
-      /* verilator lint_on UNUSEDSIGNAL */
-      ctx_correct tag (
-        .data          ({39'd0, centre_tag_diff[g]}),
-        .syndrome      (centre_syndrome[g][6:0]),
-        .parity_error  (centre_parity[g][0]),
-        .data_out      (tag_diff),
-        .corrected     (diff_corrected),
-        .uncorrectable (diff_uncorrectable)
-      );
-
+      assign low_uncorrectable[g]   = centre_low_bad[g];
       assign fixed_corrected[g]     = corrected_low || corrected_high;
       assign fixed_uncorrectable[g] = low_uncorrectable[g] || uncorrectable_high;
       assign way_loc[g]             = {1'b0, INDEX[2], INDEX[2] ? c_bucket1 : c_bucket0, INDEX[1:0]};
 
       // a candidate whose low word cannot be corrected never matches
-      assign way_match[g] = c_lookup ? tag_diff[24:0] == 25'd0 && !low_uncorrectable[g] : c_index_way[g];
+      assign way_match[g] = c_lookup ? centre_match[g] : c_index_way[g];
     end
   endgenerate
 
-  wire [12:0] stash_loc = {9'b100000000, stash_slot};
+  // Cycle 2 compared the older results against this operation. The newest
+  // result's compare was made without its exists flag, which is only
+  // registered at the end of cycle 2, so it is gated here.
+  reg [2:0]  match_hit;
+  reg        match_over01;
+  reg        match_over02;
+  reg        match_over12;
+  reg [7:0]  match_kill_older;
+  reg [7:0]  match_kill_newest;
+  reg [2:0]  match_dest_kill;
+  reg [2:0]  match_dest_valid;
+  reg        stash_match;
+  reg        stash_match_past;
+  reg [3:0]  stash_slot;
+  reg [3:0]  stash_slot_past;
 
-  // history view during cycle 3: the pending result, then the two newest
-  wire        rec_exists  [0:2];
-  wire [12:0] rec_loc     [0:2];
-  wire        rec_has_src [0:2];
-  wire [12:0] rec_src     [0:2];
-  wire [24:0] rec_tag     [0:2];
-
-  assign rec_exists[0]  = pending_exists;
-  assign rec_loc[0]     = pending_loc;
-  assign rec_has_src[0] = pending_has_src;
-  assign rec_src[0]     = pending_src;
-  assign rec_tag[0]     = pending_tag;
-
-  generate
-    for (g = 1; g < 3; g = g + 1) begin : history_view
-      assign rec_exists[g]  = history_exists[g-1];
-      assign rec_loc[g]     = history_loc[g-1];
-      assign rec_has_src[g] = history_has_src[g-1];
-      assign rec_src[g]     = history_src[g-1];
-      assign rec_tag[g]     = history_entry[g-1][24:0];
-    end
-  endgenerate
-
-  function writes;
-    input        exists;
-    input [12:0] loc;
-    input        has_src;
-    input [12:0] src;
-    input [12:0] where;
-    begin
-      writes = exists && (loc == where || (has_src && src == where));
-    end
-  endfunction
-
-  wire [2:0] rec_hit;
-  wire [2:0] rec_kill_way [0:7];
-  wire [2:0] rec_kill_stash;
-  wire [2:0] rec_kill_dest;
-  wire [2:0] rec_dest_valid;
-
-  generate
-    for (g = 0; g < 3; g = g + 1) begin : history_compare
-      wire in_candidates = rec_loc[g][12] ? rec_loc[g][11:4] == 8'd0 :
-                           rec_loc[g][10:2] == (rec_loc[g][11] ? c_bucket1 : c_bucket0);
-      assign rec_hit[g] = c_lookup ?
-          rec_exists[g] && rec_tag[g] == {c_qpn, 1'b1} && in_candidates :
-          rec_exists[g] && rec_loc[g] == mop_index;
-      assign rec_kill_stash[g] = writes(rec_exists[g], rec_loc[g], rec_has_src[g], rec_src[g], stash_loc);
-      assign rec_kill_dest[g]  = writes(rec_exists[g], rec_loc[g], rec_has_src[g], rec_src[g], mop_index2);
-      assign rec_dest_valid[g] = rec_loc[g] == mop_index2 && rec_tag[g][0];
-    end
-    for (g = 0; g < 8; g = g + 1) begin : way_kill
-      assign rec_kill_way[g] = {writes(rec_exists[2], rec_loc[2], rec_has_src[2], rec_src[2], c_where[g]),
-                                writes(rec_exists[1], rec_loc[1], rec_has_src[1], rec_src[1], c_where[g]),
-                                writes(rec_exists[0], rec_loc[0], rec_has_src[0], rec_src[0], c_where[g])};
-    end
-  endgenerate
-
-  // A newer result that wrote the location of an older hit overrides it.
-  wire src_rec0 = rec_hit[0];
-  wire src_rec1 = rec_hit[1] && !rec_hit[0] &&
-                  !writes(rec_exists[0], rec_loc[0], rec_has_src[0], rec_src[0], rec_loc[1]);
-  wire src_rec2 = rec_hit[2] && !rec_hit[1] && !rec_hit[0] &&
-                  !writes(rec_exists[0], rec_loc[0], rec_has_src[0], rec_src[0], rec_loc[2]) &&
-                  !writes(rec_exists[1], rec_loc[1], rec_has_src[1], rec_src[1], rec_loc[2]);
-
+  wire [2:0] rec_hit = {match_hit[2:1], match_hit[0] && pending_exists};
   wire       any_hit = |rec_hit;
-  wire [7:0] base_way;
-  generate
-    for (g = 0; g < 8; g = g + 1) begin : way_base
-      assign base_way[g] = way_match[g] && !(|rec_kill_way[g]) && !any_hit;
-    end
-  endgenerate
+
+  wire src_rec0 = rec_hit[0];
+  wire src_rec1 = rec_hit[1] && !rec_hit[0] && !(match_over01 && pending_exists);
+  wire src_rec2 = rec_hit[2] && !rec_hit[1] && !rec_hit[0] &&
+                  !(match_over02 && pending_exists) && !match_over12;
+
+  wire [7:0] base_way = way_match & ~match_kill_older & ~({8{pending_exists}} & match_kill_newest) &
+                        {8{!any_hit}};
+
   // Two base candidates can only match if a QPN was stored twice. The first
   // in the order half 0, half 1, stash is taken then, as the model does.
   function [7:0] lowest_way;
@@ -679,19 +651,22 @@ module ctx_engine (
     end
   endfunction
 
-  wire [7:0] src_way   = lowest_way(base_way);
-  wire       src_stash = stash_match && !(|rec_kill_stash) && !any_hit && !(|base_way);
+  wire [7:0] src_way      = lowest_way(base_way);
+  wire       stash_found  = pending_exists ? stash_match_past : stash_match;
+  wire [3:0] stash_choice = pending_exists ? stash_slot_past : stash_slot;
+  wire       src_stash    = stash_found && !any_hit && !(|base_way);
 
   // destination of a move: newest writer first, then the RAM or stash
-  wire dest_in_stash = mop_index2[12];
-  wire [2:0] dest_way_index = {mop_index2[11], mop_index2[1:0]};
+  wire [2:0] dest_kill = {match_dest_kill[2:1], match_dest_kill[0] && pending_exists};
+  wire dest_in_stash = mgmt_index2[12];
+  wire [2:0] dest_way_index = {mgmt_index2[11], mgmt_index2[1:0]};
   wire dest_valid_now =
-      rec_kill_dest[0] ? rec_dest_valid[0] :
-      rec_kill_dest[1] ? rec_dest_valid[1] :
-      rec_kill_dest[2] ? rec_dest_valid[2] :
-      dest_in_stash    ? stash_valid[mop_index2[3:0]] :
-                         fixed_data[dest_way_index][0];
-  wire dest_bad_now = !(|rec_kill_dest) && !dest_in_stash && low_uncorrectable[dest_way_index];
+      dest_kill[0]  ? match_dest_valid[0] :
+      dest_kill[1]  ? match_dest_valid[1] :
+      dest_kill[2]  ? match_dest_valid[2] :
+      dest_in_stash ? stash_valid[mgmt_index2[3:0]] :
+                      fixed_data[dest_way_index][0];
+  wire dest_bad_now = !(|dest_kill) && !dest_in_stash && low_uncorrectable[dest_way_index];
 
   // PSN equality per candidate, ahead of the select
   wire [7:0] way_psn_equal;
@@ -710,6 +685,24 @@ module ctx_engine (
   reg [7:0]   pick_uncorrectable;
   reg [7:0]   pick_low_bad;
   reg [127:0] pick_stash;
+  reg [3:0]   pick_stash_slot;
+  reg [24:0]  pick_location_tag;
+
+  // Tag of the entry that a location operation selects, ahead of the
+  // select, so that the operation behind it can compare it in its cycle 2
+  reg [24:0] index_tag;
+  always @* begin : index_way_tag
+    integer i;
+    index_tag = 25'd0;
+    for (i = 0; i < 8; i = i + 1)
+      index_tag = index_tag | ({25{c_index_way[i]}} & centre_tag[i]);
+  end
+
+  wire [24:0] location_tag = src_rec0     ? pending_tag :
+                             src_rec1     ? history_entry[0][24:0] :
+                             src_rec2     ? history_entry[1][24:0] :
+                             |src_way     ? index_tag :
+                             src_stash && stash_valid[stash_choice] ? {stash_tag[stash_choice], 1'b1} : 25'd0;
   reg         pick_dest_valid;
   reg         pick_dest_bad;
 
@@ -720,7 +713,9 @@ module ctx_engine (
       pick_uncorrectable <= fixed_uncorrectable;
       pick_low_bad       <= low_uncorrectable;
       // a vacated slot reads back zero, as a RAM location does
-      pick_stash         <= stash_valid[stash_slot] ? {stash_body[stash_slot], 1'b1} : 128'd0;
+      pick_stash         <= stash_valid[stash_choice] ? {stash_body[stash_choice], 1'b1} : 128'd0;
+      pick_stash_slot    <= stash_choice;
+      pick_location_tag  <= location_tag;
       pick_dest_valid    <= dest_valid_now;
       pick_dest_bad      <= dest_bad_now;
       pick_psn_equal     <= way_psn_equal;
@@ -739,44 +734,41 @@ module ctx_engine (
   // Namespace, access and host tables
   // ------------------------------------------------------------------
 
-  // namespace {link, valid} and access rows: read at the end of cycle 3
-  wire        ns_mgmt    = c_kind == KIND_MGMT;
-  wire [9:0]  ns_address = !ns_mgmt ? c_ns_index : table_access ? mop_index[10:1] : mop_index[9:0];
-  wire        ns_read    = c_valid && odd;
-  wire        ns_write   = c_valid && odd && ns_mgmt && m_table_write && table_ns;
-  wire        row_write  = c_valid && odd && ns_mgmt && m_table_write && table_access;
+  // namespace {link, valid} and access rows: read at the end of cycle 2
+  wire        ns_mgmt    = b_kind == KIND_MGMT;
+  wire [9:0]  ns_address = !ns_mgmt ? b_ns_index : table_access ? mgmt_index[10:1] : mgmt_index[9:0];
+  wire        ns_read    = b_valid && !odd;
+  wire        ns_write   = b_valid && !odd && ns_mgmt && m_table_write && table_ns;
+  wire        row_write  = b_valid && !odd && ns_mgmt && m_table_write && table_access;
   wire [1:0]  ns_word;
   wire [127:0] row_low, row_high;
 
   ctx_ram #(.WIDTH(2), .DEPTH_LOG2(10)) namespace_table (
     .clk (clk), .rd_en (ns_read), .rd_addr (ns_address), .rd_data (ns_word),
-    .wr_en (ns_write), .wr_addr (mop_index[9:0]), .wr_data (mop_data[1:0])
+    .wr_en (ns_write), .wr_addr (mgmt_index[9:0]), .wr_data (mgmt_data[1:0])
   );
   ctx_ram #(.WIDTH(128), .DEPTH_LOG2(10)) access_low (
     .clk (clk), .rd_en (ns_read), .rd_addr (ns_address), .rd_data (row_low),
-    .wr_en (row_write && !mop_index[0]), .wr_addr (mop_index[10:1]), .wr_data (mop_data)
+    .wr_en (row_write && !mgmt_index[0]), .wr_addr (mgmt_index[10:1]), .wr_data (mgmt_data)
   );
   ctx_ram #(.WIDTH(128), .DEPTH_LOG2(10)) access_high (
     .clk (clk), .rd_en (ns_read), .rd_addr (ns_address), .rd_data (row_high),
-    .wr_en (row_write && mop_index[0]), .wr_addr (mop_index[10:1]), .wr_data (mop_data)
+    .wr_en (row_write && mgmt_index[0]), .wr_addr (mgmt_index[10:1]), .wr_data (mgmt_data)
   );
 
   reg [1:0]   ns_out;
   reg [255:0] row_out;
 
   // The decision needs the broadcast bit of its host in cycle 5, before the
-  // host RAM can be read, so a copy of that column is kept in LUT RAM. Like
-  // the block RAM it is cleared only by configuration, never by a core reset.
-  reg host_broadcast [0:255];
+  // host RAM can be read, so a copy of that column is kept in flops. Like the
+  // block RAM it is cleared only by configuration, never by a core reset.
+  reg [255:0] host_broadcast;
 
-  initial begin : broadcast_clear
-    integer i;
-    for (i = 0; i < 256; i = i + 1)
-      host_broadcast[i] = 1'b0;
-  end
+  initial
+    host_broadcast = 256'd0;
 
   always @(posedge clk)
-    if (!odd) begin
+    if (odd) begin
       ns_out  <= ns_word;
       row_out <= {row_high, row_low};
     end
@@ -806,7 +798,7 @@ module ctx_engine (
     entry_loc = ({13{pick_source[0]}}  & history_loc[0]) |
                 ({13{pick_source[1]}}  & history_loc[1]) |
                 ({13{pick_source[2]}}  & history_loc[2]) |
-                ({13{pick_source[11]}} & stash_loc);
+                ({13{pick_source[11]}} & {9'b100000000, pick_stash_slot});
     for (i = 0; i < 8; i = i + 1) begin
       entry     = entry     | ({128{pick_source[3+i]}} & pick_way_data[i]);
       entry_loc = entry_loc | ({13{pick_source[3+i]}} & way_loc[i]);
@@ -816,7 +808,7 @@ module ctx_engine (
   wire found         = |pick_source;
   wire selected_fix  = |(pick_source[10:3] & pick_corrected);
   wire selected_bad  = |(pick_source[10:3] & pick_uncorrectable);
-  wire [12:0] op_loc = c_lookup ? entry_loc : mop_index;
+  wire [12:0] op_loc = c_lookup ? entry_loc : c_loc;
 
   // PSN window
   // only the sign of the distance is needed, the equality is compared per candidate
@@ -940,11 +932,11 @@ module ctx_engine (
       d_unit_count  <= c_unit_count;
       d_unit_first  <= c_unit_first;
       d_unit_last   <= c_unit_last;
-      d_merged      <= (entry & ~mop_mask) | (mop_data & mop_mask);
+      d_merged      <= (entry & ~mgmt_mask) | (mgmt_data & mgmt_mask);
       d_dest_valid  <= pick_dest_valid;
       d_dest_bad    <= pick_dest_bad;
       d_write_refused <= write_refused;
-      d_mgmt_pkey   <= pkey_table[mop_index[3:0]];
+      d_mgmt_pkey   <= pkey_table[mgmt_index[3:0]];
     end
 
   // what the next result will write, known before its verdict
@@ -961,28 +953,193 @@ module ctx_engine (
                                     (m_ctx_masked && !selected_bad) ||
                                     (m_ctx_move && !move_refused && !move_bad));
 
+  wire        newest_move = c_kind == KIND_MGMT && m_ctx_move;
+  wire [12:0] newest_loc  = newest_move ? mgmt_index2 : op_loc;
+  wire [24:0] newest_tag  = c_lookup     ? {c_qpn, 1'b1} :
+                            m_ctx_write  ? mgmt_data[24:0] :
+                            m_ctx_masked ? (pick_location_tag & ~mgmt_mask[24:0]) |
+                                           (mgmt_data[24:0] & mgmt_mask[24:0]) :
+                            m_ctx_move   ? pick_location_tag :
+                            m_ctx_read   ? pick_location_tag : 25'd0;
+
   always @(posedge clk)
     if (!odd) begin
-      pending_loc     <= (c_kind == KIND_MGMT && m_ctx_move) ? mop_index2 : op_loc;
-      pending_has_src <= c_kind == KIND_MGMT && m_ctx_move;
-      pending_src     <= mop_index;
-      pending_tag     <= c_lookup     ? {c_qpn, 1'b1} :
-                         m_ctx_write  ? mop_data[24:0] :
-                         m_ctx_masked ? (entry[24:0] & ~mop_mask[24:0]) | (mop_data[24:0] & mop_mask[24:0]) :
-                         m_ctx_move   ? entry[24:0] :
-                         m_ctx_read   ? entry[24:0] : 25'd0;
+      pending_loc     <= newest_loc;
+      pending_has_src <= newest_move;
+      pending_src     <= c_loc;
+      pending_tag     <= newest_tag;
+    end
+
+  // ------------------------------------------------------------------
+  // Cycle 2: the results in flight against the next operation
+  // ------------------------------------------------------------------
+
+  // The operation in cycle 2 meets the newest result, still in its cycle 4,
+  // and the two before it in history entries 0 and 1, which hold through
+  // its cycle 3. Every compare is registered here, and cycle 3 only gates
+  // the newest one with its exists flag.
+  function writes;
+    input        exists;
+    input [12:0] loc;
+    input        has_src;
+    input [12:0] src;
+    input [12:0] where;
+    begin
+      writes = exists && (loc == where || (has_src && src == where));
+    end
+  endfunction
+
+  // what an older result (history entry 0 or 1) wrote
+  function older_writes;
+    input        index;
+    input [12:0] where;
+    begin
+      older_writes = writes(history_exists[{1'b0, index}], history_loc[{1'b0, index}],
+                            history_has_src[{1'b0, index}], history_src[{1'b0, index}], where);
+    end
+  endfunction
+
+  // Only an operation that addresses a location can change the tag there, so
+  // only its writes leave a way or a stash slot stale. A lookup writes back
+  // the QPN it matched, and a later operation of that QPN hits it in the
+  // history anyway. This keeps the selected location out of the kill compares.
+  wire [12:0] newest_edit_loc = newest_move ? mgmt_index2 : c_loc;
+
+  function newest_edits;
+    input [12:0] where;
+    begin
+      newest_edits = !c_lookup && writes(1'b1, newest_edit_loc, newest_move, c_loc, where);
+    end
+  endfunction
+
+  function candidate;
+    input [12:2] loc;
+    input [8:0]  bucket0;
+    input [8:0]  bucket1;
+    begin
+      candidate = loc[12] ? loc[11:4] == 8'd0 : loc[10:2] == (loc[11] ? bucket1 : bucket0);
+    end
+  endfunction
+
+  wire [7:0]  older_kill_way [0:1];
+  wire [15:0] older_kill_slot [0:1];
+  wire [1:0]  older_hit;
+  wire [1:0]  older_dest_kill;
+  wire [1:0]  older_dest_valid;
+  wire [1:0]  older_kill_loc;
+  wire [7:0]  newest_kill_way;
+  wire [15:0] newest_kill_slot;
+  wire        newest_kill_loc = newest_edits(b_loc);
+
+  // Where a newest lookup sits is compared source by source, so that the
+  // compare runs beside its select rather than after it.
+  reg lookup_at_loc;
+  reg lookup_at_dest;
+  always @* begin : lookup_place
+    integer i;
+    lookup_at_loc  = pick_source[11] && b_loc == {9'b100000000, pick_stash_slot};
+    lookup_at_dest = pick_source[11] && mgmt_index2 == {9'b100000000, pick_stash_slot};
+    for (i = 0; i < 3; i = i + 1) begin
+      lookup_at_loc  = lookup_at_loc  || pick_source[i] && history_loc[i] == b_loc;
+      lookup_at_dest = lookup_at_dest || pick_source[i] && history_loc[i] == mgmt_index2;
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      lookup_at_loc  = lookup_at_loc  || pick_source[3+i] && way_loc[i] == b_loc;
+      lookup_at_dest = lookup_at_dest || pick_source[3+i] && way_loc[i] == mgmt_index2;
+    end
+  end
+
+  wire newest_at_loc  = c_lookup ? lookup_at_loc  : newest_edit_loc == b_loc;
+  wire newest_at_dest = c_lookup ? lookup_at_dest : newest_edit_loc == mgmt_index2;
+  wire newest_hit     = b_lookup ? (c_lookup ? c_qpn == b_qpn :
+                                    newest_tag == {b_qpn, 1'b1} &&
+                                    candidate(newest_edit_loc[12:2], b_bucket0, b_bucket1)) :
+                                   newest_at_loc;
+
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : older_compare
+      assign older_hit[g] = history_exists[g] &&
+          (b_lookup ? history_entry[g][24:0] == {b_qpn, 1'b1} && candidate(history_loc[g][12:2], b_bucket0, b_bucket1) :
+                      history_loc[g] == b_loc);
+      assign older_dest_kill[g]  = older_writes(g == 1, mgmt_index2);
+      assign older_dest_valid[g] = history_loc[g] == mgmt_index2 && history_entry[g][0];
+      assign older_kill_loc[g]   = older_writes(g == 1, b_loc);
+    end
+    for (g = 0; g < 8; g = g + 1) begin : way_kill
+      localparam [2:0] INDEX = g;
+      wire [12:0] where = b_lookup ? {1'b0, INDEX[2], INDEX[2] ? b_bucket1 : b_bucket0, INDEX[1:0]} : b_loc;
+      assign older_kill_way[0][g] = older_writes(0, where);
+      assign older_kill_way[1][g] = older_writes(1, where);
+      assign newest_kill_way[g]   = newest_edits(where);
+    end
+    for (g = 0; g < 16; g = g + 1) begin : slot_kill
+      localparam [3:0] SLOT = g;
+      wire [12:0] where = {9'b100000000, SLOT};
+      assign older_kill_slot[0][g] = older_writes(0, where);
+      assign older_kill_slot[1][g] = older_writes(1, where);
+      assign newest_kill_slot[g]   = newest_edits(where);
+    end
+  endgenerate
+
+  // A slot that a result in flight wrote or cleared is left out of the
+  // search, because its flops are stale. Management places every entry, so
+  // a QPN stored twice is its mistake, and the lowest live slot wins then.
+  wire [15:0] slot_hits;
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : stash_compare
+      assign slot_hits[g] = stash_valid[g] && stash_tag[g] == b_qpn &&
+                            !older_kill_slot[0][g] && !older_kill_slot[1][g];
+    end
+  endgenerate
+
+  function [4:0] first_slot;
+    input [15:0] bits;
+    integer i;
+    begin
+      first_slot = 5'd0;
+      for (i = 15; i >= 0; i = i - 1)
+        if (bits[i])
+          first_slot = {1'b1, i[3:0]};
+    end
+  endfunction
+
+  wire [4:0] slot_all  = first_slot(slot_hits);
+  wire [4:0] slot_past = first_slot(slot_hits & ~newest_kill_slot);
+  wire       loc_live  = b_loc[12] && !(|older_kill_loc);
+
+  always @(posedge clk)
+    if (!odd) begin
+      match_hit         <= {older_hit, newest_hit};
+      match_over01      <= newest_edits(history_loc[0]);
+      match_over02      <= newest_edits(history_loc[1]);
+      match_over12      <= older_writes(0, history_loc[1]);
+      match_kill_older  <= older_kill_way[0] | older_kill_way[1];
+      match_kill_newest <= newest_kill_way;
+      match_dest_kill   <= {older_dest_kill, newest_at_dest || newest_edits(mgmt_index2)};
+      match_dest_valid  <= {older_dest_valid, newest_at_dest && newest_tag[0]};
+      if (b_lookup) begin
+        stash_match      <= slot_all[4];
+        stash_slot       <= slot_all[3:0];
+        stash_match_past <= slot_past[4];
+        stash_slot_past  <= slot_past[3:0];
+      end else begin
+        stash_match      <= loc_live;
+        stash_slot       <= b_loc[3:0];
+        stash_match_past <= loc_live && !newest_kill_loc;
+        stash_slot_past  <= b_loc[3:0];
+      end
     end
 
   // ECC flag: the selected entry, or a candidate whose tag could not be read
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ecc_flag_valid    <= 1'b0;
-      ecc_flag_location <= 13'd0;
-    end else begin
+    if (!rst_n)
+      ecc_flag_valid <= 1'b0;
+    else
       ecc_flag_valid <= !odd && c_valid && ((c_lookup || c_edit) && selected_bad || c_lookup && |pick_low_bad);
-      if (!odd && c_valid)
-        ecc_flag_location <= selected_bad ? op_loc : bad_way_loc;
-    end
+
+  always @(posedge clk)
+    if (!odd && c_valid)
+      ecc_flag_location <= selected_bad ? op_loc : bad_way_loc;
 
   // ------------------------------------------------------------------
   // Cycle 5: admission, verdict and update
@@ -999,8 +1156,8 @@ module ctx_engine (
   wire       room_fits  = !d_no_unit && {4'd0, d_unit_count} <= room;
   wire       pkey_ok    = d_pkey_match[d_entry[`E_PKIDX]];
   wire [7:0] host       = d_entry[`E_HOST];
-  wire       host_right = row_out[host];
-  wire       ns_pass    = d_ns_zero || d_ns_every && host_broadcast[host] ||
+  wire       host_right = d_row_part[host[3:0]];
+  wire       ns_pass    = d_ns_zero || d_ns_every && d_broadcast_part[host[3:0]] ||
                           d_ns_in_range && ns_out[0] && ns_out[1] == d_entry[114] && host_right;
   wire       nak_sent   = d_entry[`E_NAKSENT];
 
@@ -1042,7 +1199,7 @@ module ctx_engine (
     if (is_request)
       result_entry = request_entry;
     else if (is_mgmt && m_ctx_write)
-      result_entry = mop_data;
+      result_entry = mgmt_data;
     else if (is_mgmt && m_ctx_masked)
       result_entry = d_merged;
     else if (is_mgmt && m_ctx_inval)
@@ -1145,12 +1302,18 @@ module ctx_engine (
   reg [127:0] e_mgmt_data;
   reg [1:0]   e_mgmt_status;
 
-  wire [12:0] owed_read_loc = (is_mgmt && m_ctx_move) ? mop_index : d_loc;
+  wire [12:0] owed_read_loc = (is_mgmt && m_ctx_move) ? mgmt_index : d_loc;
   wire [15:0] pkey_read     = pkey_table[d_entry[`E_PKIDX]];
+
+  // A reset in mid-traffic must not leave a result to come out after it.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      e_valid <= 1'b0;
+    else if (odd)
+      e_valid <= d_valid;
 
   always @(posedge clk)
     if (odd) begin
-      e_valid          <= d_valid;
       e_kind           <= d_kind;
       e_port           <= d_port;
       e_port_select    <= 8'd1 << d_port;
@@ -1175,8 +1338,8 @@ module ctx_engine (
       e_owed_move      <= is_mgmt && m_ctx_move;
       e_duplicate      <= v_behind;
       e_read_loc       <= owed_read_loc;
-      e_write_loc      <= (is_mgmt && m_ctx_move) ? mop_index2 : d_loc;
-      e_clear_loc      <= mop_index;
+      e_write_loc      <= (is_mgmt && m_ctx_move) ? mgmt_index2 : d_loc;
+      e_clear_loc      <= mgmt_index;
       e_ack_gone       <= !d_found || d_bad;
       e_nak_code       <= d_entry[`E_NAKCODE];
       e_ack_psn        <= d_entry[`E_PSN];
@@ -1186,7 +1349,7 @@ module ctx_engine (
       e_ack_pkey       <= pkey_read;
       e_room           <= room;
       e_mgmt_data      <= (table_ns || table_access) ? (table_ns ? {126'd0, ns_out} :
-                                                        mop_index[0] ? row_out[255:128] : row_out[127:0]) :
+                                                        mgmt_index[0] ? row_out[255:128] : row_out[127:0]) :
                           table_pkey ? {112'd0, d_mgmt_pkey} : d_entry;
       e_mgmt_status    <= m_bad ? 2'd3 :
                           !table_context ? 2'd0 :
@@ -1218,9 +1381,9 @@ module ctx_engine (
   reg  [80:0] host_out;
 
   ctx_ram #(.WIDTH(81), .DEPTH_LOG2(8)) host_table (
-    .clk (clk), .rd_en (d_valid && odd), .rd_addr (is_mgmt ? mop_index[7:0] : host),
+    .clk (clk), .rd_en (d_valid && odd), .rd_addr (is_mgmt ? mgmt_index[7:0] : host),
     .rd_data (host_word),
-    .wr_en (host_write), .wr_addr (mop_index[7:0]), .wr_data (mop_data[80:0])
+    .wr_en (host_write), .wr_addr (mgmt_index[7:0]), .wr_data (mgmt_data[80:0])
   );
 
   always @(posedge clk)
@@ -1229,11 +1392,23 @@ module ctx_engine (
 
   always @(posedge clk)
     if (host_write)
-      host_broadcast[mop_index[7:0]] <= mop_data[80];
+      host_broadcast[mgmt_index[7:0]] <= mgmt_data[80];
+
+  // The host of a capsule is known only in cycle 4, and a select of one host
+  // out of 256 does not fit behind the entry select, so cycle 4 takes the
+  // group of 16 hosts and cycle 5 the host.
+  reg [15:0] d_row_part;
+  reg [15:0] d_broadcast_part;
+
+  always @(posedge clk)
+    if (!odd) begin
+      d_row_part       <= row_out[16*entry[108:105] +: 16];
+      d_broadcast_part <= host_broadcast[16*entry[108:105] +: 16];
+    end
 
   always @(posedge clk)
     if (d_valid && odd && is_mgmt && m_table_write && table_pkey)
-      pkey_table[mop_index[3:0]] <= mop_data[15:0];
+      pkey_table[mgmt_index[3:0]] <= mgmt_data[15:0];
 
   // ------------------------------------------------------------------
   // Cycle 6: ECC encode and transport to the RAM columns

@@ -1400,10 +1400,16 @@ void pipeline_traces(Bench &b, const CaseArgs &args) {
             release_units(b);
             b.settle();
             int64_t base = b.now() + 4;
+            // The engine registers its request bits, so one input is never
+            // granted in two slots running. The model has no ports, and a
+            // step that would need that is driven from the next free port.
+            std::map<unsigned, int64_t> port_last;
             for (auto &w : trace) {
                 int64_t at = base + std::stoll(w[1]);
                 if (w[2] == "request") {
                     unsigned port = unsigned(std::stoul(w[4]));
+                    while (port_last.count(port) && at - port_last[port] < 4) port = (port + 1) % 8;
+                    port_last[port] = at;
                     uint32_t qpn = names[w[6]];
                     uint32_t psn = uint32_t(std::stoul(w[8], nullptr, 0));
                     b.request(port, capsule(qpn, psn), at);

@@ -1087,6 +1087,15 @@ module ctx_engine_tb;
 
     // A no-room verdict owes an RNR NAK on every resend and pushes each time
     // nothing is owed. It still silences the packets behind it.
+    // Random traffic before may have left a response owed on these ports.
+    for (trial = 0; trial < 2; trial = trial + 1) begin
+      ackrd_qpn[24*trial +: 24] <= 24'h000322;
+      ackrd_valid[trial] <= 1'b1;
+      @(posedge clk);
+      while (!ackres_valid)
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+    end
     n = model_entry[slot_of(find(24'h000322))][114:109];
     limit[n] = 9'd0;
     repeat (4) @(posedge clk);

@@ -1,0 +1,93 @@
+# Context engine out of context, before and after the cycle 2 compares
+
+## What ran
+
+`flow/ooc/engine.sh OUT SEED` synthesizes the engine with `synth_ecp5
+-nowidelut` (Yosys 0.69) and places and routes it alone with nextpnr-ecp5
+0.11.1 (`--out-of-context --placer static --freq 125`) on seeds 1, 2 and 3,
+three runs side by side. The aim is 125 MHz, a third above core_clk
+(93.75 MHz). Each run took 20 to 30 minutes on the shared machine, most of
+it in router1.
+
+The "before" runs are the tree at fd5777c, the "after" runs the tree at f1fe2d6. From the first "after" run on,
+the script wraps the engine in a ring of flip-flops on every input and
+output (`flow/ooc/engine_ring.v`), because an out-of-context run leaves
+block inputs and outputs untimed. The ring adds no logic level, so the
+after figures also cover the paths from the inputs (descriptor fields,
+`queue_room`, the management operation) and to the outputs (`vd_link`,
+`vd_refused`). The ring flip-flops are placed next to their logic, so those
+boundary paths are optimistic against the whole image, where the far block
+may sit across the die.
+
+## Before
+
+| Seed | MHz | Critical path |
+|---|---|---|
+| 1 | 102.77 | `centre_syndrome` through the low-word correction and tag compare of one way, `lowest_way`, into `pick_source` (9 LUTs, 7.72 ns of 9.73 routing) |
+| 2 | 106.92 | the same from `centre_syndrome[0]` (9 LUTs, 7.34 ns routing) |
+| 3 | 101.40 | `c_where` through the history write compares (`writes` of entry 1) and `lowest_way` into `pick_source` (10 LUTs, 7.67 ns routing) |
+
+    Info: Critical path report for clock 'clk' (posedge -> posedge):
+    Info:   clk-to-q  0.40  0.40 Source c_where[3]_TRELLIS_FF_Q_6.Q
+    ...
+    Info:    routing  1.66  9.56 Net lowest_way$func$...$result_LUT4_Z_D[1] (50,41) -> (81,42)
+    Info:      setup  0.00  9.86 Source pick_source_TRELLIS_FF_Q_6.DI
+    Info: 2.19 ns logic, 7.67 ns routing
+
+Both causes sit in cycle 3. The operation compared the history tags with its
+QPN, the history locations with its eight way locations, and the corrected
+way tags with its QPN, and then chose the source, all in one cycle. Routing
+is three quarters of every path, because the eight way columns are spread
+over the die with their RAMs and the choice gathers all of them.
+
+## Changes and intermediate runs
+
+Every compare against the results in flight now runs in cycle 2 and is
+registered, and cycle 3 only gates the newest one with its exists flag. The
+newest result is still in its cycle 4 then, so its location is compared
+source by source, its tag comes from a register that cycle 3 of that result
+loads for location operations, and only location operations (whose writes
+can change a tag) kill a way or a stash slot. The management operation and
+the request bits are registered at the inputs, and the management decodes
+once more. The tag of each way is corrected and compared in cycle 2, and the
+access and broadcast bits of a capsule's host are taken in two steps, a
+group of 16 in cycle 4 and the host in cycle 5, with the namespace and
+access tables read a cycle earlier.
+
+Intermediate runs, each killed or finished as the next cause showed:
+
+| Run | Seeds | MHz | Critical path |
+|---|---|---|---|
+| history compares in cycle 2, no ring | 3 | 85.75 | `mgmt_index` through the newest result's location (`op_loc` mux) into the stash search that leaves out the slots it wrote, 13 LUTs |
+| ring, tag flip bits in cycle 2 | 1, 2, 3 | 94.42, 83.64, 83.40 | the newest management result's tag (entry select, masked merge) compared with the next QPN, 12 to 13 LUTs |
+| ring, registered decodes and location tag | 1, 2, 3 | 95.46, 97.46, 102.54 | seeds 1 and 2: way tag difference against the flip bits into `lowest_way` and `src_stash` in cycle 3, 9 and 10 LUTs; seed 3: the newest lookup's location (`op_loc`) compared with a management location, 10 LUTs |
+
+## After (ring, f1fe2d6)
+
+| Seed | MHz | Critical path |
+|---|---|---|
+| 1 | 97.68 | `way_out` through the low-word syndrome, tag correction and compare into `centre_match`, all in cycle 2 (11 LUTs, 7.86 ns routing) |
+| 2 | 93.37 | `history_loc` through the stash slot kill and the first-slot priority into `stash_slot_past`, cycle 2 (10 LUTs, 8.52 ns routing) |
+| 3 | 93.80 | `pick_source` through the entry select into the 16-host group of the broadcast bits, cycle 4 (8 LUTs, 8.83 ns routing) |
+
+    Info:   clk-to-q  0.40  0.40 Source engine.way_out[2]_TRELLIS_FF_Q_12.Q
+    ...
+    Info:      setup  0.00 10.24 Source engine.centre_match_TRELLIS_FF_Q_5.DI
+
+The aim is not met, and the after figures are below the before ones. The
+cycle 3 choice is now short, but the work moved into cycle 2 and cycle 4,
+and each of them has paths of 8 to 11 LUTs with about 0.85 ns of routing a
+hop. The after runs also time the ring, which the before runs did not. At
+this depth a two-cycle issue needs every stage below about 7 LUTs, which
+these three causes do not reach. The next steps are to take the stash
+priority into cycle 3 (registered hit bits), to compare the raw tag in
+cycle 2 and leave only the single-bit case for cycle 3, and to take the host
+group from the picked source. If that does not reach 125 MHz, the issue slot
+every third cycle is the fallback.
+
+## Not checked
+
+Only setup is reported (nextpnr 0.11.1 gives no hold figure). The whole
+image was not placed and routed with these changes. The boundary paths are
+timed against ring flip-flops placed beside the engine, not against the far
+blocks.

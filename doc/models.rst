@@ -231,15 +231,18 @@ Left out
 
 The table has one bucket of two ways per half and one stash entry, against
 512 buckets of four ways and 16 stash entries. ECC errors and their
-correction, the P_Key and namespace checks, queue admission, opcode rules and
-the MSN are not modelled. These are inputs to the same decision and add no
-path to the history. The owed-ACK RAMs and the ACK reads are left out too,
-and a read without a write is covered by the duplicate request. Ports are not
-modelled, because any request can take any slot, so two ports feeding one QP
-are the same as back-to-back requests of that QP. Management issues only the
-edits that the reference would accept (a write to a free location of an
-absent QP, edits of valid locations, moves to a free location in another
-RAM), and a read of an empty location is never issued.
+correction, the P_Key and namespace checks, queue admission, opcode rules
+and the MSN are not modelled. These are inputs to the same decision and add
+no path to the history. The owed-ACK RAMs and the ACK reads are left out
+too. An ACK read addresses a location and takes the history by location, as
+the management read does, and without ECC it writes nothing, so it changes
+no entry that another operation could miss. The management read covers its
+history match, and many reads in flight at once add nothing that one does
+not. Ports are not modelled, because any request can take any slot, so two
+ports feeding one QP are the same as back-to-back requests of that QP.
+Management issues only the edits that the reference would accept (a write to
+a free location of an absent QP, edits of valid locations, moves to a free
+location in another RAM), and a read of an empty location is never issued.
 
 A run is six issue slots from one of two start tables (QP 0 at half 0 way 0
 alone, or with QP 1 at half 0 way 1), then the pipeline drains. Six slots

@@ -218,8 +218,8 @@ Cycle  Stage
        cycle, host table and owed state read
 6      ECC encode of the entry, transport to the RAM columns
 7      write at the edge ending the cycle, owed state written
-8      ACK read result, ``mop_done`` and statistics pulses, the owed state of
-       a move's source cleared
+8      ACK read result, ``resp_push``, ``mop_done`` and statistics pulses,
+       the owed state of a move's source cleared
 =====  ================================================================
 
 On an idle engine a request waits at most 4 cycles from its valid to the
@@ -254,8 +254,8 @@ for four entries. Three is the derived depth, and a fourth would only
 lengthen the compare in the one loop that must close in a single stage.
 
 Each history entry holds the QPN, the location, the valid bit and the
-128-bit entry. A request or an ACK read takes the newest history entry with
-its QPN over anything the RAM returned. A management operation addresses a
+128-bit entry. A request takes the newest history entry with its QPN over
+anything the RAM returned. A management operation or an ACK read addresses a
 location, so it takes the newest history entry at that location. Matching
 edits by QPN would miss updates in flight. A masked write issued 2 cycles
 after an accept of the same QP would read the old PSN from the RAM and write
@@ -275,10 +275,24 @@ A move writes its destination and invalidates its source in the same slot.
 The two locations are always in different halves or one is in the stash, so
 the two writes land in different RAMs.
 
+An ACK read reads its location like a management read. It answers kind 5
+when the location holds no valid entry or one that cannot be corrected, and
+otherwise returns the owed state of its own port and clears it. It writes
+the entry back only to correct a single-bit error, and only then enters the
+history. Many ACK reads can be in the pipeline at once, unlike edits, but
+they change no entry, so they need not see one another. An ACK read of a
+location that a move has just left finds it cleared in the history and
+answers kind 5, and the builder's bit for the destination, pushed by the
+move, brings the response there.
+
 The owed state is read at the end of cycle 5 and written at the end of
 cycle 7, which is the edge at which the next operation reads. So each
 operation takes the owed value of the operation just before it, when that
-one wrote the same location, over what the RAM returns.
+one wrote the same location, over what the RAM returns. Every verdict that
+owes a response pushes its location to its port's builder at the end of
+cycle 7, whatever was owed before. A move pushes its destination at the same
+edge on every port whose owed state it carried, and a write, an invalidate
+or an ACK read pushes nothing.
 
 The other tables are read and written inside the slot, so an edit of them
 takes effect in issue order like a context edit. The namespace and access
@@ -292,11 +306,12 @@ Arbiter
 ~~~~~~~
 
 Seventeen requesters share the issue slot: eight descriptor inputs, eight
-ACK-read inputs and management. The arbiter is a round robin over all
-seventeen, so a requester waits at most 16 slots (32 cycles, 341 ns) behind
-the others, plus up to 4 cycles to its first grant, and management never
-holds traffic for more than one slot per edit. The engine bench measured 34
-cycles from ``mop_valid`` to issue with all seventeen inputs busy.
+ACK-read inputs (one per response builder, each naming a location) and
+management. The arbiter is a round robin over all seventeen, so a requester
+waits at most 16 slots (32 cycles, 341 ns) behind the others, plus up to 4
+cycles to its first grant, and management never holds traffic for more than
+one slot per edit. The engine bench measured 34 cycles from ``mop_valid`` to
+issue with all seventeen inputs busy.
 
 The arbiter works from registered request bits, so no input path reaches the
 grant logic in the cycle it arrives. A valid seen in the cycle after a

@@ -28,10 +28,10 @@ module ctx_engine_ring (
   output reg [4:0]     vd_unit_count,
   input      [575:0]   queue_room,
   output reg [7:0]     resp_push,
-  output reg [23:0]    resp_qpn,
+  output reg [12:0]    resp_loc,
   input      [7:0]     ackrd_valid,
   output reg [7:0]     ackrd_ready,
-  input      [191:0]   ackrd_qpn,
+  input      [103:0]   ackrd_loc,
   output reg           ackres_valid,
   output reg [2:0]     ackres_port,
   output reg [2:0]     ackres_kind,
@@ -75,7 +75,7 @@ module ctx_engine_ring (
   reg  [39:0]    desc_unit_count_q;
   reg  [575:0]   queue_room_q;
   reg  [7:0]     ackrd_valid_q;
-  reg  [191:0]   ackrd_qpn_q;
+  reg  [103:0]   ackrd_loc_q;
   reg            mop_valid_q;
   reg  [2:0]     mop_table_q;
   reg  [2:0]     mop_code_q;
@@ -102,7 +102,7 @@ module ctx_engine_ring (
     desc_unit_count_q <= desc_unit_count;
     queue_room_q <= queue_room;
     ackrd_valid_q <= ackrd_valid;
-    ackrd_qpn_q <= ackrd_qpn;
+    ackrd_loc_q <= ackrd_loc;
     mop_valid_q <= mop_valid;
     mop_table_q <= mop_table;
     mop_code_q <= mop_code;
@@ -122,7 +122,7 @@ module ctx_engine_ring (
   wire [9:0]     vd_unit_last_d;
   wire [4:0]     vd_unit_count_d;
   wire [7:0]     resp_push_d;
-  wire [23:0]    resp_qpn_d;
+  wire [12:0]    resp_loc_d;
   wire [7:0]     ackrd_ready_d;
   wire           ackres_valid_d;
   wire [2:0]     ackres_port_d;
@@ -151,7 +151,7 @@ module ctx_engine_ring (
     vd_unit_last <= vd_unit_last_d;
     vd_unit_count <= vd_unit_count_d;
     resp_push <= resp_push_d;
-    resp_qpn <= resp_qpn_d;
+    resp_loc <= resp_loc_d;
     ackrd_ready <= ackrd_ready_d;
     ackres_valid <= ackres_valid_d;
     ackres_port <= ackres_port_d;
@@ -199,10 +199,10 @@ module ctx_engine_ring (
     .vd_unit_count (vd_unit_count_d),
     .queue_room (queue_room_q),
     .resp_push (resp_push_d),
-    .resp_qpn (resp_qpn_d),
+    .resp_loc (resp_loc_d),
     .ackrd_valid (ackrd_valid_q),
     .ackrd_ready (ackrd_ready_d),
-    .ackrd_qpn (ackrd_qpn_q),
+    .ackrd_loc (ackrd_loc_q),
     .ackres_valid (ackres_valid_d),
     .ackres_port (ackres_port_d),
     .ackres_kind (ackres_kind_d),

@@ -40,11 +40,11 @@ module ctx_engine (
   input  [575:0]     queue_room,
 
   output reg [7:0]   resp_push,
-  output reg [23:0]  resp_qpn,
+  output reg [12:0]  resp_loc,
 
   input  [7:0]       ackrd_valid,
   output [7:0]       ackrd_ready,
-  input  [191:0]     ackrd_qpn,
+  input  [103:0]     ackrd_loc,
 
   output reg         ackres_valid,
   output reg [2:0]   ackres_port,
@@ -188,10 +188,12 @@ module ctx_engine (
   reg [9:0]  win_unit_first;
   reg [9:0]  win_unit_last;
   reg [4:0]  win_unit_count;
+  reg [12:0] win_loc;
 
   always @* begin : winner_fields
     integer i;
     win_port       = 3'd0;
+    win_loc        = grant[16] ? mgmt_index : 13'd0;
     win_status     = 3'd0;
     win_qpn        = 24'd0;
     win_psn        = 24'd0;
@@ -207,8 +209,8 @@ module ctx_engine (
     for (i = 0; i < 8; i = i + 1) begin
       win_port       = win_port       | ({3{grant[i] | grant[8+i]}} & i[2:0]);
       win_status     = win_status     | ({3{grant[i]}}  & desc_status[3*i +: 3]);
-      win_qpn        = win_qpn        | ({24{grant[i]}} & desc_qpn[24*i +: 24])
-                                      | ({24{grant[8+i]}} & ackrd_qpn[24*i +: 24]);
+      win_qpn        = win_qpn        | ({24{grant[i]}} & desc_qpn[24*i +: 24]);
+      win_loc        = win_loc        | ({13{grant[8+i]}} & ackrd_loc[13*i +: 13]);
       win_psn        = win_psn        | ({24{grant[i]}} & desc_psn[24*i +: 24]);
       win_opcode     = win_opcode     | ({8{grant[i]}}  & desc_opcode[8*i +: 8]);
       win_pkey       = win_pkey       | ({16{grant[i]}} & desc_pkey[16*i +: 16]);
@@ -265,7 +267,7 @@ module ctx_engine (
       a_unit_first <= win_unit_first;
       a_unit_last  <= win_unit_last;
       a_unit_count <= win_unit_count;
-      a_loc        <= mgmt_index;
+      a_loc        <= win_loc;
     end
 
   // Management decode, registered once more. The edit is held until
@@ -308,9 +310,9 @@ module ctx_engine (
 
   always @(posedge clk)
     if (odd) begin
-      if (a_kind == KIND_MGMT) begin
-        read_bucket0 <= (!mgmt_index[12] && !mgmt_index[11]) ? mgmt_index[10:2] : mgmt_index2[10:2];
-        read_bucket1 <= (!mgmt_index[12] &&  mgmt_index[11]) ? mgmt_index[10:2] : mgmt_index2[10:2];
+      if (a_kind != KIND_REQUEST) begin
+        read_bucket0 <= (!a_loc[12] && !a_loc[11]) ? a_loc[10:2] : mgmt_index2[10:2];
+        read_bucket1 <= (!a_loc[12] &&  a_loc[11]) ? a_loc[10:2] : mgmt_index2[10:2];
       end else begin
         read_bucket0 <= hash0;
         read_bucket1 <= hash1;
@@ -375,7 +377,7 @@ module ctx_engine (
       b_unit_count  <= a_unit_count;
       b_bucket0     <= read_bucket0;
       b_bucket1     <= read_bucket1;
-      b_lookup      <= a_kind != KIND_MGMT;
+      b_lookup      <= a_kind == KIND_REQUEST;
       b_loc         <= a_loc;
     end
 
@@ -535,7 +537,8 @@ module ctx_engine (
     end
   endgenerate
 
-  wire c_edit = c_kind == KIND_MGMT && (m_ctx_read || m_ctx_write || m_ctx_masked || m_ctx_inval || m_ctx_move);
+  wire c_edit    = c_kind == KIND_MGMT && (m_ctx_read || m_ctx_write || m_ctx_masked || m_ctx_inval || m_ctx_move);
+  wire c_ackread = c_kind == KIND_ACKREAD;
 
   // ------------------------------------------------------------------
   // History of the last three results, newest first
@@ -861,7 +864,6 @@ module ctx_engine (
   reg         d_valid;
   reg [1:0]   d_kind;
   reg [2:0]   d_port;
-  reg [23:0]  d_qpn;
   reg         d_good;
   reg         d_found;
   reg         d_fix;
@@ -906,9 +908,8 @@ module ctx_engine (
       d_entry       <= entry;
       d_kind        <= c_kind;
       d_port        <= c_port;
-      d_qpn         <= c_qpn;
       d_good        <= c_status == 3'd0;
-      d_found       <= c_lookup ? found : c_edit;
+      d_found       <= c_lookup || c_ackread ? found : c_edit;
       d_fix         <= selected_fix;
       d_bad         <= selected_bad;
       d_loc         <= op_loc;
@@ -948,6 +949,7 @@ module ctx_engine (
       pending_exists <= 1'b0;
     else if (!odd)
       pending_exists <= c_valid && (c_lookup ? found && !selected_bad :
+                                    c_ackread ? selected_fix && !selected_bad :
                                     (m_ctx_read && selected_fix && !selected_bad) ||
                                     (m_ctx_write && !write_refused) || m_ctx_inval ||
                                     (m_ctx_masked && !selected_bad) ||
@@ -956,6 +958,7 @@ module ctx_engine (
   wire        newest_move = c_kind == KIND_MGMT && m_ctx_move;
   wire [12:0] newest_loc  = newest_move ? mgmt_index2 : op_loc;
   wire [24:0] newest_tag  = c_lookup     ? {c_qpn, 1'b1} :
+                            c_ackread    ? pick_location_tag :
                             m_ctx_write  ? mgmt_data[24:0] :
                             m_ctx_masked ? (pick_location_tag & ~mgmt_mask[24:0]) |
                                            (mgmt_data[24:0] & mgmt_mask[24:0]) :
@@ -1105,7 +1108,7 @@ module ctx_engine (
 
   wire [4:0] slot_all  = first_slot(slot_hits);
   wire [4:0] slot_past = first_slot(slot_hits & ~newest_kill_slot);
-  wire       loc_live  = b_loc[12] && !(|older_kill_loc);
+  wire       loc_live  = b_loc[12] && b_loc[11:4] == 8'd0 && !(|older_kill_loc);
 
   always @(posedge clk)
     if (!odd) begin
@@ -1135,7 +1138,8 @@ module ctx_engine (
     if (!rst_n)
       ecc_flag_valid <= 1'b0;
     else
-      ecc_flag_valid <= !odd && c_valid && ((c_lookup || c_edit) && selected_bad || c_lookup && |pick_low_bad);
+      ecc_flag_valid <= !odd && c_valid && ((c_lookup || c_edit || c_ackread) && selected_bad ||
+                                            c_lookup && |pick_low_bad);
 
   always @(posedge clk)
     if (!odd && c_valid)
@@ -1270,7 +1274,6 @@ module ctx_engine (
   reg [1:0]   e_kind;
   reg [2:0]   e_port;
   reg [7:0]   e_port_select;
-  reg [23:0]  e_qpn;
   reg         e_request;
   reg         e_fits;
   reg         e_new_ok;
@@ -1317,7 +1320,6 @@ module ctx_engine (
       e_kind           <= d_kind;
       e_port           <= d_port;
       e_port_select    <= 8'd1 << d_port;
-      e_qpn            <= d_qpn;
       e_request        <= is_request;
       e_fits           <= room_fits;
       e_new_ok         <= rejected_new;
@@ -1340,7 +1342,7 @@ module ctx_engine (
       e_read_loc       <= owed_read_loc;
       e_write_loc      <= (is_mgmt && m_ctx_move) ? mgmt_index2 : d_loc;
       e_clear_loc      <= mgmt_index;
-      e_ack_gone       <= !d_found || d_bad;
+      e_ack_gone       <= !d_found || d_bad || !d_entry[`E_VALID];
       e_nak_code       <= d_entry[`E_NAKCODE];
       e_ack_psn        <= d_entry[`E_PSN];
       e_ack_psn_before <= d_psn_before;
@@ -1628,19 +1630,28 @@ module ctx_engine (
     end
   end
 
-  // response push: a new owed response, or any duplicate
+  // Response push: every verdict that owes pushes its location, and a move
+  // pushes its destination on every port whose owed state it carried.
+  reg [7:0] owed_carried;
+  always @* begin : carried_ports
+    integer i;
+    for (i = 0; i < 8; i = i + 1)
+      owed_carried[i] = owed_old[2*i +: 2] != OWE_NONE;
+  end
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       resp_push <= 8'd0;
-    else begin
+    else if (odd && owed_write_now && e_kind == KIND_REQUEST)
+      resp_push <= e_port_select;
+    else if (odd && owed_write_now && e_owed_move)
+      resp_push <= owed_carried;
+    else
       resp_push <= 8'd0;
-      if (odd && owed_write_now && e_kind == KIND_REQUEST && (owed_port_old == OWE_NONE || e_duplicate))
-        resp_push[e_port] <= 1'b1;
-    end
 
   always @(posedge clk)
     if (odd)
-      resp_qpn <= e_qpn;
+      resp_loc <= e_write_loc;
 
   // ACK read result
   function [4:0] credit_code;

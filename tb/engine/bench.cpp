@@ -185,6 +185,33 @@ void Bench::ack_read(unsigned port, uint32_t qpn, int64_t at, int expect) {
     ack_queue_[port].push_back(pending);
 }
 
+void Bench::ack_read_location(unsigned port, unsigned location, int64_t at, int expect) {
+    Pending pending;
+    pending.at = at < 0 ? cycle_ : at;
+    pending.op.kind = kind_ackread;
+    pending.op.port = port;
+    pending.op.ack_loc = int(location);
+    pending.op.ack_qpn = model_.entry_at(location).qpn;
+    pending.op.ack_expect = expect;
+    ack_queue_[port].push_back(pending);
+}
+
+unsigned Bench::ack_location(uint32_t qpn) {
+    std::vector<unsigned> candidates;
+    for (unsigned way = 0; way < context_ways; way++)
+        candidates.push_back(bucket_location(0, hash0(qpn), way));
+    for (unsigned way = 0; way < context_ways; way++)
+        candidates.push_back(bucket_location(1, hash1(qpn), way));
+    for (unsigned slot = 0; slot < stash_slots; slot++) candidates.push_back(stash_location(slot));
+    for (unsigned location : candidates) {
+        ContextEntry entry = model_.entry_at(location);
+        if (entry.valid && entry.qpn == qpn) return location;
+    }
+    for (unsigned location : candidates)
+        if (!model_.entry_at(location).valid) return location;
+    return candidates[0];
+}
+
 void Bench::management(const MgmtOp &op, int64_t at) {
     Pending pending;
     pending.at = at < 0 ? cycle_ : at;
@@ -304,8 +331,9 @@ void Bench::drive() {
         if (!ack_queue_[p].empty() && ack_queue_[p].front().at <= cycle_) {
             Pending &pending = ack_queue_[p].front();
             if (pending.op.presented == 0) pending.op.presented = cycle_;
+            if (pending.op.ack_loc < 0) pending.op.ack_loc = int(ack_location(pending.op.ack_qpn));
             d.ackrd_valid |= uint8_t(1u << p);
-            put_bits(&d.ackrd_qpn[0], 24 * p, 24, pending.op.ack_qpn);
+            put_bits(&d.ackrd_loc[0], 13 * p, 13, unsigned(pending.op.ack_loc));
         }
     }
 
@@ -427,10 +455,11 @@ void Bench::sample() {
 
     for (unsigned p = 0; p < 8; p++) {
         if (!((d.resp_push >> p) & 1)) continue;
-        pushes_seen_.push_back({p, d.resp_qpn, cycle_});
-        if (on_push) on_push(p, d.resp_qpn);
+        pushes_seen_.push_back({p, d.resp_loc, cycle_});
+        if (on_push) on_push(p, d.resp_loc);
     }
-    if (d.resp_push & (d.resp_push - 1)) fail(check_push, "more than one resp_push bit in a cycle");
+    // Several bits in one cycle come only from a move, and every one of them
+    // must then match an expected push of the move's destination
 
     std::vector<unsigned> events;
     for (unsigned i = 0; i < 128; i++)
@@ -631,8 +660,8 @@ void Bench::judge_ready() {
     match_pushes(frontier / 2, false);
 }
 
-// A push belongs to the verdict of its port and QPN issued at most
-// push_window cycles before it. resp_push carries no operation tag, so a
+// A push belongs to the verdict or move of its port and location issued at
+// most push_window cycles before it. resp_push carries no operation tag, so a
 // missing or extra push is found by that window.
 void Bench::match_pushes(int64_t frontier, bool final) {
     const int64_t push_window = 16;
@@ -640,7 +669,7 @@ void Bench::match_pushes(int64_t frontier, bool final) {
         if (planted(check_push)) expected->port ^= 1;
         auto seen = pushes_seen_.begin();
         for (; seen != pushes_seen_.end(); ++seen)
-            if (seen->port == expected->port && seen->qpn == expected->qpn &&
+            if (seen->port == expected->port && seen->location == expected->location &&
                 seen->cycle > expected->issue && seen->cycle <= expected->issue + push_window)
                 break;
         if (seen != pushes_seen_.end()) {
@@ -648,17 +677,18 @@ void Bench::match_pushes(int64_t frontier, bool final) {
             expected = pushes_expected_.erase(expected);
         } else if (final || cycle_ > expected->issue + push_window) {
             fail(check_push, "op " + std::to_string(expected->op) + " issued at " +
-                                 std::to_string(expected->issue) + ": no push of QPN " +
-                                 hex(expected->qpn) + " to port " +
+                                 std::to_string(expected->issue) + ": no push of location " +
+                                 hex(expected->location) + " to port " +
                                  std::to_string(expected->port) + " (model: " +
-                                 verdict_name(expected->verdict) + ")");
+                                 (expected->verdict < 0 ? "move" : verdict_name(expected->verdict)) +
+                                 ")");
             expected = pushes_expected_.erase(expected);
         } else {
             ++expected;
         }
     }
     while (!pushes_seen_.empty() && (final || pushes_seen_.front().cycle <= frontier)) {
-        fail(check_push, "push of QPN " + hex(pushes_seen_.front().qpn) + " to port " +
+        fail(check_push, "push of location " + hex(pushes_seen_.front().location) + " to port " +
                              std::to_string(pushes_seen_.front().port) + " at cycle " +
                              std::to_string(pushes_seen_.front().cycle) +
                              " that no verdict owes");
@@ -680,6 +710,36 @@ void Bench::apply_pool(const PoolChange &change) {
     unsigned units = std::min(available, change.value);
     for (unsigned i = 0; i < units; i++) model_.send_unit(change.queue);
     model_.link_acknowledge(link, model_.next_seq(link));
+}
+
+// The model answers ACK reads by QPN. A read of a location is modelled as the
+// management read of that location, which counts and repairs its ECC state,
+// then the model's read of the QPN found there for the owed state. That second
+// read also looks at the QP's other candidates, which a location read never
+// sees, so its statistics are taken out of the expected ones.
+AckResult Bench::location_ack_read(unsigned port, unsigned location, uint32_t *before) {
+    AckResult result;
+    MgmtOp read;
+    read.table = table_context;
+    read.code = code_read;
+    read.index = location;
+    MgmtResult found = model_.management(read);
+    if (found.status == status_uncorrectable) {
+        result.kind = kind_qp_gone;
+        result.ecc_flag = int(location);
+        return result;
+    }
+    ContextEntry entry = ContextEntry::unpack(found.rdata);
+    if (found.status == status_refused || !entry.valid) {
+        result.kind = kind_qp_gone;
+        return result;
+    }
+    uint32_t counts[128];
+    for (unsigned i = 0; i < 128; i++) counts[i] = model_.counter(i);
+    result = model_.ack_read(port, entry.qpn);
+    for (unsigned i = 0; i < 128; i++) before[i] += model_.counter(i) - counts[i];
+    result.ecc_flag = -1;
+    return result;
 }
 
 void Bench::judge(Op &op) {
@@ -760,15 +820,20 @@ void Bench::judge(Op &op) {
                                          std::to_string(op.unit_last) + " x" +
                                          std::to_string(op.unit_count));
         }
-        if (out.push) pushes_expected_.push_back({op.port, r.qpn, op.id, op.issue, out.verdict});
+        // Every verdict that owes a response pushes its location
+        if (out.owed != kind_none && out.location >= 0)
+            pushes_expected_.push_back({op.port, unsigned(out.location), op.id, op.issue, out.verdict});
         if (out.ecc_flag >= 0)
             flags_expected_.push_back({unsigned(out.ecc_flag), op.issue});
         else if (out.reason == reason_ecc)
             flags_expected_.push_back({unsigned(out.location), op.issue});
     } else if (op.kind == kind_ackread) {
-        std::snprintf(where, sizeof where, "op %u ACK read port %u QPN 0x%06X issued %lld", op.id,
-                      op.port, op.ack_qpn, static_cast<long long>(op.issue));
-        op.expected_ack = model_.ack_read(op.port, op.ack_qpn);
+        std::snprintf(where, sizeof where,
+                      "op %u ACK read port %u location 0x%04X (QPN 0x%06X when presented) issued %lld",
+                      op.id, op.port, unsigned(op.ack_loc), op.ack_qpn, static_cast<long long>(op.issue));
+        op.expected_ack = location_ack_read(op.port, unsigned(op.ack_loc), before);
+        if (op.expected_ack.ecc_flag >= 0)
+            flags_expected_.push_back({unsigned(op.expected_ack.ecc_flag), op.issue});
         AckResult e = op.expected_ack;
         if (op.ack_expect >= 0 && e.kind != op.ack_expect)
             fail(check_coverage, std::string(where) + ": the case means kind " +
@@ -816,8 +881,7 @@ void Bench::judge(Op &op) {
                 if (e.kind == kind_ack) {
                     if (planted(check_ack_credit)) e.credit ^= 1;
                     if (op.ack_credit != e.credit) {
-                        int location = model_.find_qp(op.ack_qpn);
-                        unsigned queue = location < 0 ? 0 : model_.entry_at(unsigned(location)).queue;
+                        unsigned queue = model_.entry_at(unsigned(op.ack_loc)).queue;
                         fail(check_ack_credit, std::string(where) + ": credit code " +
                                                    std::to_string(op.ack_credit) + ", expected " +
                                                    std::to_string(e.credit) + " (queue " +
@@ -837,8 +901,15 @@ void Bench::judge(Op &op) {
                       op.id, m.table, m.code, m.index, m.index2, static_cast<long long>(op.issue));
         bool was_valid = m.table == table_context && location_ok(m.index) &&
                          model_.entry_at(m.index).valid;
+        // A move pushes its destination on every port whose owed state it carries
+        std::vector<unsigned> carried;
+        if (m.table == table_context && m.code == code_move && was_valid)
+            for (unsigned p = 0; p < 8; p++)
+                if (model_.owed(p, model_.entry_at(m.index).qpn) != kind_none) carried.push_back(p);
         op.expected_mop = model_.management(m);
         MgmtResult e = op.expected_mop;
+        if (e.status == status_done || e.status == status_corrected)
+            for (unsigned p : carried) pushes_expected_.push_back({p, m.index2, op.id, op.issue, -1});
         if (planted(check_mop_status)) e.status ^= 1;
         if (op.mop_status != e.status)
             fail(check_mop_status, std::string(where) + ": status " +

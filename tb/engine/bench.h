@@ -95,6 +95,9 @@ struct Op {
     unsigned unit_last = 0;
     unsigned unit_count = 0;
     uint32_t ack_qpn = 0;
+    // Location the ACK read addresses, found from ack_qpn when first
+    // presented unless the case gave it
+    int ack_loc = -1;
     int ack_expect = -1;
     MgmtOp mop;
 
@@ -152,6 +155,10 @@ class Bench {
     // `at` and is then held valid until its handshake.
     void request(unsigned port, const Request &request, int64_t at = -1);
     void ack_read(unsigned port, uint32_t qpn, int64_t at = -1, int expect = -1);
+    void ack_read_location(unsigned port, unsigned location, int64_t at = -1, int expect = -1);
+    // Where an ACK read of a QPN goes: its place in the model, or a candidate
+    // location that holds no valid entry when the QP is gone
+    unsigned ack_location(uint32_t qpn);
     void management(const MgmtOp &op, int64_t at = -1);
     // Pool changes, applied in a cycle where no decision is one cycle away
     void acknowledge_units(unsigned queue, unsigned units);
@@ -203,7 +210,7 @@ class Bench {
     bool mgmt_busy() const { return !mop_queue_.empty() || mop_active_; }
 
     // Push callback, for a response builder stand-in
-    std::function<void(unsigned port, uint32_t qpn)> on_push;
+    std::function<void(unsigned port, unsigned location)> on_push;
     // Called after every judged operation
     std::function<void(const Op &op)> on_judged;
 
@@ -232,6 +239,7 @@ class Bench {
     void sample();
     void judge_ready();
     void judge(Op &op);
+    refmodel::AckResult location_ack_read(unsigned port, unsigned location, uint32_t *before);
     void apply_pool(const PoolChange &change);
     void check_flags(bool final);
     void match_pushes(int64_t frontier, bool final);
@@ -266,13 +274,13 @@ class Bench {
     std::map<int64_t, std::vector<unsigned>> events_at_;
     struct SeenPush {
         unsigned port;
-        uint32_t qpn;
+        unsigned location;
         int64_t cycle;
     };
     std::deque<SeenPush> pushes_seen_;
     struct ExpectedPush {
         unsigned port;
-        uint32_t qpn;
+        unsigned location;
         unsigned op;
         int64_t issue;
         int verdict;

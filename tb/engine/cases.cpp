@@ -125,8 +125,8 @@ void require_ack_kinds(Bench &b, const Journal &journal, std::initializer_list<i
 
 // Response builder stand-in: every push becomes an ACK read after a delay
 void attach_builder(Bench &b, unsigned max_delay) {
-    b.on_push = [&b, max_delay](unsigned port, uint32_t qpn) {
-        b.ack_read(port, qpn, b.now() + random_below(b, max_delay + 1));
+    b.on_push = [&b, max_delay](unsigned port, unsigned location) {
+        b.ack_read_location(port, location, b.now() + random_below(b, max_delay + 1));
     };
 }
 

@@ -54,11 +54,11 @@ module ctx_engine_tb;
   wire [575:0] queue_room;
 
   wire [7:0]   resp_push;
-  wire [23:0]  resp_qpn;
+  wire [12:0]  resp_loc;
 
   reg  [7:0]   ackrd_valid = 8'd0;
   wire [7:0]   ackrd_ready;
-  reg  [191:0] ackrd_qpn = 192'd0;
+  reg  [103:0] ackrd_loc = 104'd0;
 
   wire         ackres_valid;
   wire [2:0]   ackres_port, ackres_kind;
@@ -93,8 +93,8 @@ module ctx_engine_tb;
     .vd_valid (vd_valid), .vd_link (vd_link), .vd_refused (vd_refused), .vd_queue (vd_queue),
     .vd_unit_first (vd_unit_first), .vd_unit_last (vd_unit_last), .vd_unit_count (vd_unit_count),
     .queue_room (queue_room),
-    .resp_push (resp_push), .resp_qpn (resp_qpn),
-    .ackrd_valid (ackrd_valid), .ackrd_ready (ackrd_ready), .ackrd_qpn (ackrd_qpn),
+    .resp_push (resp_push), .resp_loc (resp_loc),
+    .ackrd_valid (ackrd_valid), .ackrd_ready (ackrd_ready), .ackrd_loc (ackrd_loc),
     .ackres_valid (ackres_valid), .ackres_port (ackres_port), .ackres_kind (ackres_kind),
     .ackres_psn (ackres_psn), .ackres_msn (ackres_msn), .ackres_dqpn (ackres_dqpn),
     .ackres_pkey (ackres_pkey), .ackres_credit (ackres_credit), .ackres_dst_mac (ackres_dst_mac),
@@ -252,7 +252,7 @@ module ctx_engine_tb;
   // expected outputs, in order
   reg [36:0]  expect_verdict [0:1023];
   integer     verdict_head = 0, verdict_tail = 0;
-  reg [26:0]  expect_push [0:1023];
+  reg [15:0]  expect_push [0:1023];
   integer     push_head = 0, push_tail = 0;
   reg [179:0] expect_ack [0:1023];
   integer     ack_head = 0, ack_tail = 0;
@@ -260,19 +260,18 @@ module ctx_engine_tb;
   reg         mop_expected = 1'b0;
   reg         mop_check_data = 1'b0;
 
+  // every verdict that owes pushes its location
   task owe;
     input integer slot;
     input [2:0]   port;
     input [1:0]   kind;
     input         duplicate;
-    input [23:0]  qpn;
+    input [12:0]  loc;
     reg   [1:0]   old;
     begin
       old = model_owed[slot][2*port +: 2];
-      if (old == 2'd0 || duplicate) begin
-        expect_push[push_tail % 1024] = {port, qpn};
-        push_tail = push_tail + 1;
-      end
+      expect_push[push_tail % 1024] = {port, loc};
+      push_tail = push_tail + 1;
       if (!(duplicate && old[1]))
         model_owed[slot][2*port +: 2] = kind;
     end
@@ -325,23 +324,23 @@ module ctx_engine_tb;
           if (!e[117]) begin
             e[117] = 1'b1;
             e[118] = 1'b0;
-            owe(slot, port, 2'd2, 1'b0, qpn);
+            owe(slot, port, 2'd2, 1'b0, loc);
           end
         end else if (distance != 0) begin
           model_stat[12*port + 7] = model_stat[12*port + 7] + 1;
-          owe(slot, port, 2'd1, 1'b1, qpn);
+          owe(slot, port, 2'd1, 1'b1, loc);
         end else if (!opcode_ok) begin
           model_stat[12*port + 10] = model_stat[12*port + 10] + 1;
           model_stat[101] = model_stat[101] + 1;
           if (!e[117]) begin
             e[117] = 1'b1;
             e[118] = 1'b1;
-            owe(slot, port, 2'd2, 1'b0, qpn);
+            owe(slot, port, 2'd2, 1'b0, loc);
           end
         end else if (!fits) begin
           model_stat[12*port + 9] = model_stat[12*port + 9] + 1;
           e[117] = 1'b1;
-          owe(slot, port, 2'd3, 1'b0, qpn);
+          owe(slot, port, 2'd3, 1'b0, loc);
         end else begin
           ns_ok = has_nsid && nsid == 0 ||
                   has_nsid && nsid == 32'hFFFFFFFF && model_host[e[108:101]][80] ||
@@ -358,7 +357,7 @@ module ctx_engine_tb;
           e[117] = 1'b0;
           model_count[e[114:109]] = model_count[e[114:109]] + unit_count;
           model_held[e[114]] = model_held[e[114]] + unit_count;
-          owe(slot, port, 2'd1, 1'b0, qpn);
+          owe(slot, port, 2'd1, 1'b0, loc);
         end
         model_entry[slot] = e;
       end
@@ -370,17 +369,15 @@ module ctx_engine_tb;
 
   task model_ackread;
     input [2:0]  port;
-    input [23:0] qpn;
-    reg   [12:0] loc;
+    input [12:0] loc;
     reg   [127:0] e;
     reg   [1:0]  old;
     reg   [2:0]  kind;
     reg   [8:0]  room;
     integer      slot;
     begin
-      loc = find(qpn);
       slot = slot_of(loc);
-      if (loc == 13'h1FFF) begin
+      if (loc[12] && loc[11:4] != 8'd0 || !model_entry[slot][0]) begin
         kind = 3'd5;
         e = 128'd0;
         old = 2'd0;
@@ -394,7 +391,7 @@ module ctx_engine_tb;
       expect_ack[ack_tail % 1024] = {port, kind,
                                      old == 2'd1 ? e[72:49] - 24'd1 : e[72:49], e[96:73], e[48:25],
                                      model_pkey[e[100:97]], credit_of(room), model_host[e[108:101]][79:0],
-                                     loc == 13'h1FFF ? 1'b1 : 1'b0};
+                                     kind == 3'd5};
       ack_tail = ack_tail + 1;
     end
   endtask
@@ -403,7 +400,7 @@ module ctx_engine_tb;
   task model_mgmt;
     reg [127:0] old, result;
     reg [1:0]   status;
-    integer     slot, slot2;
+    integer     slot, slot2, p;
     reg         bad;
     begin
       status = 2'd0;
@@ -446,6 +443,11 @@ module ctx_engine_tb;
                 !old[0] || model_entry[slot2][0])
               status = 2'd3;
             else begin
+              for (p = 0; p < 8; p = p + 1)
+                if (model_owed[slot][2*p +: 2] != 2'd0) begin
+                  expect_push[push_tail % 1024] = {p[2:0], mop_index2};
+                  push_tail = push_tail + 1;
+                end
               model_entry[slot2] = old;
               model_owed[slot2] = model_owed[slot];
               model_entry[slot] = 128'd0;
@@ -492,7 +494,7 @@ module ctx_engine_tb;
                       desc_unit_first[10*port +: 10], desc_unit_last[10*port +: 10],
                       desc_unit_count[5*port +: 5]);
       if (ackrd_valid[port] && ackrd_ready[port])
-        model_ackread(port, ackrd_qpn[24*port +: 24]);
+        model_ackread(port, ackrd_loc[13*port +: 13]);
     end
     if (dut.grant[16] && mop_valid)
       model_mgmt;
@@ -519,7 +521,7 @@ module ctx_engine_tb;
     for (index = 0; index < 8; index = index + 1)
       if (resp_push[index]) begin
         check(push_head < push_tail, "push expected");
-        check({index[2:0], resp_qpn} == expect_push[push_head % 1024], "push");
+        check({index[2:0], resp_loc} == expect_push[push_head % 1024], "push");
         push_head = push_head + 1;
       end
     if (ackres_valid) begin
@@ -686,7 +688,7 @@ module ctx_engine_tb;
           if (!desc_valid[p] && {$random} % 100 < load)
             random_request(p);
           if (!ackrd_valid[p] && {$random} % 100 < load / 4) begin
-            ackrd_qpn[24*p +: 24] <= qp_qpn[{$random} % 8];
+            ackrd_loc[13*p +: 13] <= find(qp_qpn[{$random} % 8]);
             ackrd_valid[p] <= 1'b1;
           end
         end
@@ -744,7 +746,7 @@ module ctx_engine_tb;
     input [2:0]      want;
     input [8*40-1:0] name;
     begin
-      ackrd_qpn[24*p +: 24] <= qpn;
+      ackrd_loc[13*p +: 13] <= find(qpn);
       ackrd_valid[p] <= 1'b1;
       @(posedge clk);
       while (!ackres_valid)
@@ -779,7 +781,7 @@ module ctx_engine_tb;
       psn = loc == 13'h1FFF ? 24'd0 : model_entry[slot_of(loc)][72:49];
       for (p = 0; p < 4; p = p + 1) begin
         present(p, 0, qpn, psn + (p == 2 ? 24'd2 : p == 3 ? 24'd1 : 24'd0), 8'h0A, 16'h8001, 0, 0, 1024, 0, 1);
-        ackrd_qpn[24*(p+4) +: 24] <= qpn;
+        ackrd_loc[13*(p+4) +: 13] <= find(qpn);
         ackrd_valid[p+4] <= 1'b1;
       end
       @(posedge clk);
@@ -907,7 +909,7 @@ module ctx_engine_tb;
     // worked example: an accept of PSN 0x100 on port 2 and the ACK read
     present(2, 0, 24'h012345, 24'h000100, 8'h04, 16'h8001, 1, 1, 64, 0, 1);
     repeat (20) @(posedge clk);
-    ackrd_qpn[24*2 +: 24] <= 24'h012345;
+    ackrd_loc[13*2 +: 13] <= find(24'h012345);
     ackrd_valid[2] <= 1'b1;
     @(posedge clk);
     while (!ackres_valid)
@@ -1085,11 +1087,11 @@ module ctx_engine_tb;
     capsule(6, 24'h000123, 1, 32'hFFFFFFFF, 1, 1, "broadcast bit withdrawn");
     drain;
 
-    // A no-room verdict owes an RNR NAK on every resend and pushes each time
-    // nothing is owed. It still silences the packets behind it.
+    // A no-room verdict owes an RNR NAK on every resend and pushes each time.
+    // It still silences the packets behind it.
     // Random traffic before may have left a response owed on these ports.
     for (trial = 0; trial < 2; trial = trial + 1) begin
-      ackrd_qpn[24*trial +: 24] <= 24'h000322;
+      ackrd_loc[13*trial +: 13] <= find(24'h000322);
       ackrd_valid[trial] <= 1'b1;
       @(posedge clk);
       while (!ackres_valid)
@@ -1106,7 +1108,7 @@ module ctx_engine_tb;
     capsule(1, 24'h000322, 1, 32'd1, 0, 0, "no room on a second port");
     ack_kind(0, 24'h000322, 3'd4, "second RNR NAK");
     ack_kind(1, 24'h000322, 3'd4, "RNR NAK on the second port");
-    check(push_tail - pushes == 3, "one push per RNR with nothing owed");
+    check(push_tail - pushes == 3, "one push per RNR");
     word = model_entry[slot_of(find(24'h000322))];
     present(2, 0, 24'h000322, word[72:49] + 24'd1, 8'h04, model_pkey[word[100:97]], 1, 1, 64, 0, 1);
     repeat (20) @(posedge clk);

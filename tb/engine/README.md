@@ -40,8 +40,23 @@ that at most one handshake happens in a cycle, that issues are at least two
 cycles apart, and that no derived management issue falls on a cycle already
 taken. The model is applied to an operation once all outputs of every older
 operation have arrived. Since `resp_push` carries no operation tag, a push is
-matched to the verdict of the same port and QPN issued at most 16 cycles
-earlier, and an unmatched push or a missing one is a failure.
+matched to the verdict or move of the same port and location issued at most
+16 cycles earlier, and an unmatched push or a missing one is a failure.
+Several bits in one cycle are expected only from a move.
+
+## ACK reads
+
+An ACK read addresses a location. A case names the QP it wants answered,
+and the bench turns that into the QP's location in the model when the read
+is first presented, or into a free candidate location of the QPN when the QP
+is gone. The builder stand-in of `random_mix` reads the pushed location
+itself. The reference model still answers ACK reads by QPN, so the bench
+models a location read as the model's management read of the location,
+which counts and repairs its ECC state, followed by the model's ACK read of
+the QPN found there for the owed state. The second read also looks at the
+QP's other candidates, which a location read never does, and the events it
+counts are not expected. A location that holds no valid entry, or one that
+cannot be corrected, expects kind 5.
 
 ## Pool stand-in
 
@@ -61,7 +76,7 @@ same stage as for a verdict, which the results agree with.
 |---|---|
 | `vd_link`, `vd_refused`, `vd_queue` | link or free, refused, queue (refused and queue only when linking) |
 | `vd_units` | `vd_unit_first`, `vd_unit_last`, `vd_unit_count` against the descriptor |
-| `push` | every `resp_push` port and `resp_qpn`, in order |
+| `push` | every `resp_push` port and `resp_loc`, against every verdict that owes a response and every move that carries owed state |
 | `ack_kind` and the `ack_*` fields | kind always, PSN, MSN, remote QPN, P_Key, MAC and IP for kinds 1 to 4, credit for an ACK |
 | `mop_status`, `mop_rdata` | status always, data of reads (only the valid bit of an entry that is not valid, whose other bits are undefined) |
 | `events` | the `stat_event` pulses of each operation against the model's counter changes |

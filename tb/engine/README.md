@@ -33,15 +33,30 @@ the descriptor was.
 | statistics pulse | 8 |
 | `ackres_valid` | 10 |
 | `mop_done` | 10 |
-| grant from `*_valid` to handshake on an idle engine | at most 3 |
+| grant from `*_valid` to handshake on an idle engine | at most 4 |
 
 Every later output must come at exactly its latency. The bench also checks
 that at most one handshake happens in a cycle, that issues are at least two
 cycles apart, and that no derived management issue falls on a cycle already
 taken. The model is applied to an operation once all outputs of every older
 operation have arrived. Since `resp_push` carries no operation tag, a push is
-matched to the verdict of the same port and QPN issued at most 16 cycles
-earlier, and an unmatched push or a missing one is a failure.
+matched to the verdict or move of the same port and location issued at most
+16 cycles earlier, and an unmatched push or a missing one is a failure.
+Several bits in one cycle are expected only from a move.
+
+## ACK reads
+
+An ACK read addresses a location. A case names the QP it wants answered,
+and the bench turns that into the QP's location in the model when the read
+is first presented, or into a free candidate location of the QPN when the QP
+is gone. The builder stand-in of `random_mix` reads the pushed location
+itself. The reference model still answers ACK reads by QPN, so the bench
+models a location read as the model's management read of the location,
+which counts and repairs its ECC state, followed by the model's ACK read of
+the QPN found there for the owed state. The second read also looks at the
+QP's other candidates, which a location read never does, and the events it
+counts are not expected. A location that holds no valid entry, or one that
+cannot be corrected, expects kind 5.
 
 ## Pool stand-in
 
@@ -61,7 +76,7 @@ same stage as for a verdict, which the results agree with.
 |---|---|
 | `vd_link`, `vd_refused`, `vd_queue` | link or free, refused, queue (refused and queue only when linking) |
 | `vd_units` | `vd_unit_first`, `vd_unit_last`, `vd_unit_count` against the descriptor |
-| `push` | every `resp_push` port and `resp_qpn`, in order |
+| `push` | every `resp_push` port and `resp_loc`, against every verdict that owes a response and every move that carries owed state |
 | `ack_kind` and the `ack_*` fields | kind always, PSN, MSN, remote QPN, P_Key, MAC and IP for kinds 1 to 4, credit for an ACK |
 | `mop_status`, `mop_rdata` | status always, data of reads (only the valid bit of an entry that is not valid, whose other bits are undefined) |
 | `events` | the `stat_event` pulses of each operation against the model's counter changes |
@@ -116,7 +131,7 @@ above has one such line in the fixed-seed set.
 | `ecc_double_selected`, `ecc_double_low`, `ecc_double_neighbour` | double-bit errors in the high word, in the low word of the QP's own entry and in a neighbour's low word |
 | `throughput` | all eight descriptor and eight ACK-read inputs and management always valid |
 | `random_mix` | all of the above interleaved, with a response-builder stand-in, queue limits and single-bit errors |
-| `pipeline_traces` | the context model's counterexamples in `tests/cases/murphi`, replayed with their slot spacing |
+| `pipeline_traces` | the context model's counterexamples in `tests/cases/murphi`, replayed with their slot spacing (a step that would need one input in two slots running goes to the next port, as the engine never grants that) |
 
 ## Figures
 
@@ -126,7 +141,7 @@ Measured in `throughput` with all seventeen inputs valid for 19,700 cycles.
 |---|---|---|
 | operations per cycle | 0.5000 (9,850 operations, 580 of them management) | 0.5 |
 | operations per second at 93.75 MHz | 46.88 M | 23.81 M |
-| worst management wait, `mop_valid` to issue | 34 cycles (363 ns), 3 of them the idle grant | 32 cycles (341 ns) of arbiter wait |
+| worst management wait, `mop_valid` to issue | 34 cycles (363 ns), bound 32 plus the idle grant of 4 | 32 cycles (341 ns) of arbiter wait |
 
 ## Known failures
 

@@ -52,6 +52,7 @@ module ctx_engine (
   output reg [23:0]  ackres_psn,
   output reg [23:0]  ackres_msn,
   output reg [23:0]  ackres_dqpn,
+  output reg [23:0]  ackres_qpn,
   output reg [15:0]  ackres_pkey,
   output reg [4:0]   ackres_credit,
   output reg [47:0]  ackres_dst_mac,
@@ -1300,6 +1301,7 @@ module ctx_engine (
   reg [23:0]  e_ack_psn_before;
   reg [23:0]  e_ack_msn;
   reg [23:0]  e_ack_dqpn;
+  reg [23:0]  e_ack_qpn;
   reg [15:0]  e_ack_pkey;
   reg [8:0]   e_room;
   reg [127:0] e_mgmt_data;
@@ -1348,6 +1350,7 @@ module ctx_engine (
       e_ack_psn_before <= d_psn_before;
       e_ack_msn        <= d_entry[`E_MSN];
       e_ack_dqpn       <= d_entry[`E_RQPN];
+      e_ack_qpn        <= d_entry[`E_TAG];
       e_ack_pkey       <= pkey_read;
       e_room           <= room;
       e_mgmt_data      <= (table_ns || table_access) ? (table_ns ? {126'd0, ns_out} :
@@ -1699,6 +1702,7 @@ module ctx_engine (
       ackres_psn     <= owed_port_old == OWE_ACK ? e_ack_psn_before : e_ack_psn;
       ackres_msn     <= e_ack_msn;
       ackres_dqpn    <= e_ack_dqpn;
+      ackres_qpn     <= e_ack_qpn;
       ackres_pkey    <= e_ack_pkey;
       ackres_credit  <= credit_code(e_room);
       ackres_dst_mac <= host_out[47:0];

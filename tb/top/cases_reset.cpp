@@ -540,11 +540,15 @@ void ResetCommands::watch_pool_store() {
         if (!pool_pending) return;
         // the store has landed on this edge
         pool_pending = false;
-        VlUnpacked<SData, 4096> *slices[16] = {
-            POOL_SLICE(0), POOL_SLICE(1), POOL_SLICE(2),  POOL_SLICE(3),  POOL_SLICE(4),  POOL_SLICE(5),
-            POOL_SLICE(6), POOL_SLICE(7), POOL_SLICE(8),  POOL_SLICE(9),  POOL_SLICE(10), POOL_SLICE(11),
-            POOL_SLICE(12), POOL_SLICE(13), POOL_SLICE(14), POOL_SLICE(15)};
-        for (unsigned bit : pool_bits) (*slices[bit / 9])[pool_address] ^= SData(1u << (bit % 9));
+        // 36 slices of 4 bits, bit 4s of the stored word in slice s
+        VlUnpacked<CData, 4096> *slices[36] = {
+            POOL_SLICE(0),  POOL_SLICE(1),  POOL_SLICE(2),  POOL_SLICE(3),  POOL_SLICE(4),  POOL_SLICE(5),
+            POOL_SLICE(6),  POOL_SLICE(7),  POOL_SLICE(8),  POOL_SLICE(9),  POOL_SLICE(10), POOL_SLICE(11),
+            POOL_SLICE(12), POOL_SLICE(13), POOL_SLICE(14), POOL_SLICE(15), POOL_SLICE(16), POOL_SLICE(17),
+            POOL_SLICE(18), POOL_SLICE(19), POOL_SLICE(20), POOL_SLICE(21), POOL_SLICE(22), POOL_SLICE(23),
+            POOL_SLICE(24), POOL_SLICE(25), POOL_SLICE(26), POOL_SLICE(27), POOL_SLICE(28), POOL_SLICE(29),
+            POOL_SLICE(30), POOL_SLICE(31), POOL_SLICE(32), POOL_SLICE(33), POOL_SLICE(34), POOL_SLICE(35)};
+        for (unsigned bit : pool_bits) (*slices[bit / 4])[pool_address] ^= CData(1u << (bit % 4));
     });
 }
 

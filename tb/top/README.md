@@ -70,7 +70,7 @@ RAM errors are planted by writing the Verilator arrays directly
 flipped in `way_column[half * 4 + way].ram.mem[bucket]` and the same bit is
 flipped in the model's copy, so the model decides the outcome as usual. A
 pool word is flipped one `core_clk` edge after its store lands, in the
-`payload_ram` of each 9-bit slice, and the bench counts what the link's read
+`payload_ram` of each 4-bit slice, and the bench counts what the link's read
 must report. A double error is planted in two check bits, so the unit that
 goes out as read still matches the model byte for byte. The pool flag's word
 is taken as `2 x word + half`, with half 0 for data bits 63 to 0.

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and worked concrete cases through it. Rows 1 to 11 are the faults they
 showed. Rows 12 to 15 were found on a second reading of the plan, and rows 16
-to 19 came up while the specification was derived. The plan was fixed in
-every case and no requirement was eased.
+to 19 came up while the specification was derived. Rows 29 to 33 came from a
+review of the owed bitmap that replaced the response FIFO, by a reader who
+had only the requirements and the changed plan. The plan was fixed in every
+case and no requirement was eased.
 
 The last column names the test or run that covers each row and its result
 as last run. Unless a cell says otherwise the result is from commit 71e6dd8,
@@ -458,6 +460,54 @@ which ``ecc_double_low`` no longer catches.
        dropped. Event 102 is no longer counted. The specification records
        the arithmetic.
      - Not built.
+   * - 29
+     - An ACK read by location follows a move of the same QP. X sits at L
+       with a single-bit error in its low word and owes a NAK on port 2.
+       Management moves X to M, and builder 2's read of L issues in the
+       next slot. The move's history entry names only M, so the read takes
+       L's RAM word, which still holds the valid X, sends the NAK that port
+       2 later sends again from M, and writes the corrected X back into L.
+       X is then valid at L and at M.
+     - high
+     - Open. The engine must show the move's source as invalid to the
+       operations that follow it, with the source's owed clear bypassed.
+     - Not built.
+   * - 30
+     - A port reset lost owed responses. The builder took the port's reset,
+       so a push from a capsule decided just after the reset, and every
+       bit already set, were lost, and ``resp_push`` has no ready to hold
+       them.
+     - medium
+     - Fixed. A port reset stops at the receive side. The builder, its
+       bitmap and the transmit FIFO of the port take the core reset only.
+     - ``owed_port_reset`` and ``reset_ports`` pass (see the release
+       table).
+   * - 31
+     - A masked write can clear the valid bit of X at L and a second one
+       set valid with the tag of Y, neither refused. Y then inherits X's
+       owed RNR NAK on port 2 and its host receives an RNR NAK for a
+       request it never sent.
+     - medium
+     - Open. A masked write whose mask selects the valid bit or the tag is
+       to be refused (status 3), so a QP enters and leaves a location only
+       by write, invalidate or move.
+     - Not built.
+   * - 32
+     - The reset table said a core reset clears the owed responses, which
+       sit in four block RAMs, without saying how. A kept QP re-armed by a
+       masked write would answer with a NAK from before the reset.
+     - low
+     - The engine already swept its owed RAM for 4,096 cycles after every
+       reset before its first issue. The specification now says so.
+     - Engine unit bench, reset checks.
+   * - 33
+     - Unit 37 has double-bit errors in words 4 and 5, which the pool reads
+       in one 144-bit word. Event 104 counts once and the flag names one
+       word, where a count per 64-bit word expects two.
+     - low
+     - The specification now says that events 103 and 104 count 16-byte
+       reads and that the flag names the first failing word of the read.
+     - ``ecc_pool`` at the top level, backend unit bench.
 
 Changes since the plan
 ----------------------

@@ -651,6 +651,22 @@ Where requests meet
      - The core is reset with it, so the owed state goes too. The frames in
        the transmit FIFOs are lost, and the hosts' retransmissions find
        their QPs as management sets them up again.
+   * - A push and the ACK read of the same location on one port in one
+       cycle
+     - The push wins and the bit stays set. The read answers for every
+       verdict issued before it, and the location is read once more in the
+       next sweep, where it finds the newer response owed or nothing.
+   * - ECC flag or pool ECC flag cleared while another error arrives
+     - A flag is taken only while none is held and no clear is crossing.
+       An error that arrives earlier is counted (STAT 99 or 104) and not
+       flagged, and the first error after the clear's answer has crossed
+       back is flagged.
+   * - MDIO_COMMAND written while a frame runs
+     - Ignored. The running frame completes, and MDIO_STATUS stays busy
+       until it has.
+   * - CONFIG_APPLY written while an apply is out
+     - Refused and does nothing, and CONFIG_APPLY reads REFUSED. The
+       apply that is out completes.
    * - Statistics read while counting
      - A read returns one counter's 32-bit value at one core_clk cycle.
        Counters wrap at 2^32, are not cleared by a read, and two counters

@@ -567,12 +567,10 @@ bool ResetCommands::command_ecc(const Words &words) {
         int location = bench.model.find_qp(qpn);
         if (location < 0 || (unsigned(location) & stash_flag)) return fail("QP not in a bucket");
         // With "neighbour" the next way of the same bucket is damaged, which
-        // every lookup of the QP meets, its ACK reads too. The model sees no
-        // ACK reads, so the bench adds them to event 99 at the repair.
-        if (runner.flag(words, "neighbour")) {
+        // every request of the QP meets. ACK reads address the QP's own
+        // location and never see it.
+        if (runner.flag(words, "neighbour"))
             location = int((unsigned(location) & ~3u) | ((unsigned(location) + 1) & 3));
-            neighbour_ack_reads = bench.ack_reads;
-        }
         unsigned way = unsigned(location) & 3;
         unsigned half = (unsigned(location) >> 11) & 1;
         unsigned bucket = (unsigned(location) >> 2) & 0x1FF;
@@ -595,11 +593,7 @@ bool ResetCommands::command_ecc(const Words &words) {
         op.code = what == "read" ? code_read : code_write;
         op.index = found->second.first;
         op.data = found->second.second.pack();
-        if (what == "repair") {
-            damaged.erase(found);
-            if (neighbour_ack_reads != never) bench.count_adjust[99] += long(bench.ack_reads - neighbour_ack_reads);
-            neighbour_ack_reads = never;
-        }
+        if (what == "repair") damaged.erase(found);
         return bench.table_op(op);
     }
     if (what == "pool") {
@@ -611,8 +605,10 @@ bool ResetCommands::command_ecc(const Words &words) {
         else pool_corrected++;
         pool_armed = true;
         watch_pool_store();
-        // the flag's word is computed once the store address is known
-        pool_flag_expected = double_error ? (halves_hit[1] == 2 ? 1u : 0u) : 0xFFFFFFFFu;
+        // The flag names the first failing word of the 16-byte read, and bits
+        // 143 to 72 hold bytes 0 to 7. The word is completed once the store
+        // address is known.
+        pool_flag_expected = double_error ? (halves_hit[1] == 2 ? 0u : 1u) : 0xFFFFFFFFu;
         return true;
     }
     if (what == "counts") {
@@ -620,8 +616,7 @@ bool ResetCommands::command_ecc(const Words &words) {
             unsigned index;
             long expected;
         } counts[] = {{98, long(bench.model.counter(98))},
-                      {99, long(bench.model.counter(99)) + bench.count_adjust[99] +
-                               (neighbour_ack_reads == never ? 0 : long(bench.ack_reads - neighbour_ack_reads))},
+                      {99, long(bench.model.counter(99)) + bench.count_adjust[99]},
                       {103, pool_corrected},
                       {104, pool_uncorrectable}};
         bool good = true;

@@ -61,7 +61,6 @@ class ResetCommands {
 
     // location and entry of each QP before its damage
     std::map<uint32_t, std::pair<unsigned, refmodel::ContextEntry>> damaged;
-    uint64_t neighbour_ack_reads = never;
 
     // first context ECC flag the model raised since the last clear
     int context_flag = -1;

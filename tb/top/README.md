@@ -73,7 +73,8 @@ pool word is flipped one `core_clk` edge after its store lands, in the
 `payload_ram` of each 4-bit slice, and the bench counts what the link's read
 must report. A double error is planted in two check bits, so the unit that
 goes out as read still matches the model byte for byte. The pool flag's word
-is taken as `2 x word + half`, with half 0 for data bits 63 to 0.
+is `2 x word + half`, with half 0 for bits 143 to 72 of the stored word
+(bytes 0 to 7), the first failing half of the read.
 
 The pool has no register for its free count, so `pool` reads `free_count`
 and `fresh` in `queue_list` and each parser's `hand_valid`.

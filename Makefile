@@ -8,7 +8,7 @@ RTL := $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v))
 MODELS := $(wildcard tb/models/*.v)
 SEEDS ?= 1 2 3 4
 
-.PHONY: all lint cdc-check unit enginebench xcheck refmodel-test tb synth pack pinout-check mutants ci model full pnr clean
+.PHONY: all lint cdc-check unit enginebench xcheck refmodel-test tb synth pack pinout-check mutants ci model full pnr hold-case clean
 
 all: ci
 
@@ -24,9 +24,13 @@ pinout-check:
 	python3 scripts/check_pinout.py constraints/nvmeof.lpf
 	python3 scripts/check_pinout.py --planted tests/cases/pinout
 
-# unit tests of each block
-unit:
-	@set -e; for d in $(sort $(dir $(wildcard tb/unit/*/Makefile))); do $(MAKE) -C $$d test; done
+# unit tests of each block, one target a block so that CI can run them side by side
+UNITS := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tb/unit/*/Makefile)))))
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	$(MAKE) -C tb/unit/$* test
 
 refmodel-test:
 	$(MAKE) -C model/ref test
@@ -36,8 +40,10 @@ enginebench:
 	$(MAKE) -C tb/engine run
 
 # top-level testbench, short run
+TB_JOBS ?= 2
+
 tb:
-	$(MAKE) -C tb/top run
+	$(MAKE) -C tb/top run JOBS=$(TB_JOBS)
 
 # four-state run of the top level after reset (Icarus)
 xcheck:
@@ -64,14 +70,25 @@ ci:
 model:
 	$(MAKE) -C model/murphi model
 
-# full-size runs, outside CI: place and route on four seeds, long testbench runs
-pnr: synth
-	flow/pnr.sh $(BUILD)/top $(SEED)
+# full-size runs, outside CI
+# Seed 1 is the committed seed. FLOORPLAN=flow/floorplan.py constrains units to regions.
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+FLOORPLAN ?=
 
-full: synth
-	@set -e; for s in $(SEEDS); do (flow/pnr.sh $(BUILD)/top $$s > $(BUILD)/top/pnr_seed$$s.out 2>&1; echo "seed $$s exit $$?") & done; wait
-	python3 scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/top/seed$(s)/report.json)
-	$(MAKE) -C tb/top full
+pnr: synth
+	FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/top $(SEED)
+
+hold-case:
+	flow/hold_case.sh $(BUILD)/hold-case
+
+# Every seed runs to the end and is summarized even when another fails.
+full: synth hold-case
+	for s in $(SEEDS); do FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/top $$s > $(BUILD)/top/pnr_seed$$s.out 2>&1 & done; wait
+	python3 scripts/timing_summary.py --hold-case $(BUILD)/hold-case/pnr.log \
+	  --markdown $(BUILD)/top/timing_summary.md $(foreach s,$(SEEDS),$(BUILD)/top/seed$(s)); \
+	  timing=$$?; $(MAKE) -C tb/top full; bench=$$?; \
+	  test $$timing -eq 0 -a $$bench -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

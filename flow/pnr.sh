@@ -13,8 +13,8 @@ if [ -n "${FLOORPLAN:-}" ]; then
   floorplan="--pre-place $FLOORPLAN"
 fi
 
-# nextpnr exits non-zero when a clock fails; the seed is still packed and
-# checked, and the summary judges it from the status and the reports
+# nextpnr exits non-zero when a clock fails. The seed is still packed and
+# checked, and the summary judges it from the status and the reports.
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$out/nvmeof.json" --lpf constraints/nvmeof.lpf \

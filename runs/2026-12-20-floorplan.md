@@ -57,6 +57,7 @@ Each trial placed the same netlist on seed 1 without routing.
 | boxes in the table above | left free | HeAP | `Unable to find legal placement for cell 'receive[1].path.parser.queue.0.1$DPRAM_COMB0'`, a LUT RAM, after 14 minutes |
 | boxes in the table above | left free, LUT RAMs too | HeAP | the same error on the same LUT RAM cell, although it now had no region |
 | none | | HeAP | placed in 268 s |
+| boxes in the table above | left free, LUT RAMs too | static | 486 iterations, then still in strict legalisation after 15 minutes, stopped |
 
 The first failures came from the carry chains. nextpnr splits long chains
 with feed-through cells of its own (`$nextpnr_CCU2C_*`), which carry no
@@ -66,17 +67,17 @@ carry links in this netlist join cells of different regions or none.
 Giving each chain one region did not help HeAP, which then failed on the
 same cell, nor did leaving the chains free, after which it failed on a LUT
 RAM cluster whose cells all had one region. The static placer's strict
-legaliser looks for a free bel around a cell's current spot and has no way
-back into a region, so it did not finish on any of our boxes. HeAP places
+legaliser is reported upstream to search only around a cell's current spot,
+with no way back into its region, and it did not finish on any of our boxes. HeAP places
 the image in under five minutes without regions, so the failures come from
 the regions and not from the netlist. The script now leaves every clustered
-cell free, which is the least constrained form we tried, and the next trial
-is the static placer with it.
+cell free, which is the least constrained form we tried, and the static
+placer did not legalise that either.
 
 ## Not checked
 
 No floorplanned placement has been routed, so whether the floorplan helps
-timing is not known, and no floorplanned picture exists yet. Three static
+timing is not known, and no floorplanned picture exists yet. Four static
 runs were stopped by hand and might have finished given more time. The hierarchical names of cells
 at a unit's boundary come from the nets they drive, so a few hundred cells
 (for example engine cells named after a parser's port) are put in the

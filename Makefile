@@ -85,12 +85,16 @@ hold-case:
 	flow/hold_case.sh $(BUILD)/hold-case
 
 # Every seed runs to the end and is summarized even when another fails.
+# The full-length bench and the netlist smoke test run beside the seeds.
 full: synth hold-case
-	for s in $(SEEDS); do FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/top $$s > $(BUILD)/top/pnr_seed$$s.out 2>&1 & done; wait
-	python3 scripts/timing_summary.py --hold-case $(BUILD)/hold-case/pnr.log \
-	  --markdown $(BUILD)/top/timing_summary.md $(foreach s,$(SEEDS),$(BUILD)/top/seed$(s)); \
-	  timing=$$?; $(MAKE) -C tb/top full; bench=$$?; \
-	  test $$timing -eq 0 -a $$bench -eq 0
+	for s in $(SEEDS); do FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/top $$s > $(BUILD)/top/pnr_seed$$s.out 2>&1 & done; \
+	  $(MAKE) -C tb/top full JOBS=4 > $(BUILD)/top/bench_full.out 2>&1; bench=$$?; \
+	  $(MAKE) netlist-smoke > $(BUILD)/top/netlist_smoke.out 2>&1; smoke=$$?; \
+	  wait; cat $(BUILD)/top/bench_full.out $(BUILD)/top/netlist_smoke.out; \
+	  python3 scripts/timing_summary.py --hold-case $(BUILD)/hold-case/pnr.log \
+	  --markdown $(BUILD)/top/timing_summary.md $(foreach s,$(SEEDS),$(BUILD)/top/seed$(s)); timing=$$?; \
+	  echo "timing exit $$timing, full bench exit $$bench, netlist smoke exit $$smoke"; \
+	  test $$timing -eq 0 -a $$bench -eq 0 -a $$smoke -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -14,3 +14,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-20-ooc-backend.md` | backend core_clk part with a flop on every port: 129.0, 129.0 and 119.1 MHz; seed 1's stuck placement traced to paired payload RAMs and fixed; link word logic 278 to 382 MHz |
 | `2026-12-20-ooc-resp.md` | response builder with the owed bitmap: 133 to 147 MHz on three seeds, 1,679 logic cells a builder against 1,009 for the FIFO builder |
 | `2026-12-20-ooc-mac-parser-mgmt.md` | MAC receive and transmit, parser and management on three seeds: every aim met; the statistics decode split for management's core_clk |
+| `2026-12-20-four-seeds-1b275b2` | the integrated tree on four seeds: core_clk 86.2 to 91.5 MHz, every worst path in the engine; tx_clk missed on seed 4 (121.8 MHz) through a MAC's FIFO read enable; routed crossing check passes on all four, no hold violation |

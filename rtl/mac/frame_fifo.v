@@ -76,26 +76,35 @@ module frame_fifo #(
   assign wr_full = !wr_ready || full_flag;
 
   // read side
+  // Empty is kept in a register as full is on the write side, exact for our
+  // own reads and one cycle late for the far side's writes. That keeps the
+  // pointer compare off the block RAM's clock enable.
   reg  [P:0]       rd_binary;
   reg  [P:0]       rd_gray;
+  reg  [P:0]       rd_gray_after;
+  reg              empty_flag;
   reg  [WIDTH-1:0] out_data;
   reg              out_valid;
   wire [P:0]       wr_gray_at_rd;
-  wire [P:0]       rd_binary_next = rd_binary + 1'b1;
-  wire             ram_empty = rd_gray == wr_gray_at_rd;
-  wire             fetch = rd_ready && !ram_empty && (!out_valid || rd_en);
+  wire [P:0]       rd_binary_next  = rd_binary + 1'b1;
+  wire [P:0]       rd_binary_after = rd_binary + {{(P - 1){1'b0}}, 2'd2};
+  wire             fetch = rd_ready && !empty_flag && (!out_valid || rd_en);
 
   always @(posedge rd_clk or negedge rd_side_rst_n)
     if (!rd_side_rst_n) begin
-      rd_binary <= {(P + 1){1'b0}};
-      rd_gray   <= {(P + 1){1'b0}};
-      out_valid <= 1'b0;
+      rd_binary     <= {(P + 1){1'b0}};
+      rd_gray       <= {(P + 1){1'b0}};
+      rd_gray_after <= {{P{1'b0}}, 1'b1};
+      empty_flag    <= 1'b1;
+      out_valid     <= 1'b0;
     end else begin
       if (fetch) begin
-        rd_binary <= rd_binary_next;
-        rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+        rd_binary     <= rd_binary_next;
+        rd_gray       <= rd_gray_after;
+        rd_gray_after <= rd_binary_after ^ (rd_binary_after >> 1);
       end
-      out_valid <= fetch || (out_valid && !rd_en);
+      empty_flag <= fetch ? rd_gray_after == wr_gray_at_rd : rd_gray == wr_gray_at_rd;
+      out_valid  <= fetch || (out_valid && !rd_en);
     end
 
   // no reset here, so the register stays inside the block RAM

@@ -23,6 +23,7 @@ uint64_t link_words(const Outcome &outcome) {
 }
 
 const double link_word_rate = 150e6;
+const double core_clock_rate = 93.75e6;
 
 }  // namespace
 
@@ -161,6 +162,10 @@ void TrafficCommands::sample_pool() {
     unsigned held = bench.model.link_count(0) + bench.model.link_count(1);
     pool_samples.push_back(held);
     pool_peak = std::max(pool_peak, held);
+    for (unsigned link = 0; link < 2; link++)
+        link_peak[link] = std::max(link_peak[link], bench.model.link_count(link));
+    for (unsigned queue = 0; queue < 64; queue++)
+        queue_peak[queue] = std::max(queue_peak[queue], bench.model.queue_count(queue));
     bench.sim.at(bench.sim.now + 1 * microseconds, [this] { sample_pool(); });
 }
 
@@ -172,13 +177,18 @@ void TrafficCommands::window_begin() {
         offered[port] = decided[port] = 0;
         responses_start[port] = bench.responses[port];
     }
-    for (unsigned port = 0; port < 8; port++) frame_bytes[port] = frame_words[port] = frame_link[port] = 0;
+    for (unsigned port = 0; port < 8; port++)
+        frame_bytes[port] = frame_words[port] = frame_units[port] = frame_link[port] = 0;
     rnr_seen = cut_off_seen = 0;
     ack_reads_start = bench.ack_reads;
     for (unsigned link = 0; link < 2; link++) {
         busy_start[link] = bench.links[link]->words_busy;
         total_start[link] = bench.links[link]->words_total;
+        delivered_start[link] = bench.links[link]->units_delivered;
+        resends_start[link] = bench.links[link]->units_old;
+        link_peak[link] = 0;
     }
+    std::fill(std::begin(queue_peak), std::end(queue_peak), 0u);
     pool_samples.clear();
     pool_peak = 0;
 
@@ -196,8 +206,11 @@ void TrafficCommands::window_begin() {
         }
         if (inside_issue && frame.wants_descriptor) {
             decided[port]++;
-            if (outcome.verdict == verdict_accept || outcome.verdict == verdict_accept_refused) {
+            // A frame refused for room still counts as offered to its link
+            if (outcome.verdict == verdict_accept || outcome.verdict == verdict_accept_refused ||
+                outcome.verdict == verdict_rnr) {
                 frame_words[port] = link_words(outcome);
+                frame_units[port] = outcome.desc.unit_count;
                 frame_link[port] = outcome.queue >> 5;
             }
         }
@@ -212,10 +225,12 @@ bool TrafficCommands::window_end(const Words &words) {
     window_stop = bench.sim.now;
     double seconds = double(window_stop - window_start) * 1e-12;
     uint64_t ack_reads = bench.ack_reads - ack_reads_start;
-    uint64_t busy[2], total[2];
+    uint64_t busy[2], total[2], delivered[2], resends[2];
     for (unsigned link = 0; link < 2; link++) {
         busy[link] = bench.links[link]->words_busy - busy_start[link];
         total[link] = bench.links[link]->words_total - total_start[link];
+        delivered[link] = bench.links[link]->units_delivered - delivered_start[link];
+        resends[link] = bench.links[link]->units_old - resends_start[link];
     }
     uint64_t responses = 0;
     for (unsigned port = 0; port < 8; port++) responses += bench.responses[port] - responses_start[port];
@@ -230,6 +245,8 @@ bool TrafficCommands::window_end(const Words &words) {
     uint64_t offered_total = 0, decided_total = 0;
     double needed = 0.0;
     double words_needed[2] = {0.0, 0.0};
+    double units_needed[2] = {0.0, 0.0};
+    unsigned units_slack[2] = {0, 0};
     for (unsigned port = 0; port < 8; port++) {
         offered_total += offered[port];
         decided_total += decided[port];
@@ -238,6 +255,8 @@ bool TrafficCommands::window_end(const Words &words) {
         double line_rate = 1e9 / ((frame_bytes[port] + 20) * bench.ports[port]->period_ns());
         if (frame_bytes[port]) needed += line_rate;
         words_needed[frame_link[port]] += line_rate * double(frame_words[port]);
+        units_needed[frame_link[port]] += line_rate * double(frame_units[port]);
+        units_slack[frame_link[port]] += 2 * frame_units[port];
         snprintf(text, sizeof text,
                  "port %u: %llu frames offered, %llu decided, %u-byte frames at this port's clock %.4f M/s", port,
                  (unsigned long long)offered[port], (unsigned long long)decided[port], frame_bytes[port],
@@ -284,6 +303,28 @@ bool TrafficCommands::window_end(const Words &words) {
             double need = words_needed[link] / link_word_rate;
             snprintf(text, sizeof text, "link %u: occupancy %.1f %% of %llu words, unit frames at line rate need %.1f %%",
                      link, 100.0 * occupancy, (unsigned long long)total[link], 100.0 * need);
+            runner.notes.push_back(text);
+            printf("%s\n", text);
+
+            // units new to the controller, against what the ports offer
+            double rate = double(delivered[link]) / seconds;
+            double cycles = rate > 0.0 ? core_clock_rate / rate : 0.0;
+            snprintf(text, sizeof text,
+                     "link %u: %llu units delivered, %.3f M/s (one every %.2f core_clk cycles), %llu resends, "
+                     "line rate offers %.3f M/s",
+                     link, (unsigned long long)delivered[link], rate / 1e6, cycles, (unsigned long long)resends[link],
+                     units_needed[link] / 1e6);
+            runner.notes.push_back(text);
+            printf("%s\n", text);
+            // two frames of each port may sit at either end of the window
+            if (double(delivered[link]) < units_needed[link] * seconds - units_slack[link]) good = fail(text);
+        }
+        for (unsigned link = 0; link < 2; link++) {
+            unsigned deepest = 32 * link;
+            for (unsigned queue = 32 * link; queue < 32 * link + 32; queue++)
+                if (queue_peak[queue] > queue_peak[deepest]) deepest = queue;
+            snprintf(text, sizeof text, "link %u: at most %u units held, deepest queue %u with %u", link,
+                     link_peak[link], deepest, queue_peak[deepest]);
             runner.notes.push_back(text);
             printf("%s\n", text);
         }

@@ -41,6 +41,7 @@ class TrafficCommands {
     uint64_t decided[8] = {};
     unsigned frame_bytes[8] = {};
     uint64_t frame_words[8] = {};
+    unsigned frame_units[8] = {};
     unsigned frame_link[8] = {};
     uint64_t rnr_seen = 0;
     uint64_t cut_off_seen = 0;
@@ -48,8 +49,12 @@ class TrafficCommands {
     uint64_t responses_start[8] = {};
     uint64_t busy_start[2] = {};
     uint64_t total_start[2] = {};
+    uint64_t delivered_start[2] = {};
+    uint64_t resends_start[2] = {};
     std::vector<unsigned> pool_samples;
     unsigned pool_peak = 0;
+    unsigned link_peak[2] = {};
+    unsigned queue_peak[64] = {};
 };
 
 #endif

@@ -113,7 +113,7 @@ consecutive sends on different ports overlap on the wire.
 | `owe_all <port> <count> [from <qpn>] [rounds <r>] [nowait]` | count QPs placed, then a minimum-size capsule each and r - 1 rounds of duplicates on one port |
 | `flood <port> <qpn> <count> every <k> others <qpn>...` | duplicates of one QP at line rate, every k-th frame a new capsule of another QP |
 | `owed <port>` | locations owed and not yet read on a port, now and at most |
-| `traffic begin`, `traffic end [lookups] [links]` | frames offered at the pins and decided per port over a window, against line rate, link occupancy and pool units held |
+| `traffic begin`, `traffic end [lookups] [links]` | frames offered at the pins and decided per port over a window, against line rate. With `links`, also units delivered per link against the rate the ports offer, link occupancy, the fullest queue and pool units held |
 | `statistics` | every counter the bench can predict, all ports, engine events, link losses, trainings and NAKs, reserved indices |
 | `pll core\|link0\|link1 unlock <us> [first <qpn> <port>]` | one PLL out of lock, with STATUS, the resets and the link counters checked |
 | `oscillator stop <us> [first <qpn> <port>]` | `clk25` stops and restarts, and the management domain must keep its registers |

@@ -343,8 +343,10 @@ bool TrafficCommands::window_end(const Words &words) {
                  pool_peak, early, late);
         runner.notes.push_back(text);
         printf("%s\n", text);
-        // Growth of more than one 17-unit frame per port means the links fall behind
-        if (late > early + 8 * 17) good = fail(text);
+        // Growth of more than one frame per port means the links fall behind
+        unsigned frame_units_total = 0;
+        for (unsigned port = 0; port < 8; port++) frame_units_total += frame_units[port];
+        if (late > early + frame_units_total) good = fail(text);
         if (pool_peak > 2 * link_unit_cap) good = fail(text);
         for (unsigned port = 0; port < 8; port++)
             if (bench.model.counter(12 * port + 9)) good = fail("RNR verdicts on port " + std::to_string(port));

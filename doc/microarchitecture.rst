@@ -183,8 +183,10 @@ Engine to pool: verdicts
 The decision stage issues one verdict per descriptor, from flip-flops except
 for the room compare. The pool registers the verdict and acts on it a cycle
 later, but it updates the room of the verdict's queue from a count and limit
-read ahead, so the next decision, two cycles later, already sees the new
-room. Verdicts are at least two cycles apart, which that update relies on.
+read ahead, so the room shows the verdict two cycles after it. Verdicts are
+at least three cycles apart, and the engine takes ``queue_room`` for the
+next verdict one cycle before that verdict, so it always sees the one
+before. That update relies on both.
 
 =================  =====  =====================================================
 Signal             Width  Meaning

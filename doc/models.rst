@@ -138,7 +138,7 @@ Context pipeline model
 ----------------------
 
 ``context.m`` follows the context engine one ``core_clk`` cycle at a time
-with its eight stages, one issue every second cycle, the result history and
+with its ten stages, one issue every third cycle, the result history and
 the management edits. The table is two halves of one bucket with two ways
 each, plus a one-entry stash, five locations in all. Two QPs hash to the same
 bucket in both halves, and the PSN space is modulo 4. An entry holds the
@@ -148,24 +148,26 @@ that only management writes.
 =====  ===================================================================
 Cycle  What the model does at the edge ending the cycle
 =====  ===================================================================
-0      nothing (address)
-1      copies the whole table into the operation (RAM output register)
-2, 3   nothing (transport, ECC and tag compare)
-4      select against the history, decision, check against the reference
-5      pushes the result into the history
-6      nothing (transport)
-7      writes the RAM
+0      copies the whole table into the operation (RAM read)
+1 to 4 nothing (RAM output, ECC, compares and choice of source)
+5      select against the history, decision, check against the reference
+6      nothing (first half of the decision)
+7      pushes the result into the history
+8      nothing (transport)
+9      writes the RAM
 =====  ===================================================================
 
-The engine compares the results in flight in cycle 2 and chooses its source
-in cycle 3, but against the same three results that the model selects from
-at cycle 4, so the model needs no change for that split. It was not rerun
-for it.
+The engine compares the three results in flight in cycle 3 and chooses its
+source in cycle 4, against the same three results that the model selects
+from at cycle 5, so the model does not split the select. It decides at the
+select too, because nothing the engine's decision of cycles 6 and 7 reads
+can change after it.
 
-The copy at cycle 1 is taken before the write of cycle 7 at the same edge,
-because the RAM gives old data to a read in the cycle of a write. An
-operation issued 2, 4 or 6 cycles after a write therefore reads the old
-entry, and one issued 8 or more cycles after reads the new one.
+The three edges of a slot each carry their own events. The copy of cycle 0
+and the write of cycle 9 share an edge, and the copy is taken first, because
+the RAM gives old data to a read at the edge of a write. An operation issued
+3, 6 or 9 cycles after a write therefore reads the old entry, and one issued
+12 or more cycles after reads the new one.
 
 Each issue slot takes a request, a management edit or nothing. A request
 names a QP and carries its expected PSN, the PSN before it (a duplicate) or
@@ -185,7 +187,7 @@ entry (accept, and the first NAK of an episode).
 
 The reference is a second table that every operation updates at issue, one
 at a time in issue order. Each operation carries the outcome and the entry
-the reference saw, and the pipeline must produce the same at cycle 4.
+the reference saw, and the pipeline must produce the same at cycle 5.
 
 Properties
 ~~~~~~~~~~
@@ -196,7 +198,7 @@ Property                                    How it is checked
 accepted PSN sequence equals the            every outcome (accept, NAK,
 one-at-a-time model                         silent, duplicate, unknown QP,
                                             edit done or refused) is compared
-                                            at cycle 4
+                                            at cycle 5
 no lookup sees half an edit                 the entry that select picks must
                                             equal the reference entry in every
                                             field
@@ -208,13 +210,13 @@ table ends equal to the reference           invariant whenever the pipeline
 Decisions
 ~~~~~~~~~
 
-- The history is three deep. The write of the operation issued 6 cycles
-  earlier lands at the edge where the new one loads its output register, and
-  the one issued 8 cycles earlier has already landed. The model fails at
-  depth 2 and passes at depth 3.
+- The history is three deep. The write of the operation issued 9 cycles
+  earlier lands at the edge where the new one reads the RAM, and the one
+  issued 12 cycles earlier has already landed. The model fails at depth 2
+  and passes at depth 3.
 - The history shifts once per slot, and an empty slot or an operation that
   writes nothing pushes an empty entry.
-- Management edits match the history by location. A masked write issued 2
+- Management edits match the history by location. A masked write issued 3
   cycles after an accept read the old PSN from the RAM and would have written
   it back (``context_edit_after_accept.txt``).
 - One management edit is in the pipeline at a time, because ``mop_valid`` is
@@ -247,9 +249,11 @@ location in another RAM), and a read of an empty location is never issued.
 A run is six issue slots from one of two start tables (QP 0 at half 0 way 0
 alone, or with QP 1 at half 0 way 1), then the pipeline drains. Six slots
 cover every pair of operations that can meet in the pipeline, since a result
-stays in the history for three slots, with up to two slots before them to set
-up the table. A run of seven slots also passed once (16,528,266 states,
-264 s, 2.7 GB), too close to the five-minute limit to keep in ``make model``.
+stays in the history for three slots, and the slots before them set up the
+table. A run of seven slots passed once on the model of the earlier issue
+every second cycle (16,528,266 states, 264 s, 2.7 GB), too close to the
+five-minute limit to keep in ``make model``, and it has not been repeated
+for the issue every third cycle.
 
 Results
 -------
@@ -265,13 +269,14 @@ Run                        Time   States       Bits each  Result
 link                       2 s    192,730      156        no error
 link, no TRAIN_RESUME      0 s    3,306        156        unit delivered
                                                           twice, 13 steps
-context, depth 3           48 s   3,463,254    1,105      no error
-context, depth 2           33 s   1,349,077    1,087      outcome differs,
-                                                          retry at 6 cycles
+context, depth 3           66 s   4,959,050    1,339      no error
+context, depth 2           13 s   579,198      1,321      outcome differs,
+                                                          retry at 9 cycles
 =========================  =====  ===========  =========  ===================
 
-A rerun of ``make model`` at commit 71e6dd8 ended the same way, with the
-same state counts.
+The context rows are the model of the issue every third cycle. The model of
+the earlier issue every second cycle (eight stages, also three entries and
+failing at two) ended the same way at commit 71e6dd8.
 
 Further runs were made on scratch copies to find the other counterexamples
 and to see each check fail once. They are not part of ``make model``.
@@ -279,11 +284,15 @@ and to see each check fail once. They are not part of ``make model``.
 - The link model without the idle ACK and CREDIT repeat stops with a
   deadlock. Without the replay timer it fails the liveness check. Without the
   credit test at the FPGA it fails with ``credit exceeded``.
-- The context model at depth 2, with the first slot held to a move or an
-  invalidate and requests allowed only in the fourth slot, gives two copies
-  of the QP after a move and an accepted request on an invalidated QP.
-- The context model with management edits blind to the history fails at
-  depth 3 with a masked write 2 cycles after an accept.
+- The context model of the issue every second cycle at depth 2, with the
+  first slot held to a move or an invalidate and requests allowed only in
+  the fourth slot, gave two copies of the QP after a move and an accepted
+  request on an invalidated QP. The trace files keep these cases with the request 9 cycles after the
+  edit, where the model of the issue every third cycle at depth 2 reads
+  stale data. These scratch runs were not repeated on that model.
+- The same earlier model with management edits blind to the history failed
+  at depth 3 with a masked write 2 cycles after an accept. The trace file
+  keeps that case at 3 cycles, the shortest spacing now.
 
 Test cases
 ----------
@@ -303,7 +312,7 @@ File                                       Origin
 =========================================  ===================================
 ``link_ack_lost_in_reboot.txt``            link, no TRAIN_RESUME
 ``link_credit_lost_when_idle.txt``         link, no idle repeat
-``context_retry_six_cycles.txt``           context, depth 2
+``context_retry_nine_cycles.txt``          context, depth 2
 ``context_edit_after_accept.txt``          context, depth 2, and edits blind
                                            to the history
 ``context_move_then_request.txt``          context, depth 2, move first

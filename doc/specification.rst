@@ -50,9 +50,10 @@ link_rx_sclk[l]      150 MHz     receive word clock, alignment
 PLL A runs its VCO at 750 MHz from the 25 MHz oscillator and gives tx_clk
 (750/6) and core_clk (750/8). The link PLLs run at 600 MHz and give 300 MHz.
 
-The context pipeline takes one operation every second core_clk cycle, which
-is 46.88 M a second. The need is 23.81 M, so the engine is 51 % busy at the
-worst traffic and has room for management edits. A parser reads 32 bits a
+The context pipeline takes one operation every third core_clk cycle, which
+is 31.25 M a second. The need is 23.81 M, so the engine is 76 % busy at the
+worst traffic, and the remaining 7.44 M a second (31 % above the need) leave
+room for management edits. A parser reads 32 bits a
 cycle, and a 64-byte frame (16 words) has 63 core_clk cycles in its 84 byte
 times, so a parser is idle most of the time even at minimum frames.
 
@@ -189,12 +190,13 @@ a response to a request it never made (see the design review table).
 Context pipeline
 ----------------
 
-The engine issues one operation every second core_clk cycle. An operation
+The engine issues one operation every third core_clk cycle. An operation
 is a request update (one per descriptor), an ACK read for a response being
 built, or a management edit. Cycles are counted from the one in which the
 operation presents its RAM read address (cycle 0). Arbitration and capture
 take the two cycles before it, so the handshake with the requester, which we
-call the issue, falls in cycle -2.
+call the issue, falls in cycle -2. Every stage register loads once a slot and
+holds for three cycles, and every path is timed over one cycle.
 
 =====  ================================================================
 Cycle  Stage
@@ -207,59 +209,86 @@ Cycle  Stage
 -1     bucket hashes, or the locations an edit names, registered
 0      RAM read address registered at the edge ending the cycle
 1      RAM read, data in the RAM output register at the end of the cycle
-2      syndromes, and the tag of each way corrected and compared, on the
-       way to the centre, stash tag search, tag and location compares
-       against the three results in flight, namespace entry and access row
-       read at the end of the cycle
-3      correction of the entries, choice of source (history, way or stash)
-       from registered match bits
-4      select, PSN window, opcode and message state, P_Key compare, queue
-       decode, access bits and broadcast bits of the host's group of 16
-5      admission against ``queue_room``, namespace right, verdict on the
+2      syndromes of both words of every way, namespace entry and access
+       row read at the end of the cycle
+3      correction of every way and compare of its tag, stash tag search,
+       compares against the three results in flight, all registered
+4      choice of source (history, way or stash) from registered match
+       bits, stash slot found
+5      select of the entry, location and tag of the result registered,
+       P_Key compare
+6      PSN window, opcode and message state, P_Key index, access and
+       broadcast bits of the host's group of 16, ``queue_room`` of the
+       queue's group of eight taken at the end of the cycle
+7      admission against the room, namespace right, verdict on the
        ``vd_*`` outputs, update, result into the history at the end of the
        cycle, host table and owed state read
-6      ECC encode of the entry, transport to the RAM columns
-7      write at the edge ending the cycle, owed state written
-8      ACK read result, ``resp_push``, ``mop_done`` and statistics pulses,
-       the owed state of a move's source cleared
+8      ECC encode of the entry, transport to the RAM columns, owed state
+       and the operation's own port registered, stash written and owed
+       state of a move's source cleared at the end of the cycle
+9      RAM write at the edge ending the cycle, owed state written
+10     ACK read result, ``resp_push``, ``mop_done`` and statistics pulses
 =====  ================================================================
 
-On an idle engine a request waits at most 4 cycles from its valid to the
-handshake, and its verdict follows 7 cycles after the handshake. The engine
-bench measures these latencies once after reset and then holds every output
-to them.
+The select of cycle 5 gathers 128 bits from eight way columns spread over
+the die, so it is registered with nothing behind it, and the decision starts
+from that register in cycle 6. On an idle engine a request waits at most 5
+cycles from its valid to the handshake, and its verdict follows 9 cycles
+after the handshake. The engine bench measures these latencies once after
+reset and then holds every output to them.
 
-The block RAM gives old data to a read in the cycle of a write. Take an
-operation A, which writes at the edge ending its cycle 7, and an operation B
-whose cycle 0 comes ``t`` cycles after A's. B registers its address at the
-edge ending A's cycle ``t``, and its data is read in A's cycle ``t + 1``.
+The room of a capsule's queue is taken at the end of cycle 6, a cycle ahead
+of the verdict, so that the compare in cycle 7 starts from a register. The
+pool shows a verdict's room two cycles after it, which is the cycle before
+the next verdict, so every decision still sees the one before it. A unit
+freed in cycle 7 is left to the next decision.
 
-* For ``t`` = 8 the write edge (end of A's cycle 7) comes before B's address
-  edge, so B reads A's new entry.
-* For ``t`` = 6, B's data is read in A's cycle 7, the cycle of A's write,
-  and gets the old entry. For ``t`` = 4 and 2 the read is earlier still.
+The block RAM gives old data to a read at the edge of a write. Take an
+operation A, which writes at the edge ending its cycle 9, and an operation B
+whose cycle 0 comes ``t`` cycles after A's, where ``t`` is a multiple of 3. B
+reads the RAM at the edge ending its cycle 0, which is the edge ending A's
+cycle ``t``.
 
-So the three operations issued 2, 4 and 6 cycles after A read stale data,
-and the history must hold exactly the last three results. A result enters the
-history at the end of its cycle 5. The operation issued two cycles later is
-then in its cycle 3 and chooses its source. A's location and tag are already
-known in A's cycle 4, which is B's cycle 2, so B compares them with its own
-QPN or location there, as it does with the two older results. Only A's
-exists flag (whether A writes at all) is left to B's cycle 3, where it gates
-the registered match. B then takes A's entry in its own cycle 4, from the
-history. A's result is kept in both forms (as if admitted and as if not),
-and B picks one by A's admission flop, so the room compare of cycle 5 never
-feeds select. There is no gap. The history
-shifts once per slot, and an idle slot pushes an empty entry, so a result
-always leaves after three slots whatever the traffic. The plan first asked
-for four entries. Three is the derived depth, and a fourth would only
-lengthen the compare in the one loop that must close in a single stage.
+* For ``t`` = 12 A's write edge comes first, so B reads A's new entry.
+* For ``t`` = 9 the read and the write share an edge, and B gets the old
+  entry. For ``t`` = 6 and 3 the read is earlier still.
+
+So the three operations issued 3, 6 and 9 cycles after A read stale data,
+and the history must hold exactly the last three results. With two entries,
+a request issued 9 cycles after an accept of its QP reads the old PSN and is
+accepted again (the pipeline model finds this trace). A write in cycle 8
+would save the third entry, but then the encode and the transport across
+the die would share one cycle.
+
+B uses the three results in flight as follows. A's location, tag and exists
+flag (whether A writes at all) are registered at the end of A's cycle 5,
+which is B's cycle 2. They come from flops only: the location a request
+found, or the valid bit and tag that a location operation reads, which cycle
+4 takes from the addressed way or stash slot beside the choice. In its cycle
+3, B compares them, and the locations and tags of history entries 0 and 1
+(the results issued 6 and 9 cycles before B), with its own QPN or location
+and registers every match. Cycle 4 chooses the source from these flops
+alone. A enters the history at the end of its cycle 7, which is B's cycle 4,
+so in B's cycle 5 history entries 0, 1 and 2 hold A and the two before it,
+and B takes its entry from there. A's result is kept in both forms (as if
+admitted and as if not), and B picks one by A's admission flop, so the room
+compare of cycle 7 never feeds select. The history shifts once per slot, and
+an idle slot pushes an empty entry, so a result always leaves after three
+slots whatever the traffic.
+
+A way is left out of the choice when any result in flight wrote it (its
+location, or the source of a move), because its RAM word is stale. The stash
+needs no ECC encode, so its flags, tags and entries are written at the end of
+cycle 8, and B searches the flags and tags in its cycle 3. That is after the
+writes of the results issued 6 and 9 cycles before and before the write of
+A, so only a slot that A wrote is left out of the search. B reads the slot it
+chose in cycle 5, still before A's write.
 
 Each history entry holds the QPN, the location, the valid bit and the
 128-bit entry. A request takes the newest history entry with its QPN over
 anything the RAM returned. A management operation or an ACK read addresses a
 location, so it takes the newest history entry at that location. Matching
-edits by QPN would miss updates in flight. A masked write issued 2 cycles
+edits by QPN would miss updates in flight. A masked write issued 3 cycles
 after an accept of the same QP would read the old PSN from the RAM and write
 it back. Because the location is carried, a request that read the old place
 of a QP just moved writes to the destination, and one that follows an
@@ -283,26 +312,29 @@ otherwise returns the owed state of its own port and clears it. It writes
 the entry back only to correct a single-bit error, and only then enters the
 history. Many ACK reads can be in the pipeline at once, unlike edits, but
 they change no entry, so they need not see one another. An ACK read of a
-location that a move has just left finds it cleared in the history and
-answers kind 5, and the builder's bit for the destination, pushed by the
-move, brings the response there.
+location that a move has just left finds the way or slot left out of its
+choice and answers kind 5, and the builder's bit for the destination, pushed
+by the move, brings the response there.
 
-The owed state is read at the end of cycle 5 and written at the end of
-cycle 7, which is the edge at which the next operation reads. So each
-operation takes the owed value of the operation just before it, when that
-one wrote the same location, over what the RAM returns. Every verdict that
-owes a response pushes its location to its port's builder at the end of
-cycle 7, whatever was owed before. A move pushes its destination at the same
-edge on every port whose owed state it carried, and a write, an invalidate
-or an ACK read pushes nothing.
+The owed state is read at the end of cycle 7 and written at the end of
+cycle 9. The next operation reads it at the end of A's cycle 10, after the
+write, so no operation needs a bypass of the owed state. A move reads the
+owed state of its source at the end of its cycle 7 and clears it at the end
+of its cycle 8, before any later operation reads it, and writes it to the
+destination at the end of cycle 9. Every verdict that owes a response pushes
+its location to its port's builder at the end of cycle 9, whatever was owed
+before. A move pushes its destination at the same edge on every port whose
+owed state it carried, and a write, an invalidate or an ACK read pushes
+nothing.
 
 The other tables are read and written inside the slot, so an edit of them
 takes effect in issue order like a context edit. The namespace and access
 tables are read at the end of cycle 2 and written by an edit at the end of
-its cycle 2. The P_Key table is compared in cycle 4, the host table is read
-at the end of cycle 5, and an edit writes both at the end of its cycle 5. In
-each case an operation issued before the edit sees the old value and one
-issued after sees the new one.
+its cycle 2. The P_Key table is compared in cycle 5 and the broadcast bits
+are taken in cycle 6, the host table is read at the end of cycle 7, and an
+edit writes all three at the end of its cycle 7. In each case an operation
+issued before the edit sees the old value and one issued after sees the new
+one.
 
 Arbiter
 ~~~~~~~
@@ -310,21 +342,23 @@ Arbiter
 Seventeen requesters share the issue slot: eight descriptor inputs, eight
 ACK-read inputs (one per response builder, each naming a location) and
 management. The arbiter is a round robin over all seventeen, so a requester
-waits at most 16 slots (32 cycles, 341 ns) behind the others, plus up to 4
+waits at most 16 slots (48 cycles, 512 ns) behind the others, plus up to 5
 cycles to its first grant, and management never holds traffic for more than
-one slot per edit. The engine bench measured 34 cycles from ``mop_valid`` to
+one slot per edit. The engine bench measured 51 cycles from ``mop_valid`` to
 issue with all seventeen inputs busy.
 
 The arbiter works from registered request bits, so no input path reaches the
-grant logic in the cycle it arrives. A valid seen in the cycle after a
-handshake may still belong to the transfer just made, so an input is not
-granted in two slots running and takes at most one slot in two. That is one
-operation every 4 cycles, far above what a parser (one descriptor in at least
-63 cycles) or a builder needs. The order
-of two requests pending in the same cycle is the arbiter's and is free as
-far as the interface is concerned.
+grant logic in the cycle it arrives. A valid seen in the handshake cycle or
+the one after may still belong to the transfer just made, so the request
+bit of an input is masked in both. The next pick comes in the cycle after
+them, so an input is not granted in two slots running and takes at most one
+slot in two. That is one operation every 6 cycles, far above what a parser
+(one descriptor in at least 63 cycles) or a builder (one ACK read per
+response, at least 64 cycles apart) needs. The order of two requests pending
+in the same cycle is the arbiter's and is free as far as the interface is
+concerned.
 
-A namespace or access edit reports done in its cycle 8. A capsule issued
+A namespace or access edit reports done in its cycle 10. A capsule issued
 before the edit was decided on the old bits by the edit's cycle 2, and every
 capsule issued after it uses the new bits. So a revoke is in force for
 every capsule decided after done, and management needs no wait.

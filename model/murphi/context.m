@@ -1,7 +1,7 @@
 -- Context pipeline, cycle by cycle, with its result history and management edits
 
 const
-  STAGES: 8;
+  STAGES: 10;
   HISTORY_DEPTH: 3;
   SLOTS: 6;
   PSN_MOD: 4;
@@ -42,10 +42,10 @@ type
     location: Location;
     destination: Location;
 
-    -- RAM output register, loaded at the end of cycle 1
+    -- RAM read at the edge ending cycle 0
     snapshot: Table;
 
-    -- decision at cycle 4
+    -- select at the edge ending cycle 5
     outcome: Outcome;
     seen: Entry;
     writes: boolean;
@@ -70,7 +70,8 @@ var
   ram: Table;
   pipe: array [Stage] of Op;
   history: array [HistoryIndex] of HistoryEntry;
-  issue_cycle: boolean;
+  -- phase of the current cycle in the issue slot, 2 in an operation's cycle -1
+  phase: 0..2;
   issued: SlotCount;
 
   -- one operation at a time, applied at issue
@@ -359,9 +360,14 @@ begin
 end;
 
 procedure push_history(op: Op);
+var
+  older: array [HistoryIndex] of HistoryEntry;
 begin
-  for i := HISTORY_DEPTH to 2 by -1 do
-    history[i] := history[i - 1];
+  older := history;
+  for i: HistoryIndex do
+    if i > 1 then
+      history[i] := older[i - 1];
+    end;
   end;
   undefine history[1];
   history[1].present := false;
@@ -392,45 +398,55 @@ begin
   clear_op(pipe[0]);
 end;
 
--- Edge ending an issue cycle, with operations on stages 0, 2, 4 and 6.
-rule "edge after issue cycle"
-  issue_cycle
+-- Edge ending cycles 0, 3, 6 and 9: RAM read of stage 0 and write of stage
+-- 9. The read comes first, because the RAM gives old data to a read at the
+-- edge of a write.
+rule "edge ending phase 0"
+  phase = 0
 ==>
 begin
-  if pipe[4].kind != OP_NONE then
-    decide(pipe[4]);
+  if pipe[0].kind != OP_NONE then
+    pipe[0].snapshot := ram;
   end;
+  write_ram(pipe[9]);
   shift();
-  issue_cycle := false;
+  phase := 1;
 end;
 
--- Edge ending the other cycle, with operations on stages 1, 3, 5 and 7. The
--- read of stage 1 comes before the write of stage 7, because the RAM gives
--- old data to a read in the cycle of a write.
-procedure second_edge(var next: Op);
+-- Edge ending cycles 1, 4 and 7: result of stage 7 into the history
+rule "edge ending phase 1"
+  phase = 1
+==>
 begin
-  if pipe[1].kind != OP_NONE then
-    pipe[1].snapshot := ram;
+  push_history(pipe[7]);
+  shift();
+  phase := 2;
+end;
+
+-- Edge ending cycles 2, 5 and 8 (and -1 of the operation issued): select of
+-- stage 5
+procedure issue_edge(var next: Op);
+begin
+  if pipe[5].kind != OP_NONE then
+    decide(pipe[5]);
   end;
-  push_history(pipe[5]);
-  write_ram(pipe[7]);
   shift();
   if next.kind != OP_NONE then
     run_shadow(next);
   end;
   pipe[0] := next;
-  issue_cycle := true;
+  phase := 0;
 end;
 
 procedure issue(var op: Op);
 begin
-  second_edge(op);
+  issue_edge(op);
   issued := issued + 1;
 end;
 
 ruleset q: Qpn; delta: 0..2 do
   rule "issue request"
-    !issue_cycle & issued < SLOTS
+    phase = 2 & issued < SLOTS
     & (find(shadow, q) != LOCATIONS | delta = 1)
   ==>
   var
@@ -453,7 +469,7 @@ end;
 
 ruleset q: Qpn; l: Location do
   rule "issue management write"
-    !issue_cycle & issued < SLOTS & !management_busy()
+    phase = 2 & issued < SLOTS & !management_busy()
     & find(shadow, q) = LOCATIONS & !shadow[l].valid
   ==>
   var
@@ -469,7 +485,7 @@ end;
 
 ruleset l: Location do
   rule "issue masked write"
-    !issue_cycle & issued < SLOTS & !management_busy() & shadow[l].valid
+    phase = 2 & issued < SLOTS & !management_busy() & shadow[l].valid
   ==>
   var
     op: Op;
@@ -481,7 +497,7 @@ ruleset l: Location do
   end;
 
   rule "issue invalidate"
-    !issue_cycle & issued < SLOTS & !management_busy() & shadow[l].valid
+    phase = 2 & issued < SLOTS & !management_busy() & shadow[l].valid
   ==>
   var
     op: Op;
@@ -493,7 +509,7 @@ ruleset l: Location do
   end;
 
   rule "issue management read"
-    !issue_cycle & issued < SLOTS & !management_busy() & shadow[l].valid
+    phase = 2 & issued < SLOTS & !management_busy() & shadow[l].valid
   ==>
   var
     op: Op;
@@ -507,7 +523,7 @@ end;
 
 ruleset l: Location; m: Location do
   rule "issue move"
-    !issue_cycle & issued < SLOTS & !management_busy()
+    phase = 2 & issued < SLOTS & !management_busy()
     & ram_of(l) != ram_of(m) & shadow[l].valid & !shadow[m].valid
   ==>
   var
@@ -522,13 +538,13 @@ ruleset l: Location; m: Location do
 end;
 
 rule "issue nothing"
-  !issue_cycle
+  phase = 2
 ==>
 var
   op: Op;
 begin
   clear_op(op);
-  second_edge(op);
+  issue_edge(op);
   if issued < SLOTS then
     issued := issued + 1;
   end;
@@ -554,7 +570,7 @@ ruleset second: boolean do
       undefine history[i];
       history[i].present := false;
     end;
-    issue_cycle := false;
+    phase := 2;
     issued := 0;
   end;
 end;

@@ -1,11 +1,11 @@
 // QP context engine
 //
 // Descriptors, ACK reads and management edits share one issue slot every
-// second core_clk cycle. Each operation reads both candidate buckets and the
+// third core_clk cycle. Each operation reads both candidate buckets and the
 // stash, corrects and compares all nine candidates, then takes the newest copy
-// of its entry from a three-deep history of results still on their way to the
+// of its entry from a two-deep history of results still on their way to the
 // RAM. The verdict, the entry update and the owed response state of every port
-// are decided in the same operation and written back seven cycles after issue.
+// are decided in the same operation and written back eight cycles after issue.
 
 module ctx_engine (
   input              clk,
@@ -103,9 +103,9 @@ module ctx_engine (
   // Slot phase and start-up sweep
   // ------------------------------------------------------------------
 
-  // An operation's even cycles (0, 2, 4, 6, 8) fall where odd is low. Pair
-  // registers load at even edges and hold for two cycles.
-  reg        odd;
+  // Cycle k of every operation falls where phase[k mod 3] is high. A stage
+  // register loads once a slot and holds for three cycles.
+  reg [2:0]  phase;
   reg        init_busy;
   reg [11:0] init_count;
 
@@ -113,11 +113,11 @@ module ctx_engine (
   // first grant, which takes 4,096 cycles.
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      odd        <= 1'b0;
+      phase      <= 3'b001;
       init_busy  <= 1'b1;
       init_count <= 12'd0;
     end else begin
-      odd <= ~odd;
+      phase <= {phase[1:0], phase[2]};
       if (init_busy) begin
         init_count <= init_count + 12'd1;
         if (&init_count)
@@ -129,11 +129,12 @@ module ctx_engine (
   // Arbiter (grant in cycle -3, handshake in cycle -2)
   // ------------------------------------------------------------------
 
-  // Input registers. The request bits are registered, so a requester is not
-  // requested again in the cycle after its handshake, when its valid may
-  // still belong to the transfer just made. The descriptor and ACK-read
-  // fields stay live, because they pass only the winner select below.
+  // Input registers. The request bits are registered, and a requester is
+  // masked in its handshake cycle and the one after, when its valid may still
+  // belong to the transfer just made. The descriptor and ACK-read fields stay
+  // live, because they pass only the winner select below.
   reg  [15:0] port_request;
+  reg  [15:0] port_granted;
   reg         mgmt_valid;
   reg  [2:0]  mgmt_table;
   reg  [2:0]  mgmt_code;
@@ -146,9 +147,11 @@ module ctx_engine (
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       port_request <= 16'd0;
+      port_granted <= 16'd0;
       mgmt_valid   <= 1'b0;
     end else begin
-      port_request <= {ackrd_valid & ~ackrd_ready, desc_valid & ~desc_ready};
+      port_granted <= {ackrd_ready, desc_ready};
+      port_request <= {ackrd_valid & ~ackrd_ready, desc_valid & ~desc_ready} & ~port_granted;
       mgmt_valid   <= mop_valid && !mop_done;
     end
 
@@ -167,7 +170,7 @@ module ctx_engine (
   ctx_arbiter #(.N(17)) arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .pick    (odd && !init_busy),
+    .pick    (phase[0] && !init_busy),
     .request (request),
     .grant   (grant)
   );
@@ -226,7 +229,7 @@ module ctx_engine (
   end
 
   // ------------------------------------------------------------------
-  // Pair a: cycles -1 and 0
+  // Stage a: cycles -1 to 1
   // ------------------------------------------------------------------
 
   reg        a_valid;
@@ -249,11 +252,11 @@ module ctx_engine (
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       a_valid <= 1'b0;
-    else if (!odd)
+    else if (phase[1])
       a_valid <= |(grant & request);
 
   always @(posedge clk)
-    if (!odd) begin
+    if (phase[1]) begin
       a_kind       <= grant[16] ? KIND_MGMT : |grant[15:8] ? KIND_ACKREAD : KIND_REQUEST;
       a_port       <= win_port;
       a_status     <= win_status;
@@ -310,7 +313,7 @@ module ctx_engine (
   reg [8:0] read_bucket1;
 
   always @(posedge clk)
-    if (odd) begin
+    if (phase[2]) begin
       if (a_kind != KIND_REQUEST) begin
         read_bucket0 <= (!a_loc[12] && !a_loc[11]) ? a_loc[10:2] : mgmt_index2[10:2];
         read_bucket1 <= (!a_loc[12] &&  a_loc[11]) ? a_loc[10:2] : mgmt_index2[10:2];
@@ -320,14 +323,14 @@ module ctx_engine (
       end
     end
 
-  wire        a_read = a_valid && !odd;
+  wire        a_read = a_valid && phase[0];
   wire        ns_zero     = a_has_nsid && a_nsid == 32'd0;
   wire        ns_every    = a_has_nsid && &a_nsid;
   wire        ns_in_range = a_has_nsid && !ns_zero && a_nsid <= 32'd1024;
   wire [9:0]  ns_index    = a_nsid[9:0] - 10'd1;
 
   // ------------------------------------------------------------------
-  // Pair b: cycles 1 and 2
+  // Stage b: cycles 1 to 3
   // ------------------------------------------------------------------
 
   reg        b_valid;
@@ -355,11 +358,11 @@ module ctx_engine (
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       b_valid <= 1'b0;
-    else if (!odd)
+    else if (phase[0])
       b_valid <= a_valid;
 
   always @(posedge clk)
-    if (!odd) begin
+    if (phase[0]) begin
       b_kind        <= a_kind;
       b_port        <= a_port;
       b_status      <= a_status;
@@ -402,28 +405,25 @@ module ctx_engine (
         .rd_en   (a_read),
         .rd_addr (INDEX[2] ? read_bucket1 : read_bucket0),
         .rd_data (way_read[g]),
-        .wr_en   (odd && write_enable[HALF] && write_way[HALF] == WAY),
+        .wr_en   (phase[0] && write_enable[HALF] && write_way[HALF] == WAY),
         .wr_addr (write_bucket[HALF]),
         .wr_data (write_word[HALF])
       );
 
       // RAM output register, end of cycle 1
       always @(posedge clk)
-        if (odd && b_valid)
+        if (phase[1] && b_valid)
           way_out[g] <= way_read[g];
     end
   endgenerate
 
   // ------------------------------------------------------------------
-  // Cycle 2: syndromes on the way to the centre, stash tag search
+  // Cycle 2: syndromes on the way to the centre
   // ------------------------------------------------------------------
 
   reg [127:0] centre_data     [0:7];
   reg [13:0]  centre_syndrome [0:7];
   reg [1:0]   centre_parity   [0:7];
-  reg [24:0]  centre_tag      [0:7];
-  reg [7:0]   centre_match;
-  reg [7:0]   centre_low_bad;
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : way_syndrome
@@ -433,31 +433,11 @@ module ctx_engine (
       ctx_syndrome low  (.word(way_out[g][71:0]),   .syndrome(syndrome_low),  .parity_error(parity_low));
       ctx_syndrome high (.word(way_out[g][143:72]), .syndrome(syndrome_high), .parity_error(parity_high));
 
-      // The tag is corrected and compared here, so that cycle 3 starts its
-      // source choice from a registered match of each way.
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire [63:0] flip;
-      wire        flip_corrected;
-      /* verilator lint_on UNUSEDSIGNAL */
-      wire        low_bad;
-
-      ctx_correct tag_flip (
-        .data          (64'd0),
-        .syndrome      (syndrome_low),
-        .parity_error  (parity_low),
-        .data_out      (flip),
-        .corrected     (flip_corrected),
-        .uncorrectable (low_bad)
-      );
-
       always @(posedge clk)
-        if (!odd) begin
+        if (phase[2]) begin
           centre_data[g]     <= {way_out[g][135:72], way_out[g][63:0]};
           centre_syndrome[g] <= {syndrome_high, syndrome_low};
           centre_parity[g]   <= {parity_high, parity_low};
-          centre_tag[g]      <= way_out[g][24:0] ^ flip[24:0];
-          centre_match[g]    <= (way_out[g][24:0] ^ flip[24:0]) == {b_qpn, 1'b1} && !low_bad;
-          centre_low_bad[g]  <= low_bad;
         end
     end
   endgenerate
@@ -469,7 +449,7 @@ module ctx_engine (
   reg  [126:0] stash_body [0:15];
 
   // ------------------------------------------------------------------
-  // Pair c: cycles 3 and 4
+  // Stage c: cycles 3 to 5
   // ------------------------------------------------------------------
 
   reg        c_valid;
@@ -495,11 +475,11 @@ module ctx_engine (
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       c_valid <= 1'b0;
-    else if (!odd)
+    else if (phase[2])
       c_valid <= b_valid;
 
   always @(posedge clk)
-    if (!odd) begin
+    if (phase[2]) begin
       c_kind        <= b_kind;
       c_port        <= b_port;
       c_status      <= b_status;
@@ -521,19 +501,19 @@ module ctx_engine (
     end
 
   // The kind is split in flops, so it steers only the last gate of the
-  // cycle 3 way match.
+  // way match.
   reg        c_lookup;
   reg [7:0]  c_index_way;
 
   always @(posedge clk)
-    if (!odd)
+    if (phase[2])
       c_lookup <= b_lookup;
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : way_index
       localparam [2:0] INDEX = g;
       always @(posedge clk)
-        if (!odd)
+        if (phase[2])
           c_index_way[g] <= !b_loc[12] && {b_loc[11], b_loc[1:0]} == INDEX;
     end
   endgenerate
@@ -553,14 +533,14 @@ module ctx_engine (
   reg [12:0]  history_src     [0:2];
   reg [127:0] history_entry   [0:2];
 
-  // The newest result keeps both outcomes of its admission check. The room
-  // compare in cycle 5 only loads a flop, and the choice is made from flops
-  // in the cycles that follow.
+  // The newest result keeps both outcomes of its admission check, and the
+  // admission flop picks one. Both have the same valid bit, tag and host.
   reg [127:0] newest_accepted;
-  wire        newest_accept;
+  reg         newest_accept;
   wire [127:0] newest_entry = newest_accept ? newest_accepted : history_entry[0];
 
-  // the result being decided in cycle 5, which enters the history at its end
+  // where the result decided in cycle 7 will write, registered at the end of
+  // its cycle 5
   reg         pending_exists;
   reg [12:0]  pending_loc;
   reg         pending_has_src;
@@ -568,29 +548,27 @@ module ctx_engine (
   reg [24:0]  pending_tag;
 
   // ------------------------------------------------------------------
-  // Cycle 3: correction, tag compare, source choice
+  // Cycle 3: correction, tag compare, compares against the results in flight
   // ------------------------------------------------------------------
 
-  wire [127:0] fixed_data [0:7];
-  wire [7:0]   fixed_corrected;
-  wire [7:0]   fixed_uncorrectable;
-  wire [7:0]   low_uncorrectable;
-  wire [7:0]   way_match;
-  wire [12:0]  way_loc [0:7];
+  reg [127:0] way_fixed         [0:7];
+  reg [7:0]   way_tag_match;
+  reg [7:0]   way_corrected;
+  reg [7:0]   way_uncorrectable;
+  reg [7:0]   way_low_bad;
+  wire [12:0] way_loc [0:7];
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : way_correct
       localparam [2:0] INDEX = g;
-      wire corrected_low, corrected_high, uncorrectable_high;
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire uncorrectable_low;
-      /* verilator lint_on UNUSEDSIGNAL */
+      wire [127:0] fixed;
+      wire corrected_low, corrected_high, uncorrectable_low, uncorrectable_high;
 
       ctx_correct low (
         .data          (centre_data[g][63:0]),
         .syndrome      (centre_syndrome[g][6:0]),
         .parity_error  (centre_parity[g][0]),
-        .data_out      (fixed_data[g][63:0]),
+        .data_out      (fixed[63:0]),
         .corrected     (corrected_low),
         .uncorrectable (uncorrectable_low)
       );
@@ -598,141 +576,113 @@ module ctx_engine (
         .data          (centre_data[g][127:64]),
         .syndrome      (centre_syndrome[g][13:7]),
         .parity_error  (centre_parity[g][1]),
-        .data_out      (fixed_data[g][127:64]),
+        .data_out      (fixed[127:64]),
         .corrected     (corrected_high),
         .uncorrectable (uncorrectable_high)
       );
 
-      assign low_uncorrectable[g]   = centre_low_bad[g];
-      assign fixed_corrected[g]     = corrected_low || corrected_high;
-      assign fixed_uncorrectable[g] = low_uncorrectable[g] || uncorrectable_high;
-      assign way_loc[g]             = {1'b0, INDEX[2], INDEX[2] ? c_bucket1 : c_bucket0, INDEX[1:0]};
-
       // a candidate whose low word cannot be corrected never matches
-      assign way_match[g] = c_lookup ? centre_match[g] : c_index_way[g];
+      always @(posedge clk)
+        if (phase[0]) begin
+          way_fixed[g]         <= fixed;
+          way_tag_match[g]     <= fixed[24:0] == {c_qpn, 1'b1} && !uncorrectable_low;
+          way_corrected[g]     <= corrected_low || corrected_high;
+          way_uncorrectable[g] <= uncorrectable_low || uncorrectable_high;
+          way_low_bad[g]       <= uncorrectable_low;
+        end
+
+      assign way_loc[g] = {1'b0, INDEX[2], INDEX[2] ? c_bucket1 : c_bucket0, INDEX[1:0]};
     end
   endgenerate
 
-  // Cycle 2 compared the older results against this operation. The newest
-  // result's compare was made without its exists flag, which is only
-  // registered at the end of cycle 2, so it is gated here.
+  // The RAM data is stale for the three results in flight (issued 3, 6 and 9
+  // cycles before), and the stash flops for the newest one only. In cycle 3
+  // the newest result sits in the pending flops and the two before it in
+  // history entries 0 and 1, and every compare against them is registered.
+  function writes;
+    input        exists;
+    input [12:0] loc;
+    input        has_src;
+    input [12:0] src;
+    input [12:0] where;
+    begin
+      writes = exists && (loc == where || (has_src && src == where));
+    end
+  endfunction
+
+  function newest_writes;
+    input [12:0] where;
+    begin
+      newest_writes = writes(pending_exists, pending_loc, pending_has_src, pending_src, where);
+    end
+  endfunction
+
+  function older_writes;
+    input        index;
+    input [12:0] where;
+    begin
+      older_writes = writes(history_exists[{1'b0, index}], history_loc[{1'b0, index}],
+                            history_has_src[{1'b0, index}], history_src[{1'b0, index}], where);
+    end
+  endfunction
+
+  function candidate;
+    input [12:2] loc;
+    input [8:0]  bucket0;
+    input [8:0]  bucket1;
+    begin
+      candidate = loc[12] ? loc[11:4] == 8'd0 : loc[10:2] == (loc[11] ? bucket1 : bucket0);
+    end
+  endfunction
+
   reg [2:0]  match_hit;
   reg        match_over01;
   reg        match_over02;
   reg        match_over12;
-  reg [7:0]  match_kill_older;
-  reg [7:0]  match_kill_newest;
+  reg [7:0]  match_kill;
   reg [2:0]  match_dest_kill;
   reg [2:0]  match_dest_valid;
-  reg        stash_match;
-  reg        stash_match_past;
-  reg [3:0]  stash_slot;
-  reg [3:0]  stash_slot_past;
+  reg [15:0] match_slot;
 
-  wire [2:0] rec_hit = {match_hit[2:1], match_hit[0] && pending_exists};
-  wire       any_hit = |rec_hit;
+  wire       newest_hit = pending_exists &&
+      (c_lookup ? pending_tag == {c_qpn, 1'b1} && candidate(pending_loc[12:2], c_bucket0, c_bucket1) :
+                  pending_loc == c_loc);
+  wire [1:0] older_hit;
+  wire [1:0] older_dest_valid;
+  wire [7:0] way_kill;
+  wire [15:0] slot_hit;
+  wire       loc_in_stash = c_loc[12] && c_loc[11:4] == 8'd0;
 
-  wire src_rec0 = rec_hit[0];
-  wire src_rec1 = rec_hit[1] && !rec_hit[0] && !(match_over01 && pending_exists);
-  wire src_rec2 = rec_hit[2] && !rec_hit[1] && !rec_hit[0] &&
-                  !(match_over02 && pending_exists) && !match_over12;
-
-  wire [7:0] base_way = way_match & ~match_kill_older & ~({8{pending_exists}} & match_kill_newest) &
-                        {8{!any_hit}};
-
-  // Two base candidates can only match if a QPN was stored twice. The first
-  // in the order half 0, half 1, stash is taken then, as the model does.
-  function [7:0] lowest_way;
-    input [7:0] bits;
-    integer i;
-    reg seen;
-    begin
-      seen = 1'b0;
-      for (i = 0; i < 8; i = i + 1) begin
-        lowest_way[i] = bits[i] && !seen;
-        seen          = seen || bits[i];
-      end
-    end
-  endfunction
-
-  wire [7:0] src_way      = lowest_way(base_way);
-  wire       stash_found  = pending_exists ? stash_match_past : stash_match;
-  wire [3:0] stash_choice = pending_exists ? stash_slot_past : stash_slot;
-  wire       src_stash    = stash_found && !any_hit && !(|base_way);
-
-  // destination of a move: newest writer first, then the RAM or stash
-  wire [2:0] dest_kill = {match_dest_kill[2:1], match_dest_kill[0] && pending_exists};
-  wire dest_in_stash = mgmt_index2[12];
-  wire [2:0] dest_way_index = {mgmt_index2[11], mgmt_index2[1:0]};
-  wire dest_valid_now =
-      dest_kill[0]  ? match_dest_valid[0] :
-      dest_kill[1]  ? match_dest_valid[1] :
-      dest_kill[2]  ? match_dest_valid[2] :
-      dest_in_stash ? stash_valid[mgmt_index2[3:0]] :
-                      fixed_data[dest_way_index][0];
-  wire dest_bad_now = !(|dest_kill) && !dest_in_stash && low_uncorrectable[dest_way_index];
-
-  // PSN equality per candidate, ahead of the select
-  wire [7:0] way_psn_equal;
   generate
-    for (g = 0; g < 8; g = g + 1) begin : way_psn
-      assign way_psn_equal[g] = fixed_data[g][`E_PSN] == c_psn;
+    for (g = 0; g < 2; g = g + 1) begin : older_compare
+      assign older_hit[g] = history_exists[g] &&
+          (c_lookup ? history_entry[g][24:0] == {c_qpn, 1'b1} && candidate(history_loc[g][12:2], c_bucket0, c_bucket1) :
+                      history_loc[g] == c_loc);
+      assign older_dest_valid[g] = history_loc[g] == mgmt_index2 && history_entry[g][0];
+    end
+    for (g = 0; g < 8; g = g + 1) begin : way_kill_compare
+      assign way_kill[g] = newest_writes(way_loc[g]) || older_writes(0, way_loc[g]) || older_writes(1, way_loc[g]);
+    end
+    for (g = 0; g < 16; g = g + 1) begin : stash_compare
+      localparam [3:0] SLOT = g;
+      wire [12:0] where = {9'b100000000, SLOT};
+      assign slot_hit[g] = (c_lookup ? stash_valid[g] && stash_tag[g] == c_qpn :
+                                       loc_in_stash && c_loc[3:0] == SLOT) &&
+                           !newest_writes(where);
     end
   endgenerate
-
-  // cycle 3 results, held through cycle 4
-  reg [11:0]  pick_source;
-  reg [7:0]   pick_psn_equal;
-  reg [1:0]   pick_rec_psn_equal;
-  reg [127:0] pick_way_data [0:7];
-  reg [7:0]   pick_corrected;
-  reg [7:0]   pick_uncorrectable;
-  reg [7:0]   pick_low_bad;
-  reg [127:0] pick_stash;
-  reg [3:0]   pick_stash_slot;
-  reg [24:0]  pick_location_tag;
-
-  // Tag of the entry that a location operation selects, ahead of the
-  // select, so that the operation behind it can compare it in its cycle 2
-  reg [24:0] index_tag;
-  always @* begin : index_way_tag
-    integer i;
-    index_tag = 25'd0;
-    for (i = 0; i < 8; i = i + 1)
-      index_tag = index_tag | ({25{c_index_way[i]}} & centre_tag[i]);
-  end
-
-  wire [24:0] location_tag = src_rec0     ? pending_tag :
-                             src_rec1     ? history_entry[0][24:0] :
-                             src_rec2     ? history_entry[1][24:0] :
-                             |src_way     ? index_tag :
-                             src_stash && stash_valid[stash_choice] ? {stash_tag[stash_choice], 1'b1} : 25'd0;
-  reg         pick_dest_valid;
-  reg         pick_dest_bad;
 
   always @(posedge clk)
-    if (odd) begin
-      pick_source        <= {src_stash, src_way, src_rec2, src_rec1, src_rec0};
-      pick_corrected     <= fixed_corrected;
-      pick_uncorrectable <= fixed_uncorrectable;
-      pick_low_bad       <= low_uncorrectable;
-      // a vacated slot reads back zero, as a RAM location does
-      pick_stash         <= stash_valid[stash_choice] ? {stash_body[stash_choice], 1'b1} : 128'd0;
-      pick_stash_slot    <= stash_choice;
-      pick_location_tag  <= location_tag;
-      pick_dest_valid    <= dest_valid_now;
-      pick_dest_bad      <= dest_bad_now;
-      pick_psn_equal     <= way_psn_equal;
-      pick_rec_psn_equal <= {history_entry[1][`E_PSN] == c_psn, newest_entry[`E_PSN] == c_psn};
+    if (phase[0]) begin
+      match_hit        <= {older_hit, newest_hit};
+      match_over01     <= newest_writes(history_loc[0]);
+      match_over02     <= newest_writes(history_loc[1]);
+      match_over12     <= older_writes(0, history_loc[1]);
+      match_kill       <= way_kill;
+      match_dest_kill  <= {older_writes(1, mgmt_index2), older_writes(0, mgmt_index2), newest_writes(mgmt_index2)};
+      match_dest_valid <= {older_dest_valid, pending_loc == mgmt_index2 && pending_tag[0]};
+      match_slot       <= slot_hit;
     end
-
-  generate
-    for (g = 0; g < 8; g = g + 1) begin : way_hold
-      always @(posedge clk)
-        if (odd)
-          pick_way_data[g] <= fixed_data[g];
-    end
-  endgenerate
 
   // ------------------------------------------------------------------
   // Namespace, access and host tables
@@ -741,9 +691,9 @@ module ctx_engine (
   // namespace {link, valid} and access rows: read at the end of cycle 2
   wire        ns_mgmt    = b_kind == KIND_MGMT;
   wire [9:0]  ns_address = !ns_mgmt ? b_ns_index : table_access ? mgmt_index[10:1] : mgmt_index[9:0];
-  wire        ns_read    = b_valid && !odd;
-  wire        ns_write   = b_valid && !odd && ns_mgmt && m_table_write && table_ns;
-  wire        row_write  = b_valid && !odd && ns_mgmt && m_table_write && table_access;
+  wire        ns_read    = b_valid && phase[2];
+  wire        ns_write   = b_valid && phase[2] && ns_mgmt && m_table_write && table_ns;
+  wire        row_write  = b_valid && phase[2] && ns_mgmt && m_table_write && table_access;
   wire [1:0]  ns_word;
   wire [127:0] row_low, row_high;
 
@@ -760,10 +710,11 @@ module ctx_engine (
     .wr_en (row_write && mgmt_index[0]), .wr_addr (mgmt_index[10:1]), .wr_data (mgmt_data)
   );
 
+  // held from the end of cycle 3 to the end of cycle 6
   reg [1:0]   ns_out;
   reg [255:0] row_out;
 
-  // The decision needs the broadcast bit of its host in cycle 5, before the
+  // The decision needs the broadcast bit of its host in cycle 7, before the
   // host RAM can be read, so a copy of that column is kept in flops. Like the
   // block RAM it is cleared only by configuration, never by a core reset.
   reg [255:0] host_broadcast;
@@ -772,7 +723,7 @@ module ctx_engine (
     host_broadcast = 256'd0;
 
   always @(posedge clk)
-    if (odd) begin
+    if (phase[0]) begin
       ns_out  <= ns_word;
       row_out <= {row_high, row_low};
     end
@@ -787,56 +738,164 @@ module ctx_engine (
   end
 
   // ------------------------------------------------------------------
-  // Cycle 4: select and first half of the decision
+  // Cycle 4: source choice
   // ------------------------------------------------------------------
+
+  // sources: 0 to 2 the results in flight, newest first, 3 to 10 the ways,
+  // 11 the stash
+  wire any_hit  = |match_hit;
+  wire src_rec0 = match_hit[0];
+  wire src_rec1 = match_hit[1] && !match_hit[0] && !match_over01;
+  wire src_rec2 = match_hit[2] && !match_hit[1] && !match_hit[0] && !match_over02 && !match_over12;
+
+  wire [7:0] way_match = c_lookup ? way_tag_match : c_index_way;
+  wire [7:0] base_way  = way_match & ~match_kill & {8{!any_hit}};
+
+  // Two base candidates can only match if a QPN was stored twice. The first
+  // in the order half 0, half 1, stash is taken then, as the model does.
+  function [7:0] lowest_way;
+    input [7:0] bits;
+    integer i;
+    reg seen;
+    begin
+      seen = 1'b0;
+      for (i = 0; i < 8; i = i + 1) begin
+        lowest_way[i] = bits[i] && !seen;
+        seen          = seen || bits[i];
+      end
+    end
+  endfunction
+
+  // Management places every entry, so a QPN stored twice in the stash is its
+  // mistake, and the lowest live slot wins then. The slot is found as a
+  // one-hot from a prefix OR, so no chain runs through all 16.
+  function [3:0] first_slot;
+    input [15:0] bits;
+    reg [15:0] below;
+    reg [15:0] lowest;
+    integer i;
+    begin
+      below = {bits[14:0] | (bits[14:0] << 1) | (bits[14:0] << 2) | (bits[14:0] << 3), 1'b0};
+      below = below | (below << 4) | (below << 8) | (below << 12);
+      lowest = bits & ~below;
+      first_slot = 4'd0;
+      for (i = 0; i < 16; i = i + 1)
+        first_slot = first_slot | ({4{lowest[i]}} & i[3:0]);
+    end
+  endfunction
+
+  wire [7:0] src_way    = lowest_way(base_way);
+  wire       src_stash  = |match_slot && !any_hit && !(|base_way);
+
+  // destination of a move: newest writer first, then the RAM or stash
+  wire dest_in_stash = mgmt_index2[12];
+  wire [2:0] dest_way_index = {mgmt_index2[11], mgmt_index2[1:0]};
+  wire dest_valid_now =
+      match_dest_kill[0] ? match_dest_valid[0] :
+      match_dest_kill[1] ? match_dest_valid[1] :
+      match_dest_kill[2] ? match_dest_valid[2] :
+      dest_in_stash      ? stash_valid[mgmt_index2[3:0]] :
+                           way_fixed[dest_way_index][0];
+  wire dest_bad_now = !(|match_dest_kill) && !dest_in_stash && way_low_bad[dest_way_index];
+
+  // Valid bit and tag at the location a location operation names, from the
+  // way or the stash slot, for the pending flops in cycle 5
+  reg [24:0] index_tag;
+  always @* begin : index_way_tag
+    integer i;
+    index_tag = 25'd0;
+    for (i = 0; i < 8; i = i + 1)
+      index_tag = index_tag | ({25{c_index_way[i]}} & way_fixed[i][24:0]);
+  end
+
+  reg [11:0]  pick_source;
+  reg [3:0]   pick_stash_slot;
+  reg [24:0]  pick_index_tag;
+  reg [24:0]  pick_slot_tag;
+  reg         pick_dest_valid;
+  reg         pick_dest_bad;
+
+  always @(posedge clk)
+    if (phase[1]) begin
+      pick_source     <= {src_stash, src_way, src_rec2, src_rec1, src_rec0};
+      pick_stash_slot <= first_slot(match_slot);
+      pick_index_tag  <= index_tag;
+      pick_slot_tag   <= {stash_tag[c_loc[3:0]], stash_valid[c_loc[3:0]]};
+      pick_dest_valid <= dest_valid_now;
+      pick_dest_bad   <= dest_bad_now;
+    end
+
+  // ------------------------------------------------------------------
+  // Cycle 5: select
+  // ------------------------------------------------------------------
+
+  // A vacated slot reads back zero, as a RAM location does. A lookup only
+  // picks a slot whose flag was set in cycle 3, and nothing writes the stash
+  // before the end of this cycle, so only a location operation needs the flag.
+  wire         stash_live = c_lookup || pick_slot_tag[0];
+  wire [127:0] stash_read = {128{stash_live}} & {stash_body[pick_stash_slot], 1'b1};
 
   reg [127:0] entry;
   reg [12:0]  entry_loc;
   always @* begin : select_entry
     integer i;
-    entry     = ({128{pick_source[0] && newest_accept}}  & newest_accepted) |
-                ({128{pick_source[0] && !newest_accept}} & history_entry[0]) |
+    entry     = ({128{pick_source[0]}}  & newest_entry) |
                 ({128{pick_source[1]}}  & history_entry[1]) |
                 ({128{pick_source[2]}}  & history_entry[2]) |
-                ({128{pick_source[11]}} & pick_stash);
+                ({128{pick_source[11]}} & stash_read);
     entry_loc = ({13{pick_source[0]}}  & history_loc[0]) |
                 ({13{pick_source[1]}}  & history_loc[1]) |
                 ({13{pick_source[2]}}  & history_loc[2]) |
                 ({13{pick_source[11]}} & {9'b100000000, pick_stash_slot});
     for (i = 0; i < 8; i = i + 1) begin
-      entry     = entry     | ({128{pick_source[3+i]}} & pick_way_data[i]);
-      entry_loc = entry_loc | ({13{pick_source[3+i]}} & way_loc[i]);
+      entry     = entry     | ({128{pick_source[3+i]}} & way_fixed[i]);
+      entry_loc = entry_loc | ({13{pick_source[3+i]}}  & way_loc[i]);
     end
   end
 
   wire found         = |pick_source;
-  wire selected_fix  = |(pick_source[10:3] & pick_corrected);
-  wire selected_bad  = |(pick_source[10:3] & pick_uncorrectable);
+  wire selected_fix  = |(pick_source[10:3] & way_corrected);
+  wire selected_bad  = |(pick_source[10:3] & way_uncorrectable);
   wire [12:0] op_loc = c_lookup ? entry_loc : c_loc;
 
-  // PSN window
-  // only the sign of the distance is needed, the equality is compared per candidate
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [23:0] psn_distance = c_psn - entry[`E_PSN];
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire        psn_new      =
-      pick_source[0] && (newest_accept ? newest_accepted[`E_PSN] == c_psn : history_entry[0][`E_PSN] == c_psn) ||
-      pick_source[1] && pick_rec_psn_equal[0] ||
-      pick_source[2] && pick_rec_psn_equal[1] ||
-      |(pick_source[10:3] & pick_psn_equal) ||
-      pick_source[11] && pick_stash[`E_PSN] == c_psn;
-  wire        psn_ahead    = !psn_new && !psn_distance[23];
+  // valid bit and tag a location operation found, from flops only
+  wire [24:0] location_tag = ({25{pick_source[0]}}  & history_entry[0][24:0]) |
+                             ({25{pick_source[1]}}  & history_entry[1][24:0]) |
+                             ({25{pick_source[2]}}  & history_entry[2][24:0]) |
+                             ({25{|pick_source[10:3]}} & pick_index_tag) |
+                             ({25{pick_source[11]}} & pick_slot_tag);
 
-  // opcodes and message state
-  wire in_write    = entry[`E_STATE] == 2'd1;
-  wire op_send     = c_opcode == 8'h04;
-  wire op_first    = c_opcode == 8'h06;
-  wire op_middle   = c_opcode == 8'h07;
-  wire op_last     = c_opcode == 8'h08;
-  wire op_only     = c_opcode == 8'h0A;
-  wire op_ack      = c_opcode == 8'h11;
-  wire opcode_fits = ((op_send && !c_oversize) || op_first || op_only) && !in_write ||
-                     (op_middle || op_last) && in_write;
+  // what the next result will write, known before its verdict
+  wire write_refused = location_tag[0] && !selected_bad;
+  wire move_refused  = !location_tag[0] || pick_dest_valid;
+  wire move_bad      = selected_bad || pick_dest_bad;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pending_exists <= 1'b0;
+    else if (phase[2])
+      pending_exists <= c_valid && (c_lookup ? found && !selected_bad :
+                                    c_ackread ? selected_fix && !selected_bad :
+                                    (m_ctx_read && selected_fix && !selected_bad) ||
+                                    (m_ctx_write && !write_refused) || m_ctx_inval ||
+                                    (m_ctx_masked && !selected_bad) ||
+                                    (m_ctx_move && !move_refused && !move_bad));
+
+  wire        newest_move = c_kind == KIND_MGMT && m_ctx_move;
+  wire [24:0] newest_tag  = c_lookup     ? {c_qpn, 1'b1} :
+                            c_ackread    ? location_tag :
+                            m_ctx_write  ? mgmt_data[24:0] :
+                            m_ctx_masked ? (location_tag & ~mgmt_mask[24:0]) |
+                                           (mgmt_data[24:0] & mgmt_mask[24:0]) :
+                            m_ctx_move || m_ctx_read ? location_tag : 25'd0;
+
+  always @(posedge clk)
+    if (phase[2]) begin
+      pending_loc     <= newest_move ? mgmt_index2 : op_loc;
+      pending_has_src <= newest_move;
+      pending_src     <= c_loc;
+      pending_tag     <= newest_tag;
+    end
 
   // lowest candidate way whose tag could not be read
   reg [12:0] bad_way_loc;
@@ -844,22 +903,115 @@ module ctx_engine (
     integer i;
     bad_way_loc = 13'd0;
     for (i = 7; i >= 0; i = i - 1)
-      if (pick_low_bad[i])
+      if (way_low_bad[i])
         bad_way_loc = way_loc[i];
   end
 
-  wire [63:0] queue_select;
-  wire [15:0] pkey_match;
+  // ECC flag: the selected entry, or a candidate whose tag could not be read
+  wire        ecc_flag_now = (c_lookup || c_edit || c_ackread) && selected_bad || c_lookup && |way_low_bad;
+  wire [12:0] ecc_flag_at  = selected_bad ? op_loc : bad_way_loc;
 
+  // P_Key compare, ahead of the index the entry gives
+  wire [15:0] pkey_match;
   generate
-    for (g = 0; g < 64; g = g + 1) begin : queue_decode
-      localparam [5:0] QUEUE = g;
-      assign queue_select[g] = entry[`E_QUEUE] == QUEUE;
-    end
     for (g = 0; g < 16; g = g + 1) begin : pkey_compare
       assign pkey_match[g] = pkey_table[g] == c_pkey;
     end
   endgenerate
+
+  // the selected entry and what the decision needs of the operation
+  reg [127:0] s_entry;
+  reg         s_valid;
+  reg [1:0]   s_kind;
+  reg [2:0]   s_port;
+  reg         s_good;
+  reg         s_found;
+  reg         s_fix;
+  reg         s_bad;
+  reg [12:0]  s_loc;
+  reg [23:0]  s_psn;
+  reg [7:0]   s_opcode;
+  reg         s_oversize;
+  reg [15:0]  s_pkey_match;
+  reg         s_ns_zero;
+  reg         s_ns_every;
+  reg         s_ns_in_range;
+  reg         s_no_unit;
+  reg [4:0]   s_unit_count;
+  reg [9:0]   s_unit_first;
+  reg [9:0]   s_unit_last;
+  reg         s_dest_valid;
+  reg         s_dest_bad;
+  reg         s_write_refused;
+  reg         s_ecc_flag;
+  reg [12:0]  s_ecc_location;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      s_valid <= 1'b0;
+    else if (phase[2])
+      s_valid <= c_valid;
+
+  always @(posedge clk)
+    if (phase[2]) begin
+      s_entry         <= entry;
+      s_kind          <= c_kind;
+      s_port          <= c_port;
+      s_good          <= c_status == 3'd0;
+      s_found         <= c_lookup || c_ackread ? found : c_edit;
+      s_fix           <= selected_fix;
+      s_bad           <= selected_bad;
+      s_loc           <= op_loc;
+      s_psn           <= c_psn;
+      s_opcode        <= c_opcode;
+      s_oversize      <= c_oversize;
+      s_pkey_match    <= pkey_match;
+      s_ns_zero       <= c_ns_zero;
+      s_ns_every      <= c_ns_every;
+      s_ns_in_range   <= c_ns_in_range;
+      s_no_unit       <= c_no_unit;
+      s_unit_count    <= c_unit_count;
+      s_unit_first    <= c_unit_first;
+      s_unit_last     <= c_unit_last;
+      s_dest_valid    <= pick_dest_valid;
+      s_dest_bad      <= pick_dest_bad;
+      s_write_refused <= write_refused;
+      s_ecc_flag      <= ecc_flag_now;
+      s_ecc_location  <= ecc_flag_at;
+    end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ecc_flag_valid <= 1'b0;
+    else
+      ecc_flag_valid <= phase[0] && s_valid && s_ecc_flag;
+
+  always @(posedge clk)
+    if (phase[0] && s_valid)
+      ecc_flag_location <= s_ecc_location;
+
+  // ------------------------------------------------------------------
+  // Cycle 6: first half of the decision
+  // ------------------------------------------------------------------
+
+  // PSN window
+  // only the sign of the distance is needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [23:0] psn_distance = s_psn - s_entry[`E_PSN];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        psn_new      = s_entry[`E_PSN] == s_psn;
+  wire        psn_ahead    = !psn_new && !psn_distance[23];
+
+  // opcodes and message state
+  wire in_write    = s_entry[`E_STATE] == 2'd1;
+  wire op_send     = s_opcode == 8'h04;
+  wire op_first    = s_opcode == 8'h06;
+  wire op_middle   = s_opcode == 8'h07;
+  wire op_last     = s_opcode == 8'h08;
+  wire op_only     = s_opcode == 8'h0A;
+  wire op_ack      = s_opcode == 8'h11;
+  wire opcode_fits = ((op_send && !s_oversize) || op_first || op_only) && !in_write ||
+                     (op_middle || op_last) && in_write;
 
   reg [127:0] d_entry;
   reg         d_valid;
@@ -880,11 +1032,12 @@ module ctx_engine (
   reg [23:0]  d_psn_next;
   reg [23:0]  d_msn_next;
   reg [23:0]  d_psn_before;
-  reg [63:0]  d_queue_select;
-  reg [15:0]  d_pkey_match;
+  reg [71:0]  d_room_group;
+  reg         d_pkey_ok;
   reg         d_ns_zero;
   reg         d_ns_every;
   reg         d_ns_in_range;
+  reg [1:0]   d_ns_out;
   reg         d_no_unit;
   reg [4:0]   d_unit_count;
   reg [9:0]   d_unit_first;
@@ -894,276 +1047,75 @@ module ctx_engine (
   reg         d_dest_bad;
   reg         d_write_refused;
   reg [15:0]  d_mgmt_pkey;
+  reg [127:0] d_table_data;
+  reg [15:0]  d_row_part;
+  reg [15:0]  d_broadcast_part;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       d_valid <= 1'b0;
-    else if (!odd)
-      d_valid <= c_valid;
+    else if (phase[0])
+      d_valid <= s_valid;
 
-  // a write onto a valid, readable entry is refused
-  wire write_refused = entry[`E_VALID] && !selected_bad;
-
+  // The host of a capsule is known only from the selected entry, and a
+  // select of one host out of 256 does not fit behind the decision, so
+  // cycle 6 takes the group of 16 hosts and cycle 7 the host.
   always @(posedge clk)
-    if (!odd) begin
-      d_entry       <= entry;
-      d_kind        <= c_kind;
-      d_port        <= c_port;
-      d_good        <= c_status == 3'd0;
-      d_found       <= c_lookup || c_ackread ? found : c_edit;
-      d_fix         <= selected_fix;
-      d_bad         <= selected_bad;
-      d_loc         <= op_loc;
+    if (phase[0]) begin
+      d_entry       <= s_entry;
+      d_kind        <= s_kind;
+      d_port        <= s_port;
+      d_good        <= s_good;
+      d_found       <= s_found;
+      d_fix         <= s_fix;
+      d_bad         <= s_bad;
+      d_loc         <= s_loc;
       d_psn_new     <= psn_new;
       d_psn_ahead   <= psn_ahead;
       d_opcode_fits <= opcode_fits;
-      d_admit       <= c_status == 3'd0 && !op_ack && found && !selected_bad && psn_new && opcode_fits &&
-                       !c_no_unit;
+      d_admit       <= s_good && !op_ack && s_found && !s_bad && psn_new && opcode_fits && !s_no_unit;
       d_op_send     <= op_send;
       d_op_ack      <= op_ack;
       d_next_state  <= (op_first || op_middle) ? 2'd1 : 2'd0;
-      d_psn_next    <= entry[`E_PSN] + 24'd1;
-      d_msn_next    <= entry[`E_MSN] + {23'd0, op_send || op_last || op_only};
-      d_psn_before  <= entry[`E_PSN] - 24'd1;
-      d_queue_select <= queue_select;
-      d_pkey_match  <= pkey_match;
-      d_ns_zero     <= c_ns_zero;
-      d_ns_every    <= c_ns_every;
-      d_ns_in_range <= c_ns_in_range;
-      d_no_unit     <= c_no_unit;
-      d_unit_count  <= c_unit_count;
-      d_unit_first  <= c_unit_first;
-      d_unit_last   <= c_unit_last;
-      d_merged      <= (entry & ~mgmt_mask) | (mgmt_data & mgmt_mask);
-      d_dest_valid  <= pick_dest_valid;
-      d_dest_bad    <= pick_dest_bad;
-      d_write_refused <= write_refused;
+      d_psn_next    <= s_entry[`E_PSN] + 24'd1;
+      d_msn_next    <= s_entry[`E_MSN] + {23'd0, op_send || op_last || op_only};
+      d_psn_before  <= s_entry[`E_PSN] - 24'd1;
+      d_room_group  <= queue_room[72*s_entry[114:112] +: 72];
+      d_pkey_ok     <= s_pkey_match[s_entry[`E_PKIDX]];
+      d_ns_zero     <= s_ns_zero;
+      d_ns_every    <= s_ns_every;
+      d_ns_in_range <= s_ns_in_range;
+      d_ns_out      <= ns_out;
+      d_no_unit     <= s_no_unit;
+      d_unit_count  <= s_unit_count;
+      d_unit_first  <= s_unit_first;
+      d_unit_last   <= s_unit_last;
+      d_merged      <= (s_entry & ~mgmt_mask) | (mgmt_data & mgmt_mask);
+      d_dest_valid  <= s_dest_valid;
+      d_dest_bad    <= s_dest_bad;
+      d_write_refused <= s_write_refused;
       d_mgmt_pkey   <= pkey_table[mgmt_index[3:0]];
-    end
-
-  // what the next result will write, known before its verdict
-  wire move_refused  = !entry[`E_VALID] || pick_dest_valid;
-  wire move_bad      = selected_bad || pick_dest_bad;
-
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      pending_exists <= 1'b0;
-    else if (!odd)
-      pending_exists <= c_valid && (c_lookup ? found && !selected_bad :
-                                    c_ackread ? selected_fix && !selected_bad :
-                                    (m_ctx_read && selected_fix && !selected_bad) ||
-                                    (m_ctx_write && !write_refused) || m_ctx_inval ||
-                                    (m_ctx_masked && !selected_bad) ||
-                                    (m_ctx_move && !move_refused && !move_bad));
-
-  wire        newest_move = c_kind == KIND_MGMT && m_ctx_move;
-  wire [12:0] newest_loc  = newest_move ? mgmt_index2 : op_loc;
-  wire [24:0] newest_tag  = c_lookup     ? {c_qpn, 1'b1} :
-                            c_ackread    ? pick_location_tag :
-                            m_ctx_write  ? mgmt_data[24:0] :
-                            m_ctx_masked ? (pick_location_tag & ~mgmt_mask[24:0]) |
-                                           (mgmt_data[24:0] & mgmt_mask[24:0]) :
-                            m_ctx_move   ? pick_location_tag :
-                            m_ctx_read   ? pick_location_tag : 25'd0;
-
-  always @(posedge clk)
-    if (!odd) begin
-      pending_loc     <= newest_loc;
-      pending_has_src <= newest_move;
-      pending_src     <= c_loc;
-      pending_tag     <= newest_tag;
+      d_table_data  <= table_ns ? {126'd0, ns_out} : mgmt_index[0] ? row_out[255:128] : row_out[127:0];
+      d_row_part    <= row_out[16*s_entry[108:105] +: 16];
+      d_broadcast_part <= host_broadcast[16*s_entry[108:105] +: 16];
     end
 
   // ------------------------------------------------------------------
-  // Cycle 2: the results in flight against the next operation
+  // Cycle 7: admission, verdict and update
   // ------------------------------------------------------------------
 
-  // The operation in cycle 2 meets the newest result, still in its cycle 4,
-  // and the two before it in history entries 0 and 1, which hold through
-  // its cycle 3. Every compare is registered here, and cycle 3 only gates
-  // the newest one with its exists flag.
-  function writes;
-    input        exists;
-    input [12:0] loc;
-    input        has_src;
-    input [12:0] src;
-    input [12:0] where;
-    begin
-      writes = exists && (loc == where || (has_src && src == where));
-    end
-  endfunction
-
-  // what an older result (history entry 0 or 1) wrote
-  function older_writes;
-    input        index;
-    input [12:0] where;
-    begin
-      older_writes = writes(history_exists[{1'b0, index}], history_loc[{1'b0, index}],
-                            history_has_src[{1'b0, index}], history_src[{1'b0, index}], where);
-    end
-  endfunction
-
-  // Only an operation that addresses a location can change the tag there, so
-  // only its writes leave a way or a stash slot stale. A lookup writes back
-  // the QPN it matched, and a later operation of that QPN hits it in the
-  // history anyway. This keeps the selected location out of the kill compares.
-  wire [12:0] newest_edit_loc = newest_move ? mgmt_index2 : c_loc;
-
-  function newest_edits;
-    input [12:0] where;
-    begin
-      newest_edits = !c_lookup && writes(1'b1, newest_edit_loc, newest_move, c_loc, where);
-    end
-  endfunction
-
-  function candidate;
-    input [12:2] loc;
-    input [8:0]  bucket0;
-    input [8:0]  bucket1;
-    begin
-      candidate = loc[12] ? loc[11:4] == 8'd0 : loc[10:2] == (loc[11] ? bucket1 : bucket0);
-    end
-  endfunction
-
-  wire [7:0]  older_kill_way [0:1];
-  wire [15:0] older_kill_slot [0:1];
-  wire [1:0]  older_hit;
-  wire [1:0]  older_dest_kill;
-  wire [1:0]  older_dest_valid;
-  wire [1:0]  older_kill_loc;
-  wire [7:0]  newest_kill_way;
-  wire [15:0] newest_kill_slot;
-  wire        newest_kill_loc = newest_edits(b_loc);
-
-  // Where a newest lookup sits is compared source by source, so that the
-  // compare runs beside its select rather than after it.
-  reg lookup_at_loc;
-  reg lookup_at_dest;
-  always @* begin : lookup_place
-    integer i;
-    lookup_at_loc  = pick_source[11] && b_loc == {9'b100000000, pick_stash_slot};
-    lookup_at_dest = pick_source[11] && mgmt_index2 == {9'b100000000, pick_stash_slot};
-    for (i = 0; i < 3; i = i + 1) begin
-      lookup_at_loc  = lookup_at_loc  || pick_source[i] && history_loc[i] == b_loc;
-      lookup_at_dest = lookup_at_dest || pick_source[i] && history_loc[i] == mgmt_index2;
-    end
-    for (i = 0; i < 8; i = i + 1) begin
-      lookup_at_loc  = lookup_at_loc  || pick_source[3+i] && way_loc[i] == b_loc;
-      lookup_at_dest = lookup_at_dest || pick_source[3+i] && way_loc[i] == mgmt_index2;
-    end
-  end
-
-  wire newest_at_loc  = c_lookup ? lookup_at_loc  : newest_edit_loc == b_loc;
-  wire newest_at_dest = c_lookup ? lookup_at_dest : newest_edit_loc == mgmt_index2;
-  wire newest_hit     = b_lookup ? (c_lookup ? c_qpn == b_qpn :
-                                    newest_tag == {b_qpn, 1'b1} &&
-                                    candidate(newest_edit_loc[12:2], b_bucket0, b_bucket1)) :
-                                   newest_at_loc;
-
-  generate
-    for (g = 0; g < 2; g = g + 1) begin : older_compare
-      assign older_hit[g] = history_exists[g] &&
-          (b_lookup ? history_entry[g][24:0] == {b_qpn, 1'b1} && candidate(history_loc[g][12:2], b_bucket0, b_bucket1) :
-                      history_loc[g] == b_loc);
-      assign older_dest_kill[g]  = older_writes(g == 1, mgmt_index2);
-      assign older_dest_valid[g] = history_loc[g] == mgmt_index2 && history_entry[g][0];
-      assign older_kill_loc[g]   = older_writes(g == 1, b_loc);
-    end
-    for (g = 0; g < 8; g = g + 1) begin : way_kill
-      localparam [2:0] INDEX = g;
-      wire [12:0] where = b_lookup ? {1'b0, INDEX[2], INDEX[2] ? b_bucket1 : b_bucket0, INDEX[1:0]} : b_loc;
-      assign older_kill_way[0][g] = older_writes(0, where);
-      assign older_kill_way[1][g] = older_writes(1, where);
-      assign newest_kill_way[g]   = newest_edits(where);
-    end
-    for (g = 0; g < 16; g = g + 1) begin : slot_kill
-      localparam [3:0] SLOT = g;
-      wire [12:0] where = {9'b100000000, SLOT};
-      assign older_kill_slot[0][g] = older_writes(0, where);
-      assign older_kill_slot[1][g] = older_writes(1, where);
-      assign newest_kill_slot[g]   = newest_edits(where);
-    end
-  endgenerate
-
-  // A slot that a result in flight wrote or cleared is left out of the
-  // search, because its flops are stale. Management places every entry, so
-  // a QPN stored twice is its mistake, and the lowest live slot wins then.
-  wire [15:0] slot_hits;
-  generate
-    for (g = 0; g < 16; g = g + 1) begin : stash_compare
-      assign slot_hits[g] = stash_valid[g] && stash_tag[g] == b_qpn &&
-                            !older_kill_slot[0][g] && !older_kill_slot[1][g];
-    end
-  endgenerate
-
-  function [4:0] first_slot;
-    input [15:0] bits;
-    integer i;
-    begin
-      first_slot = 5'd0;
-      for (i = 15; i >= 0; i = i - 1)
-        if (bits[i])
-          first_slot = {1'b1, i[3:0]};
-    end
-  endfunction
-
-  wire [4:0] slot_all  = first_slot(slot_hits);
-  wire [4:0] slot_past = first_slot(slot_hits & ~newest_kill_slot);
-  wire       loc_live  = b_loc[12] && b_loc[11:4] == 8'd0 && !(|older_kill_loc);
-
-  always @(posedge clk)
-    if (!odd) begin
-      match_hit         <= {older_hit, newest_hit};
-      match_over01      <= newest_edits(history_loc[0]);
-      match_over02      <= newest_edits(history_loc[1]);
-      match_over12      <= older_writes(0, history_loc[1]);
-      match_kill_older  <= older_kill_way[0] | older_kill_way[1];
-      match_kill_newest <= newest_kill_way;
-      match_dest_kill   <= {older_dest_kill, newest_at_dest || newest_edits(mgmt_index2)};
-      match_dest_valid  <= {older_dest_valid, newest_at_dest && newest_tag[0]};
-      if (b_lookup) begin
-        stash_match      <= slot_all[4];
-        stash_slot       <= slot_all[3:0];
-        stash_match_past <= slot_past[4];
-        stash_slot_past  <= slot_past[3:0];
-      end else begin
-        stash_match      <= loc_live;
-        stash_slot       <= b_loc[3:0];
-        stash_match_past <= loc_live && !newest_kill_loc;
-        stash_slot_past  <= b_loc[3:0];
-      end
-    end
-
-  // ECC flag: the selected entry, or a candidate whose tag could not be read
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      ecc_flag_valid <= 1'b0;
-    else
-      ecc_flag_valid <= !odd && c_valid && ((c_lookup || c_edit || c_ackread) && selected_bad ||
-                                            c_lookup && |pick_low_bad);
-
-  always @(posedge clk)
-    if (!odd && c_valid)
-      ecc_flag_location <= selected_bad ? op_loc : bad_way_loc;
-
-  // ------------------------------------------------------------------
-  // Cycle 5: admission, verdict and update
-  // ------------------------------------------------------------------
-
-  reg [8:0] room;
-  always @* begin : room_select
-    integer i;
-    room = 9'd0;
-    for (i = 0; i < 64; i = i + 1)
-      room = room | ({9{d_queue_select[i]}} & queue_room[9*i +: 9]);
-  end
+  // The room of the capsule's group of eight queues was taken at the end of
+  // cycle 6. The pool shows the previous verdict's room two cycles after it,
+  // which cycle 6 is, and a unit freed in this cycle is only seen by the next
+  // decision, so the early sample loses nothing.
+  wire [8:0] room = d_room_group[9*d_entry[111:109] +: 9];
 
   wire       room_fits  = !d_no_unit && {4'd0, d_unit_count} <= room;
-  wire       pkey_ok    = d_pkey_match[d_entry[`E_PKIDX]];
+  wire       pkey_ok    = d_pkey_ok;
   wire [7:0] host       = d_entry[`E_HOST];
   wire       host_right = d_row_part[host[3:0]];
   wire       ns_pass    = d_ns_zero || d_ns_every && d_broadcast_part[host[3:0]] ||
-                          d_ns_in_range && ns_out[0] && ns_out[1] == d_entry[114] && host_right;
+                          d_ns_in_range && d_ns_out[0] && d_ns_out[1] == d_entry[114] && host_right;
   wire       nak_sent   = d_entry[`E_NAKSENT];
 
   wire is_request   = d_kind == KIND_REQUEST;
@@ -1225,14 +1177,14 @@ module ctx_engine (
       history_exists[0] <= 1'b0;
       history_exists[1] <= 1'b0;
       history_exists[2] <= 1'b0;
-    end else if (odd) begin
+    end else if (phase[1]) begin
       history_exists[0] <= d_valid && pending_exists;
       history_exists[1] <= history_exists[0];
       history_exists[2] <= history_exists[1];
     end
 
   always @(posedge clk)
-    if (odd) begin
+    if (phase[1]) begin
       history_loc[0]     <= pending_loc;
       history_has_src[0] <= pending_has_src;
       history_src[0]     <= pending_src;
@@ -1250,17 +1202,16 @@ module ctx_engine (
     end
 
   // The verdict leaves in the decision cycle itself. The pool's room lags its
-  // counts by a cycle, so the next decision two cycles later only sees this
-  // one if the pool takes it now. Everything but the room compare is settled
-  // in flops, and vd_refused is left ungated because it only counts with
-  // vd_link.
+  // counts by a cycle, which the next decision three cycles later covers.
+  // Everything but the room compare is settled in flops, and vd_refused is
+  // left ungated because it only counts with vd_link.
   reg verdict_slot;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       verdict_slot <= 1'b0;
     else
-      verdict_slot <= !odd && c_valid && c_kind == KIND_REQUEST;
+      verdict_slot <= phase[0] && s_valid && s_kind == KIND_REQUEST;
 
   assign vd_valid      = verdict_slot;
   assign vd_link       = d_admit && pkey_ok && {4'd0, d_unit_count} <= room;
@@ -1292,7 +1243,8 @@ module ctx_engine (
   reg         e_owed_clear;
   reg         e_owed_move;
   reg         e_duplicate;
-  reg [12:0]  e_read_loc;
+  reg         e_read_stash;
+  reg [3:0]   e_read_slot;
   reg [12:0]  e_write_loc;
   reg [12:0]  e_clear_loc;
   reg         e_ack_gone;
@@ -1314,17 +1266,18 @@ module ctx_engine (
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       e_valid <= 1'b0;
-    else if (odd)
+    else if (phase[1])
       e_valid <= d_valid;
 
   always @(posedge clk)
-    if (odd) begin
+    if (phase[1]) begin
       e_kind           <= d_kind;
       e_port           <= d_port;
       e_port_select    <= 8'd1 << d_port;
       e_request        <= is_request;
       e_fits           <= room_fits;
       e_new_ok         <= rejected_new;
+      newest_accept    <= is_request && rejected_new && room_fits;
       e_nak_sent       <= nak_sent;
       e_ahead          <= v_ahead;
       e_invalid        <= v_invalid;
@@ -1341,7 +1294,8 @@ module ctx_engine (
       e_owed_clear     <= m_ctx_write || m_ctx_inval;
       e_owed_move      <= is_mgmt && m_ctx_move;
       e_duplicate      <= v_behind;
-      e_read_loc       <= owed_read_loc;
+      e_read_stash     <= owed_read_loc[12];
+      e_read_slot      <= owed_read_loc[3:0];
       e_write_loc      <= (is_mgmt && m_ctx_move) ? mgmt_index2 : d_loc;
       e_clear_loc      <= mgmt_index;
       e_ack_gone       <= !d_found || d_bad || !d_entry[`E_VALID];
@@ -1353,8 +1307,7 @@ module ctx_engine (
       e_ack_qpn        <= d_entry[`E_TAG];
       e_ack_pkey       <= pkey_read;
       e_room           <= room;
-      e_mgmt_data      <= (table_ns || table_access) ? (table_ns ? {126'd0, ns_out} :
-                                                        mgmt_index[0] ? row_out[255:128] : row_out[127:0]) :
+      e_mgmt_data      <= (table_ns || table_access) ? d_table_data :
                           table_pkey ? {112'd0, d_mgmt_pkey} : d_entry;
       e_mgmt_status    <= m_bad ? 2'd3 :
                           !table_context ? 2'd0 :
@@ -1364,9 +1317,8 @@ module ctx_engine (
                           d_fix ? 2'd1 : 2'd0;
     end
 
-  wire        owed_read_enable = d_valid && odd && !owed_read_loc[12];
+  wire        owed_read_enable = d_valid && phase[1] && !owed_read_loc[12];
   wire [15:0] owed_read_word;
-  reg  [15:0] owed_out;
   reg         owed_ram_write;
   reg  [11:0] owed_ram_addr;
   reg  [15:0] owed_ram_data;
@@ -1376,47 +1328,31 @@ module ctx_engine (
     .wr_en (owed_ram_write), .wr_addr (owed_ram_addr), .wr_data (owed_ram_data)
   );
 
-  always @(posedge clk)
-    if (!odd)
-      owed_out <= owed_read_word;
-
-  // host table {broadcast, ip, mac}, read at the end of cycle 5
-  wire        host_write = d_valid && odd && is_mgmt && m_table_write && table_host;
+  // host table {broadcast, ip, mac}, read at the end of cycle 7
+  wire        host_write = d_valid && phase[1] && is_mgmt && m_table_write && table_host;
   wire [80:0] host_word;
   reg  [80:0] host_out;
 
   ctx_ram #(.WIDTH(81), .DEPTH_LOG2(8)) host_table (
-    .clk (clk), .rd_en (d_valid && odd), .rd_addr (is_mgmt ? mgmt_index[7:0] : host),
+    .clk (clk), .rd_en (d_valid && phase[1]), .rd_addr (is_mgmt ? mgmt_index[7:0] : host),
     .rd_data (host_word),
     .wr_en (host_write), .wr_addr (mgmt_index[7:0]), .wr_data (mgmt_data[80:0])
   );
 
   always @(posedge clk)
-    if (!odd)
+    if (phase[2])
       host_out <= host_word;
 
   always @(posedge clk)
     if (host_write)
       host_broadcast[mgmt_index[7:0]] <= mgmt_data[80];
 
-  // The host of a capsule is known only in cycle 4, and a select of one host
-  // out of 256 does not fit behind the entry select, so cycle 4 takes the
-  // group of 16 hosts and cycle 5 the host.
-  reg [15:0] d_row_part;
-  reg [15:0] d_broadcast_part;
-
   always @(posedge clk)
-    if (!odd) begin
-      d_row_part       <= row_out[16*entry[108:105] +: 16];
-      d_broadcast_part <= host_broadcast[16*entry[108:105] +: 16];
-    end
-
-  always @(posedge clk)
-    if (d_valid && odd && is_mgmt && m_table_write && table_pkey)
+    if (d_valid && phase[1] && is_mgmt && m_table_write && table_pkey)
       pkey_table[mgmt_index[3:0]] <= mgmt_data[15:0];
 
   // ------------------------------------------------------------------
-  // Cycle 6: ECC encode and transport to the RAM columns
+  // Cycle 8: ECC encode and transport to the RAM columns
   // ------------------------------------------------------------------
 
   // both outcomes are encoded, so the admission choice comes after the encoder
@@ -1434,25 +1370,15 @@ module ctx_engine (
   wire        new_src     = history_exists[0] && history_has_src[0];
   wire [12:0] new_src_loc = history_src[0];
 
-  reg         stash_write;
-  reg [3:0]   stash_write_slot;
-  reg [127:0] stash_write_entry;
-  reg         stash_clear;
-  reg [3:0]   stash_clear_slot;
-
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_enable[0] <= 1'b0;
       write_enable[1] <= 1'b0;
-      stash_write     <= 1'b0;
-      stash_clear     <= 1'b0;
-    end else if (!odd) begin
+    end else if (phase[2]) begin
       write_enable[0] <= (new_write && !new_loc[12] && !new_loc[11]) ||
                          (new_src && !new_src_loc[12] && !new_src_loc[11]);
       write_enable[1] <= (new_write && !new_loc[12] && new_loc[11]) ||
                          (new_src && !new_src_loc[12] && new_src_loc[11]);
-      stash_write     <= new_write && new_loc[12];
-      stash_clear     <= new_src && new_src_loc[12];
     end
 
   generate
@@ -1460,7 +1386,7 @@ module ctx_engine (
       localparam HALF = g;
       wire primary = !new_loc[12] && new_loc[11] == HALF[0];
       always @(posedge clk)
-        if (!odd) begin
+        if (phase[2]) begin
           write_bucket[g] <= primary ? new_loc[10:2] : new_src_loc[10:2];
           write_way[g]    <= primary ? new_loc[1:0] : new_src_loc[1:0];
           write_word[g]   <= primary ? {check_high, newest_entry[127:64], check_low, newest_entry[63:0]} :
@@ -1469,78 +1395,63 @@ module ctx_engine (
     end
   endgenerate
 
-  always @(posedge clk)
-    if (!odd) begin
-      stash_write_slot  <= new_loc[3:0];
-      stash_write_entry <= newest_entry;
-      stash_clear_slot  <= new_src_loc[3:0];
-    end
-
-  // ------------------------------------------------------------------
-  // Cycle 7: writes, owed state, results
-  // ------------------------------------------------------------------
+  // The stash needs no encode, so it is written at the end of cycle 8, a
+  // cycle ahead of the RAM. Only the newest result is then stale in its
+  // flops when the next operation searches them.
+  wire stash_write = new_write && new_loc[12];
+  wire stash_clear = new_src && new_src_loc[12];
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       stash_valid <= 16'd0;
-    else if (odd) begin
+    else if (phase[2]) begin
       if (stash_clear)
-        stash_valid[stash_clear_slot] <= 1'b0;
+        stash_valid[new_src_loc[3:0]] <= 1'b0;
       if (stash_write)
-        stash_valid[stash_write_slot] <= stash_write_entry[0];
+        stash_valid[new_loc[3:0]] <= newest_entry[0];
     end
 
   always @(posedge clk)
-    if (odd && stash_write)
-      stash_tag[stash_write_slot] <= stash_write_entry[24:1];
+    if (phase[2] && stash_write)
+      stash_tag[new_loc[3:0]] <= newest_entry[24:1];
 
   always @(posedge clk)
     if (init_busy)
       stash_body[init_count[3:0]] <= 127'd0;
-    else if (odd && stash_write)
-      stash_body[stash_write_slot] <= stash_write_entry[127:1];
+    else if (phase[2] && stash_write)
+      stash_body[new_loc[3:0]] <= newest_entry[127:1];
+
+  // ------------------------------------------------------------------
+  // Cycle 9: writes, owed state, results
+  // ------------------------------------------------------------------
 
   // owed state of the stash, in LUT RAM with one write port
   reg [15:0] stash_owed [0:15];
 
-  // The previous operation's owed writes land on or after this one's RAM
-  // read, so its values are taken over the RAM data.
-  reg        last_owed_write;
-  reg [12:0] last_owed_loc;
-  reg [15:0] last_owed_value;
-  reg        last_owed_clear;
-  reg [12:0] last_owed_clear_loc;
-
-  // bypass compares and the stash read are made in cycle 6 and held
-  reg        bypass_clear;
-  reg        bypass_write;
-  reg [15:0] bypass_value;
-  reg [15:0] stash_owed_out;
+  // The owed state is read at the end of cycle 7 and written at the end of
+  // cycle 9, which is before the next operation reads it, so it needs no
+  // bypass. A move clears its source at the end of cycle 8, after its own
+  // read. Cycle 8 registers the row and the operation's own port of the RAM
+  // and of the stash apart, because the RAM output has no register of its own.
+  reg  [15:0] owed_row_ram;
+  reg  [15:0] owed_row_stash;
+  reg  [1:0]  owed_port_ram;
+  reg  [1:0]  owed_port_stash;
 
   always @(posedge clk)
-    if (!odd) begin
-      bypass_clear   <= last_owed_clear && last_owed_clear_loc == e_read_loc;
-      bypass_write   <= last_owed_write && last_owed_loc == e_read_loc;
-      bypass_value   <= last_owed_value;
-      stash_owed_out <= stash_owed[e_read_loc[3:0]];
+    if (phase[2]) begin
+      owed_row_ram    <= owed_read_word;
+      owed_row_stash  <= stash_owed[e_read_slot];
+      owed_port_ram   <= owed_read_word[2*e_port +: 2];
+      owed_port_stash <= stash_owed[e_read_slot][2*e_port +: 2];
     end
 
-  wire [15:0] owed_old = bypass_clear    ? 16'd0 :
-                         bypass_write    ? bypass_value :
-                         e_read_loc[12]  ? stash_owed_out : owed_out;
-
-  reg [1:0] owed_port_old;
-  always @* begin : port_slice
-    integer i;
-    owed_port_old = 2'd0;
-    for (i = 0; i < 8; i = i + 1)
-      owed_port_old = owed_port_old | ({2{e_port_select[i]}} & owed_old[2*i +: 2]);
-  end
+  wire [15:0] owed_old      = e_read_stash ? owed_row_stash : owed_row_ram;
+  wire [1:0]  owed_port_old = e_read_stash ? owed_port_stash : owed_port_ram;
 
   // The admission result is used from flops from here on, so the room
-  // compare in cycle 5 drives only the verdict outputs and a few flops.
+  // compare in cycle 7 drives only the verdict outputs and a few flops.
   wire       e_accept     = e_new_ok && e_fits;
-  assign     newest_accept = e_request && e_accept;
   wire       e_no_room    = e_new_ok && !e_fits;
   wire       e_first_nak  = (e_ahead || e_invalid) && !e_nak_sent;
   wire [1:0] e_owe        = (e_accept || e_duplicate) ? OWE_ACK :
@@ -1563,35 +1474,19 @@ module ctx_engine (
   wire owed_write_now = e_valid && e_owed_write;
   wire owed_clear_now = e_valid && e_owed_move && e_owed_write;
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      last_owed_write <= 1'b0;
-      last_owed_clear <= 1'b0;
-    end else if (odd) begin
-      last_owed_write <= owed_write_now;
-      last_owed_clear <= owed_clear_now;
-    end
-
-  always @(posedge clk)
-    if (odd) begin
-      last_owed_loc       <= e_write_loc;
-      last_owed_value     <= owed_new;
-      last_owed_clear_loc <= e_clear_loc;
-    end
-
-  // owed RAM port: sweep, primary write at the end of cycle 7, move source at the end of cycle 8
+  // owed RAM port: sweep, move source at the end of cycle 8, primary write at the end of cycle 9
   always @* begin
     if (init_busy) begin
       owed_ram_write = 1'b1;
       owed_ram_addr  = init_count;
       owed_ram_data  = 16'd0;
-    end else if (odd) begin
+    end else if (phase[0]) begin
       owed_ram_write = owed_write_now && !e_write_loc[12];
       owed_ram_addr  = e_write_loc[11:0];
       owed_ram_data  = owed_new;
     end else begin
-      owed_ram_write = last_owed_clear && !last_owed_clear_loc[12];
-      owed_ram_addr  = last_owed_clear_loc[11:0];
+      owed_ram_write = phase[2] && owed_clear_now && !e_clear_loc[12];
+      owed_ram_addr  = e_clear_loc[11:0];
       owed_ram_data  = 16'd0;
     end
   end
@@ -1599,11 +1494,11 @@ module ctx_engine (
   always @(posedge clk)
     if (init_busy)
       stash_owed[init_count[3:0]] <= 16'd0;
-    else if (odd) begin
+    else if (phase[0]) begin
       if (owed_write_now && e_write_loc[12])
         stash_owed[e_write_loc[3:0]] <= owed_new;
-    end else if (last_owed_clear && last_owed_clear_loc[12])
-      stash_owed[last_owed_clear_loc[3:0]] <= 16'd0;
+    end else if (phase[2] && owed_clear_now && e_clear_loc[12])
+      stash_owed[e_clear_loc[3:0]] <= 16'd0;
 
   // statistics
   always @(posedge clk or negedge rst_n) begin : statistics
@@ -1612,7 +1507,7 @@ module ctx_engine (
       stat_event <= 128'd0;
     else begin
       stat_event <= 128'd0;
-      if (odd && e_valid) begin
+      if (phase[0] && e_valid) begin
         if (e_request) begin
           stat_event[96]  <= e_unknown;
           stat_event[97]  <= e_pkey_drop;
@@ -1623,7 +1518,7 @@ module ctx_engine (
         stat_event[99] <= e_ecc_event;
       end
       for (p = 0; p < 8; p = p + 1)
-        if (odd && e_valid && e_request && e_port == p[2:0]) begin
+        if (phase[0] && e_valid && e_request && e_port == p[2:0]) begin
           stat_event[12*p + 6]  <= e_accept;
           stat_event[12*p + 7]  <= e_duplicate;
           stat_event[12*p + 8]  <= e_ahead;
@@ -1645,15 +1540,15 @@ module ctx_engine (
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       resp_push <= 8'd0;
-    else if (odd && owed_write_now && e_kind == KIND_REQUEST)
+    else if (phase[0] && owed_write_now && e_kind == KIND_REQUEST)
       resp_push <= e_port_select;
-    else if (odd && owed_write_now && e_owed_move)
+    else if (phase[0] && owed_write_now && e_owed_move)
       resp_push <= owed_carried;
     else
       resp_push <= 8'd0;
 
   always @(posedge clk)
-    if (odd)
+    if (phase[0])
       resp_loc <= e_write_loc;
 
   // ACK read result
@@ -1693,10 +1588,10 @@ module ctx_engine (
     if (!rst_n)
       ackres_valid <= 1'b0;
     else
-      ackres_valid <= odd && e_valid && e_kind == KIND_ACKREAD;
+      ackres_valid <= phase[0] && e_valid && e_kind == KIND_ACKREAD;
 
   always @(posedge clk)
-    if (odd) begin
+    if (phase[0]) begin
       ackres_port    <= e_port;
       ackres_kind    <= ack_kind;
       ackres_psn     <= owed_port_old == OWE_ACK ? e_ack_psn_before : e_ack_psn;
@@ -1715,15 +1610,15 @@ module ctx_engine (
       mop_done <= 1'b0;
       mop_busy <= 1'b0;
     end else begin
-      mop_done <= odd && e_valid && e_kind == KIND_MGMT;
-      if (!odd && |grant && grant[16])
+      mop_done <= phase[0] && e_valid && e_kind == KIND_MGMT;
+      if (phase[1] && |grant && grant[16])
         mop_busy <= 1'b1;
       else if (mop_done)
         mop_busy <= 1'b0;
     end
 
   always @(posedge clk)
-    if (odd) begin
+    if (phase[0]) begin
       mop_rdata  <= table_host ? {47'd0, host_out} : e_mgmt_data;
       mop_status <= e_mgmt_status;
     end

@@ -483,7 +483,7 @@ void Bench::add_issue(Op &op) {
         fail(check_issue, "two operations issued in cycle " + std::to_string(op.issue));
         key++;
     }
-    if (calibrated_ && op.issue > last_issue_ && op.issue - last_issue_ < 2)
+    if (calibrated_ && op.issue > last_issue_ && op.issue - last_issue_ < slot_cycles)
         fail(check_issue, "issues " + std::to_string(op.issue - last_issue_) + " cycle apart");
     last_issue_ = std::max(last_issue_, op.issue);
     issues_total++;
@@ -568,24 +568,29 @@ void Bench::calibrate() {
     }
     run(30);
 
-    // Idle grant on both phases
-    int64_t handshake[2] = {0, 0}, presented[2] = {0, 0};
-    for (int phase = 0; phase < 2; phase++) {
+    // Idle grant in every phase of the slot
+    int64_t handshake[slot_cycles] = {}, presented[slot_cycles] = {};
+    int64_t phase_base = cycle_;
+    for (int phase = 0; phase < slot_cycles; phase++) {
+        while ((cycle_ - phase_base) % slot_cycles != phase) step();
         request(0, probe);
         presented[phase] = cycle_;
         while (port_busy(0)) step();
         handshake[phase] = issued_.rbegin()->first / 2;
         run(31);
     }
+    const int last = slot_cycles - 1;
     int64_t verdict_cycle = 0;
     for (auto &item : issued_)
-        if (item.second.issue == handshake[1]) verdict_cycle = item.second.verdict_cycle;
-    latency_verdict = int(verdict_cycle - handshake[1]);
-    idle_grant = int(std::max(handshake[0] - presented[0], handshake[1] - presented[1]));
+        if (item.second.issue == handshake[last]) verdict_cycle = item.second.verdict_cycle;
+    latency_verdict = int(verdict_cycle - handshake[last]);
+    idle_grant = 0;
+    for (int phase = 0; phase < slot_cycles; phase++)
+        idle_grant = std::max(idle_grant, int(handshake[phase] - presented[phase]));
     latency_event = 0;
     for (auto &item : events_at_)
-        if (item.first > handshake[1]) {
-            latency_event = int(item.first - handshake[1]);
+        if (item.first > handshake[last]) {
+            latency_event = int(item.first - handshake[last]);
             break;
         }
 
@@ -595,8 +600,8 @@ void Bench::calibrate() {
     run(30);
     latency_ack = int(issued_.rbegin()->second.ack_cycle - ack_issue);
 
-    // Present the management read in the same phase as the second probe
-    if ((cycle_ - presented[1]) % 2) step();
+    // Present the management read in the same phase as the last probe
+    while ((cycle_ - presented[last]) % slot_cycles) step();
     MgmtOp read;
     read.table = table_context;
     read.code = code_read;
@@ -604,7 +609,7 @@ void Bench::calibrate() {
     int64_t mop_presented = cycle_;
     management(read);
     while (mop_active_ || !mop_queue_.empty()) step();
-    int64_t mop_issue = mop_presented + (handshake[1] - presented[1]);
+    int64_t mop_issue = mop_presented + (handshake[last] - presented[last]);
     latency_mgmt = int(mop_current_.done_cycle - mop_issue);
     mop_current_.issue = mop_issue;
 

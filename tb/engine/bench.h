@@ -26,8 +26,10 @@ using refmodel::Word128;
 
 const double core_mhz = 93.75;
 const double needed_ops_per_second = 23.81e6;
+// One issue slot every third cycle, from the context pipeline section of the specification
+const int slot_cycles = 3;
 // Round robin over 17 requesters, from the arbiter section of the specification
-const int mgmt_wait_bound_cycles = 32;
+const int mgmt_wait_bound_cycles = 16 * slot_cycles;
 
 // Checks that a planted fault must trip
 enum Check {

@@ -177,7 +177,7 @@ void two_ports_one_qp(Bench &b, const CaseArgs &) {
         release_units(b);
     }
     b.note("issue spacings reached (cycles):" + list(spacings));
-    for (int64_t s = 2; s <= 16; s += 2)
+    for (int64_t s = slot_cycles; s <= 5 * slot_cycles; s += slot_cycles)
         if (!spacings.count(s))
             b.fail(check_coverage, "issue spacing " + std::to_string(s) + " never reached");
     require_verdicts(b, journal, {verdict_accept, verdict_duplicate, verdict_out_of_sequence});
@@ -683,7 +683,7 @@ void edit_offsets(Bench &b, const CaseArgs &) {
     std::set<int64_t> reached[3];
 
     for (int type = 0; type < 3; type++) {
-        for (int offset = -8; offset <= 8; offset++) {
+        for (int offset = -9; offset <= 9; offset++) {
             uint32_t e = expected_psn(b, qp_a);
             unsigned port = unsigned(offset + 8) % 8;
             int64_t start = b.now() + 12;
@@ -747,7 +747,7 @@ void edit_offsets(Bench &b, const CaseArgs &) {
         b.note(std::string(names[type]) + ": request issue offsets reached (cycles):" +
                list(reached[type]));
         // Two operations never share a slot, so offset zero cannot occur
-        for (int64_t offset = -8; offset <= 8; offset += 2) {
+        for (int64_t offset = -3 * slot_cycles; offset <= 3 * slot_cycles; offset += slot_cycles) {
             if (offset == 0) continue;
             bool seen = reached[type].count(offset) > 0;
             if (b.planted(check_coverage)) seen = false;
@@ -1186,7 +1186,7 @@ void throughput(Bench &b, const CaseArgs &args) {
                   static_cast<long long>(b.mgmt_wait_worst), b.mgmt_wait_worst * 1000.0 / core_mhz,
                   static_cast<long long>(b.mgmt_count), mgmt_wait_bound_cycles, b.idle_grant);
     b.note(text);
-    double minimum = 0.5 - 1.0 / double(window_stop - window_start);
+    double minimum = 1.0 / slot_cycles - 1.0 / double(window_stop - window_start);
     if (b.planted(check_throughput)) minimum = 1.0;
     if (per_cycle < minimum) b.fail(check_throughput, rate);
     if (per_cycle * core_mhz * 1e6 < needed_ops_per_second)
@@ -1352,7 +1352,7 @@ void random_mix(Bench &b, const CaseArgs &args) {
 // Traces from the context pipeline model, replayed with their slot spacing
 
 void pipeline_traces(Bench &b, const CaseArgs &args) {
-    const char *files[] = {"context_retry_six_cycles.txt", "context_move_then_request.txt",
+    const char *files[] = {"context_retry_nine_cycles.txt", "context_move_then_request.txt",
                            "context_invalidate_then_request.txt", "context_edit_after_accept.txt"};
     load_tables(b);
     Journal journal(b);
@@ -1400,15 +1400,15 @@ void pipeline_traces(Bench &b, const CaseArgs &args) {
             release_units(b);
             b.settle();
             int64_t base = b.now() + 4;
-            // The engine registers its request bits, so one input is never
-            // granted in two slots running. The model has no ports, and a
-            // step that would need that is driven from the next free port.
+            // One input is never granted in two slots running. The model has
+            // no ports, and a step that would need that is driven from the
+            // next free port.
             std::map<unsigned, int64_t> port_last;
             for (auto &w : trace) {
                 int64_t at = base + std::stoll(w[1]);
                 if (w[2] == "request") {
                     unsigned port = unsigned(std::stoul(w[4]));
-                    while (port_last.count(port) && at - port_last[port] < 4) port = (port + 1) % 8;
+                    while (port_last.count(port) && at - port_last[port] < 2 * slot_cycles) port = (port + 1) % 8;
                     port_last[port] = at;
                     uint32_t qpn = names[w[6]];
                     uint32_t psn = uint32_t(std::stoul(w[8], nullptr, 0));

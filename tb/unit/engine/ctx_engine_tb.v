@@ -1028,7 +1028,8 @@ module ctx_engine_tb;
       join
       drain;
     end
-    check(worst_wait <= 34, "management grant within 16 slots");
+    // 16 slots of three cycles, the input register and up to two cycles to the next pick
+    check(worst_wait <= 51, "management grant within 16 slots");
     $display("  worst management wait %0d cycles", worst_wait);
 
     // ECC: one flipped bit is corrected and written back
@@ -1204,7 +1205,7 @@ module ctx_engine_tb;
       mgmt(0, 0, find(24'h000123), 0, 0, 0);
       check(mop_rdata[108:101] != word[108:101], "host edit kept beside a request");
     end
-    check((offsets & 64'h0000_0154_5500_0000) == 64'h0000_0154_5500_0000, "host edit at offsets -8 to 8");
+    check((offsets & 64'h0000_0248_2480_0000) == 64'h0000_0248_2480_0000, "host edit at offsets -9 to 9");
     $display("  host edit offsets %b", offsets[44:20]);
     mgmt(0, 2, find(24'h000123), 0, {19'd0, 8'd7, 101'd0}, {19'd0, 8'hFF, 101'd0});
     drain;

@@ -91,3 +91,77 @@ Only setup is reported (nextpnr 0.11.1 gives no hold figure). The whole
 image was not placed and routed with these changes. The boundary paths are
 timed against ring flip-flops placed beside the engine, not against the far
 blocks.
+
+# Issue slot every third cycle
+
+## What ran
+
+The same script and ring as above, on seeds 1, 2 and 3 side by side, with
+the engine issuing one operation every third core_clk cycle. Each run took
+about ten minutes. The tree of each row is the working tree at the time, so
+only the last row is a commit.
+
+## Cause and fix
+
+With three cycles between operations, a result in flight has two more
+cycles before the next operation needs it, so every compare against the
+results in flight is registered in cycle 3 and the source is chosen in
+cycle 4 from flops alone. The tag of each way is corrected and compared in
+cycle 3 from the registered syndromes.
+
+The first three-cycle tree (one stage per old pair, a two-deep history)
+reached 99.98 to 103.55 MHz. Its paths were the 128-bit select of the
+entry from the eight way columns followed by the queue decode in the same
+cycle, and the stash priority written as a chain of 16 into the stash read:
+
+    Info:   clk-to-q  0.40  0.40 Source engine.pick_source_TRELLIS_FF_Q_3.Q
+    Info:    routing  1.93  2.33 Net engine.entry_LUT4_Z_106_D_LUT4_Z_D_LUT4_Z_D[1] (77,53) -> (77,20)
+    ...
+    Info:    routing  2.23  6.31 Net engine.entry_LUT4_Z_124_D[3] (74,21) -> (53,39)
+    ...
+    Info:      setup  0.00  9.86 Source engine.d_queue_select_TRELLIS_FF_Q_8.DI
+
+The select gathers from all over the die, so we register it with nothing
+behind it and start the decision from that register in cycle 6. That moves
+the write to cycle 9, and a read at the edge of the write gets old data, so
+the history is three deep again (the pipeline model fails at two). The
+location and tag that the next operation compares come from flops (the
+history, the addressed way's tag, the stash slot), not from the select.
+The stash slot is found with a prefix OR, and the stash, which needs no
+encode, is written in cycle 8, so only the newest result kills a slot.
+This reached 122.87, 125.99 and 124.50 MHz, with the owed update of cycle
+9 (8 LUTs from the stash copy) and the room select and compare of cycle 7
+left. The room of the capsule's group of eight queues is now registered in
+cycle 6, a cycle before the verdict. The pool shows the previous verdict's
+room by then, so no decision misses the one before it. The owed row and the
+operation's own port are registered in cycle 8, apart for the RAM and the
+stash, because the owed RAM output has no register and costs 4.26 ns from
+the clock, and the admission of the newest result is its own flop.
+
+## Results
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Critical path |
+|---|---|---|---|---|
+| two-cycle issue, f1fe2d6 (above) | 97.68 | 93.37 | 93.80 | cycle 2 and cycle 4 paths, 8 to 11 LUTs |
+| three-cycle issue, select and decision in one cycle | 99.98 | 103.55 | 101.39 | stash priority chain into the stash read (seeds 1, 2), select into the queue decode (seed 3) |
+| select registered, three-entry history | 122.87 | 125.99 | 124.50 | owed update from the stash copy (seed 1), room select and compare (seeds 2, 3) |
+| room taken in cycle 6, owed port registered in cycle 8 | 120.86 | 125.03 | 122.73 | owed RAM output (4.26 ns) through the port select, all seeds |
+
+The last row is the tree of the commit that brings in the three-cycle issue.
+
+    Info:   clk-to-q  4.26  4.26 Source engine.owed_table.mem.0.2.DOB3
+    Info:    routing  0.81  5.07 Net engine.owed_table.mem.0.2_DOB3[1] (35,70) -> (35,71)
+    ...
+    Info:      setup  0.00  8.27 Source engine.owed_port_ram_TRELLIS_FF_Q_1.DI
+    Info: 5.16 ns logic, 3.11 ns routing
+
+The engine takes 12,612 LUT4, 11,743 flip-flops, 56 block RAMs and 36 LUT
+RAMs in that run (ring included), against 16,855 LUT4 and 11,770 flip-flops
+in the first three-cycle tree.
+
+## Not checked
+
+Only setup is reported. The whole image was not placed and routed. The
+boundary paths are timed against ring flip-flops beside the engine, and
+``queue_room`` in particular comes from the pool across the die in the
+image.

@@ -23,20 +23,20 @@ the engine itself counts as two cycles before its cycle 0. A management
 operation has no handshake, because `mop_valid` is held until `mop_done`, so
 we take its issue cycle as the `mop_done` cycle less a fixed latency. All
 latencies are measured once after reset, on an idle engine. A probe
-descriptor is presented in each phase of the slot, then a management read is
-presented in the same phase as the second probe, so it is granted exactly as
-the descriptor was.
+descriptor is presented in each of the three phases of the slot, then a
+management read is presented in the same phase as the last probe, so it is
+granted exactly as the descriptor was.
 
 | Output | Cycles after issue |
 |---|---|
-| `vd_valid` | 7 |
-| statistics pulse | 8 |
-| `ackres_valid` | 10 |
-| `mop_done` | 10 |
-| grant from `*_valid` to handshake on an idle engine | at most 4 |
+| `vd_valid` | 9 |
+| statistics pulse | 12 |
+| `ackres_valid` | 12 |
+| `mop_done` | 12 |
+| grant from `*_valid` to handshake on an idle engine | at most 5 |
 
 Every later output must come at exactly its latency. The bench also checks
-that at most one handshake happens in a cycle, that issues are at least two
+that at most one handshake happens in a cycle, that issues are at least three
 cycles apart, and that no derived management issue falls on a cycle already
 taken. The model is applied to an operation once all outputs of every older
 operation have arrived. Since `resp_push` carries no operation tag, a push is
@@ -139,9 +139,9 @@ Measured in `throughput` with all seventeen inputs valid for 19,700 cycles.
 
 | Figure | Measured | Needed or bound |
 |---|---|---|
-| operations per cycle | 0.5000 (9,850 operations, 580 of them management) | 0.5 |
-| operations per second at 93.75 MHz | 46.88 M | 23.81 M |
-| worst management wait, `mop_valid` to issue | 34 cycles (363 ns), bound 32 plus the idle grant of 4 | 32 cycles (341 ns) of arbiter wait |
+| operations per cycle | 0.3333 (6,566 operations, 387 of them management) | 0.3333 |
+| operations per second at 93.75 MHz | 31.25 M | 23.81 M |
+| worst management wait, `mop_valid` to issue | 51 cycles (544 ns), bound 48 plus the idle grant of 5 | 48 cycles (512 ns) of arbiter wait |
 
 ## Known failures
 

@@ -1,6 +1,7 @@
 // One backend link in core_clk. Units popped from the link's queues get the
 // next sequence number and a slot in the replay ring, are fetched from the
-// pool, framed at two words a cycle and written to the transmit FIFO. The
+// pool up to three ahead of the framer, framed at two words a cycle and
+// written to the transmit FIFO. The
 // controller's cumulative ACK and CREDIT words free the ring and open the
 // window, NAK and the replay timeout rewind the sender, and a lost inbound
 // clock drops the link to training until TRAIN_RESUME names where to resume.
@@ -30,6 +31,7 @@ module link_core #(
   input              fetch_ack,
   input              fetch_valid,
   input      [1:0]   fetch_word,
+  input              fetch_last,
   input      [127:0] fetch_data,
   input      [35:0]  fetch_meta,
 
@@ -164,15 +166,6 @@ module link_core #(
 
   assign fetch_unit = stage_unit;
 
-  // unit buffer filled by the fetch
-  reg          buffer_valid;
-  reg  [35:0]  buffer_meta;
-  reg  [11:0]  buffer_seq;
-  reg  [5:0]   buffer_queue;
-  reg          buffer_refused;
-  reg          fetch_pending;
-  reg          fetch_dropped;
-
   reg  [127:0] byte_mask;
   integer      k;
 
@@ -182,23 +175,41 @@ module link_core #(
   end
 
   // Payload words live in LUT RAM as pairs, even and odd pairs in their own
-  // banks so that a 16-byte fetch writes one pair into each. There are two
-  // unit slots: the fetch fills one while the framer reads the other.
-  reg          fill_slot;
-  reg          send_slot;
+  // banks so that a 16-byte fetch writes one pair into each. There are four
+  // unit slots, claimed in turn when a fetch is granted, filled in the same
+  // order and loaded by the framer. The slot of the frame on the wire is
+  // never claimed, so at most three fetches run ahead of it.
+  reg  [2:0]   claim_pointer;
+  reg  [2:0]   fill_pointer;
+  reg  [2:0]   load_pointer;
+  reg  [1:0]   send_slot;
+  reg          flushing;
   reg  [2:0]   payload_index;
-  reg  [63:0]  even_pairs [0:7];
-  reg  [63:0]  odd_pairs [0:7];
+  reg  [63:0]  even_pairs [0:15];
+  reg  [63:0]  odd_pairs [0:15];
+  reg  [18:0]  slot_tag [0:3];
+  reg  [35:0]  slot_meta [0:3];
   wire [127:0] fetch_masked = fetch_data & byte_mask;
+  wire [2:0]   slots_claimed = claim_pointer - load_pointer;
+  wire         slot_free = slots_claimed != 3'd3 && !flushing;
+  wire         unit_ready = fill_pointer != load_pointer && !flushing;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (fetch_valid) begin
-      even_pairs[{fill_slot, fetch_word}] <= fetch_masked[127:64];
-      odd_pairs[{fill_slot, fetch_word}]  <= fetch_masked[63:0];
+      even_pairs[{fill_pointer[1:0], fetch_word}] <= fetch_masked[127:64];
+      odd_pairs[{fill_pointer[1:0], fetch_word}]  <= fetch_masked[63:0];
+      slot_meta[fill_pointer[1:0]]                <= fetch_meta;
     end
+    if (fetch_ack)
+      slot_tag[claim_pointer[1:0]] <= {stage_seq, stage_queue, stage_refused};
+  end
 
   wire [63:0]  payload_pair = payload_index[0] ? odd_pairs[{send_slot, payload_index[2:1]}]
                                                : even_pairs[{send_slot, payload_index[2:1]}];
+  wire [35:0]  buffer_meta = slot_meta[load_pointer[1:0]];
+  wire [11:0]  buffer_seq = slot_tag[load_pointer[1:0]][18:7];
+  wire [5:0]   buffer_queue = slot_tag[load_pointer[1:0]][6:1];
+  wire         buffer_refused = slot_tag[load_pointer[1:0]][0];
 
   // control words from the controller
   reg         resumed;
@@ -255,7 +266,7 @@ module link_core #(
   link_crc8 train_base_crc (.data({8'hBC, TYPE_BASE, ack_target}), .crc(base_crc));
 
   wire can_write = tx_wr_ready && !tx_wr_full;
-  wire next_ready = buffer_valid && link_up;
+  wire next_ready = unit_ready && link_up;
 
   // A frame carries header, ceil(length / 4) payload words and its CRC, so an
   // odd word count ends with the last payload word and the CRC side by side.
@@ -333,14 +344,14 @@ module link_core #(
       free_reading   <= 1'b0;
       free_taken     <= 1'b0;
       ring_turn      <= 1'b0;
-      buffer_valid   <= 1'b0;
-      fetch_pending  <= 1'b0;
-      fetch_dropped  <= 1'b0;
+      claim_pointer  <= 3'd0;
+      fill_pointer   <= 3'd0;
+      load_pointer   <= 3'd0;
+      flushing       <= 1'b0;
       control_seen   <= 1'b0;
       control_valid  <= 1'b0;
       frame_active   <= 1'b0;
-      fill_slot      <= 1'b0;
-      send_slot      <= 1'b1;
+      send_slot      <= 2'd3;
       hold_valid     <= 1'b0;
       base_timer     <= 7'd0;
       resumed        <= 1'b0;
@@ -356,13 +367,12 @@ module link_core #(
       events[3]     <= rx_rd_en && !control_good;
 
       // pops into the ring
-      if (pop_valid) begin
-        pop_req  <= 1'b0;
+      // The request is a level. The queue sequencer can start one more pop
+      // before it sees the request fall, so one unit may be popped past the
+      // credit limit. It then waits in the ring until credit covers it.
+      pop_req <= pop_allowed;
+      if (pop_valid)
         next_seq <= next_seq + 12'd1;
-      end else if (!pop_req && pop_allowed)
-        pop_req <= 1'b1;
-      else if (!link_up)
-        pop_req <= 1'b0;
 
       // ring reads
       send_credit_ok <= send_credit != 12'd0 && !send_credit[11];
@@ -391,21 +401,24 @@ module link_core #(
 
       // fetch of the staged unit
       if (fetch_ack) begin
-        fetch_req      <= 1'b0;
-        fetch_pending  <= 1'b1;
-        stage_valid    <= 1'b0;
-        events[0]      <= stage_seq == high_sent;
-        events[1]      <= stage_seq != high_sent;
+        fetch_req     <= 1'b0;
+        claim_pointer <= claim_pointer + 3'd1;
+        stage_valid   <= 1'b0;
+        events[0]     <= stage_seq == high_sent;
+        events[1]     <= stage_seq != high_sent;
         if (stage_seq == high_sent)
           high_sent <= high_sent + 12'd1;
-      end else if (stage_valid && !buffer_valid && !fetch_pending && link_up)
+      end else if (stage_valid && slot_free && link_up)
         fetch_req <= 1'b1;
 
-      if (fetch_valid && fetch_word == 2'd3) begin
-        fetch_pending <= 1'b0;
-        fetch_dropped <= 1'b0;
-        buffer_valid  <= !fetch_dropped && link_up;
-      end
+      // Units fetched while the link is down, or still on their way when it
+      // went down, are dropped as they arrive.
+      if (fetch_valid && fetch_last)
+        fill_pointer <= fill_pointer + 3'd1;
+      if (!link_up || flushing)
+        load_pointer <= fill_pointer + {2'd0, fetch_valid && fetch_last};
+      if (flushing && claim_pointer == fill_pointer)
+        flushing <= 1'b0;
 
       // framer step
       if (can_write) begin
@@ -415,10 +428,9 @@ module link_core #(
           hold_valid <= 1'b0;
 
         if (load) begin
-          buffer_valid <= 1'b0;
           frame_active <= 1'b1;
-          send_slot    <= fill_slot;
-          fill_slot    <= !fill_slot;
+          send_slot    <= load_pointer[1:0];
+          load_pointer <= load_pointer + 3'd1;
         end else if (frame_active && frame_left[4:1] == 4'd0)
           frame_active <= 1'b0;
 
@@ -463,8 +475,7 @@ module link_core #(
         base_timer    <= 7'd0;
         stage_valid   <= 1'b0;
         fetch_req     <= 1'b0;
-        buffer_valid  <= 1'b0;
-        fetch_dropped <= fetch_pending && !(fetch_valid && fetch_word == 2'd3);
+        flushing      <= 1'b1;
         events[6]     <= link_up;
       end else if (got_resume && base_sent && !link_lost && !resume_in_window && !ring_empty) begin
         events[3] <= 1'b1;
@@ -518,14 +529,6 @@ module link_core #(
       free_unit  <= ring_q[9:0];
       free_queue <= ring_q[15:10];
     end
-    if (fetch_ack) begin
-      buffer_seq     <= stage_seq;
-      buffer_queue   <= stage_queue;
-      buffer_refused <= stage_refused;
-    end
-    if (fetch_valid)
-      buffer_meta <= fetch_meta;
-
     // The header pair goes out first, and each step reads the next payload
     // pair, one cycle ahead of its use.
     if (can_write) begin

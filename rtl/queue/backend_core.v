@@ -92,6 +92,7 @@ module backend_core #(
   wire        fetch_valid;
   wire        fetch_link;
   wire [1:0]  fetch_word;
+  wire        fetch_last;
   wire [127:0] fetch_data;
   wire [35:0] fetch_meta;
   wire        ecc_corrected;
@@ -120,7 +121,7 @@ module backend_core #(
     .meta_write(meta_write), .meta_write_unit(meta_write_unit), .meta_write_data(meta_write_data),
     .fetch_req(fetch_req), .fetch_unit(fetch_unit), .fetch_ack(fetch_ack),
     .fetch_valid(fetch_valid), .fetch_link(fetch_link), .fetch_word(fetch_word),
-    .fetch_data(fetch_data), .fetch_meta(fetch_meta),
+    .fetch_last(fetch_last), .fetch_data(fetch_data), .fetch_meta(fetch_meta),
     .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
     .ecc_flag_unit(pool_flag_unit), .ecc_flag_word(pool_flag_word)
   );
@@ -142,7 +143,8 @@ module backend_core #(
         .free_req(free_req[l]), .free_unit(free_unit[10 * l +: 10]), .free_queue(free_queue[6 * l +: 6]),
         .free_ack(free_ack[l]),
         .fetch_req(fetch_req[l]), .fetch_unit(fetch_unit[10 * l +: 10]), .fetch_ack(fetch_ack[l]),
-        .fetch_valid(fetch_valid && fetch_link == l), .fetch_word(fetch_word), .fetch_data(fetch_data),
+        .fetch_valid(fetch_valid && fetch_link == l), .fetch_word(fetch_word), .fetch_last(fetch_last),
+        .fetch_data(fetch_data),
         .fetch_meta(fetch_meta),
         .tx_wr_en(tx_wr_en[l]), .tx_wr_data(tx_wr_data[64 * l +: 64]), .tx_wr_full(tx_wr_full[l]),
         .tx_wr_ready(tx_wr_ready[l]),

@@ -139,16 +139,15 @@ module queue_list (
 
   // Each link has its own pop sequencer: select a candidate set, pick one
   // queue round robin, encode it, look up its head and tail, check whether
-  // the head is the last unit, issue the next-pointer read, wait, and take
-  // the new head. The two share only the read port.
+  // the head is the last unit and issue the next-pointer read. The new head
+  // is taken two cycles after the issue, while the sequencer already selects
+  // the next queue. The two links share only the read port.
   localparam [2:0] POP_SELECT = 3'd0;
   localparam [2:0] POP_PICK   = 3'd1;
   localparam [2:0] POP_INDEX  = 3'd2;
   localparam [2:0] POP_LOOK   = 3'd3;
   localparam [2:0] POP_CHECK  = 3'd4;
   localparam [2:0] POP_ISSUE  = 3'd5;
-  localparam [2:0] POP_WAIT   = 3'd6;
-  localparam [2:0] POP_DONE   = 3'd7;
 
   reg  [2:0]  pop_state [0:1];
   reg  [31:0] pop_candidates [0:1];
@@ -163,6 +162,8 @@ module queue_list (
   reg  [1:0]  pop_start;
   reg  [1:0]  pop_flag;
   reg  [1:0]  pop_more;
+  reg  [1:0]  pop_waiting;
+  reg  [1:0]  pop_done;
 
   wire [1:0]  issue_wanted = {pop_state[1] == POP_ISSUE, pop_state[0] == POP_ISSUE};
   wire        pop_issue = |issue_wanted;
@@ -301,8 +302,10 @@ module queue_list (
   // head and tail tables
   // Each link has its own 32-entry head and tail tables in LUT RAM. A verdict
   // into an empty queue writes the head directly. A pop writes the new head
-  // a cycle or more later through store_pending, and its sequencer does not
-  // select again until that write is done.
+  // three cycles after its issue through store_pending, or four when a
+  // verdict takes the port first. The next pop of the link reads the tables
+  // four cycles after the issue at the earliest, and waits in its look-up
+  // while the write is still pending, because it may be the same queue.
   wire [9:0]  tail_at_verdict [0:1];
   wire [11:0] head_at_look [0:1];
   wire [9:0]  tail_at_look [0:1];
@@ -380,35 +383,40 @@ module queue_list (
           pop_state[g]      <= POP_SELECT;
           pop_above[g]      <= 32'd0;
           pop_more[g]       <= 1'b0;
+          pop_waiting[g]    <= 1'b0;
+          pop_done[g]       <= 1'b0;
           store_pending[g]  <= 1'b0;
         end else begin
           case (pop_state[g])
             POP_SELECT:
-              if (pop_req[g] && |waiting && !store_pending[g])
+              if (pop_req[g] && |waiting)
                 pop_state[g] <= POP_PICK;
             POP_PICK:
               pop_state[g] <= POP_INDEX;
             POP_INDEX:
               pop_state[g] <= POP_LOOK;
             POP_LOOK:
-              pop_state[g] <= POP_CHECK;
+              if (!store_pending[g])
+                pop_state[g] <= POP_CHECK;
             POP_CHECK:
               pop_state[g] <= POP_ISSUE;
             POP_ISSUE:
               if (issue_link == g) begin
-                pop_state[g] <= POP_WAIT;
+                pop_state[g] <= POP_SELECT;
                 pop_more[g]  <= !pop_last[g];
                 pop_above[g] <= ~((pop_picked[g] << 1) - 32'd1);
               end
-            POP_WAIT:
-              pop_state[g] <= POP_DONE;
             default:
               pop_state[g] <= POP_SELECT;
           endcase
 
+          // new head two cycles after the issue
+          pop_waiting[g] <= pop_issue && issue_link == g;
+          pop_done[g]    <= pop_waiting[g];
+
           // A verdict into an empty queue of this link takes the head table
           // first. It never names the queue being stored, which is not empty.
-          if (pop_state[g] == POP_DONE && pop_more[g])
+          if (pop_done[g] && pop_more[g])
             store_pending[g] <= 1'b1;
           else if (!(verdict_enqueue && verdict_queue[5] == g[0] && verdict_queue_empty))
             store_pending[g] <= 1'b0;
@@ -437,7 +445,7 @@ module queue_list (
           pop_last[g]      <= only_unit;
           pop_last_mask[g] <= only_unit ? pop_picked[g] : 32'd0;
         end
-        if (pop_state[g] == POP_DONE) begin
+        if (pop_done[g]) begin
           store_head[g]  <= next_q;
           store_index[g] <= pop_index[g];
         end

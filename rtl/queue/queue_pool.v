@@ -1,7 +1,9 @@
 // Payload store of the unit pool: 1,024 units of four 16-byte words, each
 // word kept as two SECDED (72,64) halves in one 4,096 x 144 RAM. The parsers
 // share the write port round robin, and the two links take turns fetching
-// whole units, four words and the unit's metadata, through the read port.
+// units through the read port. A fetch reads the unit's metadata first and
+// then only the 16-byte words that its length covers, while the next fetch
+// reads its metadata.
 module queue_pool (
   input               clk,
   input               rst_n,
@@ -25,6 +27,7 @@ module queue_pool (
   output reg          fetch_valid,
   output reg          fetch_link,
   output reg [1:0]    fetch_word,
+  output reg          fetch_last,
   output reg [127:0]  fetch_data,
   output reg [35:0]   fetch_meta,
 
@@ -124,37 +127,72 @@ module queue_pool (
   secded72_enc encode_high (.data(store_data[127:64]), .check(check_high));
 
   // fetch sequencer
-  reg        fetch_busy;
-  reg        fetch_turn;
-  reg        current_link;
-  reg  [9:0] current_unit;
-  reg  [1:0] current_word;
+  // A granted fetch waits in the next stage while its metadata is read, and
+  // moves to the word stage in the cycle after the last word of the unit
+  // before it, so the read port has no gap between units.
+  reg         fetch_turn;
+  reg         next_valid;
+  reg         next_link;
+  reg  [9:0]  next_unit;
+  reg         fetch_busy;
+  reg         current_link;
+  reg  [9:0]  current_unit;
+  reg  [1:0]  current_word;
+  reg  [1:0]  current_last;
+  reg  [35:0] current_meta;
+  reg  [35:0] meta_ram [0:1023];
+  reg  [35:0] meta_q;
 
-  wire       fetch_free = !fetch_busy || current_word == 2'd3;
-  wire       fetch_choice = fetch_req[1] && (!fetch_req[0] || fetch_turn);
-  wire       fetch_take = fetch_free && |fetch_req && alive;
+  wire        fetch_choice = fetch_req[1] && (!fetch_req[0] || fetch_turn);
+  wire [9:0]  chosen_unit = fetch_unit[10 * fetch_choice +: 10];
+  wire        word_take = next_valid && (!fetch_busy || current_word == current_last);
+  wire        fetch_take = (!next_valid || word_take) && |fetch_req && alive;
+
+  // last 16-byte word the length covers, word 0 for an empty unit
+  wire [1:0]  next_last = meta_q[11:5] > 7'd48 ? 2'd3 : meta_q[11:5] > 7'd32 ? 2'd2 :
+                          meta_q[11:5] > 7'd16 ? 2'd1 : 2'd0;
 
   assign fetch_ack = fetch_take ? (fetch_choice ? 2'b10 : 2'b01) : 2'b00;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_busy   <= 1'b0;
       fetch_turn   <= 1'b0;
+      next_valid   <= 1'b0;
+      fetch_busy   <= 1'b0;
       current_word <= 2'd0;
-    end else if (fetch_take) begin
-      fetch_busy   <= 1'b1;
-      fetch_turn   <= !fetch_choice;
-      current_word <= 2'd0;
-    end else if (fetch_busy) begin
-      fetch_busy   <= current_word != 2'd3;
-      current_word <= current_word + 2'd1;
+    end else begin
+      if (fetch_take) begin
+        next_valid <= 1'b1;
+        fetch_turn <= !fetch_choice;
+      end else if (word_take)
+        next_valid <= 1'b0;
+
+      if (word_take) begin
+        fetch_busy   <= 1'b1;
+        current_word <= 2'd0;
+      end else if (fetch_busy) begin
+        fetch_busy   <= current_word != current_last;
+        current_word <= current_word + 2'd1;
+      end
     end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    if (meta_write)
+      meta_ram[meta_write_unit] <= meta_write_data;
+    if (fetch_take)
+      meta_q <= meta_ram[chosen_unit];
+
     if (fetch_take) begin
-      current_link <= fetch_choice;
-      current_unit <= fetch_unit[10 * fetch_choice +: 10];
+      next_link <= fetch_choice;
+      next_unit <= chosen_unit;
     end
+    if (word_take) begin
+      current_link <= next_link;
+      current_unit <= next_unit;
+      current_last <= next_last;
+      current_meta <= meta_q;
+    end
+  end
 
   // storage
   // The payload RAM is built from 36 slices of 4,096 x 4, one block each. A
@@ -163,8 +201,6 @@ module queue_pool (
   // mux behind the RAM's slow clock-to-output.
   wire [143:0] store_word = {check_high, store_data[127:64], check_low, store_data[63:0]};
   wire [143:0] payload_q;
-  reg  [35:0]  meta_ram [0:1023];
-  reg  [35:0]  meta_q;
 
   genvar s;
   generate
@@ -183,23 +219,19 @@ module queue_pool (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (meta_write)
-      meta_ram[meta_write_unit] <= meta_write_data;
-    if (fetch_busy && current_word == 2'd0)
-      meta_q <= meta_ram[current_unit];
-  end
-
   // read pipeline and correction, with a register after the RAM because its
   // clock-to-output time leaves too little of the cycle for the decoder
   reg         ram_valid;
   reg         ram_link;
   reg [9:0]   ram_unit;
   reg [1:0]   ram_word;
+  reg         ram_last;
+  reg [35:0]  ram_meta;
   reg         read_valid;
   reg         read_link;
   reg [9:0]   read_unit;
   reg [1:0]   read_word;
+  reg         read_last;
   reg         read_used;
   reg [143:0] read_data;
   reg [35:0]  read_meta;
@@ -213,18 +245,21 @@ module queue_pool (
       read_valid <= ram_valid;
     end
 
-  // Words past the unit's length were never written, so their check bits
-  // are random and their ECC result is ignored.
+  // Word 0 of an empty unit was never written, so its check bits are
+  // random and its ECC result is ignored.
   always @(posedge clk) begin
     ram_link  <= current_link;
     ram_unit  <= current_unit;
     ram_word  <= current_word;
+    ram_last  <= current_word == current_last;
+    ram_meta  <= current_meta;
     read_link <= ram_link;
     read_unit <= ram_unit;
     read_word <= ram_word;
-    read_used <= {1'b0, ram_word, 4'b0000} < meta_q[11:5];
+    read_last <= ram_last;
+    read_used <= ram_meta[11:5] != 7'd0;
     read_data <= payload_q;
-    read_meta <= meta_q;
+    read_meta <= ram_meta;
   end
 
   // The decoder is split in two cycles. The syndrome of each half is found
@@ -241,6 +276,7 @@ module queue_pool (
   reg         check_link;
   reg [9:0]   check_unit;
   reg [1:0]   check_word;
+  reg         check_last;
   reg         check_used;
   reg [127:0] check_data;
   reg [35:0]  check_meta;
@@ -257,6 +293,7 @@ module queue_pool (
     check_link    <= read_link;
     check_unit    <= read_unit;
     check_word    <= read_word;
+    check_last    <= read_last;
     check_used    <= read_used;
     check_data    <= {read_data[135:72], read_data[63:0]};
     check_meta    <= read_meta;
@@ -312,6 +349,7 @@ module queue_pool (
   always @(posedge clk) begin
     fetch_link <= check_link;
     fetch_word <= check_word;
+    fetch_last <= check_last;
     fetch_data <= check_data ^ {flip_high, flip_low};
     fetch_meta <= check_meta;
   end

@@ -302,6 +302,7 @@ module backend_tb;
   // written as junk, which the link must send as zeros.
   bit full_units = 1'b0;
   bit short_units = 1'b0;
+  bit tiny_units = 1'b0;
 
   task automatic stage_frame(input int port, input bit write, input int units, input bit refused,
                              output logic [9:0] unit_list [17], output unit_record records [17]);
@@ -311,7 +312,7 @@ module backend_tb;
       int length;
       logic [511:0] payload;
       logic [511:0] junk;
-      length = (write && i == 0) ? 16 : short_units ? $urandom_range(1, 12) :
+      length = (write && i == 0) ? 16 : tiny_units ? $urandom_range(1, 4) : short_units ? $urandom_range(1, 12) :
                (i == units - 1 && !full_units) ? $urandom_range(1, 64) : 64;
       for (int w = 0; w < 16; w++) begin
         payload[32 * w +: 32] = $urandom;
@@ -447,6 +448,8 @@ module backend_tb;
   realtime latency;
   realtime start_time;
   realtime span;
+  real rate0;
+  real rate1;
   logic [9:0] units [17];
   int early_acks;
   int errors_before;
@@ -465,6 +468,17 @@ module backend_tb;
     for (int f = 0; f < 50; f++)
       send_frame(port, 32 * link + (f + offset) % 32, 1'b0, 1, 1'b0, 1'b1, frame_units);
   endtask
+
+  task automatic fill_tiny(input int port, input int link, input int offset, input int frames, input bit write);
+    logic [9:0] frame_units [17];
+    for (int f = 0; f < frames; f++)
+      send_frame(port, 32 * link + (f + offset) % 32, write, write ? 2 : 1, 1'b0, 1'b1, frame_units);
+  endtask
+
+  // core_clk cycles per unit frame between the first and last arrival
+  function automatic real cycles_per_unit(ref realtime arrivals [$]);
+    return (arrivals[arrivals.size() - 1] - arrivals[0]) / (arrivals.size() - 1) / 10.6667;
+  endfunction
 
   task automatic fill_link1(input int port);
     logic [9:0] frame_units [17];
@@ -735,6 +749,46 @@ module backend_tb;
     wait_drained(100us, "150 short frames back to back on link 0");
     check(controller0.crc_errors == errors_before, "no broken frame among the short ones");
     short_units = 1'b0;
+
+    // Sustained rate of the shortest unit frames with the queues kept full.
+    // SEND Only capsules of 1 to 4 bytes on eight ports need one unit every
+    // 8.06 cycles on one link, and WRITE Only of 1 to 4 bytes one every 9.56
+    // cycles on each of the two links.
+    tiny_units = 1'b1;
+    link_soft_rst = 2'b11;
+    while (link_up != 2'b00)
+      #10;
+    fork
+      fill_tiny(0, 0, 0, 60, 1'b0);
+      fill_tiny(1, 0, 7, 60, 1'b0);
+      fill_tiny(2, 0, 13, 60, 1'b0);
+      fill_tiny(3, 0, 21, 60, 1'b0);
+    join
+    arrivals0.delete();
+    link_soft_rst[0] = 1'b0;
+    wait_drained(100us, "240 SEND Only units of 1 to 4 bytes on link 0");
+    rate0 = cycles_per_unit(arrivals0);
+    check(arrivals0.size() == 240 && rate0 <= 8.06,
+          $sformatf("link 0 sends a 1 to 4-byte unit every %0.2f cycles (need 8.06)", rate0));
+
+    link_soft_rst[0] = 1'b1;
+    while (link_up[0])
+      #10;
+    fork
+      fill_tiny(0, 0, 3, 25, 1'b1);
+      fill_tiny(1, 0, 11, 25, 1'b1);
+      fill_tiny(2, 1, 5, 25, 1'b1);
+      fill_tiny(3, 1, 17, 25, 1'b1);
+    join
+    arrivals0.delete();
+    arrivals1.delete();
+    link_soft_rst = 2'b00;
+    wait_drained(100us, "WRITE Only of 1 to 4 bytes on both links");
+    rate0 = cycles_per_unit(arrivals0);
+    rate1 = cycles_per_unit(arrivals1);
+    check(arrivals0.size() == 100 && arrivals1.size() == 100 && rate0 <= 9.56 && rate1 <= 9.56,
+          $sformatf("WRITE Only units every %0.2f and %0.2f cycles on links 0 and 1 (need 9.56)", rate0, rate1));
+    tiny_units = 1'b0;
 
     // core reset alone: both links retrain with empty replay lists and take
     // the controllers' kept numbers

@@ -148,6 +148,7 @@ module link_core #(
   reg         stage_refused;
   reg         free_reading;
   reg         free_taken;
+  reg         fetch_taken;
   reg         ring_turn;
 
   // The credit test is registered. A read follows a read by three cycles at
@@ -156,8 +157,8 @@ module link_core #(
   reg  send_credit_ok;
   reg  send_moved;
 
-  wire send_wanted = link_up && !stage_valid && !stage_reading && !send_moved && send_seq != next_seq
-                     && send_credit_ok;
+  wire send_wanted = link_up && (!stage_valid || fetch_taken) && !stage_reading && !send_moved
+                     && send_seq != next_seq && send_credit_ok;
   wire free_wanted = oldest != ack_target && !free_reading && !free_req;
   wire send_read = send_wanted && (ring_turn || !free_wanted);
   wire free_read = free_wanted && !send_read;
@@ -200,7 +201,7 @@ module link_core #(
       odd_pairs[{fill_pointer[1:0], fetch_word}]  <= fetch_masked[63:0];
       slot_meta[fill_pointer[1:0]]                <= fetch_meta;
     end
-    if (fetch_ack)
+    if (fetch_taken)
       slot_tag[claim_pointer[1:0]] <= {stage_seq, stage_queue, stage_refused};
   end
 
@@ -343,6 +344,7 @@ module link_core #(
       send_moved     <= 1'b0;
       free_reading   <= 1'b0;
       free_taken     <= 1'b0;
+      fetch_taken    <= 1'b0;
       ring_turn      <= 1'b0;
       claim_pointer  <= 3'd0;
       fill_pointer   <= 3'd0;
@@ -400,7 +402,10 @@ module link_core #(
       end
 
       // fetch of the staged unit
-      if (fetch_ack) begin
+      // The grant is taken into a flop like the release acknowledge, and the
+      // pool skips a link's request in the cycle after granting it.
+      fetch_taken <= fetch_ack;
+      if (fetch_taken) begin
         fetch_req     <= 1'b0;
         claim_pointer <= claim_pointer + 3'd1;
         stage_valid   <= 1'b0;
@@ -417,7 +422,7 @@ module link_core #(
         fill_pointer <= fill_pointer + 3'd1;
       if (!link_up || flushing)
         load_pointer <= fill_pointer + {2'd0, fetch_valid && fetch_last};
-      if (flushing && claim_pointer == fill_pointer)
+      if (flushing && claim_pointer == fill_pointer && !fetch_taken)
         flushing <= 1'b0;
 
       // framer step
@@ -529,9 +534,10 @@ module link_core #(
       free_unit  <= ring_q[9:0];
       free_queue <= ring_q[15:10];
     end
+
     // The header pair goes out first, and each step reads the next payload
     // pair, one cycle ahead of its use.
-    if (can_write) begin
+    if (can_write) begin : frame_step
       if (!hold_valid && emit_count == 2'd1)
         hold_word <= emit_a;
       else if (hold_valid && emit_count == 2'd2)

@@ -131,6 +131,7 @@ module queue_pool (
   // moves to the word stage in the cycle after the last word of the unit
   // before it, so the read port has no gap between units.
   reg         fetch_turn;
+  reg  [1:0]  fetch_granted;
   reg         next_valid;
   reg         next_link;
   reg  [9:0]  next_unit;
@@ -143,10 +144,13 @@ module queue_pool (
   reg  [35:0] meta_ram [0:1023];
   reg  [35:0] meta_q;
 
-  wire        fetch_choice = fetch_req[1] && (!fetch_req[0] || fetch_turn);
+  // A link drops its request a cycle after the grant, so that request is
+  // not seen again then.
+  wire [1:0]  fetch_wanted = fetch_req & ~fetch_granted;
+  wire        fetch_choice = fetch_wanted[1] && (!fetch_wanted[0] || fetch_turn);
   wire [9:0]  chosen_unit = fetch_unit[10 * fetch_choice +: 10];
   wire        word_take = next_valid && (!fetch_busy || current_word == current_last);
-  wire        fetch_take = (!next_valid || word_take) && |fetch_req && alive;
+  wire        fetch_take = (!next_valid || word_take) && |fetch_wanted && alive;
 
   // last 16-byte word the length covers, word 0 for an empty unit
   wire [1:0]  next_last = meta_q[11:5] > 7'd48 ? 2'd3 : meta_q[11:5] > 7'd32 ? 2'd2 :
@@ -156,11 +160,13 @@ module queue_pool (
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_turn   <= 1'b0;
-      next_valid   <= 1'b0;
-      fetch_busy   <= 1'b0;
-      current_word <= 2'd0;
+      fetch_turn    <= 1'b0;
+      fetch_granted <= 2'b00;
+      next_valid    <= 1'b0;
+      fetch_busy    <= 1'b0;
+      current_word  <= 2'd0;
     end else begin
+      fetch_granted <= fetch_ack;
       if (fetch_take) begin
         next_valid <= 1'b1;
         fetch_turn <= !fetch_choice;

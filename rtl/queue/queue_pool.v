@@ -127,12 +127,16 @@ module queue_pool (
   secded72_enc encode_high (.data(store_data[127:64]), .check(check_high));
 
   // fetch sequencer
-  // A granted fetch waits in the next stage while its metadata is read, and
-  // moves to the word stage in the cycle after the last word of the unit
-  // before it, so the read port has no gap between units.
+  // A granted fetch waits in the next stage while its metadata is read and
+  // its last word is found from the length, one cycle each because the
+  // metadata RAM's clock-to-output leaves no room for the compare. It moves
+  // to the word stage in the cycle after the last word of the unit before
+  // it, so the read port has no gap between units of 32 bytes or more.
   reg         fetch_turn;
   reg  [1:0]  fetch_granted;
   reg         next_valid;
+  reg         next_ready;
+  reg  [1:0]  next_last;
   reg         next_link;
   reg  [9:0]  next_unit;
   reg         fetch_busy;
@@ -149,11 +153,11 @@ module queue_pool (
   wire [1:0]  fetch_wanted = fetch_req & ~fetch_granted;
   wire        fetch_choice = fetch_wanted[1] && (!fetch_wanted[0] || fetch_turn);
   wire [9:0]  chosen_unit = fetch_unit[10 * fetch_choice +: 10];
-  wire        word_take = next_valid && (!fetch_busy || current_word == current_last);
+  wire        word_take = next_ready && (!fetch_busy || current_word == current_last);
   wire        fetch_take = (!next_valid || word_take) && |fetch_wanted && alive;
 
   // last 16-byte word the length covers, word 0 for an empty unit
-  wire [1:0]  next_last = meta_q[11:5] > 7'd48 ? 2'd3 : meta_q[11:5] > 7'd32 ? 2'd2 :
+  wire [1:0]  last_word = meta_q[11:5] > 7'd48 ? 2'd3 : meta_q[11:5] > 7'd32 ? 2'd2 :
                           meta_q[11:5] > 7'd16 ? 2'd1 : 2'd0;
 
   assign fetch_ack = fetch_take ? (fetch_choice ? 2'b10 : 2'b01) : 2'b00;
@@ -163,15 +167,20 @@ module queue_pool (
       fetch_turn    <= 1'b0;
       fetch_granted <= 2'b00;
       next_valid    <= 1'b0;
+      next_ready    <= 1'b0;
       fetch_busy    <= 1'b0;
       current_word  <= 2'd0;
     end else begin
       fetch_granted <= fetch_ack;
       if (fetch_take) begin
         next_valid <= 1'b1;
+        next_ready <= 1'b0;
         fetch_turn <= !fetch_choice;
-      end else if (word_take)
+      end else if (word_take) begin
         next_valid <= 1'b0;
+        next_ready <= 1'b0;
+      end else if (next_valid)
+        next_ready <= 1'b1;
 
       if (word_take) begin
         fetch_busy   <= 1'b1;
@@ -187,6 +196,7 @@ module queue_pool (
       meta_ram[meta_write_unit] <= meta_write_data;
     if (fetch_take)
       meta_q <= meta_ram[chosen_unit];
+    next_last <= last_word;
 
     if (fetch_take) begin
       next_link <= fetch_choice;

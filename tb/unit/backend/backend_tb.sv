@@ -137,6 +137,14 @@ module backend_tb;
       if (stat_event[i])
         event_count[i]++;
 
+  // pops whose head look-up waited for the head store of the pop before
+  int look_waits = 0;
+
+  always @(posedge core_clk)
+    for (int g = 0; g < 2; g++)
+      if (dut.core.lists.pop_state[g] == 3'd3 && dut.core.lists.store_pending[g])
+        look_waits++;
+
   // pool ECC flags, each checked against the event of its cycle
   int          pool_flags = 0;
   int          pool_flags_apart = 0;
@@ -469,10 +477,30 @@ module backend_tb;
       send_frame(port, 32 * link + (f + offset) % 32, 1'b0, 1, 1'b0, 1'b1, frame_units);
   endtask
 
-  task automatic fill_tiny(input int port, input int link, input int offset, input int frames, input bit write);
+  task automatic fill_tiny(input int port, input int link, input int offset, input int queues, input int frames,
+                           input bit write);
     logic [9:0] frame_units [17];
     for (int f = 0; f < frames; f++)
-      send_frame(port, 32 * link + (f + offset) % 32, write, write ? 2 : 1, 1'b0, 1'b1, frame_units);
+      send_frame(port, 32 * link + (offset + f % queues) % 32, write, write ? 2 : 1, 1'b0, 1'b1, frame_units);
+  endtask
+
+  // SEND Only units of 1 to 4 bytes from four ports, queued while link 0 is
+  // held and timed after its release
+  task automatic send_only_rate(input int first_queue, input int queue_step, input int queues, input int frames,
+                                input string name, output real rate);
+    link_soft_rst[0] = 1'b1;
+    while (link_up[0])
+      #10;
+    fork
+      fill_tiny(0, 0, first_queue, queues, frames, 1'b0);
+      fill_tiny(1, 0, first_queue + queue_step, queues, frames, 1'b0);
+      fill_tiny(2, 0, first_queue + 2 * queue_step, queues, frames, 1'b0);
+      fill_tiny(3, 0, first_queue + 3 * queue_step, queues, frames, 1'b0);
+    join
+    arrivals0.delete();
+    link_soft_rst[0] = 1'b0;
+    wait_drained(100us, name);
+    rate = cycles_per_unit(arrivals0);
   endtask
 
   // core_clk cycles per unit frame between the first and last arrival
@@ -755,30 +783,26 @@ module backend_tb;
     // 8.06 cycles on one link, and WRITE Only of 1 to 4 bytes one every 9.56
     // cycles on each of the two links.
     tiny_units = 1'b1;
-    link_soft_rst = 2'b11;
-    while (link_up != 2'b00)
+    link_soft_rst[1] = 1'b1;
+    while (link_up[1])
       #10;
-    fork
-      fill_tiny(0, 0, 0, 60, 1'b0);
-      fill_tiny(1, 0, 7, 60, 1'b0);
-      fill_tiny(2, 0, 13, 60, 1'b0);
-      fill_tiny(3, 0, 21, 60, 1'b0);
-    join
-    arrivals0.delete();
-    link_soft_rst[0] = 1'b0;
-    wait_drained(100us, "240 SEND Only units of 1 to 4 bytes on link 0");
-    rate0 = cycles_per_unit(arrivals0);
+    send_only_rate(0, 7, 32, 60, "240 SEND Only units of 1 to 4 bytes on link 0", rate0);
     check(arrivals0.size() == 240 && rate0 <= 8.06,
           $sformatf("link 0 sends a 1 to 4-byte unit every %0.2f cycles (need 8.06)", rate0));
+
+    // all from one queue, which the sequencer then pops back to back
+    send_only_rate(9, 0, 1, 30, "120 SEND Only units of 1 to 4 bytes from one queue", rate0);
+    check(arrivals0.size() == 120 && rate0 <= 8.06,
+          $sformatf("one queue of link 0 sends a 1 to 4-byte unit every %0.2f cycles", rate0));
 
     link_soft_rst[0] = 1'b1;
     while (link_up[0])
       #10;
     fork
-      fill_tiny(0, 0, 3, 25, 1'b1);
-      fill_tiny(1, 0, 11, 25, 1'b1);
-      fill_tiny(2, 1, 5, 25, 1'b1);
-      fill_tiny(3, 1, 17, 25, 1'b1);
+      fill_tiny(0, 0, 3, 32, 25, 1'b1);
+      fill_tiny(1, 0, 11, 32, 25, 1'b1);
+      fill_tiny(2, 1, 5, 32, 25, 1'b1);
+      fill_tiny(3, 1, 17, 32, 25, 1'b1);
     join
     arrivals0.delete();
     arrivals1.delete();
@@ -817,6 +841,7 @@ module backend_tb;
         rule_ok = 1'b0;
     check(rule_ok, "every queue count back to zero (room 400 on all 64)");
 
+    $display("pop look-ups that waited for a head store: %0d cycles", look_waits);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

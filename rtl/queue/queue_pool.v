@@ -128,15 +128,15 @@ module queue_pool (
 
   // fetch sequencer
   // A granted fetch waits in the next stage while its metadata is read and
-  // its last word is found from the length, one cycle each because the
-  // metadata RAM's clock-to-output leaves no room for the compare. It moves
-  // to the word stage in the cycle after the last word of the unit before
-  // it, so the read port has no gap between units of 32 bytes or more.
+  // registered, because the metadata RAM's clock-to-output and its hold mux
+  // leave no room for the last-word compare. It moves to the word stage in
+  // the cycle after the last word of the unit before it, so the read port
+  // has no gap between units of 32 bytes or more.
   reg         fetch_turn;
   reg  [1:0]  fetch_granted;
   reg         next_valid;
   reg         next_ready;
-  reg  [1:0]  next_last;
+  reg  [35:0] next_meta;
   reg         next_link;
   reg  [9:0]  next_unit;
   reg         fetch_busy;
@@ -157,8 +157,9 @@ module queue_pool (
   wire        fetch_take = (!next_valid || word_take) && |fetch_wanted && alive;
 
   // last 16-byte word the length covers, word 0 for an empty unit
-  wire [1:0]  last_word = meta_q[11:5] > 7'd48 ? 2'd3 : meta_q[11:5] > 7'd32 ? 2'd2 :
-                          meta_q[11:5] > 7'd16 ? 2'd1 : 2'd0;
+  wire [6:0]  next_length = next_meta[11:5];
+  wire [1:0]  last_word = next_length > 7'd48 ? 2'd3 : next_length > 7'd32 ? 2'd2 :
+                          next_length > 7'd16 ? 2'd1 : 2'd0;
 
   assign fetch_ack = fetch_take ? (fetch_choice ? 2'b10 : 2'b01) : 2'b00;
 
@@ -196,7 +197,7 @@ module queue_pool (
       meta_ram[meta_write_unit] <= meta_write_data;
     if (fetch_take)
       meta_q <= meta_ram[chosen_unit];
-    next_last <= last_word;
+    next_meta <= meta_q;
 
     if (fetch_take) begin
       next_link <= fetch_choice;
@@ -205,8 +206,8 @@ module queue_pool (
     if (word_take) begin
       current_link <= next_link;
       current_unit <= next_unit;
-      current_last <= next_last;
-      current_meta <= meta_q;
+      current_last <= last_word;
+      current_meta <= next_meta;
     end
   end
 

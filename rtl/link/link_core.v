@@ -1,10 +1,10 @@
 // One backend link in core_clk. Units popped from the link's queues get the
 // next sequence number and a slot in the replay ring, are fetched from the
 // pool up to three ahead of the framer, framed at two words a cycle and
-// written to the transmit FIFO. The
-// controller's cumulative ACK and CREDIT words free the ring and open the
-// window, NAK and the replay timeout rewind the sender, and a lost inbound
-// clock drops the link to training until TRAIN_RESUME names where to resume.
+// written to the transmit FIFO. The controller's cumulative ACK and CREDIT
+// words free the ring and open the window, NAK and the replay timeout rewind
+// the sender, and a lost inbound clock drops the link to training until
+// TRAIN_RESUME names where to resume.
 module link_core #(
   parameter REPLAY_TIMEOUT = 4096,
   parameter LOST_CYCLES    = 64,

@@ -755,7 +755,68 @@ errors at full rate will fill the queues, and the hosts then get RNR NAKs.
 
 Short frames raise the unit rate. The most that one link must send is
 11.63 M units a second (1 to 4-byte capsules on one link), so each link must
-fetch and frame a new unit at least every 8 core_clk cycles.
+fetch and frame a new unit at least every 8.06 core_clk cycles. WRITE Only of
+1 to 4 bytes spread over both links needs one every 9.56 cycles on each.
+
+Unit rate
+~~~~~~~~~
+
+A unit leaves its queue through five stages, and each stage can take the
+next unit after the cycles below. The pop is the slowest, so one link sends
+at most one short unit every 6 core_clk cycles (15.6 M a second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage, for a unit of up to 16 bytes
+     - Cycles a unit
+   * - Pop from a queue, in six steps from the selection to the
+       next-pointer read
+     - 6
+   * - Replay ring read and staging of the fetch
+     - 4, or 5 behind a release read
+   * - Pool fetch, one 16-byte word, shared by both links
+     - 2
+   * - Framer, a 4-word frame at two words a cycle
+     - 2
+   * - Word clock side, 4 words at 150 MHz
+     - 2.5
+
+The pop sequencer selects the next queue while the last pop is still
+taking its new head from the next-pointer RAM. The next pop reads the head
+table four cycles after the issue, one cycle after that head is written,
+so it may pop the same queue again. If a verdict into an empty queue has
+taken the head table's write port, the pop waits a cycle in its look-up.
+
+The pool reads a unit's metadata first and then only the 16-byte words that
+its length covers, so a unit of 1 to 4 bytes and a RETH unit each take one
+read. The links then read exactly the words that the parsers wrote, at most
+58.6 M a second (WRITE Only of 1,009 to 1,012 bytes), or 62.5 % of the read
+port's 93.75 M accesses. The last word is found from the metadata in a
+cycle of its own, so the pool takes a new unit every second cycle at most,
+and units of two words or more follow each other on the read port without a
+gap. A fetch takes 7 cycles from its grant to the first word at the link,
+because the metadata read and the compare come first and the SECDED
+correction takes two cycles behind the RAM's output register, and a full
+unit's last word follows 3 cycles later. Each link therefore keeps up to
+three fetches in flight ahead of the frame it is sending, in four unit
+slots.
+
+The request for pops is a level, and the sequencer can start one more pop
+before it sees the request fall. One unit can therefore be popped past the
+credit limit. It waits in the replay ring and is sent only once credit
+covers it.
+
+The backend unit bench holds a link's queues full of such units, releases
+the link and measures the time between the first and last delivery at the
+controller model. At 5199887 link 0 sent a 1 to 4-byte capsule every 6.00
+cycles, both from 32 queues (240 units) and from one queue (120 units), and
+WRITE Only of 1 to 4 bytes on both links at once went out every 5.98 cycles
+on each (100 units a link). The link core of
+01033d6 fetched one unit at a time, read all four words of it and waited
+for the last one before it asked for the next, and the same bench measured
+11.00 and 10.98 cycles there.
 
 Sequence, acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -137,6 +137,14 @@ module backend_tb;
       if (stat_event[i])
         event_count[i]++;
 
+  // pops whose head look-up waited for the head store of the pop before
+  int look_waits = 0;
+
+  always @(posedge core_clk)
+    for (int g = 0; g < 2; g++)
+      if (dut.core.lists.pop_state[g] == 3'd3 && dut.core.lists.store_pending[g])
+        look_waits++;
+
   // pool ECC flags, each checked against the event of its cycle
   int          pool_flags = 0;
   int          pool_flags_apart = 0;
@@ -302,6 +310,7 @@ module backend_tb;
   // written as junk, which the link must send as zeros.
   bit full_units = 1'b0;
   bit short_units = 1'b0;
+  bit tiny_units = 1'b0;
 
   task automatic stage_frame(input int port, input bit write, input int units, input bit refused,
                              output logic [9:0] unit_list [17], output unit_record records [17]);
@@ -311,7 +320,7 @@ module backend_tb;
       int length;
       logic [511:0] payload;
       logic [511:0] junk;
-      length = (write && i == 0) ? 16 : short_units ? $urandom_range(1, 12) :
+      length = (write && i == 0) ? 16 : tiny_units ? $urandom_range(1, 4) : short_units ? $urandom_range(1, 12) :
                (i == units - 1 && !full_units) ? $urandom_range(1, 64) : 64;
       for (int w = 0; w < 16; w++) begin
         payload[32 * w +: 32] = $urandom;
@@ -447,6 +456,8 @@ module backend_tb;
   realtime latency;
   realtime start_time;
   realtime span;
+  real rate0;
+  real rate1;
   logic [9:0] units [17];
   int early_acks;
   int errors_before;
@@ -465,6 +476,37 @@ module backend_tb;
     for (int f = 0; f < 50; f++)
       send_frame(port, 32 * link + (f + offset) % 32, 1'b0, 1, 1'b0, 1'b1, frame_units);
   endtask
+
+  task automatic fill_tiny(input int port, input int link, input int offset, input int queues, input int frames,
+                           input bit write);
+    logic [9:0] frame_units [17];
+    for (int f = 0; f < frames; f++)
+      send_frame(port, 32 * link + (offset + f % queues) % 32, write, write ? 2 : 1, 1'b0, 1'b1, frame_units);
+  endtask
+
+  // SEND Only units of 1 to 4 bytes from four ports, queued while link 0 is
+  // held and timed after its release
+  task automatic send_only_rate(input int first_queue, input int queue_step, input int queues, input int frames,
+                                input string name, output real rate);
+    link_soft_rst[0] = 1'b1;
+    while (link_up[0])
+      #10;
+    fork
+      fill_tiny(0, 0, first_queue, queues, frames, 1'b0);
+      fill_tiny(1, 0, first_queue + queue_step, queues, frames, 1'b0);
+      fill_tiny(2, 0, first_queue + 2 * queue_step, queues, frames, 1'b0);
+      fill_tiny(3, 0, first_queue + 3 * queue_step, queues, frames, 1'b0);
+    join
+    arrivals0.delete();
+    link_soft_rst[0] = 1'b0;
+    wait_drained(100us, name);
+    rate = cycles_per_unit(arrivals0);
+  endtask
+
+  // core_clk cycles per unit frame between the first and last arrival
+  function automatic real cycles_per_unit(ref realtime arrivals [$]);
+    return (arrivals[arrivals.size() - 1] - arrivals[0]) / (arrivals.size() - 1) / 10.6667;
+  endfunction
 
   task automatic fill_link1(input int port);
     logic [9:0] frame_units [17];
@@ -736,6 +778,42 @@ module backend_tb;
     check(controller0.crc_errors == errors_before, "no broken frame among the short ones");
     short_units = 1'b0;
 
+    // Sustained rate of the shortest unit frames with the queues kept full.
+    // SEND Only capsules of 1 to 4 bytes on eight ports need one unit every
+    // 8.06 cycles on one link, and WRITE Only of 1 to 4 bytes one every 9.56
+    // cycles on each of the two links.
+    tiny_units = 1'b1;
+    link_soft_rst[1] = 1'b1;
+    while (link_up[1])
+      #10;
+    send_only_rate(0, 7, 32, 60, "240 SEND Only units of 1 to 4 bytes on link 0", rate0);
+    check(arrivals0.size() == 240 && rate0 <= 8.06,
+          $sformatf("link 0 sends a 1 to 4-byte unit every %0.2f cycles (need 8.06)", rate0));
+
+    // all from one queue, which the sequencer then pops back to back
+    send_only_rate(9, 0, 1, 30, "120 SEND Only units of 1 to 4 bytes from one queue", rate0);
+    check(arrivals0.size() == 120 && rate0 <= 8.06,
+          $sformatf("one queue of link 0 sends a 1 to 4-byte unit every %0.2f cycles", rate0));
+
+    link_soft_rst[0] = 1'b1;
+    while (link_up[0])
+      #10;
+    fork
+      fill_tiny(0, 0, 3, 32, 25, 1'b1);
+      fill_tiny(1, 0, 11, 32, 25, 1'b1);
+      fill_tiny(2, 1, 5, 32, 25, 1'b1);
+      fill_tiny(3, 1, 17, 32, 25, 1'b1);
+    join
+    arrivals0.delete();
+    arrivals1.delete();
+    link_soft_rst = 2'b00;
+    wait_drained(100us, "WRITE Only of 1 to 4 bytes on both links");
+    rate0 = cycles_per_unit(arrivals0);
+    rate1 = cycles_per_unit(arrivals1);
+    check(arrivals0.size() == 100 && arrivals1.size() == 100 && rate0 <= 9.56 && rate1 <= 9.56,
+          $sformatf("WRITE Only units every %0.2f and %0.2f cycles on links 0 and 1 (need 9.56)", rate0, rate1));
+    tiny_units = 1'b0;
+
     // core reset alone: both links retrain with empty replay lists and take
     // the controllers' kept numbers
     delivered_before = controller0.delivered + controller1.delivered;
@@ -763,6 +841,7 @@ module backend_tb;
         rule_ok = 1'b0;
     check(rule_ok, "every queue count back to zero (room 400 on all 64)");
 
+    $display("pop look-ups that waited for a head store: %0d cycles", look_waits);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

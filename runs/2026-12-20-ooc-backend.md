@@ -192,3 +192,127 @@ boundary are only timed in the whole image. The whole image was not placed and
 routed with these changes, and the routed transmit word clock there (177.4 and
 192.8 MHz at a7ea2ed, from the FIFO's read pointer into the word register) is
 outside what this run sees.
+
+## Unit rate of the links
+
+The backend unit bench now measures how fast a link sends short unit
+frames. It holds a link by its soft reset while four parsers queue units of
+1 to 4 bytes, releases it and takes the time between the first and the last
+delivery at the controller model. On 01033d6 link 0 sent one unit every
+11.00 core_clk cycles, while the specification needs one every 8.06 cycles
+for SEND Only capsules of 1 to 4 bytes on eight ports. WRITE Only of 1 to 4
+bytes on both links went out every 10.98 cycles on each, against 9.56.
+
+The 11 cycles were all in the fetch. A link asked for a unit only when its
+one buffer was empty and no fetch was pending, and the pool read all four
+16-byte words of every unit. From the grant, the four reads, the RAM output
+register, the syndrome cycle, the correction and the pool's output register
+took 8 cycles to the last word, and the buffer, the framer load, the new
+request and the next grant took one more each. Behind that, the pop
+sequencer needed 9 cycles a unit from a queue that held more units, because
+it did not select again until the last pop had written its new head. The
+framer (2 cycles for a 4-word frame) and the word clock side (2.5 core_clk
+cycles for 4 words) were never the limit.
+
+We changed three things in 51574bd. The pool reads a unit's metadata first
+and then only the words that its length covers, so a unit of up to 16 bytes
+takes one read. Each link has four unit slots instead of two and asks for
+the next fetch while earlier ones are in flight, up to three ahead of the
+frame being sent. A link that goes down drops every fetch still on its way.
+The pop sequencer selects the next queue right after an issue, and its head
+look-up, four cycles after the issue, waits only when a verdict took the
+head table's write port first. The pop request became a level, so one unit
+can be popped past the credit limit. It waits in the ring until credit
+covers it. The rate is then set by the six steps of the pop sequencer.
+
+The first routing of 51574bd missed on seed 1 at 114.93 MHz. The pool's
+grant ran from the word stage's last-word compare through the link core's
+sequence and slot updates:
+
+    clk-to-q  0.40  0.40 Source core.pool.current_last_TRELLIS_FF_Q.Q
+    routing   0.97  5.62 Net core.pool.fetch_take (52,44) -> (56,43)
+    routing   1.01  6.81 Net core.fetch_ack[0] (56,43) -> (58,38)
+    ...
+    1.84 ns logic, 6.87 ns routing
+
+In 09ae100 the link core takes the grant into a flop, as it does with the
+release acknowledge, and the pool skips a link's request in the cycle after
+granting it. The sender still reads the ring in the cycle the grant is
+taken, so the rate stayed at 6 cycles. That routing put the last-word
+compare itself on top (seed 1, 7.93 ns), straight from the metadata RAM:
+
+    clk-to-q  4.26  4.26 Source core.pool.meta_ram.0.0.DOB6
+    ...
+    setup     0.29  7.93 Source core.pool.current_last_TRELLIS_FF_Q_1.LSR
+    5.27 ns logic, 2.66 ns routing
+
+0266d34 gave the compare a register of its own, but the synthesized RAM
+output has a hold mux for its read enable, and the path from the RAM
+through that mux and the compare was still 8.13 ns on seed 3. In 5199887
+the next stage registers the metadata and the compare runs from that
+register into the word stage. A unit of up to 16 bytes then takes two
+cycles of the pool's fetch sequencer, which both links share, and the rate
+stays at one unit every 6 cycles a link.
+
+At 5199887 the worst paths are ones that were there before: the room
+subtract of the verdict's queue (seeds 2 and 3) and the transmit CRC into
+the FIFO write data at the harness output (seed 1):
+
+    clk-to-q  0.40  0.40 Source core.lists.verdict_link_total[1]_TRELLIS_FF_Q_8.Q
+    ...
+    setup     0.00  7.98 Source core.lists.admission[63].room_held_TRELLIS_FF_Q_7.DI
+    2.41 ns logic, 5.57 ns routing
+
+The path that missed at 0787ea4 (the verdict's queue into the known-count
+lookup) is still in the netlist and reached 120.57 MHz on seed 2 at
+09ae100, so its closing at 5199887 is placement luck, not a fix.
+
+## Results of the unit rate work
+
+Sustained rate in the backend unit bench, core_clk cycles per unit frame:
+
+| Case | 01033d6 | 5199887 | Need |
+|---|---|---|---|
+| SEND Only of 1 to 4 bytes, 32 queues of link 0, 240 units | 11.00 | 6.00 | 8.06 |
+| SEND Only of 1 to 4 bytes, one queue, 120 units | 11.00 | 6.00 | 8.06 |
+| WRITE Only of 1 to 4 bytes, both links, 100 units a link | 10.98, 10.98 | 5.98, 5.98 | 9.56 |
+| Verdict to delivery of one 64-byte unit | 380 ns | 380 ns | under 400 ns in the bench |
+
+The bench with the new checks gave `49 passed, 3 failed` on the RTL of
+01033d6, the three rate checks, and `52 passed, 0 failed` at 5199887. The
+pop look-up waited for a head store in 8 cycles of that run, so the wait is
+exercised.
+
+`backend_core` out of context, core_clk aim 125 MHz, routed with the
+harness:
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 0787ea4 (above) | 128.97 | 128.98 | 119.08 |
+| 51574bd | 114.93 | 129.18 | 129.43 |
+| 09ae100 | 126.10 | 120.57 | 127.23 |
+| 0266d34 | 129.50 | 132.14 | 122.99 |
+| 5199887 | 132.82 | 125.25 | 133.37 |
+
+The word clock parts did not change and gave the figures above on every
+round. Synthesis of `backend_core` with its harness:
+
+| Netlist | LUT4 | FF | LUT RAM | CCU2C | Block RAM |
+|---|---|---|---|---|---|
+| 01033d6 | 8,174 | 9,542 | 128 | 992 | 41 |
+| 5199887 | 8,207 | 9,577 | 156 | 989 | 41 |
+
+LUT RAM counts 16 x 4 cells (TRELLIS_DPR16X4). The 28 new ones hold the tag
+and metadata of each link's four unit slots, which were registers for the
+one buffer before. The payload pairs of the slots fill the 16-deep cells
+that the two slots used only half of.
+
+## Not checked for the unit rate
+
+The 0787ea4 row was routed before the reset synchronizers were kept apart
+(645c6ae), so it is not quite like for like. Hold is not reported by
+nextpnr 0.11.1. Only the backend block was routed, not the whole image.
+The rate is measured with the controller model's credit window of 64 units
+and its immediate ACKs. A controller with a smaller buffer would make credit
+the limit, and the unit popped past the credit limit then takes one ring
+entry more than before.

@@ -207,8 +207,8 @@ The 11 cycles were all in the fetch. A link asked for a unit only when its
 one buffer was empty and no fetch was pending, and the pool read all four
 16-byte words of every unit. From the grant, the four reads, the RAM output
 register, the syndrome cycle, the correction and the pool's output register
-took 8 cycles to the last word, and the buffer, the framer load, the new
-request and the next grant took one more each. Behind that, the pop
+took 8 cycles to the last word, and the framer load, the new request and
+the next grant took one cycle each. Behind that, the pop
 sequencer needed 9 cycles a unit from a queue that held more units, because
 it did not select again until the last pop had written its new head. The
 framer (2 cycles for a 4-word frame) and the word clock side (2.5 core_clk

@@ -271,12 +271,15 @@ mop_code           3      context: 0 read, 1 write, 2 masked write,
 mop_index          13     location, or table index
 mop_index2         13     move destination
 mop_data           128
-mop_mask           128    masked write, 1 selects the new bit
-mop_done           1      one cycle
+mop_mask           128    masked write, 1 selects the new bit, never in
+                          [24:0] (valid bit and tag)
+mop_done           1      one cycle, the cycle whose ending edge writes
+                          a context entry
 mop_rdata          128
 mop_status         2      0 done, 1 ECC corrected, 2 ECC uncorrectable,
                           3 refused (write or move onto a valid entry,
-                          bad index)
+                          masked write of the valid bit or tag, bad
+                          index)
 =================  =====  =====================================================
 
 Table layouts for ``mop_data``: namespace ``{link[1], valid[0]}`` at index

@@ -182,7 +182,10 @@ host learns nothing that port 1 does not tell it anyway.
 The owed state belongs to the location, so it must follow the entry. A move
 carries the owed bits of the source to the destination and pushes the
 destination to the builder of every port whose bits it carries. A write or
-an invalidate clears them on every port and pushes nothing. Without the
+an invalidate clears them on every port and pushes nothing. A masked write
+keeps them, so it is refused (status 3) when its mask selects the valid bit
+or any tag bit (entry bits [24:0]). A QP then enters and leaves a location
+only by a write, an invalidate or a move. Without the
 clear, a new QP written over a torn-down one would inherit a stale owed
 kind, and a bit still set for that location in a builder would send its host
 a response to a request it never made (see the design review table).
@@ -226,8 +229,9 @@ Cycle  Stage
 8      ECC encode of the entry, transport to the RAM columns, owed state
        and the operation's own port registered, stash written and owed
        state of a move's source cleared at the end of the cycle
-9      RAM write at the edge ending the cycle, owed state written
-10     ACK read result, ``resp_push``, ``mop_done`` and statistics pulses
+9      RAM write at the edge ending the cycle, owed state written,
+       ``mop_done``
+10     ACK read result, ``resp_push`` and statistics pulses
 =====  ================================================================
 
 The select of cycle 5 gathers 128 bits from eight way columns spread over
@@ -306,6 +310,15 @@ A move writes its destination and invalidates its source in the same slot.
 The two locations are always in different halves or one is in the stash, so
 the two writes land in different RAMs.
 
+``mop_done`` is registered with the RAM write enables, so it is high in
+cycle 9 and management takes it at the edge that writes the entry. The core
+reset clears the write enables and ``mop_done`` together, so a reset before
+that edge leaves the entry as it was and the edit reported aborted, and a
+reset after it leaves both done. The stash and the owed state of a move's
+source are written a cycle earlier, but a core reset clears the stash flags
+and sweeps the owed RAM, so neither outlives the reset. The other tables are written before
+``mop_done`` and keep an aborted edit, which repeating it makes harmless.
+
 An ACK read reads its location like a management read. It answers kind 5
 when the location holds no valid entry or one that cannot be corrected, and
 otherwise returns the owed state of its own port and clears it. It writes
@@ -344,7 +357,7 @@ ACK-read inputs (one per response builder, each naming a location) and
 management. The arbiter is a round robin over all seventeen, so a requester
 waits at most 16 slots (48 cycles, 512 ns) behind the others, plus up to 5
 cycles to its first grant, and management never holds traffic for more than
-one slot per edit. The engine bench measured 51 cycles from ``mop_valid`` to
+one slot per edit. The engine bench measured 52 cycles from ``mop_valid`` to
 issue with all seventeen inputs busy.
 
 The arbiter works from registered request bits, so no input path reaches the
@@ -358,7 +371,7 @@ response, at least 64 cycles apart) needs. The order of two requests pending
 in the same cycle is the arbiter's and is free as far as the interface is
 concerned.
 
-A namespace or access edit reports done in its cycle 10. A capsule issued
+A namespace or access edit reports done in its cycle 9. A capsule issued
 before the edit was decided on the old bits by the edit's cycle 2, and every
 capsule issued after it uses the new bits. So a revoke is in force for
 every capsule decided after done, and management needs no wait.

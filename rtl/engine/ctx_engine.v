@@ -280,6 +280,7 @@ module ctx_engine (
   wire loc_bad    = mgmt_index[12] && mgmt_index[11:4] != 8'd0;
   wire loc2_bad   = mgmt_index2[12] && mgmt_index2[11:4] != 8'd0;
   wire move_same  = !mgmt_index[12] && !mgmt_index2[12] && mgmt_index[11] == mgmt_index2[11];
+  wire mask_tag   = |mgmt_mask[24:0];
   wire index_fits = mgmt_table == 3'd1 ? mgmt_index[12:10] == 3'd0 :
                     mgmt_table == 3'd2 ? mgmt_index[12:11] == 2'd0 :
                     mgmt_table == 3'd3 ? mgmt_index[12:8] == 5'd0 :
@@ -297,11 +298,12 @@ module ctx_engine (
     table_pkey    <= mgmt_table == 3'd4;
     m_ctx_read    <= mgmt_table == 3'd0 && mgmt_code == 3'd0 && !loc_bad;
     m_ctx_write   <= mgmt_table == 3'd0 && mgmt_code == 3'd1 && !loc_bad;
-    m_ctx_masked  <= mgmt_table == 3'd0 && mgmt_code == 3'd2 && !loc_bad;
+    m_ctx_masked  <= mgmt_table == 3'd0 && mgmt_code == 3'd2 && !loc_bad && !mask_tag;
     m_ctx_inval   <= mgmt_table == 3'd0 && mgmt_code == 3'd3 && !loc_bad;
     m_ctx_move    <= mgmt_table == 3'd0 && mgmt_code == 3'd4 && !loc_bad && !loc2_bad && !move_same;
     m_table_write <= mgmt_table >= 3'd1 && mgmt_table <= 3'd4 && index_fits && mgmt_code == 3'd1;
-    m_bad         <= !(mgmt_table == 3'd0 && !loc_bad && (mgmt_code <= 3'd3 || mgmt_code == 3'd4 && !loc2_bad && !move_same) ||
+    m_bad         <= !(mgmt_table == 3'd0 && !loc_bad && (mgmt_code <= 3'd1 || mgmt_code == 3'd2 && !mask_tag ||
+                                                       mgmt_code == 3'd3 || mgmt_code == 3'd4 && !loc2_bad && !move_same) ||
                        mgmt_table >= 3'd1 && mgmt_table <= 3'd4 && index_fits && mgmt_code[2:1] == 2'b00);
   end
 
@@ -885,9 +887,7 @@ module ctx_engine (
   wire [24:0] newest_tag  = c_lookup     ? {c_qpn, 1'b1} :
                             c_ackread    ? location_tag :
                             m_ctx_write  ? mgmt_data[24:0] :
-                            m_ctx_masked ? (location_tag & ~mgmt_mask[24:0]) |
-                                           (mgmt_data[24:0] & mgmt_mask[24:0]) :
-                            m_ctx_move || m_ctx_read ? location_tag : 25'd0;
+                            m_ctx_masked || m_ctx_move || m_ctx_read ? location_tag : 25'd0;
 
   always @(posedge clk)
     if (phase[2]) begin
@@ -1331,7 +1331,7 @@ module ctx_engine (
   // host table {broadcast, ip, mac}, read at the end of cycle 7
   wire        host_write = d_valid && phase[1] && is_mgmt && m_table_write && table_host;
   wire [80:0] host_word;
-  reg  [80:0] host_out;
+  reg  [79:0] host_out;
 
   ctx_ram #(.WIDTH(81), .DEPTH_LOG2(8)) host_table (
     .clk (clk), .rd_en (d_valid && phase[1]), .rd_addr (is_mgmt ? mgmt_index[7:0] : host),
@@ -1341,7 +1341,7 @@ module ctx_engine (
 
   always @(posedge clk)
     if (phase[2])
-      host_out <= host_word;
+      host_out <= host_word[79:0];
 
   always @(posedge clk)
     if (host_write)
@@ -1431,23 +1431,20 @@ module ctx_engine (
   // The owed state is read at the end of cycle 7 and written at the end of
   // cycle 9, which is before the next operation reads it, so it needs no
   // bypass. A move clears its source at the end of cycle 8, after its own
-  // read. Cycle 8 registers the row and the operation's own port of the RAM
-  // and of the stash apart, because the RAM output has no register of its own.
+  // read. The owed RAM output has no register of its own and comes 4.3 ns
+  // after the clock, so cycle 8 only registers it, and each port's update in
+  // cycle 9 looks at its own two bits alone.
   reg  [15:0] owed_row_ram;
   reg  [15:0] owed_row_stash;
-  reg  [1:0]  owed_port_ram;
-  reg  [1:0]  owed_port_stash;
 
   always @(posedge clk)
     if (phase[2]) begin
-      owed_row_ram    <= owed_read_word;
-      owed_row_stash  <= stash_owed[e_read_slot];
-      owed_port_ram   <= owed_read_word[2*e_port +: 2];
-      owed_port_stash <= stash_owed[e_read_slot][2*e_port +: 2];
+      owed_row_ram   <= owed_read_word;
+      owed_row_stash <= stash_owed[e_read_slot];
     end
 
   wire [15:0] owed_old      = e_read_stash ? owed_row_stash : owed_row_ram;
-  wire [1:0]  owed_port_old = e_read_stash ? owed_port_stash : owed_port_ram;
+  wire [1:0]  owed_port_old = owed_old[2*e_port +: 2];
 
   // The admission result is used from flops from here on, so the room
   // compare in cycle 7 drives only the verdict outputs and a few flops.
@@ -1459,16 +1456,18 @@ module ctx_engine (
                             e_first_nak               ? OWE_NAK : OWE_NONE;
   wire       e_owed_write = e_request ? e_owe != OWE_NONE : e_owed_write_other;
 
-  wire keep_nak = e_duplicate && owed_port_old[1];
-
-  wire [1:0] owed_port_new = e_kind == KIND_ACKREAD ? OWE_NONE : keep_nak ? owed_port_old : e_owe;
-
+  // a duplicate keeps a NAK owed on its port
   reg [15:0] owed_new;
   always @* begin : owed_update
     integer i;
-    for (i = 0; i < 8; i = i + 1)
-      owed_new[2*i +: 2] = e_kind == KIND_MGMT ? (e_owed_clear ? OWE_NONE : owed_old[2*i +: 2]) :
-                           e_port_select[i] ? owed_port_new : owed_old[2*i +: 2];
+    reg [1:0] old;
+    for (i = 0; i < 8; i = i + 1) begin
+      old = owed_old[2*i +: 2];
+      owed_new[2*i +: 2] = e_kind == KIND_MGMT    ? (e_owed_clear ? OWE_NONE : old) :
+                           !e_port_select[i]      ? old :
+                           e_kind == KIND_ACKREAD ? OWE_NONE :
+                           e_duplicate && old[1]  ? old : e_owe;
+    end
   end
 
   wire owed_write_now = e_valid && e_owed_write;
@@ -1604,13 +1603,16 @@ module ctx_engine (
       ackres_dst_ip  <= host_out[79:48];
     end
 
-  // management completion
+  // Management completion. mop_done is registered with the write enables,
+  // so it is high in cycle 9 and the edge that writes the entry is also the
+  // one at which management takes the done. A core reset before that edge
+  // clears both, and one after it leaves both.
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mop_done <= 1'b0;
       mop_busy <= 1'b0;
     end else begin
-      mop_done <= phase[0] && e_valid && e_kind == KIND_MGMT;
+      mop_done <= phase[2] && e_valid && e_kind == KIND_MGMT;
       if (phase[1] && |grant && grant[16])
         mop_busy <= 1'b1;
       else if (mop_done)
@@ -1618,8 +1620,8 @@ module ctx_engine (
     end
 
   always @(posedge clk)
-    if (phase[0]) begin
-      mop_rdata  <= table_host ? {47'd0, host_out} : e_mgmt_data;
+    if (phase[2]) begin
+      mop_rdata  <= table_host ? {47'd0, host_word} : e_mgmt_data;
       mop_status <= e_mgmt_status;
     end
 

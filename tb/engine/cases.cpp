@@ -668,16 +668,22 @@ void opcode_sequence(Bench &b, const CaseArgs &) {
     require_ack_kinds(b, journal, {kind_nak_invalid, kind_ack});
 }
 
+// QP A's places in half 0, half 1 and the stash, with the QP at the first
+std::vector<unsigned> three_places(Bench &b) {
+    load_tables(b);
+    std::vector<unsigned> places = {bucket_location(0, hash0(qp_a), 1),
+                                    bucket_location(1, hash1(qp_a), 2), stash_location(4)};
+    b.write_context(places[0], make_qp(qp_a, 0x100, queue_a));
+    b.settle();
+    return places;
+}
+
 // ---------------------------------------------------------------------------
 // Move, masked write and invalidate of a live QP at every slot offset
 
 void edit_offsets(Bench &b, const CaseArgs &) {
-    load_tables(b);
-    std::vector<unsigned> places = {bucket_location(0, hash0(qp_a), 1),
-                                    bucket_location(1, hash1(qp_a), 2), stash_location(4)};
+    std::vector<unsigned> places = three_places(b);
     unsigned place = 0;
-    b.write_context(places[place], make_qp(qp_a, 0x100, queue_a));
-    b.settle();
     Journal journal(b);
     const char *names[3] = {"masked write", "move", "invalidate"};
     std::set<int64_t> reached[3];
@@ -758,6 +764,73 @@ void edit_offsets(Bench &b, const CaseArgs &) {
     }
     b.compare_ram();
     require_verdicts(b, journal, {verdict_accept, verdict_drop});
+}
+
+// ---------------------------------------------------------------------------
+// ACK read of a location that a move is leaving
+
+// A QP that owes an ACK on port 5 and a NAK on port 2 is moved, with a
+// single-bit error in the low word of its old RAM location, and port 2 reads
+// the old location at every offset from the move. Read after the move, the
+// old location must answer kind 5, keep no owed state and not be written
+// back, and the owed state of both ports must follow the QP.
+void move_then_ack_read(Bench &b, const CaseArgs &) {
+    std::vector<unsigned> places = three_places(b);
+    unsigned place = 0;
+    Journal journal(b);
+    std::set<int64_t> reached;
+
+    for (int offset = -2 * slot_cycles; offset <= 4 * slot_cycles; offset++) {
+        unsigned from = places[place];
+        unsigned to = places[(place + 1) % 3];
+        uint32_t e = expected_psn(b, qp_a);
+        b.request(5, capsule(qp_a, e));
+        b.settle();
+        b.request(2, capsule(qp_a, (e + 3) & 0xFFFFFF));
+        b.settle();
+        if (from < 0x1000) b.flip_ram_bit(from, 5);
+
+        int64_t start = b.now() + 12;
+        size_t mark = journal.ops.size();
+        MgmtOp op;
+        op.table = table_context;
+        op.code = code_move;
+        op.index = from;
+        op.index2 = to;
+        b.management(op, start);
+        b.ack_read_location(2, from, start + offset);
+        b.settle();
+
+        int64_t move_issue = 0, read_issue = 0;
+        unsigned read_kind = 0;
+        for (size_t i = mark; i < journal.ops.size(); i++) {
+            const Op &judged = journal.ops[i];
+            if (judged.kind == kind_mgmt) move_issue = judged.issue;
+            if (judged.kind == kind_ackread) {
+                read_issue = judged.issue;
+                read_kind = judged.ack_kind;
+            }
+        }
+        reached.insert(read_issue - move_issue);
+        if (read_issue > move_issue && read_kind != kind_qp_gone)
+            b.fail(check_ack_kind, "ACK read of location " + std::to_string(from) + " issued " +
+                                       std::to_string(read_issue - move_issue) +
+                                       " cycles after its move answered kind " +
+                                       std::to_string(read_kind));
+
+        for (unsigned p = 0; p < 8; p++) b.ack_read_location(p, to);
+        b.settle();
+        b.compare_ram();
+        release_units(b);
+        place = (place + 1) % 3;
+    }
+    b.note("ACK read issue offsets from the move reached (cycles):" + list(reached));
+    for (int64_t s = -slot_cycles; s <= 3 * slot_cycles; s += slot_cycles) {
+        bool seen = s == 0 || reached.count(s) > 0;
+        if (b.planted(check_coverage)) seen = false;
+        if (!seen) b.fail(check_coverage, "no ACK read at offset " + std::to_string(s) + " from a move");
+    }
+    require_ack_kinds(b, journal, {kind_ack, kind_nak_sequence, kind_qp_gone});
 }
 
 // ---------------------------------------------------------------------------
@@ -1476,6 +1549,7 @@ const std::vector<CaseInfo> &case_table() {
         {"unknown_qp", unknown_qp},
         {"opcode_sequence", opcode_sequence},
         {"edit_offsets", edit_offsets},
+        {"move_then_ack_read", move_then_ack_read},
         {"readback", readback},
         {"owed_rules", owed_rules},
         {"nak_kind_per_port", nak_kind_per_port},

@@ -427,8 +427,11 @@ module ctx_engine_tb;
             end
           end
           2: begin
-            model_entry[slot] = (old & ~mop_mask) | (mop_data & mop_mask);
             result = old;
+            if (|mop_mask[24:0])
+              status = 2'd3;
+            else
+              model_entry[slot] = (old & ~mop_mask) | (mop_data & mop_mask);
           end
           3: begin
             model_entry[slot] = 128'd0;
@@ -610,6 +613,8 @@ module ctx_engine_tb;
       while (!mop_done)
         @(posedge clk);
       mop_valid <= 1'b0;
+      // the entry is written at the edge that takes mop_done
+      #1;
     end
   endtask
 
@@ -1210,6 +1215,27 @@ module ctx_engine_tb;
     mgmt(0, 2, find(24'h000123), 0, {19'd0, 8'd7, 101'd0}, {19'd0, 8'hFF, 101'd0});
     drain;
 
+    // A masked write that selects the valid bit or any tag bit is refused, so
+    // a QP never takes over the owed state of another at its location.
+    n = find(24'h000123);
+    word = model_entry[slot_of(n)];
+    present(6, 0, 24'h000123, word[72:49] + 24'd2, 8'h0A, model_pkey[word[100:97]], 0, 0, 1024, 0, 1);
+    drain;
+    mgmt(0, 2, n, 0, {103'd0, 24'h000B27, 1'b1}, {103'd0, 24'hFFFFFF, 1'b0});
+    check(mop_status == 2'd3, "masked write of the tag refused");
+    mgmt(0, 2, n, 0, 128'd0, 128'd1);
+    check(mop_status == 2'd3, "masked write of the valid bit refused");
+    mgmt(0, 2, 13'h0490, 0, {103'd0, 24'h000B27, 1'b1}, {103'd0, 24'hFFFFFF, 1'b1});
+    check(mop_status == 2'd3, "masked write of an empty one refused");
+    mgmt(0, 0, n, 0, 0, 0);
+    check(mop_rdata == model_entry[slot_of(n)] && mop_rdata[24:0] == {24'h000123, 1'b1},
+          "refused masked writes left the entry");
+    mgmt(0, 0, 13'h0490, 0, 0, 0);
+    check(!mop_rdata[0], "refused masked write left it empty");
+    ackrd_loc[13*6 +: 13] <= n;
+    ackrd_valid[6] <= 1'b1;
+    drain;
+
     // every verdict and response came out, and the counters agree
     repeat (40) @(posedge clk);
     check(verdict_head == verdict_tail, "all verdicts seen");
@@ -1232,6 +1258,43 @@ module ctx_engine_tb;
     $display("  accepted %0d (refused %0d), duplicate %0d, ahead %0d, no room %0d, dropped %0d",
              accepted, model_stat[100], duplicates, ahead, no_room, dropped);
     $display("  unknown %0d, P_Key %0d, invalid %0d", model_stat[96], model_stat[97], model_stat[101]);
+
+    // A core reset in the cycle in which mop_done is high, before the edge
+    // that closes it, must leave the entry as it was, because management
+    // takes the done at that edge and reports the edit aborted. A reset just
+    // after that edge must leave the edit made.
+    for (trial = 0; trial < 2; trial = trial + 1) begin
+      word = model_entry[slot_of(13'h0494)];
+      @(posedge clk);
+      mop_table  <= 3'd0;
+      mop_code   <= word[0] ? 3'd3 : 3'd1;
+      mop_index  <= 13'h0494;
+      mop_data   <= make_entry(24'h000C01, 24'h000123, 24'h000010, 24'd0, 4'd0, 8'd7, 6'd1);
+      mop_mask   <= 128'd0;
+      mop_valid  <= 1'b1;
+      @(negedge clk);
+      while (!mop_done)
+        @(negedge clk);
+      if (trial == 1)
+        @(posedge clk);
+      #1 rst_n = 1'b0;
+      mop_valid <= 1'b0;
+      if (trial == 0)
+        model_entry[slot_of(13'h0494)] = word;
+      repeat (3) @(posedge clk);
+      rst_n <= 1'b1;
+      for (n = 0; n < 16; n = n + 1) begin
+        model_entry[4096 + n] = 128'd0;
+        model_owed[4096 + n] = 16'd0;
+      end
+      for (n = 0; n < 4096; n = n + 1)
+        model_owed[n] = 16'd0;
+      mop_expected = 1'b0;
+      mgmt(0, 0, 13'h0494, 0, 0, 0);
+      check(trial == 0 ? mop_rdata == word : mop_rdata != word,
+            trial == 0 ? "reset before done edge keeps old entry" :
+                         "reset after done edge keeps the edit");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -165,3 +165,29 @@ Only setup is reported. The whole image was not placed and routed. The
 boundary paths are timed against ring flip-flops beside the engine, and
 ``queue_room`` in particular comes from the pool across the die in the
 image.
+
+## After the three-cycle issue
+
+The next commit registers the owed RAM row alone in cycle 8 and lets each
+port's update in cycle 9 look at its own two bits, so the owed RAM output
+(4.26 ns from the clock) reaches only a flip-flop. It also brings the review
+fixes (a refused masked write of the valid bit or tag, ``mop_done`` with
+the write), which add no path of note.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Critical path |
+|---|---|---|---|---|
+| 82100da | 120.86 | 125.03 | 122.73 | owed RAM output through the port select |
+| the commit after 82100da | 135.23 | 128.34 | 123.75 | ACK result kind from the owed row (seed 1), room select and compare into the admission flop (seeds 2, 3) |
+
+    Info:   clk-to-q  0.40  0.40 Source engine.d_entry_TRELLIS_FF_Q_122.Q
+    ...
+    Info:      setup  0.00  8.08 Source engine.newest_accept_TRELLIS_FF_Q.DI
+    Info: 2.09 ns logic, 5.99 ns routing
+
+Seed 3 stays 1 % short of 125 MHz on the room path of cycle 7: the queue's
+room out of the group of eight taken in cycle 6, the carry compare with the
+unit count, and the admission flop of the newest result, three LUTs and a
+carry chain with 6 ns of routing. The room of the queue itself could be
+taken in cycle 6 instead of its group, which we have not tried. The engine
+takes 12,467 LUT4, 11,734 flip-flops, 56 block RAMs and 36 LUT RAMs in
+these runs.

@@ -32,7 +32,7 @@ granted exactly as the descriptor was.
 | `vd_valid` | 9 |
 | statistics pulse | 12 |
 | `ackres_valid` | 12 |
-| `mop_done` | 12 |
+| `mop_done` | 11 |
 | grant from `*_valid` to handshake on an idle engine | at most 5 |
 
 Every later output must come at exactly its latency. The bench also checks
@@ -129,19 +129,22 @@ above has one such line in the fixed-seed set.
 | `ecc_ack_read` | a single-bit error under an ACK read, then a second one in the same word |
 | `ecc_invalidate` | invalidate of an entry with a single-bit and with a double-bit error |
 | `ecc_double_selected`, `ecc_double_low`, `ecc_double_neighbour` | double-bit errors in the high word, in the low word of the QP's own entry and in a neighbour's low word |
+| `move_then_ack_read` | a QP owing an ACK and a NAK on two ports is moved off a location with a single-bit error, and one port reads the old location at every offset from 6 cycles before the move to 12 after. Read after the move, the old location answers kind 5, is not written back, and the owed state follows the QP |
 | `throughput` | all eight descriptor and eight ACK-read inputs and management always valid |
 | `random_mix` | all of the above interleaved, with a response-builder stand-in, queue limits and single-bit errors |
 | `pipeline_traces` | the context model's counterexamples in `tests/cases/murphi`, replayed with their slot spacing (a step that would need one input in two slots running goes to the next port, as the engine never grants that) |
 
 ## Figures
 
-Measured in `throughput` with all seventeen inputs valid for 19,700 cycles.
+Measured in `throughput` with all seventeen inputs valid for 19,700 cycles,
+on the tree of the commit that makes `mop_done` come with the write (the
+one after 82100da).
 
 | Figure | Measured | Needed or bound |
 |---|---|---|
-| operations per cycle | 0.3333 (6,566 operations, 387 of them management) | 0.3333 |
+| operations per cycle | 0.3334 (6,567 operations, 387 of them management) | 0.3333 |
 | operations per second at 93.75 MHz | 31.25 M | 23.81 M |
-| worst management wait, `mop_valid` to issue | 51 cycles (544 ns), bound 48 plus the idle grant of 5 | 48 cycles (512 ns) of arbiter wait |
+| worst management wait, `mop_valid` to issue | 52 cycles (555 ns), bound 48 plus the idle grant of 5 | 48 cycles (512 ns) of arbiter wait |
 
 ## Known failures
 

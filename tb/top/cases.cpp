@@ -689,7 +689,9 @@ bool CaseRunner::command_sweep_mgmt(const Words &words) {
     std::vector<int> missed;
     std::map<int, int> tried;
     double correction = 0.0;
-    for (int offset = lowest; offset <= highest; offset += 2) {
+    // issue slots are three core_clk cycles apart
+    const int slot = 3;
+    for (int offset = lowest; offset <= highest; offset += slot) {
         // the edit and the request share one issue slot, so they never meet
         // at offset zero
         if (offset == 0) continue;
@@ -731,7 +733,7 @@ bool CaseRunner::command_sweep_mgmt(const Words &words) {
         return fail(what + ": request offsets from the edit never reached:" + list);
     }
     char text[120];
-    snprintf(text, sizeof text, "%s: requests issued at every even offset from %d to %d cycles of the edit",
+    snprintf(text, sizeof text, "%s: requests issued in every slot from %d to %d cycles of the edit",
              what.c_str(), lowest, highest);
     notes.push_back(text);
     return true;

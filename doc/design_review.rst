@@ -314,7 +314,14 @@ which ``ecc_double_low`` no longer catches.
        92.4 %. Full units and the latency figures are unchanged.
      - Reference model unit tests of a RETH frame, a 1-byte frame and a full
        frame pass. The backend unit bench sends 150 short frames back to back
-       with no CRC error (pass). The full-rate runs have not been run.
+       with no CRC error (pass). The first full-rate runs of the smallest
+       units (``send_1_one_link``, ``send_4_one_link``, ``write_1_both_links``,
+       ``write_4_both_links``, ``write_65_both_links``) failed: each link sent
+       one unit every 11 cycles against the 8.06 needed, because it fetched
+       one unit at a time and all four words of it. The link now fetches
+       only the words a unit covers and runs three fetches ahead, and the
+       backend unit bench measures one unit every 6 cycles on one link and
+       on both (pass). The full-rate cases are in the release run.
    * - 21
      - NSID 0xFFFFFFFF passes the namespace check, but in NVMe it is the
        broadcast value that names every namespace. Host 3 may use only NSID
@@ -430,7 +437,7 @@ which ``ecc_double_low`` no longer catches.
    * - 27
      - A namespace or access edit reported done is not yet in force. A
        capsule of host 3 for NSID 5 reads its access bit before issue and can
-       then wait 16 slots (341 ns) for the arbiter. Management clears host
+       then wait 16 slots (512 ns) for the arbiter. Management clears host
        3's bit, the commit finishes in a few cycles and reports done, and
        the capsule is then decided on the old bit and queued as kind 0.
        Management may by then have given NSID 5 to another host.
@@ -469,9 +476,14 @@ which ``ecc_double_low`` no longer catches.
        2 later sends again from M, and writes the corrected X back into L.
        X is then valid at L and at M.
      - high
-     - Open. The engine must show the move's source as invalid to the
-       operations that follow it, with the source's owed clear bypassed.
-     - Not built.
+     - Fixed with the issue every third cycle. Any result in flight that
+       wrote a location, a move's source included, takes that way or stash
+       slot out of the next operations' choice, and the move clears the
+       source's owed state before any later read. The fault could not be
+       shown on the earlier engine, whose kill logic already covered a
+       move's source.
+     - Engine bench ``move_then_ack_read`` (pass), and it fails with the
+       source kill removed.
    * - 30
      - A port reset lost owed responses. The builder took the port's reset,
        so a push from a capsule decided just after the reset, and every
@@ -488,10 +500,11 @@ which ``ecc_double_low`` no longer catches.
        owed RNR NAK on port 2 and its host receives an RNR NAK for a
        request it never sent.
      - medium
-     - Open. A masked write whose mask selects the valid bit or the tag is
-       to be refused (status 3), so a QP enters and leaves a location only
-       by write, invalidate or move.
-     - Not built.
+     - Fixed. A masked write whose mask selects the valid bit or the tag
+       is refused (status 3), so a QP enters and leaves a location only by
+       write, invalidate or move, which clear or carry the owed state.
+     - Engine unit bench, "masked write of the tag refused" and "masked
+       write of the valid bit refused" (pass).
    * - 32
      - The reset table said a core reset clears the owed responses, which
        sit in four block RAMs, without saying how. A kept QP re-armed by a

@@ -319,7 +319,9 @@ Context operations
      - masked write
      - Writes ``(old & ~mask) | (data & mask)``, where ``old`` is the
        newest value of the entry including updates still in the pipeline.
-       The owed responses are kept. Used to edit a live QP.
+       The owed responses are kept. Used to edit a live QP. Refused when
+       the mask selects the valid bit or the tag (bits [24:0]), so that a
+       QP enters and leaves a location only by write, invalidate or move.
    * - 3
      - invalidate
      - Clears the valid bit and the owed responses. The other bits read
@@ -338,7 +340,8 @@ Status   Meaning
 2        uncorrectable error; nothing written, except by an
          invalidate, which still writes the entry invalid
 3        refused: a write or move onto a valid entry, a move from an
-         invalid entry or within one half, or any malformed index
+         invalid entry or within one half, a masked write that selects
+         the valid bit or the tag, or any malformed index
 =======  =========================================================
 
 A masked write of the host field of the example entry uses the mask
@@ -605,7 +608,7 @@ Where requests meet
        After an invalidate the read finds no QP and nothing is sent.
    * - Two admissions to one queue
      - Room is updated in the cycle after each verdict, and decisions are
-       two cycles apart, so the second sees the first. The queue limit and
+       three cycles apart, so the second sees the first. The queue limit and
        the link cap of 444 are never exceeded.
    * - A PSN refused for no room and resent while its queue stays full
      - Every resend owes an RNR NAK. The packets behind it stay silent

@@ -567,8 +567,8 @@ while a pass of the scan takes at most eleven cycles (117 ns) against the
 688 ns that a response takes on the wire.
 
 The search and the clear use the RAM only in slots without a push. The
-engine issues one operation every second cycle and pushes a port at most
-once per operation, so at least every other slot is free. Pushes in every
+engine issues one operation every third cycle and pushes a port at most
+once per operation, so at least two cycles in three are free. Pushes in every
 cycle would pause the service but lose nothing.
 
 Rates and worst wait
@@ -656,7 +656,9 @@ Admission and headroom
 
 The room of a queue is ``min(limit - count, 444 - link count)``, clipped at
 zero, with the limit set per queue by management. The pool updates the count
-in the cycle after each verdict, and decisions are two cycles apart, so every
+in the cycle after each verdict, and decisions are three cycles apart. The
+engine takes the room of the verdict's group of eight queues a cycle before
+the verdict, when the pool already shows the previous verdict, so every
 decision sees the one before it and two admissions never overfill a queue.
 
 Units are drawn as bytes arrive, before the frame's queue is known. The
@@ -1211,12 +1213,14 @@ REFUSED is 0.
 A configuration apply follows the same rule with the cycle in which the
 staged copy moves to the outputs in place of ``mop_done``. The apply is
 aborted, with the old values kept, exactly when the reset came before that
-cycle. Note that the engine writes a context entry at the edge that ends
-cycle 7 of its pipeline and raises ``mop_done`` only in cycle 8 (Context
-pipeline), so a core reset between the two leaves the entry written while
-TABLE_STATUS shows ABORTED. Software that sees ABORTED therefore reads the
-entry back before it repeats an edit that is not idempotent, such as a
-move.
+cycle. The engine raises ``mop_done`` from the same register edge that
+writes a context entry (cycle 9, Context pipeline), so a core reset clears
+both or neither. The namespace, access, host and P_Key tables are written
+before ``mop_done``, and repeating one of those edits is harmless. The
+top-level bench still finds resets a few cycles after the issue that leave
+an edit written and reported aborted (README, known issues), so software
+that sees ABORTED reads the entry back before it repeats an edit that is not
+idempotent, such as a move.
 
 Errors
 ------

@@ -646,10 +646,10 @@ controller acknowledges it.
 
 The pool reads and writes 16 bytes a cycle, 1.5 GB/s each way. The parsers
 write most often with WRITE Only packets of 1,009 to 1,012 bytes, 65 writes
-a frame and 58.6 M a second on eight ports. The links read all four 16-byte
-words of every unit, short or not, and the most units a second come with
-WRITE Only packets of 1 to 4 bytes (19.61 M), which makes 78.4 M reads a
-second. Each is under the 93.75 M accesses a second of its RAM port.
+a frame and 58.6 M a second on eight ports. The links read only the 16-byte
+words that a unit's length covers, after its metadata, so they read what the
+parsers wrote, at most 58.6 M a second. Each is under the 93.75 M accesses a
+second of its RAM port.
 
 Admission and headroom
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -514,31 +514,33 @@ two links.
      - not timed
 
 The crossings counted one by one, with each port and link apart and each
-synchronizer register counted once, come to 254.
+synchronizer register counted once, come to 248 (``make cdc-check`` at
+1c80da3).
 
 =============================  =====
 Method                         Count
 =============================  =====
-two-flop synchronizer          131
-reset synchronizer             81
+two-flop synchronizer          133
+reset synchronizer             73
 dual-clock FIFO read           32
 quasi-static (handshake data)  10
 =============================  =====
 
-The 131 synchronizers are the 112 pointer and reset-done pairs of the 28
-FIFOs (8 frame, 8 transmit data, 8 token, 2 link transmit, 2 link receive),
-the 8 handshake toggles, 4 status groups into ``mgmt_clk`` (core status and
-the three PLL locks), the link soft resets, 4 pins and the 2 link status
-groups. The 81 reset synchronizers are the 19 domain resets and the 56 FIFO
-side resets, with 6 in the link word clock domains. The 32 FIFO reads count
-each capturing register apart (six for each link receive FIFO).
+The two-flop synchronizers are the 112 pointer and reset-done pairs of the
+28 FIFOs (8 frame, 8 transmit data, 8 token, 2 link transmit, 2 link
+receive), the 10 toggles of the five handshakes (table edit, apply,
+statistics read, ECC flag and pool ECC flag), 4 status groups into
+``mgmt_clk`` (core status and the three PLL locks), the link soft resets,
+4 pins and the 2 link status groups. The reset synchronizers are the FIFO
+side resets and the domain resets whose source lies in another domain. A
+unit's own synchronizer takes its domain's reset in the same clock and is
+not a crossing. The 32 FIFO reads count each capturing register apart (six
+for each link receive FIFO).
 
-Two quasi-static crossings depend on reset timing. ``table_executed``,
-``table_result`` and ``config_executed`` are cleared by a core reset. A core
-reset that lands inside the two or three ``mgmt_clk`` cycles between the
-answer toggle and ``table_done`` can change them while the bus samples them,
-so TABLE_STATUS may then show aborted for an edit that ran. Software that
-asserts the core soft reset only with BUSY clear never meets this.
+``table_executed`` and ``config_executed`` are the request toggles of the
+last edit or apply that ran. They keep their values through a core reset
+and change only when the next request crosses, so a core reset no longer
+changes them while the register bus samples them.
 
 Checking the crossings
 ----------------------
@@ -579,9 +581,9 @@ one-stage reset synchronizer and a gated clock. ``ok_common_blocks`` uses
 ``--planted`` mode fails unless every case behaves so.
 
 ==========================================================  ============================
-Command                                                     Result at 71e6dd8
+Command                                                     Result at 1c80da3
 ==========================================================  ============================
-``python3 scripts/check_cdc.py``                            254 crossings, 0 unsafe
+``python3 scripts/check_cdc.py``                            248 crossings, 0 unsafe
 ``python3 scripts/check_cdc.py --planted tests/cases/cdc``  9 cases, 0 not as expected
 ==========================================================  ============================
 

@@ -1004,12 +1004,17 @@ The top-level bench (``latency.case``) measures from the last RXC edge of
 the frame to the end of the last payload word at the link pins, with no
 other traffic. The CRC word follows 6.7 ns later.
 
-==============================  ========  ==========  ==========  ========
-Capsule                         Estimate  6cf7130     71e6dd8     Limit
-==============================  ========  ==========  ==========  ========
-64 bytes, port 0, one unit      443 ns    627.1 ns    647.1 ns    1,500 ns
-320 bytes, port 5, five units   950 ns    1,140.4 ns  1,160.4 ns  1,500 ns
-==============================  ========  ==========  ==========  ========
+==============================  ========  ==========  ==========  ==========  ========
+Capsule                         Estimate  6cf7130     71e6dd8     577993b     Limit
+==============================  ========  ==========  ==========  ==========  ========
+64 bytes, port 0, one unit      443 ns    627.1 ns    647.1 ns    729.8 ns    1,500 ns
+320 bytes, port 5, five units   950 ns    1,140.4 ns  1,160.4 ns  1,244.4 ns  1,500 ns
+==============================  ========  ==========  ==========  ==========  ========
+
+At 577993b the engine issues every third cycle and takes 9 cycles from the
+handshake to the verdict instead of 7, the frame FIFO's empty flag is
+registered, and the link fetches through a registered grant, which together
+add 83 to 84 ns. The 320-byte capsule keeps 256 ns (17 %) of the limit.
 
 The figures of 6cf7130 were taken on the tree of that time, before the
 engine and backend RTL were committed. At 71e6dd8, which holds all of the

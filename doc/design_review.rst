@@ -10,39 +10,36 @@ had only the requirements and the changed plan. The plan was fixed in every
 case and no requirement was eased.
 
 The last column names the test or run that covers each row and its result
-as last run. Unless a cell says otherwise the result is from commit 71e6dd8,
-run on 20 December 2026: the top-level cases in ``tests/cases/top``, the
-engine bench cases in ``tests/cases/engine``, the unit benches in
-``tb/unit``, the reference model unit tests and the Murphi runs of the
-protocol models page. The engine and backend RTL were being reworked at the
-time, so the engine bench failures quoted below describe that commit only.
-"Not built" marks a test that does not exist yet.
+on commit 13c262c, whose RTL is that of eb7d666. These are the short run of
+the 25 top-level cases in ``tests/cases/top``, the engine bench cases of the
+short list in ``tests/cases/engine``, the unit benches in ``tb/unit``, the
+reference model unit tests and the pin check. The Murphi results are quoted
+from the protocol models page. The full-rate cases in
+``tests/cases/top/full`` are run only in the full-length runs of
+``make full``, so a row covered by one of them leaves its result to the
+release record. "Not built" marks a test that does not exist yet.
 
 =====================  ============================================
-Bench at 71e6dd8       Result
+Bench at 13c262c       Result
 =====================  ============================================
-top level (short run)  10 passed, 2 failed (``collisions``,
-                       ``murphi_context``)
-engine bench           37 passed, 8 failed
-reference model        1,143 passed, 0 failed
-unit benches           all pass (common 4, engine 13,843, MAC 465,
-                       response and management 65, backend 40)
-Murphi models          all four runs end as expected
+top level (short run)  24 passed, 1 failed (``edit_reset``, a
+                       listed miss)
+engine bench           46 passed, 0 failed (23 cases and 23 planted
+                       faults, each caught)
+reference model        11,422 passed, 0 failed
+unit benches           all pass (common 4 and 14, engine 11,493,
+                       MAC 465, response and management 77,
+                       backend 52)
+Murphi models          all four runs end as expected, as quoted from
+                       the protocol models page, which names no
+                       commit for them
 pin check              13 checks passed, 11 of 11 bad copies caught
 =====================  ============================================
 
-``collisions.case`` belongs to no row. After the insert that forces a move,
-a management read of location 0x608 returns QP 0x0A854A where the model
-holds 0x0ABCDE, the ACK owed to 0x0ABCDE on port 3 never leaves, and three
-counters differ. The eight engine bench
-failures are ``rnr_retry`` (row 22), ``nsid_rules`` (row 21), ``readback``
-(a write onto a valid location returns status 0 and overwrites it),
-``ecc_invalidate`` (invalidate returns status 0 whatever the ECC state),
-``nak_kind_per_port`` (the case still expects a sequence NAK where the model
-now gives NAK invalid request), ``pipeline_traces`` (the RTL drops a request
-as damaged where the model accepts it), ``random_mix``, which meets the
-NSID, broadcast bit and RNR faults, and the planted ``ecc_flag`` check,
-which ``ecc_double_low`` no longer catches.
+The one top-level failure, ``edit_reset.case``, is kept as a listed miss
+and belongs to row 8. Every case and planted fault that failed at 71e6dd8
+(``collisions`` and ``murphi_context`` at the top level, eight in the engine
+bench) passes on this tree.
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +58,15 @@ which ``ecc_double_low`` no longer catches.
        puts the old PSN back. The host's retry of 0x100 is then accepted a
        second time.
      - high
-     - Stage table fixed at eight cycles. Select takes the newest match from
+     - Stage table fixed, with one issue every third cycle and the RAM
+       write at the edge ending cycle 9. Select takes the newest match from
        a history of the last three results (QPN, location, valid, entry),
        the depth derived in the specification.
-     - Context model in Murphi: depth 3 gives no error and depth 2 fails, as
-       it must. Engine bench ``two_ports_one_qp`` passes. Top level
-       ``sweep_ports.case`` passes and reaches every spacing from -16 to 16
-       cycles. ``murphi_context.case`` fails (row 3).
+     - Context model in Murphi: depth 3 gives no error and depth 2 fails
+       with a retry at 9 cycles, as it must. Engine bench
+       ``two_ports_one_qp`` passes at issue spacings of 3 to 15 cycles. Top
+       level ``sweep_ports.case`` passes and reaches every descriptor
+       spacing from -16 to 16 cycles, and ``murphi_context.case`` passes.
    * - 2
      - The PSN advanced before queue space, P_Key and namespace rights were
        known. Packet 302 of a 4 KB write is refused for a full queue after
@@ -76,13 +75,13 @@ which ``ecc_double_low`` no longer catches.
        command is lost.
      - high
      - Namespace entry and access row read before the decision (as built,
-       in cycle 3 of the capsule's own slot). The decision stage takes PSN,
-       P_Key, namespace right and admission together and writes nothing back
-       for a refused packet. Verdict table added.
+       at the end of cycle 2 of the capsule's own slot). The decision stage
+       takes PSN, P_Key, namespace right and admission together and writes
+       nothing back for a refused packet. Verdict table added.
      - Top level ``retries.case`` passes (RNR in mid-write, wrong P_Key and
-       denied NSID, each with its retry). Engine bench ``pkey_retry`` passes,
-       while ``rnr_retry`` and ``nsid_rules`` fail on rows 22 and 21.
-       Reference model unit tests pass.
+       denied NSID, each with its retry). Engine bench ``pkey_retry``,
+       ``rnr_retry`` and ``nsid_rules`` pass, and so do the reference model
+       unit tests.
    * - 3
      - A move or invalidate of a live QP in slot k and a request of the same
        QP in slot k+1 that read the old location. The request writes the old
@@ -92,10 +91,10 @@ which ``ecc_double_low`` no longer catches.
      - The history carries location and valid bit. A later write follows a
        move to its destination and is cancelled by an invalidate.
      - Context model in Murphi with move and invalidate gives no error. Engine
-       bench ``edit_offsets`` passes at offsets from -8 to +8 cycles. Top
-       level ``murphi_context.case`` fails: after the masked-write sweep the
-       entry reads back with host 8 where the model has host 7, and link 0
-       then sends units out of the model's order. Not yet diagnosed.
+       bench ``edit_offsets`` passes with requests at every issue offset
+       from -9 to 12 cycles of a masked write, a move and an invalidate. Top
+       level ``murphi_context.case`` passes with the same three edits at
+       every slot from -9 to 9 cycles.
    * - 4
      - A duplicate PSN had no outcome. ACK(100) is lost in the network and
        the host resends 100. The plan could only accept it again (command
@@ -115,7 +114,8 @@ which ``ecc_double_low`` no longer catches.
        figures marked as assumed. Row 15 completes the receive side.
      - RGMII budget in the pin and bank plan, with the PHY figures marked as
        assumed. The top-level bench places receive data at both skew limits
-       (1.1 ns and 2.9 ns), alternating per frame, in every case.
+       (1.1 ns and 2.9 ns), alternating per frame, in every case, and the
+       short run passes apart from the listed miss of row 8.
    * - 6
      - A controller reboots with units 4,980 to 4,999 unacknowledged and
        restarts expecting 0 with 64 credits, while the FPGA has sent 5,000.
@@ -129,7 +129,7 @@ which ``ecc_double_low`` no longer catches.
        completes the rule.
      - Link model in Murphi with a reboot at any point gives no error. Top
        level ``links.case`` (reboot with a write in flight and its ACK lost)
-       passes, and so do the reboot cases of the backend unit bench.
+       passes, and so do the reboot checks of the backend unit bench.
    * - 7
      - A receive domain held in reset clears its Gray write pointer in one
        step while the core keeps reading. Two bits change at once, the core
@@ -142,11 +142,14 @@ which ``ecc_double_low`` no longer catches.
        has crossed back. The core frees the units of a cut-off frame.
      - Top level ``resets.case`` passes: port 2 reset inside a 1,024-byte
        write and a capsule starting in the first RXC cycle after it, link 1
-       reset with units in flight, and the core alone. The MAC unit bench
-       (receive and core-side resets in mid-frame) and the backend unit bench
-       (core reset) pass. The clock-crossing check finds 254 crossings and
-       none unsafe. A lone ``tx_clk`` or ``mgmt_clk`` reset can't occur in the
-       built image and is not tested.
+       reset with units in flight, and the core alone. ``reset_ports.case``,
+       ``reset_clocks.case`` (PLL A, L and R out of lock, a stopped
+       forwarded clock, the oscillator stopped) and ``reset_core_mgmt.case``
+       pass too. The MAC unit bench (receive and core-side resets in
+       mid-frame) and the backend unit bench (core reset) pass. The
+       clock-crossing check found 248 crossings and none unsafe at 1c80da3
+       (clock and reset plan). A lone ``tx_clk`` or ``mgmt_clk`` reset
+       can't occur in the built image and is not tested.
    * - 8
      - The commit toggle across a reset of one domain. A core reset alone
        turns the far toggle into an edge at release and runs the last edit
@@ -157,8 +160,13 @@ which ``ecc_double_low`` no longer catches.
        release. The register bus answers busy while the core is in reset.
      - Management unit bench passes: a commit still out at a core reset is
        aborted and never runs, one out at a management reset runs once with
-       its staged data, and a commit during a core reset is refused. No
-       top-level case is built.
+       its staged data, and a commit during a core reset is refused. Top
+       level ``row8_commit_reset.case`` passes with a management reset from
+       110 ns before to 337 ns after the edit's issue. ``edit_reset.case``
+       fails (listed miss). A core reset at 6 of 47 offsets, 1 to 10 cycles
+       after a masked write's issue, leaves the edit written while
+       ``TABLE_STATUS`` reports it aborted. No edit that did not run is
+       reported done.
    * - 9
      - Link 0 held and full at its share of 512, link 1 at 460, 52 units
        free. Eight link-0 retries of 1,024 bytes take 128 units before any
@@ -169,8 +177,8 @@ which ``ecc_double_low`` no longer catches.
        444. A parser with no unit still sends its descriptor, so the host
        gets an RNR NAK. The specification shows the unit in hand fits too.
      - Top level ``held_link.case`` passes: link 0 is held at its cap and all
-       24 link-1 capsules are accepted. The link cap case of the backend unit
-       bench passes.
+       24 link-1 capsules are accepted. The link cap check of the backend
+       unit bench passes.
    * - 10
      - Every unit waits for its frame's verdict. A 1,024-byte capsule
        reaches the link about 2.2 µs after its last bit, over the 1.5 µs
@@ -178,8 +186,8 @@ which ``ecc_double_low`` no longer catches.
      - medium
      - In-capsule data limited to 256 bytes (five units, 950 ns with the
        19-word frame). Larger data arrives as RDMA WRITE.
-     - Top level ``latency.case`` passes with 647.1 ns and 1,160.4 ns. The
-       figures reported with 6cf7130 were 627.1 ns and 1,140.4 ns.
+     - Top level ``latency.case`` passes with 729.8 ns and 1,244.4 ns. The
+       figures were 647.1 ns and 1,160.4 ns at 71e6dd8.
    * - 11
      - The link frame was sized two ways (72 bytes for bandwidth, 76 for
        latency), and the full-rate data check counted payload bits, not
@@ -188,8 +196,9 @@ which ``ecc_double_low`` no longer catches.
      - Budgets derived from unit frames a second. The frame itself is now
        76 bytes (row 13).
      - The backend unit bench sends back to back on both links at once, 7.893
-       M frames a second each (pass). The full-rate Verilator runs in
-       ``tests/cases/top/full`` are written but have not been run.
+       M frames a second each (pass). The full-rate cases in
+       ``tests/cases/top/full`` are in the full-length runs of
+       ``make full``.
    * - 12
      - A command is delivered twice when its link ACK is lost in a
        controller reboot. Units 980 to 999 are outstanding, the controller
@@ -200,8 +209,10 @@ which ``ecc_double_low`` no longer catches.
        kept in logic that its update does not reset. The FPGA frees every
        replay unit below it before resending the rest.
      - Link model in Murphi: the variant without TRAIN_RESUME fails with a
-       unit delivered twice, as it must. Top level ``murphi_link.case``
-       (reboot right after a delivery) passes.
+       unit delivered twice in 13 steps, as it must. Top level
+       ``murphi_link.case`` (reboot right after a delivery) passes, and so
+       does the backend unit bench's check of units past the controller
+       but unacknowledged at a reboot.
    * - 13
      - The 4-byte link header had no room for the QPN a command came from,
        nor for the length of a short unit, and RDMA WRITE lost its RETH.
@@ -212,8 +223,9 @@ which ``ecc_double_low`` no longer catches.
        of a WRITE First or Only, 76-byte frames. Both links give 15.79 M
        frames a second against 15.15 M needed.
      - Reference model unit tests of the three frames pass, and every
-       top-level case checks each unit frame byte for byte against the model.
-       The full-rate run of row 11 has not been run.
+       top-level case checks each unit frame byte for byte against the model
+       (the one failure, row 8, sends no unit). The full-rate cases are in
+       the full-length runs of ``make full``.
    * - 14
      - A capsule refused for namespace rights had no verdict. Under the drop
        rule the PSN stays, the host's retry of PSN 200 is refused again
@@ -222,8 +234,8 @@ which ``ecc_double_low`` no longer catches.
      - Accept refused. PSN and MSN advance, an ACK is owed, and the capsule
        is queued as kind 1 so the controller completes it with an error.
      - Top level ``retries.case`` (denied NSID, its retry a duplicate, then
-       the next capsule accepted) and ``edits.case`` pass, and so do the
-       reference model unit tests. Engine bench ``nsid_rules`` fails (row 21).
+       the next capsule accepted) and ``edits.case`` pass, and so do engine
+       bench ``nsid_rules`` and the reference model unit tests.
    * - 15
      - RGMII receive data captured with no allowance for the clock
        network's insertion delay. An undelayed input on a primary clock
@@ -253,11 +265,13 @@ which ``ecc_double_low`` no longer catches.
        86 byte times and requests at 84, every owed location is served
        within one sweep of at most 4,112 responses, 2.83 ms a port at
        1.453 M responses a second.
-     - The builder unit bench, adapted to the location ports, passes at
-       2e187e5, including a port reset held over a whole ACK read. Engine
-       bench ``owed_rules`` passed at 71e6dd8 under the earlier push rule.
-       Tests of the bitmap itself, the top-level port reset with responses
-       owed and the 600-QP case are not built.
+     - The builder unit bench passes, with all 4,112 locations owed and
+       read once each in order, a port reset with locations owed and a core
+       reset. Top level ``owed_one_port.case`` (32 QPs owing on port 3),
+       ``owed_port_reset.case`` (port 6 reset with 24 QPs owing) and
+       ``duplicate_flood.case`` pass, and so does engine bench
+       ``owed_rules``. The 600-QP case is in the full-length runs of
+       ``make full``.
    * - 17
      - A port reset that also resets the parser loses the units of the
        frame in arrival. A 1,024-byte WRITE holds 17 units and one in hand,
@@ -268,9 +282,10 @@ which ``ecc_double_low`` no longer catches.
      - The port reset reaches the MAC and both sides of its frame FIFO only.
        The parser sees the FIFO's ready fall, closes the frame with status
        3, and is reset only with the core.
-     - Top level ``resets.case`` resets port 2 once inside a 1,024-byte write
-       and drains with no unit left queued (pass). The MAC unit bench passes.
-       Repeated resets with the free count checked are not built.
+     - Top level ``row17_port_resets.case`` resets a port repeatedly inside
+       1,024-byte writes and finds all 1,024 units accounted for after every
+       drain (pass). ``resets.case`` and ``reset_ports.case`` pass, and so
+       does the MAC unit bench.
    * - 18
      - A duplicate's ACK overwrote an owed NAK. With 100 expected, 103
        arrives and owes a NAK, and the NAK-sent flag is set. A duplicate 98
@@ -292,8 +307,8 @@ which ``ecc_double_low`` no longer catches.
        its next sequence number.
      - The backend unit bench passes: both links retrain after a core reset
        and number on from the controllers' kept seq. Top level ``resets.case``
-       (core alone) passes. The link model has no FPGA restart, so the Murphi
-       part is not built.
+       (core alone) and ``reset_clocks.case`` (PLL A out of lock) pass. The
+       link model has no FPGA restart, so the Murphi part is not built.
    * - 20
      - The budget takes a 1,024-byte WRITE Only as the worst traffic, but a
        short WRITE costs more unit frames per byte time, because its RETH
@@ -314,14 +329,16 @@ which ``ecc_double_low`` no longer catches.
        92.4 %. Full units and the latency figures are unchanged.
      - Reference model unit tests of a RETH frame, a 1-byte frame and a full
        frame pass. The backend unit bench sends 150 short frames back to back
-       with no CRC error (pass). The first full-rate runs of the smallest
+       with no broken frame (pass). The first full-rate runs of the smallest
        units (``send_1_one_link``, ``send_4_one_link``, ``write_1_both_links``,
        ``write_4_both_links``, ``write_65_both_links``) failed: each link sent
        one unit every 11 cycles against the 8.06 needed, because it fetched
        one unit at a time and all four words of it. The link now fetches
-       only the words a unit covers and runs three fetches ahead, and the
-       backend unit bench measures one unit every 6 cycles on one link and
-       on both (pass). The full-rate cases are in the release run.
+       only the words a unit covers and runs three fetches ahead. The
+       backend unit bench now measures a 1 to 4-byte unit every 6.00 cycles
+       on link 0 against 8.06 needed, and WRITE Only units every 5.98 cycles
+       on both links against 9.56 (pass). The full-rate cases are in the
+       full-length runs of ``make full``.
    * - 21
      - NSID 0xFFFFFFFF passes the namespace check, but in NVMe it is the
        broadcast value that names every namespace. Host 3 may use only NSID
@@ -330,17 +347,15 @@ which ``ecc_double_low`` no longer catches.
        namespace behind the link, including those host 3 was denied. The
        controller can't check the right itself, because the access rows live
        only in the FPGA and a unit frame carries the QPN but no host index.
-       Note that the engine RTL refuses both values today, which would
-       complete every Fabrics Connect with an error.
+       An earlier engine RTL refused both values, which would have
+       completed every Fabrics Connect with an error.
      - high
      - NSID 0 passes (admin and Fabrics commands). NSID 0xFFFFFFFF passes
        only for a host whose broadcast bit is set (bit 80 of its host table
        entry, above the IP and MAC), and is accepted refused for any other
        host. Every other NSID outside 1 to 1,024 fails.
-     - Reference model unit tests pass. Engine bench ``nsid_rules`` fails: the
-       RTL accepts NSID 0 as refused, and refuses NSID 0xFFFFFFFF even with
-       the broadcast bit, which its host table does not store. The top-level
-       Connect and Flush case is not built.
+     - Reference model unit tests and engine bench ``nsid_rules`` pass. The
+       top-level Connect and Flush case is not built.
    * - 22
      - The NAK-sent flag also silences a repeated no-room verdict, so a host
        that retries the refused PSN into a queue that is still full gets no
@@ -355,10 +370,10 @@ which ``ecc_double_low`` no longer catches.
        and pushes if nothing was owed. It still sets NAK sent, so later
        out-of-sequence packets stay silent. The out-of-sequence NAK stays
        once per episode.
-     - Reference model unit tests pass. Engine bench ``rnr_retry`` fails,
-       because the RTL owes an RNR NAK only for the first no-room verdict of
-       an episode. The top-level case of ten resends is not built
-       (``retries.case`` resends the refused PSN once).
+     - Reference model unit tests and engine bench ``rnr_retry`` pass. Top
+       level ``statistics.case`` sends a refused PSN twice into a full queue
+       and owes an RNR NAK both times (pass). The top-level case of ten
+       resends is not built.
    * - 23
      - A NAK frees every replay unit below its value, but only the ACK is
        tied to the controller's kept number. Units 980 to 999 are
@@ -413,7 +428,9 @@ which ``ecc_double_low`` no longer catches.
        next to the training steps.
      - Top level ``resets.case`` resets link 1 alone and the core alone while
        the controller model runs on, and passes with no unit lost or
-       duplicated. The backend unit bench passes the same two resets.
+       duplicated, and ``reset_clocks.case`` (PLL L and R out of lock, a
+       stopped forwarded clock) passes too. The backend unit bench passes
+       the same two resets.
    * - 26
      - The inbound link clock is described three ways. The interface
        says the forwarded clock is edge-aligned with its data in both
@@ -433,7 +450,8 @@ which ``ecc_double_low`` no longer catches.
      - The first place and route (run record of 2026-12-20) packed
        ``link_rx_phy`` with DELAYG in ECLK_CENTERED mode and no DLLDELD. The
        top-level bench still drives the inbound clock edge-aligned with its
-       data and with no skew, so the centred timing is not exercised. Open.
+       data and with no skew, so the centred timing is not exercised. Not
+       built.
    * - 27
      - A namespace or access edit reported done is not yet in force. A
        capsule of host 3 for NSID 5 reads its access bit before issue and can
@@ -443,10 +461,10 @@ which ``ecc_double_low`` no longer catches.
        Management may by then have given NSID 5 to another host.
      - low
      - The plan was a wait of 0.5 µs after done. As built, the namespace
-       entry and the access row are read in cycle 3 of the capsule's own
-       slot, and an edit writes them in its own slot. The edit therefore
-       takes effect in issue order, every capsule decided after done uses
-       the new bit, and no wait is needed.
+       entry and the access row are read at the end of cycle 2 of the
+       capsule's own slot, and an edit writes them at the end of its own
+       cycle 2. The edit therefore takes effect in issue order, every
+       capsule decided after done uses the new bit, and no wait is needed.
      - Top level ``edits.case`` edits a namespace entry and an access row
        between capsules and passes, but not under arbiter load. The engine
        bench edits these tables only while no capsule waits. Not built under
@@ -466,7 +484,10 @@ which ``ecc_double_low`` no longer catches.
        responses, 2.83 ms at 1.453 M responses a second, and no push is
        dropped. Event 102 is no longer counted. The specification records
        the arithmetic.
-     - Not built.
+     - Top level ``duplicate_flood.case`` floods one QP on port 2 for 4 ms
+       while three others get capsules, and passes with at most two
+       locations owed at once. The 16 ms flood is in the full-length runs
+       of ``make full``.
    * - 29
      - An ACK read by location follows a move of the same QP. X sits at L
        with a single-bit error in its low word and owes a NAK on port 2.
@@ -482,8 +503,9 @@ which ``ecc_double_low`` no longer catches.
        source's owed state before any later read. The fault could not be
        shown on the earlier engine, whose kill logic already covered a
        move's source.
-     - Engine bench ``move_then_ack_read`` (pass), and it fails with the
-       source kill removed.
+     - Engine bench ``move_then_ack_read`` passes with the ACK read at
+       every offset from -6 to 12 cycles of the move. Its failure with the
+       source kill removed was not repeated on this tree.
    * - 30
      - A port reset lost owed responses. The builder took the port's reset,
        so a push from a capsule decided just after the reset, and every
@@ -492,8 +514,8 @@ which ``ecc_double_low`` no longer catches.
      - medium
      - Fixed. A port reset stops at the receive side. The builder, its
        bitmap and the transmit FIFO of the port take the core reset only.
-     - ``owed_port_reset`` and ``reset_ports`` pass (see the release
-       table).
+     - Top level ``owed_port_reset.case`` and ``reset_ports.case`` pass, and
+       so do the port reset checks of the builder unit bench.
    * - 31
      - A masked write can clear the valid bit of X at L and a second one
        set valid with the tag of Y, neither refused. Y then inherits X's
@@ -503,8 +525,8 @@ which ``ecc_double_low`` no longer catches.
      - Fixed. A masked write whose mask selects the valid bit or the tag
        is refused (status 3), so a QP enters and leaves a location only by
        write, invalidate or move, which clear or carry the owed state.
-     - Engine unit bench, "masked write of the tag refused" and "masked
-       write of the valid bit refused" (pass).
+     - Engine unit bench checks "masked write of the tag refused" and
+       "masked write of the valid bit refused" pass.
    * - 32
      - The reset table said a core reset clears the owed responses, which
        sit in four block RAMs, without saying how. A kept QP re-armed by a
@@ -512,7 +534,9 @@ which ``ecc_double_low`` no longer catches.
      - low
      - The engine already swept its owed RAM for 4,096 cycles after every
        reset before its first issue. The specification now says so.
-     - Engine unit bench, reset checks.
+     - Engine unit bench checks "no grant during the sweep" and "sweep
+       length" pass. They time the sweep only, and a kept QP re-armed after
+       a core reset is not built.
    * - 33
      - Unit 37 has double-bit errors in words 4 and 5, which the pool reads
        in one 144-bit word. Event 104 counts once and the flag names one
@@ -520,7 +544,8 @@ which ``ecc_double_low`` no longer catches.
      - low
      - The specification now says that events 103 and 104 count 16-byte
        reads and that the flag names the first failing word of the read.
-     - ``ecc_pool`` at the top level, backend unit bench.
+     - Top level ``ecc_pool.case`` and the pool ECC checks of the backend
+       unit bench pass.
 
 Changes since the plan
 ----------------------
@@ -541,8 +566,8 @@ package data. The checks below held.
      - Result
    * - Latency with no load
      - 443 ns for a 64-byte capsule and 443 + 4 x 126.7 = 950 ns for 320
-       bytes, against 1.5 µs. Measured later at 647.1 ns and 1,160.4 ns
-       (row 10).
+       bytes, against 1.5 µs. Measured at 729.8 ns and 1,244.4 ns at
+       13c262c (row 10).
    * - Capsules over both links
      - The worst is 257 to 260 bytes, five units in 342 byte times, 14.62 M
        frames a second or 93 % (the 320-byte row gives 79 %).

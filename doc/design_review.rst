@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in
-it and worked concrete cases through it. Rows 1 to 11 are the faults they
-showed. Rows 12 to 15 were found on a second reading of the plan, and rows 16
-to 19 came up while the specification was derived. Rows 29 to 33 came from a
-review of the owed bitmap that replaced the response FIFO, by a reader who
-had only the requirements and the changed plan. The plan was fixed in every
-case and no requirement was eased.
+The plan was reviewed before any design work with only the requirements
+and the plan at hand, by working concrete cases through it. Rows 1 to 11
+are the faults that review showed. Rows 12 to 15 were found on a second
+reading of the plan, and rows 16 to 19 came up while the specification was
+derived. Rows 29 to 33 came from a review of the owed bitmap that replaced
+the response FIFO, again with only the requirements and the changed plan.
+The plan was fixed in every case and no requirement was eased.
 
 The last column names the test or run that covers each row and its result
 on commit 13c262c, whose RTL is that of eb7d666. These are the short run of

@@ -148,19 +148,11 @@ one after 82100da).
 
 ## Known failures
 
-Each row names the cases and checks that fail, and where the fault lies.
-
-| Cases | Checks | Diagnosis |
-|---|---|---|
-| `nsid_rules`, `random_mix` | `vd_refused`, `events`, `mop_rdata` | RTL. NSID 0 is accepted refused (`vd_refused` 1, event 100), because `ns_pass` needs `d_ns_in_range`, which is false for it. NSID 0xFFFFFFFF is refused even for a host with the broadcast bit, and the host table keeps only 80 bits, so bit 80 reads back as zero. |
-| `readback` | `mop_status` | RTL. A context write onto a valid location returns status 0 and overwrites the entry, where the interface now asks for status 3 and no change. |
-| `rnr_retry`, `random_mix` | `ack_kind`, `push` | RTL. A no-room verdict owes an RNR NAK only on the first one of an episode. The specification now asks for one on every resend, with a push whenever nothing is owed on the port. In `random_mix` the later pushes and ACK kinds of the same QP and port differ as a result. |
-| `ecc_invalidate`, `random_mix` | `mop_status`, `events`, `ram` | RTL. Invalidate returns status 0 whatever the ECC state. With a single-bit error it should be 1, and with a double-bit error 2 with nothing written, but the RTL writes zeros. |
-| `nak_kind_per_port`, `random_mix` | `ack_kind` | Specification and model disagree. The RTL keeps two owed bits per port and takes the NAK kind from the entry's NAK code at the ACK read, as the specification says, while the model keeps the kind per port. A port owing a sequence NAK then gets NAK invalid request, which a host treats as fatal. |
-| `ecc_ack_read`, `ecc_double_*`, `random_mix` | `events`, `mop_status`, `ram` | Model. The RTL counts events 98 and 99 on an ACK read and writes a corrected entry back, which the ECC rule of the specification supports. The model does neither. |
-| `ecc_double_low` | `events` | Model. A candidate whose low word is uncorrectable never matches, so the RTL drops the request as an unknown QP (event 96) and flags it. The model selects it by its raw tag (event 99 only). |
-| `ecc_double_neighbour`, `ecc_double_selected` | `events` | Open point. The RTL counts event 99 for a flagged candidate that is not selected and for a write over a damaged entry. The model counts neither. |
-| `random_mix` (long runs) | `events` | Open point. A descriptor with a bad status still corrects and writes back its entry and counts event 98 in the RTL. The model does no lookup for it. |
+None. All 46 runs pass at e78663f (`make enginebench`). The failures listed
+here at 71e6dd8 (NSID rules, write onto a valid location, RNR on every
+resend, invalidate with ECC errors, per-port NAK kind and the ECC counts of
+ACK reads) were fixed in the RTL or the model since, each as the
+specification now says.
 
 ## Not covered
 

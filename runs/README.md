@@ -10,8 +10,10 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-20-committed-tree-b22cf1a` | the committed tree at b22cf1a, exported and routed in 38 minutes on seed 1: core_clk 69.6 MHz and tx_clk 109.1 MHz missed, every other clock met, 58,435 logic cells, 119 block RAMs |
 | `2026-12-20-committed-tree-a7ea2ed` | routed in 37 minutes on seed 1: tx_clk met at 163.5 MHz after the MAC fix; core_clk 72.6 MHz, still the verdict path into the pool |
 | `2026-12-20-four-seeds-7f129cd` | four seeds side by side: seed 4 meets every clock (core_clk 95.5 MHz), seeds 1 to 3 miss core_clk at 91.0 to 92.0 MHz; the routed crossing check fails on seeds 3 and 4 on a reset path |
-| `2026-12-20-ooc-engine.md` | engine out of context with a flip-flop ring on its ports: 92.7 to 98.7 MHz on three seeds against the 125 MHz aim, after the history compares moved into cycle 2; the work moved with them, so the two-cycle issue is given up |
-| `2026-12-20-ooc-backend.md` | backend core_clk part with a flop on every port: 129.0, 129.0 and 119.1 MHz; seed 1's stuck placement traced to paired payload RAMs and fixed; link word logic 278 to 382 MHz |
+| `2026-12-20-ooc-engine.md` | engine out of context with a flip-flop ring on its ports: 92.7 to 98.7 MHz on three seeds with one operation every two cycles; with one every third cycle and the select registered, 135.2, 128.3 and 123.8 MHz (e78663f) against the 125 MHz aim |
+| `2026-12-20-ooc-backend.md` | backend core_clk part with a flop on every port: 129.0, 129.0 and 119.1 MHz; seed 1's stuck placement traced to paired payload RAMs and fixed; the link's unit rate brought from one unit every 11 cycles to one every 6, at 132.8, 125.3 and 133.4 MHz (5199887); link word logic 278 to 382 MHz |
 | `2026-12-20-ooc-resp.md` | response builder with the owed bitmap: 133 to 147 MHz on three seeds, 1,679 logic cells a builder against 1,009 for the FIFO builder |
 | `2026-12-20-ooc-mac-parser-mgmt.md` | MAC receive and transmit, parser and management on three seeds: every aim met; the statistics decode split for management's core_clk |
 | `2026-12-20-four-seeds-1b275b2` | the integrated tree on four seeds: core_clk 86.2 to 91.5 MHz, every worst path in the engine; tx_clk missed on seed 4 (121.8 MHz) through a MAC's FIFO read enable; routed crossing check passes on all four, no hold violation |
+| `2026-12-20-hold-check.md` | the hold check: nextpnr's hold-violation line shown on a planted gated-clock case, and no hold violation on the four seeds of 7f129cd |
+| `2026-12-20-floorplan.md` | region constraints per unit: neither placer of nextpnr 0.11.1 placed the image with them; the unconstrained placement picture |

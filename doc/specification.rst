@@ -1216,11 +1216,13 @@ aborted, with the old values kept, exactly when the reset came before that
 cycle. The engine raises ``mop_done`` from the same register edge that
 writes a context entry (cycle 9, Context pipeline), so a core reset clears
 both or neither. The namespace, access, host and P_Key tables are written
-before ``mop_done``, and repeating one of those edits is harmless. The
-top-level bench still finds resets a few cycles after the issue that leave
-an edit written and reported aborted (README, known issues), so software
-that sees ABORTED reads the entry back before it repeats an edit that is not
-idempotent, such as a move.
+before ``mop_done``, and repeating one of those edits is harmless. A core
+reset never makes the core side of management issue an edit after the
+release, because the handshake drops every request that is out while the
+core is in reset. The management unit bench sweeps a core reset over the
+``core_clk`` cycles around the edge that takes ``mop_done`` and finds an
+edit written exactly when TABLE_STATUS reports it done. Software that sees ABORTED can
+therefore repeat the edit, a move included.
 
 Errors
 ------

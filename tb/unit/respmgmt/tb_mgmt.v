@@ -183,6 +183,13 @@ module tb_mgmt;
     end
   end
 
+  // The engine writes an entry at the edge where management takes mop_done,
+  // so a core reset before that edge leaves the table unchanged.
+  integer ops_written = 0;
+  always @(posedge core_clk)
+    if (core_rst_n && mop_done)
+      ops_written = ops_written + 1;
+
   // statistics reference, counted as the design should: events in reset are lost
   reg [31:0] expected_count [0:127];
   integer    index;
@@ -254,6 +261,10 @@ module tb_mgmt;
   integer    n;
   integer    base_ops;
   integer    mismatches;
+  integer    offset;
+  integer    sweep_wrong;
+  integer    sweep_written;
+  integer    sweep_aborted;
 
   task wait_table_idle;
     integer guard;
@@ -449,6 +460,40 @@ module tb_mgmt;
     spi_read(16'h0011, value);
     check(value[2] == 1'b1 && value[0] == 1'b0, "commit aborted by the core reset");
     check(ops_seen == base_ops + 1 && !mop_valid, "aborted commit not run again");
+
+    // Core reset at every core_clk cycle around the edge that takes mop_done.
+    // Offset 32 is the first one after that edge with this engine wait.
+    sweep_wrong = 0;
+    sweep_written = 0;
+    sweep_aborted = 0;
+    for (offset = 24; offset < 48; offset = offset + 1) begin
+      base_ops = ops_written;
+      fork
+        spi_write(16'h0010, 32'h0000_0002);
+        begin
+          @(posedge spi_cs_n);
+          repeat (offset) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (20) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      #3000;
+      wait_table_idle;
+      if (ops_written != base_ops)
+        sweep_written = sweep_written + 1;
+      if (value[2])
+        sweep_aborted = sweep_aborted + 1;
+      if (ops_written > base_ops + 1 || value[0] || (ops_written != base_ops && value[2]) ||
+          (ops_written == base_ops && !value[2])) begin
+        sweep_wrong = sweep_wrong + 1;
+        $display("  core reset %0d core_clk cycles after the commit frame: %0d written, TABLE_STATUS 0x%h",
+                 offset, ops_written - base_ops, value);
+      end
+    end
+    $display("core reset sweep: %0d offsets written, %0d aborted", sweep_written, sweep_aborted);
+    check(sweep_wrong == 0, "a written edit never reads aborted, an unwritten one always does");
+    check(sweep_written > 0 && sweep_aborted > 0, "the sweep spans both outcomes");
 
     // management reset while a commit is out: it runs once, with the staged data
     engine_hold = 1;

@@ -501,6 +501,14 @@ bool ResetCommands::command_edit_reset_sweep(const Words &words) {
                      ran ? "ran" : "did not run", status);
             fail(text);
         }
+        // The model took the edit at its grant even when the reset dropped
+        // it, and refuses a plain write onto a valid entry, so it is set to
+        // what the RTL holds by an invalidate and a write.
+        MgmtOp clear;
+        clear.table = table_context;
+        clear.code = code_invalidate;
+        clear.index = unsigned(location);
+        bench.model.management(clear);
         bench.model.write_context(unsigned(location), entry);
         runner.queue_pairs[qpn].host = entry.host;
     }

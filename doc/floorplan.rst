@@ -19,6 +19,10 @@ reference input of the upper-left PLL. The pin plan gives every pin.
 Where the units land
 --------------------
 
+The table describes seed 1 of the full-size run at eb7d666 (run record
+``runs/2026-12-21-full-eb7d666``). The top of its picture is the top side
+of the die.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -29,37 +33,40 @@ Where the units land
      - next to their pins, with the IDDR and ODDR cells in the I/O tiles
        and the frame FIFO's block RAM in the nearest RAM row
    * - Parsers
-     - between their MAC and the middle of the die, with pieces of every
-       parser mixed into the middle, where the engine's inputs gather
-   * - Context engine
-     - the middle of the die, in two lobes around the 32 context RAMs, the
-       four owed RAMs and the table RAMs, which the placer spreads over
-       several RAM rows
+     - each starts beside its MAC, and pieces of every parser mix in a band
+       across the middle of the die
    * - Response builders
-     - the upper third of the die across its width, although only ports 0
-       to 2 have their pins on the top
+     - the upper third of the die across its whole width (21,300 cells with
+       their owed bitmaps), although only ports 0 to 2 have their pins on
+       the top
+   * - Context engine
+     - the lower left quarter, around the 32 context RAMs, the four owed
+       RAMs and the table RAMs
    * - Pool and lists
-     - the bottom between the two links, around the 36 payload RAMs
+     - the lower right quarter, around the 36 payload RAMs
    * - Links
-     - the lower corners next to banks 6 and 3, with the gearboxes in the
-       I/O tiles
+     - the bottom edge next to banks 6 and 3, with the gearboxes in the I/O
+       tiles
    * - Management
-     - near the middle of the bottom edge, next to bank 4
+     - scattered between the pool and the parsers near the bottom
 
-The placement picture of each release run in ``runs/`` colours every tile by
-the unit that owns most of its cells (``scripts/placement_png.py``, unit
+The placement picture of each full-size run in ``runs/`` colours every tile
+by the unit that owns most of its cells (``scripts/placement_png.py``, unit
 names in ``flow/units.py``).
 
 Paths that cross the die
 ------------------------
 
-The context engine is the one unit that every port reaches. Its source
-choice gathers the eight way columns, which sit on several RAM rows, so
-routing is about 80 % of its paths at 0.85 ns a hop. The issue slot every
-third cycle gives each gathering step a register (specification, section
-"Context pipeline"). The verdict reaches the pool across the die, and the
-pool registers it at its boundary before it acts on it. Every other
-crossing between units passes a register on at least one side.
+Every port reaches the engine, and the engine and the pool exchange the
+verdict and the queue room every decision. With the engine in the lower left
+and the pool in the lower right, the room that the pool derives from the
+verdict being presented crosses the die twice in one cycle, and this is the
+worst core_clk path of the run above (11.7 ns, 9.5 ns of it routing). The
+engine's own source choice gathers the eight way columns over several RAM
+rows, and the issue slot every third cycle gives each gathering step a
+register (specification, section "Context pipeline"). A parser's ready from
+the engine is the second crossing that shows, for a parser whose logic is
+spread across the middle band.
 
 Region constraints
 ------------------
@@ -69,5 +76,5 @@ nextpnr's ``--pre-place`` hook, and ``make full FLOORPLAN=flow/floorplan.py``
 uses it. With nextpnr 0.11.1 no trial placed the image with it: the static
 placer did not finish its strict legalisation and HeAP stopped on carry
 chains and LUT RAM clusters that cross a region's edge (run record
-``runs/2026-12-20-floorplan.md``). The release is placed without regions,
-and the floorplan above is the placer's.
+``runs/2026-12-20-floorplan.md``). Every full-size run is placed without
+regions, and the floorplan above is the placer's.

@@ -20,6 +20,8 @@ through an SPI slave while traffic runs.
 | `doc/pinout.rst` | frozen pin and bank plan, I/O timing budgets |
 | `doc/microarchitecture.rst` | signals and formats between blocks |
 | `doc/design_review.rst` | review table: failing cases, fixes and the tests that cover them |
+| `doc/clocking.rst` | clock and reset plan, every clock crossing |
+| `doc/floorplan.rst` | where each unit is placed and the paths that cross the die |
 | `doc/models.rst` | Murphi models of the link protocol and the context pipeline |
 | `runs/` | records of the place-and-route and other runs that decided something |
 
@@ -30,26 +32,35 @@ The test command is
     make ci
 
 It lints the RTL with Verilator, checks the pin plan against the Trellis
-database, runs the block unit tests, the reference model's unit tests and a
-short run of the top-level testbench, synthesizes the whole design with
-`synth_ecp5`, packs it for LFE5U-85F-8 CABGA756 with nextpnr-ecp5, runs the
-planted-fault checks, and ends with a line `N passed, N failed`. `.ci/run`
-installs the Debian packages it needs and calls it. Yosys, nextpnr-ecp5,
-ecppack, Verilator and Icarus Verilog come with the machine under
-`/usr/local`, and a missing one fails the run.
+database, checks every clock crossing, runs the block unit tests, the
+reference model's unit tests, the context engine bench and a short run of
+the top-level testbench against the reference model, runs a four-state
+reset check in Icarus, synthesizes the whole design with `synth_ecp5`, packs
+it for LFE5U-85F-8 CABGA756 with nextpnr-ecp5, runs the planted-fault
+checks, and ends with a line `N passed, N failed`. Independent steps run
+side by side, each step's output is printed whole when it ends, and a
+crash or a step over one hour fails. `.ci/run` installs the Debian packages
+it needs and calls it. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
+Verilog come with the machine under `/usr/local`, and a missing one fails
+the run. `make ci` took 16 min 36 s at 1c80da3 on a machine shared with
+other work (synthesis, 14 min, is the longest chain) and ended 11 passed,
+0 failed.
 
 Full-size runs are outside CI:
 
-    make full          # place and route on seeds 1 to 4, timing summary, full-length testbench runs
-    make model         # Murphi models (needs the Debian package rumur)
+    make full            # synthesis, then seeds 1 (committed) to 4 placed and routed side by side,
+                         # each packed and given the routed crossing check, hold read against a
+                         # planted case, the full-length bench runs and the netlist smoke test
+    make netlist-smoke   # the synthesized netlist under Verilator with the ECP5 cell models
+    make -C tb/top coverage   # line coverage of the RTL under the short top-level cases
+    make model           # Murphi models (needs the Debian package rumur)
 
-`build/` is scratch space and is never committed. A whole `make ci` took
-38 minutes at ac0879d (top-level bench 10, synthesis 10, planted faults 9,
-block unit tests 5), over the 20-minute aim and well inside the 180-minute
-limit.
+`make full FLOORPLAN=flow/floorplan.py` adds region constraints, which do
+not place yet (`doc/floorplan.rst`). `build/` is scratch space and is never
+committed.
 
 Failing bench cases that stay in are listed with their reasons in
-`tests/known_misses.tsv`; CI passes a bench step only when every failing
+`tests/known_misses.tsv`. CI passes a bench step only when every failing
 case is listed there, and fails it when a listed case starts to pass. The
 planted-fault table is `tests/mutants.tsv`, drawn by `scripts/mutants.py`.
 
@@ -57,35 +68,74 @@ planted-fault table is `tests/mutants.tsv`, drawn by `scripts/mutants.py`.
 
 Every unit of the plan is built at full size: eight RGMII receive and
 transmit paths with FCS, eight parsers with the iCRC check, the context
-engine with 4,096 entries in 32 block RAMs and a 16-entry stash, the
-namespace, access, host and P_Key tables, the pool of 1,024 units with ECC
-and 64 queues, two backend links with framing, replay and training, eight
-response builders, and the SPI management block. Figures below name the
-commit they were measured at.
+engine with 4,096 entries in 32 block RAMs, a 16-entry stash and the owed
+responses of every location and port, the namespace, access, host and P_Key
+tables, the pool of 1,024 units with ECC and 64 queues, two backend links
+with framing, replay and training, eight response builders with a bitmap of
+owed locations, and the SPI management block with MDIO. Figures below name
+the commit or run they come from.
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| Context lookups, 23.81 M/s needed | 46.88 M/s (one operation every two cycles, all 17 inputs busy) | engine bench `throughput`, 1429f1f |
-| No-load latency, 1.5 us | 647 ns (64-byte capsule), 1,160 ns (320-byte capsule) | top-level `latency` case, 71e6dd8 |
+| Context lookups, 23.81 M/s needed | 31.25 M/s (one operation every third cycle, all 17 inputs busy), 76 % busy at line rate | engine bench `throughput`, e78663f |
+| Line rate, 64-byte frames on eight ports | 11.910 M frames/s decided against 11.905 M needed at the ports' clocks, no frame cut off, no RNR, every packet as the model says, over 300 us after 60 us of ramp-up | `full/line_rate_64`, runs/2026-12-21-full-eb7d666 |
+| Smallest unit frames at line rate | 1- and 4-byte SEND Only on eight ports into one link: one unit every 8.06 cycles as offered, no RNR | `full/send_1_one_link`, `send_4_one_link`, runs/2026-12-21-full-eb7d666 |
+| No-load latency, 1.5 us | 729.8 ns (64-byte capsule), 1,244.4 ns (320-byte capsule) | top-level `latency` case, 577993b |
 | Link declared lost within 10 us | 721 ns after the last clock edge | backend unit bench, 71e6dd8 |
-| No command lost or duplicated across a controller reboot | Murphi link model passes, and the variant without TRAIN_RESUME delivers a unit twice; top-level `links` and `murphi_link` cases pass | `make model`, 2f0fc68; top-level bench, f3d5361 |
-| Pipeline hazards | Murphi pipeline model passes at history depth 3 and fails at 2; engine bench passes 45 of 45 runs, including every two-port spacing and every edit offset from -8 to +8 | 2f0fc68; f3d5361 |
-| Top-level bench | 11 of 12 short cases pass; the twelfth is a listed miss of the bench's aiming, not of the design | `make tb`, f3d5361 and 7f129cd |
-| CI | `make ci` ends with 11 passed, 0 failed and one listed miss | f3d5361 (through `.ci/run` with an empty HOME) and 7f129cd |
-| Pin and bank plan | every port placed; pin check passes and catches 11 of 11 planted bad copies; the image packs and routes on these pins | `make pinout-check`; runs/ |
-| Clock crossings | 254 crossings, none unsafe; 36 routed clock-pair paths, each within one destination period | `make cdc-check`; runs/2026-12-20-committed-tree-a7ea2ed |
-| Every clock but core_clk, routed | tx_clk 163.5 MHz, receive clocks 161 to 191 MHz, link word clocks 177 to 239 MHz, mgmt_clk 122 MHz | runs/2026-12-20-committed-tree-a7ea2ed |
-| Planted faults | 5 of 5 caught, one of them a moved LVDS pin | `make mutants`, ac0879d |
+| No command lost or duplicated across a controller reboot | Murphi link model passes, and the variant without TRAIN_RESUME delivers a unit twice; top-level `links`, `murphi_link` and `reset_clocks` cases pass | `make model`, 2f0fc68; top-level bench, 577993b |
+| Pipeline hazards | Murphi pipeline model of the issue every third cycle passes with a three-entry history (4.96 M states, 63 s) and fails with two; engine bench 46 of 46, including a move followed by an ACK read; top-level `murphi_context` reaches every slot from -9 to +9 cycles of each edit | e78663f; 577993b |
+| No owed response lost | owed bitmap of 4,112 locations a port; builder unit bench (all 4,112 set at once, round robin, collisions); top-level `owed_one_port`, `duplicate_flood`, `owed_port_reset` | 577993b |
+| Every domain reset alone, with an access in the first cycle after | eight port resets, PLL A, L and R losing lock, the oscillator stopping, core and management resets, link resets; review rows 8 and 17 | top-level `reset_*`, `row8_commit_reset`, `row17_port_resets`, 577993b |
+| ECC at the top level | single-bit errors corrected and counted, double-bit errors dropped or sent as read, ECC_FLAG and POOL_ECC_FLAG with their locations | `ecc_context`, `ecc_pool`, 577993b |
+| MDIO | clause 22 reads and writes, preamble, turnaround, an absent PHY, the PHY reset | `mdio`, 577993b |
+| Statistics | every counter the bench can predict, after a mixed run | `statistics`, 577993b |
+| Top-level bench | 25 of 25 short cases pass, no listed miss | 0373637 |
+| CI | `make ci` ends with 11 passed, 0 failed, in 16 min 36 s | 1c80da3; CI_FINAL |
+| Pin and bank plan, I/O budgets | every port placed; pin check passes and catches 11 of 11 planted bad copies; RGMII, LVDS, SPI, MDIO and reset budgets in the pin plan with assumed figures marked | `make pinout-check`; `doc/pinout.rst` |
+| Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 1c80da3; runs/2026-12-21-full-eb7d666 |
+| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; SMOKE_README |
+| Line coverage, 90 % | 96.6 % of statement lines (2,814 of 2,912), every module but `secded72.vh` at 88 % or more (table below) | `make -C tb/top coverage`, 577993b |
+| Planted faults | 8 of 8 caught, one in the pin constraints, later draws in the parser, the link core and the engine | `make mutants`, 1c80da3 and 7b7bb72 |
+| Every clock but core_clk, setup and hold, four seeds | tx_clk 135.5 to 141.6 MHz, receive clocks 141.6 MHz or more, link word clocks 154.8 MHz or more, mgmt_clk 130.8 MHz or more, no hold violation | runs/2026-12-21-full-eb7d666 |
+
+Line coverage of the RTL's statement lines under the 25 short top-level
+cases (`make -C tb/top coverage`, 577993b):
+
+| Module | Lines | Covered | % |
+|---|---|---|---|
+| ctx_engine | 643 | 638 | 99.2 |
+| rx_parser | 431 | 397 | 92.1 |
+| queue_list | 250 | 248 | 99.2 |
+| link_core | 246 | 240 | 97.6 |
+| mgmt_core | 157 | 155 | 98.7 |
+| resp_owed | 151 | 151 | 100.0 |
+| queue_pool | 142 | 142 | 100.0 |
+| mgmt_regs | 132 | 120 | 90.9 |
+| resp_builder | 119 | 119 | 100.0 |
+| mac_tx | 103 | 94 | 91.3 |
+| mgmt_stats | 101 | 101 | 100.0 |
+| mac_rx | 96 | 85 | 88.5 |
+| mgmt_spi | 49 | 49 | 100.0 |
+| link_rx_word | 43 | 43 | 100.0 |
+| mgmt_mdio | 37 | 37 | 100.0 |
+| frame_fifo | 32 | 32 | 100.0 |
+| link_tx_word | 30 | 30 | 100.0 |
+| secded72.vh (functions) | 17 | 0 | 0.0 |
+| 15 smaller modules | 133 | 133 | 100.0 |
+| total | 2,912 | 2,814 | 96.6 |
+
+The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
+23 to 27 are constant functions that run only at elaboration.
 
 ### Open
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| core_clk 93.75 MHz, routed | 72.6 MHz (a7ea2ed, seed 1) | the room compare ran into the pool's list update in one cycle; the pool registers the verdict since 7f129cd, which has not been routed yet |
-| Block timing a third above the clock | engine 102 to 109 MHz out of context on three seeds (aim 125); backend core 127 MHz on seeds 2 and 4, 120 MHz on seed 3, seed 1 unfinished | history-tag compare into the source choice; per-queue room logic |
-| Four seeds, hold, every clock met | one seed per netlist, setup only | nextpnr 0.11.1 reports no hold figure |
+| core_clk 93.75 MHz, routed | 85.5 MHz (eb7d666, seed 2); 95.5 MHz on one seed of the older 7f129cd | three attempts: the pool registers the verdict (7f129cd), the history compares moved a cycle earlier (f1fe2d6), the issue slot every third cycle (e78663f, engine 123.8 to 135.2 MHz out of context). The engine's own loop closes now; the worst path runs from the engine's verdict to the pool's `verdict_sum_now` and back into the engine's room compare in one cycle, across the die. Next: take `queue_room` from registered pool state and register `desc_ready` at each parser |
+| Full-length runs of 1,024-byte and small WRITEs | the links send a unit frame with a bad CRC under back-to-back traffic on both links (`line_rate_1024`, `write_1_both_links`, `write_4_both_links`, `write_65_both_links` fail at eb7d666) | a fault in the reworked link fetch; LINKFIX_OPEN |
+| Release 1.0 | not made | core_clk and the link fault above; `make full` at eb7d666 is recorded as the last full-size run |
 
 ## Known issues
 
@@ -94,73 +144,102 @@ the models, the reviews or by reasoning. Each stays listed until a run shows
 it gone.
 
 Timing and size
-1. core_clk is not met in the routed image (table above). The routed runs
-   are seed 1 of three netlists; the release needs four seeds with every
-   clock met, which has not been run.
-2. Hold is unchecked: nextpnr 0.11.1 reports setup only.
-3. The engine misses its out-of-context aim (102 to 109 MHz against 125) on
-   the history-tag compare into the source choice; comparing the tags a
-   cycle earlier is the next step. The backend's core_clk part reaches 127
-   MHz on two seeds and 120 MHz on a third, and seed 1's placement did not
-   finish. Out-of-context runs do not time the block inputs, which is why
-   the verdict path only showed in the whole image.
-4. The image uses 58,454 logic cells (a7ea2ed) against the estimate of
-   about 52,300 LUTs. The parsers (about 15,300 for eight against 11,200)
-   and the queues and links (about 11,000 since 7f129cd, against 7,600) are
-   over; the MACs are under.
-5. Routing is slow and congested in the middle of the die around the
-   engine's wide control nets and the core reset (11,730 flip-flops).
-   router2 does not converge on either netlist; router1 finishes.
+1. core_clk is not met: 85.2, 85.5, 82.9 and SEED4_CORE MHz on seeds 1 to 4
+   at eb7d666 (runs/2026-12-21-full-eb7d666), against 93.75 MHz. Three
+   attempts are recorded: the registered verdict at the pool (91.0 to 95.5
+   MHz at 7f129cd, met on one seed), the history compares a cycle earlier
+   (86.2 to 91.5 MHz at 1b275b2), and the issue slot every third cycle. The
+   engine's loop now closes out of context (123.8 to 135.2 MHz), and the
+   worst path is the room of the verdict's queue, which the pool derives
+   from the verdict being presented and the engine compares in the same
+   cycle, across the die. Taking `queue_room` from registered pool state
+   and registering `desc_ready` at each parser is the next step. Release
+   1.0 waits for it.
+2. Hold comes from nextpnr alone: one speed grade, one corner, no
+   common-path pessimism removal, and the log lists the 10 worst paths only.
+   The planted hold case shows that the violation line appears, not that
+   every hold risk of the image is caught (runs/2026-12-20-hold-check.md).
+3. Out-of-context figures (aim a third above each clock, three seeds): the
+   engine reaches 135.2, 128.3 and 123.8 MHz (e78663f), the backend's
+   core_clk part 132.8, 125.3 and 133.4 MHz (5199887) with 0.02 ns to spare
+   on seed 2, the builder 133 to 147 MHz, the MACs, parser and management
+   all above their aims. The engine's ring and the backend's harness time
+   their ports against flip-flops placed beside them, which is optimistic
+   for `queue_room` and the verdict, which cross the die in the image.
+4. The image uses 60,528 logic cells (eb7d666) against the estimate of about
+   52,300 LUTs. The builders' owed bitmaps (about 1,680 cells a builder
+   against 1,010 for the FIFO builder, 7,200 estimated for all eight), the
+   parsers (about 15,300 against 11,200) and the engine's extra pipeline
+   registers are over; the MACs are under.
+5. The region floorplan (`flow/floorplan.py`) does not place with nextpnr
+   0.11.1: the static placer never finishes its strict legalisation and
+   HeAP stops on carry chains and LUT RAM clusters. The release is placed
+   without regions.
 6. The RGMII and LVDS pin timing rests on the hand budgets in the pin plan.
-   The DELAYG tap size, the PHY skew and the controller's centre-aligned
-   forwarded clock are assumed figures; nextpnr does not time pins. The
-   top-level bench drives the inbound link clock edge-aligned with no
-   skew, so it does not exercise the centre-aligned link budget.
+   The DELAYG tap size, the PHY skew, the controller's centre-aligned
+   forwarded clock and the technical note's GDDRX2 figures at 300 MHz are
+   assumed; nextpnr does not time pins. The top-level bench drives the
+   inbound link clock edge-aligned with no skew, so it does not exercise
+   the centre-aligned link budget.
 
 Tests
-7. `tests/cases/top/murphi_context.case` fails and stays in as a listed
-   miss (tests/known_misses.tsv): edits go through SPI, so the bench reached
-   every offset but -6 for invalidate and -8 for move. The engine bench
-   covers all offsets at the engine's ports and passes.
-8. The smoke test on the synthesized netlist has not been run.
-9. Line coverage is 96.8 % of Verilator's line points (6cf7130), which are
-   block-level and overstate statement coverage; `mgmt_mdio` is at 44 %.
-10. Not built at the top level: a commit followed by a core or management
-    reset alone (review row 8), 600 QPs owing responses on one port and a
-    port reset with responses owed (row 16), repeated port resets with the
-    free count back to 1,024 (row 17), ECC errors injected into the
-    context or pool RAMs (the engine bench pokes its RAMs instead), PHY
-    reset and MDIO. The tx_clk and mgmt_clk resets cannot be triggered
-    alone from a pin or register, so they are untested.
-11. The full-rate run of 64-byte frames passes with every packet decided as
-    the model says, but measured 23.16 M lookups a second over a 25 us
-    window against the 23.81 M needed; whether the window or the design
-    is short has not been settled. The 1,024-byte write run measured 89.5 %
-    link occupancy against 92.4 % needed, over a window that includes the
-    ramp-up.
-12. The MAC change in a7ea2ed adds one tx_clk cycle (8 ns) before the
-    RGMII transmit pins. Response timing has no limit of its own, and the
-    capsule latency ends at the link pins, so no figure above changes.
+7. The full-length runs `line_rate_1024`, `write_1_both_links`,
+   `write_4_both_links` and `write_65_both_links` fail at eb7d666: under
+   back-to-back traffic on both links a link sends a unit frame with a bad
+   CRC and a stray word after it, and the controller model finds every later
+   frame out of sequence. It came with the reworked link fetch (5199887 and
+   before); `line_rate_1024` passed before it. LINKFIX_NOTE
+8. The netlist smoke test drives one port and one link, at zero delay, with
+   the project's own DP16KD model (yosys installs that RAM as a black box).
+   It runs in `make full`, not in CI, because its build takes about 18
+   minutes.
+9. Line coverage counts statement lines in `always` blocks. Verilator gives
+   continuous assignments no coverage point, so files made only of
+   assignments and instances are not counted, and the constant functions of
+   `secded72.vh` run only at elaboration and count as uncovered.
+10. Not built at the top level: every one of the 4,112 locations owing on
+    one port at once. Coalescing keeps the owed set small at line rate (at
+    most 56 locations owed in the 600-QP run), so reaching all of them from
+    the pins needs about 120 ms of traffic, hours of simulation. The
+    builder unit bench and the reference model's tests set all 4,112 at
+    once.
+11. Lone tx_clk and management resets cannot happen in the field: PLL A
+    resets the core with tx_clk, and only the pin resets management. The
+    bench forces a lone management reset; tx_clk is tested with the core.
+    Link word-clock resets have no dedicated first-cycle access; traffic
+    after retraining stands in for it.
+12. The reference model frees link units when the controller's ACK word
+    arrives, and the RTL frees them one at a time a little later. At the
+    444-unit link cap with a live link the RTL can give an RNR NAK where the
+    model accepts, which shows as a flood of follow-on mismatches in any run
+    that reaches the cap.
+13. The full-rate runs check line rate on port totals and offered against
+    decided within two frames a port, and sample queue and pool occupancy
+    from the model every microsecond.
 
 Design
-13. A host flooding one QP with duplicates can fill its port's 512-entry
-    response FIFO; other QPs' pushes on that port are then dropped and
-    counted, and their hosts' retries repair them (review row 28).
-14. NSID 0 passes the namespace check so that admin and Fabrics commands
-    reach the controller, which must check those itself (row 21).
-15. A core reset in the few mgmt_clk cycles before a table edit completes
-    can report the edit as aborted although it ran.
+14. The links now send one unit every 6 core_clk cycles against the 8.06
+    needed on one link (backend unit bench, 5199887). The pop sequencer
+    sets that limit, and the shared pool fetch takes a new unit every
+    second cycle at most, so both links at full rate use 4 cycles in 6.
+15. NSID 0 passes the namespace check so that admin and Fabrics commands
+    reach the controller, which must check those itself (review row 21).
 16. Configuration registers keep their values through every reset; only
     configuration of the FPGA restores the reset values.
 17. An out-of-range TRAIN_RESUME is counted with the control-word CRC
-    errors (event 109 + 8l); there is no event of its own. A pool
-    double-bit error is counted but its location is not reported.
-18. The Murphi models are cut down (link: seq modulo 8, one queue;
+    errors (event 109 + 8l); there is no event of its own.
+18. An owed location waits at most one sweep of its port, 4,112 responses
+    or 2.83 ms. A host whose transport timeout is 262 us or less (IBA
+    timeout exponent 6 or below) can exhaust its retries within that.
+19. Namespace, access, host and P_Key edits are written before `mop_done`,
+    so a core reset between the two leaves the edit written and reported
+    aborted. Repeating such an edit is harmless.
+20. The Murphi models are cut down (link: seq modulo 8, one queue;
     pipeline: six issue slots, five locations) and leave out what
     `doc/models.rst` lists.
-19. The iCRC is checked against one published hardware capture and one
+21. The iCRC is checked against one published hardware capture and one
     computed example; the FCS vectors are computed ones.
-20. Two pin-plan changes were made before the freeze, each with its reason
+22. Two pin-plan changes were made before the freeze, each with its reason
     in the pin plan: port 3 moved to PCLKT3_1 on the right side, and each
     link keeps both directions in one bank.
-21. The ECN release (congestion notification packets) is not started.
+23. The ECN release (congestion notification packets) is not started.

@@ -95,10 +95,10 @@ the commit or run they come from.
 | CI | `make ci` ends with 11 passed, 0 failed, in 16 min 36 s | 1c80da3; CI_FINAL |
 | Pin and bank plan, I/O budgets | every port placed; pin check passes and catches 11 of 11 planted bad copies; RGMII, LVDS, SPI, MDIO and reset budgets in the pin plan with assumed figures marked | `make pinout-check`; `doc/pinout.rst` |
 | Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 1c80da3; runs/2026-12-21-full-eb7d666 |
-| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; SMOKE_README |
+| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-full-eb7d666 |
 | Line coverage, 90 % | 96.6 % of statement lines (2,814 of 2,912), every module but `secded72.vh` at 88 % or more (table below) | `make -C tb/top coverage`, 577993b |
 | Planted faults | 8 of 8 caught, one in the pin constraints, later draws in the parser, the link core and the engine | `make mutants`, 1c80da3 and 7b7bb72 |
-| Every clock but core_clk, setup and hold, four seeds | tx_clk 135.5 to 141.6 MHz, receive clocks 141.6 MHz or more, link word clocks 154.8 MHz or more, mgmt_clk 130.8 MHz or more, no hold violation | runs/2026-12-21-full-eb7d666 |
+| Every clock but core_clk, setup and hold, four seeds | tx_clk 130.7 to 141.6 MHz, receive clocks 141.1 MHz or more, link word clocks 154.8 MHz or more, mgmt_clk 129.9 MHz or more, no hold violation | runs/2026-12-21-full-eb7d666 |
 
 Line coverage of the RTL's statement lines under the 25 short top-level
 cases (`make -C tb/top coverage`, 577993b):
@@ -133,7 +133,7 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| core_clk 93.75 MHz, routed | 85.5 MHz (eb7d666, seed 2); 95.5 MHz on one seed of the older 7f129cd | three attempts: the pool registers the verdict (7f129cd), the history compares moved a cycle earlier (f1fe2d6), the issue slot every third cycle (e78663f, engine 123.8 to 135.2 MHz out of context). The engine's own loop closes now; the worst path runs from the engine's verdict to the pool's `verdict_sum_now` and back into the engine's room compare in one cycle, across the die. Next: take `queue_room` from registered pool state and register `desc_ready` at each parser |
+| core_clk 93.75 MHz, routed | 87.7 MHz (eb7d666, seed 4); 95.5 MHz on one seed of the older 7f129cd | three attempts: the pool registers the verdict (7f129cd), the history compares moved a cycle earlier (f1fe2d6), the issue slot every third cycle (e78663f, engine 123.8 to 135.2 MHz out of context). The engine's own loop closes now; the worst path runs from the engine's verdict to the pool's `verdict_sum_now` and back into the engine's room compare in one cycle, across the die. Next: take `queue_room` from registered pool state and register `desc_ready` at each parser |
 | Full-length runs of 1,024-byte and small WRITEs | the links send a unit frame with a bad CRC under back-to-back traffic on both links (`line_rate_1024`, `write_1_both_links`, `write_4_both_links`, `write_65_both_links` fail at eb7d666) | a fault in the reworked link fetch; LINKFIX_OPEN |
 | Release 1.0 | not made | core_clk and the link fault above; `make full` at eb7d666 is recorded as the last full-size run |
 
@@ -144,7 +144,7 @@ the models, the reviews or by reasoning. Each stays listed until a run shows
 it gone.
 
 Timing and size
-1. core_clk is not met: 85.2, 85.5, 82.9 and SEED4_CORE MHz on seeds 1 to 4
+1. core_clk is not met: 85.2, 85.5, 82.9 and 87.7 MHz on seeds 1 to 4
    at eb7d666 (runs/2026-12-21-full-eb7d666), against 93.75 MHz. Three
    attempts are recorded: the registered verdict at the pool (91.0 to 95.5
    MHz at 7f129cd, met on one seed), the history compares a cycle earlier

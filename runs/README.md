@@ -17,4 +17,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-20-four-seeds-1b275b2` | the integrated tree on four seeds: core_clk 86.2 to 91.5 MHz, every worst path in the engine; tx_clk missed on seed 4 (121.8 MHz) through a MAC's FIFO read enable; routed crossing check passes on all four, no hold violation |
 | `2026-12-20-hold-check.md` | the hold check: nextpnr's hold-violation line shown on a planted gated-clock case, and no hold violation on the four seeds of 7f129cd |
 | `2026-12-20-floorplan.md` | region constraints per unit: neither placer of nextpnr 0.11.1 placed the image with them; the unconstrained placement picture |
-| `2026-12-21-full-eb7d666` | `make full` at eb7d666: every clock but core_clk met on every seed, hold too; core_clk 82.9 to 85.5 MHz on the engine-to-pool room loop; four full-length cases fail on a link frame with a bad CRC |
+| `2026-12-21-full-eb7d666` | `make full` at eb7d666: every clock but core_clk met on every seed, hold too; core_clk 82.9 to 87.7 MHz on the engine-to-pool room loop; four full-length cases fail on a link frame with a bad CRC |

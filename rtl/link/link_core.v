@@ -269,6 +269,13 @@ module link_core #(
   wire can_write = tx_wr_ready && !tx_wr_full;
   wire next_ready = unit_ready && link_up;
 
+  // The word clock side drains the FIFO at 75 M entries/s against our 93.75,
+  // and after a write gap it may run just in time. A held CRC is a gap inside
+  // the frame, so we only hold it after eight writes in a row, which puts the
+  // reader at least 21 ns ahead, and otherwise pad the CRC with an idle word.
+  reg  [3:0]   write_run;
+  wire         pack_ok = write_run[3];
+
   // A frame carries header, ceil(length / 4) payload words and its CRC, so an
   // odd word count ends with the last payload word and the CRC side by side.
   // Two words every cycle keep the framer ahead of the link even for the
@@ -304,10 +311,9 @@ module link_core #(
         load   = next_ready;
       end else begin
         emit_a = ~frame_crc;
-        if (next_ready) begin
+        load   = next_ready;
+        if (next_ready && (hold_valid || pack_ok))
           emit_count = 2'd1;
-          load       = 1'b1;
-        end
       end
     end else if (!link_up) begin
       emit_count = 2'd2;
@@ -355,6 +361,7 @@ module link_core #(
       frame_active   <= 1'b0;
       send_slot      <= 2'd3;
       hold_valid     <= 1'b0;
+      write_run      <= 4'd0;
       base_timer     <= 7'd0;
       resumed        <= 1'b0;
       base_sent      <= 1'b0;
@@ -424,6 +431,12 @@ module link_core #(
         load_pointer <= fill_pointer + {2'd0, fetch_valid && fetch_last};
       if (flushing && claim_pointer == fill_pointer && !fetch_taken)
         flushing <= 1'b0;
+
+      // writes in a row, a full FIFO breaks no run
+      if (tx_wr_en)
+        write_run <= write_run + {3'd0, !write_run[3]};
+      else if (can_write)
+        write_run <= 4'd0;
 
       // framer step
       if (can_write) begin

@@ -508,6 +508,12 @@ module backend_tb;
     return (arrivals[arrivals.size() - 1] - arrivals[0]) / (arrivals.size() - 1) / 10.6667;
   endfunction
 
+  task automatic odd_writes(input int port, input bit link, input int frames);
+    logic [9:0] frame_units [17];
+    for (int f = 0; f < frames; f++)
+      send_frame(port, 32 * link + 4 * port + f % 4, 1'b1, full_units ? 1 : 2, 1'b0, 1'b1, frame_units);
+  endtask
+
   task automatic fill_link1(input int port);
     logic [9:0] frame_units [17];
     for (int f = 0; f < 30; f++)
@@ -625,6 +631,8 @@ module backend_tb;
     start_time = $realtime;
     while (dut.core.lists.link_space[0] != 12'sd444 && $realtime - start_time < 20000.0)
       #100;
+    // the room follows the count of the last release a cycle later
+    repeat (3) @(posedge core_clk);
     check(queue_room[9 * 7 +: 9] == 9'd400, $sformatf("hot queue count back to zero (room %0d)", queue_room[9 * 7 +: 9]));
 
     // controller 0 reboots under traffic, with its last ACKs lost
@@ -777,6 +785,42 @@ module backend_tb;
     wait_drained(100us, "150 short frames back to back on link 0");
     check(controller0.crc_errors == errors_before, "no broken frame among the short ones");
     short_units = 1'b0;
+
+    // WRITE frames of a 16-byte unit and a data unit, fed live from one and
+    // then two ports per link, so that each link runs near its line rate
+    // with odd frames among them. Every unit frame must pass its CRC.
+    errors_before = controller0.crc_errors + controller1.crc_errors;
+    fork
+      odd_writes(0, 0, 150);
+      odd_writes(4, 1, 150);
+    join
+    wait_drained(200us, "WRITE frames from one port per link");
+    fork
+      odd_writes(0, 0, 100);
+      odd_writes(1, 0, 100);
+      odd_writes(4, 1, 100);
+      odd_writes(5, 1, 100);
+    join
+    wait_drained(200us, "WRITE frames from two ports per link");
+
+    // 16-byte units on link 0 and 64-byte units on link 1, queued while both
+    // are held, so that link 1's fetches jitter the arrival of link 0's units
+    full_units = 1'b1;
+    link_soft_rst = 2'b11;
+    while (link_up != 2'b00)
+      #10;
+    fork
+      odd_writes(0, 0, 60);
+      odd_writes(1, 0, 60);
+      fill_link(4, 1, 0);
+      fill_link(5, 1, 9);
+    join
+    link_soft_rst = 2'b00;
+    wait_drained(200us, "16-byte units on link 0 beside 64-byte units on link 1");
+    full_units = 1'b0;
+    check(controller0.crc_errors + controller1.crc_errors == errors_before,
+          $sformatf("no broken frame among WRITE frames near line rate (%0d)",
+                    controller0.crc_errors + controller1.crc_errors - errors_before));
 
     // Sustained rate of the shortest unit frames with the queues kept full.
     // SEND Only capsules of 1 to 4 bytes on eight ports need one unit every

@@ -852,6 +852,15 @@ unit's last word follows 3 cycles later. Each link therefore keeps up to
 three fetches in flight ahead of the frame it is sending, in four unit
 slots.
 
+The framer writes two words a cycle into the transmit FIFO, which the word
+clock side empties at 75 M entries a second against the 93.75 M that the
+core can fill. A frame must never run dry inside, because the word side
+would send an idle word there and break the frame. The framer therefore
+holds a frame's lone CRC word back, to pair it with the next header, only
+after eight FIFO writes in a row, which leave the reader at least 21.3 ns
+behind against the 17.3 ns that the hold and the pointer synchronizer can
+cost. After a shorter run it sends the CRC with an idle word beside it.
+
 The request for pops is a level, and the sequencer can start one more pop
 before it sees the request fall. One unit can therefore be popped past the
 credit limit. It waits in the replay ring and is sent only once credit

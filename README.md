@@ -92,7 +92,7 @@ the commit or run they come from.
 | MDIO | clause 22 reads and writes, preamble, turnaround, an absent PHY, the PHY reset | `mdio`, 577993b |
 | Statistics | every counter the bench can predict, after a mixed run | `statistics`, 577993b |
 | Top-level bench | 25 of 25 short cases pass, no listed miss | 0373637 |
-| CI | `make ci` ends with 11 passed, 0 failed, in 16 min 36 s | 1c80da3; CI_FINAL |
+| CI | `make ci` ends with 11 passed, 0 failed, in 16 min 36 s at 1c80da3 and in 18 min 7 s at 0373637, with no listed miss | 1c80da3, 0373637 |
 | Pin and bank plan, I/O budgets | every port placed; pin check passes and catches 11 of 11 planted bad copies; RGMII, LVDS, SPI, MDIO and reset budgets in the pin plan with assumed figures marked | `make pinout-check`; `doc/pinout.rst` |
 | Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 1c80da3; runs/2026-12-21-full-eb7d666 |
 | Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-full-eb7d666 |
@@ -134,8 +134,9 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 | Target | Best figure | Cause and next step |
 |---|---|---|
 | core_clk 93.75 MHz, routed | 87.7 MHz (eb7d666, seed 4); 95.5 MHz on one seed of the older 7f129cd | three attempts: the pool registers the verdict (7f129cd), the history compares moved a cycle earlier (f1fe2d6), the issue slot every third cycle (e78663f, engine 123.8 to 135.2 MHz out of context). The engine's own loop closes now; the worst path runs from the engine's verdict to the pool's `verdict_sum_now` and back into the engine's room compare in one cycle, across the die. Next: take `queue_room` from registered pool state and register `desc_ready` at each parser |
-| Full-length runs of 1,024-byte and small WRITEs | the links send a unit frame with a bad CRC under back-to-back traffic on both links (`line_rate_1024`, `write_1_both_links`, `write_4_both_links`, `write_65_both_links` fail at eb7d666) | a fault in the reworked link fetch; LINKFIX_OPEN |
-| Release 1.0 | not made | core_clk and the link fault above; `make full` at eb7d666 is recorded as the last full-size run |
+| Full-length runs of 1,024-byte and small WRITEs | `line_rate_1024`, `write_1_both_links`, `write_4_both_links` and `write_65_both_links` failed at eb7d666 on a unit frame with a bad CRC, and pass with the framer fix of 7b3d145 run one by one | the fix is not in a full-size run yet: `make full` and place and route at the tip of this tree are the next runs |
+| Every QP of the table owing on one port at once, top level | not built; at most 88 locations owed at once in the 600-QP full run at eb7d666 | coalescing keeps the owed set small, so reaching all 4,112 from the pins takes about 120 ms of traffic; the builder bench and the model set all 4,112 at once |
+| Release 1.0 | not made | core_clk above; `make full` at eb7d666 is the last full-size run, and the link core changed after it (7b3d145) |
 
 ## Known issues
 
@@ -184,11 +185,15 @@ Timing and size
 
 Tests
 7. The full-length runs `line_rate_1024`, `write_1_both_links`,
-   `write_4_both_links` and `write_65_both_links` fail at eb7d666: under
-   back-to-back traffic on both links a link sends a unit frame with a bad
-   CRC and a stray word after it, and the controller model finds every later
-   frame out of sequence. It came with the reworked link fetch (5199887 and
-   before); `line_rate_1024` passed before it. LINKFIX_NOTE
+   `write_4_both_links` and `write_65_both_links` failed in `make full` at
+   eb7d666: the framer held a frame's lone CRC word back for one cycle to
+   pair it with the next header, and after a pause in writing the word
+   side could empty the transmit FIFO in that cycle and send an idle word
+   inside the frame. 7b3d145 holds the CRC only after eight writes in a
+   row, and the four cases pass when run one by one at 7b3d145, with the
+   link rate unchanged. The fix has not been in a `make full` run or placed
+   and routed, and the backend bench's new check relies on traffic timing
+   to reach the fault.
 8. The netlist smoke test drives one port and one link, at zero delay, with
    the project's own DP16KD model (yosys installs that RAM as a black box).
    It runs in `make full`, not in CI, because its build takes about 18

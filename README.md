@@ -204,7 +204,8 @@ Tests
    `secded72.vh` run only at elaboration and count as uncovered.
 10. Not built at the top level: every one of the 4,112 locations owing on
     one port at once. Coalescing keeps the owed set small at line rate (at
-    most 56 locations owed in the 600-QP run), so reaching all of them from
+    most 88 locations owed in the 600-QP run at eb7d666), so reaching all
+    of them from
     the pins needs about 120 ms of traffic, hours of simulation. The
     builder unit bench and the reference model's tests set all 4,112 at
     once.

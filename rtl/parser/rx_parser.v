@@ -483,8 +483,10 @@ module rx_parser (
                              head_bytes == 3'd3 ? {head_word[31:8], 8'h0} : head_word;
 
   wire for_us       = reached_bth && !not_ours;
-  wire issue        = end_state == END_ISSUE && !wr_valid && meta_count == 2'd0 &&
-                      (!desc_valid || desc_ready);
+  // A frame is issued only once the last descriptor has gone, a cycle after
+  // its handshake at the earliest, so the engine's grant reaches nothing here
+  // but the descriptor's valid and can come from anywhere on the die.
+  wire issue        = end_state == END_ISSUE && !wr_valid && meta_count == 2'd0 && !desc_valid;
 
   // Frame verdict in two register steps, free running. Their inputs hold
   // still from the status word on, and the descriptor goes out four cycles

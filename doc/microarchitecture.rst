@@ -237,6 +237,8 @@ ackrd_valid[p]     1      request from builder ``p``
 ackrd_ready[p]     1
 ackrd_loc[p]       13     location to answer for
 ackres_valid       1      shared result bus, one result per request
+ackres_hit         8      ``ackres_valid`` decoded by port, one flop a port;
+                          builder ``p`` takes its result on bit ``p``
 ackres_port        3
 ackres_kind        3      0 none owed, 1 ACK, 2 NAK PSN sequence error,
                           3 NAK invalid request, 4 RNR NAK, 5 location not

@@ -222,7 +222,7 @@ Cycle  Stage
        P_Key compare
 6      PSN window, opcode and message state, P_Key index, access and
        broadcast bits of the host's group of 16, ``queue_room`` of the
-       queue's group of eight taken at the end of the cycle
+       capsule's queue taken at the end of the cycle
 7      admission against the room, namespace right, verdict on the
        ``vd_*`` outputs, update, result into the history at the end of the
        cycle, host table and owed state read
@@ -657,7 +657,7 @@ Admission and headroom
 The room of a queue is ``min(limit - count, 444 - link count)``, clipped at
 zero, with the limit set per queue by management. The pool updates the count
 in the cycle after each verdict, and decisions are three cycles apart. The
-engine takes the room of the verdict's group of eight queues a cycle before
+engine takes the room of the verdict's queue a cycle before
 the verdict, when the pool already shows the previous verdict, so every
 decision sees the one before it and two admissions never overfill a queue.
 

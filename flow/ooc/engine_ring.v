@@ -33,6 +33,7 @@ module ctx_engine_ring (
   output reg [7:0]     ackrd_ready,
   input      [103:0]   ackrd_loc,
   output reg           ackres_valid,
+  output reg [7:0]     ackres_hit,
   output reg [2:0]     ackres_port,
   output reg [2:0]     ackres_kind,
   output reg [23:0]    ackres_psn,
@@ -125,6 +126,7 @@ module ctx_engine_ring (
   wire [12:0]    resp_loc_d;
   wire [7:0]     ackrd_ready_d;
   wire           ackres_valid_d;
+  wire [7:0]     ackres_hit_d;
   wire [2:0]     ackres_port_d;
   wire [2:0]     ackres_kind_d;
   wire [23:0]    ackres_psn_d;
@@ -154,6 +156,7 @@ module ctx_engine_ring (
     resp_loc <= resp_loc_d;
     ackrd_ready <= ackrd_ready_d;
     ackres_valid <= ackres_valid_d;
+    ackres_hit <= ackres_hit_d;
     ackres_port <= ackres_port_d;
     ackres_kind <= ackres_kind_d;
     ackres_psn <= ackres_psn_d;
@@ -204,6 +207,7 @@ module ctx_engine_ring (
     .ackrd_ready (ackrd_ready_d),
     .ackrd_loc (ackrd_loc_q),
     .ackres_valid (ackres_valid_d),
+    .ackres_hit (ackres_hit_d),
     .ackres_port (ackres_port_d),
     .ackres_kind (ackres_kind_d),
     .ackres_psn (ackres_psn_d),

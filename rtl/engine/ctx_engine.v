@@ -47,6 +47,7 @@ module ctx_engine (
   input  [103:0]     ackrd_loc,
 
   output reg         ackres_valid,
+  output reg [7:0]   ackres_hit,
   output reg [2:0]   ackres_port,
   output reg [2:0]   ackres_kind,
   output reg [23:0]  ackres_psn,
@@ -952,6 +953,22 @@ module ctx_engine (
     else if (phase[2])
       s_valid <= c_valid;
 
+  // The queue field has copies of its own at cycles 5 and 6, kept apart
+  // from the entry, so that placement can set them beside the pool, whose
+  // room select and count read they drive, without pulling the entry along.
+  reg [5:0] s_queue;
+  reg [5:0] d_queue;
+
+  (* keep *)
+  always @(posedge clk)
+    if (phase[2])
+      s_queue <= entry[`E_QUEUE];
+
+  (* keep *)
+  always @(posedge clk)
+    if (phase[0])
+      d_queue <= s_queue;
+
   always @(posedge clk)
     if (phase[2]) begin
       s_entry         <= entry;
@@ -1032,7 +1049,7 @@ module ctx_engine (
   reg [23:0]  d_psn_next;
   reg [23:0]  d_msn_next;
   reg [23:0]  d_psn_before;
-  reg [71:0]  d_room_group;
+  reg [8:0]   d_room;
   reg         d_pkey_ok;
   reg         d_ns_zero;
   reg         d_ns_every;
@@ -1080,7 +1097,7 @@ module ctx_engine (
       d_psn_next    <= s_entry[`E_PSN] + 24'd1;
       d_msn_next    <= s_entry[`E_MSN] + {23'd0, op_send || op_last || op_only};
       d_psn_before  <= s_entry[`E_PSN] - 24'd1;
-      d_room_group  <= queue_room[72*s_entry[114:112] +: 72];
+      d_room        <= queue_room[9*s_queue +: 9];
       d_pkey_ok     <= s_pkey_match[s_entry[`E_PKIDX]];
       d_ns_zero     <= s_ns_zero;
       d_ns_every    <= s_ns_every;
@@ -1104,11 +1121,12 @@ module ctx_engine (
   // Cycle 7: admission, verdict and update
   // ------------------------------------------------------------------
 
-  // The room of the capsule's group of eight queues was taken at the end of
-  // cycle 6. The pool shows the previous verdict's room two cycles after it,
-  // which cycle 6 is, and a unit freed in this cycle is only seen by the next
-  // decision, so the early sample loses nothing.
-  wire [8:0] room = d_room_group[9*d_entry[111:109] +: 9];
+  // The room of the capsule's queue was taken at the end of cycle 6, so the
+  // compare starts from a register of the engine's own. The pool shows the
+  // previous verdict's room two cycles after it, which cycle 6 is, and a unit
+  // freed in this cycle is only seen by the next decision, so the early
+  // sample loses nothing.
+  wire [8:0] room = d_room;
 
   wire       room_fits  = !d_no_unit && {4'd0, d_unit_count} <= room;
   wire       pkey_ok    = d_pkey_ok;
@@ -1216,7 +1234,7 @@ module ctx_engine (
   assign vd_valid      = verdict_slot;
   assign vd_link       = d_admit && pkey_ok && {4'd0, d_unit_count} <= room;
   assign vd_refused    = d_op_send && !ns_pass;
-  assign vd_queue      = d_entry[`E_QUEUE];
+  assign vd_queue      = d_queue;
   assign vd_unit_first = d_unit_first;
   assign vd_unit_last  = d_unit_last;
   assign vd_unit_count = d_unit_count;
@@ -1583,11 +1601,17 @@ module ctx_engine (
       default: ack_kind = 3'd0;
     endcase
 
+  // ackres_hit is ackres_valid decoded by port in a flop of each port's own,
+  // so that each builder takes its result from one flop and no logic is
+  // shared between builders across the die.
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       ackres_valid <= 1'b0;
-    else
+      ackres_hit   <= 8'd0;
+    end else begin
       ackres_valid <= phase[0] && e_valid && e_kind == KIND_ACKREAD;
+      ackres_hit   <= (phase[0] && e_valid && e_kind == KIND_ACKREAD) ? e_port_select : 8'd0;
+    end
 
   always @(posedge clk)
     if (phase[0]) begin

@@ -4,9 +4,7 @@
 // while the previous frame goes out, and then builds the 62-byte ACK, NAK or
 // RNR NAK frame (the MAC adds the FCS). The iCRC and the IPv4 checksum take
 // ten cycles before the first word leaves.
-module resp_builder #(
-  parameter [2:0] PORT = 3'd0
-) (
+module resp_builder (
   input         clk,
   input         core_rst_n,
   input         port_rst_n,
@@ -18,8 +16,7 @@ module resp_builder #(
   input         ackrd_ready,
   output [12:0] ackrd_loc,
 
-  input         ackres_valid,
-  input  [2:0]  ackres_port,
+  input         ackres_hit,
   input  [2:0]  ackres_kind,
   // only the low 14 bits of the local QPN reach the UDP source port
   /* verilator lint_off UNUSEDSIGNAL */
@@ -91,7 +88,7 @@ module resp_builder #(
 
   // Results are taken only while a read of ours is out, so a result that
   // was asked for before a core reset is dropped.
-  wire result_hit   = ackres_valid && ackres_port == PORT && ack_waiting;
+  wire result_hit   = ackres_hit && ack_waiting;
   wire result_sends = ackres_kind == KIND_ACK || ackres_kind == KIND_NAK_SEQ ||
                       ackres_kind == KIND_NAK_INV || ackres_kind == KIND_RNR;
 

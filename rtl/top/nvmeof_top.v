@@ -203,8 +203,13 @@ module nvmeof_top (
   wire [7:0]   ackrd_valid;
   wire [7:0]   ackrd_ready;
   wire [103:0] ackrd_loc;
+  // The builders take ackres_hit; the shared valid and port are left for
+  // the top-level bench, which follows the result bus by them.
+  /* verilator lint_off UNUSEDSIGNAL */
   wire         ackres_valid;
   wire [2:0]   ackres_port;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [7:0]   ackres_hit;
   wire [2:0]   ackres_kind;
   wire [23:0]  ackres_qpn;
   wire [23:0]  ackres_psn;
@@ -261,6 +266,7 @@ module nvmeof_top (
     .ackrd_ready       (ackrd_ready),
     .ackrd_loc         (ackrd_loc),
     .ackres_valid      (ackres_valid),
+    .ackres_hit        (ackres_hit),
     .ackres_port       (ackres_port),
     .ackres_kind       (ackres_kind),
     .ackres_psn        (ackres_psn),
@@ -354,7 +360,7 @@ module nvmeof_top (
       reset_sync fifo_core_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(fifo_core_rst_n));
       reset_sync mac_reset (.clk(tx_clk), .arst_n(tx_rst_n), .rst_n(mac_rst_n));
 
-      resp_builder #(.PORT(port)) builder (
+      resp_builder builder (
         .clk            (core_clk),
         .core_rst_n     (builder_rst_n),
         .port_rst_n     (builder_rst_n),
@@ -363,8 +369,7 @@ module nvmeof_top (
         .ackrd_valid    (ackrd_valid[port]),
         .ackrd_ready    (ackrd_ready[port]),
         .ackrd_loc      (ackrd_loc[13*port +: 13]),
-        .ackres_valid   (ackres_valid),
-        .ackres_port    (ackres_port),
+        .ackres_hit     (ackres_hit[port]),
         .ackres_kind    (ackres_kind),
         .ackres_qpn     (ackres_qpn),
         .ackres_psn     (ackres_psn),

@@ -413,6 +413,14 @@ void Bench::sample() {
         }
     }
 
+    // ackres_hit is ackres_valid decoded by port, as the interface section says
+    {
+        unsigned want_hit = d.ackres_valid ? 1u << d.ackres_port : 0u;
+        if (d.ackres_hit != want_hit)
+            fail(check_ack_kind, "ackres_hit " + std::to_string(d.ackres_hit) + " for ackres_valid " +
+                                 std::to_string(d.ackres_valid) + " on port " + std::to_string(d.ackres_port));
+    }
+
     if (d.ackres_valid) {
         if (ack_wait_.empty()) {
             fail(check_latency, "ackres_valid with no ACK read in flight");

@@ -61,6 +61,7 @@ module ctx_engine_tb;
   reg  [103:0] ackrd_loc = 104'd0;
 
   wire         ackres_valid;
+  wire [7:0]   ackres_hit;
   wire [2:0]   ackres_port, ackres_kind;
   wire [23:0]  ackres_psn, ackres_msn, ackres_dqpn;
   wire [15:0]  ackres_pkey;
@@ -95,7 +96,7 @@ module ctx_engine_tb;
     .queue_room (queue_room),
     .resp_push (resp_push), .resp_loc (resp_loc),
     .ackrd_valid (ackrd_valid), .ackrd_ready (ackrd_ready), .ackrd_loc (ackrd_loc),
-    .ackres_valid (ackres_valid), .ackres_port (ackres_port), .ackres_kind (ackres_kind),
+    .ackres_valid (ackres_valid), .ackres_hit (ackres_hit), .ackres_port (ackres_port), .ackres_kind (ackres_kind),
     .ackres_psn (ackres_psn), .ackres_msn (ackres_msn), .ackres_dqpn (ackres_dqpn),
     .ackres_pkey (ackres_pkey), .ackres_credit (ackres_credit), .ackres_dst_mac (ackres_dst_mac),
     .ackres_dst_ip (ackres_dst_ip),
@@ -527,6 +528,8 @@ module ctx_engine_tb;
         check({index[2:0], resp_loc} == expect_push[push_head % 1024], "push");
         push_head = push_head + 1;
       end
+    if (ackres_valid || ackres_hit != 8'd0)
+      check(ackres_hit == (ackres_valid ? 8'd1 << ackres_port : 8'd0), "ack hit by port");
     if (ackres_valid) begin
       want_ack = expect_ack[ack_head % 1024];
       check(ack_head < ack_tail, "ack result expected");

@@ -37,11 +37,11 @@ module tb_resp_builder;
   wire [1:0]  frm_bytes;
   wire        ev_sent;
 
-  resp_builder #(.PORT(PORT)) dut (
+  resp_builder dut (
     .clk(clk), .core_rst_n(core_rst_n), .port_rst_n(port_rst_n),
     .resp_push(resp_push), .resp_loc(resp_loc),
     .ackrd_valid(ackrd_valid), .ackrd_ready(ackrd_ready), .ackrd_loc(ackrd_loc),
-    .ackres_valid(ackres_valid), .ackres_port(ackres_port), .ackres_kind(ackres_kind),
+    .ackres_hit(ackres_valid && ackres_port == PORT), .ackres_kind(ackres_kind),
     .ackres_qpn(ackres_qpn), .ackres_psn(ackres_psn), .ackres_msn(ackres_msn),
     .ackres_dqpn(ackres_dqpn), .ackres_pkey(ackres_pkey), .ackres_credit(ackres_credit),
     .ackres_dst_mac(ackres_dst_mac), .ackres_dst_ip(ackres_dst_ip),

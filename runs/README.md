@@ -18,3 +18,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-20-hold-check.md` | the hold check: nextpnr's hold-violation line shown on a planted gated-clock case, and no hold violation on the four seeds of 7f129cd |
 | `2026-12-20-floorplan.md` | region constraints per unit: neither placer of nextpnr 0.11.1 placed the image with them; the unconstrained placement picture |
 | `2026-12-21-full-eb7d666` | `make full` at eb7d666: every clock but core_clk met on every seed, hold too; core_clk 82.9 to 87.7 MHz on the engine-to-pool room loop; four full-length cases fail on a link frame with a bad CRC |
+| `2026-12-21-full-c629479` | `make full` at c629479: every clock met on all four seeds, setup and hold (core_clk 98.2 to 101.6 MHz), routed crossing check passes, all packed; 13 of 13 full-length cases and the netlist smoke test pass |

@@ -19,8 +19,8 @@ reference input of the upper-left PLL. The pin plan gives every pin.
 Where the units land
 --------------------
 
-The table describes seed 1 of the full-size run at eb7d666 (run record
-``runs/2026-12-21-full-eb7d666``). The top of its picture is the top side
+The table describes seed 1 of the full-size run at c629479 (run record
+``runs/2026-12-21-full-c629479``), and seed 1 at eb7d666 looked the same. The top of its picture is the top side
 of the die.
 
 .. list-table::
@@ -36,9 +36,9 @@ of the die.
      - each starts beside its MAC, and pieces of every parser mix in a band
        across the middle of the die
    * - Response builders
-     - the upper third of the die across its whole width (21,300 cells with
-       their owed bitmaps), although only ports 0 to 2 have their pins on
-       the top
+     - the upper third of the die across its whole width and the bottom
+       left corner (21,300 cells with their owed bitmaps), although only
+       ports 0 to 2 have their pins on the top
    * - Context engine
      - the lower left quarter, around the 32 context RAMs, the four owed
        RAMs and the table RAMs
@@ -58,15 +58,25 @@ Paths that cross the die
 ------------------------
 
 Every port reaches the engine, and the engine and the pool exchange the
-verdict and the queue room every decision. With the engine in the lower left
-and the pool in the lower right, the room that the pool derives from the
-verdict being presented crosses the die twice in one cycle, and this is the
-worst core_clk path of the run above (11.7 ns, 9.5 ns of it routing). The
-engine's own source choice gathers the eight way columns over several RAM
-rows, and the issue slot every third cycle gives each gathering step a
-register (specification, section "Context pipeline"). A parser's ready from
-the engine is the second crossing that shows, for a parser whose logic is
-spread across the middle band.
+verdict and the queue room every decision. The engine sits in the lower left
+and the pool in the lower right, so a path between them should leave a flop
+and do its logic at one end only.
+
+At eb7d666 three paths crossed the die with logic on both sides and missed
+core_clk by up to 1.3 ns. The engine selected the room of a capsule's queue
+from a group register that placement had set beside the pool, and compared
+it in its own half of the die. The grant to a parser ran on into the
+parser's issue logic, eight levels deep. And synthesis shared one decode of
+the result bus between builders at opposite corners. At c629479 the room is
+selected into a register of the engine's own from a kept copy of the queue
+field, the grant only clears the descriptor's valid, and each builder takes
+its result valid from a flop of its own (specification, section "Context
+pipeline"). The worst paths are now inside one parser or between a parser
+and the pool's allocation, at 9.8 to 10.2 ns.
+
+The engine's own source choice gathers the eight way columns over several
+RAM rows, and the issue slot every third cycle gives each gathering step a
+register.
 
 Region constraints
 ------------------

@@ -80,8 +80,9 @@ the commit or run they come from.
 | Target | Figure | Where |
 |---|---|---|
 | Context lookups, 23.81 M/s needed | 31.25 M/s (one operation every third cycle, all 17 inputs busy), 76 % busy at line rate | engine bench `throughput`, e78663f |
-| Line rate, 64-byte frames on eight ports | 11.910 M frames/s decided against 11.905 M needed at the ports' clocks, no frame cut off, no RNR, every packet as the model says, over 300 us after 60 us of ramp-up | `full/line_rate_64`, runs/2026-12-21-full-eb7d666 |
-| Smallest unit frames at line rate | 1- and 4-byte SEND Only on eight ports into one link: one unit every 8.06 cycles as offered, no RNR | `full/send_1_one_link`, `send_4_one_link`, runs/2026-12-21-full-eb7d666 |
+| Line rate, 64-byte frames on eight ports | 11.910 M frames/s decided against 11.905 M needed at the ports' clocks, no frame cut off, no RNR, every packet as the model says, over 300 us after 60 us of ramp-up | `full/line_rate_64`, runs/2026-12-21-full-c629479 |
+| Smallest unit frames at line rate | 1- and 4-byte SEND Only on eight ports into one link: 11.896 M units/s delivered against 11.905 M offered over 250 us, no RNR | `full/send_1_one_link`, `send_4_one_link`, runs/2026-12-21-full-c629479 |
+| 1,024-byte WRITEs at line rate on eight ports | both links 92.4 % occupied as line rate needs, 7.574 M units/s each against 7.576 M offered, pool peak 136 units and steady, no RNR; the small WRITE cases on both links pass too | `full/line_rate_1024`, `write_*_both_links`, runs/2026-12-21-full-c629479 |
 | No-load latency, 1.5 us | 729.8 ns (64-byte capsule), 1,244.4 ns (320-byte capsule) | top-level `latency` case, 577993b |
 | Link declared lost within 10 us | 721 ns after the last clock edge | backend unit bench, 71e6dd8 |
 | No command lost or duplicated across a controller reboot | Murphi link model passes, and the variant without TRAIN_RESUME delivers a unit twice; top-level `links`, `murphi_link` and `reset_clocks` cases pass | `make model`, 2f0fc68; top-level bench, 577993b |
@@ -94,11 +95,12 @@ the commit or run they come from.
 | Top-level bench | 25 of 25 short cases pass, no listed miss | 0373637 |
 | CI | `make ci` ends with 11 passed, 0 failed, in 16 min 36 s at 1c80da3 and in 18 min 7 s at 0373637, with no listed miss | 1c80da3, 0373637 |
 | Pin and bank plan, I/O budgets | every port placed; pin check passes and catches 11 of 11 planted bad copies; RGMII, LVDS, SPI, MDIO and reset budgets in the pin plan with assumed figures marked | `make pinout-check`; `doc/pinout.rst` |
-| Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 1c80da3; runs/2026-12-21-full-eb7d666 |
-| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-full-eb7d666 |
+| Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 1c80da3; runs/2026-12-21-full-c629479 |
+| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-full-c629479 |
 | Line coverage, 90 % | 96.6 % of statement lines (2,814 of 2,912), every module but `secded72.vh` at 88 % or more (table below) | `make -C tb/top coverage`, 577993b |
 | Planted faults | 8 of 8 caught, one in the pin constraints, later draws in the parser, the link core and the engine | `make mutants`, 1c80da3 and 7b7bb72 |
-| Every clock but core_clk, setup and hold, four seeds | tx_clk 130.7 to 141.6 MHz, receive clocks 141.1 MHz or more, link word clocks 154.8 MHz or more, mgmt_clk 129.9 MHz or more, no hold violation | runs/2026-12-21-full-eb7d666 |
+| Every clock, setup and hold, on the committed seed and three others | core_clk 99.05, 99.43, 101.62 and 98.18 MHz on seeds 1 to 4 against 93.75; tx_clk 128.2 MHz or more, receive clocks 132.1 MHz or more, link word clocks 156.9 MHz or more, mgmt_clk 133.3 MHz or more; no hold violation; all four packed | `make full` from a clean clone, runs/2026-12-21-full-c629479 |
+| Full-length bench | 13 of 13 full-rate cases pass | `make full`, runs/2026-12-21-full-c629479 |
 
 Line coverage of the RTL's statement lines under the 25 short top-level
 cases (`make -C tb/top coverage`, 577993b):
@@ -133,10 +135,8 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| core_clk 93.75 MHz, routed | 87.7 MHz (eb7d666, seed 4); 95.5 MHz on one seed of the older 7f129cd | three attempts: the pool registers the verdict (7f129cd), the history compares moved a cycle earlier (f1fe2d6), the issue slot every third cycle (e78663f, engine 123.8 to 135.2 MHz out of context). The engine's own loop closes now; the worst path runs from the engine's verdict to the pool's `verdict_sum_now` and back into the engine's room compare in one cycle, across the die. Next: take `queue_room` from registered pool state and register `desc_ready` at each parser |
-| Full-length runs of 1,024-byte and small WRITEs | `line_rate_1024`, `write_1_both_links`, `write_4_both_links` and `write_65_both_links` failed at eb7d666 on a unit frame with a bad CRC, and pass with the framer fix of 7b3d145 run one by one | the fix is not in a full-size run yet: `make full` and place and route at the tip of this tree are the next runs |
 | Every QP of the table owing on one port at once, top level | not built; at most 88 locations owed at once in the 600-QP full run at eb7d666 | coalescing keeps the owed set small, so reaching all 4,112 from the pins takes about 120 ms of traffic; the builder bench and the model set all 4,112 at once |
-| Release 1.0 | not made | core_clk above; `make full` at eb7d666 is the last full-size run, and the link core changed after it (7b3d145) |
+| Release 1.0 | not made | every clock closes at c629479 on all four seeds (runs/2026-12-21-full-c629479); the release run waits for the top-level case above |
 
 ## Known issues
 
@@ -145,17 +145,16 @@ the models, the reviews or by reasoning. Each stays listed until a run shows
 it gone.
 
 Timing and size
-1. core_clk is not met: 85.2, 85.5, 82.9 and 87.7 MHz on seeds 1 to 4
-   at eb7d666 (runs/2026-12-21-full-eb7d666), against 93.75 MHz. Three
-   attempts are recorded: the registered verdict at the pool (91.0 to 95.5
-   MHz at 7f129cd, met on one seed), the history compares a cycle earlier
-   (86.2 to 91.5 MHz at 1b275b2), and the issue slot every third cycle. The
-   engine's loop now closes out of context (123.8 to 135.2 MHz), and the
-   worst path is the room of the verdict's queue, which the pool derives
-   from the verdict being presented and the engine compares in the same
-   cycle, across the die. Taking `queue_room` from registered pool state
-   and registering `desc_ready` at each parser is the next step. Release
-   1.0 waits for it.
+1. core_clk closed at the fourth attempt, with 0.48 to 0.83 ns to spare
+   (98.2 to 101.6 MHz at c629479, runs/2026-12-21-full-c629479). The three
+   earlier attempts were the registered verdict at the pool (91.0 to 95.5
+   MHz at 7f129cd), the history compares a cycle earlier (86.2 to 91.5 MHz
+   at 1b275b2) and the issue slot every third cycle (82.9 to 87.7 MHz at
+   eb7d666). tx_clk keeps 0.20 to 0.53 ns. The worst core_clk paths now
+   run inside the parsers and between a parser and the pool's allocation,
+   and on seed 3 through a flip-flop that synthesis merged between two
+   builders, so one flop drives logic in both. Such merges are not
+   prevented anywhere but in the reset synchronizers.
 2. Hold comes from nextpnr alone: one speed grade, one corner, no
    common-path pessimism removal, and the log lists the 10 worst paths only.
    The planted hold case shows that the violation line appears, not that
@@ -167,7 +166,7 @@ Timing and size
    all above their aims. The engine's ring and the backend's harness time
    their ports against flip-flops placed beside them, which is optimistic
    for `queue_room` and the verdict, which cross the die in the image.
-4. The image uses 60,528 logic cells (eb7d666) against the estimate of about
+4. The image uses 60,601 logic cells (c629479) against the estimate of about
    52,300 LUTs. The builders' owed bitmaps (about 1,680 cells a builder
    against 1,010 for the FIFO builder, 7,200 estimated for all eight), the
    parsers (about 15,300 against 11,200) and the engine's extra pipeline
@@ -184,16 +183,11 @@ Timing and size
    the centre-aligned link budget.
 
 Tests
-7. The full-length runs `line_rate_1024`, `write_1_both_links`,
-   `write_4_both_links` and `write_65_both_links` failed in `make full` at
-   eb7d666: the framer held a frame's lone CRC word back for one cycle to
-   pair it with the next header, and after a pause in writing the word
-   side could empty the transmit FIFO in that cycle and send an idle word
-   inside the frame. 7b3d145 holds the CRC only after eight writes in a
-   row, and the four cases pass when run one by one at 7b3d145, with the
-   link rate unchanged. The fix has not been in a `make full` run or placed
-   and routed, and the backend bench's new check relies on traffic timing
-   to reach the fault.
+7. The framer fault that failed `line_rate_1024` and the three
+   `write_*_both_links` cases at eb7d666 (a lone CRC word held back while
+   the word side emptied the transmit FIFO) is fixed in 7b3d145, and all
+   four pass in `make full` at c629479. The backend bench's check for it
+   reaches the fault only through traffic timing.
 8. The netlist smoke test drives one port and one link, at zero delay, with
    the project's own DP16KD model (yosys installs that RAM as a black box).
    It runs in `make full`, not in CI, because its build takes about 18

@@ -65,7 +65,10 @@ TopBench::TopBench(int argc, char **argv)
         observe_core();
     });
 
-    for (unsigned port = 0; port < 8; port++) model.set_port(port, 0, 0);
+    for (unsigned port = 0; port < 8; port++) {
+        model.set_port(port, 0, 0);
+        image_owed[port].assign(owed_bitmap_size, false);
+    }
     model.set_rnr_timer(5);
     for (unsigned &limit : queue_limits) limit = link_unit_cap;
 
@@ -383,6 +386,13 @@ void TopBench::observe_core() {
     }
     snapshot.grant = root->nvmeof_top__DOT__engine__DOT__grant;
     sample_result();
+    snapshot.push = root->nvmeof_top__DOT__resp_push;
+    snapshot.push_location = root->nvmeof_top__DOT__resp_loc;
+    snapshot.read_valid = root->nvmeof_top__DOT__ackrd_valid;
+    if (snapshot.read_valid) {
+        const uint32_t *location = root->nvmeof_top__DOT__ackrd_loc.data();
+        for (unsigned port = 0; port < 8; port++) snapshot.read_location[port] = bits_of(location, 13 * port, 13);
+    }
     snapshot.desc_valid = root->nvmeof_top__DOT__desc_valid;
     if (snapshot.desc_valid) {
         snapshot.desc_no_unit = root->nvmeof_top__DOT__desc_no_unit;
@@ -406,6 +416,7 @@ void TopBench::core_edge() {
         }
     valid_last = snapshot.desc_valid;
     take_result();
+    track_owed();
 
     uint32_t grant = snapshot.grant;
     if (!grant) return;
@@ -493,13 +504,22 @@ bool TopBench::run_until_decided(Time limit) {
 // The image is drained when every frame is decided, every owed response
 // has gone out and every queued unit is acknowledged by its controller.
 bool TopBench::drain(Time limit) {
-    auto settled = [this] {
+    // The model's owed records are searched again only once it has moved a
+    // step, because with thousands of QPs owing the search costs more than
+    // the simulation
+    uint64_t searched_step = UINT64_MAX;
+    bool owing = true;
+    auto settled = [this, &searched_step, &owing] {
         for (auto &port : ports)
             if (!port->idle()) return false;
         for (auto &queue : waiting)
             for (auto &frame : queue)
                 if (!frame->may_vanish) return false;
-        if (!model.pending().empty()) return false;
+        if (model.step() != searched_step) {
+            searched_step = model.step();
+            owing = !model.pending().empty();
+        }
+        if (owing) return false;
         for (unsigned queue = 0; queue < queue_count_total; queue++)
             if (!model.queue_units(queue).empty()) return false;
         if (model.replay_size(0) || model.replay_size(1)) return false;
@@ -507,7 +527,18 @@ bool TopBench::drain(Time limit) {
     };
     if (sim.run_until(limit, settled)) {
         sim.run_for(3 * microseconds);
-        return true;
+        bool pushed = true;
+        for (unsigned port = 0; port < 8 && check_pushes; port++) {
+            for (unsigned location : pushes_expected[port]) {
+                char text[96];
+                snprintf(text, sizeof text, "port %u: the model's verdict owes at location 0x%04X, never pushed", port,
+                         location);
+                error(text);
+                pushed = false;
+            }
+            pushes_expected[port].clear();
+        }
+        return pushed;
     }
 
     char text[200];

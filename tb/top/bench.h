@@ -123,6 +123,19 @@ class TopBench {
     uint64_t results_empty = 0;
     size_t owed_peak[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     Time reset_window[8][2] = {};
+
+    // Owed bitmaps of the builders as their ports show them. A push sets a
+    // bit and an accepted ACK read clears it, and a push wins in one cycle.
+    std::vector<bool> image_owed[8];
+    size_t image_owed_count[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    size_t image_owed_peak[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    Time image_owed_peak_time[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    // With check_pushes on, every push must name the location of the next
+    // owing verdict of its port, and every ACK read a location still owed
+    bool check_pushes = false;
+    std::deque<unsigned> pushes_expected[8];
+    void start_push_check();
+
     void port_reset_begin(unsigned port);
     void port_reset_end(unsigned port);
     bool check_all_statistics();
@@ -137,6 +150,7 @@ class TopBench {
     void sample_result();
     void take_result();
     void note_owed(unsigned port, const refmodel::Outcome &outcome);
+    void track_owed();
     void note_edit(const refmodel::MgmtOp &op);
     void forget_responses();
     bool response_seen(unsigned port, const Bytes &frame, const refmodel::ResponseMatch &match);
@@ -154,6 +168,10 @@ class TopBench {
         uint32_t result_psn = 0;
         uint32_t result_msn = 0;
         uint32_t result_dqpn = 0;
+        uint8_t push = 0;
+        unsigned push_location = 0;
+        uint8_t read_valid = 0;
+        unsigned read_location[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     } snapshot;
     bool core_clock = false;
     bool link_started[2] = {false, false};

@@ -40,11 +40,13 @@ bool TrafficCommands::run(const std::string &command, const Words &words) {
     if (command == "statistics") good = bench.check_all_statistics();
     if (command == "owed") {
         unsigned port = number(words.at(0));
-        char text[120];
+        char text[200];
         snprintf(text, sizeof text,
-                 "port %u: %zu locations owed and not yet read, at most %zu so far, %llu responses read, %llu sent",
+                 "port %u: %zu locations owed and not yet read, at most %zu so far, %llu responses read, %llu sent, "
+                 "%zu set in the image's bitmap, at most %zu",
                  port, bench.owed_since[port].size(), bench.owed_peak[port],
-                 (unsigned long long)bench.results_sent[port], (unsigned long long)bench.responses[port]);
+                 (unsigned long long)bench.results_sent[port], (unsigned long long)bench.responses[port],
+                 bench.image_owed_count[port], bench.image_owed_peak[port]);
         runner.notes.push_back(text);
         good = true;
     }

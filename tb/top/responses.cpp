@@ -104,8 +104,80 @@ void TopBench::take_result() {
 
 void TopBench::note_owed(unsigned port, const Outcome &outcome) {
     if (outcome.owed_location < 0) return;
+    if (check_pushes) pushes_expected[port].push_back(unsigned(outcome.owed_location));
     owed_since[port].emplace(unsigned(outcome.owed_location), sim.now);
     if (owed_since[port].size() > owed_peak[port]) owed_peak[port] = owed_since[port].size();
+}
+
+static unsigned bitmap_index(unsigned location) {
+    return (location & stash_flag) ? 4096 + (location & 0xF) : location & 0xFFF;
+}
+
+void TopBench::start_push_check() {
+    check_pushes = true;
+    for (auto &expected : pushes_expected) expected.clear();
+}
+
+// Called at each rising core_clk edge with the values taken before it. The
+// reads are applied first, so a push beside a read of its location wins.
+void TopBench::track_owed() {
+    if (!sim.root->nvmeof_top__DOT__core_rst_n) {
+        for (unsigned port = 0; port < 8; port++) {
+            image_owed[port].assign(owed_bitmap_size, false);
+            image_owed_count[port] = 0;
+            pushes_expected[port].clear();
+        }
+        return;
+    }
+    uint8_t taken = uint8_t(snapshot.read_valid & (snapshot.grant >> 8));
+    for (unsigned port = 0; port < 8; port++) {
+        if (!((taken >> port) & 1)) continue;
+        unsigned location = snapshot.read_location[port];
+        unsigned index = bitmap_index(location);
+        if (image_owed[port][index]) {
+            image_owed[port][index] = false;
+            image_owed_count[port]--;
+        } else if (check_pushes) {
+            char text[96];
+            snprintf(text, sizeof text, "port %u: ACK read of location 0x%04X, which no push had set", port,
+                     location);
+            error(text);
+        }
+    }
+
+    for (unsigned port = 0; port < 8; port++) {
+        if (!((snapshot.push >> port) & 1)) continue;
+        unsigned location = snapshot.push_location;
+        // A push that skips expected ones takes them as missed, and one
+        // that none of the next few verdicts owes is reported alone
+        if (check_pushes) {
+            auto &expected = pushes_expected[port];
+            size_t match = 0;
+            while (match < expected.size() && match < 8 && expected[match] != location) match++;
+            char text[120];
+            if (match == expected.size() || match == 8) {
+                snprintf(text, sizeof text, "port %u: push of location 0x%04X that no verdict owes", port, location);
+                error(text);
+            } else {
+                for (size_t i = 0; i < match; i++) {
+                    snprintf(text, sizeof text, "port %u: the model's verdict owes at location 0x%04X, never pushed",
+                             port, expected.front());
+                    error(text);
+                    expected.pop_front();
+                }
+                expected.pop_front();
+            }
+        }
+        unsigned index = bitmap_index(location);
+        if (image_owed[port][index]) continue;
+        image_owed[port][index] = true;
+        if (++image_owed_count[port] > image_owed_peak[port]) {
+            image_owed_peak[port] = image_owed_count[port];
+            image_owed_peak_time[port] = sim.now;
+        }
+    }
+    snapshot.push = 0;
+    snapshot.read_valid = 0;
 }
 
 // A write or an invalidate ends what a location owed, and a move takes it

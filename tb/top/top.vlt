@@ -17,6 +17,10 @@ public_flat_rd -module "nvmeof_top" -var "ackres_psn"
 public_flat_rd -module "nvmeof_top" -var "ackres_msn"
 public_flat_rd -module "nvmeof_top" -var "ackres_dqpn"
 public_flat_rd -module "ctx_engine" -var "grant"
+public_flat_rd -module "nvmeof_top" -var "resp_push"
+public_flat_rd -module "nvmeof_top" -var "resp_loc"
+public_flat_rd -module "nvmeof_top" -var "ackrd_valid"
+public_flat_rd -module "nvmeof_top" -var "ackrd_loc"
 // clock, reset and fault hooks of the reset, ECC and MDIO cases
 public_flat_rd -module "nvmeof_top" -var "core_pll_lock"
 public_flat_rd -module "nvmeof_top" -var "link_pll_lock"

@@ -214,6 +214,7 @@ bool CaseRunner::run_line(const std::string &line) {
         if (command == "sweep_ports") return command_sweep_ports(words);
         if (command == "sweep_mgmt") return command_sweep_mgmt(words);
         if (traffic.handles(command)) return traffic.run(command, words);
+        if (table.handles(command)) return table.run(command, words);
         if (!reset_commands) reset_commands = std::make_shared<ResetCommands>(bench, *this);
         if (reset_commands->handles(command)) return reset_commands->run(command, words);
     } catch (const std::exception &problem) {

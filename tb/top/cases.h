@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "bench.h"
+#include "cases_table.h"
 #include "cases_traffic.h"
 
 class ResetCommands;
@@ -22,7 +23,7 @@ struct QueuePairInfo {
 
 class CaseRunner {
   public:
-    explicit CaseRunner(TopBench &bench) : bench(bench), traffic(bench, *this) {}
+    explicit CaseRunner(TopBench &bench) : bench(bench), traffic(bench, *this), table(bench, *this) {}
 
     bool run_file(const std::string &path);
     bool run_line(const std::string &line);
@@ -31,6 +32,7 @@ class CaseRunner {
 
   private:
     friend class ResetCommands;
+    friend class TableCommands;
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
@@ -58,6 +60,7 @@ class CaseRunner {
 
     TopBench &bench;
     TrafficCommands traffic;
+    TableCommands table;
     std::shared_ptr<ResetCommands> reset_commands;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;

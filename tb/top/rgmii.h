@@ -34,6 +34,7 @@ class RgmiiReceive {
     // carries frame data.
     void send(const Bytes &frame, Time earliest = 0, std::function<void(Time)> on_end = nullptr);
     bool idle() const { return frames.empty() && position >= current.size() && gap_left == 0; }
+    size_t queued() const { return frames.size(); }
     double period_ns() const;
     // First rising RXC edge after a time, from the edges already planned
     Time rise_after(Time when) const;

@@ -112,7 +112,12 @@ consecutive sends on different ports overlap on the wire.
 | `sweep_mgmt host\|move\|invalidate <qpn> <port> <from> <to>` | a request at every issue offset from an edit |
 | `owe_all <port> <count> [from <qpn>] [rounds <r>] [nowait]` | count QPs placed, then a minimum-size capsule each and r - 1 rounds of duplicates on one port |
 | `flood <port> <qpn> <count> every <k> others <qpn>...` | duplicates of one QP at line rate, every k-th frame a new capsule of another QP |
-| `owed <port>` | locations owed and not yet read on a port, now and at most |
+| `owed <port>` | locations owed and not yet read on a port, now and at most, by the verdicts and in the image's bitmap |
+| `fill_table [from <hex>]` | every way loaded through the RAM arrays and the stash through SPI, see below |
+| `read_at <location>` | a management read of one location, compared with the model |
+| `sweep_table` | a new capsule to every valid entry in location order, the ports taking turns, every push checked |
+| `owe_table <port> [passes <max>]` | every location owing on one port at once, see below |
+| `owed_empty <port> [us]` | waits until the port's bitmap is empty and its responses have left, then the model must owe nothing there |
 | `traffic begin`, `traffic end [lookups] [links]` | frames offered at the pins and decided per port over a window, against line rate. With `links`, also units delivered per link against the rate the ports offer, link occupancy, the fullest queue and pool units held |
 | `statistics` | every counter the bench can predict, all ports, engine events, link losses, trainings and NAKs, reserved indices |
 | `pll core\|link0\|link1 unlock <us> [first <qpn> <port>]` | one PLL out of lock, with STATUS, the resets and the link counters checked |
@@ -130,6 +135,37 @@ consecutive sends on different ports overlap on the wire.
 Every case ends with a drain: nothing undecided, no response still owed, no
 unit queued or unacknowledged.
 
+## The whole table
+
+Loading all 4,112 locations through SPI takes about 220 ms of simulated
+time, so `fill_table` writes the 4,096 ways straight into the Verilator
+arrays of the way columns (`way_column[half * 4 + way].ram.mem[bucket]`)
+and gives the model the same entries. The stored word is the model's
+encoding, `{check1, data[127:64], check0, data[63:0]}` with the check bits
+of `ref_secded`, so a layout or check bit that differs from the engine's
+shows up as an ECC event or a missed lookup. Bits [23:9] of each QPN count
+up from `from` (0x0800 by default), and the low nine bits are solved from
+the hash of the half so that the QPN lands in the bucket it is written to.
+The engine keeps nothing else about the ways: the owed RAM and the stash
+bodies are swept at reset and no valid summary exists. The stash valid bits
+and tags sit in flip-flops, so the 16 stash slots are placed through SPI
+with `qp ... at`, as are the P_Key and host tables in `setup`.
+
+`table_fill` in the short set proves the load. Management reads of a way in
+each half and of the last stash slot must match the model, and then every
+one of the 4,112 QPs gets one capsule and must be decided as the model says.
+`TOP_PLANT=fill_encoding` swaps the two check bytes of location 0x0A5B in the
+image only, and `TOP_PLANT=fill_placement` exchanges it with location 0x0A5F
+of the next bucket. Either must fail both table cases.
+
+`owe_table` sends requests round robin over every location in the order the
+builders serve them, back to back on one port. The first pass carries new
+capsules and the later ones duplicates, so every request owes an ACK. A
+response takes 86 byte times and a request 84, so the owed set gains about
+96 locations a pass and is full after some 43 passes. Passes are queued
+while half of the previous one is still to go, and none once the port's
+bitmap has held every location. The command fails unless it did.
+
 ## Owed responses
 
 The bench follows each response from the engine's result bus to the pins.
@@ -142,3 +178,12 @@ it. A port reset loses what its builder and transmit FIFO hold, so the
 reads seen before the reset may go missing, and a frame cut short in the
 5 us after the release is noted rather than failed. Everything owed and
 not yet read must still come out.
+
+The bench also keeps each port's bitmap as the builder's ports show it. A
+push (`resp_push`, `resp_loc`) sets a bit, an accepted ACK read
+(`ackrd_valid`, `ackrd_ready`, `ackrd_loc`) clears it, and a push beside a
+read of the same location wins, as the block interfaces page demands. Its
+peak is the figure that `owe_table` checks. While `sweep_table` or
+`owe_table` runs, every push must also name the location of the next owing
+verdict of its port, no verdict that owes may go without its push, and no
+ACK read may take a location whose bit is clear.

@@ -133,6 +133,7 @@ class TopBench {
     // With check_pushes on, every push must name the location of the next
     // owing verdict of its port, and every ACK read a location still owed
     bool check_pushes = false;
+    bool push_planted = false;
     std::deque<unsigned> pushes_expected[8];
     void start_push_check();
 

@@ -168,6 +168,12 @@ void TopBench::track_owed() {
                 expected.pop_front();
             }
         }
+        // A planted fault loses the first push from the kept bitmap, so the
+        // ACK read of its location must be reported
+        if (plant == "push" && !push_planted) {
+            push_planted = true;
+            continue;
+        }
         unsigned index = bitmap_index(location);
         if (image_owed[port][index]) continue;
         image_owed[port][index] = true;

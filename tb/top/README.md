@@ -48,7 +48,9 @@ One case runs as `build/topbench/obj/Vnvmeof_top tests/cases/top/basic.case`.
 or `TOP_PLANT=unit` flips one bit of every response or unit frame before it
 is compared, which must fail any case with traffic. `TOP_PLANT=sweep` takes
 every ACK read as one of location 0, which must fail any case in which two
-locations owe on one port. `TOP_PLANT=pool` fails every `pool` check, and
+locations owe on one port. `TOP_PLANT=push` loses the first push from the
+bitmap the bench keeps, which must fail `sweep_table` and `owe_table`.
+`TOP_PLANT=pool` fails every `pool` check, and
 `TOP_PLANT=ecc` flips context bits in the image only, so the model expects
 no error.
 

@@ -538,6 +538,7 @@ bool TopBench::drain(Time limit) {
             }
             pushes_expected[port].clear();
         }
+        check_pushes = false;
         return pushed;
     }
 

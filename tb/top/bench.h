@@ -131,7 +131,9 @@ class TopBench {
     size_t image_owed_peak[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     Time image_owed_peak_time[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     // With check_pushes on, every push must name the location of the next
-    // owing verdict of its port, and every ACK read a location still owed
+    // owing verdict of its port, and every ACK read a location still owed.
+    // The next drain checks that no verdict went without its push and
+    // turns the check off, because a move pushes with no verdict.
     bool check_pushes = false;
     bool push_planted = false;
     std::deque<unsigned> pushes_expected[8];

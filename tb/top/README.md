@@ -185,7 +185,8 @@ The bench also keeps each port's bitmap as the builder's ports show it. A
 push (`resp_push`, `resp_loc`) sets a bit, an accepted ACK read
 (`ackrd_valid`, `ackrd_ready`, `ackrd_loc`) clears it, and a push beside a
 read of the same location wins, as the block interfaces page demands. Its
-peak is the figure that `owe_table` checks. While `sweep_table` or
-`owe_table` runs, every push must also name the location of the next owing
-verdict of its port, no verdict that owes may go without its push, and no
-ACK read may take a location whose bit is clear.
+peak is the figure that `owe_table` checks. From `sweep_table` or
+`owe_table` to the next drain, every push must also name the location of
+the next owing verdict of its port, no verdict that owes may go without its
+push, and no ACK read may take a location whose bit is clear. The check
+stops at the drain because a move pushes its destination with no verdict.

@@ -168,6 +168,14 @@ response takes 86 byte times and a request 84, so the owed set gains about
 while half of the previous one is still to go, and none once the port's
 bitmap has held every location. The command fails unless it did.
 
+| Case (run at c0558c1) | Frames | Peak owed on port 3 | Simulated | Wall time |
+|---|---|---|---|---|
+| `table_fill` | 4,114 | not measured | 2.5 ms | 77 s |
+| `full/owed_every_location` | 180,928 in 44 passes | 4,112 at 121.65 ms | 125.8 ms | 4,824 s |
+
+The full case takes well over twice as long as any other full case, because
+the 119 ms of traffic that the rates demand cannot be shortened.
+
 ## Owed responses
 
 The bench follows each response from the engine's result bus to the pins.

@@ -87,7 +87,7 @@ the commit or run they come from.
 | Link declared lost within 10 us | 721 ns after the last clock edge | backend unit bench, 71e6dd8 |
 | No command lost or duplicated across a controller reboot | Murphi link model passes, and the variant without TRAIN_RESUME delivers a unit twice; top-level `links`, `murphi_link` and `reset_clocks` cases pass | `make model`, 2f0fc68; top-level bench, 577993b |
 | Pipeline hazards | Murphi pipeline model of the issue every third cycle passes with a three-entry history (4.96 M states, 63 s) and fails with two; engine bench 46 of 46, including a move followed by an ACK read; top-level `murphi_context` reaches every slot from -9 to +9 cycles of each edit | e78663f; 577993b |
-| No owed response lost | owed bitmap of 4,112 locations a port; builder unit bench (all 4,112 set at once, round robin, collisions); top-level `owed_one_port`, `duplicate_flood`, `owed_port_reset` | 577993b |
+| No owed response lost | owed bitmap of 4,112 locations a port; builder unit bench (all 4,112 set at once, round robin, collisions); top-level `owed_one_port`, `duplicate_flood`, `owed_port_reset`; every location of the table owing on port 3 at once from minimum frames at line rate (180,928 frames in 121.6 ms, peak 4,112, every response as the model says, drained to zero) | 577993b; `full/owed_every_location`, c0558c1 |
 | Every domain reset alone, with an access in the first cycle after | eight port resets, PLL A, L and R losing lock, the oscillator stopping, core and management resets, link resets; review rows 8 and 17 | top-level `reset_*`, `row8_commit_reset`, `row17_port_resets`, 577993b |
 | ECC at the top level | single-bit errors corrected and counted, double-bit errors dropped or sent as read, ECC_FLAG and POOL_ECC_FLAG with their locations | `ecc_context`, `ecc_pool`, 577993b |
 | MDIO | clause 22 reads and writes, preamble, turnaround, an absent PHY, the PHY reset | `mdio`, 577993b |
@@ -135,7 +135,6 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| Every QP of the table owing on one port at once, top level | not built; at most 88 locations owed at once in the 600-QP full run at eb7d666 | coalescing keeps the owed set small, so reaching all 4,112 from the pins takes about 120 ms of traffic; the builder bench and the model set all 4,112 at once |
 | Release 1.0 | not made | every clock closes at c629479 on all four seeds (runs/2026-12-21-full-c629479); the release run waits for the top-level case above |
 
 ## Known issues
@@ -196,13 +195,16 @@ Tests
    continuous assignments no coverage point, so files made only of
    assignments and instances are not counted, and the constant functions of
    `secded72.vh` run only at elaboration and count as uncovered.
-10. Not built at the top level: every one of the 4,112 locations owing on
-    one port at once. Coalescing keeps the owed set small at line rate (at
-    most 88 locations owed in the 600-QP run at eb7d666), so reaching all
-    of them from
-    the pins needs about 120 ms of traffic, hours of simulation. The
-    builder unit bench and the reference model's tests set all 4,112 at
-    once.
+10. `owed_every_location` shows one instant with all 4,112 locations owed
+    on port 3, not a full set held for long: the set behaves like the lag
+    between the request order and the serving order, and 1,422 were still
+    set when the traffic stopped. It uses one port and ACKs only, since
+    every later pass carries duplicates. Its 4,096 ways are written into
+    the RAM arrays with the model's encoding (the stash goes through SPI),
+    and the bench's copy of the image's bitmap is rebuilt from the push and
+    ACK read ports, not read from the builder's RAM. It takes about 80
+    minutes of one core in `make full`. The short `table_fill` case checks
+    no statistics counter.
 11. Lone tx_clk and management resets cannot happen in the field: PLL A
     resets the core with tx_clk, and only the pin resets management. The
     bench forces a lone management reset; tx_clk is tested with the core.
@@ -216,30 +218,34 @@ Tests
 13. The full-rate runs check line rate on port totals and offered against
     decided within two frames a port, and sample queue and pool occupancy
     from the model every microsecond.
+14. The bench's older owed count, taken from verdicts and ACK results, can
+    undercount when a verdict lands between an ACK read and its result.
+    The bitmap copy of item 10 does not have this fault, and the response
+    checks do not use either count.
 
 Design
-14. The links now send one unit every 6 core_clk cycles against the 8.06
+15. The links now send one unit every 6 core_clk cycles against the 8.06
     needed on one link (backend unit bench, 5199887). The pop sequencer
     sets that limit, and the shared pool fetch takes a new unit every
     second cycle at most, so both links at full rate use 4 cycles in 6.
-15. NSID 0 passes the namespace check so that admin and Fabrics commands
+16. NSID 0 passes the namespace check so that admin and Fabrics commands
     reach the controller, which must check those itself (review row 21).
-16. Configuration registers keep their values through every reset; only
+17. Configuration registers keep their values through every reset; only
     configuration of the FPGA restores the reset values.
-17. An out-of-range TRAIN_RESUME is counted with the control-word CRC
+18. An out-of-range TRAIN_RESUME is counted with the control-word CRC
     errors (event 109 + 8l); there is no event of its own.
-18. An owed location waits at most one sweep of its port, 4,112 responses
+19. An owed location waits at most one sweep of its port, 4,112 responses
     or 2.83 ms. A host whose transport timeout is 262 us or less (IBA
     timeout exponent 6 or below) can exhaust its retries within that.
-19. Namespace, access, host and P_Key edits are written before `mop_done`,
+20. Namespace, access, host and P_Key edits are written before `mop_done`,
     so a core reset between the two leaves the edit written and reported
     aborted. Repeating such an edit is harmless.
-20. The Murphi models are cut down (link: seq modulo 8, one queue;
+21. The Murphi models are cut down (link: seq modulo 8, one queue;
     pipeline: six issue slots, five locations) and leave out what
     `doc/models.rst` lists.
-21. The iCRC is checked against one published hardware capture and one
+22. The iCRC is checked against one published hardware capture and one
     computed example; the FCS vectors are computed ones.
-22. Two pin-plan changes were made before the freeze, each with its reason
+23. Two pin-plan changes were made before the freeze, each with its reason
     in the pin plan: port 3 moved to PCLKT3_1 on the right side, and each
     link keeps both directions in one bank.
-23. The ECN release (congestion notification packets) is not started.
+24. The ECN release (congestion notification packets) is not started.

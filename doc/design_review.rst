@@ -10,38 +10,31 @@ the response FIFO, again with only the requirements and the changed plan.
 The plan was fixed in every case and no requirement was eased.
 
 The last column names the test or run that covers each row and its result
-on commit 13c262c, whose RTL is that of eb7d666. These are the short run of
-the 25 top-level cases in ``tests/cases/top``, the engine bench cases of the
-short list in ``tests/cases/engine``, the unit benches in ``tb/unit``, the
-reference model unit tests and the pin check. The Murphi results are quoted
-from the protocol models page. The full-rate cases in
-``tests/cases/top/full`` are run only in the full-length runs of
-``make full``, so a row covered by one of them leaves its result to the
-release record. "Not built" marks a test that does not exist yet.
+at the release commit 906e3d1. These are the short run of the 26 top-level
+cases in ``tests/cases/top``, the engine bench cases of the short list in
+``tests/cases/engine``, the unit benches in ``tb/unit``, the reference
+model unit tests and the pin check, all from ``make ci`` at 906e3d1, and the
+14 full-rate cases in ``tests/cases/top/full``, from ``make full`` at
+906e3d1 (run record ``runs/2026-12-21-release-1.0-906e3d1``). The Murphi
+results are quoted from the protocol models page. "Not built" marks a test
+that does not exist yet.
 
 =====================  ============================================
-Bench at 13c262c       Result
+Bench at 906e3d1       Result
 =====================  ============================================
-top level (short run)  24 passed, 1 failed (``edit_reset``); 25
-                       passed at 0373637
+top level (short run)  26 passed, 0 failed
+top level (full rate)  14 passed, 0 failed
 engine bench           46 passed, 0 failed (23 cases and 23 planted
                        faults, each caught)
 reference model        11,422 passed, 0 failed
-unit benches           all pass (common 4 and 14, engine 11,493,
-                       MAC 465, response and management 77,
-                       backend 52)
+unit benches           all pass (common 4 and 14, engine 13,121,
+                       MAC 353, 112 and 465, response and management 79,
+                       backend 56)
 Murphi models          all four runs end as expected, as quoted from
                        the protocol models page, which names no
                        commit for them
 pin check              13 checks passed, 11 of 11 bad copies caught
 =====================  ============================================
-
-The one top-level failure at 13c262c, ``edit_reset.case``, belongs to row 8.
-Its sweep judged the entry against a reference model that had kept a
-dropped edit, and it passes since the bench sets the model to what the RTL
-holds after each reset (0373637). Every case and planted fault that failed at 71e6dd8
-(``collisions`` and ``murphi_context`` at the top level, eight in the engine
-bench) passes on this tree.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +159,7 @@ bench) passes on this tree.
        level ``row8_commit_reset.case`` passes with a management reset from
        110 ns before to 337 ns after the edit's issue. ``edit_reset.case``
        sweeps a core reset over 47 offsets around a masked write's issue
-       and passes at 0373637: every edit reported aborted left the entry
+       and passes: every edit reported aborted left the entry
        unchanged, and no edit that did not run was reported done. The
        management unit bench sweeps the reset over every core_clk cycle
        around the done (pass).
@@ -200,8 +193,7 @@ bench) passes on this tree.
        76 bytes (row 13).
      - The backend unit bench sends back to back on both links at once, 7.893
        M frames a second each (pass). The full-rate cases in
-       ``tests/cases/top/full`` are in the full-length runs of
-       ``make full``.
+       ``tests/cases/top/full`` pass in the release run.
    * - 12
      - A command is delivered twice when its link ACK is lost in a
        controller reboot. Units 980 to 999 are outstanding, the controller
@@ -227,8 +219,7 @@ bench) passes on this tree.
        frames a second against 15.15 M needed.
      - Reference model unit tests of the three frames pass, and every
        top-level case checks each unit frame byte for byte against the model
-       (the one failure, row 8, sends no unit). The full-rate cases are in
-       the full-length runs of ``make full``.
+       and every case passes. The full-rate cases pass in the release run.
    * - 14
      - A capsule refused for namespace rights had no verdict. Under the drop
        rule the PSN stays, the host's retry of PSN 200 is refused again
@@ -273,8 +264,10 @@ bench) passes on this tree.
        reset. Top level ``owed_one_port.case`` (32 QPs owing on port 3),
        ``owed_port_reset.case`` (port 6 reset with 24 QPs owing) and
        ``duplicate_flood.case`` pass, and so does engine bench
-       ``owed_rules``. The 600-QP case is in the full-length runs of
-       ``make full``.
+       ``owed_rules``. In the release run the 600-QP case passes, and
+       ``owed_every_location`` has all 4,112 locations owing on port 3 at
+       once from minimum frames at line rate, then every response as the
+       model says and the set drained to zero (pass).
    * - 17
      - A port reset that also resets the parser loses the units of the
        frame in arrival. A 1,024-byte WRITE holds 17 units and one in hand,
@@ -340,8 +333,8 @@ bench) passes on this tree.
        only the words a unit covers and runs three fetches ahead. The
        backend unit bench now measures a 1 to 4-byte unit every 6.00 cycles
        on link 0 against 8.06 needed, and WRITE Only units every 5.98 cycles
-       on both links against 9.56 (pass). The full-rate cases are in the
-       full-length runs of ``make full``.
+       on both links against 9.56 (pass). All five full-rate cases pass in
+       the release run, the links at the rate offered.
    * - 21
      - NSID 0xFFFFFFFF passes the namespace check, but in NVMe it is the
        broadcast value that names every namespace. Host 3 may use only NSID
@@ -489,8 +482,7 @@ bench) passes on this tree.
        the arithmetic.
      - Top level ``duplicate_flood.case`` floods one QP on port 2 for 4 ms
        while three others get capsules, and passes with at most two
-       locations owed at once. The 16 ms flood is in the full-length runs
-       of ``make full``.
+       locations owed at once. The 16 ms flood passes in the release run.
    * - 29
      - An ACK read by location follows a move of the same QP. X sits at L
        with a single-bit error in its low word and owes a NAK on port 2.
@@ -570,7 +562,7 @@ package data. The checks below held.
    * - Latency with no load
      - 443 ns for a 64-byte capsule and 443 + 4 x 126.7 = 950 ns for 320
        bytes, against 1.5 µs. Measured at 729.8 ns and 1,244.4 ns at
-       13c262c (row 10).
+       906e3d1 (row 10).
    * - Capsules over both links
      - The worst is 257 to 260 bytes, five units in 342 byte times, 14.62 M
        frames a second or 93 % (the 320-byte row gives 79 %).

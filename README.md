@@ -42,9 +42,9 @@ side by side, each step's output is printed whole when it ends, and a
 crash or a step over one hour fails. `.ci/run` installs the Debian packages
 it needs and calls it. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
 Verilog come with the machine under `/usr/local`, and a missing one fails
-the run. `make ci` took 16 min 36 s at 1c80da3 on a machine shared with
-other work (synthesis, 14 min, is the longest chain) and ended 11 passed,
-0 failed.
+the run. `make ci` took 14 min 50 s at 906e3d1, beside a `make full` on
+the same machine (the planted faults, about 15 min, are the longest chain),
+and ended 11 passed, 0 failed.
 
 Full-size runs are outside CI:
 
@@ -55,7 +55,9 @@ Full-size runs are outside CI:
     make -C tb/top coverage   # line coverage of the RTL under the short top-level cases
     make model           # Murphi models (needs the Debian package rumur)
 
-`make full FLOORPLAN=flow/floorplan.py` adds region constraints, which do
+`make full` took 116 minutes at 906e3d1, 89 of them for the full-length
+case `owed_every_location`. `make full FLOORPLAN=flow/floorplan.py` adds
+region constraints, which do
 not place yet (`doc/floorplan.rst`). `build/` is scratch space and is never
 committed.
 
@@ -65,6 +67,15 @@ case is listed there, and fails it when a listed case starts to pass. The
 planted-fault table is `tests/mutants.tsv`, drawn by `scripts/mutants.py`.
 
 ## Status
+
+Release 1.0 is the image of commit 906e3d1. `make full` from a clean clone
+at that commit meets every clock on the committed seed and three others,
+setup and hold, passes the routed crossing check on every seed, packs every
+seed, and passes all 14 full-length cases and the netlist smoke test, and
+`make ci` at that commit ends 11 passed, 0 failed (run record
+`runs/2026-12-21-release-1.0-906e3d1`). The commits after it change only
+documents. The tables below give what is met and what is open, each with
+its figure and run, and the known issues list every miss and weakness.
 
 Every unit of the plan is built at full size: eight RGMII receive and
 transmit paths with FCS, eight parsers with the iCRC check, the context
@@ -80,27 +91,28 @@ the commit or run they come from.
 | Target | Figure | Where |
 |---|---|---|
 | Context lookups, 23.81 M/s needed | 31.25 M/s (one operation every third cycle, all 17 inputs busy), 76 % busy at line rate | engine bench `throughput`, e78663f |
-| Line rate, 64-byte frames on eight ports | 11.910 M frames/s decided against 11.905 M needed at the ports' clocks, no frame cut off, no RNR, every packet as the model says, over 300 us after 60 us of ramp-up | `full/line_rate_64`, runs/2026-12-21-full-c629479 |
-| Smallest unit frames at line rate | 1- and 4-byte SEND Only on eight ports into one link: 11.896 M units/s delivered against 11.905 M offered over 250 us, no RNR | `full/send_1_one_link`, `send_4_one_link`, runs/2026-12-21-full-c629479 |
-| 1,024-byte WRITEs at line rate on eight ports | both links 92.4 % occupied as line rate needs, 7.574 M units/s each against 7.576 M offered, pool peak 136 units and steady, no RNR; the small WRITE cases on both links pass too | `full/line_rate_1024`, `write_*_both_links`, runs/2026-12-21-full-c629479 |
+| Line rate, 64-byte frames on eight ports | 11.910 M frames/s decided against 11.905 M needed at the ports' clocks, no frame cut off, no RNR, every packet as the model says, over 300 us after 60 us of ramp-up | `full/line_rate_64`, runs/2026-12-21-release-1.0-906e3d1 |
+| Smallest unit frames at line rate | 1- and 4-byte SEND Only on eight ports into one link: 11.896 M units/s delivered against 11.905 M offered over 250 us, no RNR | `full/send_1_one_link`, `send_4_one_link`, runs/2026-12-21-release-1.0-906e3d1 |
+| 1,024-byte WRITEs at line rate on eight ports | both links 92.4 % occupied as line rate needs, 7.574 M units/s each against 7.576 M offered, pool peak 136 units and steady, no RNR; the small WRITE cases on both links pass too | `full/line_rate_1024`, `write_*_both_links`, runs/2026-12-21-release-1.0-906e3d1 |
 | No-load latency, 1.5 us | 729.8 ns (64-byte capsule), 1,244.4 ns (320-byte capsule) | top-level `latency` case, 577993b |
 | Link declared lost within 10 us | 721 ns after the last clock edge | backend unit bench, 71e6dd8 |
 | No command lost or duplicated across a controller reboot | Murphi link model passes, and the variant without TRAIN_RESUME delivers a unit twice; top-level `links`, `murphi_link` and `reset_clocks` cases pass | `make model`, 2f0fc68; top-level bench, 577993b |
 | Pipeline hazards | Murphi pipeline model of the issue every third cycle passes with a three-entry history (4.96 M states, 63 s) and fails with two; engine bench 46 of 46, including a move followed by an ACK read; top-level `murphi_context` reaches every slot from -9 to +9 cycles of each edit | e78663f; 577993b |
-| No owed response lost | owed bitmap of 4,112 locations a port; builder unit bench (all 4,112 set at once, round robin, collisions); top-level `owed_one_port`, `duplicate_flood`, `owed_port_reset`; every location of the table owing on port 3 at once from minimum frames at line rate (180,928 frames in 121.6 ms, peak 4,112, every response as the model says, drained to zero) | 577993b; `full/owed_every_location`, c0558c1 |
+| No owed response lost | owed bitmap of 4,112 locations a port; builder unit bench (all 4,112 set at once, round robin, collisions); top-level `owed_one_port`, `duplicate_flood`, `owed_port_reset`; every location of the table owing on port 3 at once from minimum frames at line rate (180,928 frames in 121.6 ms, peak 4,112, every response as the model says, drained to zero) | 577993b; `full/owed_every_location`, runs/2026-12-21-release-1.0-906e3d1 |
 | Every domain reset alone, with an access in the first cycle after | eight port resets, PLL A, L and R losing lock, the oscillator stopping, core and management resets, link resets; review rows 8 and 17 | top-level `reset_*`, `row8_commit_reset`, `row17_port_resets`, 577993b |
+| Edit status across a core reset | a core reset at each of 47 core_clk offsets around a masked write's issue: no edit that ran reads as aborted, none that did not run reads as done; context edits only (known issue 20) | top-level `edit_reset`, `make ci`, 906e3d1 |
 | ECC at the top level | single-bit errors corrected and counted, double-bit errors dropped or sent as read, ECC_FLAG and POOL_ECC_FLAG with their locations | `ecc_context`, `ecc_pool`, 577993b |
 | MDIO | clause 22 reads and writes, preamble, turnaround, an absent PHY, the PHY reset | `mdio`, 577993b |
 | Statistics | every counter the bench can predict, after a mixed run | `statistics`, 577993b |
-| Top-level bench | 25 of 25 short cases pass, no listed miss | 0373637 |
-| CI | `make ci` ends with 11 passed, 0 failed, in 16 min 36 s at 1c80da3 and in 18 min 7 s at 0373637, with no listed miss | 1c80da3, 0373637 |
+| Top-level bench | 26 of 26 short cases pass, no listed miss | `make ci`, 906e3d1 |
+| CI | `make ci` ends with 11 passed, 0 failed, in 14 min 50 s, with no listed miss | 906e3d1 |
 | Pin and bank plan, I/O budgets | every port placed; pin check passes and catches 11 of 11 planted bad copies; RGMII, LVDS, SPI, MDIO and reset budgets in the pin plan with assumed figures marked | `make pinout-check`; `doc/pinout.rst` |
-| Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 1c80da3; runs/2026-12-21-full-c629479 |
-| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-full-c629479 |
+| Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 906e3d1; runs/2026-12-21-release-1.0-906e3d1 |
+| Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-release-1.0-906e3d1 |
 | Line coverage, 90 % | 96.6 % of statement lines (2,814 of 2,912), every module but `secded72.vh` at 88 % or more (table below) | `make -C tb/top coverage`, 577993b |
-| Planted faults | 8 of 8 caught, one in the pin constraints, later draws in the parser, the link core and the engine | `make mutants`, 1c80da3 and 7b7bb72 |
-| Every clock, setup and hold, on the committed seed and three others | core_clk 99.05, 99.43, 101.62 and 98.18 MHz on seeds 1 to 4 against 93.75; tx_clk 128.2 MHz or more, receive clocks 132.1 MHz or more, link word clocks 156.9 MHz or more, mgmt_clk 133.3 MHz or more; no hold violation; all four packed | `make full` from a clean clone, runs/2026-12-21-full-c629479 |
-| Full-length bench | 13 of 13 full-rate cases pass | `make full`, runs/2026-12-21-full-c629479 |
+| Planted faults | 8 of 8 caught, one in the pin constraints, later draws in the parser, the link core and the engine | `make mutants` in `make ci`, 906e3d1 |
+| Every clock, setup and hold, on the committed seed and three others | core_clk 99.05, 99.43, 101.62 and 98.18 MHz on seeds 1 to 4 against 93.75; tx_clk 128.2 MHz or more, receive clocks 132.1 MHz or more, link word clocks 156.9 MHz or more, mgmt_clk 133.3 MHz or more; no hold violation; all four packed | `make full` from a clean clone at 906e3d1, runs/2026-12-21-release-1.0-906e3d1 |
+| Full-length bench | 14 of 14 full-rate cases pass | `make full`, runs/2026-12-21-release-1.0-906e3d1 |
 
 Line coverage of the RTL's statement lines under the 25 short top-level
 cases (`make -C tb/top coverage`, 577993b):
@@ -135,7 +147,7 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| Release 1.0 | not made | every clock closes at c629479 on all four seeds (runs/2026-12-21-full-c629479); the release run waits for the top-level case above |
+| ECN handling (congestion notification packets) | not started | the requirements place it after the first release; it grows the parser, the engine and the builders by under a tenth and the image must then be closed again |
 
 ## Known issues
 

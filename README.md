@@ -109,20 +109,20 @@ the commit or run they come from.
 | Pin and bank plan, I/O budgets | every port placed; pin check passes and catches 11 of 11 planted bad copies; RGMII, LVDS, SPI, MDIO and reset budgets in the pin plan with assumed figures marked | `make pinout-check`; `doc/pinout.rst` |
 | Clock crossings | 248 crossings, none unsafe; routed check within one destination period on every seed | `make cdc-check`, 906e3d1; runs/2026-12-21-release-1.0-906e3d1 |
 | Netlist smoke test | one capsule in and its ACK out, byte for byte, on the synthesized netlist with the ECP5 cell models | `make netlist-smoke`, fd5777c; `make full`, runs/2026-12-21-release-1.0-906e3d1 |
-| Line coverage, 90 % | 96.6 % of statement lines (2,814 of 2,912), every module but `secded72.vh` at 88 % or more (table below) | `make -C tb/top coverage`, 577993b |
+| Line coverage, 90 % | 96.7 % of statement lines (2,828 of 2,926), every module but `secded72.vh` at 88 % or more (table below) | `make -C tb/top coverage`, 906e3d1 |
 | Planted faults | 8 of 8 caught, one in the pin constraints, later draws in the parser, the link core and the engine | `make mutants` in `make ci`, 906e3d1 |
 | Every clock, setup and hold, on the committed seed and three others | core_clk 99.05, 99.43, 101.62 and 98.18 MHz on seeds 1 to 4 against 93.75; tx_clk 128.2 MHz or more, receive clocks 132.1 MHz or more, link word clocks 156.9 MHz or more, mgmt_clk 133.3 MHz or more; no hold violation; all four packed | `make full` from a clean clone at 906e3d1, runs/2026-12-21-release-1.0-906e3d1 |
 | Full-length bench | 14 of 14 full-rate cases pass | `make full`, runs/2026-12-21-release-1.0-906e3d1 |
 
-Line coverage of the RTL's statement lines under the 25 short top-level
-cases (`make -C tb/top coverage`, 577993b):
+Line coverage of the RTL's statement lines under the 26 short top-level
+cases (`make -C tb/top coverage`, 906e3d1):
 
 | Module | Lines | Covered | % |
 |---|---|---|---|
-| ctx_engine | 643 | 638 | 99.2 |
+| ctx_engine | 652 | 647 | 99.2 |
 | rx_parser | 431 | 397 | 92.1 |
 | queue_list | 250 | 248 | 99.2 |
-| link_core | 246 | 240 | 97.6 |
+| link_core | 251 | 245 | 97.6 |
 | mgmt_core | 157 | 155 | 98.7 |
 | resp_owed | 151 | 151 | 100.0 |
 | queue_pool | 142 | 142 | 100.0 |
@@ -138,7 +138,7 @@ cases (`make -C tb/top coverage`, 577993b):
 | link_tx_word | 30 | 30 | 100.0 |
 | secded72.vh (functions) | 17 | 0 | 0.0 |
 | 15 smaller modules | 133 | 133 | 100.0 |
-| total | 2,912 | 2,814 | 96.6 |
+| total | 2,926 | 2,828 | 96.7 |
 
 The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 23 to 27 are constant functions that run only at elaboration.

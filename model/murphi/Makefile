@@ -8,7 +8,7 @@ RUN = timeout 300
 .PHONY: model clean
 .SECONDARY:
 
-MODELS = link link_no_resume context context_depth2 context_cnp context_cnp_no_pending
+MODELS = link link_no_resume link_no_gate context context_depth2 context_cnp context_cnp_no_pending
 
 model: $(addprefix $(BUILD)/,$(MODELS))
 	$(RUN) $(BUILD)/link > $(BUILD)/link.log 2>&1
@@ -17,6 +17,10 @@ model: $(addprefix $(BUILD)/,$(MODELS))
 
 	! $(RUN) $(BUILD)/link_no_resume > $(BUILD)/link_no_resume.log 2>&1
 	grep -q 'unit delivered twice' $(BUILD)/link_no_resume.log
+
+	! $(RUN) $(BUILD)/link_no_gate > $(BUILD)/link_no_gate.log 2>&1
+	grep -q 'TRAIN_BASE ahead of the controller' $(BUILD)/link_no_gate.log
+	grep -q 'PRBS word taken as TRAIN_RESUME' $(BUILD)/link_no_gate.log
 
 	$(RUN) $(BUILD)/context > $(BUILD)/context.log 2>&1
 	grep -q 'No error found' $(BUILD)/context.log
@@ -31,7 +35,7 @@ model: $(addprefix $(BUILD)/,$(MODELS))
 
 	! $(RUN) $(BUILD)/context_cnp_no_pending > $(BUILD)/context_cnp_no_pending.log 2>&1
 	grep -q 'claim pushes only on the port that the CNP word names' $(BUILD)/context_cnp_no_pending.log
-	@echo "model checks: all six runs ended as expected"
+	@echo "model checks: all seven runs ended as expected"
 
 # variants
 $(BUILD)/link.m: link.m | $(BUILD)
@@ -40,6 +44,10 @@ $(BUILD)/link.m: link.m | $(BUILD)
 $(BUILD)/link_no_resume.m: link.m | $(BUILD)
 	sed 's/^  USE_RESUME: true;/  USE_RESUME: false;/' $< > $@
 	grep -q '^  USE_RESUME: false;' $@
+
+$(BUILD)/link_no_gate.m: link.m | $(BUILD)
+	sed 's/^  GATE_RECEIVE: true;/  GATE_RECEIVE: false;/' $< > $@
+	grep -q '^  GATE_RECEIVE: false;' $@
 
 $(BUILD)/context.m: context.m | $(BUILD)
 	cp $< $@
@@ -63,12 +71,12 @@ $(BUILD)/context_cnp_no_pending.m: context.m | $(BUILD)
 # verifiers
 # The expected failures run on one thread, so the search is breadth first and
 # the trace is a shortest one.
-$(BUILD)/link.c $(BUILD)/link_no_resume.c: DEADLOCK = stuck
+$(BUILD)/link.c $(BUILD)/link_no_resume.c $(BUILD)/link_no_gate.c: DEADLOCK = stuck
 $(BUILD)/context.c $(BUILD)/context_depth2.c: DEADLOCK = off
 $(BUILD)/context_cnp.c $(BUILD)/context_cnp_no_pending.c: DEADLOCK = off
 $(BUILD)/link.c: THREADS = 2
 $(BUILD)/context.c $(BUILD)/context_cnp.c: THREADS = 3
-$(BUILD)/link_no_resume.c $(BUILD)/context_depth2.c $(BUILD)/context_cnp_no_pending.c: THREADS = 1
+$(BUILD)/link_no_resume.c $(BUILD)/link_no_gate.c $(BUILD)/context_depth2.c $(BUILD)/context_cnp_no_pending.c: THREADS = 1
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur --quiet --threads $(THREADS) --deadlock-detection $(DEADLOCK) --output $@ $<

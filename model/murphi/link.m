@@ -11,6 +11,12 @@ const
   -- false gives the first plan, where the controller takes its base from TRAIN_BASE
   USE_RESUME: true;
 
+  -- lane tests the FPGA may start in one run
+  LANE_TESTS: 2;
+  -- false lets the FPGA's control-word path run during a lane test, so a
+  -- PRBS word can pass for a control word
+  GATE_RECEIVE: true;
+
 type
   Seq: 0..SEQ_MOD-1;
   UnitId: 0..UNITS-1;
@@ -19,7 +25,10 @@ type
   BufferCount: 0..BUFFER;
   WordCount: 0..CHANNEL;
 
-  WordKind: enum { UNIT, TRAIN_BASE, ACK, CREDIT, NAK, TRAIN_RESUME };
+  TestCount: 0..LANE_TESTS;
+
+  WordKind: enum { UNIT, TRAIN_BASE, ACK, CREDIT, NAK, TRAIN_RESUME,
+                   LANE_TEST, PRBS, TRAINING };
 
   Word: record
     kind: WordKind;
@@ -32,8 +41,9 @@ type
     word: array [0..CHANNEL-1] of Word;
   end;
 
-  LinkState: enum { LINK_UP, LINK_LOST, LINK_TRAINING };
-  ControllerState: enum { CTRL_RUNNING, CTRL_DOWN, CTRL_WAIT_BASE };
+  LinkState: enum { LINK_UP, LINK_LOST, LINK_TRAINING,
+                    TEST_WAITING, TEST_COUNTING, TEST_ENDING };
+  ControllerState: enum { CTRL_RUNNING, CTRL_DOWN, CTRL_WAIT_BASE, CTRL_TEST };
 
 var
   -- FPGA transmitter
@@ -45,6 +55,8 @@ var
   send_pos: ReplayCount;
   limit: Seq;
   awaiting_credit: boolean;
+  gated: boolean;
+  tests_left: TestCount;
 
   -- controller
   ctrl: ControllerState;
@@ -160,6 +172,16 @@ end;
 
 -- controller procedures
 
+-- Units held but not yet delivered are dropped, the FPGA resends them from
+-- the kept number.
+procedure drop_buffer();
+begin
+  undefine buffer;
+  buffer_count := 0;
+  rx_next := resume;
+  nak_sent := false;
+end;
+
 procedure answer_train_base(base: Seq);
 begin
   if USE_RESUME then
@@ -186,6 +208,8 @@ begin
   send_pos := 0;
   limit := BUFFER;
   undefine awaiting_credit;
+  gated := false;
+  tests_left := LANE_TESTS;
 
   ctrl := CTRL_RUNNING;
   resume := 0;
@@ -236,6 +260,7 @@ begin
   undefine send_pos;
   undefine limit;
   undefine awaiting_credit;
+  gated := false;
 end;
 
 rule "fpga starts training"
@@ -258,6 +283,69 @@ begin
   awaiting_credit := false;
 end;
 
+-- lane test, FPGA side
+
+-- The queues stop and the replay list is kept, as for a lost link. The
+-- receive paths are gated from the first LANE_TEST.
+rule "fpga starts lane test"
+  link = LINK_UP & tests_left > 0 & to_ctrl.count < CHANNEL
+==>
+begin
+  tests_left := tests_left - 1;
+  link := TEST_WAITING;
+  undefine send_pos;
+  undefine limit;
+  gated := GATE_RECEIVE;
+  send_to_ctrl(LANE_TEST, 0, 0);
+end;
+
+-- repeated every 256 words until the checkers lock
+rule "fpga repeats LANE_TEST"
+  link = TEST_WAITING & to_ctrl.count = 0
+==>
+begin
+  send_to_ctrl(LANE_TEST, 0, 0);
+end;
+
+rule "fpga sends PRBS"
+  link = TEST_COUNTING & to_ctrl.count = 0
+==>
+begin
+  send_to_ctrl(PRBS, 0, 0);
+end;
+
+-- Management ends the test, or the lock timeout abandons it. The receive
+-- side then waits for training words to realign.
+rule "fpga ends lane test"
+  (link = TEST_WAITING | link = TEST_COUNTING) & to_ctrl.count < CHANNEL
+==>
+begin
+  send_to_ctrl(TRAINING, 0, 0);
+  link := TEST_ENDING;
+end;
+
+rule "fpga repeats training words"
+  link = TEST_ENDING & to_ctrl.count = 0
+==>
+begin
+  send_to_ctrl(TRAINING, 0, 0);
+end;
+
+-- Without the gate a held link's training logic sees the controller's
+-- PRBS words, and one whose bits happen to form a good TRAIN_RESUME with an
+-- in-window value frees the units below it.
+ruleset v: Seq do
+  rule "PRBS word taken as TRAIN_RESUME"
+    !GATE_RECEIVE & to_fpga.count > 0 & to_fpga.word[0].kind = PRBS
+    & (link = TEST_WAITING | link = TEST_COUNTING)
+    & seq_diff(v, oldest) <= replay_count
+  ==>
+  begin
+    pop(to_fpga);
+    take_ack(v);
+  end;
+end;
+
 rule "fpga receives word"
   to_fpga.count > 0
 ==>
@@ -267,6 +355,22 @@ begin
   word := to_fpga.word[0];
   pop(to_fpga);
 
+  if link = TEST_WAITING | link = TEST_COUNTING | link = TEST_ENDING then
+    -- only lock and realignment see the lanes, every other word is dropped
+    if link = TEST_WAITING & word.kind = PRBS then
+      link := TEST_COUNTING;
+      send_to_ctrl(PRBS, 0, 0);
+    elsif link = TEST_ENDING & word.kind = TRAINING then
+      gated := false;
+      link := LINK_LOST;
+    end;
+  elsif word.kind = PRBS then
+    error "PRBS word reached the control path";
+  elsif word.kind = TRAINING then
+    if link = LINK_UP then
+      error "training word on a link that is up";
+    end;
+  else
   switch link
   case LINK_UP:
     switch word.kind
@@ -306,6 +410,7 @@ begin
 
   else
     error "word received while the link is lost";
+  end;
   end;
 end;
 
@@ -347,17 +452,42 @@ begin
 
   switch word.kind
   case TRAIN_BASE:
+    -- a controller in a lane test looks for training words only
+    if ctrl = CTRL_TEST then
+      return;
+    end;
     if ctrl = CTRL_RUNNING
        & (buffer_count != 0 | rx_next != resume) then
       error "TRAIN_BASE after units were taken";
     end;
     answer_train_base(word.seq);
 
-  case UNIT:
-    if ctrl != CTRL_RUNNING then
-      error "unit before training completed";
+  case LANE_TEST:
+    if ctrl = CTRL_RUNNING then
+      ctrl := CTRL_TEST;
+      drop_buffer();
+    elsif ctrl != CTRL_TEST then
+      error "LANE_TEST at a controller that is not running";
     end;
-    if word.seq = rx_next then
+
+  case PRBS:
+    if ctrl != CTRL_TEST then
+      error "PRBS word at a controller that is not in a lane test";
+    end;
+
+  -- the end of a lane test, or a retraining FPGA
+  case TRAINING:
+    if ctrl = CTRL_RUNNING | ctrl = CTRL_TEST then
+      ctrl := CTRL_WAIT_BASE;
+      drop_buffer();
+    end;
+
+  case UNIT:
+    if ctrl = CTRL_TEST then
+      -- nothing is delivered during a lane test
+    elsif ctrl != CTRL_RUNNING then
+      error "unit before training completed";
+    elsif word.seq = rx_next then
       if buffer_count >= BUFFER | seq_diff(word.seq, resume) >= BUFFER then
         error "credit exceeded";
       end;
@@ -412,6 +542,21 @@ rule "controller refreshes ACK and CREDIT"
 begin
   push(to_fpga, ACK, resume);
   push(to_fpga, CREDIT, seq_add(resume, BUFFER));
+end;
+
+rule "controller sends PRBS"
+  ctrl = CTRL_TEST & to_fpga.count = 0
+==>
+begin
+  push(to_fpga, PRBS, 0);
+end;
+
+-- until it has answered a TRAIN_BASE
+rule "controller sends training words"
+  ctrl = CTRL_WAIT_BASE & to_fpga.count = 0
+==>
+begin
+  push(to_fpga, TRAINING, 0);
 end;
 
 -- faults

@@ -8,7 +8,7 @@ RTL := $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v))
 MODELS := $(wildcard tb/models/*.v)
 SEEDS ?= 1 2 3 4
 
-.PHONY: all lint cdc-check unit enginebench txdelay xcheck refmodel-test tb synth pack pinout-check mutants ci model full pnr hold-case growth growth-selfcheck results clean
+.PHONY: all lint cdc-check delayf-trial unit enginebench txdelay xcheck refmodel-test tb synth pack pinout-check mutants ci model full pnr hold-case growth growth-selfcheck results clean
 
 all: ci
 
@@ -23,6 +23,11 @@ cdc-check:
 pinout-check:
 	python3 scripts/check_pinout.py constraints/nvmeof.lpf
 	python3 scripts/check_pinout.py --planted tests/cases/pinout
+
+# DELAYF on link receive pins with fabric-driven control, and a tied-off copy that must fail
+delayf-trial:
+	flow/delayf_trial.sh $(BUILD)/delayf-trial
+	! flow/delayf_trial.sh $(BUILD)/delayf-tied delayf_tied
 
 # unit tests of each block, one target a block so that CI can run them side by side
 UNITS := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tb/unit/*/Makefile)))))

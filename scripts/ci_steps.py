@@ -32,6 +32,7 @@ STEPS = [
     {"name": "context engine testbench", "commands": [["make", "enginebench"]], "bench": "enginebench"},
     {"name": "lint", "commands": [["make", "lint"]]},
     {"name": "pinout check", "commands": [["make", "pinout-check"]]},
+    {"name": "DELAYF trial", "commands": [["make", "delayf-trial"]]},
     {"name": "reference model unit tests", "commands": [["make", "refmodel-test"]]},
     {"name": "four-state reset check", "commands": [["make", "xcheck"]]},
 ]

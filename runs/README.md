@@ -24,3 +24,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-21-builder-ecn-ooc` | builder with the CNP frame and the read throttle on three seeds: 140.9, 134.0 and 133.3 MHz against 138.8, 134.1 and 138.8 at 784991a, 1,753 logic cells against 1,680 (4.3 %), one block RAM; port_tx's tx_clk back to 189.9 to 195.1 MHz after the frame count's take was registered; CNP delay from the read to the pins at most 2,512 ns, 506.7 ns at best |
 | `2026-12-21-ecn-image-9c13e79` | first whole image with congestion notification: seeds 1, 2 and 4 meet every clock, setup and hold (core_clk 98.9 to 102.7 MHz), seed 3 stopped while still routing; 62,342 logic cells and 126 block RAMs; `owed_every_location_cnp` fails on a demand that the guard and the wrap rule out, and the case is corrected |
 | `2026-12-21-release-1.1-116d23e` | Release 1.1: `make full` from a clean clone at 116d23e in 139 minutes, every clock met on all four seeds with no hold violation (core_clk 94.2 to 102.7 MHz, 0.05 ns to spare on seed 3), crossing check passes, all packed; 17 of 17 full-length cases (every location owing both a CNP and an ACK on one port included) and the netlist smoke test with its CE-marked capsule pass; `make ci` 12 passed, 0 failed |
+| `2026-12-21-delayf-trial.md` | DELAYF in `ECLK_CENTERED` mode on two link receive pins with LOADN, MOVE and DIRECTION from fabric: placed, routed and packed by nextpnr-ecp5 0.11.1 and ecppack, preset 11 taps as DELAYG's; the tied-off copy is rejected |

@@ -27,7 +27,7 @@ pinout-check:
 # DELAYF on link receive pins with fabric-driven control, and a tied-off copy that must fail
 delayf-trial:
 	flow/delayf_trial.sh $(BUILD)/delayf-trial
-	! flow/delayf_trial.sh $(BUILD)/delayf-tied delayf_tied
+	! flow/delayf_trial.sh $(BUILD)/delayf-tied tied
 
 # unit tests of each block, one target a block so that CI can run them side by side
 UNITS := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard tb/unit/*/Makefile)))))

@@ -23,7 +23,7 @@ and the bank's `DEL_VALUE` is 0001011 (11 taps), the same word that a
 `DELAYF` therefore configures exactly as the release 1.1 `DELAYG`.
 
 The check itself was seen to fail: a copy with the three control pins tied
-off (`delayf_tied.v`) routes them to `$PACKER_VCC_NET` and
+off (`flow/delayf_trial.sh` with `tied`) routes them to `$PACKER_VCC_NET` and
 `$PACKER_GND_NET`, and `flow/delayf_check.py` rejects all six pins.
 
 Not checked here: the tap size (assumed 45.8 ps, as for DELAYG), the

@@ -16,9 +16,9 @@ fi
 # nextpnr exits non-zero when a clock fails. The seed is still packed and
 # checked, and the summary judges it from the status and the reports.
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+NET_DELAYS="$run/net_delays.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$out/nvmeof.json" --lpf constraints/nvmeof.lpf \
-  --placer static --seed "$seed" $floorplan \
+  --placer static --seed "$seed" $floorplan --post-route flow/net_delays.py \
   --report "$run/report.json" --detailed-timing-report \
   --write "$run/routed.json" \
   --textcfg "$run/nvmeof.config" --log "$run/pnr.log" > /dev/null 2>&1 || status=$?

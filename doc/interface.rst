@@ -696,8 +696,8 @@ Where requests meet
        below the value stay in the replay list until an ACK or a
        TRAIN_RESUME passes them.
    * - Port reset with a frame in arrival
-     - The frame is cut off and its units are freed, and the unit in hand
-       is kept. Counted as 12p+5.
+     - The frame is cut off and its units are freed, and the two units of
+       the port's prefetch are kept. Counted as 12p+5.
    * - Port reset with responses or CNPs owed
      - A port reset stops at the receive side. Owed locations, CNPs claimed
        for the port, responses read and frames in the transmit FIFO all go

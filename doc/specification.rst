@@ -96,12 +96,13 @@ transport version other than zero is ignored and leaves no descriptor.
 
 Payload is written into pool units 16 bytes a write as it arrives. An RDMA
 WRITE First or Only stores its 16-byte RETH alone in its first unit, so the
-controller sees the remote address and key before the data. A parser always
-keeps one unit in hand, so the first payload byte of a frame never waits for
-the free list. When the frame ends the parser issues one descriptor to the
-engine. If the pool has no unit, the parser drops the rest of the payload and
-still issues the descriptor with ``desc_no_unit`` set, so the host gets an
-RNR NAK and retries.
+controller sees the remote address and key before the data. A parser takes
+its units from a prefetch of two that the pool keeps filled beside it
+(section Unit prefetch), so the first payload byte of a frame never waits
+for the free list. When the frame ends the parser issues one descriptor to
+the engine. If the prefetch stays empty when a unit is needed, the parser
+drops the rest of the payload and still issues the descriptor with
+``desc_no_unit`` set, so the host gets an RNR NAK and retries.
 
 For a SEND Only of at least 8 capsule bytes the parser reads the NSID from
 capsule bytes 4 to 7 (little endian, as in the submission queue entry). The
@@ -695,15 +696,65 @@ words that a unit's length covers, after its metadata, so they read what the
 parsers wrote, at most 58.6 M a second. Each is under the 93.75 M accesses a
 second of its RAM port.
 
+Unit prefetch
+~~~~~~~~~~~~~
+
+The parsers sit near their ports and the pool near the middle of the die,
+so a parser never asks the pool for a unit and waits for the answer in the
+same cycle. Instead the pool keeps a prefetch of two units for each parser,
+and the parser takes the next unit of its own prefetch from flops. The
+prefetch belongs to the pool. It is reset with ``core_clk`` only and keeps
+its units through a port reset, so a port reset leaks no unit.
+
+The pool refills one prefetch at a time, round robin over the ports whose
+prefetch holds fewer than two units, through a registered grant. After a
+core reset it hands out fresh units 0 to 1,023 first, and then units from
+the free list. A list pop reads the next-pointer RAM, whose read port the
+links' queue pops share, so the list gives at most one unit every third
+cycle and none in a cycle in which a queue pop is issued. Each link issues a
+pop at most every sixth cycle. In the worst phase of the two links every
+list pop then slips by one cycle, and the pool still refills at least one
+unit every four cycles (23.4 M a second).
+
+The heaviest demand is eight ports of RDMA WRITE Only with 1 to 4 bytes of
+data. Each such 82-byte frame takes a RETH unit and a data unit in 102 byte
+times, so eight ports need 19.61 M units a second, one every 4.78 cycles.
+The refill keeps up with 19 % to spare. For example, with the fresh units
+used up, each port takes two units about every 76 cycles, and the round
+robin visits all eight ports in at most 32 cycles.
+
+A unit in a prefetch counts as taken from the free list. It counts against
+no queue and no link, because those counts start at the verdict, so no room
+rule sees it, and the headroom below covers it.
+
+Event 105 ("pool empty at allocation") counts the cycles in which at least
+one parser starts to wait for a unit. A parser starts to wait when it needs
+a unit, its prefetch is empty, and it was not already waiting in the
+previous cycle. Several parsers that start to wait in one cycle count once,
+and a refill of an idle parser's prefetch counts nothing. The count is the
+reference model's, which holds the prefetches unit by unit.
+
 Admission and headroom
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The room of a queue is ``min(limit - count, 444 - link count)``, clipped at
-zero, with the limit set per queue by management. The pool updates the count
-in the cycle after each verdict, and decisions are three cycles apart. The
-engine takes the room of the verdict's queue a cycle before
-the verdict, when the pool already shows the previous verdict, so every
-decision sees the one before it and two admissions never overfill a queue.
+zero, with the limit set per queue by management. Nothing is set aside for
+a frame before its verdict. Admission is exact only because of its timing.
+The pool shows a verdict in the room two cycles after it, decisions are
+three cycles apart, and the engine takes the room of the next verdict's
+queue one cycle before that verdict. Every decision therefore sees the one
+before it, and two admissions never overfill a queue or a link. With one
+more cycle between the verdict's queue field and the pool's count read, a
+decision would miss the previous one. For example, link 0 at 427 units
+would then take two 17-unit WRITEs from ports 0 and 1 in adjacent slots and
+reach 461. The block interfaces page states the timing rule that the RTL
+must keep.
+
+An admission never takes a queue above its limit or a link above 444 units.
+A limit that management lowers below a queue's count leaves the count above
+the new limit until the queue drains, and the queue admits nothing until
+then. In every bench the pool checks each cycle that no admission has
+broken the rule (``ASSERTION pool_room``).
 
 An ACK or a TRAIN_RESUME can acknowledge hundreds of units at once, but the
 queue counts change by one unit a cycle at most. The link therefore returns
@@ -729,32 +780,37 @@ largest frame takes 17 units (a 1,024-byte WRITE First or Only with its RETH
 unit), so we keep 8 x 17 = 136 units of headroom for frames in arrival, and
 each link may hold at most (1,024 - 136) / 2 = 444 units.
 
-The unit in hand is covered too, but with less room than the plan's
-estimate gave. A port holds at most its frame awaiting a verdict plus one
-unit in hand, as long as the next frame does not use up the unit in hand
-before that verdict, because the parser draws a new unit as soon as it
-does. With the measured parser, the verdict comes at most 613 ns after the
-frame's last bit: 165 ns to the descriptor, up to 35 cycles (373 ns) to its
-issue with every other input busy, and 7 cycles (75 ns) to the verdict. The
-next frame's first payload word is complete at the pins no earlier than 80
-byte times (640 ns) after that last bit: 12 bytes of gap, 8 of preamble, 54
-of headers without a VLAN tag, and 6 more bytes to the end of the MAC word
-that completes it. It still has to pass the MAC, the frame FIFO and the
-parser stages before it takes the unit in hand. So the next frame draws
-nothing beyond the unit in hand before the verdict, with 27 ns to spare at
-the pins plus that trip.
+The prefetch is covered too, with one unit to spare. A port holds at most
+19 units outside the queues: its frame awaiting a verdict (up to 17) and
+its two prefetched units. This holds as long as the next frame takes
+nothing from the prefetch before that verdict, because the pool refills
+the prefetch as soon as a unit leaves it. With the release 1.1 parser, the
+verdict comes at most 613 ns after the frame's last bit: 165 ns to the
+descriptor, up to 35 cycles (373 ns) to its issue with every other input
+busy, and 7 cycles (75 ns) to the verdict. The next frame's first payload
+word is complete at the pins no earlier than 80 byte times (640 ns) after
+that last bit: 12 bytes of gap, 8 of preamble, 54 of headers without a VLAN
+tag, and 6 more bytes to the end of the MAC word that completes it. It
+still has to pass the MAC, the frame FIFO and the parser stages before it
+takes a unit. So the next frame takes nothing before the verdict, with
+27 ns to spare at the pins plus that trip. The parser figures are those of
+release 1.1 and have not been measured again with the prefetch.
 
 The margin rests on the no-load parser figure. A parser whose closing
 writes wait for the pool's write port behind the other seven issues its
 descriptor later, and the argument then needs that wait to stay inside the
 margin. This has not been checked, and no test covers it.
 
-Now take one link at its cap and the other with room ``r``. The free pool is
-at least 136 + ``r``. If ``r`` is 8 or more the worst pending total of
-8 x 18 = 144 fits. If ``r`` is under 8, any frame that can be admitted has
-fewer than 8 units, and the seven other ports hold at most 126, so the total
-stays under 136 + ``r``. A stopped link therefore never makes the other
-link's admissible frames find an empty pool.
+Now take one link at its cap and the other with room ``r``. The units
+outside the queues (free, prefetched or in arrival) number at least
+136 + ``r``. If ``r`` is 16 or more, the worst total that eight ports can
+hold, 8 x 19 = 152, fits. If ``r`` is under 16, any frame that can be
+admitted has at most ``r`` units. The seven other ports hold at most
+7 x 19 = 133, and the port of that frame holds the frame and two prefetched
+units, so the total is at most 135 + ``r``, one unit under what is there. A
+stopped link therefore never makes the other link's admissible frames find
+an empty pool. Against release 1.1, whose ports held 18 units each, the
+spare has shrunk from nine units to one.
 
 Backend links
 -------------
@@ -769,9 +825,12 @@ bits a cycle.
 Our outbound clock leaves edge-aligned and the controller centres it. The
 inbound clock can't be shifted on our side, because nextpnr 0.11.1 does not
 support the DLLDELD that would delay it, so the controller sends it
-centre-aligned. Each receive lane goes through a DELAYG with
+centre-aligned. Each receive lane goes through a DELAYF with
 ``DEL_MODE="ECLK_CENTERED"``, which matches the edge clock insertion, and no
-DDRDLLA is used. The eye budget is in the pin and bank plan.
+DDRDLLA is used. Management can move each lane's delay from that preset in
+steps of one tap (section Receive delays). The eye budget is in the pin and
+bank plan, and its figures are assumed until each lane's eye is measured on
+a board with the lane test.
 
 Unit frame
 ~~~~~~~~~~
@@ -794,6 +853,14 @@ last word are zero. A RETH unit takes 7 words and a unit of 1 to 4 bytes
 takes 4. Without short frames a tiny RDMA WRITE, which needs a RETH unit and
 a data unit, would cost two full frames, and eight ports of them would
 overrun both links.
+
+Word 1 bit 7 is the poison mark. The link sets it on every frame of a unit
+whose pool read found an uncorrectable 72-bit word, on the first send and on
+every resend, and the CRC covers the word with the mark. The controller
+completes the command that a poisoned unit belongs to with an error and
+never executes it or writes its data. The link frames a unit only once its
+read's ECC result is known, so the mark is never late. Event 122+l counts
+the poisoned unit frames that link l sends, resends included.
 
 Budgets
 ~~~~~~~
@@ -1003,6 +1070,19 @@ can't realign, so the link never comes back. In the other direction, a link
 that is up and receives training words for 64 core_clk cycles is declared
 lost, which covers a controller that restarted with its clock running.
 
+A third rule covers a link that runs but can no longer be heard. While the
+controller is up it repeats its ACK and CREDIT at least every 256 words, so
+when no control word with a good CRC arrives for 640 core_clk cycles
+(6.83 µs, 1,024 word times) while the link is up, the link is declared
+lost. This counts event 112+8l like the other causes and also event
+124+l. For example, a lane that slips by one bit while the link is up cuts
+every inbound word wrongly, and every ACK and CREDIT then fails its CRC.
+Without the rule the clock would keep running and no training words would
+arrive, so the link would stay up and deaf and its queues would fill. For
+this loss the receive domain is reset too (``rx_enable`` low for at least
+16 core_clk cycles), so every lane aligns again and every receive delay
+cell reloads its preset.
+
 Retraining follows the link word formats of the interface document:
 
 1. When the receive clock has run for 256 core_clk cycles (2.73 µs), the
@@ -1045,6 +1125,143 @@ base.
 Until TRAIN_RESUME arrives every other control word is ignored, so a CREDIT
 whose TRAIN_RESUME was lost is dropped and the TRAIN_BASE repeat recovers.
 After TRAIN_RESUME, an ACK older than its value has no effect.
+
+Lane test
+~~~~~~~~~
+
+The link budgets of the pin and bank plan rest on assumed figures, and a
+board can only be trusted once each lane's errors have been counted. The
+lane test does that for one link at a time while the other link and the
+eight ports carry on. Both sides send PRBS-31 on every data lane and check
+what they receive, and the FPGA counts the errors of each receive lane. The
+generator, the checker and the controller's side of each step are defined
+in the interface document.
+
+Management starts a test by setting TEST in the link's LANE_CONTROL
+register, and ends it by clearing TEST. The link starts a test only when it
+sees TEST set, the link up, and TEST cleared since the last test (after a
+core reset too). A test then runs as follows:
+
+1. The link stops its queues, ends the frame in progress and keeps its
+   replay list and base, exactly as for a lost link. ``link_up`` falls and
+   STATUS shows it, but the link is not counted as declared lost.
+   Admission to its queues goes on until their room is used, and the hosts
+   then get RNR NAKs. The receive domain keeps running.
+2. The FPGA sends LANE_TEST and repeats it every 256 words, with idle words
+   between (state "waiting"). From the first LANE_TEST the receive side
+   takes no control word and no training word, and its eight checkers
+   start looking for PRBS-31.
+3. A controller that receives LANE_TEST switches its data lanes to
+   PRBS-31. Once all eight checkers have locked, the FPGA switches its own
+   lanes to PRBS-31 and stops sending LANE_TEST (state "counting"). From
+   the moment all eight lanes lock it counts the bit errors of each lane
+   and the words checked, and the controller checks the FPGA's lanes.
+4. Management clears TEST. The FPGA sends training words, which the
+   controller takes as the end of the test, and the link trains as after a
+   loss. TRAIN_RESUME frees the units that the controller delivered before
+   the test, and the rest are resent from its value.
+
+The FPGA switches its own lanes only after its checkers have locked, so a
+LANE_TEST lost to a bit error (on exactly the marginal links the test is
+for) costs only the 1.71 µs to the next one. If the checkers have not
+locked within 2,560 core_clk cycles (27.3 µs, 4,096 word times, 16
+LANE_TEST words) of the first LANE_TEST, the FPGA abandons the test (state
+"abandoned"), sends training words and the link retrains as after a loss.
+The state stays "abandoned" until management clears TEST, and a new test
+needs TEST set again. A checker never locks on idle words (interface
+document, section Lane test), so a controller that never heard LANE_TEST
+can't pass for one in test.
+
+No unit is lost or duplicated. The controller delivers no unit while in
+test, and the frames before the test are settled by TRAIN_RESUME as after
+any loss. The receive side also keeps its control-word and training paths
+shut from the first LANE_TEST until its lanes have aligned again on
+training words after the test, so no PRBS word is ever taken for a control
+word. Without that gate, PRBS words would pass as valid control words about
+2,300 times a second, and an in-window TRAIN_RESUME among them would free
+units that the controller never delivered.
+
+A clock loss, a link soft reset or a core reset during a test abandons it,
+and the link trains as after a loss. After a core reset the state is "off"
+instead, and a TEST left set starts nothing until it has been cleared. A
+clock loss during a test is not counted as declared lost, because the link
+was not up.
+
+=========  ==========================================================
+State      Meaning
+=========  ==========================================================
+off        no test, the link trains and carries units as usual
+waiting    LANE_TEST repeated, the checkers not yet locked
+counting   both sides send PRBS-31, errors and words counted
+abandoned  no lock within the timeout, or a loss or link reset during
+           the test, held until TEST is cleared
+=========  ==========================================================
+
+The FPGA keeps a 16-bit saturating error count for each receive lane and a
+32-bit saturating count of the words checked on the link. Both are cleared
+at a test start. A receive-domain reset clears them too, together with the
+checkers' lock and the scan flags, so a test or scan cut short by a loss
+reads back as zero. Management reads the counts through snapshots
+(management registers document).
+
+Receive delays
+~~~~~~~~~~~~~~
+
+Each receive data lane passes a DELAYF cell whose preset
+(``ECLK_CENTERED``) gives 11 taps, as the DELAYG of release 1.1 did, so an
+untouched link behaves exactly as before. The cell has 128 taps (0 to 127).
+nextpnr has no model of the tap size, so we take it as 2.7 ns / 59 =
+45.8 ps (assumed), the figure behind the simulation model of DELAYG. The
+128 taps then span 5.86 ns, or 3.5 bit times, the preset is 0.50 ns and one
+bit time is 36 taps.
+
+LANE_DELAY(l,k) holds a signed tap offset from the preset, and the target
+tap is 11 plus the offset, clamped to 0 to 127. A stepper in the receive
+word clock domain moves the cell one tap at a time toward the target, at
+most one tap every 4 word clock cycles. It moves only while the link is not
+up and the receive domain is out of reset, and the lanes are not declared
+aligned while it moves. A value written while the link is up waits for the
+next training, because a move by a whole bit under traffic would make the
+lane's alignment cut every word wrongly. In a lane test a written offset
+applies at once, so firmware can watch a lane's error count at a new
+delay. A move across all 127 taps takes 508
+word clock cycles (3.4 µs).
+
+Every receive-domain reset reloads the preset into every cell and restarts
+the stepper from it, so the cell and the stepper always agree, even after a
+reset in the middle of a scan. The offsets are configuration values and
+keep their values through link loss, retraining and every reset but
+configuration of the FPGA.
+
+Eye scan
+~~~~~~~~
+
+An eye scan runs inside a lane test that is counting. Writing SCAN in
+LANE_CONTROL starts it on all eight receive lanes of the link at once. For
+each tap ``t`` from 0 to 127 the scan moves every lane's cell to tap
+``t``, waits 8 words, restarts every checker's lock, allows up to 64 words
+for it, and then counts for SCAN_DWELL words. Bit ``t`` of lane ``k``'s map
+is set when any error was counted or the lane did not lock. The scan then
+returns every lane to its register's target. While the scan runs the
+per-lane error counts and the word count keep the values from before the
+scan, and they count on after it.
+
+A tap takes one step of 4 words, the 8-word wait, 24 to 64 words to lock
+(a checker needs 31 + 64 bits, 24 words) and the dwell. At the default
+dwell of 1,024 words that is 1,060 to 1,100 words, 7.07 to 7.33 µs, so the
+128 taps take 0.90 to 0.94 ms. Moving from the lane's target to tap 0 and
+back adds up to 2 x 508 words (6.8 µs). The longest dwell, 65,535 words,
+makes a scan of about 56 ms. A clear bit means no error in 4 x dwell bits
+at that tap (4,096 bits at the default).
+
+The 5.86 ns range covers more than one bit time, so a lane's map shows more
+than one eye. Firmware writes each lane's offset as the centre of the eye
+nearest the preset tap, and the new delays apply at the next training. A
+centre in another eye moves that lane by a whole bit against the others.
+The lane alignment sees the same training word in every word and cannot
+tell such a lane from one a word late, so the link could train and then
+fail every control word, and the loss rule for want of control words would
+retrain it again and again.
 
 Latency with no load
 --------------------
@@ -1162,16 +1379,100 @@ status 0 and replaces all 128 bits, but still counts and flags the damage it
 overwrote. Write and invalidate are the two ways to repair a damaged entry.
 
 Pool units carry SECDED per 64-bit word. A single-bit error on the link's
-read is corrected and counted. A double-bit error is counted and reported
-through a status register, and the unit is sent with its data as read and
-its kind unchanged. By then the host has had its ACK and the PSN has moved,
-so dropping the unit would lose the command without any repair, and the unit
-frame has no field to mark it. Management decides what to do with the
-affected controller.
+read is corrected and counted (event 103). A double-bit error is counted
+(event 104) and reported in POOL_ECC_FLAG, and the unit is sent with its
+data as read, its kind unchanged and the poison mark set (section Unit
+frame). By then the host has had its ACK and the PSN has moved, so dropping
+the unit would lose the command without any repair. With the mark, the
+controller completes the command with an error instead of executing a
+damaged capsule or writing damaged data, and the host learns of it through
+its completion.
 
 Block RAMs come up zero after configuration. An all-zero word is a valid
 codeword, so every table starts empty (valid clear) with good ECC, and every
 CNP word starts not pending with good parity.
+
+Error injection
+---------------
+
+Firmware needs to see its ECC and link error handling work in the field,
+without a fault landing on a host's traffic by chance. Management therefore
+arms a one-shot fault against a target that it names, and the fault is
+applied to the RAM word or the frame only. The data that the pipeline
+carries on through its history or bypass stays clean, so only a later read
+of that word finds the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 26 22 22
+
+   * - Target
+     - Armed with
+     - Applied at
+     - Bits inverted
+     - Seen at the next read
+   * - 0, context entry
+     - a table location, 0 to 4,095
+     - the next write of that location's RAM word by any writer (a
+       lookup's write-back, a management write, masked write or
+       invalidate, either write of a move)
+     - data bit 0 of the entry's low 72-bit word, and bit 1 with DOUBLE
+       (the valid bit and QPN bit 0)
+     - one bit corrected (status 1, or event 98 when the entry is
+       selected), two bits uncorrectable (ECC_FLAG, event 99, status 2)
+   * - 1, pool word
+     - a QPN
+     - the next 16-byte pool word written for a frame of that QPN, on any
+       port
+     - data bit 0 of the 72-bit word that holds bytes 0 to 7, and bit 1
+       with DOUBLE (bits 0 and 1 of byte 7)
+     - one bit corrected at the link's read (event 103), two bits
+       counted (event 104) in POOL_ECC_FLAG and the unit sent poisoned
+   * - 2, CNP word
+     - a table location, 0 to 4,095
+     - the next write of that location's CNP word
+     - bit 0 of the stored word
+     - parity repair and event 144, the QP loses at most one CNP
+   * - 3, link CRC
+     - a link
+     - the next unit frame sent on the link, first send or resend
+     - bit 0 of the CRC word
+     - the controller's NAK (event 110+8l) and the resend (event 107+8l)
+
+The stash is held in registers without ECC, so a context fault on a stash
+slot would silently damage a live entry, and the arm is refused. So is any
+location above the stash, and DOUBLE on the CNP word or the link CRC. A
+refused arm sets REFUSED and changes nothing else. A new arm replaces a
+fault that is armed and not yet applied, and an arm after a fault was
+applied starts anew. Writing ARM as 0 disarms a fault that has not been
+applied.
+
+When the fault is applied, the injection register shows it (STATE applied)
+and latches its location, the pool unit and word, or the link sequence
+number. For the context and CNP targets the location is watched from then
+on. A read of the RAM word by the engine (a lookup whose bucket holds the
+location, or a management operation) ends the watch. A write of the
+location before any such read replaces the damaged word, and STATE then
+reads overwritten. For example, a request of a live QP that was issued
+within three slots of the damaging write takes its entry from the history
+and writes the clean entry back over the fault. A pool fault needs no
+watch, because a unit is written once before the link reads it. A frame
+that is not accepted frees its units unread, though, and its fault then
+vanishes with STATE still applied.
+
+A core reset disarms an armed fault (STATE idle) and leaves the state of an
+applied one. An arm written while the core is in reset is refused, like a
+commit.
+
+A pool fault reaches a controller as a poisoned command that completes with
+an error, so it should be armed on a QP whose commands go to a scratch
+namespace. A context fault with DOUBLE on a live QP's location drops that
+QP's requests as unknown until management rewrites the entry, so it belongs
+on a quiet location. For example, management writes a scratch entry at
+location 0x0ABC, arms target 0 with DOUBLE on it and writes the entry again
+with a masked write. STATE reads applied and INJECT_LOCATION 0x0ABC. A
+management read of the location then returns status 2, and ECC_FLAG names
+0x0ABC.
 
 Resets
 ------
@@ -1196,8 +1497,9 @@ first cycle after a reset ends waits for it and is never lost.
    * - rx_clk[n] (port soft reset)
      - The MAC of port n and both sides of its frame FIFO are reset. A frame
        in progress reaches the parser as cut off, its descriptor carries
-       status 3 and its units are freed. The parser is not reset, so its
-       unit in hand is kept. After release the MAC takes the first frame that
+       status 3 and its units are freed. Neither the parser nor its
+       prefetch, which belongs to the pool, is reset, so the prefetched
+       units are kept. After release the MAC takes the first frame that
        starts after RX_CTL has been low, and this includes a frame whose
        preamble starts in the first RXC cycle after the release. The MAC
        hunts for the preamble while its FIFO side is still coming out of
@@ -1226,14 +1528,16 @@ first cycle after a reset ends waits for it and is never lost.
        retrain with an empty replay list. Block RAM tables keep their
        contents, but every connection has lost its queued commands, so
        management rewrites or invalidates the context table before traffic
-       resumes. The register bus answers busy throughout.
+       resumes. The register bus answers busy throughout. A lane test
+       stops (state off) and an armed injection fault is disarmed.
    * - mgmt_clk
      - An SPI frame in progress is abandoned and no commit is made. A frame
        whose chip select fell before the release is ignored until
        ``spi_cs_n`` rises.
        Configuration held in core_clk (port addresses, queue limits, RNR
-       timer, tables) is kept and traffic runs on. The soft-reset and reset
-       outputs take the reset values of the register map.
+       timer, tables) is kept and traffic runs on, and so are the lane
+       test settings (LANE_CONTROL, SCAN_DWELL, LANE_DELAY). The soft-reset
+       and reset outputs take the reset values of the register map.
    * - link l transmit
      - Both sides of the link's transmit FIFO are reset and the link is
        treated as lost. The gearboxes are held, so the lanes and the
@@ -1245,16 +1549,21 @@ first cycle after a reset ends waits for it and is never lost.
        at the first edge after it, which leaves on the next word period,
        bit 0 first, with the first edges of the forwarded clock.
    * - link l receive
-     - Held while the forwarded clock is lost, and by a link soft reset.
-       The link is treated as lost and retrains. Control words in flight are
-       lost, which costs nothing because they are cumulative. The input
+     - Held while the forwarded clock is lost, by a link soft reset, and
+       for at least 16 core_clk cycles after a loss for want of control
+       words. The link is treated as lost and retrains. Control words in
+       flight are lost, which costs nothing because they are cumulative.
+       Every receive delay cell reloads its preset, the stepper starts
+       from it, and the PRBS checkers, lane counts and scan flags are
+       cleared. The input
        gearboxes sample the lanes in reset too, so the word they give at the
        first edge after the release is the controller's last four bits on
        each lane, and word alignment starts from it.
 
 Note that a port reset reaches the parser only through the FIFO, whose
 ready falls in mid-frame. If the parser were reset with the port, the units
-of the frame in arrival and the unit in hand would never return to the pool.
+of the frame in arrival would never return to the pool, and neither would
+the prefetched units if the prefetch were reset with it.
 
 Inside a domain every unit has its own reset synchronizer behind the
 domain's synchronized reset, all three stages deep, so the units of a
@@ -1361,7 +1670,7 @@ Errors
      - 12p+7
    * - no room in the queue or the pool
      - RNR NAK every time, units freed
-     - 12p+9 (and 105 for an empty pool)
+     - 12p+9 (and 105 when a parser finds its prefetch empty)
    * - more responses owed on a port than it can send
      - coalesced per location, each served within one sweep (2.83 ms, or
        6.05 ms when CNPs are owed too), no push dropped
@@ -1381,9 +1690,9 @@ Errors
      - corrected
      - 103, once a 16-byte read
    * - pool ECC, double bit
-     - unit sent as read, the first failing 72-bit word of the read in
-       POOL_ECC_FLAG
-     - 104, once a 16-byte read
+     - unit sent as read with the poison mark, first sends and resends,
+       the first failing 72-bit word of the read in POOL_ECC_FLAG
+     - 104, once a 16-byte read, and 122+l for each poisoned frame
    * - unit frame CRC error at the controller
      - controller NAKs, link resends from the NAK value
      - 110+8l, 107+8l
@@ -1399,6 +1708,12 @@ Errors
    * - link clock lost
      - link lost, queues held, retraining
      - 112+8l, then 113+8l
+   * - no good control word for 640 core_clk cycles while up
+     - link lost, receive domain reset, queues held, retraining
+     - 112+8l and 124+l, then 113+8l
+   * - lane test checkers not locked within 2,560 core_clk cycles
+     - test abandoned, retraining as after a loss
+     - 113+8l at the end of training
 
 The event numbers are those of the statistics table in the block interfaces
 page, with ``p`` the port and ``l`` the link. Every descriptor with good
@@ -1422,7 +1737,9 @@ request claims only a word that is good and not pending, so at most one
 port owes a QP's CNP, and that a claim is never left pending with nothing
 to serve it: a variant without the pending check fails with two ports
 owing one QP's CNP. Each rule is stated in its section above or in the
-section on congestion notification.
+section on congestion notification. The lane test is to be added to the
+link model from the FPGA's side, with units in flight, a lost LANE_TEST and
+a lost answer. The protocol models page says what has been run.
 
 The models are much smaller than the image. The link model has one direction
 of one link with one queue, eight sequence values and a two-unit controller

@@ -432,8 +432,10 @@ runs at 300 MHz. The FPGA forwards its transmit clock edge-aligned with the
 data, and the controller centres it. The controller must forward its clock
 centre-aligned, a quarter period (0.83 ns) after each data change at its
 pins, because the FPGA shifts no clock and only delays each receive lane
-with a DELAYG in ``ECLK_CENTERED`` mode, which matches the edge clock
-insertion. Bytes of a word are in the order [31:24] first.
+with a DELAYF in ``ECLK_CENTERED`` mode, which matches the edge clock
+insertion. Management can move each lane's delay from that preset for the
+next training (section Lane test). Bytes of a word are in the order [31:24]
+first.
 
 Word types
 ~~~~~~~~~~
@@ -465,7 +467,7 @@ Word        Contents
 ==========  =========================================================
 0           [31:24] 0xD5, [23:12] seq, [11:6] queue, [5:3] kind,
             [2] first, [1] last, [0] message end
-1           [31:8] QPN the packet came from, [7] zero, [6:0] length
+1           [31:8] QPN the packet came from, [7] poison, [6:0] length
 2 to 1+n    payload, byte 0 in word 2 [31:24], bytes past the length
             in the last word zero
 2+n         CRC-32 of words 0 to 1+n, the ones' complement of the
@@ -486,6 +488,15 @@ Kind   Name              Contents
 ``message end`` the last unit of a SEND Only, WRITE Last or WRITE Only. The
 CRC-32 is the Ethernet polynomial, fed with the bytes of each word from
 [31:24] down.
+
+``poison`` is 1 when the FPGA's read of the unit from its pool found an
+uncorrectable error, on the first send and on every resend of that unit,
+and 0 otherwise. The CRC covers it like any other bit. The controller must
+complete the command that a poisoned unit belongs to with an error, and
+must never execute the command or write its data. A poisoned unit is
+otherwise delivered and acknowledged like any other, so the sequence goes
+on. For example, the 64-byte capsule below sent poisoned has word 1
+0x012345C0 in place of 0x01234540.
 
 For example, a 64-byte capsule of QPN 0x012345 to queue 5 as sequence 1,000
 is ``0xD53E8147 0x01234540``, the 16 capsule words and the CRC. A 1,024-byte
@@ -521,10 +532,14 @@ Type   Name          Sent by   Value
 3      NAK           ctrl      next expected seq, resend from it
 4      TRAIN_BASE    FPGA      oldest unacknowledged seq
 5      TRAIN_RESUME  ctrl      next expected seq kept across its reboot
+6      LANE_TEST     FPGA      0, start of a lane test (section Lane test)
 =====  ============  ========  ================================================
 
 Examples: ACK(990) is 0xBC13DE6C, TRAIN_BASE(980) is 0xBC43D456,
-TRAIN_RESUME(990) is 0xBC53DE37 and CREDIT(1,054) is 0xBC241EB0.
+TRAIN_RESUME(990) is 0xBC53DE37, CREDIT(1,054) is 0xBC241EB0 and LANE_TEST
+is 0xBC6000E5. The reference model's ``control_word`` function gives the
+same five words at c53563b. The FPGA ignores a control word of any other
+type.
 
 Sequence numbers are 12 bits and compare modulo 4,096 with a window of
 2,048. ACK and CREDIT are cumulative. A unit frame, first sent or resent, may
@@ -545,6 +560,9 @@ The controller must follow these rules:
 * Its buffer, the credit it grants beyond its kept number, is under 1,604
   units.
 * It leaves at least one word between two control words.
+* It completes the command of a poisoned unit with an error and never
+  executes it.
+* It answers LANE_TEST as section Lane test describes.
 
 Training
 ~~~~~~~~
@@ -564,6 +582,10 @@ clock loss             no activity of ``link_rx_clk`` seen for 64 core_clk
                        (736 ns) of the last clock edge
 training words         the link is up and training words arrive for 64
                        core_clk cycles, link declared lost
+control words          the link is up and no control word with a good CRC
+                       arrives for 640 core_clk cycles (6.83 µs, 1,024
+                       words), link declared lost and the receive domain
+                       reset
 while lost             units held, the FPGA sends training words
 receive release        ``link_rx_clk`` seen running for 256 core_clk cycles
                        (2.73 µs), then each lane aligns on training words
@@ -586,13 +608,109 @@ counts it (event 109+8l), keeps its base and goes on training. With no unit
 outstanding any value is valid, and the FPGA takes it as its next seq. The
 other link and the Ethernet ports are not affected by any of this.
 
+Lane test
+~~~~~~~~~
+
+A lane test checks every data lane of one link in both directions with
+PRBS-31. It is started and ended by management (LANE_CONTROL, section
+Registers), and the specification gives its purpose and its states. The
+link carries no unit during the test, and it trains as after a loss when
+the test ends.
+
+Each direction has a generator on each data lane. The generator of lane
+``k`` is a 31-bit register ``s[30:0]`` that starts from ``0x7FFFFFFF ^ (k <<
+8)``, so every lane has its own nonzero seed. Each bit time it sends
+``s[30]`` and steps to ``{s[29:0], s[30] ^ s[27]}`` (polynomial x^31 + x^28
++ 1, Fibonacci form). A word carries four bits of each lane, the first one
+at ``t`` = 0, in word bit ``4k + t`` as for every other word. The generators
+start from their seeds at the first word of a test's PRBS.
+
+=====  ==========  ===========================  ===========================
+Lane   Seed        First 8 bits, first at left  Bits 0 to 31, bit 0 as MSB
+=====  ==========  ===========================  ===========================
+0      0x7FFFFFFF  1111 1111                    0xFFFFFFFE
+1      0x7FFFFEFF  1111 1111                    0xFFFFFDFE
+=====  ==========  ===========================  ===========================
+
+The seeds differ in bit 8, which leaves the generator at bit time 22, so the
+lanes agree for their first 22 bits. The first five words of a stream are
+0xFFFFFFFF, and the sixth is 0x8CAE9DBF. These values were worked from the
+definition above with a few lines of Python when this section was written,
+and no bench has compared them with the RTL yet.
+
+Each receive lane has a self-synchronizing checker. It takes 31 received
+bits as its state and then predicts each bit as ``s[30] ^ s[27]`` of its
+state. It is locked after 64 correct predictions in a row, and it must not
+lock while its state is all zeros. Once locked it predicts from its own
+state only, never from the received bits again, and counts every bit it
+mispredicts as an error. A checker starts again from an unlocked state only
+at the start of a test, at each tap of a scan and at a reset of the
+receive domain. The all-zero rule matters because the idle word is all
+zeros, which also obeys the recurrence. Without the rule, a checker would
+lock on idle words after 16 of them, and a side that never heard LANE_TEST
+could be taken for one in test. A true PRBS-31 stream never holds 31 zeros
+in a row, so the rule never delays a real lock, which takes 95 bits (24
+words).
+
+The two sides act as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Step
+     - FPGA
+     - Controller
+   * - start
+     - Management sets TEST while the link is up. The FPGA stops its queues,
+       ends the frame in progress, keeps its replay list and base, and
+       drops ``link_up``. It sends LANE_TEST at once and again every 256
+       words, with idle words between. From the first LANE_TEST it takes no
+       control word and no training word, and its checkers start.
+     - On a LANE_TEST with a good CRC while it is up or already in test, it
+       stops sending control words and switches its eight data lanes to
+       PRBS-31 from the seeds at a word boundary. The forwarded clock runs
+       on unchanged. It starts its own checkers on the FPGA's lanes. It
+       delivers no unit while in test, and a further LANE_TEST changes
+       nothing. It ignores LANE_TEST while it is training.
+   * - lock
+     - Once all eight checkers are locked, it switches its own lanes to
+       PRBS-31 from the seeds and stops sending LANE_TEST. It counts each
+       lane's errors and the words checked from the moment all eight
+       locked.
+     - Its checkers lock once the FPGA's lanes carry PRBS-31, and it
+       counts its own errors as its designers choose.
+   * - timeout
+     - If the checkers have not all locked within 2,560 core_clk cycles
+       (27.3 µs, 4,096 word times) of the first LANE_TEST, it abandons the
+       test and sends training words.
+     - As at the end.
+   * - end
+     - Management clears TEST. The FPGA sends training words and keeps
+       sending them until its lanes have aligned on the controller's
+       training words. It then trains as after a loss with TRAIN_BASE.
+     - On training words in a row, it ends the test, sends training words
+       itself and answers the next TRAIN_BASE with TRAIN_RESUME (its kept
+       next expected seq) and CREDIT, as after a loss. It should wait for a
+       few training words (4 is ample) before it ends the test, because a
+       PRBS-31 word equals the training word once in 2^32 words.
+   * - loss
+     - A clock loss, a link soft reset or a core reset abandons the test,
+       and the link trains as after any loss.
+     - A reboot during a test is a reboot like any other.
+
+A unit frame that the FPGA sent before LANE_TEST may or may not have been
+delivered. Its ACK can't arrive during the test, and TRAIN_RESUME after the
+test frees it or has it resent, so no unit is lost or run twice.
+
 Registers
 ---------
 
 The register map is in the management registers document. It holds the port
 addresses, queue limits, RNR timer, ECN controls (ECN_CONTROL, ECN_INTERVAL,
 ECN_DSCP), soft resets, status, the table staging and commit registers, the
-ECC flag locations, MDIO access and the 160 statistics counters.
+ECC flag locations, error injection, the lane test, receive delay and eye
+scan registers, MDIO access and the 160 statistics counters.
 
 The SPI slave uses mode 0 (data sampled on the rising edge of ``spi_sck``)
 with SCK up to 6.25 MHz, and each access is one frame with ``spi_cs_n`` low.
@@ -752,3 +870,83 @@ Where requests meet
    * - Commit while a previous commit runs
      - Not possible, the staging registers report busy until done, so at
        most one edit is in the engine's pipeline.
+   * - A context fault armed on a location, and a move of it
+     - Either write of the move applies the fault, whichever comes first
+       to the armed location. Armed on the source, the invalidated source
+       word takes it and the moved entry is clean. Armed on the
+       destination, the moved entry takes it. One bit is then corrected at
+       its next read, and two bits make the moved QP unknown until the
+       entry is rewritten.
+   * - A context fault armed on a location, and an invalidate or a
+       management write of it
+     - The write applies the fault. After an invalidate, the next read of
+       the location returns status 1 (one bit) or 2 (two bits), and a
+       write of the location still goes through with status 0.
+   * - A context or CNP fault applied, and a write of the location before
+       any read of its word
+     - The write replaces the damaged word, STATE reads overwritten, and
+       nothing is counted. A request issued within three slots after the
+       damaging write writes back the clean entry from the history in this
+       way.
+   * - A context fault applied, and a lookup of another QP whose bucket
+       holds the location
+     - The lookup reads the word and ends the watch (STATE stays applied).
+       A single-bit error in a way that the lookup does not select is
+       neither counted nor repaired. A double-bit error counts event 99
+       and raises ECC_FLAG, as for any uncorrectable candidate.
+   * - A pool fault armed on a QP, and frames of that QP on two ports
+     - The fault goes into the first pool word written for either frame,
+       in the pool's write order, which is free. Only that word is hit,
+       and INJECT_LOCATION names its unit and word.
+   * - A pool fault applied to a frame that is not accepted
+     - The frame's units are freed unread, the fault vanishes, and STATE
+       still reads applied with nothing counted.
+   * - A link CRC fault armed while the link is not up
+     - The fault waits for the next unit frame sent, first send or resend,
+       after the link is up again.
+   * - An arm while a fault is armed and not applied, or while the core is
+       in reset
+     - The new arm replaces the armed fault. An arm while the core is in
+       reset is refused (REFUSED 1) and nothing is armed.
+   * - A core reset with a fault armed, or applied
+     - An armed fault is disarmed (STATE idle). An applied or overwritten
+       fault keeps its state and INJECT_LOCATION.
+   * - LANE_DELAY written while the link trains
+     - The stepper moves the cell if it sees the new value before it sees
+       ``link_up``, and the lanes are not declared aligned while it moves.
+       Otherwise the value waits for the next training. Which of the two
+       happens is free. If a move after the lanes aligned breaks a lane's
+       alignment, every control word fails its CRC and the link is lost
+       for want of control words within 6.83 µs of coming up, and then
+       trains with the new delay.
+   * - LANE_DELAY written while the link is up, or in a lane test
+     - While up, nothing changes until the next training. In a test the
+       cell moves at once, and the errors of the move count on that lane.
+   * - TEST set while the link is down
+     - The test starts when the link comes up, if TEST is still set.
+   * - A link loss or a link soft reset during a lane test
+     - The test is abandoned (ABANDONED until TEST is cleared), and the
+       link trains as after a loss. A scan in progress stops, and the
+       receive-domain reset reloads every cell's preset.
+   * - A core reset during a lane test
+     - The test stops and the state is off. A TEST that stays set starts
+       nothing until it has been cleared and set again.
+   * - TEST cleared and set again
+     - The second setting starts a test only if the core saw TEST cleared
+       in between. Software clears TEST and waits until WAITING, COUNTING
+       and ABANDONED all read 0 before it sets TEST again.
+   * - TEST cleared while a scan runs
+     - The test ends and the scan stops without SCAN_DONE. Every lane
+       returns to its register's target before its lanes align again.
+   * - SCAN written while the link is not counting, or while a scan runs
+     - Ignored. A running scan goes on.
+   * - LANE_SNAPSHOT written while the link's receive clock is stopped or
+       its receive domain is in reset
+     - BUSY reads 1 for 64 ``mgmt_clk`` cycles (2.56 µs). The previous
+       values stay and STALE is set. Every other register and statistics
+       read is answered as usual meanwhile.
+   * - LANE_SNAPSHOT written while a snapshot is out
+     - Ignored. The snapshot that is out completes or times out.
+   * - A snapshot during a scan
+     - The counts are those from before the scan, and the map is only
+       valid once a snapshot shows SCAN_DONE.

@@ -49,36 +49,47 @@ Addresses are word addresses. Unused addresses read zero and ignore writes,
 and so do unused bits. The reset column gives the value after the FPGA is
 configured. Which reset restores what is given under "Resets" below.
 
-=================  ======================  ======  ===========  ===================================
-Address            Name                    Access  Reset        Contents
-=================  ======================  ======  ===========  ===================================
-0x0000             ID                      RO      0x4E564D46   "NVMF"
-0x0001             VERSION                 RO      0x00010000   register map version 1.0
-0x0002             SCRATCH                 RW      0x00000000   free for software
-0x0003             CONTROL                 RW      0x00000000   resets, see below
-0x0004             STATUS                  RO      --           locks, links, core reset
-0x0010             TABLE_COMMAND           RW      0x00000000   a write commits the staged edit
-0x0011             TABLE_STATUS            RO      0x00000000   busy and result of the last edit
-0x0012             TABLE_INDEX             RW      0x00000000   [12:0] location or table index
-0x0013             TABLE_INDEX2            RW      0x00000000   [12:0] move destination
-0x0014 to 0x0017   TABLE_DATA0 to 3        RW      0x00000000   data bits [31:0] to [127:96]
-0x0018 to 0x001B   TABLE_MASK0 to 3        RW      0x00000000   mask bits [31:0] to [127:96]
-0x001C to 0x001F   TABLE_RDATA0 to 3       RO      0x00000000   read data bits [31:0] to [127:96]
-0x0020             CONFIG_APPLY            RW      0x00000000   a write applies the configuration
-0x0021             ECC_FLAG                RW1C    0x00000000   context entry with an ECC error
-0x0022             MDIO_COMMAND            RW      0x00000000   a write starts an MDIO frame
-0x0023             MDIO_STATUS             RO      0x00000000   busy and read data
-0x0024             POOL_ECC_FLAG           RW1C    0x00000000   pool word with an ECC error
-0x0040 + 4p        PORT_MAC_LO(p)          RW      0x00000000   MAC bits [31:0] of port p
-0x0041 + 4p        PORT_MAC_HI(p)          RW      0x00000000   [15:0] MAC bits [47:32] of port p
-0x0042 + 4p        PORT_IP(p)              RW      0x00000000   IPv4 address of port p
-0x0060             RNR_TIMER               RW      0x00000005   [4:0] RNR NAK timer code
-0x0061             ECN_CONTROL             RW      0x00000000   [0] ENABLE, 1 sends CNPs
-0x0062             ECN_INTERVAL            RW      0x00000012   [6:0] CNP interval in ticks
-0x0063             ECN_DSCP                RW      0x00000030   [5:0] DSCP of the CNP
-0x0080 + q         QUEUE_LIMIT(q)          RW      0x000001BC   [8:0] unit limit of queue q (444)
-0x0100 + n         STAT(n)                 RO      0x00000000   event counter n, see below
-=================  ======================  ======  ===========  ===================================
+=====================  =================  ======  ==========  ===================================
+Address                Name               Access  Reset       Contents
+=====================  =================  ======  ==========  ===================================
+0x0000                 ID                 RO      0x4E564D46  "NVMF"
+0x0001                 VERSION            RO      0x00010100  register map version 1.1
+0x0002                 SCRATCH            RW      0x00000000  free for software
+0x0003                 CONTROL            RW      0x00000000  resets, see below
+0x0004                 STATUS             RO      --          locks, links, core reset
+0x0010                 TABLE_COMMAND      RW      0x00000000  a write commits the staged edit
+0x0011                 TABLE_STATUS       RO      0x00000000  busy and result of the last edit
+0x0012                 TABLE_INDEX        RW      0x00000000  [12:0] location or table index
+0x0013                 TABLE_INDEX2       RW      0x00000000  [12:0] move destination
+0x0014 to 0x0017       TABLE_DATA0 to 3   RW      0x00000000  data bits [31:0] to [127:96]
+0x0018 to 0x001B       TABLE_MASK0 to 3   RW      0x00000000  mask bits [31:0] to [127:96]
+0x001C to 0x001F       TABLE_RDATA0 to 3  RO      0x00000000  read data bits [31:0] to [127:96]
+0x0020                 CONFIG_APPLY       RW      0x00000000  a write applies the configuration
+0x0021                 ECC_FLAG           RW1C    0x00000000  context entry with an ECC error
+0x0022                 MDIO_COMMAND       RW      0x00000000  a write starts an MDIO frame
+0x0023                 MDIO_STATUS        RO      0x00000000  busy and read data
+0x0024                 POOL_ECC_FLAG      RW1C    0x00000000  pool word with an ECC error
+0x0025                 INJECT_CONTROL     RW      0x00000000  arms a fault, shows its state
+0x0026                 INJECT_TARGET      RW      0x00000000  location, QPN or link of the fault
+0x0027                 INJECT_LOCATION    RO      0x00000000  where the fault was applied
+0x0040 + 4p            PORT_MAC_LO(p)     RW      0x00000000  MAC bits [31:0] of port p
+0x0041 + 4p            PORT_MAC_HI(p)     RW      0x00000000  [15:0] MAC bits [47:32] of port p
+0x0042 + 4p            PORT_IP(p)         RW      0x00000000  IPv4 address of port p
+0x0060                 RNR_TIMER          RW      0x00000005  [4:0] RNR NAK timer code
+0x0061                 ECN_CONTROL        RW      0x00000000  [0] ENABLE, 1 sends CNPs
+0x0062                 ECN_INTERVAL       RW      0x00000012  [6:0] CNP interval in ticks
+0x0063                 ECN_DSCP           RW      0x00000030  [5:0] DSCP of the CNP
+0x0080 + q             QUEUE_LIMIT(q)     RW      0x000001BC  [8:0] unit limit of queue q (444)
+0x0100 + n             STAT(n)            RO      0x00000000  event counter n, see below
+0x0200 + l             LANE_CONTROL(l)    RW      0x00000000  lane test and scan of link l
+0x0202                 SCAN_DWELL         RW      0x00000400  [15:0] words counted at each tap
+0x0204 + l             LANE_STATUS(l)     RO      0x00000000  lane test state of link l
+0x0206 + l             LANE_SNAPSHOT(l)   RW      0x00000000  takes a snapshot of link l's counts
+0x0210 + 8l + k        LANE_DELAY(l,k)    RW      0x00000000  [7:0] tap offset of receive lane k
+0x0220 + 8l + k        LANE_ERRORS(l,k)   RO      0x00000000  [15:0] bit errors of receive lane k
+0x0230 + l             LANE_WORDS(l)      RO      0x00000000  words checked on link l
+0x0240 + 32l + 4k + w  LANE_MAP(l,k,w)    RO      0x00000000  taps 32w to 32w + 31 of lane k
+=====================  =================  ======  ==========  ===================================
 
 Ports are numbered 0 to 7 and queues 0 to 63. A MAC address is written with
 its first byte on the wire as the most significant byte, so 02:00:5E:10:20:35
@@ -223,9 +234,10 @@ Bits     Name      Meaning
 
 POOL_ECC_FLAG works the same way for the command pool. It holds the first
 72-bit pool word that the backend found uncorrectable since it was last
-cleared, and further flags are counted in STAT(104) only. The unit is sent
-to its link as it was read, so the flag tells software which command went
-out damaged. For example, VALID with 0x00000C05 names word 3 of unit 5.
+cleared, and further flags are counted in STAT(104) only. The unit goes to
+its link with the poison mark, so the controller completes its command with
+an error, and the flag tells software which unit it was. For example, VALID
+with 0x00000C05 names word 3 of unit 5.
 
 =======  ========  ========================================================
 Bits     Name      Meaning
@@ -249,6 +261,117 @@ COMMAND    [26]        1 read, 0 write
 STATUS     [15:0]      data of the last read
 STATUS     [31]        busy
 =========  ==========  ===================================================
+
+Error injection
+---------------
+
+Management arms a one-shot fault with INJECT_CONTROL, against the target
+written in INJECT_TARGET beforehand. The targets, where each fault lands
+and how it shows are given in the specification, section Error injection.
+
+=======  ========  ============================================================
+Bits     Name      Meaning
+=======  ========  ============================================================
+[1:0]    TARGET    0 context entry, 1 pool word, 2 CNP word, 3 link CRC
+[2]      DOUBLE    two bits instead of one, targets 0 and 1 only
+[5:4]    STATE     read only: 0 idle, 1 armed, 2 applied, 3 overwritten
+[6]      REFUSED   read only: the last arm was refused and armed nothing
+[31]     ARM       write only: 1 arms the fault of TARGET and DOUBLE, 0
+                   disarms a fault that is armed and not yet applied
+=======  ========  ============================================================
+
+An arm is refused for target 0 or 2 with a location of 4,096 or more (a
+stash slot or no location at all), for DOUBLE with target 2 or 3, and while
+the core is in reset. A refused arm leaves STATE as it was. A new arm
+replaces a fault that is armed and not applied, and an arm after applied or
+overwritten starts anew. TARGET and DOUBLE read back the last arm that was
+taken. INJECT_TARGET must not change while a fault is armed.
+
+===============  =======  ======================================================
+Register         Bits     Meaning
+===============  =======  ======================================================
+INJECT_TARGET    [12:0]   table location, targets 0 and 2
+INJECT_TARGET    [23:0]   QPN, target 1
+INJECT_TARGET    [0]      link, target 3
+INJECT_LOCATION  [12:0]   location, targets 0 and 2
+INJECT_LOCATION  [9:0]    unit, target 1
+INJECT_LOCATION  [12:10]  72-bit word of the unit as in POOL_ECC_FLAG, target 1
+INJECT_LOCATION  [11:0]   seq of the unit frame, target 3
+===============  =======  ======================================================
+
+INJECT_LOCATION is latched when the fault is applied and keeps its value
+until the next fault is applied. For example, to have QP 0x000777, which
+writes to a scratch namespace, send one poisoned capsule, software writes
+0x00000777 to INJECT_TARGET and 0x80000005 to INJECT_CONTROL (pool word,
+DOUBLE, ARM). The read returns 0x00000015 until the QP's next frame is
+written, then 0x00000025. STAT(104) and POOL_ECC_FLAG then name the same
+unit and word as INJECT_LOCATION, and the unit is sent poisoned.
+
+Lane test and eye scan
+----------------------
+
+Each link has its own lane test registers, and SCAN_DWELL is shared. The
+test, the receive delays and the scan are described in the specification,
+and the PRBS and the controller's part in the interface document.
+
+=============  ======  =========  ==================================================
+Register       Bits    Name       Meaning
+=============  ======  =========  ==================================================
+LANE_CONTROL   [0]     TEST       1 runs a lane test on the link, 0 ends it
+LANE_CONTROL   [1]     SCAN       write 1 to start a scan while the test is
+                                  counting, reads 1 while the scan runs
+SCAN_DWELL     [15:0]  DWELL      words counted at each tap, 0 taken as 1
+LANE_STATUS    [0]     WAITING    LANE_TEST repeated, checkers not yet locked
+LANE_STATUS    [1]     COUNTING   both sides send PRBS-31, errors counted
+LANE_STATUS    [2]     ABANDONED  the test failed to lock or was cut short by a
+                                  loss, held until TEST is cleared
+LANE_STATUS    [3]     SCAN_BUSY  a scan runs, from the last snapshot
+LANE_STATUS    [4]     SCAN_DONE  the map is complete, from the last snapshot
+LANE_STATUS    [15:8]  LOCKED     checker of lane k locked, from the last snapshot
+LANE_STATUS    [31]    STALE      the last snapshot got no answer
+LANE_SNAPSHOT  [0]     BUSY       read only: a snapshot is out
+LANE_SNAPSHOT  [1]     STALE      read only: as in LANE_STATUS
+LANE_DELAY     [7:0]   OFFSET     signed tap offset from the preset of 11 taps
+LANE_ERRORS    [15:0]  ERRORS     bit errors of the lane, saturating at 65,535
+LANE_WORDS     [31:0]  WORDS      words checked, saturating at 2^32 - 1
+LANE_MAP       [31:0]  MAP        bit b is tap 32w + b: 1 errors seen or no lock
+=============  ======  =========  ==================================================
+
+WAITING, COUNTING and ABANDONED come from the link core through a
+synchronizer and are always current. All three read 0 while no test runs.
+Every write of LANE_CONTROL writes TEST, so software starts a scan with 3
+to keep the test running. SCAN_DONE is cleared by the next scan start or
+test start. While a scan runs, LANE_ERRORS and LANE_WORDS keep the values
+from before it, and they count on after it.
+
+The counts, locks, scan flags and the map live in the link's receive word
+clock domain, whose clock stops while the controller reboots. Software
+therefore reads them through a snapshot. A write of any value to
+LANE_SNAPSHOT(l) asks link l's receive domain to copy them into a holding
+register, and BUSY reads 1 until the answer has come back, at most 64
+``mgmt_clk`` cycles (2.56 µs). With no answer by then the registers keep
+their previous values and STALE is set, until a later snapshot completes.
+A write while BUSY is ignored. No register read, and no statistics read,
+ever waits for a snapshot. LANE_MAP is valid once a snapshot shows
+SCAN_DONE.
+
+The delay of lane ``k`` is 11 + OFFSET taps, clamped to 0 to 127. OFFSET 0,
+the reset value, keeps the preset of release 1.1. A new value is applied at
+the next training, or at once in a lane test. With the tap assumed to be
+45.8 ps, OFFSET 0x12 (18) delays the lane by about 0.82 ns, half a bit time,
+more than the preset, and 0xF5 (-11) takes the delay to tap 0.
+
+For example, a scan of link 0 at the default dwell runs as follows:
+
+1. Write 1 to LANE_CONTROL(0) (0x0200), then write LANE_SNAPSHOT(0)
+   (0x0206) and read LANE_STATUS(0) (0x0204) until COUNTING is set.
+2. Write 3 to LANE_CONTROL(0) to start the scan.
+3. About 1 ms later, take snapshots until LANE_STATUS(0) shows SCAN_DONE
+   with BUSY and STALE clear.
+4. Read LANE_MAP(0,k,w) at 0x0240 + 4k + w. For lane 3, taps 32 to 63 are
+   at 0x024D.
+5. Write each lane's chosen offset to LANE_DELAY(0,k) at 0x0210 + k and
+   write 0 to LANE_CONTROL(0). The link retrains with the new delays.
 
 Statistics counters
 -------------------
@@ -287,7 +410,7 @@ Address           Counter
 0x0166            reserved, never counted (reads zero)
 0x0167            pool ECC corrected
 0x0168            pool ECC uncorrectable
-0x0169            pool empty at allocation
+0x0169            pool empty at allocation (a parser found its prefetch empty)
 0x016A + 8l       link l unit frames sent (first send)
 0x016B + 8l       link l unit frames resent
 0x016C + 8l       link l units acknowledged
@@ -296,7 +419,9 @@ Address           Counter
 0x016F + 8l       link l replay timeouts
 0x0170 + 8l       link l declared lost
 0x0171 + 8l       link l trained
-0x017A to 0x017F  reserved indices 122 to 127, no event, read zero
+0x017A + l        link l poisoned unit frames sent, resends included
+0x017C + l        link l lost for want of control words
+0x017E to 0x017F  reserved indices 126 and 127, no event, read zero
 0x0180 + p        port p CE-marked requests with good status (FCS, iCRC, format)
 0x0188 + p        port p CNPs sent
 0x0190            CNP word parity errors
@@ -329,18 +454,42 @@ edit or apply that is out   carried out once, its   finished with its status
                                                     otherwise dropped with
                                                     ABORTED set
 ECC flags that are held     cleared                 kept
+LANE_CONTROL, SCAN_DWELL,   kept                    kept
+LANE_DELAY
+lane test                   runs on                 stopped, state off, a
+                                                    TEST left set starts
+                                                    nothing until cleared
+snapshot copies (bits       reset values            kept
+[31] and [15:3] of
+LANE_STATUS, LANE_ERRORS,
+LANE_WORDS, LANE_MAP)
+the injection registers     reset values            an armed fault disarmed
+                            (the core reset that    (STATE idle), an applied
+                            comes with it disarms   or overwritten one and
+                            the fault)              INJECT_LOCATION kept
 ==========================  ======================  =========================
 
 Commits and applies written while the core is in reset are refused (BUSY
-reads 1). The register RAM and the configuration outputs take their reset
-values only when the FPGA is configured.
+reads 1), and so are arms of an injection fault (REFUSED reads 1). The
+register RAM, the configuration outputs and the lane test settings take
+their reset values only when the FPGA is configured. A management reset
+never comes alone in the built image, because its only source, ``rst_n``,
+resets the core too.
+
+A link's receive domain is reset whenever the link is lost or held. It
+then clears its counts, locks, scan flags and map, and a snapshot taken
+after it reads them as zero. LANE_DELAY keeps its values, and the delay
+cells return to them at the next training.
 
 Clock crossings
 ---------------
 
-Five toggle handshakes cross between ``mgmt_clk`` and ``core_clk``: table
-edit, configuration apply and statistics read toward the core, the context
-and pool ECC flags back. Each toggle goes through a two-flop synchronizer. The source toggle is
+Six toggle handshakes cross between ``mgmt_clk`` and ``core_clk``: table
+edit, configuration apply, statistics read and injection arm toward the
+core, the context and pool ECC flags back. The injection handshake also
+brings the fault's state and location back to ``mgmt_clk``. Each link has
+a snapshot handshake between ``mgmt_clk`` and its receive word clock, whose
+answer may never come, so its ``mgmt_clk`` side gives up after 64 cycles. Each toggle goes through a two-flop synchronizer. The source toggle is
 never reset, and a destination in reset copies the synchronized source
 toggle, so a reset release never makes an edge. The data beside each toggle
 is held still from the toggle until its answer and is read without a
@@ -357,6 +506,9 @@ ECC flag locations                      ``core_clk``      flag is held
 register RAM port B                     dual-clock RAM    --
 ======================================  ================  ================
 
-STATUS inputs are synchronized bit by bit. The register RAM is one
+STATUS inputs and the lane test states are synchronized bit by bit.
+LANE_CONTROL, SCAN_DWELL and LANE_DELAY reach the link domains with their
+own synchronization, not through CONFIG_APPLY. The clock and reset plan
+lists every crossing. The register RAM is one
 dual-clock block RAM, port A in ``mgmt_clk`` and port B in ``core_clk``, and
 the two sides never write the same word.

@@ -26,9 +26,11 @@ Folder                 Contents
 ``rtl/engine``         arbiter, namespace, host and P_Key tables, context
                        pipeline, decision
 ``rtl/queue``          unit pool, free list, 64 queues, admission, scheduler
-``rtl/link``           link framing, replay, training, gearboxes
+``rtl/link``           link framing, replay, training, gearboxes, lane
+                       test, receive delays, lane registers
 ``rtl/resp``           response builders
-``rtl/mgmt``           SPI slave, register bus, statistics, MDIO
+``rtl/mgmt``           SPI slave, register bus, statistics, MDIO, error
+                       injection
 ``rtl/top``            top level, clocks and resets
 =====================  ==================================================
 
@@ -152,9 +154,11 @@ Each of the eight parsers has its own set of these signals on the pool.
 =================  =====  =====================================================
 Signal             Width  Meaning
 =================  =====  =====================================================
-alloc_req          1      parser wants a unit
-alloc_ack          1      pool hands over ``alloc_unit`` this cycle
-alloc_unit         10
+unit_valid         1      the parser's prefetch holds at least one unit, from
+                          pool flops
+unit_next          10     the unit the parser takes next, from pool flops
+unit_take          1      the parser takes ``unit_next`` this cycle, only
+                          while ``unit_valid``
 wr_valid           1      16-byte payload write
 wr_ready           1
 wr_unit            10
@@ -173,8 +177,26 @@ meta_qpn           24
 =================  =====  =====================================================
 
 An RDMA WRITE First or Only stores its 16-byte RETH alone in the first unit
-(kind 2), so a 1,024-byte write takes 17 units. A parser keeps one unit in
-hand so that the first payload byte never waits for the free list.
+(kind 2), so a 1,024-byte write takes 17 units.
+
+The pool keeps a prefetch of two units for each parser, reset with the
+core only, and refills one prefetch at a time through a registered grant.
+The parser's request never reaches the pool's select in the cycle it is
+made: ``unit_valid`` and ``unit_next`` come from pool flops, and the parser
+may register ``unit_take`` before the pool sees it. The pool therefore
+takes a ``unit_take`` in any cycle in which ``unit_valid`` was 1. A unit in
+a prefetch counts as taken from the free list.
+
+For the benches, ``queue_list`` keeps ``free_count`` (units on the free
+list) and ``prefetch_units`` (5 bits, units in all eight prefetches) as
+plain signals with those names, marked ``/* verilator public_flat_rd */``.
+A simulation-only check in the pool (under ``ifndef SYNTHESIS``, on in
+every bench) looks at every cycle for a queue count above its limit and a
+link count above 444. On a failure it prints ``ASSERTION pool_room:`` with
+the queue or link and its count, and calls ``$stop``, which fails the
+case. A queue count may legally stay above a limit that management has
+just lowered, so the check must not flag a count that no admission
+raised.
 
 Engine to pool: verdicts
 ------------------------
@@ -184,8 +206,16 @@ for the room compare. The pool registers the verdict and acts on it a cycle
 later, but it updates the room of the verdict's queue from a count and limit
 read ahead, so the room shows the verdict two cycles after it. Verdicts are
 at least three cycles apart, and the engine takes ``queue_room`` for the
-next verdict one cycle before that verdict, so it always sees the one
-before. That update relies on both.
+next verdict one cycle before that verdict, three cycles after the last
+one, so it always sees the one before.
+
+Admission sets nothing aside for a frame in flight, and this timing is all
+that keeps two admissions from overfilling a queue or a link. No register
+may be added between ``vd_queue`` (and ``vd_unit_count``) and the pool's
+count read. If that path limits, the queue and the unit count may be
+presented a cycle earlier from flops (the queue from the cycle-5 select
+register, the count from the descriptor), as long as the count read moves
+with them.
 
 =================  =====  =====================================================
 Signal             Width  Meaning
@@ -357,7 +387,9 @@ Index      Event
 102        reserved, never counted
 103        pool ECC corrected
 104        pool ECC uncorrectable
-105        pool empty at allocation
+105        pool empty at allocation: in this cycle at least one parser
+           starts to wait (needs a unit, finds its prefetch empty and did
+           not wait in the cycle before), one pulse however many
 106 + 8l   link l unit frame sent (first send)
 107 + 8l   link l unit frame resent
 108 + 8l   link l units acknowledged
@@ -366,7 +398,9 @@ Index      Event
 111 + 8l   link l replay timeout
 112 + 8l   link l declared lost
 113 + 8l   link l trained
-122..127   reserved, no event (a counter that stays zero)
+122 + l    link l poisoned unit frame sent, first sends and resends
+124 + l    link l lost for want of control words (with 112 + 8l)
+126..127   reserved, no event (a counter that stays zero)
 128 + p    port p CE-marked descriptor with status good
 136 + p    port p CNP sent
 144        CNP word with bad parity, any engine operation
@@ -383,6 +417,13 @@ unit, 0 first). The pool reads two 72-bit words (16 bytes) at a time, so a
 read with errors in both counts once and names the first of the two. The
 statistics side holds the first flag until software clears it, as for
 ECC_FLAG.
+
+The same registered outputs of the pool (``ecc_uncorrectable``,
+``ecc_flag_unit``, ``ecc_flag_word``), a fixed number of cycles after each
+fetch beat, tell the link that a unit is poisoned. The link must not frame a
+unit before the last of its reads has reported, so word 1 bit 7 of its frame
+is never sent before its value is known. The link keeps the mark with the
+unit for every resend.
 
 Unit resets
 -----------
@@ -406,7 +447,7 @@ Word      Contents
 ========  ==========================================================
 0         [31:24] 0xD5, [23:12] seq, [11:6] queue, [5:3] kind,
           [2] first, [1] last, [0] message end
-1         [31:8] qpn, [7] zero, [6:0] length
+1         [31:8] qpn, [7] poison, [6:0] length
 2 to 17   64 payload bytes, byte 0 in word 2 [31:24]
 18        CRC-32 of words 0 to 17 (register ones' complemented, MSB in
           bit 31)
@@ -431,6 +472,7 @@ Type   Name          Sent by   Value
 3      NAK           ctrl      next expected seq, resend from it
 4      TRAIN_BASE    FPGA      oldest unacknowledged seq
 5      TRAIN_RESUME  ctrl      next expected seq kept across its reboot
+6      LANE_TEST     FPGA      0, starts a lane test (0xBC6000E5)
 =====  ============  ========  ============================================
 
 The idle word is 0x00000000 and the training word is 0x11111111 (each lane
@@ -447,7 +489,105 @@ the link is up, so a lost CREDIT never stalls an idle link. A side that
 receives training words while up drops to training and sends training words
 itself, so a link soft reset or core reset alone retrains both directions.
 The controller forwards its clock centre-aligned on the data, and the FPGA
-takes each receive lane through a DELAYG with ``DEL_MODE = "ECLK_CENTERED"``.
+takes each receive lane through a DELAYF with ``DEL_MODE = "ECLK_CENTERED"``.
+While the link is up, a control word with a good CRC must arrive at least
+every 640 ``core_clk`` cycles, or the link is declared lost and ``rx_enable``
+falls for at least 16 cycles.
+
+Lane test signals
+-----------------
+
+The lane test is run by the link core in ``core_clk``, by the receive side
+in the link's receive word clock and by the transmit side in its transmit
+word clock. Every signal below is a level and crosses through a two-flop
+synchronizer.
+
+=================  =====  ===================  ==============================================
+Signal             Width  From, to             Meaning
+=================  =====  ===================  ==============================================
+test_active        1      core to receive      rises with the first LANE_TEST written to the
+                                               transmit FIFO, falls when the test ends or is
+                                               abandoned
+rx_prbs_locked     1      receive to core      all eight checkers locked
+tx_prbs            1      core to transmit     send PRBS-31, generators start from their
+                                               seeds on the rise
+link_up            1      core to receive      the delay stepper moves only while it reads 0
+lane_waiting       1      core to management   state waiting
+lane_counting      1      core to management   state counting
+lane_abandoned     1      core to management   state abandoned, held until TEST reads 0
+lane_test          1      management to core   LANE_CONTROL TEST of the link
+=================  =====  ===================  ==============================================
+
+The receive side takes no control word into the receive FIFO and detects
+no training from when it sees ``test_active`` rise until its lanes have
+aligned again on training words. Its lane alignment starts again when it
+sees ``test_active`` fall. ``rx_enable`` stays high through a test, so the
+receive domain runs on.
+
+Receive delay cells
+-------------------
+
+Each receive data lane has a ``DELAYF #(.DEL_MODE("ECLK_CENTERED"))``, whose
+preset is 11 taps of 128. Its controls are driven from the receive word
+clock domain:
+
+=========  =========================================================
+Port       Use
+=========  =========================================================
+LOADN      low reloads the preset, pulsed at every receive-domain
+           reset
+MOVE       high for one word clock cycle moves the delay by one tap
+DIRECTION  0 one tap more delay, 1 one tap less, held for the whole
+           MOVE pulse and one cycle either side
+CFLAG      high when the delay is at either end of its range
+=========  =========================================================
+
+A stepper per lane moves the cell toward ``11 + offset``, clamped to 0 to
+127, at most one tap every 4 word clock cycles, only while the synchronized
+``link_up`` is 0 and the domain is out of reset. The lanes are not declared
+aligned while any stepper still moves. The simulation model
+``tb/models/DELAYF.v`` takes the tap as 45.8 ps, the assumption of the
+DELAYG model. A scratch trial of one lane (a DELAYF in this mode ahead of
+an IDDRX2F on pin U6, LOADN, MOVE and DIRECTION from fabric flops, CFLAG
+read back) placed, routed and packed with nextpnr 0.11.1 and ecppack, and
+its bitstream holds DEL_VALUE 11, the tap count that DELAYG shows at the
+preset. The trial is not kept in ``runs/``, and the image's own place and
+route must confirm it.
+
+Lane registers port
+-------------------
+
+The register bus hands word addresses 0x0200 to 0x02FF to the lane
+registers, in ``mgmt_clk``:
+
+=================  =====  =====================================================
+Signal             Width  Meaning
+=================  =====  =====================================================
+lane_select        1      a register access in this range
+lane_write         1      the access is a write
+lane_address       8      address bits [7:0]
+lane_write_data    32
+lane_read_data     32     valid one ``mgmt_clk`` cycle after the access, never
+                          waiting on another clock domain
+=================  =====  =====================================================
+
+Injection signals
+-----------------
+
+The injection register lives in ``mgmt_clk`` and crosses to ``core_clk``
+through a toggle handshake, like a table edit. Toward the link core:
+
+===================  =====  ======================================================
+Signal               Width  Meaning
+===================  =====  ======================================================
+crc_fault_armed      1      level, a link CRC fault is armed on this link
+crc_fault_applied    1      one cycle, the fault went into a unit frame's CRC
+crc_fault_seq        12     seq of that frame, with ``crc_fault_applied``
+===================  =====  ======================================================
+
+The context, pool and CNP faults are applied in the engine's and the pool's
+RAM write paths, never to the data that the pipeline's history or bypass
+carries.
 
 Request frames
 --------------

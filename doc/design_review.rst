@@ -9,8 +9,9 @@ derived. Rows 29 to 33 came from a review of the owed bitmap that replaced
 the response FIFO, again with only the requirements and the changed plan.
 The plan was fixed in every case and no requirement was eased. Rows 34 to
 36 are weaknesses that release 1.0 listed among its known issues, each
-worked as a concrete case after the release and fixed. Rows E1 to E12, in
-the last section, came from the review of the ECN release plan.
+worked as a concrete case after the release and fixed. Rows E1 to E12
+came from the review of the ECN release plan, and rows R1 to R12, in the
+last section, from the review of the release 1.2 plan.
 
 The last column names the test or run that covers each row and its result
 at the release commit 116d23e. These are the short run of the 41 top-level
@@ -821,3 +822,174 @@ out-of-context runs recorded in ``runs/``.
        port at most once and a port reads at most once per push.
      - None beyond the full-rate cases, which pass in ``make full`` at
        116d23e with and without CE marks.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (unit prefetch, poison mark, lane test, receive
+delays and eye scan, error injection) was reviewed before its RTL in the
+same way, with the requirements, the whole plan and the documents and RTL
+of release 1.1 at hand. Twelve faults were shown, five of them serious, and
+each was checked against the documents of release 1.1 that it cites. The
+plan was fixed in every case and no requirement was eased. The poison mark
+itself came from row R3. The tests and runs below are those planned for the
+release, and none of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The plan allowed a register between the verdict's queue field and
+       the pool's count read. Admission is exact only because the room
+       shows a verdict two cycles after it and the next verdict samples
+       the room one cycle before its own. With one more cycle, link 0 at
+       427 units takes two 17-unit WRITEs from ports 0 and 1 in adjacent
+       slots and reaches 461, a queue at 430 of 444 reaches 449, and with
+       link 0 stopped at 461 the eighth port's frame for link 1 loses its
+       payload.
+     - high
+     - No register between the queue field and the count read. If that
+       path limits timing, the queue and the unit count are presented a
+       cycle earlier from flops and the count read moves with them. The
+       specification and the block interfaces page state the rule, and
+       nothing is said to be set aside for a frame before its verdict.
+     - The ``pool_room`` check in the pool, on in every bench. Top level
+       ``r1_adjacent_queue.case`` (two ports on one queue in adjacent
+       slots) and ``r1_adjacent_link.case`` (two queues of one link with
+       room for one frame). ``r8_stopped_link_cap.case``. Not yet run.
+   * - R2
+     - An injection armed for "the next word written" lands on a live
+       host's traffic. Two bits flipped in a capsule's NSID turn NS 1 into
+       NS 3 after the access check, and the controller runs it, since the
+       link CRC covers the damaged data. A two-bit fault on a live QP's
+       entry drops its traffic for good, and a second port's operation
+       within reach of the history writes the clean entry back, so
+       ECC_FLAG never shows.
+     - high
+     - Each fault is armed against a target that management names: a
+       table location, a QPN whose next pool word is hit, or a link. A
+       write that replaces an applied fault before any read is reported as
+       overwritten. The documents say to use a scratch namespace and a
+       quiet location.
+     - Top level ``inject_pool.case`` (armed for QP B with QP A live, A's
+       frames as the model says, B's unit poisoned, POOL_ECC_FLAG),
+       ``inject_context.case`` (a quiet location, then a management read
+       with status 2 and ECC_FLAG), ``inject_pool_two_ports.case`` (two
+       ports on the armed QP 3 cycles apart), ``inject_cnp.case`` and
+       ``inject_link_crc.case``. Not yet run.
+   * - R3
+     - Without injection, a real uncorrectable pool read is sent with its
+       data as read and a good CRC, so a damaged capsule or damaged write
+       data reaches the controller as good.
+     - high
+     - Unit frame word 1 bit 7 is the poison mark, set on every unit read
+       with an uncorrectable word, resends included. The controller
+       completes the command with an error and never executes it.
+     - Top level ``poison_capsule.case`` and ``poison_write.case``
+       (two-bit pool errors on a capsule and on WRITE data, poisoned at
+       the link, resent poisoned after a NAK, the model in agreement). A
+       plant that clears the mark must make them fail. Not yet run.
+   * - R4
+     - A tap offset written while the link is up moves a lane past a bit
+       edge. Its nibble offset then cuts every word wrongly, every ACK and
+       CREDIT fails its CRC, no unit is freed, link 0 climbs to 444 and
+       answers RNR NAK for good, and no loss rule fires, because the clock
+       runs and no training words arrive.
+     - medium
+     - The cell moves only while the link is not up, and a write while it
+       is up waits for the next training. New loss rule: up and no good
+       control word for 1,024 words (6.83 µs), declared lost.
+     - Top level ``lane_delay_under_traffic.case`` (a one-bit offset
+       written under traffic, no change until training) and
+       ``lane_slip.case`` (a lane slipped by one bit while up, loss by the
+       new rule, retraining, no unit lost or duplicated). Not yet run.
+   * - R5
+     - LANE_TEST was sent once and not answered. One bit error in it, on
+       exactly the marginal links the test is for, leaves the controller
+       in normal operation while the FPGA counts errors on every lane, so
+       the scan shows no eye and firmware condemns a good link or writes
+       arbitrary centres.
+     - medium
+     - LANE_TEST repeats every 256 words until the FPGA's checkers lock on
+       the controller's PRBS, and only then does the FPGA switch its own
+       lanes and count. A timeout abandons the test and retrains.
+     - Top level ``lane_test_lost_first.case`` (the first LANE_TEST
+       corrupted, the test starts on a repeat and clean lanes count zero),
+       ``lane_bit_error.case`` and ``lane_skew_scan.case``. The link model
+       with a lost LANE_TEST and a lost answer. Not yet run.
+   * - R6
+     - A link held as lost has its receive domain in reset, which would
+       stop the checkers. Running it instead lets PRBS words reach the
+       control-word FIFO, about 2,300 valid-looking control words a
+       second, and an in-window TRAIN_RESUME among them would free units
+       the controller never delivered.
+     - low
+     - The receive domain runs under the test's own hold, and its frame
+       and control-word paths are shut from the first LANE_TEST until the
+       lanes align again on training words.
+     - Top level ``lane_test_traffic.case`` (a test with traffic on both
+       links, no control word or frame taken during it, every unit
+       delivered once after it). Not yet run.
+   * - R7
+     - The refill argument used one unit every 6 cycles and a pop every
+       cycle. Eight ports of 1 to 4-byte WRITEs need 19.6 M units a
+       second (one every 4.8 cycles), and the free list gives at most one
+       unit every third cycle.
+     - low
+     - Derivation corrected. With the links' queue pops taking the
+       next-pointer read port, the list still gives at least one unit
+       every four cycles (specification, Unit prefetch).
+     - Full case ``write_tiny_lockstep`` (eight ports of 1 to 4-byte
+       WRITEs in lockstep after the fresh units are used up, no payload
+       dropped). Not yet run.
+   * - R8
+     - The plan said 16 units sit in prefetches. A port holds up to 19
+       units (17 in arrival and 2 prefetched) against 18 before, so 8 more
+       in all, and a stopped link leaves the other one unit to spare.
+     - low
+     - The specification restates the headroom with 19 units a port and
+       the single spare unit.
+     - Top level ``r8_stopped_link_cap.case`` (the stopped link of R1 with
+       every other port holding a 17-unit frame in arrival) and
+       ``prefetch_port_reset.case`` (prefetched units kept through a port
+       reset). Not yet run.
+   * - R9
+     - The stash has no ECC, so a context injection on a stash slot would
+       silently damage a live entry.
+     - low
+     - The arm is refused for a stash slot.
+     - Top level ``inject_stash_refused.case`` (REFUSED set, nothing
+       written). Not yet run.
+   * - R10
+     - A receive-domain reset in the middle of a scan leaves the cell at
+       its scan tap while the stepper assumes the preset.
+     - low
+     - Every receive-domain reset reloads the preset into the cell, and
+       the stepper starts again from it.
+     - Top level ``lane_scan_resets.case`` (a core reset and a link loss
+       during a scan, the lane settings restored before the lanes align).
+       Not yet run.
+   * - R11
+     - Event 105, "pool empty at allocation", would fire on an idle
+       parser's prefetch refill.
+     - low
+     - Defined for a parser that needs a unit and finds its prefetch
+       empty, once a cycle, and the model counts it so.
+     - Top level ``r11_pool_dry_statistics.case``. Not yet run.
+   * - R12
+     - No snapshot path existed from the link receive domains, whose clock
+       stops while a controller reboots, and a handshake into a stopped
+       domain could block every other statistics read.
+     - low
+     - The counts and maps cross through their own handshake, which gives
+       up after 64 ``mgmt_clk`` cycles, keeps the last snapshot with a
+       stale flag, and never blocks other reads.
+     - Top level ``lane_counts_stopped_clock.case`` (lane counts read
+       while the controller's clock is stopped, other statistics read in
+       between). Not yet run.

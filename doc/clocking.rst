@@ -197,7 +197,9 @@ The table gives the sources of each reset as built.
    * - ``link[l].receive.sclk_reset``
      - ``link_rx_sclk[l]``
      - ``rx_enable`` from the link core
-     - IDDRX2F, word alignment, write side of the receive FIFO
+     - IDDRX2F, word alignment, write side of the receive FIFO, and from
+       release 1.2 the PRBS checkers, delay steppers (LOADN of every
+       DELAYF) and scan
    * - ``link[l].receive.monitor_reset``
      - ``link_rx_sclk[l]``
      - the backend's unit reset
@@ -206,6 +208,9 @@ The table gives the sources of each reset as built.
 ``rx_enable`` is low while the core is in reset, while the link is held, and
 until the clock monitor has seen 256 good ``core_clk`` cycles of activity, so
 the receive word clock domain never runs on a clock that has just come back.
+From release 1.2 it also falls for at least 16 ``core_clk`` cycles when the
+link is lost for want of control words, and it stays high through a lane
+test.
 The activity counter has its own reset so that it keeps toggling while the
 rest of its domain is held, which is what lets the monitor see the clock
 return.
@@ -548,6 +553,112 @@ for each link receive FIFO).
 last edit or apply that ran. They keep their values through a core reset
 and change only when the next request crosses, so a core reset no longer
 changes them while the register bus samples them.
+
+Crossings added in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane test, the receive delays, the snapshots and error injection add
+the crossings below. The table gives the design's intent as the RTL is
+written, with the signal names of the block interfaces page rather than
+instance paths. It will be replaced by the list that ``make cdc-check``
+prints for the release, and the counts above are those of release 1.1. No
+routed delay has been taken for these rows yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 13 32 16 26
+
+   * - From
+     - To
+     - Signal
+     - Method
+     - Bound the design relies on
+   * - ``mgmt_clk``
+     - ``core_clk``
+     - LANE_CONTROL TEST of link l, into the link core
+     - two-flop synchronizer
+     - level, kept cleared long enough for the core to see it (interface
+       document, Where requests meet)
+   * - ``core_clk``
+     - ``link_rx_sclk[l]``
+     - ``test_active``
+     - two-flop synchronizer
+     - level for the whole test
+   * - ``link_rx_sclk[l]``
+     - ``core_clk``
+     - ``rx_prbs_locked``
+     - two-flop synchronizer
+     - level
+   * - ``core_clk``
+     - ``link_tx_sclk[l]``
+     - ``tx_prbs``
+     - two-flop synchronizer
+     - level, the generators start on its rise
+   * - ``core_clk``
+     - ``link_rx_sclk[l]``
+     - ``link_up``, for the delay steppers
+     - two-flop synchronizer
+     - level
+   * - ``mgmt_clk``
+     - ``link_rx_sclk[l]``
+     - LANE_DELAY (8 x 8 bits) and SCAN_DWELL (16 bits)
+     - toggle handshake, stable data
+     - held from the toggle until its answer, so a value is never taken
+       half written
+   * - ``mgmt_clk``
+     - ``link_rx_sclk[l]``
+     - scan start (a write of SCAN)
+     - toggle
+     - one toggle per start
+   * - ``mgmt_clk``
+     - ``link_rx_sclk[l]``
+     - snapshot request
+     - toggle handshake
+     - toggle, held until answered or given up after 64 ``mgmt_clk``
+       cycles
+   * - ``link_rx_sclk[l]``
+     - ``mgmt_clk``
+     - snapshot answer
+     - toggle handshake
+     - toggle
+   * - ``link_rx_sclk[l]``
+     - ``mgmt_clk``
+     - snapshot holding register (lane counts, word count, locks, scan
+       flags, and the map unless it sits in a RAM)
+     - toggle handshake, stable data
+     - written before the answer toggle, copied only on the answer,
+       settled within 80 ns
+   * - ``link_rx_sclk[l]``
+     - ``mgmt_clk``
+     - scan map, if kept in a dual-clock block RAM
+     - dual-clock RAM
+     - read only once a snapshot has shown SCAN_DONE
+   * - ``core_clk``
+     - ``mgmt_clk``
+     - ``lane_waiting``, ``lane_counting``, ``lane_abandoned`` of each link
+     - two-flop synchronizer
+     - levels
+   * - ``mgmt_clk``
+     - ``core_clk``
+     - injection arm, with TARGET, DOUBLE and INJECT_TARGET beside it
+     - toggle handshake, stable data
+     - held from the toggle until its answer
+   * - ``core_clk``
+     - ``mgmt_clk``
+     - injection answer, with the fault's state and location
+     - toggle handshake, stable data
+     - written before the answer toggle, settled within 80 ns
+
+A snapshot differs from the other handshakes in one way. Its far domain
+can be in reset, or its clock stopped, for as long as a controller takes to
+reboot, so the ``mgmt_clk`` side stops waiting after 64 cycles and keeps
+its old copy. The receive domain, when it is reset, copies the
+synchronized request toggle as every destination does, so a request that
+was out is never answered late after the reset.
+
+The delay cells need no crossing of their own. LOADN, MOVE and DIRECTION
+are driven from flops in the receive word clock domain, and every reset of
+that domain pulses LOADN.
 
 Checking the crossings
 ----------------------

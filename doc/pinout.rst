@@ -285,9 +285,20 @@ model lacks the DLLDELD cell. The controller therefore forwards its clock
 centre-aligned, a quarter period (0.83 ns) after each data change at its
 pins (A, a rule of the controller design). The clock reaches the IDDRX2F
 through the dedicated PCLKT to ECLKSYNC path, and each receive lane goes
-through a DELAYG with ``DEL_MODE="ECLK_CENTERED"``, which matches the edge
-clock insertion and appears as 11 taps in the trial bitstream. ``USER_DEFINED``
-with a ``DEL_VALUE`` is the fallback if the data sheet gives another figure.
+through a DELAYF with ``DEL_MODE="ECLK_CENTERED"``, which matches the edge
+clock insertion. The DELAYG of release 1.1 appeared as 11 taps in the trial
+bitstream, and a scratch trial of the DELAYF (block interfaces, Receive
+delay cells) gives the same 11 taps at its preset.
+
+From release 1.2 management can move each receive lane's delay from that
+preset (LANE_DELAY), and the eye scan measures each lane's eye across all
+128 taps on a real board. The tap size is assumed to be 2.7 ns / 59 =
+45.8 ps (A), the figure of the DELAYG simulation model, because nextpnr has
+no model of it and the data sheet was not at hand. On that assumption the
+preset is 0.50 ns and the range 0 to 5.86 ns, 3.5 bit times. The budget
+below holds at the preset. Once firmware has centred a lane from its scan,
+the lane's margins are the ones the scan shows, and the (A) figures of its
+receive column are replaced by that measurement.
 
 ===============================================  =========  =========
 Item, either direction                           Transmit   Receive

@@ -134,6 +134,20 @@ reordering, word alignment, the training pattern, the 1 µs clock monitor and
 the 10 µs limit, the unit pool, and a link declared lost while the
 controller clock still runs.
 
+Lane test
+~~~~~~~~~
+
+The lane test of release 1.2 is to be added to ``link.m`` from the FPGA's
+side. The FPGA starts a test with units in flight, LANE_TEST and the
+controller's answer can each be lost, the FPGA abandons the test on its
+timeout, and the test ends with training words and TRAIN_BASE and
+TRAIN_RESUME as after a loss. The model must show that no unit is lost or
+delivered twice and that nothing the FPGA receives during the test is
+taken as a control word. It has not been written or run yet, so the
+Results table below has no row for it, and the rule that the FPGA switches
+its own lanes only after its checkers lock is so far argued in the
+specification, not checked.
+
 Context pipeline model
 ----------------------
 
@@ -146,17 +160,17 @@ the same bucket in both halves, and the PSN space is modulo 4. An entry holds
 the valid bit, the QPN, the expected PSN, the NAK-sent flag and one control
 field that only management writes.
 
-=====  ===================================================================
-Cycle  What the model does at the edge ending the cycle
-=====  ===================================================================
-0      copies the whole table into the operation (RAM read)
-1 to 4 nothing (RAM output, ECC, compares and choice of source)
-5      select against the history, decision, check against the reference
-6      nothing (first half of the decision)
-7      pushes the result into the history, reads the CNP word
-8      clears the CNP word of a move's source
-9      writes the RAM and the CNP word, pushes a claim to its builder
-=====  ===================================================================
+======  ===================================================================
+Cycle   What the model does at the edge ending the cycle
+======  ===================================================================
+0       copies the whole table into the operation (RAM read)
+1 to 4  nothing (RAM output, ECC, compares and choice of source)
+5       select against the history, decision, check against the reference
+6       nothing (first half of the decision)
+7       pushes the result into the history, reads the CNP word
+8       clears the CNP word of a move's source
+9       writes the RAM and the CNP word, pushes a claim to its builder
+======  ===================================================================
 
 The engine compares the three results in flight in cycle 3 and chooses its
 source in cycle 4, against the same three results that the model selects

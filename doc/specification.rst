@@ -1224,8 +1224,7 @@ aligned while it moves. A value written while the link is up waits for the
 next training, because a move by a whole bit under traffic would make the
 lane's alignment cut every word wrongly. In a lane test a written offset
 applies at once, so firmware can watch a lane's error count at a new
-delay. A move across all 127 taps takes 508
-word clock cycles (3.4 µs).
+delay. A move across all 127 taps takes 508 word clock cycles (3.4 µs).
 
 Every receive-domain reset reloads the preset into every cell and restarts
 the stepper from it, so the cell and the stepper always agree, even after a

@@ -872,9 +872,9 @@ Where requests meet
      - Not possible, the staging registers report busy until done, so at
        most one edit is in the engine's pipeline.
    * - A context fault armed on a location, and a move of it
-     - Either write of the move applies the fault, whichever comes first
-       to the armed location. Armed on the source, the invalidated source
-       word takes it and the moved entry is clean. Armed on the
+     - The move's write of the armed location applies the fault, and the
+       other location is not touched. Armed on the source, the invalidated
+       source word takes it and the moved entry is clean. Armed on the
        destination, the moved entry takes it. One bit is then corrected at
        its next read, and two bits make the moved QP unknown until the
        entry is rewritten.

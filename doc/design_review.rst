@@ -903,8 +903,9 @@ release, and none of them has been run yet.
        runs and no training words arrive.
      - medium
      - The cell moves only while the link is not up, and a write while it
-       is up waits for the next training. New loss rule: up and no good
-       control word for 1,024 words (6.83 µs), declared lost.
+       is up waits for the next training. A new loss rule declares the
+       link lost when it is up and no good control word arrives for 1,024
+       words (6.83 µs).
      - Top level ``lane_delay_under_traffic.case`` (a one-bit offset
        written under traffic, no change until training) and
        ``lane_slip.case`` (a lane slipped by one bit while up, loss by the

@@ -182,7 +182,7 @@ An RDMA WRITE First or Only stores its 16-byte RETH alone in the first unit
 The pool keeps a prefetch of two units for each parser, reset with the
 core only, and refills one prefetch at a time through a registered grant.
 The parser's request never reaches the pool's select in the cycle it is
-made: ``unit_valid`` and ``unit_next`` come from pool flops, and the parser
+made. ``unit_valid`` and ``unit_next`` come from pool flops, and the parser
 may register ``unit_take`` before the pool sees it. The pool therefore
 takes a ``unit_take`` in any cycle in which ``unit_valid`` was 1. A unit in
 a prefetch counts as taken from the free list.
@@ -387,9 +387,9 @@ Index      Event
 102        reserved, never counted
 103        pool ECC corrected
 104        pool ECC uncorrectable
-105        pool empty at allocation: in this cycle at least one parser
-           starts to wait (needs a unit, finds its prefetch empty and did
-           not wait in the cycle before), one pulse however many
+105        pool empty at allocation, one pulse in a cycle in which at least
+           one parser starts to wait (needs a unit, finds its prefetch
+           empty and did not wait in the cycle before)
 106 + 8l   link l unit frame sent (first send)
 107 + 8l   link l unit frame resent
 108 + 8l   link l units acknowledged

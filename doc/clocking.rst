@@ -624,13 +624,14 @@ routed delay has been taken for these rows yet.
    * - ``link_rx_sclk[l]``
      - ``mgmt_clk``
      - snapshot holding register (lane counts, word count, locks, scan
-       flags, and the map unless it sits in a RAM)
+       flags, and whether the domain was out of reset)
      - toggle handshake, stable data
      - written before the answer toggle, copied only on the answer,
        settled within 80 ns
    * - ``link_rx_sclk[l]``
      - ``mgmt_clk``
-     - scan map, if kept in a dual-clock block RAM
+     - scan map, a RAM written in the receive word clock and read in
+       ``mgmt_clk``
      - dual-clock RAM
      - read only once a snapshot has shown SCAN_DONE
    * - ``core_clk``
@@ -652,9 +653,11 @@ routed delay has been taken for these rows yet.
 A snapshot differs from the other handshakes in one way. Its far domain
 can be in reset, or its clock stopped, for as long as a controller takes to
 reboot, so the ``mgmt_clk`` side stops waiting after 64 cycles and keeps
-its old copy. The receive domain, when it is reset, copies the
-synchronized request toggle as every destination does, so a request that
-was out is never answered late after the reset.
+its old copy. An answer that comes after that is dropped, and a request
+still out stands for the next snapshot, so the two toggles never pass each
+other. A receive domain in reset with its clock running still answers, but
+marks the answer as not fresh, and management then keeps its copy and sets
+STALE.
 
 The delay cells need no crossing of their own. LOADN, MOVE and DIRECTION
 are driven from flops in the receive word clock domain, and every reset of

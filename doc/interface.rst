@@ -941,13 +941,18 @@ Where requests meet
        returns to its register's target before its lanes align again.
    * - SCAN written while the link is not counting, or while a scan runs
      - Ignored. A running scan goes on.
-   * - LANE_SNAPSHOT written while the link's receive clock is stopped or
-       its receive domain is in reset
+   * - LANE_SNAPSHOT written while the link's receive clock is stopped
      - BUSY reads 1 for 64 ``mgmt_clk`` cycles (2.56 µs). The previous
        values stay and STALE is set. Every other register and statistics
-       read is answered as usual meanwhile.
+       read is answered as usual meanwhile. An answer that comes later is
+       dropped.
+   * - LANE_SNAPSHOT written while the receive domain is in reset and its
+       clock runs
+     - The answer comes at once, marked stale. The previous values stay
+       and STALE is set.
    * - LANE_SNAPSHOT written while a snapshot is out
-     - Ignored. The snapshot that is out completes or times out.
+     - No second request is sent. The one that is out stands for both, and
+       BUSY waits up to 64 cycles from the later write.
    * - A snapshot during a scan
      - The counts are those from before the scan, and the map is only
        valid once a snapshot shows SCAN_DONE.

@@ -547,12 +547,12 @@ A stepper per lane moves the cell toward ``11 + offset``, clamped to 0 to
 ``link_up`` is 0 and the domain is out of reset. The lanes are not declared
 aligned while any stepper still moves. The simulation model
 ``tb/models/DELAYF.v`` takes the tap as 45.8 ps, the assumption of the
-DELAYG model. A scratch trial of one lane (a DELAYF in this mode ahead of
-an IDDRX2F on pin U6, LOADN, MOVE and DIRECTION from fabric flops, CFLAG
-read back) placed, routed and packed with nextpnr 0.11.1 and ecppack, and
-its bitstream holds DEL_VALUE 11, the tap count that DELAYG shows at the
-preset. The trial is not kept in ``runs/``, and the image's own place and
-route must confirm it.
+DELAYG model. The trial of run record ``runs/2026-12-21-delayf-trial``
+(``make delayf-trial``) placed, routed and packed two such cells on link
+0's receive pins with nextpnr 0.11.1 and ecppack, with LOADN, MOVE and
+DIRECTION routed from fabric flops and CFLAG read back, and found the same
+DEL_VALUE of 11 taps as DELAYG. The tap size and the sense of DIRECTION on
+silicon are not checked by it.
 
 Lane registers port
 -------------------

@@ -287,8 +287,8 @@ pins (A, a rule of the controller design). The clock reaches the IDDRX2F
 through the dedicated PCLKT to ECLKSYNC path, and each receive lane goes
 through a DELAYF with ``DEL_MODE="ECLK_CENTERED"``, which matches the edge
 clock insertion. The DELAYG of release 1.1 appeared as 11 taps in the trial
-bitstream, and a scratch trial of the DELAYF (block interfaces, Receive
-delay cells) gives the same 11 taps at its preset.
+bitstream, and the DELAYF trial of run record
+``runs/2026-12-21-delayf-trial`` gives the same 11 taps at its preset.
 
 From release 1.2 management can move each receive lane's delay from that
 preset (LANE_DELAY), and the eye scan measures each lane's eye across all

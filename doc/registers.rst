@@ -351,9 +351,13 @@ LANE_SNAPSHOT(l) asks link l's receive domain to copy them into a holding
 register, and BUSY reads 1 until the answer has come back, at most 64
 ``mgmt_clk`` cycles (2.56 µs). With no answer by then the registers keep
 their previous values and STALE is set, until a later snapshot completes.
-A write while BUSY is ignored. No register read, and no statistics read,
-ever waits for a snapshot. LANE_MAP is valid once a snapshot shows
-SCAN_DONE.
+While the receive domain is in reset with its clock running, the answer
+comes at once but marked stale, with the same outcome. A write while a
+request is out sends no second request. The one that is out stands for it,
+and BUSY then waits up to 64 cycles from the later write. An answer that
+comes after BUSY has cleared is dropped. No register read, and no
+statistics read, ever waits for a snapshot. LANE_MAP is read straight from
+the scan's map RAM and is valid once a snapshot shows SCAN_DONE.
 
 The delay of lane ``k`` is 11 + OFFSET taps, clamped to 0 to 127. OFFSET 0,
 the reset value, keeps the preset of release 1.1. A new value is applied at
@@ -476,10 +480,11 @@ their reset values only when the FPGA is configured. A management reset
 never comes alone in the built image, because its only source, ``rst_n``,
 resets the core too.
 
-A link's receive domain is reset whenever the link is lost or held. It
-then clears its counts, locks, scan flags and map, and a snapshot taken
-after it reads them as zero. LANE_DELAY keeps its values, and the delay
-cells return to them at the next training.
+A link's receive domain is reset whenever the link is lost or held. Its
+checkers then lose their lock and a scan stops (SCAN_BUSY clear), but the
+counts, SCAN_DONE and the map keep their values until the next test start.
+LANE_DELAY keeps its values, and the delay cells return to them at the next
+training.
 
 Clock crossings
 ---------------

@@ -1199,10 +1199,10 @@ abandoned  no lock within the timeout, or a loss or link reset during
 
 The FPGA keeps a 16-bit saturating error count for each receive lane and a
 32-bit saturating count of the words checked on the link. Both are cleared
-at a test start. A receive-domain reset clears them too, together with the
-checkers' lock and the scan flags, so a test or scan cut short by a loss
-reads back as zero. Management reads the counts through snapshots
-(management registers document).
+only at a test start. A receive-domain reset stops a scan and unlocks the
+checkers, but the counts, SCAN_DONE and the map keep their values, so a
+test cut short by a loss can still be read. Management reads the counts
+through snapshots (management registers document).
 
 Receive delays
 ~~~~~~~~~~~~~~
@@ -1553,8 +1553,8 @@ first cycle after a reset ends waits for it and is never lost.
        words. The link is treated as lost and retrains. Control words in
        flight are lost, which costs nothing because they are cumulative.
        Every receive delay cell reloads its preset, the stepper starts
-       from it, and the PRBS checkers, lane counts and scan flags are
-       cleared. The input
+       from it, the PRBS checkers lose their lock and a scan stops. The
+       lane counts, SCAN_DONE and the map are kept. The input
        gearboxes sample the lanes in reset too, so the word they give at the
        first edge after the release is the controller's last four bits on
        each lane, and word alignment starts from it.

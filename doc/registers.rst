@@ -275,14 +275,16 @@ Bits     Name      Meaning
 [1:0]    TARGET    0 context entry, 1 pool word, 2 CNP word, 3 link CRC
 [2]      DOUBLE    two bits instead of one, targets 0 and 1 only
 [5:4]    STATE     read only: 0 idle, 1 armed, 2 applied, 3 overwritten
-[6]      REFUSED   read only: the last arm was refused and armed nothing
+[6]      REFUSED   read only: the last write was refused and did nothing
 [31]     ARM       write only: 1 arms the fault of TARGET and DOUBLE, 0
                    disarms a fault that is armed and not yet applied
 =======  ========  ============================================================
 
 An arm is refused for target 0 or 2 with a location of 4,096 or more (a
-stash slot or no location at all), for DOUBLE with target 2 or 3, and while
-the core is in reset. A refused arm leaves STATE as it was. A new arm
+stash slot or no location at all) and for DOUBLE with target 2 or 3. Any
+write of INJECT_CONTROL is refused while the core is in reset, or while the
+previous one is still crossing to the core, which takes a few ``mgmt_clk``
+cycles. A refused write leaves STATE as it was. A new arm
 replaces a fault that is armed and not applied, and an arm after applied or
 overwritten starts anew. TARGET and DOUBLE read back the last arm that was
 taken. INJECT_TARGET must not change while a fault is armed.

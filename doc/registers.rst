@@ -330,7 +330,7 @@ LANE_STATUS    [2]     ABANDONED  the test failed to lock or was cut short by a
 LANE_STATUS    [3]     SCAN_BUSY  a scan runs, from the last snapshot
 LANE_STATUS    [4]     SCAN_DONE  the map is complete, from the last snapshot
 LANE_STATUS    [15:8]  LOCKED     checker of lane k locked, from the last snapshot
-LANE_STATUS    [31]    STALE      the last snapshot got no answer
+LANE_STATUS    [31]    STALE      the last snapshot got no fresh answer
 LANE_SNAPSHOT  [0]     BUSY       read only: a snapshot is out
 LANE_SNAPSHOT  [1]     STALE      read only: as in LANE_STATUS
 LANE_DELAY     [7:0]   OFFSET     signed tap offset from the preset of 11 taps

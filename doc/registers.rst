@@ -284,9 +284,9 @@ An arm is refused for target 0 or 2 with a location of 4,096 or more (a
 stash slot or no location at all) and for DOUBLE with target 2 or 3. Any
 write of INJECT_CONTROL is refused while the core is in reset, or while the
 previous one is still crossing to the core, which takes a few ``mgmt_clk``
-cycles. A refused write leaves STATE as it was. A new arm
-replaces a fault that is armed and not applied, and an arm after applied or
-overwritten starts anew. TARGET and DOUBLE read back the last arm that was
+cycles. A refused write leaves STATE as it was. A new arm replaces a fault
+that is armed and not applied, and an arm after applied or overwritten
+starts anew. TARGET and DOUBLE read back the last arm that was
 taken. INJECT_TARGET must not change while a fault is armed.
 
 ===============  =======  ======================================================
@@ -369,11 +369,12 @@ more than the preset, and 0xF5 (-11) takes the delay to tap 0.
 
 For example, a scan of link 0 at the default dwell runs as follows:
 
-1. Write 1 to LANE_CONTROL(0) (0x0200), then write LANE_SNAPSHOT(0)
-   (0x0206) and read LANE_STATUS(0) (0x0204) until COUNTING is set.
+1. Write 1 to LANE_CONTROL(0) (0x0200) and read LANE_STATUS(0) (0x0204)
+   until COUNTING is set. This needs no snapshot.
 2. Write 3 to LANE_CONTROL(0) to start the scan.
-3. About 1 ms later, take snapshots until LANE_STATUS(0) shows SCAN_DONE
-   with BUSY and STALE clear.
+3. About 1 ms later, write LANE_SNAPSHOT(0) (0x0206), wait until its BUSY
+   is clear, and repeat until LANE_STATUS(0) shows SCAN_DONE with STALE
+   clear.
 4. Read LANE_MAP(0,k,w) at 0x0240 + 4k + w. For lane 3, taps 32 to 63 are
    at 0x024D.
 5. Write each lane's chosen offset to LANE_DELAY(0,k) at 0x0210 + k and

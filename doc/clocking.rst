@@ -607,9 +607,14 @@ routed delay has been taken for these rows yet.
        half written
    * - ``mgmt_clk``
      - ``link_rx_sclk[l]``
-     - scan start (a write of SCAN)
-     - toggle
-     - one toggle per start
+     - scan start (a write of SCAN), and its answer back
+     - toggle handshake
+     - one toggle per start, no new start until the answer
+   * - ``link_rx_sclk[l]``
+     - ``mgmt_clk``
+     - the scan's busy flag, which SCAN reads back live
+     - two-flop synchronizer
+     - level
    * - ``mgmt_clk``
      - ``link_rx_sclk[l]``
      - snapshot request

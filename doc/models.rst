@@ -137,16 +137,15 @@ controller clock still runs.
 Lane test
 ~~~~~~~~~
 
-The lane test of release 1.2 is to be added to ``link.m`` from the FPGA's
-side. The FPGA starts a test with units in flight, LANE_TEST and the
-controller's answer can each be lost, the FPGA abandons the test on its
-timeout, and the test ends with training words and TRAIN_BASE and
-TRAIN_RESUME as after a loss. The model must show that no unit is lost or
-delivered twice and that nothing the FPGA receives during the test is
-taken as a control word. It has not been written or run yet, so the
-Results table below has no row for it, and the rule that the FPGA switches
-its own lanes only after its checkers lock is so far argued in the
-specification, not checked.
+The lane test of release 1.2 goes into ``link.m`` from the FPGA's side.
+The FPGA starts a test with units in flight, LANE_TEST and the controller's
+answer can each be lost, the FPGA abandons the test on its timeout, and the
+test ends with training words and TRAIN_BASE and TRAIN_RESUME as after a
+loss. The model must show that no unit is lost or delivered twice and that
+nothing the FPGA receives during the test is taken as a control word. Its
+run is still to be entered here. Until then the Results table below has no
+row for it, and the rule that the FPGA switches its own lanes only after
+its checkers lock counts as argued in the specification, not checked.
 
 Context pipeline model
 ----------------------

@@ -1736,9 +1736,9 @@ request claims only a word that is good and not pending, so at most one
 port owes a QP's CNP, and that a claim is never left pending with nothing
 to serve it: a variant without the pending check fails with two ports
 owing one QP's CNP. Each rule is stated in its section above or in the
-section on congestion notification. The lane test is to be added to the
-link model from the FPGA's side, with units in flight, a lost LANE_TEST and
-a lost answer. The protocol models page says what has been run.
+section on congestion notification. The link model also takes the lane
+test from the FPGA's side, with units in flight, a lost LANE_TEST and a
+lost answer, and the protocol models page says what of it has been run.
 
 The models are much smaller than the image. The link model has one direction
 of one link with one queue, eight sequence values and a two-unit controller

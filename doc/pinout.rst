@@ -295,8 +295,8 @@ preset (LANE_DELAY), and the eye scan measures each lane's eye across all
 128 taps on a real board. The tap size is assumed to be 2.7 ns / 59 =
 45.8 ps (A), the figure of the DELAYG simulation model, because nextpnr has
 no model of it and the data sheet was not at hand. On that assumption the
-preset is 0.50 ns and the range 0 to 5.86 ns, 3.5 bit times. The budget
-below holds at the preset. Once firmware has centred a lane from its scan,
+preset is 0.50 ns and the range 0 to 5.81 ns (127 taps), 3.5 bit times. The
+budget below holds at the preset. Once firmware has centred a lane from its scan,
 the lane's margins are the ones the scan shows, and the (A) figures of its
 receive column are replaced by that measurement.
 

@@ -1211,8 +1211,8 @@ Each receive data lane passes a DELAYF cell whose preset
 (``ECLK_CENTERED``) gives 11 taps, as the DELAYG of release 1.1 did, so an
 untouched link behaves exactly as before. The cell has 128 taps (0 to 127).
 nextpnr has no model of the tap size, so we take it as 2.7 ns / 59 =
-45.8 ps (assumed), the figure behind the simulation model of DELAYG. The
-128 taps then span 5.86 ns, or 3.5 bit times, the preset is 0.50 ns and one
+45.8 ps (assumed), the figure behind the simulation model of DELAYG. Taps
+0 to 127 then span 5.81 ns, or 3.5 bit times, the preset is 0.50 ns and one
 bit time is 36 taps.
 
 LANE_DELAY(l,k) holds a signed tap offset from the preset, and the target
@@ -1253,7 +1253,7 @@ back adds up to 2 x 508 words (6.8 µs). The longest dwell, 65,535 words,
 makes a scan of about 56 ms. A clear bit means no error in 4 x dwell bits
 at that tap (4,096 bits at the default).
 
-The 5.86 ns range covers more than one bit time, so a lane's map shows more
+The 5.81 ns range covers more than one bit time, so a lane's map shows more
 than one eye. Firmware writes each lane's offset as the centre of the eye
 nearest the preset tap, and the new delays apply at the next training. A
 centre in another eye moves that lane by a whole bit against the others.

@@ -642,16 +642,16 @@ Each receive lane has a self-synchronizing checker. It takes 31 received
 bits as its state and then predicts each bit as ``s[30] ^ s[27]`` of its
 state. Until it is locked every received bit shifts into the state, so a
 wrong prediction only restarts the count. It is locked after 64 correct
-predictions in a row, and it must not lock while its state is all zeros. Once locked it predicts from its own
-state only, never from the received bits again, and counts every bit it
-mispredicts as an error. A checker starts again from an unlocked state only
-at the start of a test, at each tap of a scan and at a reset of the
-receive domain. The all-zero rule matters because the idle word is all
-zeros, which also obeys the recurrence. Without the rule, a checker would
-lock on 24 idle words in a row, and a side that never heard LANE_TEST
-could be taken for one in test. A true PRBS-31 stream never holds 31 zeros
-in a row, so the rule never delays a real lock, which takes 95 bits (24
-words).
+predictions in a row, and it must not lock while its state is all zeros.
+Once locked it predicts from its own state only, never from the received
+bits again, and counts every bit it mispredicts as an error. A checker
+starts again from an unlocked state only at the start of a test, at each tap
+of a scan and at a reset of the receive domain. The all-zero rule matters
+because the idle word is all zeros, which also obeys the recurrence. Without
+the rule, a checker would lock on 24 idle words in a row, and a side that
+never heard LANE_TEST could be taken for one in test. A true PRBS-31 stream
+never holds 31 zeros in a row, so the rule never delays a real lock, which
+takes 95 bits (24 words).
 
 The two sides act as follows.
 

@@ -137,15 +137,40 @@ controller clock still runs.
 Lane test
 ~~~~~~~~~
 
-The lane test of release 1.2 goes into ``link.m`` from the FPGA's side.
-The FPGA starts a test with units in flight, LANE_TEST and the controller's
-answer can each be lost, the FPGA abandons the test on its timeout, and the
-test ends with training words and TRAIN_BASE and TRAIN_RESUME as after a
-loss. The model must show that no unit is lost or delivered twice and that
-nothing the FPGA receives during the test is taken as a control word. Its
-run is still to be entered here. Until then the Results table below has no
-row for it, and the rule that the FPGA switches its own lanes only after
-its checkers lock counts as argued in the specification, not checked.
+``link.m`` also runs up to two lane tests from the FPGA's side, started
+while the link is up and usually with units in flight. On a start the FPGA
+stops sending units, keeps its replay list and base, gates its receive
+paths and sends LANE_TEST, which it repeats whenever its lanes are quiet
+(the 256-word repeat). The first PRBS word it receives stands for its
+checkers locking, after which it sends PRBS words of its own. Management's
+clear and the lock timeout are one rule, which may fire in either test
+state: the FPGA then sends training words and keeps its receive paths gated
+until training words come back, and only then trains with TRAIN_BASE and
+TRAIN_RESUME as after a loss. LANE_TEST, PRBS and training words can each
+be lost like any control word, and the controller can reboot in the middle
+of a test.
+
+The controller enters the test on LANE_TEST, drops the units it holds but
+has not delivered (the FPGA resends them from the kept number) and sends
+PRBS words. It delivers nothing in a test and looks only for training words,
+which end the test and send it back to waiting for TRAIN_BASE, with training
+words of its own until it answers. The run checks that no unit is lost or
+delivered twice, that no PRBS word reaches the FPGA's control path, that no
+training word reaches a link that is up, and that every unit is still
+delivered once faults stop.
+
+The variant ``link_no_gate`` lets the held link's training logic see the
+controller's PRBS words, and any of them may pass as a good TRAIN_RESUME
+with an in-window value. It fails in 12 steps
+(``link_prbs_taken_as_resume.txt``): a unit goes out, the test starts, the
+controller drops the unit with its buffer, a PRBS word passes as
+TRAIN_RESUME 1 and frees it, and after a reboot the FPGA's TRAIN_BASE is
+ahead of the controller's kept number.
+
+The model leaves the lane test's timing out. The PRBS words stand for a
+whole run of them, so the lock rule, the error counts, the eye scan and the
+delay cells are not in it, and neither is the rule that a test starts only
+from a link that is up after TEST was last cleared.
 
 Context pipeline model
 ----------------------
@@ -388,31 +413,40 @@ Results
 -------
 
 Both models are run with ``make -C model/murphi model``, which also runs the
-three variants that must fail and checks their error message. The passing
+four variants that must fail and checks their error message. The passing
 runs use two threads for the link and three for the context. The failing runs
 use one, so the search is breadth first and the trace is a shortest one.
 
-The figures below are from ``make model`` at commit a1b883f, which took
-4 min 31 s in all with compiling, on a machine shared with other jobs (load
-average near 20 on 15 cores), so the times are long by an unknown factor.
+The figures below are from ``make model`` at commit 8c6f5a1, which took
+4 min 43 s in all with compiling, on a machine shared with other jobs (load
+average near 16 on 15 cores), so the times are long by an unknown factor.
+The context models did not change after a1b883f, and their figures are as
+they were there.
 
 ==============================  =====  ===========  =========  ==============
 Run                             Time   States       Bits each  Result
 ==============================  =====  ===========  =========  ==============
-link                            2 s    192,730      156        no error
-link, no TRAIN_RESUME           0 s    3,306        156        unit delivered
+link, with lane tests           8 s    713,978      170        no error
+link, no TRAIN_RESUME           0 s    6,502        170        unit delivered
                                                                twice, 13
                                                                steps
-context, depth 3                83 s   5,416,471    1,590      no error
+link, no receive gate           0 s    4,832        170        TRAIN_BASE
+                                                               ahead of the
+                                                               controller,
+                                                               12 steps
+context, depth 3                78 s   5,416,471    1,590      no error
 context, depth 2                23 s   584,472      1,569      outcome
                                                                differs, retry
                                                                at 9 cycles
-context with CNP words          77 s   6,506,988    1,590      no error
+context with CNP words          90 s   6,506,988    1,590      no error
 (``context_cnp``)
-context with CNP words, no      4 s    183,135      1,590      ownership
+context with CNP words, no      5 s    183,135      1,590      ownership
 pending check                                                  invariant, 12
                                                                steps
 ==============================  =====  ===========  =========  ==============
+
+Before the lane tests the link run had 192,730 states of 156 bits
+(a1b883f). A step count includes the start state.
 
 The context rows are the model of the issue every third cycle. Before the
 CNP words were added (the move's source in the history, and the state
@@ -456,8 +490,12 @@ Test cases
 
 The engine bench replays the context traces in its case ``pipeline_traces``,
 and the top-level cases ``murphi_context.case`` and ``murphi_link.case``
-replay the traces of both models at the pins. Their results are in the
-design review table.
+replay the traces of both models at the pins. The lane test trace is not
+replayed word for word, since a PRBS word that passes as TRAIN_RESUME cannot
+be forced at the pins. The top-level case ``lane_test_traffic`` checks
+instead that nothing reaches the FPGA's control-word or frame path between
+its first LANE_TEST and realignment. Their results are in the design review
+table.
 
 Each file in ``tests/cases/murphi`` gives the start table, the operations with
 their ``core_clk`` cycle offsets from the first issue (or the link events in
@@ -469,6 +507,7 @@ File                                       Origin
 =========================================  ===================================
 ``link_ack_lost_in_reboot.txt``            link, no TRAIN_RESUME
 ``link_credit_lost_when_idle.txt``         link, no idle repeat
+``link_prbs_taken_as_resume.txt``          link, no receive gate
 ``context_retry_nine_cycles.txt``          context, depth 2
 ``context_edit_after_accept.txt``          context, depth 2, and edits blind
                                            to the history

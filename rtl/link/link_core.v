@@ -3,12 +3,15 @@
 // pool up to three ahead of the framer, framed at two words a cycle and
 // written to the transmit FIFO. The controller's cumulative ACK and CREDIT
 // words free the ring and open the window, NAK and the replay timeout rewind
-// the sender, and a lost inbound clock drops the link to training until
-// TRAIN_RESUME names where to resume.
+// the sender, and a lost inbound clock or a silent controller drops the link
+// to training until TRAIN_RESUME names where to resume. A lane test holds the
+// link the same way while both ends send PRBS-31.
 module link_core #(
-  parameter REPLAY_TIMEOUT = 4096,
-  parameter LOST_CYCLES    = 64,
-  parameter GOOD_CYCLES    = 256
+  parameter REPLAY_TIMEOUT  = 4096,
+  parameter LOST_CYCLES     = 64,
+  parameter GOOD_CYCLES     = 256,
+  parameter CONTROL_TIMEOUT = 640,
+  parameter LOCK_TIMEOUT    = 2560
 ) (
   input              clk,
   input              rst_n,
@@ -34,6 +37,7 @@ module link_core #(
   input              fetch_last,
   input      [127:0] fetch_data,
   input      [35:0]  fetch_meta,
+  input              fetch_poison,
 
   // transmit FIFO write side
   output             tx_wr_en,
@@ -53,8 +57,22 @@ module link_core #(
   input              rx_aligned,
   output reg         rx_enable,
 
+  // lane test, TEST from the register bus and the lock of the receive side
+  input              lane_test,
+  input              rx_prbs_locked,
+  output reg         test_active,
+  output reg         tx_prbs,
+  output reg         lane_waiting,
+  output reg         lane_counting,
+  output reg         lane_abandoned,
+
+  // link CRC fault
+  input              crc_fault_armed,
+  output reg         crc_fault_applied,
+  output reg [11:0]  crc_fault_seq,
+
   output reg         link_up,
-  output reg [7:0]   events
+  output reg [9:0]   events
 );
 
   localparam [31:0] IDLE_WORD  = 32'h00000000;
@@ -64,20 +82,29 @@ module link_core #(
   localparam [3:0]  TYPE_NAK    = 4'd3;
   localparam [3:0]  TYPE_BASE   = 4'd4;
   localparam [3:0]  TYPE_RESUME = 4'd5;
+  localparam [31:0] LANE_TEST_WORD = 32'hBC6000E5;
 
   // inbound clock monitor
   wire activity_seen;
   wire training_seen;
   wire aligned_seen;
+  wire locked_seen;
+  wire test_seen;
   reg  activity_last;
   reg  [6:0]  quiet_count;
   reg  [9:0]  good_count;
   reg  [6:0]  training_count;
   reg         clock_ok;
+  reg  [4:0]  deaf_count;
+  reg  [9:0]  control_quiet;
+  wire        control_lost = control_quiet == CONTROL_TIMEOUT[9:0];
 
-  sync_bit #(.W(3)) status_sync (
-    .clk(clk), .d({rx_activity, rx_training, rx_aligned}), .q({activity_seen, training_seen, aligned_seen})
+  sync_bit #(.W(4)) status_sync (
+    .clk(clk), .d({rx_activity, rx_training, rx_aligned, rx_prbs_locked}),
+    .q({activity_seen, training_seen, aligned_seen, locked_seen})
   );
+
+  sync_bit test_sync (.clk(clk), .d(lane_test), .q(test_seen));
 
   wire activity_edge = activity_seen ^ activity_last;
 
@@ -88,6 +115,7 @@ module link_core #(
       good_count     <= 10'd0;
       training_count <= 7'd0;
       clock_ok       <= 1'b0;
+      deaf_count     <= 5'd0;
       rx_enable      <= 1'b0;
     end else begin
       activity_last <= activity_seen;
@@ -109,12 +137,28 @@ module link_core #(
       else if (training_count != 7'd64)
         training_count <= training_count + 7'd1;
 
-      rx_enable <= clock_ok && !link_hold;
+      // A link lost for want of control words may have slipped a lane, so
+      // the receive domain is reset for 16 cycles to realign every lane.
+      if (link_up && control_lost)
+        deaf_count <= 5'd16;
+      else if (deaf_count != 5'd0)
+        deaf_count <= deaf_count - 5'd1;
+
+      rx_enable <= clock_ok && !link_hold && deaf_count == 5'd0;
     end
 
   // The controller only trains after its reset, so a long run of training
   // words on a live link means it rebooted without its clock stopping.
-  wire link_lost = !clock_ok || link_hold || !tx_wr_ready || training_count == 7'd64;
+  wire link_lost = !clock_ok || link_hold || !tx_wr_ready || training_count == 7'd64 || control_lost;
+
+  // lane test state
+  reg         test_on;
+  reg         test_closed;
+  reg         lock_cleared;
+  reg  [6:0]  lane_timer;
+  reg  [11:0] lock_timer;
+  wire        test_start = test_seen && test_closed && link_up && !link_lost;
+  wire        test_stop = !test_seen || link_lost || lock_timer == LOCK_TIMEOUT[11:0] - 12'd1;
 
   // replay ring, {refused, queue, unit} at seq modulo 512
   reg  [16:0] ring [0:511];
@@ -190,10 +234,20 @@ module link_core #(
   reg  [63:0]  odd_pairs [0:15];
   reg  [18:0]  slot_tag [0:3];
   reg  [35:0]  slot_meta [0:3];
+  reg          slot_poison [0:3];
   wire [127:0] fetch_masked = fetch_data & byte_mask;
   wire [2:0]   slots_claimed = claim_pointer - load_pointer;
   wire         slot_free = slots_claimed != 3'd3 && !flushing;
   wire         unit_ready = fill_pointer != load_pointer && !flushing;
+
+  // The pool flags an uncorrectable word a cycle after the word. The framer
+  // may load a unit in the cycle that its last word's flag arrives, so the
+  // flag bypasses the slot's poison bit then. Word 1 goes out a cycle later.
+  reg          flag_valid;
+  reg          flag_last;
+  reg  [1:0]   flag_slot;
+  reg          unit_poison;
+  wire         flag_done = flag_valid && flag_last;
 
   always @(posedge clk) begin
     if (fetch_valid) begin
@@ -203,6 +257,10 @@ module link_core #(
     end
     if (fetch_taken)
       slot_tag[claim_pointer[1:0]] <= {stage_seq, stage_queue, stage_refused};
+    if (flag_done)
+      slot_poison[flag_slot] <= unit_poison || fetch_poison;
+    flag_last <= fetch_last;
+    flag_slot <= fill_pointer[1:0];
   end
 
   wire [63:0]  payload_pair = payload_index[0] ? odd_pairs[{send_slot, payload_index[2:1]}]
@@ -211,6 +269,8 @@ module link_core #(
   wire [11:0]  buffer_seq = slot_tag[load_pointer[1:0]][18:7];
   wire [5:0]   buffer_queue = slot_tag[load_pointer[1:0]][6:1];
   wire         buffer_refused = slot_tag[load_pointer[1:0]][0];
+  wire         buffer_poison = flag_done && flag_slot == load_pointer[1:0] ? unit_poison || fetch_poison
+                                                                        : slot_poison[load_pointer[1:0]];
 
   // control words from the controller
   reg         resumed;
@@ -249,7 +309,7 @@ module link_core #(
   wire        got_ack = control_valid && link_up && control_type == TYPE_ACK && ack_in_window;
   wire        got_nak = control_valid && link_up && control_type == TYPE_NAK && ack_in_window;
   wire        got_credit = control_valid && link_up && control_type == TYPE_CREDIT && credit_in_window;
-  wire        got_resume = control_valid && !link_up && !resumed && control_type == TYPE_RESUME;
+  wire        got_resume = control_valid && !link_up && !resumed && !test_on && control_type == TYPE_RESUME;
   wire        got_first_credit = control_valid && resumed && control_type == TYPE_CREDIT;
 
   // framer and packer
@@ -261,6 +321,10 @@ module link_core #(
   reg  [31:0]  hold_word;
   reg  [6:0]   base_timer;
   reg          base_sent;
+  reg          frame_fault;
+  reg          fault_spent;
+  reg          fault_armed;
+  wire         fault_due = fault_armed && !fault_spent;
   wire [7:0]   base_crc;
   wire [31:0]  base_word = {8'hBC, TYPE_BASE, ack_target, base_crc};
 
@@ -293,6 +357,7 @@ module link_core #(
   reg  [31:0] emit_a;
   reg  [31:0] emit_b;
   reg         emit_base;
+  reg         emit_lane;
   reg         load;
 
   always @* begin
@@ -300,6 +365,7 @@ module link_core #(
     emit_a     = IDLE_WORD;
     emit_b     = IDLE_WORD;
     emit_base  = 1'b0;
+    emit_lane  = 1'b0;
     load       = 1'b0;
     if (frame_active) begin
       emit_count = 2'd2;
@@ -307,14 +373,18 @@ module link_core #(
       if (frame_left[4:1] != 4'd0)
         emit_b = pair_words[31:0];
       else if (frame_left[0]) begin
-        emit_b = ~crc_odd;
+        emit_b = ~crc_odd ^ {31'd0, frame_fault};
         load   = next_ready;
       end else begin
-        emit_a = ~frame_crc;
+        emit_a = ~frame_crc ^ {31'd0, frame_fault};
         load   = next_ready;
         if (next_ready && (hold_valid || pack_ok))
           emit_count = 2'd1;
       end
+    end else if (test_on) begin
+      emit_count = 2'd2;
+      emit_lane  = lane_waiting && lane_timer == 7'd0;
+      emit_a     = emit_lane ? LANE_TEST_WORD : IDLE_WORD;
     end else if (!link_up) begin
       emit_count = 2'd2;
       emit_base  = base_timer == 7'd0 && aligned_seen;
@@ -366,14 +436,36 @@ module link_core #(
       resumed        <= 1'b0;
       base_sent      <= 1'b0;
       replay_timer   <= 16'd0;
-      events         <= 8'd0;
+      control_quiet  <= 10'd0;
+      flag_valid     <= 1'b0;
+      unit_poison    <= 1'b0;
+      fault_armed    <= 1'b0;
+      fault_spent    <= 1'b0;
+      crc_fault_applied <= 1'b0;
+      test_on        <= 1'b0;
+      test_closed    <= 1'b0;
+      test_active    <= 1'b0;
+      tx_prbs        <= 1'b0;
+      lane_waiting   <= 1'b0;
+      lane_counting  <= 1'b0;
+      lane_abandoned <= 1'b0;
+      lock_cleared   <= 1'b0;
+      lane_timer     <= 7'd0;
+      lock_timer     <= 12'd0;
+      events         <= 10'd0;
     end else begin
-      events <= 8'd0;
+      events            <= 10'd0;
+      crc_fault_applied <= 1'b0;
 
-      // control word intake
+      // control word intake, words left over from a lane test are dropped
       control_seen  <= rx_rd_en && control_good;
       control_valid <= control_seen;
-      events[3]     <= rx_rd_en && !control_good;
+      events[3]     <= rx_rd_en && !control_good && !test_on;
+
+      if (!link_up || control_seen)
+        control_quiet <= 10'd0;
+      else if (!control_lost)
+        control_quiet <= control_quiet + 10'd1;
 
       // pops into the ring
       // The request is a level. The queue sequencer can start one more pop
@@ -427,6 +519,9 @@ module link_core #(
       // went down, are dropped as they arrive.
       if (fetch_valid && fetch_last)
         fill_pointer <= fill_pointer + 3'd1;
+      flag_valid <= fetch_valid;
+      if (flag_valid)
+        unit_poison <= !flag_last && (unit_poison || fetch_poison);
       if (!link_up || flushing)
         load_pointer <= fill_pointer + {2'd0, fetch_valid && fetch_last};
       if (flushing && claim_pointer == fill_pointer && !fetch_taken)
@@ -449,15 +544,46 @@ module link_core #(
           frame_active <= 1'b1;
           send_slot    <= load_pointer[1:0];
           load_pointer <= load_pointer + 3'd1;
+          events[8]    <= buffer_poison;
         end else if (frame_active && frame_left[4:1] == 4'd0)
           frame_active <= 1'b0;
 
-        // TRAIN_BASE goes out every 128 pairs, 256 words
+        // A fault armed by management goes into the next frame's CRC, once
+        // for each time it is armed.
+        if (load && fault_due) begin
+          fault_spent       <= 1'b1;
+          crc_fault_applied <= 1'b1;
+        end
+
+        // TRAIN_BASE and LANE_TEST go out every 128 pairs, 256 words
         if (!frame_active && !link_up) begin
           base_timer <= base_timer - 7'd1;
           if (emit_base)
             base_sent <= 1'b1;
         end
+        if (!frame_active && test_on)
+          lane_timer <= lane_timer - 7'd1;
+        if (emit_lane)
+          test_active <= 1'b1;
+      end
+
+      fault_armed <= crc_fault_armed;
+      if (!fault_armed)
+        fault_spent <= 1'b0;
+
+      // lane test, waiting for the receive side's lock
+      if (!test_seen) begin
+        test_closed    <= 1'b1;
+        lane_abandoned <= 1'b0;
+      end
+      if (test_active && !locked_seen)
+        lock_cleared <= 1'b1;
+      if (test_active && lane_waiting)
+        lock_timer <= lock_timer + 12'd1;
+      if (lane_waiting && lock_cleared && locked_seen) begin
+        tx_prbs       <= 1'b1;
+        lane_waiting  <= 1'b0;
+        lane_counting <= 1'b1;
       end
 
       // Only ACK frees units. A NAK rewinds the sender, because the
@@ -485,8 +611,10 @@ module link_core #(
       end else
         replay_timer <= replay_timer + 16'd1;
 
-      // training
-      if ((link_up || resumed) && link_lost) begin
+      // training and lane test
+      // A lane test holds the link exactly as a loss does, but it is not
+      // counted as one and the receive domain keeps running.
+      if ((link_up || resumed) && link_lost || test_start) begin
         link_up       <= 1'b0;
         resumed       <= 1'b0;
         base_sent     <= 1'b0;
@@ -494,7 +622,25 @@ module link_core #(
         stage_valid   <= 1'b0;
         fetch_req     <= 1'b0;
         flushing      <= 1'b1;
-        events[6]     <= link_up;
+        events[6]     <= link_up && link_lost;
+        events[9]     <= link_up && control_lost;
+        if (test_start) begin
+          test_on      <= 1'b1;
+          test_closed  <= 1'b0;
+          lane_waiting <= 1'b1;
+          lane_timer   <= 7'd0;
+          lock_timer   <= 12'd0;
+          lock_cleared <= 1'b0;
+        end
+      end else if (test_on && test_stop) begin
+        test_on        <= 1'b0;
+        test_active    <= 1'b0;
+        tx_prbs        <= 1'b0;
+        lane_waiting   <= 1'b0;
+        lane_counting  <= 1'b0;
+        lane_abandoned <= test_seen;
+        base_sent      <= 1'b0;
+        base_timer     <= 7'd0;
       end else if (got_resume && base_sent && !link_lost && !resume_in_window && !ring_empty) begin
         events[3] <= 1'b1;
       end else if (got_resume && base_sent && !link_lost) begin
@@ -560,8 +706,10 @@ module link_core #(
         frame_left    <= frame_length;
         frame_crc     <= 32'hFFFFFFFF;
         pair_words    <= {8'hD5, buffer_seq, buffer_queue, frame_kind, buffer_meta[2:0],
-                          buffer_meta[35:12], 1'b0, buffer_meta[11:5]};
+                          buffer_meta[35:12], buffer_poison, buffer_meta[11:5]};
         payload_index <= 3'd0;
+        frame_fault   <= fault_due;
+        crc_fault_seq <= buffer_seq;
       end else if (frame_active) begin
         frame_crc     <= crc_pair;
         pair_words    <= payload_pair;

@@ -14,8 +14,16 @@ module link_rx_phy (
 
   output        rx_activity,
   output        rx_training,
-  output        rx_aligned
+  output        rx_aligned,
+
+  // lane test
+  // verilator lint_off UNUSEDSIGNAL
+  input         test_active,
+  // verilator lint_on UNUSEDSIGNAL
+  output        rx_prbs_locked
 );
+
+  assign rx_prbs_locked = 1'b0;
 
   // clocks
   wire eclk;

@@ -7,6 +7,7 @@ module link_tx_phy (
   input  [63:0] fifo_data,
   output        fifo_full,
   output        fifo_ready,
+  input         prbs,
 
   input         pll_clk,
   input         pll_lock,
@@ -41,12 +42,17 @@ module link_tx_phy (
     .rd_empty(entry_empty), .rd_ready(entry_ready)
   );
 
+  // lane test switch, a core_clk level that holds for thousands of cycles
+  wire prbs_on;
+
+  sync_bit prbs_sync (.clk(sclk), .d(prbs), .q(prbs_on));
+
   wire [31:0] word;
 
   link_tx_word words (
     .sclk(sclk), .eclk(eclk), .rst_n(sclk_rst_n),
     .fifo_data(entry), .fifo_empty(entry_empty), .fifo_ready(entry_ready), .fifo_read(entry_read),
-    .word(word)
+    .prbs(prbs_on), .word(word)
   );
 
   // gearboxes, D0 leaves first

@@ -11,6 +11,7 @@ module link_tx_word (
   input             fifo_ready,
   output            fifo_read,
 
+  input             prbs,
   output reg [31:0] word
 );
 
@@ -51,11 +52,36 @@ module link_tx_word (
         settle <= settle + 3'd1;
     end
 
+  // PRBS-31 per lane, x^31 + x^28 + 1, four steps a word. A generator
+  // rests at its lane's seed while the test is off, so it starts from the
+  // seed on the rise of prbs. Lane k sends s[30] first.
+  wire [31:0] prbs_word;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : lane
+      localparam [30:0] SEED = 31'h7FFFFFFF ^ (k << 8);
+
+      reg [30:0] state;
+
+      always @(posedge sclk)
+        if (!prbs)
+          state <= SEED;
+        else
+          state <= {state[26:0], state[30:27] ^ state[27:24]};
+
+      assign prbs_word[4 * k +: 4] = {state[27], state[28], state[29], state[30]};
+    end
+  endgenerate
+
   // The FIFO's read side is not ready while this domain is in reset, so the
-  // word register sends training words then without a reset of its own.
+  // word register sends training words then without a reset of its own. The
+  // FIFO keeps draining under a lane test.
   always @(posedge sclk) begin
     if (!fifo_ready)
       word <= TRAIN_WORD;
+    else if (prbs)
+      word <= prbs_word;
     else if (low_valid)
       word <= low_word;
     else if (fifo_read)

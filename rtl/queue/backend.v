@@ -45,6 +45,15 @@ module backend #(
   output     [575:0]  queue_room,
   input      [575:0]  queue_limit,
 
+  // lane test and link CRC fault, link l in bit l
+  input      [1:0]    lane_test,
+  output     [1:0]    lane_waiting,
+  output     [1:0]    lane_counting,
+  output     [1:0]    lane_abandoned,
+  input      [1:0]    crc_fault_armed,
+  output     [1:0]    crc_fault_applied,
+  output     [23:0]   crc_fault_seq,
+
   output     [1:0]    link_up,
   output     [127:0]  stat_event,
   output              pool_flag_valid,
@@ -64,6 +73,9 @@ module backend #(
   wire [1:0]   rx_training;
   wire [1:0]   rx_aligned;
   wire [1:0]   rx_enable;
+  wire [1:0]   test_active;
+  wire [1:0]   rx_prbs_locked;
+  wire [1:0]   tx_prbs;
 
   backend_core #(.REPLAY_TIMEOUT(REPLAY_TIMEOUT)) core (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .link_hold(link_soft_rst),
@@ -78,6 +90,9 @@ module backend #(
     .tx_wr_en(tx_wr_en), .tx_wr_data(tx_wr_data), .tx_wr_full(tx_wr_full), .tx_wr_ready(tx_wr_ready),
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_rd_empty(rx_rd_empty), .rx_rd_ready(rx_rd_ready),
     .rx_activity(rx_activity), .rx_training(rx_training), .rx_aligned(rx_aligned), .rx_enable(rx_enable),
+    .lane_test(lane_test), .rx_prbs_locked(rx_prbs_locked), .test_active(test_active), .tx_prbs(tx_prbs),
+    .lane_waiting(lane_waiting), .lane_counting(lane_counting), .lane_abandoned(lane_abandoned),
+    .crc_fault_armed(crc_fault_armed), .crc_fault_applied(crc_fault_applied), .crc_fault_seq(crc_fault_seq),
     .link_up(link_up), .stat_event(stat_event),
     .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
   );
@@ -96,6 +111,7 @@ module backend #(
       link_tx_phy transmit (
         .core_clk(core_clk), .fifo_rst_n(tx_fifo_rst_n), .fifo_write(tx_wr_en[l]),
         .fifo_data(tx_wr_data[64 * l +: 64]), .fifo_full(tx_wr_full[l]), .fifo_ready(tx_wr_ready[l]),
+        .prbs(tx_prbs[l]),
         .pll_clk(link_pll_clk[l]), .pll_lock(link_pll_lock[l]), .core_rst_n(core_rst_n),
         .hold(link_soft_rst[l]),
         .tx_clk(link_tx_clk[l]), .tx_data(link_tx_data[8 * l +: 8])
@@ -106,7 +122,8 @@ module backend #(
         .core_clk(core_clk), .core_rst_n(core_rst_n), .rx_enable(rx_enable[l]),
         .fifo_read(rx_rd_en[l]), .fifo_data(rx_rd_data[32 * l +: 32]), .fifo_empty(rx_rd_empty[l]),
         .fifo_ready(rx_rd_ready[l]),
-        .rx_activity(rx_activity[l]), .rx_training(rx_training[l]), .rx_aligned(rx_aligned[l])
+        .rx_activity(rx_activity[l]), .rx_training(rx_training[l]), .rx_aligned(rx_aligned[l]),
+        .test_active(test_active[l]), .rx_prbs_locked(rx_prbs_locked[l])
       );
     end
   endgenerate

@@ -51,6 +51,18 @@ module backend_core #(
   input      [1:0]    rx_aligned,
   output     [1:0]    rx_enable,
 
+  // lane test and link CRC fault, link l in bit l
+  input      [1:0]    lane_test,
+  input      [1:0]    rx_prbs_locked,
+  output     [1:0]    test_active,
+  output     [1:0]    tx_prbs,
+  output     [1:0]    lane_waiting,
+  output     [1:0]    lane_counting,
+  output     [1:0]    lane_abandoned,
+  input      [1:0]    crc_fault_armed,
+  output     [1:0]    crc_fault_applied,
+  output     [23:0]   crc_fault_seq,
+
   output     [1:0]    link_up,
   output     [127:0]  stat_event,
   output              pool_flag_valid,
@@ -128,8 +140,14 @@ module backend_core #(
 
   assign pool_flag_valid = ecc_uncorrectable;
 
+  // The uncorrectable flag of a fetched word comes a cycle after the word.
+  reg poison_link;
+
+  always @(posedge core_clk)
+    poison_link <= fetch_link;
+
   // links
-  wire [15:0] link_events;
+  wire [19:0] link_events;
 
   genvar l;
   generate
@@ -145,19 +163,26 @@ module backend_core #(
         .fetch_req(fetch_req[l]), .fetch_unit(fetch_unit[10 * l +: 10]), .fetch_ack(fetch_ack[l]),
         .fetch_valid(fetch_valid && fetch_link == l), .fetch_word(fetch_word), .fetch_last(fetch_last),
         .fetch_data(fetch_data),
-        .fetch_meta(fetch_meta),
+        .fetch_meta(fetch_meta), .fetch_poison(ecc_uncorrectable && poison_link == l),
         .tx_wr_en(tx_wr_en[l]), .tx_wr_data(tx_wr_data[64 * l +: 64]), .tx_wr_full(tx_wr_full[l]),
         .tx_wr_ready(tx_wr_ready[l]),
         .rx_rd_en(rx_rd_en[l]), .rx_rd_data(rx_rd_data[32 * l +: 32]), .rx_rd_empty(rx_rd_empty[l]),
         .rx_rd_ready(rx_rd_ready[l]),
         .rx_activity(rx_activity[l]), .rx_training(rx_training[l]), .rx_aligned(rx_aligned[l]),
         .rx_enable(rx_enable[l]),
-        .link_up(link_up[l]), .events(link_events[8 * l +: 8])
+        .lane_test(lane_test[l]), .rx_prbs_locked(rx_prbs_locked[l]), .test_active(test_active[l]),
+        .tx_prbs(tx_prbs[l]), .lane_waiting(lane_waiting[l]), .lane_counting(lane_counting[l]),
+        .lane_abandoned(lane_abandoned[l]),
+        .crc_fault_armed(crc_fault_armed[l]), .crc_fault_applied(crc_fault_applied[l]),
+        .crc_fault_seq(crc_fault_seq[12 * l +: 12]),
+        .link_up(link_up[l]), .events(link_events[10 * l +: 10])
       );
     end
   endgenerate
 
-  // statistics, indices 103 to 121
-  assign stat_event = {6'd0, link_events, pool_empty_event, ecc_uncorrectable, ecc_corrected, 103'd0};
+  // statistics, indices 103 to 125
+  assign stat_event = {2'd0, link_events[19], link_events[9], link_events[18], link_events[8],
+                       link_events[17:10], link_events[7:0], pool_empty_event, ecc_uncorrectable, ecc_corrected,
+                       103'd0};
 
 endmodule

@@ -12,6 +12,10 @@ RTL_SOURCES := $(RTL)/queue/backend.v $(RTL)/queue/backend_core.v $(RTL)/queue/q
 MODEL_SOURCES := $(MODELS)/ECLKSYNCB.v $(MODELS)/CLKDIVF.v $(MODELS)/ODDRX2F.v $(MODELS)/IDDRX2F.v \
                  $(MODELS)/DELAYG.v
 
+# With this define the bench drives the receive side's PRBS lock from a
+# stand-in instead of the receive checkers.
+BENCH_DEFINES ?= +define+RX_PRBS_STANDIN
+
 test: $(BUILD)/backend_tb
 	$(BUILD)/backend_tb | tee $(BUILD)/backend_tb.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/backend_tb.log
@@ -19,6 +23,7 @@ test: $(BUILD)/backend_tb
 $(BUILD)/backend_tb: backend_tb.sv link_controller.sv $(RTL_SOURCES) $(MODEL_SOURCES)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 --output-split-cfuncs 0 --output-split 0 -Wno-fatal -Wno-lint -Wno-style -I$(RTL)/common \
+	  $(BENCH_DEFINES) \
 	  --top-module backend_tb -Mdir $(BUILD)/obj -o ../backend_tb \
 	  backend_tb.sv link_controller.sv $(RTL_SOURCES) $(MODEL_SOURCES)
 

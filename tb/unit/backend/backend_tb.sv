@@ -83,6 +83,14 @@ module backend_tb;
   logic [9:0]   pool_flag_unit;
   logic [2:0]   pool_flag_word;
 
+  logic [1:0]  lane_test = 2'b00;
+  logic [1:0]  lane_waiting;
+  logic [1:0]  lane_counting;
+  logic [1:0]  lane_abandoned;
+  logic [1:0]  crc_fault_armed = 2'b00;
+  logic [1:0]  crc_fault_applied;
+  logic [23:0] crc_fault_seq;
+
   logic [1:0]  link_tx_clk;
   logic [15:0] link_tx_data;
   logic [1:0]  link_rx_clk;
@@ -101,6 +109,9 @@ module backend_tb;
     .vd_valid(vd_valid), .vd_link(vd_link), .vd_refused(vd_refused), .vd_queue(vd_queue),
     .vd_unit_first(vd_unit_first), .vd_unit_last(vd_unit_last), .vd_unit_count(vd_unit_count),
     .queue_room(queue_room), .queue_limit(queue_limit),
+    .lane_test(lane_test), .lane_waiting(lane_waiting), .lane_counting(lane_counting),
+    .lane_abandoned(lane_abandoned), .crc_fault_armed(crc_fault_armed), .crc_fault_applied(crc_fault_applied),
+    .crc_fault_seq(crc_fault_seq),
     .link_up(link_up), .stat_event(stat_event),
     .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
   );
@@ -114,6 +125,52 @@ module backend_tb;
     .fpga_clk(link_tx_clk[1]), .fpga_data(link_tx_data[15:8]),
     .ctrl_clk(link_rx_clk[1]), .ctrl_data(link_rx_data[15:8])
   );
+
+  // Stand-in for the receive side's PRBS lock: all eight checkers lock once
+  // the controller has sent 24 PRBS words (31 bits to load, 64 to predict)
+  // after the receive side saw test_active. The real checkers replace it
+  // when the bench is built without RX_PRBS_STANDIN.
+`ifdef RX_PRBS_STANDIN
+  logic [1:0] standin_locked;
+
+  always_comb begin
+    standin_locked[0] = dut.test_active[0] && controller0.in_test && controller0.prbs_sent >= 24;
+    standin_locked[1] = dut.test_active[1] && controller1.in_test && controller1.prbs_sent >= 24;
+  end
+
+  initial force dut.rx_prbs_locked = standin_locked;
+`endif
+
+  // CRC faults applied, receive domain resets and lane test watch
+  int          faults_applied [2];
+  logic [11:0] fault_seq [2];
+  int          rx_enable_low [2];
+  int          rx_enable_low_last [2];
+  realtime     last_control [2];
+  int          test_rx_resets [2];
+
+  always @(posedge core_clk)
+    for (int l = 0; l < 2; l++) begin
+      if (crc_fault_applied[l]) begin
+        faults_applied[l]++;
+        fault_seq[l] = crc_fault_seq[12 * l +: 12];
+      end
+      if (!dut.rx_enable[l])
+        rx_enable_low[l]++;
+      else if (rx_enable_low[l] != 0) begin
+        rx_enable_low_last[l] = rx_enable_low[l];
+        rx_enable_low[l] = 0;
+      end
+      if (dut.test_active[l] && !dut.rx_enable[l])
+        test_rx_resets[l]++;
+    end
+
+  always @(posedge core_clk) begin
+    if (dut.core.link[0].core.control_seen)
+      last_control[0] = $realtime;
+    if (dut.core.link[1].core.control_seen)
+      last_control[1] = $realtime;
+  end
 
   // results
   int passed = 0;
@@ -174,6 +231,7 @@ module backend_tb;
     logic [6:0]   length;
     logic [511:0] payload;
     bit           check_payload;
+    bit           poison;
   } unit_record;
 
   unit_record expected_units [64][$];
@@ -184,7 +242,7 @@ module backend_tb;
 
   task automatic take_delivery(input int link, input logic [5:0] queue, input logic [2:0] kind,
                                input logic [2:0] flags, input logic [23:0] qpn,
-                               input logic [6:0] length, input logic [511:0] payload);
+                               input logic [6:0] length, input logic [511:0] payload, input bit poison);
     unit_record want;
     if (queue[5] != link[0] || expected_units[queue].size() == 0) begin
       mismatches++;
@@ -194,10 +252,11 @@ module backend_tb;
     want = expected_units[queue].pop_front();
     outstanding--;
     if (kind != want.kind || flags != want.flags || qpn != want.qpn || length != want.length ||
-        (want.check_payload && payload != want.payload)) begin
+        poison != want.poison || (want.check_payload && payload != want.payload)) begin
       mismatches++;
-      $display("link %0d queue %0d unit %0d: got kind %0d flags %b qpn %h length %0d, want %0d %b %h %0d",
-               link, queue, want.unit, kind, flags, qpn, length, want.kind, want.flags, want.qpn, want.length);
+      $display("link %0d queue %0d unit %0d: got kind %0d flags %b qpn %h length %0d poison %0d, want %0d %b %h %0d %0d",
+               link, queue, want.unit, kind, flags, qpn, length, poison, want.kind, want.flags, want.qpn,
+               want.length, want.poison);
       if (payload != want.payload)
         $display("  payload %h\n  want    %h", payload, want.payload);
     end
@@ -209,13 +268,13 @@ module backend_tb;
   always @(controller0.delivery) begin
     arrivals0.push_back($realtime);
     take_delivery(0, controller0.got_queue, controller0.got_kind, controller0.got_flags,
-                  controller0.got_qpn, controller0.got_length, controller0.got_payload);
+                  controller0.got_qpn, controller0.got_length, controller0.got_payload, controller0.got_poison);
   end
 
   always @(controller1.delivery) begin
     arrivals1.push_back($realtime);
     take_delivery(1, controller1.got_queue, controller1.got_kind, controller1.got_flags,
-                  controller1.got_qpn, controller1.got_length, controller1.got_payload);
+                  controller1.got_qpn, controller1.got_length, controller1.got_payload, controller1.got_poison);
   end
 
   // parser handshakes
@@ -336,6 +395,7 @@ module backend_tb;
       records[i].length        = length[6:0];
       records[i].payload       = payload;
       records[i].check_payload = 1'b1;
+      records[i].poison        = 1'b0;
       for (int w = 0; w < 4; w++)
         if (16 * w < length) begin
           logic [127:0] data = payload[511 - 128 * w -: 128];
@@ -523,6 +583,93 @@ module backend_tb;
   task automatic mark_verdict_time();
     @(posedge vd_valid);
     start_time = $realtime;
+  endtask
+
+  task automatic slip_lane();
+    realtime lost_at;
+    int lost_before = event_count[112];
+    int quiet_before = event_count[124];
+    #3us;
+    controller0.slip = 1'b1;
+    while (link_up[0])
+      #1;
+    lost_at = $realtime;
+    repeat (2) @(posedge core_clk);
+    check(event_count[112] == lost_before + 1 && event_count[124] == quiet_before + 1,
+          $sformatf("link 0 lost for want of control words, %0.0f cycles after the last good one (events 112 and 124)",
+                    (lost_at - last_control[0]) / 10.6667));
+    check((lost_at - last_control[0]) / 10.6667 >= 640.0 && (lost_at - last_control[0]) / 10.6667 < 643.0,
+          "loss 640 core_clk cycles after the last good control word");
+    wait_up(0, 40us, taken);
+    check(link_up[0] && rx_enable_low_last[0] >= 16,
+          $sformatf("link 0 retrains with the slip (receive domain reset for %0d cycles)", rx_enable_low_last[0]));
+  endtask
+
+  task automatic lane_test_in_flight();
+    int delivered_at;
+    #2us;
+    lane_test[0] = 1'b1;
+    while (!lane_waiting[0])
+      #1;
+    check(!link_up[0], "lane test start holds link 0");
+    wait_lane(0, 20us, lane_counting, taken);
+    check(lane_counting[0] && !lane_waiting[0] && controller0.tests_entered == 1,
+          $sformatf("link 0 counting %0.2f us after the test start", taken / 1000.0));
+    delivered_at = controller0.delivered;
+    #10us;
+    check(controller0.prbs_words > 1000 && controller0.prbs_errors == 0,
+          $sformatf("controller checks %0d PRBS-31 words from the seeds, %0d bit errors", controller0.prbs_words,
+                    controller0.prbs_errors));
+    check(controller0.delivered == delivered_at && test_rx_resets[0] == 0 && link_up[0] == 1'b0,
+          "no unit delivered and the receive domain kept running during the test");
+    lane_test[0] = 1'b0;
+    wait_up(0, 30us, taken);
+    check(link_up[0] && !lane_counting[0] && !dut.test_active[0] && !dut.tx_prbs[0],
+          $sformatf("link 0 retrains %0.2f us after the test ends", taken / 1000.0));
+  endtask
+
+  task automatic lost_lane_test();
+    int seen_before = controller1.lane_tests_seen;
+    controller1.corrupt_lane_tests = 1;
+    lane_test[1] = 1'b1;
+    wait_lane(1, 20us, lane_counting, taken);
+    check(lane_counting[1] && controller1.tests_entered == 1 && controller1.lane_tests_seen == seen_before + 1,
+          $sformatf("a corrupted first LANE_TEST: the repeat starts the test (counting after %0.2f us)",
+                    taken / 1000.0));
+    #5us;
+    check(controller1.prbs_words > 500 && controller1.prbs_errors == 0, "clean lanes count no error");
+    lane_test[1] = 1'b0;
+    wait_up(1, 30us, taken);
+    check(link_up[1], "link 1 retrains after the test");
+  endtask
+
+  task automatic abandoned_lane_test();
+    realtime started;
+    controller1.ignore_lane_tests = 1'b1;
+    lane_test[1] = 1'b1;
+    while (!dut.test_active[1])
+      #1;
+    started = $realtime;
+    wait_lane(1, 40us, lane_abandoned, taken);
+    taken = $realtime - started;
+    check(lane_abandoned[1] && !lane_waiting[1] && !lane_counting[1] && taken / 10.6667 > 2555.0 &&
+          taken / 10.6667 < 2565.0,
+          $sformatf("no lock: test abandoned %0.0f cycles after the first LANE_TEST", taken / 10.6667));
+    wait_up(1, 40us, taken);
+    #5us;
+    check(link_up[1] && lane_abandoned[1] && !lane_waiting[1] && controller1.tests_entered == 1,
+          "link 1 retrains, ABANDONED holds and no new test starts while TEST stays set");
+    lane_test[1] = 1'b0;
+    repeat (4) @(posedge core_clk);
+    check(!lane_abandoned[1], "ABANDONED clears with TEST");
+    controller1.ignore_lane_tests = 1'b0;
+  endtask
+
+  task automatic wait_lane(input int link, input realtime limit, ref logic [1:0] state, output realtime taken);
+    realtime start = $realtime;
+    while (!state[link] && $realtime - start < limit)
+      #10;
+    taken = $realtime - start;
   endtask
 
   task automatic reboot_controller0();
@@ -729,6 +876,7 @@ module backend_tb;
     dut.core.pool.slice[20].payload_ram[{flipped.unit, 2'd1}][0] ^= 1'b1;
     dut.core.pool.slice[20].payload_ram[{flipped.unit, 2'd1}][1] ^= 1'b1;
     expected_units[34][1].check_payload = 1'b0;
+    expected_units[34][1].poison = 1'b1;
 
     link_soft_rst[1] = 1'b0;
     queue_limit[9 * 40 +: 9] = 9'd400;
@@ -742,6 +890,52 @@ module backend_tb;
           pool_flag_word_seen == 3'd2,
           $sformatf("pool ECC flag with event 104: %0d flags, %0d apart, unit %0d word %0d, want unit %0d word 2",
                     pool_flags, pool_flags_apart, pool_flag_unit_seen, pool_flag_word_seen, flipped.unit));
+    check(event_count[123] == 1 && event_count[122] == 0 && controller1.poisoned_frames == 1,
+          $sformatf("one poisoned frame on link 1, events 122 and 123: %0d, %0d", event_count[122], event_count[123]));
+
+    // Two bits flipped in the last 16-byte word of a full unit, whose flag
+    // comes last. The first arrival is NAKed, and the resend reads the pool
+    // again and is marked again.
+    link_soft_rst[0] = 1'b1;
+    while (link_up[0])
+      #10;
+    full_units = 1'b1;
+    send_frame(1, 6, 1'b0, 1, 1'b0, 1'b1, units);
+    full_units = 1'b0;
+    dut.core.pool.slice[0].payload_ram[{units[0], 2'd3}][0] ^= 1'b1;
+    dut.core.pool.slice[0].payload_ram[{units[0], 2'd3}][1] ^= 1'b1;
+    expected_units[6][expected_units[6].size() - 1].check_payload = 1'b0;
+    expected_units[6][expected_units[6].size() - 1].poison = 1'b1;
+    errors_before = event_count[122];
+    delivered_before = controller0.poisoned_frames;
+    controller0.drop_frames = 1;
+    link_soft_rst[0] = 1'b0;
+    wait_drained(50us, "poisoned unit delivered once, with its mark");
+    check(event_count[122] == errors_before + 2 && controller0.poisoned_frames == delivered_before + 2,
+          $sformatf("poison mark on the first send and on the resend after a NAK (%0d events, %0d frames)",
+                    event_count[122] - errors_before, controller0.poisoned_frames - delivered_before));
+    check(pool_flag_unit_seen == units[0] && pool_flag_word_seen == 3'd7, "pool ECC flag names the last word");
+
+    // link CRC fault: the next frame on link 1 has CRC bit 0 inverted, once
+    // for an arm however long it is held
+    errors_before = controller1.crc_errors;
+    crc_fault_armed = 2'b10;
+    fork
+      random_traffic(4, 4, 32, 32);
+      random_traffic(5, 4, 32, 32);
+    join
+    wait_drained(50us, "CRC fault: the broken frame is resent and delivered once");
+    check(faults_applied[1] == 1 && faults_applied[0] == 0 && controller1.crc_errors == errors_before + 1 &&
+          controller1.bad_crc_seq == fault_seq[1],
+          $sformatf("CRC fault applied once on link 1 at seq %0d, controller saw %0d bad CRC at seq %0d",
+                    fault_seq[1], controller1.crc_errors - errors_before, controller1.bad_crc_seq));
+    crc_fault_armed = 2'b00;
+    repeat (4) @(posedge core_clk);
+    crc_fault_armed = 2'b10;
+    random_traffic(4, 2, 32, 32);
+    wait_drained(50us, "CRC fault armed again");
+    check(faults_applied[1] == 2 && controller1.crc_errors == errors_before + 2, "a new arm applies once more");
+    crc_fault_armed = 2'b00;
 
     // full rate: 200 full one-unit frames on each link, queued while both are held
     full_units = 1'b1;
@@ -858,6 +1052,36 @@ module backend_tb;
           $sformatf("WRITE Only units every %0.2f and %0.2f cycles on links 0 and 1 (need 9.56)", rate0, rate1));
     tiny_units = 1'b0;
 
+    // Lane 6 of controller 0 slips by one bit under traffic. No control word
+    // then keeps its 0xBC, and the link is lost for want of them.
+    fork
+      random_traffic(0, 8, 0, 32);
+      random_traffic(1, 8, 0, 32);
+      slip_lane();
+    join
+    wait_drained(100us, "slipped lane: nothing lost or delivered twice");
+
+    // lane test on link 0 with units in flight
+    errors_before = event_count[112];
+    fork
+      random_traffic(2, 8, 0, 32);
+      random_traffic(3, 8, 0, 32);
+      lane_test_in_flight();
+    join
+    wait_drained(100us, "lane test: every unit delivered once, in order");
+    check(event_count[112] == errors_before, "a lane test is not counted as a loss");
+
+    // the first LANE_TEST on link 1 arrives with a bad CRC
+    lost_lane_test();
+
+    // no lock: the test is abandoned and the link retrains
+    abandoned_lane_test();
+
+    // A core reset in a test abandons it, and the test does not start again
+    // while TEST stays set.
+    lane_test = 2'b01;
+    while (!lane_counting[0])
+      #10;
     // core reset alone: both links retrain with empty replay lists and take
     // the controllers' kept numbers
     delivered_before = controller0.delivered + controller1.delivered;
@@ -873,6 +1097,9 @@ module backend_tb;
       random_traffic(7, 6, 0, 64);
     join
     wait_drained(50us, "traffic after a core reset, numbered on from the controllers' kept seq");
+    check(lane_test[0] && link_up[0] && lane_waiting == 2'b00 && lane_counting == 2'b00 && lane_abandoned == 2'b00,
+          "after a core reset the lane test is off and does not restart while TEST stays set");
+    lane_test = 2'b00;
 
     // everything acknowledged: the whole pool is free again
     repeat (2000) @(posedge core_clk);

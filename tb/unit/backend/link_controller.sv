@@ -18,6 +18,9 @@ module link_controller #(
   logic silent_drop = 1'b0;
   int   corrupt_controls = 0;
   int   bad_resumes = 0;
+  int   corrupt_lane_tests = 0;
+  logic ignore_lane_tests = 1'b0;
+  logic slip = 1'b0;
 
   // results
   int   delivered = 0;
@@ -25,6 +28,14 @@ module link_controller #(
   int   naks_sent = 0;
   int   bases_seen = 0;
   int   old_frames = 0;
+  int   poisoned_frames = 0;
+  logic [11:0] bad_crc_seq = 12'd0;
+  int   lane_tests_seen = 0;
+  int   tests_entered = 0;
+  logic in_test = 1'b0;
+  int   prbs_sent = 0;
+  int   prbs_words = 0;
+  int   prbs_errors = 0;
   logic [11:0] last_base = 12'd0;
   logic [11:0] last_resume = 12'd0;
   realtime first_delivery = 0;
@@ -36,6 +47,7 @@ module link_controller #(
   logic [2:0]   got_flags;
   logic [23:0]  got_qpn;
   logic [6:0]   got_length;
+  logic         got_poison;
   logic [511:0] got_payload;
 
   // kept across a reboot
@@ -54,6 +66,25 @@ module link_controller #(
 
   function automatic logic [31:0] control(input logic [3:0] kind, input logic [11:0] value);
     return {8'hBC, kind, value, crc8({8'hBC, kind, value})};
+  endfunction
+
+  // PRBS-31 of the lane test, four bits a lane a word, s[30] first
+  logic [30:0] send_state [8];
+  logic [30:0] check_state [8];
+  logic        checking = 1'b0;
+
+  function automatic logic [30:0] prbs_seed(input int lane);
+    return 31'h7FFFFFFF ^ (31'(lane) << 8);
+  endfunction
+
+  function automatic logic [31:0] prbs_word(ref logic [30:0] state [8]);
+    logic [31:0] word;
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < 4; t++) begin
+        word[4 * k + t] = state[k][30];
+        state[k] = {state[k][29:0], state[k][30] ^ state[k][27]};
+      end
+    return word;
   endfunction
 
   function automatic logic [31:0] crc32_words(input logic [31:0] words [19], input int count);
@@ -98,6 +129,26 @@ module link_controller #(
   end
 
   task automatic take_word(input logic [31:0] word);
+    // In a lane test every word from the FPGA is checked against PRBS-31
+    // from the seeds, from its first word that is neither idle nor LANE_TEST.
+    // The seeds make word 23 of the sequence a training word, so only a run
+    // of 16 training words ends the test.
+    if (in_test) begin
+      training_run = word == 32'h11111111 ? training_run + 1 : 0;
+      if (training_run == 16) begin
+        in_test = 1'b0;
+        return;
+      end
+      if (!checking && (word == 32'h0 || word == control(4'd6, 12'd0)))
+        return;
+      if (!checking)
+        for (int k = 0; k < 8; k++)
+          check_state[k] = prbs_seed(k);
+      checking = 1'b1;
+      prbs_errors += $countones(word ^ prbs_word(check_state));
+      prbs_words++;
+      return;
+    end
     if (frame_words != 0) begin
       frame[frame_words] = word;
       frame_words++;
@@ -124,9 +175,29 @@ module link_controller #(
       frame[0] = word;
       frame_words = 1;
     end else if (word[31:24] == 8'hBC) begin
+      if (word[23:20] == 4'd6 && corrupt_lane_tests > 0) begin
+        corrupt_lane_tests--;
+        word[0] = !word[0];
+      end
       if (word[7:0] != crc8(word[31:8]))
         $display("link %0d controller: bad control word %h", LINK, word);
-      else if (word[23:20] == 4'd4) begin
+      else if (word[23:20] == 4'd6) begin
+        lane_tests_seen++;
+        if (up && !ignore_lane_tests) begin
+          if ($test$plusargs("verbose"))
+            $display("%0t link %0d controller: LANE_TEST", $realtime, LINK);
+          tests_entered++;
+          in_test = 1'b1;
+          checking = 1'b0;
+          up = 1'b0;
+          pending.delete();
+          prbs_sent = 0;
+          prbs_words = 0;
+          prbs_errors = 0;
+          for (int k = 0; k < 8; k++)
+            send_state[k] = prbs_seed(k);
+        end
+      end else if (word[23:20] == 4'd4) begin
         if ($test$plusargs("verbose"))
           $display("%0t link %0d controller: TRAIN_BASE %0d", $realtime, LINK, word[19:8]);
         bases_seen++;
@@ -158,8 +229,11 @@ module link_controller #(
                frame_total);
     if (frame[data_words] != crc32_words(frame, data_words)) begin
       crc_errors++;
+      bad_crc_seq = seq;
       return;
     end
+    if (frame[1][7])
+      poisoned_frames++;
     if (drop_frames > 0 && seq == expected) begin
       drop_frames--;
       if (!silent_drop && !nak_done) begin
@@ -188,6 +262,7 @@ module link_controller #(
     got_flags   = frame[0][2:0];
     got_qpn     = frame[1][31:8];
     got_length  = frame[1][6:0];
+    got_poison  = frame[1][7];
     for (int w = 0; w < 16; w++)
       got_payload[511 - 32 * w -: 32] = 2 + w < data_words ? frame[2 + w] : 32'd0;
     if (delivered == 0)
@@ -204,9 +279,11 @@ module link_controller #(
   endtask
 
   // transmit: clock centred on the data, one idle word after every control
-  // word, and ACK and CREDIT repeated at least every 256 words
+  // word, and ACK and CREDIT repeated at least every 256 words. A slip
+  // delays lane 3 by one bit time.
   logic [31:0] sending;
   logic        spacer = 1'b0;
+  logic        slip_bit = 1'b0;
 
   initial begin
     ctrl_clk  = 1'b0;
@@ -215,6 +292,7 @@ module link_controller #(
       if (!running) begin
         ctrl_clk = 1'b0;
         up = 1'b0;
+        in_test = 1'b0;
         aligned = 1'b0;
         frame_words = 0;
         pending.delete();
@@ -225,7 +303,10 @@ module link_controller #(
         pending.push_back(control(4'd1, expected));
         pending.push_back(control(4'd2, expected + WINDOW));
       end
-      if (!up)
+      if (in_test) begin
+        sending = prbs_word(send_state);
+        prbs_sent++;
+      end else if (!up)
         sending = pending.size() != 0 && !spacer ? pending.pop_front() : 32'h11111111;
       else if (pending.size() != 0 && !spacer)
         sending = pending.pop_front();
@@ -240,6 +321,10 @@ module link_controller #(
       for (int t = 0; t < 4; t++) begin
         for (int k = 0; k < 8; k++)
           ctrl_data[k] = sending[4 * k + t];
+        if (slip) begin
+          ctrl_data[6] = slip_bit;
+          slip_bit = sending[24 + t];
+        end
         #(UI_NS / 2);
         ctrl_clk = t % 2 == 0;
         #(UI_NS / 2);

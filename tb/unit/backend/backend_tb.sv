@@ -665,6 +665,19 @@ module backend_tb;
     controller1.ignore_lane_tests = 1'b0;
   endtask
 
+  task automatic stopped_lane_test();
+    lane_test[1] = 1'b1;
+    wait_lane(1, 20us, lane_counting, taken);
+    controller1.running = 1'b0;
+    wait_lane(1, 5us, lane_abandoned, taken);
+    check(lane_abandoned[1] && !lane_counting[1] && !dut.tx_prbs[1] && !dut.rx_enable[1],
+          $sformatf("clock loss abandons a test %0.0f ns after the clock stops", taken));
+    controller1.running = 1'b1;
+    wait_up(1, 40us, taken);
+    check(link_up[1] && lane_abandoned[1], "link 1 retrains after the clock returns, ABANDONED holds");
+    lane_test[1] = 1'b0;
+  endtask
+
   task automatic wait_lane(input int link, input realtime limit, ref logic [1:0] state, output realtime taken);
     realtime start = $realtime;
     while (!state[link] && $realtime - start < limit)
@@ -1076,6 +1089,9 @@ module backend_tb;
 
     // no lock: the test is abandoned and the link retrains
     abandoned_lane_test();
+
+    // the controller's clock stops in a test
+    stopped_lane_test();
 
     // A core reset in a test abandons it, and the test does not start again
     // while TEST stays set.

@@ -132,11 +132,16 @@ module link_controller #(
     // In a lane test every word from the FPGA is checked against PRBS-31
     // from the seeds, from its first word that is neither idle nor LANE_TEST.
     // The seeds make word 23 of the sequence a training word, so only a run
-    // of 16 training words ends the test.
+    // of 16 training words ends the test. A reset of the FPGA's transmit
+    // domain in the test can move its word boundary, so training words are
+    // taken at any bit offset, and the lanes realign after a shifted run.
     if (in_test) begin
-      training_run = word == 32'h11111111 ? training_run + 1 : 0;
+      logic shifted = word == 32'h22222222 || word == 32'h44444444 || word == 32'h88888888;
+      training_run = word == 32'h11111111 || shifted ? training_run + 1 : 0;
       if (training_run == 16) begin
         in_test = 1'b0;
+        if (shifted)
+          aligned = 1'b0;
         return;
       end
       if (!checking && (word == 32'h0 || word == control(4'd6, 12'd0)))

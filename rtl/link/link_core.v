@@ -97,7 +97,7 @@ module link_core #(
   reg         clock_ok;
   reg  [4:0]  deaf_count;
   reg  [9:0]  control_quiet;
-  wire        control_lost = control_quiet == CONTROL_TIMEOUT[9:0];
+  reg         control_lost;
 
   sync_bit #(.W(4)) status_sync (
     .clk(clk), .d({rx_activity, rx_training, rx_aligned, rx_prbs_locked}),
@@ -152,13 +152,17 @@ module link_core #(
   wire link_lost = !clock_ok || link_hold || !tx_wr_ready || training_count == 7'd64 || control_lost;
 
   // lane test state
+  // The loss and lock timeouts are flops of their own, because link_lost,
+  // test_start and test_stop select the resume updates late in the cycle.
   reg         test_on;
   reg         test_closed;
+  reg         test_wanted;
   reg         lock_cleared;
+  reg         lock_expired;
   reg  [6:0]  lane_timer;
   reg  [11:0] lock_timer;
-  wire        test_start = test_seen && test_closed && link_up && !link_lost;
-  wire        test_stop = !test_seen || link_lost || lock_timer == LOCK_TIMEOUT[11:0] - 12'd1;
+  wire        test_start = test_wanted && link_up && !link_lost;
+  wire        test_stop = !test_seen || link_lost || lock_expired;
 
   // replay ring, {refused, queue, unit} at seq modulo 512
   reg  [16:0] ring [0:511];
@@ -437,6 +441,7 @@ module link_core #(
       base_sent      <= 1'b0;
       replay_timer   <= 16'd0;
       control_quiet  <= 10'd0;
+      control_lost   <= 1'b0;
       flag_valid     <= 1'b0;
       unit_poison    <= 1'b0;
       fault_armed    <= 1'b0;
@@ -444,6 +449,8 @@ module link_core #(
       crc_fault_applied <= 1'b0;
       test_on        <= 1'b0;
       test_closed    <= 1'b0;
+      test_wanted    <= 1'b0;
+      lock_expired   <= 1'b0;
       test_active    <= 1'b0;
       tx_prbs        <= 1'b0;
       lane_waiting   <= 1'b0;
@@ -462,10 +469,13 @@ module link_core #(
       control_valid <= control_seen;
       events[3]     <= rx_rd_en && !control_good && !test_on;
 
-      if (!link_up || control_seen)
+      if (!link_up || control_seen) begin
         control_quiet <= 10'd0;
-      else if (!control_lost)
+        control_lost  <= 1'b0;
+      end else if (!control_lost) begin
         control_quiet <= control_quiet + 10'd1;
+        control_lost  <= control_quiet == CONTROL_TIMEOUT[9:0] - 10'd1;
+      end
 
       // pops into the ring
       // The request is a level. The queue sequencer can start one more pop
@@ -578,6 +588,8 @@ module link_core #(
       end
       if (test_active && !locked_seen)
         lock_cleared <= 1'b1;
+      test_wanted  <= test_seen && test_closed && !test_on;
+      lock_expired <= test_active && lane_waiting && lock_timer == LOCK_TIMEOUT[11:0] - 12'd2;
       if (test_active && lane_waiting)
         lock_timer <= lock_timer + 12'd1;
       if (lane_waiting && lock_cleared && locked_seen) begin

@@ -50,6 +50,10 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED", DEL_VALUE = 0) (input A, ou
 endmodule
 
 (* blackbox *)
+module DELAYF #(parameter DEL_MODE = "USER_DEFINED", DEL_VALUE = 0) (input A, LOADN, MOVE, DIRECTION, output Z, CFLAG);
+endmodule
+
+(* blackbox *)
 module IDDRX1F #(parameter GSR = "ENABLED") (input D, SCLK, RST, output Q0, Q1);
 endmodule
 
@@ -75,6 +79,9 @@ CAPTURE_PRIMITIVES = {
 }
 PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
 CLOCK_INPUTS = {"EHXPLLL": ["CLKI", "CLKFB"], "ECLKSYNCB": ["ECLKI"], "CLKDIVF": ["CLKI"]}
+# delay cells pass A to Z; DELAYF also takes tap controls from the fabric
+DELAYS = ("DELAYG", "DELAYF")
+DELAY_CONTROLS = ["LOADN", "MOVE", "DIRECTION"]
 SECOND_CLOCKS = {"IDDRX2F": ["ECLK"], "ODDRX2F": ["ECLK"]}
 
 # flip-flop cells after proc, with their synchronous and asynchronous inputs
@@ -149,6 +156,20 @@ QUASI_STATIC = [
     ("management.ram.memory read (mgmt_clk)", "management.ram.memory write (core_clk)",
      "the core writes the read-data words before table_finish flips the answer toggle, and "
      "TABLE_RDATA is defined only once BUSY is clear"),
+    ("*.receive.test.delay_offset", "*lanes.config_delay",
+     "config_delay loads in the mgmt_clk cycle that flips the link's configuration request toggle "
+     "and holds until the answer toggle is back, and the receive side copies it on the toggle"),
+    ("*.receive.test.dwell", "*lanes.config_dwell",
+     "config_dwell loads with config_delay and holds in the same way"),
+    ("*lanes.copy", "*.receive.test.snapshot_data",
+     "snapshot_data loads in the word clock cycle before the snapshot answer toggle flips and "
+     "holds until the next request toggle, which management sends only after it has taken the "
+     "answer or given up on it"),
+    ("*lanes.stale", "*.receive.test.snapshot_data",
+     "the fresh bit of snapshot_data, loaded and held as the rest of it"),
+    ("*.receive.test.map read (mgmt_clk)", "*.receive.test.map write (*)",
+     "the scan writes the map only while SCAN_BUSY, and a LANE_MAP read is defined only once a "
+     "snapshot taken after the scan shows SCAN_DONE"),
 ]
 
 
@@ -284,7 +305,7 @@ class Analysis:
                     self.errors.append(f"latch {name} ({kind})")
                 else:
                     self.errors.append(f"unknown cell type {kind} ({name})")
-            if kind in netlist.boxes and kind not in CAPTURE_PRIMITIVES and kind not in CLOCK_INPUTS and kind != "DELAYG":
+            if kind in netlist.boxes and kind not in CAPTURE_PRIMITIVES and kind not in CLOCK_INPUTS and kind not in DELAYS:
                 self.errors.append(f"unknown primitive {kind} ({name})")
             if kind == "$mem_v2":
                 self.memories[name] = self.memory_ports(name, cell)
@@ -318,7 +339,7 @@ class Analysis:
             if (kind, port) in (("ECLKSYNCB", "ECLKO"), ("CLKDIVF", "CDIVX")) or (kind == "EHXPLLL" and port in PLL_OUTPUTS):
                 domain = self.domain_label(bit)
                 self.clock_sources[domain] = f"{kind} {cell_name}.{port}"
-            elif kind == "DELAYG":
+            elif kind in DELAYS and port == "Z":
                 domain = self.clock_domain(self.net.cells[cell_name]["connections"]["A"][0], what)
             else:
                 raise Unparsed(f"clock of {what} comes from {kind} {cell_name}.{port}, not from a clock source")
@@ -392,7 +413,7 @@ class Analysis:
         if kind == "$pmux":
             width = len(connections["A"])
             return ([connections["A"][index]] + connections["B"][index::width] + connections["S"])
-        if kind == "DELAYG":
+        if kind in DELAYS:
             return connections["A"]
         directions = cell["port_directions"]
         result = []
@@ -438,7 +459,9 @@ class Analysis:
             return ("state", f"{cell_name} LOCK", ("lock", cell_name))
         if kind in CLOCK_INPUTS:
             return ("state", f"clock {cell_name}.{port}", ("clock", cell_name, port))
-        if kind in COMBINATIONAL or kind == "DELAYG":
+        if kind in DELAYS and port != "Z":
+            raise Unparsed(f"delay cell flag {cell_name}.{port} is read, which the check does not follow")
+        if kind in COMBINATIONAL or kind in DELAYS:
             return ("comb", self.inputs_of(cell_name, port, index))
         raise Unparsed(f"bit {self.describe_bit(bit)} driven by {kind} {cell_name}")
 
@@ -910,6 +933,21 @@ class Checker:
             for port in spec["reset"]:
                 resets.extend(cell["connections"][port])
             self.judge_reset(domain, name, None, name, None, resets, primitive=True)
+
+        # A delay cell has no clock, so its tap controls must all come from
+        # one domain, the one whose logic steps it.
+        for name, cell in net.cells.items():
+            if cell["type"] != "DELAYF":
+                continue
+            controls = []
+            for port in DELAY_CONTROLS:
+                controls.extend(cell["connections"].get(port, []))
+            found = a.sources(controls)
+            domains = sorted(set(found.values()))
+            if len(domains) > 1:
+                crossing = self.crossing("data", " + ".join(domains), "delay controls", name)
+                crossing.add(None, [a.item_name(item) for item in found], None,
+                             "delay cell controls come from more than one domain")
 
     def judge_reset(self, domain, cell_name, index, register, register_index, bits, primitive=False):
         a = self.analysis

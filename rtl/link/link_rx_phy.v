@@ -1,5 +1,6 @@
-// Receive side of one link: forwarded clock onto the edge clock, 1:4 gearbox
-// per lane, word alignment and control words into core_clk.
+// Receive side of one link: forwarded clock onto the edge clock, a delay cell
+// and a 1:4 gearbox per lane, word alignment and control words into core_clk,
+// and the lane test checkers with their eye scan.
 module link_rx_phy (
   input         rx_clk,
   input  [7:0]  rx_data,
@@ -14,7 +15,27 @@ module link_rx_phy (
 
   output        rx_activity,
   output        rx_training,
-  output        rx_aligned
+  output        rx_aligned,
+
+  // lane test, core_clk levels in, sclk level out
+  input         link_up,
+  input         test_active,
+  output        rx_prbs_locked,
+
+  // lane registers, mgmt_clk
+  input         mgmt_clk,
+  input         config_request,
+  input  [63:0] config_delay,
+  input  [15:0] config_dwell,
+  output        config_answer,
+  input         scan_request,
+  output        scan_answer,
+  output        scan_busy,
+  input         snapshot_request,
+  output        snapshot_answer,
+  output [170:0] snapshot_data,
+  input  [4:0]  map_address,
+  output [31:0] map_data
 );
 
   // clocks
@@ -42,8 +63,27 @@ module link_rx_phy (
 
   assign rx_activity = activity_count[2];
 
-  // lanes
+  // lane test and delay steppers
   wire [31:0] lanes;
+  wire        test_running;
+  wire        moving;
+  wire [7:0]  delay_loadn;
+  wire [7:0]  delay_move;
+  wire [7:0]  delay_direction;
+
+  link_rx_test test (
+    .sclk(sclk), .eclk(eclk), .rst_n(sclk_rst_n), .lanes(lanes),
+    .test_active(test_active), .link_up(link_up), .prbs_locked(rx_prbs_locked),
+    .test_running(test_running), .moving(moving),
+    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .mgmt_clk(mgmt_clk), .config_request(config_request), .config_delay(config_delay),
+    .config_dwell(config_dwell), .config_answer(config_answer),
+    .scan_request(scan_request), .scan_answer(scan_answer), .scan_busy(scan_busy),
+    .snapshot_request(snapshot_request), .snapshot_answer(snapshot_answer), .snapshot_data(snapshot_data),
+    .map_address(map_address), .map_data(map_data)
+  );
+
+  // lanes
 
   genvar k;
   generate
@@ -51,8 +91,12 @@ module link_rx_phy (
       wire delayed;
 
       // The controller centres its clock on the data. ECLK_CENTERED delays the
-      // data by the edge clock insertion, so the centring holds at the flops.
-      DELAYG #(.DEL_MODE("ECLK_CENTERED")) data_delay (.A(rx_data[k]), .Z(delayed));
+      // data by the edge clock insertion, so the centring holds at the flops,
+      // and the stepper moves the cell from there.
+      DELAYF #(.DEL_MODE("ECLK_CENTERED")) data_delay (
+        .A(rx_data[k]), .LOADN(delay_loadn[k]), .MOVE(delay_move[k]), .DIRECTION(delay_direction[k]),
+        .Z(delayed), .CFLAG()
+      );
 
       IDDRX2F gearbox (
         .D(delayed), .SCLK(sclk), .ECLK(eclk), .RST(~sclk_rst_n), .ALIGNWD(1'b0),
@@ -69,6 +113,7 @@ module link_rx_phy (
 
   link_rx_word words (
     .sclk(sclk), .eclk(eclk), .rst_n(sclk_rst_n), .lanes(lanes),
+    .test_active(test_running), .hold(moving),
     .fifo_write(word_write), .fifo_data(word), .fifo_full(word_full), .fifo_ready(word_ready),
     .aligned(rx_aligned), .training(rx_training)
   );

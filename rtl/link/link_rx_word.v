@@ -1,5 +1,8 @@
 // Receive word clock side: per-lane nibble alignment on training words, then
-// control words into the FIFO and the training status for the core.
+// control words into the FIFO and the training status for the core. During a
+// lane test the lanes carry PRBS, so from test_active until the lanes have
+// aligned again on training words no word reaches the FIFO or the training
+// flag.
 module link_rx_word (
   input             sclk,
   // verilator lint_off UNUSEDSIGNAL
@@ -9,6 +12,10 @@ module link_rx_word (
 
   // lane k bit t in [4k + t], t = 0 received first
   input      [31:0] lanes,
+
+  // sclk levels: lane test running, a delay cell still moving
+  input             test_active,
+  input             hold,
 
   output            fifo_write,
   output     [31:0] fifo_data,
@@ -28,6 +35,11 @@ module link_rx_word (
   reg         word_valid;
   reg  [7:0]  locked;
   wire [31:0] aligned_lanes;
+  reg         test_last;
+  reg         gate;
+
+  // alignment restarts while a cell moves and as a test ends
+  wire realign = hold || (test_last && !test_active);
 
   genvar k;
   generate
@@ -61,7 +73,10 @@ module link_rx_word (
           locked[k]   <= 1'b0;
         end else begin
           seen <= found;
-          if (!locked[k]) begin
+          if (realign) begin
+            match_count <= 4'd0;
+            locked[k]   <= 1'b0;
+          end else if (!locked[k]) begin
             if (!seen)
               match_count <= 4'd0;
             else if (seen_offset != offset) begin
@@ -86,10 +101,20 @@ module link_rx_word (
       word_valid <= 1'b0;
       aligned    <= 1'b0;
       training   <= 1'b0;
+      test_last  <= 1'b0;
+      gate       <= 1'b0;
     end else begin
-      word_valid <= aligned;
-      aligned    <= &locked;
-      if (word_valid && word == TRAIN_WORD)
+      test_last  <= test_active;
+      word_valid <= aligned && !gate;
+      aligned    <= &locked && !realign;
+      if (test_active)
+        gate <= 1'b1;
+      else if (aligned && !realign)
+        gate <= 1'b0;
+
+      if (gate || test_active)
+        training <= 1'b0;
+      else if (word_valid && word == TRAIN_WORD)
         training <= 1'b1;
       else if (word_valid && word != IDLE_WORD)
         training <= 1'b0;
@@ -104,7 +129,7 @@ module link_rx_word (
 
   // Control words are written as they come. The controller leaves at least
   // one word between two of them, which keeps the core reader ahead.
-  assign fifo_write = word_valid && word[31:24] == 8'hBC && fifo_ready && !fifo_full;
+  assign fifo_write = word_valid && !gate && word[31:24] == 8'hBC && fifo_ready && !fifo_full;
   assign fifo_data  = word;
 
 endmodule

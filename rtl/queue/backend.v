@@ -47,6 +47,16 @@ module backend #(
 
   output     [1:0]    link_up,
   output     [127:0]  stat_event,
+
+  // lane test registers, word addresses 0x0200 to 0x02FF of the register bus
+  input               mgmt_clk,
+  input               mgmt_rst_n,
+  input               lane_select,
+  input               lane_write,
+  input      [7:0]    lane_address,
+  input      [31:0]   lane_write_data,
+  output     [31:0]   lane_read_data,
+
   output              pool_flag_valid,
   output     [9:0]    pool_flag_unit,
   output     [2:0]    pool_flag_word
@@ -82,6 +92,31 @@ module backend #(
     .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
   );
 
+  // lane test registers
+  wire [1:0]   config_request;
+  wire [127:0] config_delay;
+  wire [31:0]  config_dwell;
+  wire [1:0]   config_answer;
+  wire [1:0]   scan_request;
+  wire [1:0]   scan_answer;
+  wire [1:0]   scan_busy;
+  wire [1:0]   snapshot_request;
+  wire [1:0]   snapshot_answer;
+  wire [341:0] snapshot_data;
+  wire [4:0]   map_address;
+  wire [63:0]  map_data;
+
+  link_lane_regs lanes (
+    .mgmt_clk(mgmt_clk), .mgmt_rst_n(mgmt_rst_n),
+    .lane_select(lane_select), .lane_write(lane_write), .lane_address(lane_address),
+    .lane_write_data(lane_write_data), .lane_read_data(lane_read_data),
+    .lane_test(), .lane_waiting(2'b00), .lane_counting(2'b00), .lane_abandoned(2'b00),
+    .config_request(config_request), .config_delay(config_delay), .config_dwell(config_dwell),
+    .config_answer(config_answer), .scan_request(scan_request), .scan_answer(scan_answer),
+    .scan_busy(scan_busy), .snapshot_request(snapshot_request), .snapshot_answer(snapshot_answer),
+    .snapshot_data(snapshot_data), .map_address(map_address), .map_data(map_data)
+  );
+
   genvar l;
   generate
     for (l = 0; l < 2; l = l + 1) begin : link
@@ -106,7 +141,14 @@ module backend #(
         .core_clk(core_clk), .core_rst_n(core_rst_n), .rx_enable(rx_enable[l]),
         .fifo_read(rx_rd_en[l]), .fifo_data(rx_rd_data[32 * l +: 32]), .fifo_empty(rx_rd_empty[l]),
         .fifo_ready(rx_rd_ready[l]),
-        .rx_activity(rx_activity[l]), .rx_training(rx_training[l]), .rx_aligned(rx_aligned[l])
+        .rx_activity(rx_activity[l]), .rx_training(rx_training[l]), .rx_aligned(rx_aligned[l]),
+        .link_up(link_up[l]), .test_active(1'b0), .rx_prbs_locked(),
+        .mgmt_clk(mgmt_clk), .config_request(config_request[l]), .config_delay(config_delay[64 * l +: 64]),
+        .config_dwell(config_dwell[16 * l +: 16]), .config_answer(config_answer[l]),
+        .scan_request(scan_request[l]), .scan_answer(scan_answer[l]), .scan_busy(scan_busy[l]),
+        .snapshot_request(snapshot_request[l]), .snapshot_answer(snapshot_answer[l]),
+        .snapshot_data(snapshot_data[171 * l +: 171]), .map_address(map_address),
+        .map_data(map_data[32 * l +: 32])
       );
     end
   endgenerate

@@ -306,6 +306,12 @@ module nvmeof_top (
   wire [9:0] pool_flag_unit;
   wire [2:0] pool_flag_word;
 
+  // lane test registers on the management bus
+  wire        lane_select = 1'b0;
+  wire        lane_write = 1'b0;
+  wire [7:0]  lane_address = 8'd0;
+  wire [31:0] lane_write_data = 32'd0;
+
   backend queues_and_links (
     .core_clk        (core_clk),
     .core_rst_n      (backend_rst_n),
@@ -347,7 +353,14 @@ module nvmeof_top (
     .stat_event      (backend_event),
     .pool_flag_valid (pool_flag_valid),
     .pool_flag_unit  (pool_flag_unit),
-    .pool_flag_word  (pool_flag_word)
+    .pool_flag_word  (pool_flag_word),
+    .mgmt_clk        (mgmt_clk),
+    .mgmt_rst_n      (mgmt_rst_n),
+    .lane_select     (lane_select),
+    .lane_write      (lane_write),
+    .lane_address    (lane_address),
+    .lane_write_data (lane_write_data),
+    .lane_read_data  ()
   );
 
   // responses and transmit paths

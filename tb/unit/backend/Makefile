@@ -6,11 +6,12 @@ MODELS := ../../models
 RTL_SOURCES := $(RTL)/queue/backend.v $(RTL)/queue/backend_core.v $(RTL)/queue/queue_list.v \
                $(RTL)/queue/queue_pool.v $(RTL)/link/link_core.v $(RTL)/link/link_crc8.v $(RTL)/link/link_crc_step.v \
                $(RTL)/link/link_tx_phy.v $(RTL)/link/link_tx_word.v $(RTL)/link/link_rx_phy.v \
-               $(RTL)/link/link_rx_word.v $(RTL)/common/sync_bit.v $(RTL)/common/reset_sync.v \
+               $(RTL)/link/link_rx_word.v $(RTL)/link/link_rx_test.v $(RTL)/link/link_rx_delay.v \
+               $(RTL)/link/link_rx_prbs.v $(RTL)/link/link_lane_regs.v $(RTL)/common/sync_bit.v $(RTL)/common/reset_sync.v \
                $(RTL)/common/async_fifo.v $(RTL)/common/fifo_reset.v $(RTL)/common/crc32_update.v \
                $(RTL)/common/secded72_enc.v $(RTL)/common/secded72_dec.v
 MODEL_SOURCES := $(MODELS)/ECLKSYNCB.v $(MODELS)/CLKDIVF.v $(MODELS)/ODDRX2F.v $(MODELS)/IDDRX2F.v \
-                 $(MODELS)/DELAYG.v
+                 $(MODELS)/DELAYF.v
 
 test: $(BUILD)/backend_tb
 	$(BUILD)/backend_tb | tee $(BUILD)/backend_tb.log

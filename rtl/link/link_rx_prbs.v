@@ -2,7 +2,9 @@
 // bits a word clock. After a restart it shifts in eight words of received
 // bits and then predicts each bit from the 31 before it. Sixteen words of
 // correct predictions in a row lock it, and from then on it runs from its own
-// predictions, so one flipped bit on the line is one error.
+// predictions, so one flipped bit on the line is one error. The all-zero
+// state predicts itself, so a lane stuck at 0 would lock without it being
+// refused.
 module link_rx_prbs (
   input            sclk,
   input            rst_n,
@@ -51,7 +53,7 @@ module link_rx_prbs (
         fill <= fill + 4'd1;
       else if (locked)
         errors <= {2'd0, wrong[0]} + {2'd0, wrong[1]} + {2'd0, wrong[2]} + {2'd0, wrong[3]};
-      else if (wrong != 4'd0)
+      else if (wrong != 4'd0 || state == 31'd0)
         good <= 4'd0;
       else if (good == 4'd15)
         locked <= 1'b1;

@@ -48,6 +48,7 @@ module link_rx_test (
   localparam [2:0] SCAN_DWELL  = 3'd4;
   localparam [2:0] SCAN_RECORD = 3'd5;
   localparam [2:0] SCAN_RETURN = 3'd6;
+  localparam [2:0] SCAN_RELOCK = 3'd7;
 
   // synchronizers
   wire link_up_seen;
@@ -242,12 +243,13 @@ module link_rx_test (
               scan_state   <= SCAN_LOCK;
             end else
               scan_count <= scan_count + 16'd1;
-          SCAN_LOCK:
+          SCAN_LOCK, SCAN_RELOCK:
             // the first word after the restart still shows the old lock
             if ((all_locked && scan_count != 16'd0) || scan_count[5:0] == 6'd63) begin
               tap_flag   <= 8'd0;
               scan_count <= 16'd0;
-              scan_state <= SCAN_DWELL;
+              scan_state <= scan_state == SCAN_LOCK ? SCAN_DWELL : SCAN_IDLE;
+              scan_busy  <= scan_state == SCAN_LOCK;
             end else
               scan_count <= scan_count + 16'd1;
           SCAN_DWELL: begin
@@ -261,11 +263,11 @@ module link_rx_test (
             scan_tap <= scan_tap + 7'd1;
             scan_state <= scan_tap == 7'd127 ? SCAN_RETURN : SCAN_MOVE;
           end
-          default:
+          SCAN_RETURN:
             if (settled == 8'hFF) begin
               scan_restart <= 1'b1;
-              scan_busy    <= 1'b0;
-              scan_state   <= SCAN_IDLE;
+              scan_count   <= 16'd0;
+              scan_state   <= SCAN_RELOCK;
             end
         endcase
       for (flag_lane = 0; flag_lane < 8; flag_lane = flag_lane + 1)

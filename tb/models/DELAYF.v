@@ -44,7 +44,21 @@ module DELAYF #(
 
   assign CFLAG = tap == 0 || tap == 127;
 
+  // Under Verilator an intra-assignment delay keeps only one pending update,
+  // which drops bits once the delay exceeds a bit time, so there each edge
+  // gets a process of its own.
+`ifdef VERILATOR
+  task automatic launch(input value);
+    fork
+      #(tap * TAP_NS) Z = value;
+    join_none
+  endtask
+
+  always @(A)
+    launch(A);
+`else
   always @(A)
     Z <= #(tap * TAP_NS) A;
+`endif
 
 endmodule

@@ -1,7 +1,8 @@
 // Tap stepper of one receive delay cell. It counts the cell's tap from the
 // preset that LOADN loads in reset and moves it one tap every four word
 // clocks toward the target, but only while enable is high. DIRECTION is set a
-// cycle ahead of the MOVE pulse and held a cycle after it.
+// cycle ahead of the MOVE pulse and held a cycle after it. settled is a cycle
+// late, and it is low from reset until the first comparison.
 module link_rx_delay #(
   parameter [6:0] PRESET = 7'd11
 ) (
@@ -16,7 +17,7 @@ module link_rx_delay #(
   output reg       loadn,
   output reg       move,
   output reg       direction,
-  output           settled
+  output reg       settled
 );
 
   reg [6:0] tap;
@@ -29,9 +30,11 @@ module link_rx_delay #(
       direction <= 1'b0;
       tap       <= PRESET;
       phase     <= 2'd0;
+      settled   <= 1'b0;
     end else begin
-      loadn <= 1'b1;
-      move  <= phase == 2'd1;
+      loadn   <= 1'b1;
+      move    <= phase == 2'd1;
+      settled <= loadn && phase == 2'd0 && tap == target;
       case (phase)
         2'd0:
           if (loadn && enable && tap != target) begin
@@ -48,7 +51,5 @@ module link_rx_delay #(
           phase <= 2'd0;
       endcase
     end
-
-  assign settled = loadn && phase == 2'd0 && tap == target;
 
 endmodule

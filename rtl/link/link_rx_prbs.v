@@ -37,6 +37,14 @@ module link_rx_prbs (
   wire [3:0] wrong = predicted ^ received;
   wire       filled = fill[3];
 
+  // registered to keep the wide fan-out off the word clock path
+  reg clear;
+
+  always @(posedge sclk)
+    clear <= restart || !run;
+
+  initial clear = 1'b1;
+
   always @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
       fill   <= 4'd0;
@@ -45,7 +53,7 @@ module link_rx_prbs (
       errors <= 3'd0;
     end else begin
       errors <= 3'd0;
-      if (restart || !run) begin
+      if (clear) begin
         fill   <= 4'd0;
         good   <= 4'd0;
         locked <= 1'b0;

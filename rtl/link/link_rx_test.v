@@ -20,7 +20,7 @@ module link_rx_test (
 
   output reg        prbs_locked,
   output            test_running,
-  output            moving,
+  output reg        moving,
   output     [7:0]  delay_loadn,
   output     [7:0]  delay_move,
   output     [7:0]  delay_direction,
@@ -88,15 +88,19 @@ module link_rx_test (
     else
       running <= 1'b1;
 
-  // test start
+  // test start, a registered pulse
   reg test_last;
+  reg test_start;
 
-  always @(posedge sclk)
-    test_last <= test_running;
+  always @(posedge sclk) begin
+    test_last  <= test_running;
+    test_start <= test_running && !test_last;
+  end
 
-  initial test_last = 1'b0;
-
-  wire test_start = test_running && !test_last;
+  initial begin
+    test_last  = 1'b0;
+    test_start = 1'b0;
+  end
 
   // scan control state
   reg  [2:0] scan_state;
@@ -117,17 +121,27 @@ module link_rx_test (
     for (k = 0; k < 8; k = k + 1) begin : lane
       wire signed [8:0] sum = $signed({delay_offset[8 * k + 7], delay_offset[8 * k +: 8]}) + 9'sd11;
       wire        [6:0] register_tap = sum < 0 ? 7'd0 : sum > 127 ? 7'd127 : sum[6:0];
-      wire              scan_owns = scan_busy && scan_state != SCAN_RETURN;
+      wire              scan_owns = scan_busy && scan_state != SCAN_RETURN && scan_state != SCAN_RELOCK;
+      reg         [6:0] target;
+
+      always @(posedge sclk)
+        target <= scan_owns ? scan_tap : register_tap;
 
       link_rx_delay stepper (
         .sclk(sclk), .eclk(eclk), .rst_n(rst_n), .enable(step_enable),
-        .target(scan_owns ? scan_tap : register_tap),
+        .target(target),
         .loadn(delay_loadn[k]), .move(delay_move[k]), .direction(delay_direction[k]), .settled(settled[k])
       );
     end
   endgenerate
 
-  assign moving = step_enable && settled != 8'hFF;
+  // Registered, but still up a cycle before the first MOVE pulse, because
+  // settled falls as soon as the target differs.
+  always @(posedge sclk or negedge rst_n)
+    if (!rst_n)
+      moving <= 1'b0;
+    else
+      moving <= step_enable && settled != 8'hFF;
 
   // checkers
   reg  [31:0] lanes_q;
@@ -147,7 +161,14 @@ module link_rx_test (
     end
   endgenerate
 
-  wire all_locked = locked == 8'hFF;
+  // registered, so the scan and the counts see every lane's lock a word late
+  reg all_locked;
+
+  always @(posedge sclk or negedge rst_n)
+    if (!rst_n)
+      all_locked <= 1'b0;
+    else
+      all_locked <= locked == 8'hFF && !checker_restart;
 
   always @(posedge sclk or negedge rst_n)
     if (!rst_n)
@@ -208,7 +229,13 @@ module link_rx_test (
   wire scan_start = scan_seen != scan_taken && running && prbs_locked && test_running && !scan_busy;
 
   // scan sequence
-  wire [15:0] dwell_last = dwell == 16'd0 ? 16'd0 : dwell - 16'd1;
+  // the first four words after a restart still show the old lock
+  wire lock_window_end = (all_locked && scan_count > 16'd3) || scan_count[5:0] == 6'd63;
+
+  reg [15:0] dwell_last;
+
+  always @(posedge sclk)
+    dwell_last <= dwell == 16'd0 ? 16'd0 : dwell - 16'd1;
 
   always @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
@@ -229,10 +256,14 @@ module link_rx_test (
             if (scan_start) begin
               scan_busy  <= 1'b1;
               scan_tap   <= 7'd0;
+              scan_count <= 16'd0;
               scan_state <= SCAN_MOVE;
             end
+          // settled trails a new target by three cycles
           SCAN_MOVE:
-            if (settled == 8'hFF) begin
+            if (scan_count[1:0] != 2'd3)
+              scan_count <= scan_count + 16'd1;
+            else if (settled == 8'hFF) begin
               scan_count <= 16'd0;
               scan_state <= SCAN_SETTLE;
             end
@@ -244,8 +275,7 @@ module link_rx_test (
             end else
               scan_count <= scan_count + 16'd1;
           SCAN_LOCK, SCAN_RELOCK:
-            // the first word after the restart still shows the old lock
-            if ((all_locked && scan_count != 16'd0) || scan_count[5:0] == 6'd63) begin
+            if (lock_window_end) begin
               tap_flag   <= 8'd0;
               scan_count <= 16'd0;
               scan_state <= scan_state == SCAN_LOCK ? SCAN_DWELL : SCAN_IDLE;
@@ -260,11 +290,14 @@ module link_rx_test (
               scan_count <= scan_count + 16'd1;
           end
           SCAN_RECORD: begin
-            scan_tap <= scan_tap + 7'd1;
+            scan_tap   <= scan_tap + 7'd1;
+            scan_count <= 16'd0;
             scan_state <= scan_tap == 7'd127 ? SCAN_RETURN : SCAN_MOVE;
           end
           SCAN_RETURN:
-            if (settled == 8'hFF) begin
+            if (scan_count[1:0] != 2'd3)
+              scan_count <= scan_count + 16'd1;
+            else if (settled == 8'hFF) begin
               scan_restart <= 1'b1;
               scan_count   <= 16'd0;
               scan_state   <= SCAN_RELOCK;
@@ -275,22 +308,29 @@ module link_rx_test (
           tap_flag[flag_lane] <= 1'b1;
     end
 
-  // Map bits gather for 32 taps a lane, and the lane's word is written over
-  // the eight cycles after each tap, well before the next tap is recorded.
+  // Map bits shift in for 32 taps a lane, so tap 32w + b sits at bit b once
+  // the group is full. The lane's word is written over the eight cycles after
+  // each tap, well before the next tap is recorded, and the last write of a
+  // group is the complete one.
   reg [255:0] gather;
+  reg         recorded;
+  reg [7:0]   record_bits;
+  reg [1:0]   record_group;
   reg         map_writing;
   reg [2:0]   map_lane;
   reg [1:0]   map_group;
   reg [31:0]  map [0:31];
 
   always @(posedge sclk) begin
-    if (scan_state == SCAN_RECORD && running) begin
-      for (gather_lane = 0; gather_lane < 8; gather_lane = gather_lane + 1) begin
-        if (scan_tap[4:0] == 5'd0)
-          gather[32 * gather_lane +: 32] <= 32'd0;
-        gather[32 * gather_lane + {27'd0, scan_tap[4:0]}] <= tap_flag[gather_lane] || lane_errors[3 * gather_lane +: 3] != 3'd0;
-      end
-      map_group   <= scan_tap[6:5];
+    recorded     <= scan_state == SCAN_RECORD && running;
+    record_group <= scan_tap[6:5];
+    for (gather_lane = 0; gather_lane < 8; gather_lane = gather_lane + 1)
+      record_bits[gather_lane] <= tap_flag[gather_lane] || lane_errors[3 * gather_lane +: 3] != 3'd0;
+
+    if (recorded) begin
+      for (gather_lane = 0; gather_lane < 8; gather_lane = gather_lane + 1)
+        gather[32 * gather_lane +: 32] <= {record_bits[gather_lane], gather[32 * gather_lane + 1 +: 31]};
+      map_group   <= record_group;
       map_lane    <= 3'd0;
       map_writing <= 1'b1;
     end else if (map_writing) begin
@@ -303,6 +343,7 @@ module link_rx_test (
 
   initial begin
     gather      = 256'd0;
+    recorded    = 1'b0;
     map_writing = 1'b0;
     map_lane    = 3'd0;
     map_group   = 2'd0;
@@ -311,11 +352,12 @@ module link_rx_test (
   always @(posedge mgmt_clk)
     map_data <= map[map_address];
 
-  // SCAN_DONE survives a receive reset, like the map it stands for
+  // SCAN_DONE rises as SCAN_BUSY falls, at least ten words after the last map
+  // write began, and survives a receive reset like the map it stands for.
   always @(posedge sclk)
     if (test_start || scan_start)
       scan_done <= 1'b0;
-    else if (scan_state == SCAN_RECORD && scan_tap == 7'd127 && running)
+    else if (scan_state == SCAN_RELOCK && lock_window_end && test_running && running)
       scan_done <= 1'b1;
 
   initial scan_done = 1'b0;

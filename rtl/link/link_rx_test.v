@@ -228,7 +228,6 @@ module link_rx_test (
 
   wire scan_start = scan_seen != scan_taken && running && prbs_locked && test_running && !scan_busy;
 
-  // scan sequence
   // the first four words after a restart still show the old lock
   wire lock_window_end = (all_locked && scan_count > 16'd3) || scan_count[5:0] == 6'd63;
 
@@ -237,6 +236,7 @@ module link_rx_test (
   always @(posedge sclk)
     dwell_last <= dwell == 16'd0 ? 16'd0 : dwell - 16'd1;
 
+  // scan sequence
   always @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
       scan_state   <= SCAN_IDLE;

@@ -269,6 +269,11 @@ module link_rx_tb;
       $display("%0t tap %0d locked %b flags %b taps %0d %0d", $realtime, dut.test.scan_tap, dut.test.locked,
                dut.test.tap_flag, tap_now[0], tap_now[7]);
 
+  int aligned_drops = 0;
+
+  always @(negedge rx_aligned)
+    aligned_drops++;
+
   // nothing reaches the FIFO or the training flag during a test
   logic in_test = 1'b0;
   int   gate_misses = 0;
@@ -312,9 +317,11 @@ module link_rx_tb;
       link_up = 1'b0;
     #2000;
     check("no_move_while_up", tap_now[2] == 11, $sformatf("lane 2 at tap %0d while up", tap_now[2]));
+    misses = aligned_drops;
     link_up = 1'b0;
     #1000;
     check("step_to_target", tap_now[2] == 16, $sformatf("lane 2 at tap %0d, not 16", tap_now[2]));
+    check("realign_on_move", aligned_drops > misses, "lanes stayed aligned while a cell moved");
     wait (rx_aligned || $realtime > deadline + 6000);
 
     // a receive reset reloads the preset, and the stepper starts again

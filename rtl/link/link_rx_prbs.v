@@ -1,10 +1,9 @@
 // Self-synchronizing PRBS-31 checker (x^31 + x^28 + 1) of one lane, four
 // bits a word clock. After a restart it shifts in eight words of received
 // bits and then predicts each bit from the 31 before it. Sixteen words of
-// correct predictions in a row lock it, and from then on it runs from its own
-// predictions, so one flipped bit on the line is one error. The all-zero
-// state predicts itself, so a lane stuck at 0 would lock without it being
-// refused.
+// correct predictions in a row, never from the all-zero state that a lane
+// stuck at 0 would give, lock it. From then on it runs from its own
+// predictions, so one flipped bit on the line is one error.
 module link_rx_prbs (
   input            sclk,
   input            rst_n,

@@ -45,17 +45,23 @@ module backend #(
   output     [575:0]  queue_room,
   input      [575:0]  queue_limit,
 
-  // lane test and link CRC fault, link l in bit l
-  input      [1:0]    lane_test,
-  output     [1:0]    lane_waiting,
-  output     [1:0]    lane_counting,
-  output     [1:0]    lane_abandoned,
+  // link CRC fault, link l in bit l
   input      [1:0]    crc_fault_armed,
   output     [1:0]    crc_fault_applied,
   output     [23:0]   crc_fault_seq,
 
   output     [1:0]    link_up,
   output     [127:0]  stat_event,
+
+  // lane test registers, word addresses 0x0200 to 0x02FF of the register bus
+  input               mgmt_clk,
+  input               mgmt_rst_n,
+  input               lane_select,
+  input               lane_write,
+  input      [7:0]    lane_address,
+  input      [31:0]   lane_write_data,
+  output     [31:0]   lane_read_data,
+
   output              pool_flag_valid,
   output     [9:0]    pool_flag_unit,
   output     [2:0]    pool_flag_word
@@ -76,6 +82,10 @@ module backend #(
   wire [1:0]   test_active;
   wire [1:0]   rx_prbs_locked;
   wire [1:0]   tx_prbs;
+  wire [1:0]   lane_test;
+  wire [1:0]   lane_waiting;
+  wire [1:0]   lane_counting;
+  wire [1:0]   lane_abandoned;
 
   backend_core #(.REPLAY_TIMEOUT(REPLAY_TIMEOUT)) core (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .link_hold(link_soft_rst),
@@ -95,6 +105,32 @@ module backend #(
     .crc_fault_armed(crc_fault_armed), .crc_fault_applied(crc_fault_applied), .crc_fault_seq(crc_fault_seq),
     .link_up(link_up), .stat_event(stat_event),
     .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
+  );
+
+  // lane test registers
+  wire [1:0]   config_request;
+  wire [127:0] config_delay;
+  wire [31:0]  config_dwell;
+  wire [1:0]   config_answer;
+  wire [1:0]   scan_request;
+  wire [1:0]   scan_answer;
+  wire [1:0]   scan_busy;
+  wire [1:0]   snapshot_request;
+  wire [1:0]   snapshot_answer;
+  wire [341:0] snapshot_data;
+  wire [4:0]   map_address;
+  wire [63:0]  map_data;
+
+  link_lane_regs lanes (
+    .mgmt_clk(mgmt_clk), .mgmt_rst_n(mgmt_rst_n),
+    .lane_select(lane_select), .lane_write(lane_write), .lane_address(lane_address),
+    .lane_write_data(lane_write_data), .lane_read_data(lane_read_data),
+    .lane_test(lane_test), .lane_waiting(lane_waiting), .lane_counting(lane_counting),
+    .lane_abandoned(lane_abandoned),
+    .config_request(config_request), .config_delay(config_delay), .config_dwell(config_dwell),
+    .config_answer(config_answer), .scan_request(scan_request), .scan_answer(scan_answer),
+    .scan_busy(scan_busy), .snapshot_request(snapshot_request), .snapshot_answer(snapshot_answer),
+    .snapshot_data(snapshot_data), .map_address(map_address), .map_data(map_data)
   );
 
   genvar l;
@@ -123,7 +159,13 @@ module backend #(
         .fifo_read(rx_rd_en[l]), .fifo_data(rx_rd_data[32 * l +: 32]), .fifo_empty(rx_rd_empty[l]),
         .fifo_ready(rx_rd_ready[l]),
         .rx_activity(rx_activity[l]), .rx_training(rx_training[l]), .rx_aligned(rx_aligned[l]),
-        .test_active(test_active[l]), .rx_prbs_locked(rx_prbs_locked[l])
+        .link_up(link_up[l]), .test_active(test_active[l]), .rx_prbs_locked(rx_prbs_locked[l]),
+        .mgmt_clk(mgmt_clk), .config_request(config_request[l]), .config_delay(config_delay[64 * l +: 64]),
+        .config_dwell(config_dwell[16 * l +: 16]), .config_answer(config_answer[l]),
+        .scan_request(scan_request[l]), .scan_answer(scan_answer[l]), .scan_busy(scan_busy[l]),
+        .snapshot_request(snapshot_request[l]), .snapshot_answer(snapshot_answer[l]),
+        .snapshot_data(snapshot_data[171 * l +: 171]), .map_address(map_address),
+        .map_data(map_data[32 * l +: 32])
       );
     end
   endgenerate

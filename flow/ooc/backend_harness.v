@@ -2,7 +2,7 @@
 module backend_harness (
   input              core_clk,
   input              core_rst_n,
-  input      [2289:0] inputs,
+  input      [2297:0] inputs,
   output reg [957:0]  outputs
 );
 
@@ -10,13 +10,14 @@ module backend_harness (
   // They stand for the flops that drive and take the block's signals, so a
   // path through the block from input to output is timed as a whole cycle
   // and its split between the blocks is not checked here.
-  reg [2289:0] inputs_q;
+  reg [2297:0] inputs_q;
 
   always @(posedge core_clk)
     inputs_q <= inputs;
 
   wire [1:0]    link_hold;
-  wire [7:0]    alloc_req;
+  wire [7:0]    unit_take;
+  wire [7:0]    unit_wait;
   wire [7:0]    wr_valid;
   wire [79:0]   wr_unit;
   wire [15:0]   wr_word;
@@ -47,13 +48,13 @@ module backend_harness (
   wire [1:0]    rx_training;
   wire [1:0]    rx_aligned;
 
-  assign {link_hold, alloc_req, wr_valid, wr_unit, wr_word, wr_data, meta_valid, meta_unit, meta_next,
+  assign {link_hold, unit_take, unit_wait, wr_valid, wr_unit, wr_word, wr_data, meta_valid, meta_unit, meta_next,
           meta_length, meta_kind, meta_first, meta_last, meta_msg_end, meta_qpn, vd_valid, vd_link,
           vd_refused, vd_queue, vd_unit_first, vd_unit_last, vd_unit_count, queue_limit, tx_wr_full,
           tx_wr_ready, rx_rd_data, rx_rd_empty, rx_rd_ready, rx_activity, rx_training, rx_aligned} = inputs_q;
 
-  wire [7:0]   alloc_ack;
-  wire [79:0]  alloc_unit;
+  wire [7:0]   unit_valid;
+  wire [79:0]  unit_next;
   wire [7:0]   wr_ready;
   wire [7:0]   meta_ready;
   wire [575:0] queue_room;
@@ -70,7 +71,7 @@ module backend_harness (
   backend_core core (.*);
 
   always @(posedge core_clk)
-    outputs <= {alloc_ack, alloc_unit, wr_ready, meta_ready, queue_room, tx_wr_en, tx_wr_data, rx_rd_en,
+    outputs <= {unit_valid, unit_next, wr_ready, meta_ready, queue_room, tx_wr_en, tx_wr_data, rx_rd_en,
                 rx_enable, link_up, stat_event, pool_flag_valid, pool_flag_unit, pool_flag_word};
 
 endmodule

@@ -38,9 +38,10 @@ module rx_parser (
   output reg [9:0]   desc_unit_last,
   output reg [4:0]   desc_unit_count,
 
-  output             alloc_req,
-  input              alloc_ack,
-  input      [9:0]   alloc_unit,
+  input              unit_valid,
+  input      [9:0]   unit_next,
+  output reg         unit_take,
+  output reg         unit_wait,
 
   output reg         wr_valid,
   input              wr_ready,
@@ -412,8 +413,10 @@ module rx_parser (
   wire [2:0]  head_kind   = head[2:0];
 
   // unit writer state
-  reg        hand_valid;
-  reg [9:0]  hand_unit;
+  // The pool sees a take a cycle late, so its prefetch front is spent while
+  // unit_take is high.
+  wire       hand_valid = unit_valid && !unit_take;
+  wire [9:0] hand_unit  = unit_next;
   reg [3:0]  hand_wait;
   reg        unit_open;
   reg [9:0]  unit_now;
@@ -431,7 +434,6 @@ module rx_parser (
   reg [9:0]  last_unit;
   reg [4:0]  unit_count;
   reg        no_unit;
-  reg        running;
 
   // metadata queue, two entries of {unit, next, length, kind, first, last, end, qpn}
   reg [56:0] meta_head;
@@ -448,7 +450,6 @@ module rx_parser (
   assign meta_last    = meta_head[25];
   assign meta_msg_end = meta_head[24];
   assign meta_qpn     = meta_head[23:0];
-  assign alloc_req    = running && !hand_valid;
 
   // end of frame
   localparam [1:0] END_NONE  = 2'd0;
@@ -542,7 +543,8 @@ module rx_parser (
       queue_read          <= 2'd0;
       queue_count         <= 3'd0;
       head_valid          <= 1'b0;
-      hand_valid          <= 1'b0;
+      unit_take           <= 1'b0;
+      unit_wait           <= 1'b0;
       hand_wait           <= 4'h0;
       unit_open           <= 1'b0;
       unit_word           <= 2'd0;
@@ -553,7 +555,6 @@ module rx_parser (
       last_unit           <= 10'h0;
       unit_count          <= 5'd0;
       no_unit             <= 1'b0;
-      running             <= 1'b0;
       meta_count          <= 2'd0;
       wr_valid            <= 1'b0;
       end_state           <= END_NONE;
@@ -561,7 +562,6 @@ module rx_parser (
       desc_valid          <= 1'b0;
       port_event          <= 7'h0;
     end else begin
-      running    <= 1'b1;
       port_event <= 7'h0;
 
       // stage C
@@ -654,8 +654,8 @@ module rx_parser (
         desc_valid <= 1'b0;
 
       // unit in hand
-      if (alloc_req && alloc_ack)
-        hand_valid <= 1'b1;
+      unit_take <= take_word && store_word && take_hand;
+      unit_wait <= writer_free && hand_stall;
       if (writer_free && hand_stall)
         hand_wait <= hand_wait + 1'b1;
 
@@ -666,7 +666,6 @@ module rx_parser (
 
       if (take_word && store_word && (unit_open || hand_valid)) begin
         if (take_hand) begin
-          hand_valid <= 1'b0;
           hand_wait  <= 4'h0;
           unit_open  <= 1'b1;
           unit_count <= unit_count + 1'b1;
@@ -805,9 +804,6 @@ module rx_parser (
 
     if (queue_pop)
       head <= queue[queue_read];
-
-    if (alloc_req && alloc_ack)
-      hand_unit <= alloc_unit;
 
     if (meta_pop)
       meta_head <= meta_tail;

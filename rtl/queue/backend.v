@@ -15,9 +15,10 @@ module backend #(
   input      [15:0]   link_rx_data,
 
   // parser pool interfaces
-  input      [7:0]    alloc_req,
-  output     [7:0]    alloc_ack,
-  output     [79:0]   alloc_unit,
+  output     [7:0]    unit_valid,
+  output     [79:0]   unit_next,
+  input      [7:0]    unit_take,
+  input      [7:0]    unit_wait,
   input      [7:0]    wr_valid,
   output     [7:0]    wr_ready,
   input      [79:0]   wr_unit,
@@ -67,7 +68,7 @@ module backend #(
 
   backend_core #(.REPLAY_TIMEOUT(REPLAY_TIMEOUT)) core (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .link_hold(link_soft_rst),
-    .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
+    .unit_valid(unit_valid), .unit_next(unit_next), .unit_take(unit_take), .unit_wait(unit_wait),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word), .wr_data(wr_data),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit), .meta_next(meta_next),
     .meta_length(meta_length), .meta_kind(meta_kind), .meta_first(meta_first), .meta_last(meta_last),

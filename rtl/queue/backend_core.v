@@ -7,9 +7,10 @@ module backend_core #(
   input      [1:0]    link_hold,
 
   // parser pool interfaces
-  input      [7:0]    alloc_req,
-  output     [7:0]    alloc_ack,
-  output     [79:0]   alloc_unit,
+  output     [7:0]    unit_valid,
+  output     [79:0]   unit_next,
+  input      [7:0]    unit_take,
+  input      [7:0]    unit_wait,
   input      [7:0]    wr_valid,
   output     [7:0]    wr_ready,
   input      [79:0]   wr_unit,
@@ -101,7 +102,7 @@ module backend_core #(
 
   queue_list lists (
     .clk(core_clk), .rst_n(list_rst_n),
-    .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
+    .unit_valid(unit_valid), .unit_next(unit_next), .unit_take(unit_take), .unit_wait(unit_wait),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit), .meta_next(meta_next),
     .meta_length(meta_length), .meta_kind(meta_kind), .meta_first(meta_first), .meta_last(meta_last),
     .meta_msg_end(meta_msg_end), .meta_qpn(meta_qpn),

@@ -4,15 +4,17 @@
 // is one splice of its first and last unit. Units never used since reset come
 // from a counter, so the RAM needs no clearing. Queue heads and tails live in
 // LUT RAM, and a LUT RAM copy of the counts serves all reads, so only the
-// room of each queue is computed in logic of its own.
+// room of each queue is computed in logic of its own. Each parser takes its
+// units from a prefetch of two, which the pool refills round robin.
 module queue_list (
   input              clk,
   input              rst_n,
 
-  // allocation
-  input      [7:0]   alloc_req,
-  output     [7:0]   alloc_ack,
-  output     [79:0]  alloc_unit,
+  // unit prefetch, two units per parser
+  output     [7:0]   unit_valid,
+  output     [79:0]  unit_next,
+  input      [7:0]   unit_take,
+  input      [7:0]   unit_wait,
 
   // unit metadata
   input      [7:0]   meta_valid,
@@ -131,7 +133,7 @@ module queue_list (
   reg  [10:0] fresh;
   reg  [9:0]  free_head;
   reg  [9:0]  free_tail;
-  reg  [10:0] free_count;
+  reg  [10:0] free_count /* verilator public_flat_rd */;
   reg         alloc_wait;
   reg         alloc_read;
 
@@ -191,34 +193,95 @@ module queue_list (
   wire        verdict_queue_empty = !busy_at_verdict || (popped_last && popped_queue == verdict_queue) ||
                                     (pop_issue && pop_last[issue_link] && issue_q == verdict_queue);
 
-  // allocation grant
+  // prefetch refill
+  // The select sees only flops of the pool: each prefetch's level counts
+  // its units and the one granted last cycle, and a take from the parser
+  // lowers it a cycle after the parser used the unit. The grant is
+  // registered and lands in the prefetch one cycle later.
   wire        fresh_left = !fresh[10];
   wire        list_ready = free_count != 11'd0 && !alloc_read && !alloc_wait && !pop_issue;
   wire        unit_ready = alive && (fresh_left || list_ready);
+  wire [7:0]  refill_wanted;
   reg  [2:0]  alloc_turn;
   reg  [7:0]  alloc_grant;
   reg  [2:0]  alloc_choice;
+  reg  [7:0]  fill_port;
+  reg  [9:0]  fill_unit;
   integer     a;
 
   always @* begin
     alloc_grant  = 8'd0;
     alloc_choice = 3'd0;
     for (a = 7; a >= 0; a = a - 1)
-      if (alloc_req[alloc_turn + a[2:0]]) begin
+      if (refill_wanted[alloc_turn + a[2:0]]) begin
         alloc_choice = alloc_turn + a[2:0];
       end
-    if (unit_ready && |alloc_req)
+    if (unit_ready && |refill_wanted)
       alloc_grant[alloc_choice] = 1'b1;
   end
 
   wire        alloc_any = |alloc_grant;
-  wire        pool_dry = !fresh_left && free_count == 11'd0;
-  reg         pool_dry_seen;
   wire        list_pop = alloc_any && !fresh_left;
   wire [9:0]  unit_out = fresh_left ? fresh[9:0] : free_head;
 
-  assign alloc_ack  = alloc_grant;
-  assign alloc_unit = {8{unit_out}};
+  always @(posedge clk)
+    fill_unit <= unit_out;
+
+  // prefetch per parser, next unit in front
+  wire [15:0] prefetch_levels;
+  reg  [7:0]  wait_seen;
+
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : prefetch
+      reg  [1:0] level;
+      reg  [1:0] count;
+      reg        valid;
+      reg  [9:0] front;
+      reg  [9:0] back;
+
+      wire       fill = fill_port[p];
+      wire       take = unit_take[p];
+      wire [1:0] count_next = count + {1'b0, fill} - {1'b0, take};
+
+      always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          level <= 2'd0;
+          count <= 2'd0;
+          valid <= 1'b0;
+        end else begin
+          level <= level + {1'b0, alloc_grant[p]} - {1'b0, take};
+          count <= count_next;
+          valid <= count_next != 2'd0;
+        end
+
+      // A level of two keeps a third grant out, so a fill never meets a
+      // full prefetch and a take with a fill leaves exactly one unit.
+      always @(posedge clk) begin
+        if (fill && (count == 2'd0 || take))
+          front <= fill_unit;
+        else if (take)
+          front <= back;
+        if (fill)
+          back <= fill_unit;
+      end
+
+      assign refill_wanted[p]          = !level[1];
+      assign prefetch_levels[2 * p +: 2] = level;
+      assign unit_valid[p]             = valid;
+      assign unit_next[10 * p +: 10]   = front;
+    end
+  endgenerate
+
+  // units held or granted in all prefetches, read by benches only
+  reg  [4:0]  prefetch_units /* verilator public_flat_rd */;
+  integer     u;
+
+  always @* begin
+    prefetch_units = 5'd0;
+    for (u = 0; u < 8; u = u + 1)
+      prefetch_units = prefetch_units + {3'd0, prefetch_levels[2 * u +: 2]};
+  end
 
   // Unit metadata is held in one register set per parser and taken through a
   // one-entry stage, so the parsers' buses end in flops at this boundary and
@@ -246,7 +309,6 @@ module queue_list (
 
   assign meta_ready = stage_valid ? 8'd0 : meta_grant;
 
-  genvar p;
   generate
     for (p = 0; p < 8; p = p + 1) begin : meta_port
       always @(posedge clk)
@@ -466,7 +528,8 @@ module queue_list (
       meta_turn        <= 3'd0;
       write_turn       <= 1'b0;
       free_turn        <= 1'b0;
-      pool_dry_seen    <= 1'b0;
+      fill_port        <= 8'd0;
+      wait_seen        <= 8'd0;
       pop_valid        <= 2'b00;
       busy_mask        <= 64'd0;
       meta_write       <= 1'b0;
@@ -475,7 +538,7 @@ module queue_list (
       pool_empty_event <= 1'b0;
     end else begin
 
-      // allocation
+      // refill grant
       if (alloc_any) begin
         alloc_turn <= alloc_choice + 3'd1;
         if (fresh_left)
@@ -484,8 +547,11 @@ module queue_list (
       alloc_read <= list_pop && free_count != 11'd1;
       alloc_wait <= alloc_read;
       free_count <= free_count - {10'd0, list_pop} + (splice ? splice_count : 11'd0);
-      pool_dry_seen    <= |alloc_req && pool_dry;
-      pool_empty_event <= |alloc_req && pool_dry && !pool_dry_seen;
+      fill_port  <= alloc_grant;
+
+      // a parser starts to wait for a unit with its prefetch empty
+      wait_seen        <= unit_wait;
+      pool_empty_event <= |(unit_wait & ~wait_seen);
 
       // write port turns
       if (free_go || meta_go)
@@ -669,5 +735,47 @@ module queue_list (
       assign queue_room[9 * g +: 9] = room_held;
     end
   endgenerate
+
+`ifndef SYNTHESIS
+  // pool room assertion
+  // A verdict was admitted against the limit of four cycles before its count
+  // shows, and a limit write may land in between. A queue count is therefore
+  // checked when it rises, against the highest limit of those cycles, and a
+  // count left above a lowered limit is no fault.
+  generate
+    for (g = 0; g < 64; g = g + 1) begin : room_check
+      reg [8:0] count_seen;
+      reg [8:0] limit_seen [1:4];
+      reg [8:0] limit_high;
+      integer   h;
+
+      always @* begin
+        limit_high = limit[9 * g +: 9];
+        for (h = 1; h <= 4; h = h + 1)
+          if (limit_seen[h] > limit_high)
+            limit_high = limit_seen[h];
+      end
+
+      always @(posedge clk) begin
+        count_seen    <= admission[g].count;
+        limit_seen[1] <= limit[9 * g +: 9];
+        for (h = 2; h <= 4; h = h + 1)
+          limit_seen[h] <= limit_seen[h - 1];
+        if (alive && admission[g].count > count_seen && admission[g].count > limit_high) begin
+          $display("ASSERTION pool_room: queue %0d holds %0d units, limit %0d", g, admission[g].count, limit_high);
+          $stop;
+        end
+      end
+    end
+
+    for (g = 0; g < 2; g = g + 1) begin : link_check
+      always @(posedge clk)
+        if (alive && link_space[g] < 12'sd0) begin
+          $display("ASSERTION pool_room: link %0d holds %0d units, cap %0d", g, LINK_CAP - link_space[g], LINK_CAP);
+          $stop;
+        end
+    end
+  endgenerate
+`endif
 
 endmodule

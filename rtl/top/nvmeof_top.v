@@ -104,9 +104,10 @@ module nvmeof_top (
   wire [39:0]  desc_unit_count;
 
   // unit pool ports of the parsers
-  wire [7:0]    alloc_req;
-  wire [7:0]    alloc_ack;
-  wire [79:0]   alloc_unit;
+  wire [7:0]    unit_valid;
+  wire [79:0]   unit_next;
+  wire [7:0]    unit_take;
+  wire [7:0]    unit_wait;
   wire [7:0]    wr_valid;
   wire [7:0]    wr_ready;
   wire [79:0]   wr_unit;
@@ -169,9 +170,10 @@ module nvmeof_top (
         .desc_unit_first (desc_unit_first[10*port +: 10]),
         .desc_unit_last  (desc_unit_last[10*port +: 10]),
         .desc_unit_count (desc_unit_count[5*port +: 5]),
-        .alloc_req       (alloc_req[port]),
-        .alloc_ack       (alloc_ack[port]),
-        .alloc_unit      (alloc_unit[10*port +: 10]),
+        .unit_valid      (unit_valid[port]),
+        .unit_next       (unit_next[10*port +: 10]),
+        .unit_take       (unit_take[port]),
+        .unit_wait       (unit_wait[port]),
         .wr_valid        (wr_valid[port]),
         .wr_ready        (wr_ready[port]),
         .wr_unit         (wr_unit[10*port +: 10]),
@@ -316,9 +318,10 @@ module nvmeof_top (
     .link_tx_data    (link_tx_data),
     .link_rx_clk     (link_rx_clk),
     .link_rx_data    (link_rx_data),
-    .alloc_req       (alloc_req),
-    .alloc_ack       (alloc_ack),
-    .alloc_unit      (alloc_unit),
+    .unit_valid      (unit_valid),
+    .unit_next       (unit_next),
+    .unit_take       (unit_take),
+    .unit_wait       (unit_wait),
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
     .wr_unit         (wr_unit),

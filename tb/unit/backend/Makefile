@@ -12,9 +12,17 @@ RTL_SOURCES := $(RTL)/queue/backend.v $(RTL)/queue/backend_core.v $(RTL)/queue/q
 MODEL_SOURCES := $(MODELS)/ECLKSYNCB.v $(MODELS)/CLKDIVF.v $(MODELS)/ODDRX2F.v $(MODELS)/IDDRX2F.v \
                  $(MODELS)/DELAYG.v
 
+# An engine that admits past the room, planted once for a queue and once for
+# a link, must stop the bench at the pool assertion.
 test: $(BUILD)/backend_tb
 	$(BUILD)/backend_tb | tee $(BUILD)/backend_tb.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/backend_tb.log
+	for plant in queue link; do \
+	  if $(BUILD)/backend_tb +plant=$$plant > $(BUILD)/plant_$$plant.log 2>&1; then \
+	    echo "planted $$plant overflow: the bench ran to its end"; exit 1; fi; \
+	  grep "^ASSERTION pool_room: $$plant " $(BUILD)/plant_$$plant.log || \
+	    { echo "planted $$plant overflow: no pool_room assertion"; exit 1; }; \
+	done
 
 $(BUILD)/backend_tb: backend_tb.sv link_controller.sv $(RTL_SOURCES) $(MODEL_SOURCES)
 	mkdir -p $(BUILD)

@@ -16,7 +16,8 @@ module backend_tb;
   logic [1:0] link_soft_rst = 2'b00;
 
   // parser side, one slot per port
-  logic         alloc_req_p  [8];
+  logic         unit_take_p  [8];
+  logic         unit_wait_p  [8];
   logic         wr_valid_p   [8];
   logic [9:0]   wr_unit_p    [8];
   logic [1:0]   wr_word_p    [8];
@@ -31,9 +32,10 @@ module backend_tb;
   logic         meta_end_p   [8];
   logic [23:0]  meta_qpn_p   [8];
 
-  logic [7:0]    alloc_req;
-  logic [7:0]    alloc_ack;
-  logic [79:0]   alloc_unit;
+  logic [7:0]    unit_valid;
+  logic [79:0]   unit_next;
+  logic [7:0]    unit_take;
+  logic [7:0]    unit_wait;
   logic [7:0]    wr_valid;
   logic [7:0]    wr_ready;
   logic [79:0]   wr_unit;
@@ -52,7 +54,8 @@ module backend_tb;
 
   always_comb
     for (int p = 0; p < 8; p++) begin
-      alloc_req[p]              = alloc_req_p[p];
+      unit_take[p]              = unit_take_p[p];
+      unit_wait[p]              = unit_wait_p[p];
       wr_valid[p]               = wr_valid_p[p];
       wr_unit[10 * p +: 10]     = wr_unit_p[p];
       wr_word[2 * p +: 2]       = wr_word_p[p];
@@ -93,7 +96,7 @@ module backend_tb;
     .link_pll_lock(link_pll_lock), .link_soft_rst(link_soft_rst),
     .link_tx_clk(link_tx_clk), .link_tx_data(link_tx_data),
     .link_rx_clk(link_rx_clk), .link_rx_data(link_rx_data),
-    .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
+    .unit_valid(unit_valid), .unit_next(unit_next), .unit_take(unit_take), .unit_wait(unit_wait),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word), .wr_data(wr_data),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit), .meta_next(meta_next),
     .meta_length(meta_length), .meta_kind(meta_kind), .meta_first(meta_first), .meta_last(meta_last),
@@ -219,17 +222,22 @@ module backend_tb;
   end
 
   // parser handshakes
+  // A parser uses the front unit of its prefetch in one cycle and raises
+  // unit_take from its flop in the next, so the pool sees the take a cycle
+  // late. A take that finds the prefetch empty is counted.
+  int empty_finds = 0;
+
   task automatic allocate(input int port, output logic [9:0] unit);
-    @(posedge core_clk);
-    #1 alloc_req_p[port] = 1'b1;
-    forever begin
+    @(negedge core_clk);
+    if (!unit_valid[port])
+      empty_finds++;
+    while (!unit_valid[port])
       @(negedge core_clk);
-      if (alloc_ack[port])
-        break;
-    end
-    unit = alloc_unit[10 * port +: 10];
+    unit = unit_next[10 * port +: 10];
     @(posedge core_clk);
-    #1 alloc_req_p[port] = 1'b0;
+    #1 unit_take_p[port] = 1'b1;
+    @(posedge core_clk);
+    #1 unit_take_p[port] = 1'b0;
   endtask
 
   task automatic write_word(input int port, input logic [9:0] unit, input logic [1:0] word,
@@ -271,8 +279,10 @@ module backend_tb;
     #1 meta_valid_p[port] = 1'b0;
   endtask
 
-  // The engine issues a verdict at most every second cycle.
+  // The engine issues a verdict at most every second cycle. force_link
+  // stands for an engine that admits past the room.
   semaphore verdict_slot = new(1);
+  bit force_link = 1'b0;
   int rnr_count = 0;
   unit_record spare_records [17];
   bit spare_linked;
@@ -283,7 +293,7 @@ module backend_tb;
     verdict_slot.get(1);
     @(posedge core_clk);
     #1;
-    linked = link && queue_room[9 * queue +: 9] >= count;
+    linked = link && (force_link || queue_room[9 * queue +: 9] >= count);
     if (link && !linked)
       rnr_count++;
     if (linked) begin
@@ -316,6 +326,11 @@ module backend_tb;
                              output logic [9:0] unit_list [17], output unit_record records [17]);
     for (int i = 0; i < units; i++)
       allocate(port, unit_list[i]);
+    store_frame(port, write, units, refused, unit_list, records);
+  endtask
+
+  task automatic store_frame(input int port, input bit write, input int units, input bit refused,
+                             input logic [9:0] unit_list [17], output unit_record records [17]);
     for (int i = 0; i < units; i++) begin
       int length;
       logic [511:0] payload;
@@ -470,6 +485,8 @@ module backend_tb;
   unit_record pair_records_a [17];
   unit_record pair_records_b [17];
   int room_start, room_other_start, room_mid, room_other_mid, room_end, room_other_end;
+  int events_before;
+  int rnr_before;
 
   task automatic fill_link(input int port, input int link, input int offset);
     logic [9:0] frame_units [17];
@@ -525,6 +542,86 @@ module backend_tb;
     start_time = $realtime;
   endtask
 
+  string plant;
+
+  task automatic run_plant(input string which);
+    logic [9:0] frame_units [17];
+    link_soft_rst[0] = 1'b1;
+    force_link = 1'b1;
+    if (which == "queue") begin
+      queue_limit[9 * 5 +: 9] = 9'd2;
+      repeat (3) @(posedge core_clk);
+      send_frame(1, 5, 1'b0, 3, 1'b0, 1'b1, frame_units);
+    end else if (which == "link") begin
+      for (int f = 0; f < 27; f++)
+        send_frame(2, f, 1'b1, 17, 1'b0, 1'b1, frame_units);
+    end
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // Eight ports of WRITE Only frames of 1 to 4 bytes in lockstep, one every
+  // 102 byte times (816 ns) on each port. The parser takes the RETH unit
+  // and, four words later, the data unit.
+  real lockstep_period = 816.0;
+  int  lockstep_late = 0;
+
+  task automatic lockstep_writes(input int port, input int frames, input realtime start);
+    logic [9:0] frame_units [17];
+    unit_record records [17];
+    bit linked;
+    for (int f = 0; f < frames; f++) begin
+      realtime due = start + f * lockstep_period;
+      if ($realtime > due)
+        lockstep_late++;
+      else
+        #(due - $realtime);
+      allocate(port, frame_units[0]);
+      repeat (12) @(posedge core_clk);
+      allocate(port, frame_units[1]);
+      store_frame(port, 1'b1, 2, 1'b0, frame_units, records);
+      verdict(32 * (port % 2) + 4 * (port / 2) + f % 4, 1'b1, 1'b0, 2, frame_units[0], frame_units[1], records,
+              linked);
+    end
+  endtask
+
+  // a pool run dry: hold units taken by port 0 without a verdict
+  logic [9:0] held_units [$];
+
+  task automatic drain_prefetch(input int port);
+    logic [9:0] unit;
+    int idle;
+    idle = 0;
+    while (idle < 40) begin
+      @(negedge core_clk);
+      if (unit_valid[port]) begin
+        idle = 0;
+        allocate(port, unit);
+        held_units.push_back(unit);
+      end else
+        idle++;
+    end
+  endtask
+
+  task automatic release_held();
+    logic [9:0] group [17];
+    unit_record records [17];
+    bit linked;
+    while (held_units.size() != 0) begin
+      int count = held_units.size() < 17 ? held_units.size() : 17;
+      for (int i = 0; i < count; i++)
+        group[i] = held_units.pop_front();
+      store_frame(0, 1'b0, count, 1'b0, group, records);
+      verdict(0, 1'b0, 1'b0, count, group[0], group[count - 1], records, linked);
+    end
+  endtask
+
+  task automatic wait_pulse(input int port, input int cycles);
+    @(posedge core_clk);
+    #1 unit_wait_p[port] = 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    #1 unit_wait_p[port] = 1'b0;
+  endtask
+
   task automatic reboot_controller0();
     #4us;
     controller0.old_frames = 0;
@@ -552,19 +649,19 @@ module backend_tb;
   initial begin
 
     for (int p = 0; p < 8; p++) begin
-      alloc_req_p[p] = 1'b0;
+      unit_take_p[p] = 1'b0;
+      unit_wait_p[p] = 1'b0;
       wr_valid_p[p] = 1'b0;
       meta_valid_p[p] = 1'b0;
     end
     for (int q = 0; q < 64; q++)
       queue_limit[9 * q +: 9] = 9'd400;
 
-    // reset: no unit is handed out while the pool is in reset
-    alloc_req_p[0] = 1'b1;
+    // reset: no prefetch is filled while the pool is in reset
     early_acks = 0;
     repeat (20) begin
       @(negedge core_clk);
-      early_acks += alloc_ack[0];
+      early_acks += unit_valid != 8'd0;
     end
     link_pll_lock = 2'b11;
     @(posedge core_clk);
@@ -572,14 +669,35 @@ module backend_tb;
     // the pool's own reset synchronizer releases three edges later
     repeat (4) begin
       @(negedge core_clk);
-      early_acks += alloc_ack[0];
+      early_acks += unit_valid != 8'd0 || dut.core.lists.alloc_grant != 8'd0;
     end
-    check(early_acks == 0, "no allocation during reset or its release cycle");
+    check(early_acks == 0, "no refill during reset or its release cycle");
     @(negedge core_clk);
-    check(alloc_ack[0] == 1'b1, "allocation in the first cycle the pool is out of reset");
-    units[0] = alloc_unit[9:0];
-    @(posedge core_clk);
-    #1 alloc_req_p[0] = 1'b0;
+    check(dut.core.lists.alloc_grant == 8'd1, "refill grant to port 0 in the first cycle the pool is out of reset");
+    @(negedge core_clk);
+    early_acks = unit_valid != 8'd0;
+    @(negedge core_clk);
+    check(early_acks == 0 && unit_valid[0] && unit_next[9:0] == 10'd0,
+          "prefetch 0 shows fresh unit 0 two cycles after its grant");
+    repeat (16) @(negedge core_clk);
+    rule_ok = 1'b1;
+    for (int p = 0; p < 8; p++)
+      if (!unit_valid[p] || unit_next[10 * p +: 10] != p)
+        rule_ok = 1'b0;
+    check(rule_ok && dut.core.lists.prefetch_units == 5'd16 && dut.core.lists.fresh == 11'd16 &&
+          dut.core.lists.free_count == 11'd0,
+          $sformatf("refill round robin: units 0 to 7 in front at ports 0 to 7, %0d units prefetched",
+                    dut.core.lists.prefetch_units));
+
+    // pool assertion planted: an engine that admits past the room
+    if ($value$plusargs("plant=%s", plant)) begin
+      run_plant(plant);
+      $display("plant %s: the pool assertion stayed silent", plant);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $finish;
+    end
+
+    allocate(0, units[0]);
     verdict(0, 1'b0, 1'b0, 1, units[0], units[0], spare_records, spare_linked);
 
     // training
@@ -858,6 +976,79 @@ module backend_tb;
           $sformatf("WRITE Only units every %0.2f and %0.2f cycles on links 0 and 1 (need 9.56)", rate0, rate1));
     tiny_units = 1'b0;
 
+    // Eight ports of WRITE Only frames of 1 to 4 bytes in lockstep, after
+    // the fresh units are used up: 16 units every 76.5 cycles, and the
+    // free list pops one every third cycle at best, so no take may find its
+    // prefetch empty.
+    check(dut.core.lists.fresh[10], "fresh units used up before the lockstep run");
+    void'($value$plusargs("lockstep_period=%f", lockstep_period));
+    tiny_units = 1'b1;
+    empty_finds = 0;
+    events_before = event_count[105];
+    rnr_before = rnr_count;
+    @(posedge core_clk);
+    start_time = $realtime + 100.0;
+    fork
+      lockstep_writes(0, 100, start_time);
+      lockstep_writes(1, 100, start_time);
+      lockstep_writes(2, 100, start_time);
+      lockstep_writes(3, 100, start_time);
+      lockstep_writes(4, 100, start_time);
+      lockstep_writes(5, 100, start_time);
+      lockstep_writes(6, 100, start_time);
+      lockstep_writes(7, 100, start_time);
+    join
+    wait_drained(100us, "800 lockstep WRITE Only frames from eight ports delivered");
+    tiny_units = 1'b0;
+    check(lockstep_late == 0 && rnr_count == rnr_before,
+          $sformatf("lockstep frames on time (%0d late) and all admitted (%0d refused)", lockstep_late,
+                    rnr_count - rnr_before));
+    check(empty_finds == 0 && event_count[105] == events_before,
+          $sformatf("lockstep WRITE Only: %0d takes found an empty prefetch", empty_finds));
+
+    // Pool run dry with both links held: port 0 takes every unit it can.
+    // Event 105 counts only parsers that start to wait, never an idle one.
+    while (dut.core.lists.link_space[0] != 12'sd444 || dut.core.lists.link_space[1] != 12'sd444)
+      #100;
+    link_soft_rst = 2'b11;
+    while (link_up != 2'b00)
+      #10;
+    drain_prefetch(0);
+    check(dut.core.lists.free_count == 11'd0 && dut.core.lists.fresh[10] &&
+          held_units.size() + dut.core.lists.prefetch_units == 1024,
+          $sformatf("pool dry: %0d units taken by port 0, %0d in the other prefetches, %0d free",
+                    held_units.size(), dut.core.lists.prefetch_units, dut.core.lists.free_count));
+    events_before = event_count[105];
+    repeat (50) @(posedge core_clk);
+    check(event_count[105] == events_before, "no event 105 from an idle parser with an empty prefetch");
+    wait_pulse(0, 10);
+    repeat (5) @(posedge core_clk);
+    check(event_count[105] == events_before + 1, "one event 105 for a wait of ten cycles");
+    wait_pulse(0, 3);
+    repeat (2) @(posedge core_clk);
+    wait_pulse(0, 3);
+    repeat (5) @(posedge core_clk);
+    check(event_count[105] == events_before + 3, "a new wait after a gap counts again");
+    fork
+      wait_pulse(1, 8);
+      wait_pulse(2, 8);
+      begin
+        repeat (3) @(posedge core_clk);
+        wait_pulse(3, 4);
+      end
+    join
+    repeat (5) @(posedge core_clk);
+    check(event_count[105] == events_before + 5,
+          $sformatf("two parsers starting together count once, a third starting later once more (%0d)",
+                    event_count[105] - events_before));
+    tiny_units = 1'b1;
+    release_held();
+    tiny_units = 1'b0;
+    link_soft_rst = 2'b00;
+    wait_up(0, 30us, taken);
+    wait_up(1, 30us, taken);
+    check(link_up == 2'b11, "both links retrain after the pool ran dry");
+
     // core reset alone: both links retrain with empty replay lists and take
     // the controllers' kept numbers
     delivered_before = controller0.delivered + controller1.delivered;
@@ -876,8 +1067,8 @@ module backend_tb;
 
     // everything acknowledged: the whole pool is free again
     repeat (2000) @(posedge core_clk);
-    check(dut.core.lists.free_count + 11'd1024 - dut.core.lists.fresh == 11'd1024,
-          "all 1,024 units back in the free list");
+    check(dut.core.lists.free_count + 11'd1024 - dut.core.lists.fresh + dut.core.lists.prefetch_units == 11'd1024,
+          $sformatf("all 1,024 units free or prefetched (%0d prefetched)", dut.core.lists.prefetch_units));
     check(dut.core.lists.link_space[0] == 444 && dut.core.lists.link_space[1] == 444, "no unit held by either link");
     rule_ok = 1'b1;
     for (int q = 0; q < 64; q++)

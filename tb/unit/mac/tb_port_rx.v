@@ -25,8 +25,8 @@ module tb_port_rx;
 
   // engine and pool side
   reg          desc_ready;
-  reg          alloc_ack;
-  reg  [9:0]   alloc_unit;
+  reg          prefetch_valid;
+  reg  [9:0]   prefetch_next;
   reg          wr_ready;
   reg          meta_ready;
   wire         desc_valid;
@@ -44,7 +44,8 @@ module tb_port_rx;
   wire [9:0]   desc_unit_first;
   wire [9:0]   desc_unit_last;
   wire [4:0]   desc_unit_count;
-  wire         alloc_req;
+  wire         unit_take;
+  wire         unit_wait;
   wire         wr_valid;
   wire [9:0]   wr_unit;
   wire [1:0]   wr_word;
@@ -71,7 +72,7 @@ module tb_port_rx;
     .desc_has_nsid(desc_has_nsid), .desc_nsid(desc_nsid), .desc_length(desc_length),
     .desc_no_unit(desc_no_unit), .desc_unit_first(desc_unit_first),
     .desc_unit_last(desc_unit_last), .desc_unit_count(desc_unit_count),
-    .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
+    .unit_valid(prefetch_valid), .unit_next(prefetch_next), .unit_take(unit_take), .unit_wait(unit_wait),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word),
     .wr_data(wr_data),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit),
@@ -222,6 +223,8 @@ module tb_port_rx;
   integer free_head;
   integer free_tail;
   integer free_count;
+  reg [9:0] prefetch [0:1];
+  integer prefetch_count;
   integer i;
   integer errors;
   integer event_count [0:6];
@@ -240,10 +243,11 @@ module tb_port_rx;
     free_head = 0;
     free_tail = 0;
     free_count = 1024;
+    prefetch_count = 0;
     errors = 0;
     desc_ready = 1'b0;
-    alloc_ack = 1'b0;
-    alloc_unit = 10'h0;
+    prefetch_valid = 1'b0;
+    prefetch_next = 10'h0;
     wr_ready = 1'b0;
     meta_ready = 1'b0;
   end
@@ -253,8 +257,8 @@ module tb_port_rx;
     desc_ready <= !desc_hold && (!stalls || ($random & 3) != 0);
     wr_ready   <= !stalls || ($random & 3) != 0;
     meta_ready <= !stalls || ($random & 3) != 0;
-    alloc_ack  <= alloc_req && !pool_dry && free_count > 0 && (!stalls || ($random & 1));
-    alloc_unit <= free_list[free_head];
+    prefetch_valid <= prefetch_count != 0;
+    prefetch_next  <= prefetch[0];
   end
 
   task release_unit;
@@ -276,7 +280,7 @@ module tb_port_rx;
 
   always @(posedge core_clk) begin
     // nothing is offered while the core side is in reset
-    if (!core_rst_n && (desc_valid || alloc_req || wr_valid || meta_valid)) begin
+    if (!core_rst_n && (desc_valid || unit_take || wr_valid || meta_valid)) begin
       $fdisplay(out, "X transfer offered during core reset");
       errors = errors + 1;
     end
@@ -292,14 +296,30 @@ module tb_port_rx;
       free_head = 0;
       free_tail = 0;
       free_count = 1024;
+      prefetch_count = 0;
     end
 
-    if (alloc_req && alloc_ack) begin
-      if (allocated[alloc_unit]) begin
-        $fdisplay(out, "X unit %0d handed out twice", alloc_unit);
+    // A take comes a cycle after the parser used the front unit, and only
+    // a unit shown as valid may be taken.
+    if (unit_take) begin
+      if (prefetch_count == 0) begin
+        $fdisplay(out, "X unit taken from an empty prefetch");
         errors = errors + 1;
+      end else begin
+        if (allocated[prefetch[0]]) begin
+          $fdisplay(out, "X unit %0d handed out twice", prefetch[0]);
+          errors = errors + 1;
+        end
+        allocated[prefetch[0]] = 1'b1;
+        prefetch[0] = prefetch[1];
+        prefetch_count = prefetch_count - 1;
       end
-      allocated[alloc_unit] = 1'b1;
+    end
+
+    // prefetch refill, one unit a cycle at most
+    if (core_rst_n && prefetch_count < 2 && !pool_dry && free_count > 0 && (!stalls || ($random & 1))) begin
+      prefetch[prefetch_count] = free_list[free_head];
+      prefetch_count = prefetch_count + 1;
       free_head = (free_head + 1) % 1024;
       free_count = free_count - 1;
     end
@@ -364,7 +384,7 @@ module tb_port_rx;
     if (finished) begin
       $fdisplay(out, "E %0d %0d %0d %0d %0d %0d %0d", event_count[0], event_count[1],
                 event_count[2], event_count[3], event_count[4], event_count[5], event_count[6]);
-      $fdisplay(out, "P %0d %0d", free_count, errors);
+      $fdisplay(out, "P %0d %0d", free_count + prefetch_count, errors);
       $fdisplay(out, "O %0d", occupancy_max);
       $fclose(out);
       $finish;

@@ -8,7 +8,7 @@ RTL := $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v))
 MODELS := $(wildcard tb/models/*.v)
 SEEDS ?= 1 2 3 4
 
-.PHONY: all lint cdc-check unit enginebench txdelay xcheck refmodel-test tb synth pack pinout-check mutants ci model full pnr hold-case growth growth-selfcheck results clean
+.PHONY: all lint cdc-check unit enginebench txdelay xcheck refmodel-test tb synth pack pinout-check mutants ci model full pnr hold-case growth growth-selfcheck results ooc-backend ooc-parser clean
 
 all: ci
 
@@ -141,6 +141,16 @@ results:
 	  grep -H "Max frequency" $(foreach s,$(OOC_SEEDS),$(BUILD)/engine/ooc/seed$(s)/pnr.log) | tail -n $(words $(OOC_SEEDS)); \
 	  echo "full $$full, coverage $$coverage, growth $$growth, model $$model, engine $$engine, builder $$builder"; \
 	  test $$full -eq 0 -a $$coverage -eq 0 -a $$growth -eq 0 -a $$model -eq 0 -a $$engine -eq 0 -a $$builder -eq 0
+
+# backend and parser out of context on the same seeds, side by side, outside CI
+ooc-backend:
+	flow/ooc/backend.sh $(OOC_SEEDS)
+
+ooc-parser:
+	pids=""; for s in $(OOC_SEEDS); do flow/ooc/parser.sh $$s > $(BUILD)/parser_ooc_seed$$s.out 2>&1 & pids="$$pids $$!"; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -H "Max frequency" $(foreach s,$(OOC_SEEDS),$(BUILD)/parser/ooc/seed$(s)/rx_parser_pnr.log) | tail -n $(words $(OOC_SEEDS)); \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -561,27 +561,42 @@ module backend_tb;
 
   // Eight ports of WRITE Only frames of 1 to 4 bytes in lockstep, one every
   // 102 byte times (816 ns) on each port. The parser takes the RETH unit
-  // and, four words later, the data unit.
+  // and, four words later, the data unit. Units are stored and admitted
+  // behind the takes, so the takes keep their pace whatever the bench's
+  // handshakes cost.
   real lockstep_period = 816.0;
   int  lockstep_late = 0;
 
   task automatic lockstep_writes(input int port, input int frames, input realtime start);
+    logic [9:0] taken [$];
+    logic [9:0] reth_unit;
+    logic [9:0] data_unit;
     logic [9:0] frame_units [17];
     unit_record records [17];
     bit linked;
-    for (int f = 0; f < frames; f++) begin
-      realtime due = start + f * lockstep_period;
-      if ($realtime > due)
-        lockstep_late++;
-      else
-        #(due - $realtime);
-      allocate(port, frame_units[0]);
-      repeat (12) @(posedge core_clk);
-      allocate(port, frame_units[1]);
-      store_frame(port, 1'b1, 2, 1'b0, frame_units, records);
-      verdict(32 * (port % 2) + 4 * (port / 2) + f % 4, 1'b1, 1'b0, 2, frame_units[0], frame_units[1], records,
-              linked);
-    end
+    fork
+      for (int f = 0; f < frames; f++) begin
+        realtime due = start + f * lockstep_period;
+        if ($realtime > due)
+          lockstep_late++;
+        else
+          #(due - $realtime);
+        allocate(port, reth_unit);
+        repeat (12) @(posedge core_clk);
+        allocate(port, data_unit);
+        taken.push_back(reth_unit);
+        taken.push_back(data_unit);
+      end
+      for (int f = 0; f < frames; f++) begin
+        while (taken.size() < 2)
+          @(posedge core_clk);
+        frame_units[0] = taken.pop_front();
+        frame_units[1] = taken.pop_front();
+        store_frame(port, 1'b1, 2, 1'b0, frame_units, records);
+        verdict(32 * (port % 2) + 4 * (port / 2) + f % 4, 1'b1, 1'b0, 2, frame_units[0], frame_units[1], records,
+                linked);
+      end
+    join
   endtask
 
   // a pool run dry: hold units taken by port 0 without a verdict

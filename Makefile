@@ -149,7 +149,8 @@ ooc-backend:
 ooc-parser:
 	pids=""; for s in $(OOC_SEEDS); do flow/ooc/parser.sh $$s > $(BUILD)/parser_ooc_seed$$s.out 2>&1 & pids="$$pids $$!"; done; \
 	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	  grep -H "Max frequency" $(foreach s,$(OOC_SEEDS),$(BUILD)/parser/ooc/seed$(s)/rx_parser_pnr.log) | tail -n $(words $(OOC_SEEDS)); \
+	  for s in $(OOC_SEEDS); do line=$$(grep -h "Max frequency" $(BUILD)/parser/ooc/seed$$s/rx_parser_pnr.log | tail -n 1); \
+	    test -n "$$line" || status=1; echo "rx_parser seed $$s: $${line:-no result}"; done; \
 	  exit $$status
 
 clean:

@@ -143,6 +143,12 @@ QUASI_STATIC = [
     ("management.statistics.*", "management.registers.stat_index",
      "stat_index loads in the mgmt_clk cycle that flips the statistics request toggle, has no "
      "reset, and is settled before the core sees read_pending"),
+    ("management.inject.*", "management.registers.inject_command",
+     "inject_command loads in the mgmt_clk cycle that flips the fault arm request toggle, has no "
+     "reset, and is settled before the core sees the request pending"),
+    ("management.registers.inject_*", "management.inject.report_data",
+     "report_data loads in the core_clk cycle that flips the fault report request toggle and holds "
+     "until the bus takes it and the answer toggle returns"),
     ("management.ram.memory read (core_clk)", "management.ram.memory write (mgmt_clk)",
      "the bus holds writes of staging and configuration words (ram_write_held) while a commit or "
      "apply is out, which is the only time the core reads them"),

@@ -58,7 +58,17 @@ module ctx_engine_ring (
   input      [6:0]     ecn_interval,
   output reg [159:0]   stat_event,
   output reg           ecc_flag_valid,
-  output reg [12:0]    ecc_flag_location
+  output reg [12:0]    ecc_flag_location,
+  input                inject_context_armed,
+  input                inject_cnp_armed,
+  input                inject_double,
+  input      [12:0]    inject_location,
+  output reg           inject_context_applied,
+  output reg           inject_context_read,
+  output reg           inject_context_written,
+  output reg           inject_cnp_applied,
+  output reg           inject_cnp_read,
+  output reg           inject_cnp_written
 );
 
   // inputs
@@ -89,6 +99,10 @@ module ctx_engine_ring (
   reg  [127:0]   mop_mask_q;
   reg            ecn_enable_q;
   reg  [6:0]     ecn_interval_q;
+  reg            inject_context_armed_q;
+  reg            inject_cnp_armed_q;
+  reg            inject_double_q;
+  reg  [12:0]    inject_location_q;
 
   always @(posedge clk) begin
     desc_valid_q <= desc_valid;
@@ -118,6 +132,10 @@ module ctx_engine_ring (
     mop_mask_q <= mop_mask;
     ecn_enable_q <= ecn_enable;
     ecn_interval_q <= ecn_interval;
+    inject_context_armed_q <= inject_context_armed;
+    inject_cnp_armed_q <= inject_cnp_armed;
+    inject_double_q <= inject_double;
+    inject_location_q <= inject_location;
   end
 
   // outputs
@@ -150,6 +168,12 @@ module ctx_engine_ring (
   wire [159:0]   stat_event_d;
   wire           ecc_flag_valid_d;
   wire [12:0]    ecc_flag_location_d;
+  wire           inject_context_applied_d;
+  wire           inject_context_read_d;
+  wire           inject_context_written_d;
+  wire           inject_cnp_applied_d;
+  wire           inject_cnp_read_d;
+  wire           inject_cnp_written_d;
 
   always @(posedge clk) begin
     desc_ready <= desc_ready_d;
@@ -181,6 +205,12 @@ module ctx_engine_ring (
     stat_event <= stat_event_d;
     ecc_flag_valid <= ecc_flag_valid_d;
     ecc_flag_location <= ecc_flag_location_d;
+    inject_context_applied <= inject_context_applied_d;
+    inject_context_read <= inject_context_read_d;
+    inject_context_written <= inject_context_written_d;
+    inject_cnp_applied <= inject_cnp_applied_d;
+    inject_cnp_read <= inject_cnp_read_d;
+    inject_cnp_written <= inject_cnp_written_d;
   end
 
   ctx_engine engine (
@@ -241,7 +271,17 @@ module ctx_engine_ring (
     .ecn_interval (ecn_interval_q),
     .stat_event (stat_event_d),
     .ecc_flag_valid (ecc_flag_valid_d),
-    .ecc_flag_location (ecc_flag_location_d)
+    .ecc_flag_location (ecc_flag_location_d),
+    .inject_context_armed (inject_context_armed_q),
+    .inject_cnp_armed (inject_cnp_armed_q),
+    .inject_double (inject_double_q),
+    .inject_location (inject_location_q),
+    .inject_context_applied (inject_context_applied_d),
+    .inject_context_read (inject_context_read_d),
+    .inject_context_written (inject_context_written_d),
+    .inject_cnp_applied (inject_cnp_applied_d),
+    .inject_cnp_read (inject_cnp_read_d),
+    .inject_cnp_written (inject_cnp_written_d)
   );
 
 endmodule

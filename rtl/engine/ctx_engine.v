@@ -8,7 +8,8 @@
 // and the location's CNP word are decided in the same operation and written
 // back in its cycle 9. A CE-marked request claims the CNP word for its own
 // port when an interval has passed since the last stamp, and the ACK read of
-// that port clears and stamps it.
+// that port clears and stamps it. An armed fault inverts one or two bits of
+// a context word or bit 0 of a CNP word on its way into the RAM only.
 
 module ctx_engine (
   input              clk,
@@ -79,7 +80,18 @@ module ctx_engine (
 
   output reg [159:0] stat_event,
   output reg         ecc_flag_valid,
-  output reg [12:0]  ecc_flag_location
+  output reg [12:0]  ecc_flag_location,
+
+  input              inject_context_armed,
+  input              inject_cnp_armed,
+  input              inject_double,
+  input  [12:0]      inject_location,
+  output reg         inject_context_applied,
+  output reg         inject_context_read,
+  output reg         inject_context_written,
+  output reg         inject_cnp_applied,
+  output reg         inject_cnp_read,
+  output reg         inject_cnp_written
 );
 
   localparam [1:0] KIND_REQUEST = 2'd0;
@@ -1022,6 +1034,7 @@ module ctx_engine (
   reg         s_write_refused;
   reg         s_ecc_flag;
   reg [12:0]  s_ecc_location;
+  reg         s_from_ram;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -1072,6 +1085,7 @@ module ctx_engine (
       s_write_refused <= write_refused;
       s_ecc_flag      <= ecc_flag_now;
       s_ecc_location  <= ecc_flag_at;
+      s_from_ram      <= |pick_source[10:3];
     end
 
   always @(posedge clk or negedge rst_n)
@@ -1083,6 +1097,15 @@ module ctx_engine (
   always @(posedge clk)
     if (phase[0] && s_valid)
       ecc_flag_location <= s_ecc_location;
+
+  // The watch of an applied fault ends when an operation takes the word from
+  // the RAM as its own entry. Operations with a newer copy in the history
+  // never read it.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      inject_context_read <= 1'b0;
+    else
+      inject_context_read <= phase[0] && s_valid && s_found && s_from_ram && s_loc == inject_location;
 
   // ------------------------------------------------------------------
   // Cycle 6: first half of the decision
@@ -1291,6 +1314,16 @@ module ctx_engine (
       history_exists[2] <= history_exists[1];
     end
 
+  // writes of the fault location, compared a cycle ahead of the write word
+  reg inject_loc_match;
+  reg inject_src_match;
+
+  always @(posedge clk)
+    if (phase[1]) begin
+      inject_loc_match <= pending_loc == inject_location;
+      inject_src_match <= pending_src == inject_location;
+    end
+
   always @(posedge clk)
     if (phase[1]) begin
       history_loc[0]     <= pending_loc;
@@ -1375,6 +1408,14 @@ module ctx_engine (
   reg [6:0]   e_now;
   reg [11:0]  e_stamp_word;
   reg [11:0]  e_clear_word;
+  reg         e_stamp_bit;
+  reg         e_clear_bit;
+  reg         e_source_bit;
+  reg         cnp_fired;
+  reg         cnp_write_match;
+  reg         cnp_source_match;
+  reg         cnp_write_flip;
+  reg         cnp_source_flip;
   reg [127:0] e_mgmt_data;
   reg [1:0]   e_mgmt_status;
 
@@ -1387,6 +1428,16 @@ module ctx_engine (
   wire [7:0]  cnp_threshold = {1'b0, ecn_interval} + 8'd3;
   wire [6:0]  clear_stamp   = now_ahead - cnp_threshold[6:0];
   wire [15:0] pkey_read     = pkey_table[d_entry[`E_PKIDX]];
+
+  // CNP word fault, decided with the stage e registers. Bit 0 of each word
+  // that the write may take is kept flipped beside the clean word, whose
+  // parity and compares stay as they were.
+  wire [12:0] cnp_loc_next   = (is_mgmt && m_ctx_move && move_done) ? mgmt_index2 : d_loc;
+  wire        cnp_write_hit  = cnp_loc_next == inject_location;
+  wire        cnp_source_hit = mgmt_index == inject_location;
+  wire        cnp_flip_next  = cnp_write_hit && inject_cnp_armed && !cnp_fired;
+  wire        cnp_checks     = is_request ? d_good && !d_op_ack && d_found :
+                               is_ackread || m_ctx_read || m_ctx_write || m_ctx_masked || m_ctx_inval || m_ctx_move;
 
   // A reset in mid-traffic must not leave a result to come out after it.
   always @(posedge clk or negedge rst_n)
@@ -1445,6 +1496,13 @@ module ctx_engine (
       e_now            <= now_ahead;
       e_stamp_word     <= cnp_word(3'd0, 1'b0, now_ahead);
       e_clear_word     <= cnp_word(3'd0, 1'b0, clear_stamp);
+      e_stamp_bit      <= now_ahead[0] ^ cnp_flip_next;
+      e_clear_bit      <= clear_stamp[0] ^ cnp_flip_next;
+      e_source_bit     <= clear_stamp[0] ^ (cnp_source_hit && inject_cnp_armed && !cnp_fired);
+      cnp_write_match  <= cnp_write_hit;
+      cnp_source_match <= cnp_source_hit;
+      cnp_write_flip   <= cnp_flip_next;
+      cnp_source_flip  <= cnp_source_hit && inject_cnp_armed && !cnp_fired;
       e_mgmt_data      <= (table_ns || table_access) ? d_table_data :
                           table_pkey ? {112'd0, d_mgmt_pkey} : d_entry;
       e_mgmt_status    <= m_bad ? 2'd3 :
@@ -1530,19 +1588,48 @@ module ctx_engine (
                          (new_src && !new_src_loc[12] && new_src_loc[11]);
     end
 
+  // The fault goes into the RAM word alone, after the encoder, so the history
+  // and every bypass keep the clean entry. It needs only the low data bits,
+  // which are far shorter paths than the check bits.
+  reg        context_fired;
+  reg  [1:0] write_hit;
+  reg  [1:0] write_flip;
+  wire [1:0] fault_bits = {inject_double, 1'b1};
+
   generate
     for (g = 0; g < 2; g = g + 1) begin : write_column
       localparam HALF = g;
       wire primary = !new_loc[12] && new_loc[11] == HALF[0];
+      wire hit     = primary ? new_write && inject_loc_match : new_src && inject_src_match;
+      wire flip    = hit && inject_context_armed && !context_fired;
       always @(posedge clk)
         if (phase[2]) begin
           write_bucket[g] <= primary ? new_loc[10:2] : new_src_loc[10:2];
           write_way[g]    <= primary ? new_loc[1:0] : new_src_loc[1:0];
-          write_word[g]   <= primary ? {check_high, newest_entry[127:64], check_low, newest_entry[63:0]} :
-                                       144'd0;
+          write_word[g]   <= (primary ? {check_high, newest_entry[127:64], check_low, newest_entry[63:0]} :
+                                        144'd0) ^ {142'd0, fault_bits & {2{flip}}};
+          write_hit[g]    <= hit;
+          write_flip[g]   <= flip;
         end
     end
   endgenerate
+
+  // applied and overwritten, at the edge that writes the RAM
+  wire [1:0] write_now = {phase[0] && write_enable[1], phase[0] && write_enable[0]};
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      context_fired          <= 1'b0;
+      inject_context_applied <= 1'b0;
+      inject_context_written <= 1'b0;
+    end else begin
+      inject_context_applied <= |(write_now & write_flip);
+      inject_context_written <= |(write_now & write_hit);
+      if (|(write_now & write_flip))
+        context_fired <= 1'b1;
+      else if (!inject_context_armed)
+        context_fired <= 1'b0;
+    end
 
   // The stash needs no encode, so it is written at the end of cycle 8, a
   // cycle ahead of the RAM. Only the newest result is then stale in its
@@ -1597,10 +1684,13 @@ module ctx_engine (
   // next operation, which reads it in its cycle 7, sees a claim made here.
   reg [11:0] stash_cnp [0:15];
   reg [11:0] cnp_old;
+  reg        cnp_old_bit;
 
   always @(posedge clk)
-    if (phase[2])
-      cnp_old <= e_read_stash ? stash_cnp[e_read_slot] : cnp_read_word;
+    if (phase[2]) begin
+      cnp_old     <= e_read_stash ? stash_cnp[e_read_slot] : cnp_read_word;
+      cnp_old_bit <= (e_read_stash ? stash_cnp[e_read_slot][0] : cnp_read_word[0]) ^ cnp_write_flip;
+    end
 
   wire [15:0] owed_old      = e_read_stash ? owed_row_stash : owed_row_ram;
 
@@ -1694,10 +1784,17 @@ module ctx_engine (
   wire       cnp_served  = e_kind == KIND_ACKREAD && cnp_mine;
   wire       cnp_write_now = e_valid && (e_cnp_clear || e_cnp_carry || cnp_bad || cnp_due || cnp_served);
 
-  wire [11:0] cnp_new = e_cnp_clear  ? e_clear_word :
-                        !cnp_good    ? e_stamp_word :
-                        e_cnp_carry  ? cnp_old :
-                        e_cnp_marked ? cnp_word(e_port, 1'b1, cnp_old[6:0]) : e_stamp_word;
+  // bit 0 of the clean word is replaced by cnp_bit
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [11:0] cnp_clean = e_cnp_clear  ? e_clear_word :
+                          !cnp_good    ? e_stamp_word :
+                          e_cnp_carry  ? cnp_old :
+                          e_cnp_marked ? cnp_word(e_port, 1'b1, cnp_old[6:0]) : e_stamp_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        cnp_bit   = e_cnp_clear  ? e_clear_bit :
+                          !cnp_good    ? e_stamp_bit :
+                          e_cnp_carry || e_cnp_marked ? cnp_old_bit : e_stamp_bit;
+  wire [11:0] cnp_new   = {cnp_clean[11:1], cnp_bit};
 
   // CNP RAM port: sweep, move source at the end of cycle 8, update at the end of cycle 9
   wire [11:0] sweep_word = cnp_word(3'd0, 1'b0, {3'd0, init_count[11:8]});
@@ -1714,9 +1811,30 @@ module ctx_engine (
     end else begin
       cnp_ram_write = phase[2] && owed_clear_now && !e_clear_loc[12];
       cnp_ram_addr  = e_clear_loc[11:0];
-      cnp_ram_data  = e_clear_word;
+      cnp_ram_data  = {e_clear_word[11:1], e_source_bit};
     end
   end
+
+  // CNP fault events: the write of cycle 9, the source cleared by a move in
+  // cycle 8, and the read with a parity check in cycle 7
+  wire cnp_primary_write = !init_busy && phase[0] && cnp_write_now && !e_cnp_loc[12];
+  wire cnp_source_write  = !init_busy && phase[2] && owed_clear_now && !e_clear_loc[12];
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cnp_fired          <= 1'b0;
+      inject_cnp_applied <= 1'b0;
+      inject_cnp_written <= 1'b0;
+      inject_cnp_read    <= 1'b0;
+    end else begin
+      inject_cnp_applied <= cnp_primary_write && cnp_write_flip || cnp_source_write && cnp_source_flip;
+      inject_cnp_written <= cnp_primary_write && cnp_write_match || cnp_source_write && cnp_source_match;
+      inject_cnp_read    <= owed_read_enable && cnp_checks && owed_read_loc == inject_location;
+      if (cnp_primary_write && cnp_write_flip || cnp_source_write && cnp_source_flip)
+        cnp_fired <= 1'b1;
+      else if (!inject_cnp_armed)
+        cnp_fired <= 1'b0;
+    end
 
   // The stash port is written out the same way, so that only the enable
   // depends on the due check and the slot and data follow the phase.

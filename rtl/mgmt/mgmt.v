@@ -1,9 +1,10 @@
 // Management: SPI slave, register bus, register RAM, MDIO master, and the
-// core-side table commit, configuration apply and statistics. Five toggle
-// handshakes cross between mgmt_clk and core_clk: table commit, configuration
-// apply and statistics read go to the core, and the context and pool ECC
-// flags come back. The core side and the statistics each have their own
-// reset, released on the same core_clk edge.
+// core-side table commit, configuration apply, statistics and error
+// injection. Seven toggle handshakes cross between mgmt_clk and core_clk:
+// table commit, configuration apply, statistics read and fault arm go to the
+// core, and the context and pool ECC flags and the fault state come back.
+// The core side and the statistics each have their own reset, released on
+// the same core_clk edge.
 module mgmt (
   // The handshakes also use the resets as synchronous levels, to copy the
   // far toggle while held in reset.
@@ -44,6 +45,32 @@ module mgmt (
   input  [2:0]   pool_flag_word,
 
   input  [159:0] stat_event,
+
+  // error injection, core_clk
+  output         inject_context_armed,
+  output         inject_cnp_armed,
+  output         inject_pool_armed,
+  output [1:0]   inject_crc_armed,
+  output [12:0]  inject_location,
+  output [23:0]  inject_qpn,
+  output         inject_double,
+  input          inject_context_applied,
+  input          inject_context_read,
+  input          inject_context_written,
+  input          inject_cnp_applied,
+  input          inject_cnp_read,
+  input          inject_cnp_written,
+  input          inject_pool_applied,
+  input  [12:0]  inject_pool_location,
+  input  [1:0]   inject_crc_applied,
+  input  [23:0]  inject_crc_seq,
+
+  // lane registers, mgmt_clk
+  output         lane_select,
+  output         lane_write,
+  output [7:0]   lane_address,
+  output [31:0]  lane_write_data,
+  input  [31:0]  lane_read_data,
 
   input  [2:0]   pll_lock,
   input  [1:0]   link_up,
@@ -134,6 +161,19 @@ module mgmt (
   wire        pool_finish;
   wire        pool_busy;
 
+  wire        inject_start;
+  wire        inject_busy;
+  wire        inject_request;
+  wire [27:0] inject_command;
+  wire        inject_pending;
+  wire        inject_request_seen;
+  wire        inject_finish;
+  wire        report_start;
+  wire        report_busy;
+  wire [18:0] report_data;
+  wire        report_pending;
+  wire        report_finish;
+
   wire        mdio_start;
   wire        mdio_busy;
   wire [15:0] mdio_read_data;
@@ -173,6 +213,11 @@ module mgmt (
     .stat_index(stat_index), .stat_value(stat_value),
     .ecc_pending(ecc_pending), .ecc_finish(ecc_finish), .ecc_location(ecc_location),
     .pool_pending(pool_pending), .pool_finish(pool_finish), .pool_location(pool_location),
+    .inject_start(inject_start), .inject_busy(inject_busy), .inject_request(inject_request),
+    .inject_command(inject_command), .report_pending(report_pending), .report_finish(report_finish),
+    .report_data(report_data),
+    .lane_select(lane_select), .lane_write(lane_write), .lane_address(lane_address),
+    .lane_write_data(lane_write_data), .lane_read_data(lane_read_data),
     .mdio_start(mdio_start), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .port_soft_rst(port_soft_rst), .link_soft_rst(link_soft_rst), .core_soft_rst(core_soft_rst),
     .phy_rst_n(phy_rst_n), .ctrl_rst_n(ctrl_rst_n)
@@ -231,6 +276,20 @@ module mgmt (
     .dst_clk(mgmt_clk), .dst_rst_n(mgmt_rst_n),
     .dst_pending(pool_pending), .dst_request(), .dst_finish(pool_finish)
   );
+
+  mgmt_handshake inject_handshake (
+    .src_clk(mgmt_clk), .src_rst_n(mgmt_rst_n),
+    .src_start(inject_start), .src_busy(inject_busy), .src_done(), .src_request(inject_request),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n),
+    .dst_pending(inject_pending), .dst_request(inject_request_seen), .dst_finish(inject_finish)
+  );
+
+  mgmt_handshake report_handshake (
+    .src_clk(core_clk), .src_rst_n(core_rst_n),
+    .src_start(report_start), .src_busy(report_busy), .src_done(), .src_request(),
+    .dst_clk(mgmt_clk), .dst_rst_n(mgmt_rst_n),
+    .dst_pending(report_pending), .dst_request(), .dst_finish(report_finish)
+  );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // core side
@@ -249,6 +308,21 @@ module mgmt (
     .mop_done(mop_done), .mop_rdata(mop_rdata), .mop_status(mop_status),
     .port_mac(port_mac), .port_ip(port_ip), .queue_limit(queue_limit), .rnr_timer(rnr_timer),
     .ecn_enable(ecn_enable), .ecn_interval(ecn_interval), .ecn_dscp(ecn_dscp)
+  );
+
+  mgmt_inject inject (
+    .clk(core_clk), .rst_n(core_rst_n),
+    .arm_pending(inject_pending), .arm_request(inject_request_seen), .arm_command(inject_command),
+    .arm_finish(inject_finish),
+    .report_start(report_start), .report_busy(report_busy), .report_data(report_data),
+    .context_armed(inject_context_armed), .cnp_armed(inject_cnp_armed), .pool_armed(inject_pool_armed),
+    .crc_armed(inject_crc_armed), .fault_location(inject_location), .fault_qpn(inject_qpn),
+    .fault_double(inject_double),
+    .context_applied(inject_context_applied), .context_read(inject_context_read),
+    .context_written(inject_context_written),
+    .cnp_applied(inject_cnp_applied), .cnp_read(inject_cnp_read), .cnp_written(inject_cnp_written),
+    .pool_applied(inject_pool_applied), .pool_location(inject_pool_location),
+    .crc_applied(inject_crc_applied), .crc_seq(inject_crc_seq)
   );
 
   mgmt_stats statistics (

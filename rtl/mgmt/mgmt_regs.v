@@ -50,6 +50,20 @@ module mgmt_regs (
   output            pool_finish,
   input      [12:0] pool_location,
 
+  output            inject_start,
+  input             inject_busy,
+  input             inject_request,
+  output reg [27:0] inject_command,
+  input             report_pending,
+  output            report_finish,
+  input      [18:0] report_data,
+
+  output            lane_select,
+  output            lane_write,
+  output     [7:0]  lane_address,
+  output     [31:0] lane_write_data,
+  input      [31:0] lane_read_data,
+
   output            mdio_start,
   input             mdio_busy,
   input      [15:0] mdio_read_data,
@@ -74,9 +88,12 @@ module mgmt_regs (
   localparam [15:0] ADDR_MDIO_COMMAND  = 16'h0022;
   localparam [15:0] ADDR_MDIO_STATUS   = 16'h0023;
   localparam [15:0] ADDR_POOL_ECC_FLAG = 16'h0024;
+  localparam [15:0] ADDR_INJECT_CONTROL  = 16'h0025;
+  localparam [15:0] ADDR_INJECT_TARGET   = 16'h0026;
+  localparam [15:0] ADDR_INJECT_LOCATION = 16'h0027;
 
   localparam [31:0] ID_VALUE      = 32'h4E564D46;
-  localparam [31:0] VERSION_VALUE = 32'h00010000;
+  localparam [31:0] VERSION_VALUE = 32'h00010100;
 
   // RAM words: 0x12 to 0x1B staging, 0x1C to 0x1F read data, 0x40 to 0xBF
   // configuration
@@ -86,6 +103,7 @@ module mgmt_regs (
   wire is_config     = in_low_page && rb_addr[7:0] >= 8'h40 && rb_addr[7:0] <= 8'hBF;
   wire is_ram        = is_staging || is_read_data || is_config;
   wire is_statistic  = rb_addr[15:8] == 8'h01 && rb_addr[7:0] < 8'hA0;
+  wire is_lane       = rb_addr[15:8] == 8'h02;
 
   // bits kept by a RAM write, the rest are stored as zero
   reg [31:0] write_mask;
@@ -127,6 +145,11 @@ module mgmt_regs (
   localparam [2:0] RAM_WRITE_HIGH = 3'd4;
   localparam [2:0] STAT_WAIT      = 3'd5;
   localparam [2:0] ANSWER         = 3'd6;
+  localparam [2:0] LANE_READ      = 3'd7;
+
+  // fault states as INJECT_CONTROL shows them
+  localparam [1:0] FAULT_IDLE  = 2'd0;
+  localparam [1:0] FAULT_ARMED = 2'd1;
 
   reg [2:0]  state;
   reg [15:0] low_half;
@@ -139,6 +162,12 @@ module mgmt_regs (
   reg [1:0]  table_status_code;
   reg        config_refused;
   reg        config_aborted;
+  reg [23:0] inject_value;
+  reg [1:0]  inject_target;
+  reg        inject_double;
+  reg [1:0]  inject_state;
+  reg        inject_refused;
+  reg [12:0] inject_location;
 
   assign rb_ack = state == ANSWER;
 
@@ -159,6 +188,26 @@ module mgmt_regs (
   assign pool_finish  = idle_write && rb_addr == ADDR_POOL_ECC_FLAG && rb_wdata[31] && pool_pending;
   assign mdio_start   = idle_write && rb_addr == ADDR_MDIO_COMMAND && !mdio_busy;
 
+  // lane register port
+  assign lane_select     = state == IDLE && (rb_rd || rb_wr) && is_lane;
+  assign lane_write      = rb_wr;
+  assign lane_address    = rb_addr[7:0];
+  assign lane_write_data = rb_wdata;
+
+  // Error injection. A stash slot or a location past the table has no ECC
+  // word to hit, and only the context and pool words take two bits.
+  wire inject_write   = idle_write && rb_addr == ADDR_INJECT_CONTROL;
+  wire inject_arm     = rb_wdata[31];
+  wire inject_invalid = inject_arm && ((!rb_wdata[0] && inject_value[12]) || (rb_wdata[1] && rb_wdata[2]));
+
+  assign inject_start = inject_write && !inject_invalid && !inject_busy && !core_in_reset;
+
+  // A report of the core's fault state counts only once the core has taken
+  // the latest arm or disarm, whose request toggle it carries.
+  wire report_current = report_data[18] == inject_request;
+
+  assign report_finish = report_pending;
+
   // flop registers as read
   reg [31:0] register_value;
   always @(*)
@@ -177,6 +226,10 @@ module mgmt_regs (
       ADDR_MDIO_COMMAND:  register_value = {5'd0, mdio_command};
       ADDR_MDIO_STATUS:   register_value = {mdio_busy, 15'd0, mdio_read_data};
       ADDR_POOL_ECC_FLAG: register_value = {pool_pending, 18'd0, pool_pending ? pool_location : 13'd0};
+      ADDR_INJECT_CONTROL:  register_value = {25'd0, inject_refused, inject_state, 1'b0, inject_double,
+                                              inject_target};
+      ADDR_INJECT_TARGET:   register_value = {8'd0, inject_value};
+      ADDR_INJECT_LOCATION: register_value = {19'd0, inject_location};
       default:            register_value = 32'd0;
     endcase
 
@@ -197,6 +250,12 @@ module mgmt_regs (
       table_status_code <= 2'd0;
       config_refused    <= 1'b0;
       config_aborted    <= 1'b0;
+      inject_value      <= 24'd0;
+      inject_target     <= 2'd0;
+      inject_double     <= 1'b0;
+      inject_state      <= FAULT_IDLE;
+      inject_refused    <= 1'b0;
+      inject_location   <= 13'd0;
     end else begin
       ram_write <= 1'b0;
 
@@ -206,6 +265,8 @@ module mgmt_regs (
             if (is_ram) begin
               ram_address <= {rb_addr[7:0], 1'b0};
               state       <= RAM_READ;
+            end else if (is_lane) begin
+              state <= LANE_READ;
             end else if (is_statistic) begin
               if (core_in_reset) begin
                 rb_rdata <= 32'd0;
@@ -217,7 +278,7 @@ module mgmt_regs (
               state    <= ANSWER;
             end
           end else if (rb_wr) begin
-            if (is_read_data)
+            if (is_read_data || is_lane)
               state <= ANSWER;
             else if (is_ram) begin
               if (!ram_write_held) begin
@@ -246,6 +307,7 @@ module mgmt_regs (
                 ADDR_MDIO_COMMAND:
                   if (mdio_start)
                     mdio_command <= rb_wdata[26:0];
+                ADDR_INJECT_TARGET: inject_value <= rb_wdata[23:0];
                 default: ;
               endcase
               state <= ANSWER;
@@ -274,6 +336,11 @@ module mgmt_regs (
           state       <= ANSWER;
         end
 
+        LANE_READ: begin
+          rb_rdata <= lane_read_data;
+          state    <= ANSWER;
+        end
+
         STAT_WAIT:
           if (stat_done) begin
             rb_rdata <= stat_value;
@@ -295,6 +362,23 @@ module mgmt_regs (
       end
       if (config_done && config_executed != config_request)
         config_aborted <= 1'b1;
+
+      // fault state from the core, then this bus write, which is newer
+      if (report_pending && report_current) begin
+        inject_state    <= report_data[17:16];
+        inject_target   <= report_data[15:14];
+        inject_double   <= report_data[13];
+        inject_location <= report_data[12:0];
+      end
+      if (inject_write) begin
+        inject_refused <= !inject_start;
+        if (inject_start && inject_arm) begin
+          inject_state  <= FAULT_ARMED;
+          inject_target <= rb_wdata[1:0];
+          inject_double <= rb_wdata[2];
+        end else if (inject_start && inject_state == FAULT_ARMED)
+          inject_state <= FAULT_IDLE;
+      end
     end
 
   // The command and the statistic index change only with their request
@@ -305,11 +389,14 @@ module mgmt_regs (
       table_command <= {rb_wdata[6:4], rb_wdata[2:0]};
     if (stat_start)
       stat_index <= rb_addr[7:0];
+    if (inject_start)
+      inject_command <= {inject_arm, rb_wdata[2:0], inject_value};
   end
 
   initial begin
     table_command = 6'd0;
     stat_index = 8'd0;
+    inject_command = 28'd0;
   end
 
   assign port_soft_rst = control[7:0];

@@ -47,6 +47,8 @@ module rx_parser (
   output reg [9:0]   wr_unit,
   output reg [1:0]   wr_word,
   output reg [127:0] wr_data,
+  output reg         wr_mark,
+  input      [23:0]  inject_qpn,
 
   output             meta_valid,
   input              meta_ready,
@@ -861,6 +863,10 @@ module rx_parser (
                       pending_first, 1'b1, 1'b0, qpn};
       end
     end
+
+    // The frame's QPN holds from its BTH until it issues, which covers
+    // every pool write of the frame.
+    wr_mark <= qpn == inject_qpn;
 
     if (issue && for_us) begin
       desc_status     <= verdict_status;

@@ -23,6 +23,7 @@ module backend #(
   input      [79:0]   wr_unit,
   input      [15:0]   wr_word,
   input      [1023:0] wr_data,
+  input      [7:0]    wr_mark,
   input      [7:0]    meta_valid,
   output     [7:0]    meta_ready,
   input      [79:0]   meta_unit,
@@ -49,7 +50,13 @@ module backend #(
   output     [127:0]  stat_event,
   output              pool_flag_valid,
   output     [9:0]    pool_flag_unit,
-  output     [2:0]    pool_flag_word
+  output     [2:0]    pool_flag_word,
+
+  // pool word fault
+  input               inject_pool_armed,
+  input               inject_double,
+  output              inject_pool_applied,
+  output     [12:0]   inject_pool_location
 );
 
   wire [1:0]   tx_wr_en;
@@ -69,6 +76,7 @@ module backend #(
     .core_clk(core_clk), .core_rst_n(core_rst_n), .link_hold(link_soft_rst),
     .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word), .wr_data(wr_data),
+    .wr_mark(wr_mark),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit), .meta_next(meta_next),
     .meta_length(meta_length), .meta_kind(meta_kind), .meta_first(meta_first), .meta_last(meta_last),
     .meta_msg_end(meta_msg_end), .meta_qpn(meta_qpn),
@@ -79,7 +87,9 @@ module backend #(
     .rx_rd_en(rx_rd_en), .rx_rd_data(rx_rd_data), .rx_rd_empty(rx_rd_empty), .rx_rd_ready(rx_rd_ready),
     .rx_activity(rx_activity), .rx_training(rx_training), .rx_aligned(rx_aligned), .rx_enable(rx_enable),
     .link_up(link_up), .stat_event(stat_event),
-    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
+    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word),
+    .inject_pool_armed(inject_pool_armed), .inject_double(inject_double),
+    .inject_pool_applied(inject_pool_applied), .inject_pool_location(inject_pool_location)
   );
 
   genvar l;

@@ -15,6 +15,7 @@ module backend_core #(
   input      [79:0]   wr_unit,
   input      [15:0]   wr_word,
   input      [1023:0] wr_data,
+  input      [7:0]    wr_mark,
   input      [7:0]    meta_valid,
   output     [7:0]    meta_ready,
   input      [79:0]   meta_unit,
@@ -55,7 +56,13 @@ module backend_core #(
   output     [127:0]  stat_event,
   output              pool_flag_valid,
   output     [9:0]    pool_flag_unit,
-  output     [2:0]    pool_flag_word
+  output     [2:0]    pool_flag_word,
+
+  // pool word fault
+  input               inject_pool_armed,
+  input               inject_double,
+  output              inject_pool_applied,
+  output     [12:0]   inject_pool_location
 );
 
   // unit resets, one synchronizer each and all of the same depth
@@ -118,12 +125,15 @@ module backend_core #(
   queue_pool pool (
     .clk(core_clk), .rst_n(pool_rst_n),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word), .wr_data(wr_data),
+    .wr_mark(wr_mark),
     .meta_write(meta_write), .meta_write_unit(meta_write_unit), .meta_write_data(meta_write_data),
     .fetch_req(fetch_req), .fetch_unit(fetch_unit), .fetch_ack(fetch_ack),
     .fetch_valid(fetch_valid), .fetch_link(fetch_link), .fetch_word(fetch_word),
     .fetch_last(fetch_last), .fetch_data(fetch_data), .fetch_meta(fetch_meta),
     .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
-    .ecc_flag_unit(pool_flag_unit), .ecc_flag_word(pool_flag_word)
+    .ecc_flag_unit(pool_flag_unit), .ecc_flag_word(pool_flag_word),
+    .inject_armed(inject_pool_armed), .inject_double(inject_double),
+    .inject_applied(inject_pool_applied), .inject_location(inject_pool_location)
   );
 
   assign pool_flag_valid = ecc_uncorrectable;

@@ -14,6 +14,7 @@ module queue_pool (
   input      [79:0]   wr_unit,
   input      [15:0]   wr_word,
   input      [1023:0] wr_data,
+  input      [7:0]    wr_mark,
 
   // metadata, {qpn, length, kind[1:0], first, last, message end}
   input               meta_write,
@@ -34,7 +35,13 @@ module queue_pool (
   output reg          ecc_corrected,
   output reg          ecc_uncorrectable,
   output reg [9:0]    ecc_flag_unit,
-  output reg [2:0]    ecc_flag_word
+  output reg [2:0]    ecc_flag_word,
+
+  // fault on the first word stored for a marked frame
+  input               inject_armed,
+  input               inject_double,
+  output reg          inject_applied,
+  output reg [12:0]   inject_location
 );
 
   reg alive;
@@ -69,6 +76,7 @@ module queue_pool (
 
   reg  [11:0]  port_addr [0:7];
   reg  [127:0] port_data [0:7];
+  reg  [7:0]   port_mark;
   reg  [7:0]   held_port;
   reg          held_valid;
 
@@ -79,6 +87,7 @@ module queue_pool (
         if (write_taken[p]) begin
           port_addr[p] <= {wr_unit[10 * p +: 10], wr_word[2 * p +: 2]};
           port_data[p] <= wr_data[128 * p +: 128];
+          port_mark[p] <= wr_mark[p];
         end
     end
   endgenerate
@@ -88,6 +97,7 @@ module queue_pool (
   reg  [127:0] store_data;
   reg  [11:0]  chosen_addr;
   reg  [127:0] chosen_data;
+  wire         chosen_mark = |(held_port & port_mark);
   integer      c;
 
   always @* begin
@@ -99,6 +109,31 @@ module queue_pool (
         chosen_data = chosen_data | port_data[c];
       end
   end
+
+  // The fault is decided a cycle ahead of the store, beside the data, and
+  // goes into the RAM word after the encoder, so it costs the write path
+  // nothing. A flip in flight blocks the next one.
+  reg store_flip;
+  reg inject_fired;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      store_flip     <= 1'b0;
+      inject_fired   <= 1'b0;
+      inject_applied <= 1'b0;
+    end else begin
+      store_flip     <= held_valid && chosen_mark && inject_armed && !inject_fired && !store_flip;
+      inject_applied <= store_flip;
+      if (store_flip)
+        inject_fired <= 1'b1;
+      else if (!inject_armed)
+        inject_fired <= 1'b0;
+    end
+
+  // 72-bit word 2w holds bytes 0 to 7 of 16-byte word w
+  always @(posedge clk)
+    if (store_flip)
+      inject_location <= {store_addr[1:0], 1'b0, store_addr[11:2]};
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -216,7 +251,9 @@ module queue_pool (
   // wider mapping pairs blocks that share every net, and the static placer
   // can leave such twins stacked on one site for good. It also needs a bank
   // mux behind the RAM's slow clock-to-output.
-  wire [143:0] store_word = {check_high, store_data[127:64], check_low, store_data[63:0]};
+  wire [1:0]   fault_bits = {inject_double, 1'b1} & {2{store_flip}};
+  wire [143:0] store_word = {check_high, store_data[127:66], store_data[65:64] ^ fault_bits, check_low,
+                             store_data[63:0]};
   wire [143:0] payload_q;
 
   genvar s;

@@ -112,6 +112,7 @@ module nvmeof_top (
   wire [79:0]   wr_unit;
   wire [15:0]   wr_word;
   wire [1023:0] wr_data;
+  wire [7:0]    wr_mark;
   wire [7:0]    meta_valid;
   wire [7:0]    meta_ready;
   wire [79:0]   meta_unit;
@@ -122,6 +123,23 @@ module nvmeof_top (
   wire [7:0]    meta_last;
   wire [7:0]    meta_msg_end;
   wire [191:0]  meta_qpn;
+
+  // error injection, core_clk
+  wire         inject_context_armed;
+  wire         inject_cnp_armed;
+  wire         inject_pool_armed;
+  wire [1:0]   inject_crc_armed;
+  wire [12:0]  inject_location;
+  wire [23:0]  inject_qpn;
+  wire         inject_double;
+  wire         inject_context_applied;
+  wire         inject_context_read;
+  wire         inject_context_written;
+  wire         inject_cnp_applied;
+  wire         inject_cnp_read;
+  wire         inject_cnp_written;
+  wire         inject_pool_applied;
+  wire [12:0]  inject_pool_location;
 
   // statistics
   wire [55:0]  port_event;
@@ -177,6 +195,8 @@ module nvmeof_top (
         .wr_unit         (wr_unit[10*port +: 10]),
         .wr_word         (wr_word[2*port +: 2]),
         .wr_data         (wr_data[128*port +: 128]),
+        .wr_mark         (wr_mark[port]),
+        .inject_qpn      (inject_qpn),
         .meta_valid      (meta_valid[port]),
         .meta_ready      (meta_ready[port]),
         .meta_unit       (meta_unit[10*port +: 10]),
@@ -297,7 +317,17 @@ module nvmeof_top (
     .ecn_interval      (ecn_interval),
     .stat_event        (engine_event),
     .ecc_flag_valid    (ecc_flag_valid),
-    .ecc_flag_location (ecc_flag_location)
+    .ecc_flag_location (ecc_flag_location),
+    .inject_context_armed   (inject_context_armed),
+    .inject_cnp_armed       (inject_cnp_armed),
+    .inject_double          (inject_double),
+    .inject_location        (inject_location),
+    .inject_context_applied (inject_context_applied),
+    .inject_context_read    (inject_context_read),
+    .inject_context_written (inject_context_written),
+    .inject_cnp_applied     (inject_cnp_applied),
+    .inject_cnp_read        (inject_cnp_read),
+    .inject_cnp_written     (inject_cnp_written)
   );
 
   // queues and links
@@ -324,6 +354,7 @@ module nvmeof_top (
     .wr_unit         (wr_unit),
     .wr_word         (wr_word),
     .wr_data         (wr_data),
+    .wr_mark         (wr_mark),
     .meta_valid      (meta_valid),
     .meta_ready      (meta_ready),
     .meta_unit       (meta_unit),
@@ -347,7 +378,11 @@ module nvmeof_top (
     .stat_event      (backend_event),
     .pool_flag_valid (pool_flag_valid),
     .pool_flag_unit  (pool_flag_unit),
-    .pool_flag_word  (pool_flag_word)
+    .pool_flag_word  (pool_flag_word),
+    .inject_pool_armed    (inject_pool_armed),
+    .inject_double        (inject_double),
+    .inject_pool_applied  (inject_pool_applied),
+    .inject_pool_location (inject_pool_location)
   );
 
   // responses and transmit paths
@@ -439,6 +474,21 @@ module nvmeof_top (
   wire mdio_out;
   wire mdio_enable;
 
+  // Lane register port. The lane registers answer zero until the lane
+  // register block is attached here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        lane_select;
+  wire        lane_write;
+  wire [7:0]  lane_address;
+  wire [31:0] lane_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [31:0] lane_read_data = 32'd0;
+
+  // The link CRC fault is not reported by the links yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [1:0]  inject_crc_armed_unused = inject_crc_armed;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   mgmt management (
     .mgmt_clk          (mgmt_clk),
     .mgmt_rst_n        (mgmt_rst_n),
@@ -469,6 +519,28 @@ module nvmeof_top (
     .pool_flag_unit    (pool_flag_unit),
     .pool_flag_word    (pool_flag_word),
     .stat_event        (stat_event),
+    .inject_context_armed   (inject_context_armed),
+    .inject_cnp_armed       (inject_cnp_armed),
+    .inject_pool_armed      (inject_pool_armed),
+    .inject_crc_armed       (inject_crc_armed),
+    .inject_location        (inject_location),
+    .inject_qpn             (inject_qpn),
+    .inject_double          (inject_double),
+    .inject_context_applied (inject_context_applied),
+    .inject_context_read    (inject_context_read),
+    .inject_context_written (inject_context_written),
+    .inject_cnp_applied     (inject_cnp_applied),
+    .inject_cnp_read        (inject_cnp_read),
+    .inject_cnp_written     (inject_cnp_written),
+    .inject_pool_applied    (inject_pool_applied),
+    .inject_pool_location   (inject_pool_location),
+    .inject_crc_applied     (2'b00),
+    .inject_crc_seq         (24'd0),
+    .lane_select       (lane_select),
+    .lane_write        (lane_write),
+    .lane_address      (lane_address),
+    .lane_write_data   (lane_write_data),
+    .lane_read_data    (lane_read_data),
     .pll_lock          ({link_pll_lock, core_pll_lock}),
     .link_up           (link_up),
     .port_mac          (port_mac),

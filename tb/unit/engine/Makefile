@@ -4,7 +4,7 @@ RTL    := ../../../rtl
 ENGINE ?= $(RTL)/engine/ctx_engine.v
 SOURCES := ctx_engine_tb.v $(ENGINE) $(RTL)/engine/ctx_arbiter.v $(RTL)/engine/ctx_ram.v \
            $(RTL)/engine/ctx_syndrome.v $(RTL)/engine/ctx_correct.v \
-           $(RTL)/common/secded72_enc.v $(RTL)/common/secded72_dec.v
+           $(RTL)/common/secded72_enc.v $(RTL)/common/secded72_dec.v $(RTL)/mgmt/mgmt_inject.v
 
 test:
 	mkdir -p $(BUILD)

@@ -104,8 +104,72 @@ module ctx_engine_tb;
     .mop_valid (mop_valid), .mop_table (mop_table), .mop_code (mop_code), .mop_index (mop_index),
     .mop_index2 (mop_index2), .mop_data (mop_data), .mop_mask (mop_mask), .mop_done (mop_done),
     .mop_rdata (mop_rdata), .mop_status (mop_status),
-    .stat_event (stat_event), .ecc_flag_valid (ecc_flag_valid), .ecc_flag_location (ecc_flag_location)
+    .stat_event (stat_event), .ecc_flag_valid (ecc_flag_valid), .ecc_flag_location (ecc_flag_location),
+    .inject_context_armed (context_armed), .inject_cnp_armed (cnp_armed), .inject_double (fault_double),
+    .inject_location (fault_location), .inject_context_applied (context_applied),
+    .inject_context_read (context_read), .inject_context_written (context_written),
+    .inject_cnp_applied (cnp_applied), .inject_cnp_read (cnp_read), .inject_cnp_written (cnp_written)
   );
+
+  // ------------------------------------------------------------------
+  // Fault controller of the management block, armed directly
+  // ------------------------------------------------------------------
+
+  reg         arm_pending = 1'b0;
+  reg         arm_request = 1'b0;
+  reg  [27:0] arm_command = 28'd0;
+  wire        context_armed, cnp_armed, fault_double;
+  wire [12:0] fault_location;
+  wire        context_applied, context_read, context_written;
+  wire        cnp_applied, cnp_read, cnp_written;
+
+  mgmt_inject fault (
+    .clk (clk), .rst_n (rst_n),
+    .arm_pending (arm_pending), .arm_request (arm_request), .arm_command (arm_command), .arm_finish (),
+    .report_start (), .report_busy (1'b0), .report_data (),
+    .context_armed (context_armed), .cnp_armed (cnp_armed), .pool_armed (), .crc_armed (),
+    .fault_location (fault_location), .fault_qpn (), .fault_double (fault_double),
+    .context_applied (context_applied), .context_read (context_read), .context_written (context_written),
+    .cnp_applied (cnp_applied), .cnp_read (cnp_read), .cnp_written (cnp_written),
+    .pool_applied (1'b0), .pool_location (13'd0), .crc_applied (2'b00), .crc_seq (24'd0)
+  );
+
+  localparam [1:0] FAULT_IDLE = 2'd0, FAULT_ARMED = 2'd1, FAULT_APPLIED = 2'd2, FAULT_OVERWRITTEN = 2'd3;
+
+  integer applied_count = 0, cnp_applied_count = 0, parity_events = 0, events_before;
+  integer flag_count = 0;
+  reg [12:0]  flag_location = 13'd0;
+  reg [12:0]  fault_loc;
+  reg [127:0] fault_entry;
+
+  always @(posedge clk) begin
+    if (context_applied)
+      applied_count = applied_count + 1;
+    if (cnp_applied)
+      cnp_applied_count = cnp_applied_count + 1;
+    if (stat_event[144])
+      parity_events = parity_events + 1;
+    if (ecc_flag_valid) begin
+      flag_count = flag_count + 1;
+      flag_location = ecc_flag_location;
+    end
+  end
+
+  task arm_fault;
+    input        arm;
+    input [1:0]  target;
+    input        two_bits;
+    input [23:0] value;
+    begin
+      @(posedge clk);
+      arm_command <= {arm, two_bits, target, value};
+      arm_request <= !arm_request;
+      arm_pending <= 1'b1;
+      @(posedge clk);
+      arm_pending <= 1'b0;
+      repeat (12) @(posedge clk);
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // Pool stand-in: counts move at the end of the verdict cycle and room
@@ -1299,6 +1363,126 @@ module ctx_engine_tb;
             trial == 0 ? "reset before done edge keeps old entry" :
                          "reset after done edge keeps the edit");
     end
+
+    // Error injection. A context fault goes into the RAM word alone: the
+    // next read corrects or flags it, and a write in the history's reach
+    // overwrites it unseen. A CNP fault fails the word's parity.
+    fault_loc = 13'h0C45;
+    fault_entry = make_entry(24'h0C0FFE, 24'h000321, 24'h000100, 24'd0, 4'd5, 8'd7, 6'd3);
+    drain;
+    mgmt(0, 0, fault_loc, 0, 0, 0);
+    check(mop_rdata == 128'd0, "fault location starts empty");
+    arm_fault(1, 0, 0, fault_loc);
+    check(fault.state == FAULT_ARMED && context_armed && !cnp_armed, "context fault armed");
+    mgmt(0, 1, fault_loc, 0, fault_entry, 0);
+    repeat (4) @(posedge clk);
+    stored = dut.way_column[5].ram.mem[9'h111];
+    ecc_data = fault_entry[63:0];
+    #1;
+    check(stored[63:0] == (fault_entry[63:0] ^ 64'd1) && stored[71:64] == ecc_check &&
+          stored[135:72] == fault_entry[127:64], "one bit inverted in the RAM word");
+    check(applied_count == 1 && fault.state == FAULT_APPLIED && fault.location == fault_loc &&
+          !context_armed, "context fault applied once");
+    injected_status = 2'd1;
+    mgmt(0, 0, fault_loc, 0, 0, 0);
+    injected_status = 2'd0;
+    check(mop_status == 2'd1 && mop_rdata == fault_entry, "management read corrects the fault");
+    repeat (4) @(posedge clk);
+    check(fault.state == FAULT_APPLIED && !fault.watch, "read ends the watch");
+    check(dut.way_column[5].ram.mem[9'h111][63:0] == fault_entry[63:0], "corrected word written back");
+
+    // a stash slot has no ECC word, so the engine never hits one
+    check(model_entry[4096 + 10] == 128'd0, "stash slot 10 empty");
+    arm_fault(1, 0, 0, 13'h100A);
+    mgmt(0, 1, 13'h100A, 0, make_entry(24'h0C0FFF, 24'h000321, 24'h000100, 24'd0, 4'd5, 8'd7, 6'd3), 0);
+    mgmt(0, 0, 13'h100A, 0, 0, 0);
+    check(applied_count == 1 && fault.state == FAULT_ARMED, "stash slot never hit");
+    mgmt(0, 3, 13'h100A, 0, 0, 0);
+    arm_fault(0, 0, 0, 24'd0);
+    check(fault.state == FAULT_IDLE && !context_armed, "armed fault disarmed");
+
+    // two bits: the read reports the location uncorrectable
+    mgmt(0, 3, fault_loc, 0, 0, 0);
+    arm_fault(1, 0, 1, fault_loc);
+    mgmt(0, 1, fault_loc, 0, fault_entry, 0);
+    repeat (4) @(posedge clk);
+    stored = dut.way_column[5].ram.mem[9'h111];
+    check(stored[63:0] == (fault_entry[63:0] ^ 64'd3) && stored[71:64] == ecc_check, "two bits inverted in the RAM word");
+    check(applied_count == 2 && fault.state == FAULT_APPLIED, "two-bit fault applied");
+    flag_count = 0;
+    injected_status = 2'd2;
+    mgmt(0, 0, fault_loc, 0, 0, 0);
+    check(mop_status == 2'd2, "read reports the two-bit fault");
+    repeat (4) @(posedge clk);
+    check(flag_count == 1 && flag_location == fault_loc, "ECC flag names the location");
+    mgmt(0, 1, fault_loc, 0, fault_entry, 0);
+    injected_status = 2'd0;
+    check(mop_status == 2'd0 && fault.state == FAULT_APPLIED, "write repairs it after the read");
+    model_stat[99] = model_stat[99] + 1;
+
+    // Requests of a live QP right behind the edit that applies the fault
+    // take the clean entry from the history. Two duplicates write nothing
+    // back and read nothing from the RAM, and the accepted request then
+    // overwrites the fault before anything has read it.
+    n = find(24'h000123);
+    check(n == 13'h048C, "live QP at its worked location");
+    arm_fault(1, 0, 0, n);
+    drain;
+    word = model_entry[slot_of(n)];
+    mop_table  <= 3'd0;
+    mop_code   <= 3'd2;
+    mop_index  <= n;
+    mop_data   <= {19'd0, 8'd9, 101'd0};
+    mop_mask   <= {19'd0, 8'hFF, 101'd0};
+    mop_valid  <= 1'b1;
+    @(posedge clk);
+    while (!dut.grant[16])
+      @(posedge clk);
+    present(0, 0, 24'h000123, word[72:49] - 24'd1, 8'h0A, model_pkey[word[100:97]], 0, 0, 1024, 0, 1);
+    present(1, 0, 24'h000123, word[72:49] - 24'd1, 8'h0A, model_pkey[word[100:97]], 0, 0, 1024, 0, 1);
+    present(2, 0, 24'h000123, word[72:49], 8'h0A, model_pkey[word[100:97]], 0, 0, 1024, 0, 1);
+    @(posedge clk);
+    while (!mop_done)
+      @(posedge clk);
+    mop_valid <= 1'b0;
+    drain;
+    check(applied_count == 3 && fault.state == FAULT_OVERWRITTEN, "fault overwritten in the history's reach");
+    word = model_entry[slot_of(n)];
+    stored = dut.way_column[0].ram.mem[9'h123];
+    check(stored[63:0] == word[63:0] && stored[135:72] == word[127:64], "overwritten word is clean");
+    mgmt(0, 0, n, 0, 0, 0);
+    check(mop_status == 2'd0, "overwritten entry reads clean");
+
+    // CNP word: the invalidate stores it with bit 0 inverted, and the write
+    // that follows reads it first, counts the parity error and repairs it
+    word = model_entry[slot_of(n)];
+    arm_fault(1, 2, 0, n);
+    check(cnp_armed && !context_armed, "CNP fault armed");
+    mgmt(0, 3, n, 0, 0, 0);
+    repeat (4) @(posedge clk);
+    check(cnp_applied_count == 1 && fault.state == FAULT_APPLIED, "CNP fault applied by the invalidate");
+    check(^dut.cnp_table.mem[n[11:0]] == 1'b1, "stored CNP word fails its parity");
+    events_before = parity_events;
+    mgmt(0, 1, n, 0, word, 0);
+    repeat (6) @(posedge clk);
+    check(parity_events == events_before + 1, "CNP parity error counted at next read");
+    check(^dut.cnp_table.mem[n[11:0]] == 1'b0 && fault.state == FAULT_APPLIED, "CNP word repaired after the read");
+
+    // A move out clears the source word with the fault, and a move back
+    // carries another word over it without reading it.
+    mgmt(0, 0, 13'h0245, 0, 0, 0);
+    check(mop_rdata == 128'd0, "move destination empty");
+    arm_fault(1, 2, 0, fault_loc);
+    mgmt(0, 4, fault_loc, 13'h0245, 0, 0);
+    check(mop_status == 2'd0, "move out done");
+    repeat (4) @(posedge clk);
+    check(cnp_applied_count == 2 && ^dut.cnp_table.mem[fault_loc[11:0]] == 1'b1,
+          "move source cleared with the CNP fault");
+    mgmt(0, 4, 13'h0245, fault_loc, 0, 0);
+    check(mop_status == 2'd0, "move back done");
+    repeat (4) @(posedge clk);
+    check(fault.state == FAULT_OVERWRITTEN && ^dut.cnp_table.mem[fault_loc[11:0]] == 1'b0,
+          "CNP fault overwritten by the move back");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -7,7 +7,7 @@ COMMON   = $(RTL)/common/sync_bit.v $(RTL)/common/crc32_update.v
 RESP_RTL = $(wildcard $(RTL)/resp/*.v)
 MGMT_RTL = $(RTL)/mgmt/mgmt_handshake.v $(RTL)/mgmt/mgmt_spi.v $(RTL)/mgmt/mgmt_mdio.v \
            $(RTL)/mgmt/mgmt_ram.v $(RTL)/mgmt/mgmt_regs.v $(RTL)/mgmt/mgmt_core.v \
-           $(RTL)/mgmt/mgmt_stats.v $(RTL)/mgmt/mgmt.v
+           $(RTL)/mgmt/mgmt_stats.v $(RTL)/mgmt/mgmt_inject.v $(RTL)/mgmt/mgmt.v
 
 IVERILOG = iverilog -g2005 -Wall -Wno-timescale
 

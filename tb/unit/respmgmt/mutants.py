@@ -35,6 +35,14 @@ FAULTS = [
      "wire config_move = config_finish;", "wire config_move = config_load;"),
     ("miso_late", "mgmt/mgmt_spi.v", "mgmt",
      "bit_count >= 6'd31 && bit_count < 6'd63", "bit_count >= 6'd32 && bit_count < 6'd63"),
+    ("inject_stash_slot", "mgmt/mgmt_regs.v", "mgmt",
+     "(!rb_wdata[0] && inject_value[12])", "(!rb_wdata[0] && inject_value[12] && inject_value[4])"),
+    ("inject_reset_keeps_armed", "mgmt/mgmt_inject.v", "mgmt",
+     "      if (state == ARMED)\n        state <= IDLE;\n      executed", "      executed"),
+    ("inject_read_watch", "mgmt/mgmt_inject.v", "mgmt",
+     "      end else if (watch && read_now)\n        watch <= 1'b0;\n", "      end\n"),
+    ("lane_read_early", "mgmt/mgmt_regs.v", "mgmt",
+     "              state <= LANE_READ;", "              begin rb_rdata <= lane_read_data; state <= ANSWER; end"),
 ]
 
 

@@ -49,6 +49,28 @@ module tb_mgmt;
   wire         core_soft_rst;
   wire         phy_rst_n;
   wire [1:0]   ctrl_rst_n;
+  wire         inject_context_armed;
+  wire         inject_cnp_armed;
+  wire         inject_pool_armed;
+  wire [1:0]   inject_crc_armed;
+  wire [12:0]  inject_location;
+  wire [23:0]  inject_qpn;
+  wire         inject_double;
+  reg          inject_context_applied = 1'b0;
+  reg          inject_context_read = 1'b0;
+  reg          inject_context_written = 1'b0;
+  reg          inject_cnp_applied = 1'b0;
+  reg          inject_cnp_read = 1'b0;
+  reg          inject_cnp_written = 1'b0;
+  reg          inject_pool_applied = 1'b0;
+  reg  [12:0]  inject_pool_location = 13'd0;
+  reg  [1:0]   inject_crc_applied = 2'b00;
+  reg  [23:0]  inject_crc_seq = 24'd0;
+  wire         lane_select;
+  wire         lane_write;
+  wire [7:0]   lane_address;
+  wire [31:0]  lane_write_data;
+  reg  [31:0]  lane_read_data = 32'd0;
 
   mgmt dut (
     .mgmt_clk(mgmt_clk), .mgmt_rst_n(mgmt_rst_n), .core_clk(core_clk), .core_rst_n(core_rst_n),
@@ -65,8 +87,56 @@ module tb_mgmt;
     .port_mac(port_mac), .port_ip(port_ip), .queue_limit(queue_limit), .rnr_timer(rnr_timer),
     .ecn_enable(ecn_enable), .ecn_interval(ecn_interval), .ecn_dscp(ecn_dscp),
     .port_soft_rst(port_soft_rst), .link_soft_rst(link_soft_rst), .core_soft_rst(core_soft_rst),
-    .phy_rst_n(phy_rst_n), .ctrl_rst_n(ctrl_rst_n)
+    .phy_rst_n(phy_rst_n), .ctrl_rst_n(ctrl_rst_n),
+    .inject_context_armed(inject_context_armed), .inject_cnp_armed(inject_cnp_armed),
+    .inject_pool_armed(inject_pool_armed), .inject_crc_armed(inject_crc_armed),
+    .inject_location(inject_location), .inject_qpn(inject_qpn), .inject_double(inject_double),
+    .inject_context_applied(inject_context_applied), .inject_context_read(inject_context_read),
+    .inject_context_written(inject_context_written), .inject_cnp_applied(inject_cnp_applied),
+    .inject_cnp_read(inject_cnp_read), .inject_cnp_written(inject_cnp_written),
+    .inject_pool_applied(inject_pool_applied), .inject_pool_location(inject_pool_location),
+    .inject_crc_applied(inject_crc_applied), .inject_crc_seq(inject_crc_seq),
+    .lane_select(lane_select), .lane_write(lane_write), .lane_address(lane_address),
+    .lane_write_data(lane_write_data), .lane_read_data(lane_read_data)
   );
+
+  // lane register stand-in: read data one mgmt_clk cycle after the access
+  reg [31:0] lane_words [0:255];
+  integer    lane_accesses = 0;
+  integer    lane_index;
+  initial
+    for (lane_index = 0; lane_index < 256; lane_index = lane_index + 1)
+      lane_words[lane_index] = 32'hC0DE_0000 + lane_index;
+
+  always @(posedge mgmt_clk)
+    if (lane_select) begin
+      lane_accesses = lane_accesses + 1;
+      if (lane_write)
+        lane_words[lane_address] <= lane_write_data;
+      lane_read_data <= lane_words[lane_address];
+    end
+
+  // one-cycle report of a fault target in core_clk
+  task fault_pulse;
+    input integer which;
+    begin
+      @(negedge core_clk);
+      case (which)
+        0: inject_context_applied = 1'b1;
+        1: inject_context_read = 1'b1;
+        2: inject_context_written = 1'b1;
+        3: inject_pool_applied = 1'b1;
+        4: inject_crc_applied = 2'b10;
+        5: inject_crc_applied = 2'b01;
+        default: inject_cnp_applied = 1'b1;
+      endcase
+      @(negedge core_clk);
+      {inject_context_applied, inject_context_read, inject_context_written, inject_pool_applied,
+       inject_cnp_applied} = 5'd0;
+      inject_crc_applied = 2'b00;
+      #2000;
+    end
+  endtask
 
   integer passed = 0;
   integer failed = 0;
@@ -345,7 +415,7 @@ module tb_mgmt;
     spi_read(16'h0000, value);
     check(value == 32'h4E564D46, "ID read right after reset");
     spi_read(16'h0001, value);
-    check(value == 32'h00010000, "version");
+    check(value == 32'h00010100, "version");
 
     // power-on values
     check(queue_limit == {64{9'd444}} && rnr_timer == 5'd5 && port_mac == 384'd0,
@@ -580,6 +650,154 @@ module tb_mgmt;
     #5000;
     check_counters("counters restart from zero after a core reset");
     check(expected_count[0] >= 1, "event in the first cycle after reset counted");
+
+    // Error injection: refusals leave the state and the core alone
+    spi_read(16'h0025, value);
+    check(value == 32'd0 && !inject_context_armed, "injection idle after reset");
+    spi_write(16'h0026, 32'h1234_5678);
+    spi_read(16'h0026, value);
+    check(value == 32'h0034_5678, "INJECT_TARGET keeps 24 bits");
+    spi_write(16'h0026, 32'd4096);
+    spi_write(16'h0025, 32'h8000_0000);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0040 && !inject_context_armed, "stash slot 4096 refused");
+    spi_write(16'h0026, 32'd4111);
+    spi_write(16'h0025, 32'h8000_0002);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0040 && !inject_cnp_armed, "stash slot 4111 refused");
+    spi_write(16'h0026, 32'd4112);
+    spi_write(16'h0025, 32'h8000_0000);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0040, "location past the table refused");
+    spi_write(16'h0026, 32'd4095);
+    spi_write(16'h0025, 32'h8000_0004);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0014, "two bits on location 4095 armed");
+    check(inject_context_armed && inject_double && inject_location == 13'd4095 && !inject_cnp_armed,
+          "context fault armed in the core");
+    spi_write(16'h0025, 32'h8000_0006);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0054 && inject_context_armed, "two bits on a CNP word refused, fault kept");
+    spi_write(16'h0025, 32'h8000_0007);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0054, "two bits on the link CRC refused");
+
+    // applied, then overwritten before any read
+    fault_pulse(0);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0064 && !inject_context_armed, "context fault applied, REFUSED of the last write kept");
+    spi_read(16'h0027, value);
+    check(value == 32'd4095, "INJECT_LOCATION latched");
+    fault_pulse(2);
+    spi_read(16'h0025, value);
+    check(value[5:4] == 2'd3, "write before any read: overwritten");
+
+    // applied, read, then written: stays applied
+    spi_write(16'h0026, 32'd17);
+    spi_write(16'h0025, 32'h8000_0000);
+    #2000;
+    check(inject_context_armed && inject_location == 13'd17 && !inject_double, "new arm after overwritten");
+    fault_pulse(1);
+    fault_pulse(0);
+    fault_pulse(1);
+    fault_pulse(2);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0020, "a read ends the watch");
+
+    // pool word and link CRC report where they hit
+    spi_write(16'h0026, 32'h00AB_CDEF);
+    spi_write(16'h0025, 32'h8000_0001);
+    #2000;
+    check(inject_pool_armed && inject_qpn == 24'hABCDEF && !inject_context_armed, "pool fault armed with its QPN");
+    inject_pool_location = {3'd2, 10'd5};
+    fault_pulse(3);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0021 && !inject_pool_armed, "pool fault applied");
+    spi_read(16'h0027, value);
+    check(value == 32'h0000_0805, "pool fault names unit and word");
+    spi_write(16'h0026, 32'd1);
+    spi_write(16'h0025, 32'h8000_0003);
+    #2000;
+    check(inject_crc_armed == 2'b10, "link 1 CRC fault armed");
+    inject_crc_seq = {12'hABC, 12'h123};
+    fault_pulse(5);
+    spi_read(16'h0025, value);
+    check(value[5:4] == 2'd1 && inject_crc_armed == 2'b10, "the other link's CRC fault is not this one");
+    fault_pulse(4);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0023 && inject_crc_armed == 2'b00, "link CRC fault applied");
+    spi_read(16'h0027, value);
+    check(value == 32'h0000_0ABC, "link CRC fault names its seq");
+
+    // disarm: drops an armed fault, leaves an applied one
+    spi_write(16'h0025, 32'h0000_0000);
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0023, "disarm leaves an applied fault");
+    spi_write(16'h0026, 32'd9);
+    spi_write(16'h0025, 32'h8000_0002);
+    #2000;
+    check(inject_cnp_armed, "CNP fault armed");
+    spi_write(16'h0025, 32'h0000_0000);
+    #2000;
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0002 && !inject_cnp_armed, "disarm drops an armed fault");
+
+    // core reset: drops an armed fault, keeps an applied one, refuses an arm
+    spi_write(16'h0025, 32'h8000_0002);
+    #2000;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #400;
+    spi_write(16'h0025, 32'h8000_0000);
+    spi_read(16'h0025, value);
+    check(value[6] == 1'b1, "arm refused while the core is in reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    #3000;
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0042 && !inject_cnp_armed, "core reset disarms an armed fault");
+    spi_write(16'h0025, 32'h8000_0002);
+    #2000;
+    fault_pulse(6);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #400;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    #3000;
+    spi_read(16'h0025, value);
+    check(value == 32'h0000_0022, "core reset keeps an applied fault");
+    spi_read(16'h0027, value);
+    check(value == 32'd9, "location kept through the core reset");
+
+    // management reset: registers back to zero, a fault in the core stays
+    // armed until a disarm reaches it
+    spi_write(16'h0026, 32'd33);
+    spi_write(16'h0025, 32'h8000_0000);
+    #2000;
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    #400;
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    spi_read(16'h0025, value);
+    second = value;
+    spi_read(16'h0026, value);
+    check(second == 32'd0 && value == 32'd0 && inject_context_armed, "management reset clears the registers only");
+    spi_write(16'h0025, 32'h0000_0000);
+    #2000;
+    check(!inject_context_armed, "disarm after a management reset reaches the core");
+
+    // lane registers answer through their own port
+    lane_accesses = 0;
+    spi_write(16'h0210, 32'h0000_00F3);
+    spi_read(16'h0210, value);
+    check(value == 32'h0000_00F3, "lane register written and read back");
+    spi_read(16'h02FF, value);
+    check(value == 32'hC0DE_00FF, "last lane address");
+    check(lane_accesses == 3, "one lane access a bus access");
+    spi_read(16'h0300, value);
+    check(value == 32'd0 && lane_accesses == 3, "0x0300 is outside the lane port");
 
     $display("longest register read: %0d mgmt_clk cycles, %0d reads met a write", longest_read,
              clashes);

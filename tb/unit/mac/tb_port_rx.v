@@ -49,6 +49,7 @@ module tb_port_rx;
   wire [9:0]   wr_unit;
   wire [1:0]   wr_word;
   wire [127:0] wr_data;
+  wire         wr_mark;
   wire         meta_valid;
   wire [9:0]   meta_unit;
   wire [9:0]   meta_next;
@@ -73,7 +74,7 @@ module tb_port_rx;
     .desc_unit_last(desc_unit_last), .desc_unit_count(desc_unit_count),
     .alloc_req(alloc_req), .alloc_ack(alloc_ack), .alloc_unit(alloc_unit),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word),
-    .wr_data(wr_data),
+    .wr_data(wr_data), .wr_mark(wr_mark), .inject_qpn(24'h00ABCD),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit),
     .meta_next(meta_next), .meta_length(meta_length), .meta_kind(meta_kind),
     .meta_first(meta_first), .meta_last(meta_last), .meta_msg_end(meta_msg_end),
@@ -213,6 +214,8 @@ module tb_port_rx;
   reg         allocated [0:1023];
   reg [127:0] unit_data [0:4095];
   reg [3:0]   written [0:1023];
+  reg [1:0]   unit_marks [0:1023];
+  integer     marked_writes = 0;
   reg         meta_seen [0:1023];
   reg [9:0]   unit_next [0:1023];
   reg [6:0]   unit_length [0:1023];
@@ -233,6 +236,7 @@ module tb_port_rx;
       free_list[i] = i[9:0];
       allocated[i] = 1'b0;
       written[i] = 4'h0;
+      unit_marks[i] = 2'b00;
       meta_seen[i] = 1'b0;
     end
     for (i = 0; i < 7; i = i + 1)
@@ -262,6 +266,7 @@ module tb_port_rx;
     begin
       allocated[unit] = 1'b0;
       written[unit] = 4'h0;
+      unit_marks[unit] = 2'b00;
       meta_seen[unit] = 1'b0;
       free_list[free_tail] = unit;
       free_tail = (free_tail + 1) % 1024;
@@ -311,6 +316,9 @@ module tb_port_rx;
       end
       unit_data[{wr_unit, wr_word}] = wr_data;
       written[wr_unit] = written[wr_unit] | (4'b0001 << wr_word);
+      unit_marks[wr_unit] = unit_marks[wr_unit] | (wr_mark ? 2'b10 : 2'b01);
+      if (wr_mark)
+        marked_writes = marked_writes + 1;
     end
 
     if (meta_valid && meta_ready) begin
@@ -324,6 +332,11 @@ module tb_port_rx;
       unit_kind[meta_unit]   = meta_kind;
       unit_flags[meta_unit]  = {meta_first, meta_last, meta_msg_end};
       unit_qpn[meta_unit]    = meta_qpn;
+      // every pool write of a frame of QPN 0x00ABCD, and no other, is marked
+      if (unit_marks[meta_unit] != 2'b00 && unit_marks[meta_unit] != (meta_qpn == 24'h00ABCD ? 2'b10 : 2'b01)) begin
+        $fdisplay(out, "X unit %0d of QPN %06x has pool writes marked %b", meta_unit, meta_qpn, unit_marks[meta_unit]);
+        errors = errors + 1;
+      end
     end
 
     // frame FIFO fill while minimum frames arrive at line rate
@@ -362,6 +375,8 @@ module tb_port_rx;
     end
 
     if (finished) begin
+      if (marked_writes == 0)
+        $fdisplay(out, "X no pool write was marked");
       $fdisplay(out, "E %0d %0d %0d %0d %0d %0d %0d", event_count[0], event_count[1],
                 event_count[2], event_count[3], event_count[4], event_count[5], event_count[6]);
       $fdisplay(out, "P %0d %0d", free_count, errors);

@@ -24,6 +24,7 @@ module backend #(
   input      [79:0]   wr_unit,
   input      [15:0]   wr_word,
   input      [1023:0] wr_data,
+  input      [7:0]    wr_mark,
   input      [7:0]    meta_valid,
   output     [7:0]    meta_ready,
   input      [79:0]   meta_unit,
@@ -65,7 +66,13 @@ module backend #(
 
   output              pool_flag_valid,
   output     [9:0]    pool_flag_unit,
-  output     [2:0]    pool_flag_word
+  output     [2:0]    pool_flag_word,
+
+  // pool word fault
+  input               inject_pool_armed,
+  input               inject_double,
+  output              inject_pool_applied,
+  output     [12:0]   inject_pool_location
 );
 
   wire [1:0]   tx_wr_en;
@@ -92,6 +99,7 @@ module backend #(
     .core_clk(core_clk), .core_rst_n(core_rst_n), .link_hold(link_soft_rst),
     .unit_valid(unit_valid), .unit_next(unit_next), .unit_take(unit_take), .unit_wait(unit_wait),
     .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_unit(wr_unit), .wr_word(wr_word), .wr_data(wr_data),
+    .wr_mark(wr_mark),
     .meta_valid(meta_valid), .meta_ready(meta_ready), .meta_unit(meta_unit), .meta_next(meta_next),
     .meta_length(meta_length), .meta_kind(meta_kind), .meta_first(meta_first), .meta_last(meta_last),
     .meta_msg_end(meta_msg_end), .meta_qpn(meta_qpn),
@@ -105,7 +113,9 @@ module backend #(
     .lane_waiting(lane_waiting), .lane_counting(lane_counting), .lane_abandoned(lane_abandoned),
     .crc_fault_armed(crc_fault_armed), .crc_fault_applied(crc_fault_applied), .crc_fault_seq(crc_fault_seq),
     .link_up(link_up), .stat_event(stat_event),
-    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word)
+    .pool_flag_valid(pool_flag_valid), .pool_flag_unit(pool_flag_unit), .pool_flag_word(pool_flag_word),
+    .inject_pool_armed(inject_pool_armed), .inject_double(inject_double),
+    .inject_pool_applied(inject_pool_applied), .inject_pool_location(inject_pool_location)
   );
 
   // lane test registers

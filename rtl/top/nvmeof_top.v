@@ -338,11 +338,14 @@ module nvmeof_top (
   wire [9:0] pool_flag_unit;
   wire [2:0] pool_flag_word;
 
-  // lane test registers on the management bus
-  wire        lane_select = 1'b0;
-  wire        lane_write = 1'b0;
-  wire [7:0]  lane_address = 8'd0;
-  wire [31:0] lane_write_data = 32'd0;
+  // lane registers on the management bus, and the link CRC fault
+  wire        lane_select;
+  wire        lane_write;
+  wire [7:0]  lane_address;
+  wire [31:0] lane_write_data;
+  wire [31:0] lane_read_data;
+  wire [1:0]  inject_crc_applied;
+  wire [23:0] inject_crc_seq;
 
   backend queues_and_links (
     .core_clk        (core_clk),
@@ -383,9 +386,9 @@ module nvmeof_top (
     .vd_unit_count   (vd_unit_count),
     .queue_room      (queue_room),
     .queue_limit     (queue_limit),
-    .crc_fault_armed (2'b00),
-    .crc_fault_applied (),
-    .crc_fault_seq   (),
+    .crc_fault_armed (inject_crc_armed),
+    .crc_fault_applied (inject_crc_applied),
+    .crc_fault_seq   (inject_crc_seq),
     .link_up         (link_up),
     .stat_event      (backend_event),
     .pool_flag_valid (pool_flag_valid),
@@ -475,7 +478,7 @@ module nvmeof_top (
     end
   endgenerate
 
-  // statistics events, 102 and 145 to 159 reserved
+  // statistics events, 102, 126, 127 and 145 to 159 reserved
   integer index;
   always @(*) begin
     port_stat_event = 160'd0;
@@ -492,21 +495,6 @@ module nvmeof_top (
   // management
   wire mdio_out;
   wire mdio_enable;
-
-  // Lane register port. The lane registers answer zero until the lane
-  // register block is attached here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire        lane_select;
-  wire        lane_write;
-  wire [7:0]  lane_address;
-  wire [31:0] lane_write_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [31:0] lane_read_data = 32'd0;
-
-  // The link CRC fault is not reported by the links yet.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [1:0]  inject_crc_armed_unused = inject_crc_armed;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   mgmt management (
     .mgmt_clk          (mgmt_clk),
@@ -553,8 +541,8 @@ module nvmeof_top (
     .inject_cnp_written     (inject_cnp_written),
     .inject_pool_applied    (inject_pool_applied),
     .inject_pool_location   (inject_pool_location),
-    .inject_crc_applied     (2'b00),
-    .inject_crc_seq         (24'd0),
+    .inject_crc_applied     (inject_crc_applied),
+    .inject_crc_seq         (inject_crc_seq),
     .lane_select       (lane_select),
     .lane_write        (lane_write),
     .lane_address      (lane_address),

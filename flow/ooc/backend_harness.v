@@ -2,15 +2,15 @@
 module backend_harness (
   input              core_clk,
   input              core_rst_n,
-  input      [2289:0] inputs,
-  output reg [957:0]  outputs
+  input      [2299:0] inputs,
+  output reg [971:0]  outputs
 );
 
   // Without these flops nextpnr leaves every path from or to a port untimed.
   // They stand for the flops that drive and take the block's signals, so a
   // path through the block from input to output is timed as a whole cycle
   // and its split between the blocks is not checked here.
-  reg [2289:0] inputs_q;
+  reg [2299:0] inputs_q;
 
   always @(posedge core_clk)
     inputs_q <= inputs;
@@ -46,11 +46,15 @@ module backend_harness (
   wire [1:0]    rx_activity;
   wire [1:0]    rx_training;
   wire [1:0]    rx_aligned;
+  wire [7:0]    wr_mark;
+  wire          inject_pool_armed;
+  wire          inject_double;
 
   assign {link_hold, alloc_req, wr_valid, wr_unit, wr_word, wr_data, meta_valid, meta_unit, meta_next,
           meta_length, meta_kind, meta_first, meta_last, meta_msg_end, meta_qpn, vd_valid, vd_link,
           vd_refused, vd_queue, vd_unit_first, vd_unit_last, vd_unit_count, queue_limit, tx_wr_full,
-          tx_wr_ready, rx_rd_data, rx_rd_empty, rx_rd_ready, rx_activity, rx_training, rx_aligned} = inputs_q;
+          tx_wr_ready, rx_rd_data, rx_rd_empty, rx_rd_ready, rx_activity, rx_training, rx_aligned,
+          wr_mark, inject_pool_armed, inject_double} = inputs_q;
 
   wire [7:0]   alloc_ack;
   wire [79:0]  alloc_unit;
@@ -66,11 +70,14 @@ module backend_harness (
   wire         pool_flag_valid;
   wire [9:0]   pool_flag_unit;
   wire [2:0]   pool_flag_word;
+  wire         inject_pool_applied;
+  wire [12:0]  inject_pool_location;
 
   backend_core core (.*);
 
   always @(posedge core_clk)
     outputs <= {alloc_ack, alloc_unit, wr_ready, meta_ready, queue_room, tx_wr_en, tx_wr_data, rx_rd_en,
-                rx_enable, link_up, stat_event, pool_flag_valid, pool_flag_unit, pool_flag_word};
+                rx_enable, link_up, stat_event, pool_flag_valid, pool_flag_unit, pool_flag_word,
+                inject_pool_applied, inject_pool_location};
 
 endmodule

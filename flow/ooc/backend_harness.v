@@ -2,15 +2,15 @@
 module backend_harness (
   input              core_clk,
   input              core_rst_n,
-  input      [2303:0] inputs,
-  output reg [993:0]  outputs
+  input      [2313:0] inputs,
+  output reg [1007:0]  outputs
 );
 
   // Without these flops nextpnr leaves every path from or to a port untimed.
   // They stand for the flops that drive and take the block's signals, so a
   // path through the block from input to output is timed as a whole cycle
   // and its split between the blocks is not checked here.
-  reg [2303:0] inputs_q;
+  reg [2313:0] inputs_q;
 
   always @(posedge core_clk)
     inputs_q <= inputs;
@@ -50,6 +50,9 @@ module backend_harness (
   wire [1:0]    lane_test;
   wire [1:0]    rx_prbs_locked;
   wire [1:0]    crc_fault_armed;
+  wire [7:0]    wr_mark;
+  wire          inject_pool_armed;
+  wire          inject_double;
 
   assign {link_hold, unit_take, unit_wait, wr_valid, wr_unit, wr_word, wr_data, meta_valid, meta_unit, meta_next,
           meta_length, meta_kind, meta_first, meta_last, meta_msg_end, meta_qpn, vd_valid, vd_link,
@@ -78,12 +81,15 @@ module backend_harness (
   wire         pool_flag_valid;
   wire [9:0]   pool_flag_unit;
   wire [2:0]   pool_flag_word;
+  wire         inject_pool_applied;
+  wire [12:0]  inject_pool_location;
 
   backend_core core (.*);
 
   always @(posedge core_clk)
     outputs <= {unit_valid, unit_next, wr_ready, meta_ready, queue_room, tx_wr_en, tx_wr_data, rx_rd_en,
                 rx_enable, link_up, stat_event, pool_flag_valid, pool_flag_unit, pool_flag_word, test_active,
-                tx_prbs, lane_waiting, lane_counting, lane_abandoned, crc_fault_applied, crc_fault_seq};
+                tx_prbs, lane_waiting, lane_counting, lane_abandoned, crc_fault_applied, crc_fault_seq,
+                inject_pool_applied, inject_pool_location};
 
 endmodule

@@ -225,6 +225,10 @@ module tb_port_rx;
   integer free_count;
   reg [9:0] prefetch [0:1];
   integer prefetch_count;
+  reg valid_seen = 1'b0;
+  reg take_seen = 1'b0;
+  reg wait_seen = 1'b0;
+  integer wait_starts = 0;
   integer i;
   integer errors;
   integer event_count [0:6];
@@ -316,6 +320,18 @@ module tb_port_rx;
       end
     end
 
+    // A parser waits only with no unit at hand, which it saw a cycle
+    // before it raised unit_wait.
+    if (unit_wait && valid_seen && !take_seen) begin
+      $fdisplay(out, "X unit_wait raised with a unit at hand");
+      errors = errors + 1;
+    end
+    if (unit_wait && !wait_seen)
+      wait_starts = wait_starts + 1;
+    valid_seen = prefetch_valid;
+    take_seen  = unit_take;
+    wait_seen  = unit_wait;
+
     // prefetch refill, one unit a cycle at most
     if (core_rst_n && prefetch_count < 2 && !pool_dry && free_count > 0 && (!stalls || ($random & 1))) begin
       prefetch[prefetch_count] = free_list[free_head];
@@ -382,6 +398,8 @@ module tb_port_rx;
     end
 
     if (finished) begin
+      if (wait_starts == 0)
+        $fdisplay(out, "X no unit wait seen, though the pool ran dry");
       $fdisplay(out, "E %0d %0d %0d %0d %0d %0d %0d", event_count[0], event_count[1],
                 event_count[2], event_count[3], event_count[4], event_count[5], event_count[6]);
       $fdisplay(out, "P %0d %0d", free_count + prefetch_count, errors);

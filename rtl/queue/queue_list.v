@@ -748,6 +748,7 @@ module queue_list (
       reg [8:0] limit_seen [1:4];
       reg [8:0] limit_high;
       integer   h;
+      integer   age;
 
       always @* begin
         limit_high = limit[9 * g +: 9];
@@ -759,8 +760,8 @@ module queue_list (
       always @(posedge clk) begin
         count_seen    <= admission[g].count;
         limit_seen[1] <= limit[9 * g +: 9];
-        for (h = 2; h <= 4; h = h + 1)
-          limit_seen[h] <= limit_seen[h - 1];
+        for (age = 2; age <= 4; age = age + 1)
+          limit_seen[age] <= limit_seen[age - 1];
         if (alive && admission[g].count > count_seen && admission[g].count > limit_high) begin
           $display("ASSERTION pool_room: queue %0d holds %0d units, limit %0d", g, admission[g].count, limit_high);
           $stop;

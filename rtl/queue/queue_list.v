@@ -220,7 +220,7 @@ module queue_list (
       alloc_grant[alloc_choice] = 1'b1;
   end
 
-  wire        alloc_any = |alloc_grant;
+  wire        alloc_any = unit_ready && |refill_wanted;
   wire        list_pop = alloc_any && !fresh_left;
   wire [9:0]  unit_out = fresh_left ? fresh[9:0] : free_head;
 

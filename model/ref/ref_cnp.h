@@ -17,6 +17,17 @@ const unsigned ecn_interval_max = 124;
 const unsigned ecn_interval_default = 18;
 const unsigned ecn_dscp_default = 0x30;
 
+// ECN_CONTROL bit 0, ECN_INTERVAL and ECN_DSCP as the engine uses them
+struct EcnSettings {
+    bool enable = false;
+    unsigned interval = ecn_interval_default;
+    unsigned dscp = ecn_dscp_default;
+};
+
+// The engine registers its ECN inputs in an operation's cycle 7, two cycles
+// before the cycle 9 in which the model takes the operation
+const int64_t ecn_sample_lead = 2;
+
 // Cycle n is the core_clk cycle after n rising edges with the core reset
 // released, in which {tick, prescaler} holds n mod 32,768
 unsigned tick_of_cycle(int64_t cycle);

@@ -6,7 +6,47 @@ namespace refmodel {
 
 bool same_unit(const Unit &a, const Unit &b) {
     return a.queue == b.queue && a.kind == b.kind && a.first == b.first && a.last == b.last &&
-           a.msg_end == b.msg_end && a.qpn == b.qpn && a.length == b.length && a.data == b.data;
+           a.msg_end == b.msg_end && a.poisoned == b.poisoned && a.qpn == b.qpn &&
+           a.length == b.length && a.data == b.data;
+}
+
+UnitRead read_unit(const Unit &stored) {
+    UnitRead read;
+    read.unit = stored;
+    read.unit.pool_faults.clear();
+    unsigned length = stored.length < 1 ? 1 : stored.length > 64 ? 64 : stored.length;
+    unsigned reads = (length + 15) / 16;
+    for (unsigned r = 0; r < reads; r++) {
+        bool corrected = false;
+        int failed = -1;
+        for (unsigned half = 0; half < 2; half++) {
+            unsigned word = 2 * r + half;
+            uint64_t data_bits = 0;
+            unsigned flips = 0;
+            for (const PoolFault &fault : stored.pool_faults) {
+                if (fault.word != word) continue;
+                data_bits ^= fault.data_bits;
+                flips += unsigned(__builtin_popcount(fault.check_bits & 0xFF));
+            }
+            flips += unsigned(__builtin_popcountll(data_bits));
+            if (flips == 1) corrected = true;
+            if (flips < 2) continue;
+
+            // An uncorrectable word goes out as read
+            if (failed < 0) failed = int(word);
+            for (unsigned bit = 0; bit < 64; bit++) {
+                if (!((data_bits >> bit) & 1)) continue;
+                unsigned byte = 8 * word + 7 - bit / 8;
+                if (byte < stored.length) read.unit.data[byte] ^= uint8_t(1u << (bit % 8));
+            }
+        }
+        if (corrected) read.corrected_reads++;
+        if (failed < 0) continue;
+        read.failed_reads++;
+        read.unit.poisoned = true;
+        if (read.flag_word < 0) read.flag_word = failed;
+    }
+    return read;
 }
 
 unsigned unit_frame_size(unsigned length) {
@@ -41,7 +81,7 @@ UnitFrame unit_frame(const Unit &unit, unsigned seq) {
     frame[0] = (0xD5u << 24) | ((seq & 0xFFF) << 12) | ((unit.queue & 0x3F) << 6) |
                ((unit.kind & 7) << 3) | (unit.first ? 4 : 0) | (unit.last ? 2 : 0) |
                (unit.msg_end ? 1 : 0);
-    frame[1] = ((unit.qpn & 0xFFFFFF) << 8) | (unit.length & 0x7F);
+    frame[1] = ((unit.qpn & 0xFFFFFF) << 8) | (unit.poisoned ? 0x80 : 0) | (unit.length & 0x7F);
     unsigned crc_word = unit_frame_size(frame) - 1;
     for (unsigned i = 0; i < unit.length && i < 64; i++)
         frame[2 + i / 4] |= uint32_t(unit.data[i]) << (24 - 8 * (i % 4));
@@ -61,6 +101,7 @@ DecodedUnit decode_unit_frame(const UnitFrame &frame) {
     unit.last = frame[0] & 2;
     unit.msg_end = frame[0] & 1;
     unit.qpn = frame[1] >> 8;
+    unit.poisoned = frame[1] & 0x80;
     unit.length = frame[1] & 0x7F;
 
     // Only the bytes of the payload words that were sent
@@ -72,7 +113,7 @@ DecodedUnit decode_unit_frame(const UnitFrame &frame) {
         else if (byte != 0)
             zero_tail = false;
     }
-    result.format_ok = (frame[0] >> 24) == 0xD5 && (frame[1] & 0x80) == 0 && unit.length >= 1 &&
+    result.format_ok = (frame[0] >> 24) == 0xD5 && unit.length >= 1 &&
                        unit.length <= 64 && zero_tail;
     return result;
 }

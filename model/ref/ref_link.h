@@ -4,6 +4,7 @@
 
 #include <array>
 #include <cstdint>
+#include <vector>
 
 namespace refmodel {
 
@@ -14,6 +15,14 @@ enum UnitKind {
     unit_write_data = 3,
 };
 
+// Bits inverted in one stored 72-bit pool word. Word w holds bytes 8w to
+// 8w + 7 of the unit, and data bit 63 is the MSB of byte 8w.
+struct PoolFault {
+    unsigned word = 0;
+    uint64_t data_bits = 0;
+    unsigned check_bits = 0;
+};
+
 // One 64-byte pool unit as the link carries it, everything but seq
 struct Unit {
     unsigned queue = 0;
@@ -21,12 +30,30 @@ struct Unit {
     bool first = false;
     bool last = false;
     bool msg_end = false;
+    // Word 1 bit 7: the pool's read of the unit found an uncorrectable word
+    bool poisoned = false;
     uint32_t qpn = 0;
     unsigned length = 0;
     std::array<uint8_t, 64> data{};
+    // Errors in the unit's stored words, not part of the frame
+    std::vector<PoolFault> pool_faults;
 };
 
 bool same_unit(const Unit &a, const Unit &b);
+
+// The link's read of a stored unit. The pool reads the 16-byte words that
+// the length covers, corrects one bit in a 72-bit word and passes two as
+// they are. Events 103 and 104 count once for each 16-byte read with a
+// corrected or an uncorrectable word, and the flag names the first failing
+// 72-bit word of the first failing read.
+struct UnitRead {
+    Unit unit;
+    unsigned corrected_reads = 0;
+    unsigned failed_reads = 0;
+    int flag_word = -1;
+};
+
+UnitRead read_unit(const Unit &stored);
 
 // A frame carries only the payload words its length needs, so it is 4 to 19
 // words long. The array always has room for a full unit, and the words past
@@ -48,7 +75,7 @@ bool same_unit_frame(const UnitFrame &a, const UnitFrame &b);
 
 struct DecodedUnit {
     bool crc_ok = false;
-    // 0xD5 sync, reserved bit zero, length 1..64 and zero bytes past it
+    // 0xD5 sync, length 1..64 and zero bytes past it
     bool format_ok = false;
     unsigned seq = 0;
     unsigned words = 0;

@@ -2,6 +2,7 @@
 
 #include <cstdio>
 #include <cstring>
+#include <iterator>
 
 #include "ref_secded.h"
 
@@ -150,6 +151,23 @@ const char *reason_name(int reason) {
     return "?";
 }
 
+// Words an operation reads: a request both hashed buckets, an edit or an
+// ACK read the bucket of its location in that half, and a move also that
+// of its target. The stash has no RAM word.
+static std::vector<unsigned> request_reads(uint32_t qpn) {
+    std::vector<unsigned> locations;
+    for (unsigned way = 0; way < context_ways; way++) {
+        locations.push_back(bucket_location(0, hash0(qpn), way));
+        locations.push_back(bucket_location(1, hash1(qpn), way));
+    }
+    return locations;
+}
+
+static void add_bucket_reads(unsigned location, std::vector<unsigned> &locations) {
+    if (location & stash_flag) return;
+    for (unsigned way = 0; way < context_ways; way++) locations.push_back((location & ~3u) | way);
+}
+
 Responder::Responder()
     : ram_(4096 + stash_slots, encode_entry(Word128())), access_(2048), cnp_(owed_bitmap_size) {
     for (unsigned p = 0; p < 8; p++) {
@@ -191,24 +209,53 @@ void Responder::set_rnr_timer(unsigned timer) {
     refresh();
 }
 
-void Responder::set_ecn_enable(bool enable) {
-    ecn_enable_ = enable;
-    step_++;
+enum EcnField { ecn_field_enable, ecn_field_interval, ecn_field_dscp };
+
+void Responder::apply_ecn_change(int field, unsigned value) {
+    if (field == ecn_field_enable) ecn_.enable = value != 0;
+    if (field == ecn_field_interval) ecn_.interval = value > ecn_interval_max ? ecn_interval_max : value;
+    if (field == ecn_field_dscp) ecn_.dscp = value & 0x3F;
 }
 
-unsigned Responder::set_ecn_interval(unsigned interval) {
-    ecn_interval_ = interval > ecn_interval_max ? ecn_interval_max : interval;
+// Changes wait in the order of their cycles, and those of one cycle in the
+// order given
+void Responder::schedule_ecn_change(int field, unsigned value, int64_t from) {
     step_++;
-    return ecn_interval_;
+    if (from < 0) {
+        apply_ecn_change(field, value);
+        return;
+    }
+    auto place = ecn_changes_.end();
+    while (place != ecn_changes_.begin() && std::prev(place)->from > from) --place;
+    ecn_changes_.insert(place, EcnChange{from, field, value});
 }
 
-void Responder::set_ecn_dscp(unsigned dscp) {
-    ecn_dscp_ = dscp & 0x3F;
-    step_++;
+void Responder::set_ecn_enable(bool enable, int64_t from) {
+    schedule_ecn_change(ecn_field_enable, enable, from);
 }
 
+unsigned Responder::set_ecn_interval(unsigned interval, int64_t from) {
+    schedule_ecn_change(ecn_field_interval, interval, from);
+    return interval > ecn_interval_max ? ecn_interval_max : interval;
+}
+
+void Responder::set_ecn_dscp(unsigned dscp, int64_t from) {
+    schedule_ecn_change(ecn_field_dscp, dscp, from);
+}
+
+unsigned Responder::set_ecn(const EcnSettings &settings, int64_t from) {
+    set_ecn_enable(settings.enable, from);
+    set_ecn_dscp(settings.dscp, from);
+    return set_ecn_interval(settings.interval, from);
+}
+
+// An operation given with cycle 9 = c takes the settings of cycle c - 2
 void Responder::advance(int64_t cycle) {
     if (cycle >= 0) cycle_ = cycle;
+    while (!ecn_changes_.empty() && ecn_changes_.front().from <= cycle_ - ecn_sample_lead) {
+        apply_ecn_change(ecn_changes_.front().field, ecn_changes_.front().value);
+        ecn_changes_.pop_front();
+    }
 }
 
 // Context storage
@@ -231,7 +278,7 @@ bool Responder::decode_at(unsigned location, Word128 &bits, bool &corrected,
 }
 
 void Responder::store(unsigned location, const ContextEntry &entry) {
-    ram_[storage_index(location)] = encode_entry(entry.pack());
+    write_ram(location, encode_entry(entry.pack()));
 }
 
 ContextEntry Responder::entry_at(unsigned location) const {
@@ -282,12 +329,13 @@ void Responder::sweep_cnp_words(SweepStamp stamp) {
 // A word with bad parity is written back as not pending with the present
 // tick, counted, and then reads as not pending and not due
 CnpWord Responder::read_cnp(unsigned location, Outcome *outcome, bool &bad) {
-    uint16_t &bits = cnp_[storage_index(location)];
+    uint16_t bits = cnp_[storage_index(location)];
+    if (cnp_watching_ && inject_.location == location) cnp_watching_ = false;
     bad = !cnp_parity_ok(bits);
     if (!bad) return cnp_unpack(bits);
     CnpWord repaired;
     repaired.time = tick();
-    bits = cnp_pack(repaired);
+    write_cnp(location, cnp_pack(repaired));
     event(outcome, event_cnp_parity);
     if (outcome) outcome->cnp_parity_error = true;
     return repaired;
@@ -296,7 +344,7 @@ CnpWord Responder::read_cnp(unsigned location, Outcome *outcome, bool &bad) {
 // A write, an invalidate and a move source leave a word that is due at once
 uint16_t Responder::cleared_cnp() const {
     CnpWord word;
-    word.time = (tick() + tick_wrap - (ecn_interval_ + cnp_guard)) % tick_wrap;
+    word.time = (tick() + tick_wrap - (ecn_.interval + cnp_guard)) % tick_wrap;
     return cnp_pack(word);
 }
 
@@ -304,12 +352,12 @@ uint16_t Responder::cleared_cnp() const {
 // location, and leaves the owed responses of every port alone
 void Responder::claim_cnp(unsigned port, unsigned location, const CnpWord &word,
                           Outcome &outcome) {
-    if (!ecn_enable_ || word.pending) return;
-    if (cnp_age(tick(), word.time) < ecn_interval_ + cnp_guard) return;
+    if (!ecn_.enable || word.pending) return;
+    if (cnp_age(tick(), word.time) < ecn_.interval + cnp_guard) return;
     CnpWord claimed = word;
     claimed.pending = true;
     claimed.port = port;
-    cnp_[storage_index(location)] = cnp_pack(claimed);
+    write_cnp(location, cnp_pack(claimed));
     owed_bits_[port][storage_index(location)] = true;
     outcome.owed_location = int(location);
     outcome.cnp = true;
@@ -321,7 +369,7 @@ CnpRead Responder::read_cnp_for_ack(unsigned port, unsigned location) {
     if (read.parity_error || !word.pending || word.port != port) return read;
     CnpWord stamped;
     stamped.time = tick();
-    cnp_[storage_index(location)] = cnp_pack(stamped);
+    write_cnp(location, cnp_pack(stamped));
     read.cleared = true;
     return read;
 }
@@ -329,12 +377,12 @@ CnpRead Responder::read_cnp_for_ack(unsigned port, unsigned location) {
 // The read clears the word also while ECN handling is disabled, but sends
 // only while it is enabled and the location holds a valid entry
 void Responder::send_cnp(unsigned port, const ContextEntry &entry, CnpRead &read) {
-    if (!read.cleared || !ecn_enable_ || !entry.valid) return;
+    if (!read.cleared || !ecn_.enable || !entry.valid) return;
     read.cnp = true;
     read.params.local_qpn = entry.qpn;
     read.params.remote_qpn = entry.remote_qpn;
     read.params.pkey = pkey_[entry.pkey_index];
-    read.params.dscp = uint8_t(ecn_dscp_);
+    read.params.dscp = uint8_t(ecn_.dscp);
     read.params.dst_mac = host_mac_[entry.host];
     read.params.dst_ip = host_ip_[entry.host];
     read.params.src_mac = port_mac_[port];
@@ -452,103 +500,12 @@ MgmtResult Responder::management(const MgmtOp &op, int64_t cycle) {
             result.status = status_refused;
             return result;
         }
-        // Every edit reads the CNP word of its location too. A bad word is
-        // written back at once, so only a write, an invalidate and a move
-        // change it further.
-        bool cnp_bad = false;
-        CnpWord cnp_word = read_cnp(op.index, nullptr, cnp_bad);
-
-        // Every edit reads its location first, a write too, and counts what
-        // it found there
-        Word128 bits;
-        bool corrected, uncorrectable;
-        decode_at(op.index, bits, corrected, uncorrectable);
-        if (uncorrectable) {
-            counters_[event_ecc_uncorrectable]++;
-            result.ecc_flag = int(op.index);
-        } else if (corrected) {
-            counters_[event_ecc_corrected]++;
-        }
-        unsigned ecc_status =
-            uncorrectable ? status_uncorrectable : corrected ? status_corrected : status_done;
-
-        // Masked write and move leave a damaged entry as it is. Write and
-        // invalidate replace it.
-        if (uncorrectable && (op.code == code_masked_write || op.code == code_move)) {
-            result.status = status_uncorrectable;
-            return result;
-        }
-        if (corrected && op.code == code_read) ram_[storage_index(op.index)] = encode_entry(bits);
-
-        switch (op.code) {
-        case code_read:
-            result.rdata = bits;
-            result.status = ecc_status;
-            break;
-
-        // A write goes only onto a location that is not valid, and the QP it
-        // brings starts with nothing owed. A location with an uncorrectable
-        // error can be written, because that is how management repairs it.
-        case code_write: {
-            if (!uncorrectable && get_bits(bits, 0, 1)) {
-                result.status = status_refused;
-                break;
-            }
-            ContextEntry after = ContextEntry::unpack(op.data);
-            for (auto &item : owed_)
-                if (after.valid && item.second.qpn == after.qpn) item.second.gone = true;
-            ram_[storage_index(op.index)] = encode_entry(op.data);
-            cnp_[storage_index(op.index)] = cleared_cnp();
-            break;
-        }
-
-        case code_masked_write:
-            result.status = ecc_status;
-            bits.low = (bits.low & ~op.mask.low) | (op.data.low & op.mask.low);
-            bits.high = (bits.high & ~op.mask.high) | (op.data.high & op.mask.high);
-            ram_[storage_index(op.index)] = encode_entry(bits);
-            result.rdata = bits;
-            break;
-
-        // Only the valid bit is cleared, and the word gets fresh check bits.
-        // After an uncorrectable error the other bits are whatever the decoder
-        // gave, which is allowed because they read back as undefined.
-        case code_invalidate:
-            result.status = ecc_status;
-            set_bits(bits, 0, 1, 0);
-            ram_[storage_index(op.index)] = encode_entry(bits);
-            cnp_[storage_index(op.index)] = cleared_cnp();
-            break;
-
-        // Moves go between the halves or to or from the stash, because the
-        // source and the destination are written in the same slot
-        case code_move: {
-            unsigned source = op.index;
-            unsigned target = op.index2;
-            bool same_ram = !(source & stash_flag) && !(target & stash_flag) &&
-                            ((source >> 11) & 1) == ((target >> 11) & 1);
-            if (same_ram || !get_bits(bits, 0, 1) || entry_at(target).valid) {
-                result.status = status_refused;
-                break;
-            }
-            ram_[storage_index(target)] = encode_entry(bits);
-            for (unsigned port = 0; port < 8; port++)
-                if (owed(port, uint32_t(get_bits(bits, 1, 24))) != kind_none)
-                    owed_bits_[port][storage_index(target)] = true;
-            Word128 cleared = bits;
-            set_bits(cleared, 0, 1, 0);
-            ram_[storage_index(source)] = encode_entry(cleared);
-
-            // The CNP word goes along, repaired if it was bad, and a pending
-            // one pushes the destination to the port it names
-            cnp_[storage_index(target)] = cnp_pack(cnp_word);
-            if (cnp_word.pending) owed_bits_[cnp_word.port][storage_index(target)] = true;
-            cnp_[storage_index(source)] = cleared_cnp();
-            result.rdata = bits;
-            result.status = ecc_status;
-            break;
-        }
-        }
+        std::vector<unsigned> reads;
+        add_bucket_reads(op.index, reads);
+        if (op.code == code_move) add_bucket_reads(op.index2, reads);
+        engine_reads(reads);
+        manage_context(op, result);
+        engine_done();
         refresh();
         return result;
     }
@@ -596,6 +553,107 @@ MgmtResult Responder::management(const MgmtOp &op, int64_t cycle) {
     }
     result.status = status_refused;
     return result;
+}
+
+// A context edit that got past the refusals, which read nothing
+void Responder::manage_context(const MgmtOp &op, MgmtResult &result) {
+    // Every edit reads the CNP word of its location too. A bad word is
+    // written back at once, so only a write, an invalidate and a move
+    // change it further.
+    bool cnp_bad = false;
+    CnpWord cnp_word = read_cnp(op.index, nullptr, cnp_bad);
+
+    // Every edit reads its location first, a write too, and counts what
+    // it found there
+    Word128 bits;
+    bool corrected, uncorrectable;
+    decode_at(op.index, bits, corrected, uncorrectable);
+    if (uncorrectable) {
+        counters_[event_ecc_uncorrectable]++;
+        result.ecc_flag = int(op.index);
+    } else if (corrected) {
+        counters_[event_ecc_corrected]++;
+    }
+    unsigned ecc_status =
+        uncorrectable ? status_uncorrectable : corrected ? status_corrected : status_done;
+
+    // Masked write and move leave a damaged entry as it is. Write and
+    // invalidate replace it.
+    if (uncorrectable && (op.code == code_masked_write || op.code == code_move)) {
+        result.status = status_uncorrectable;
+        return;
+    }
+    if (corrected && op.code == code_read) write_ram(op.index, encode_entry(bits));
+
+    switch (op.code) {
+    case code_read:
+        result.rdata = bits;
+        result.status = ecc_status;
+        break;
+
+    // A write goes only onto a location that is not valid, and the QP it
+    // brings starts with nothing owed. A location with an uncorrectable
+    // error can be written, because that is how management repairs it.
+    case code_write: {
+        if (!uncorrectable && get_bits(bits, 0, 1)) {
+            result.status = status_refused;
+            break;
+        }
+        ContextEntry after = ContextEntry::unpack(op.data);
+        for (auto &item : owed_)
+            if (after.valid && item.second.qpn == after.qpn) item.second.gone = true;
+        write_ram(op.index, encode_entry(op.data));
+        write_cnp(op.index, cleared_cnp());
+        break;
+    }
+
+    case code_masked_write:
+        result.status = ecc_status;
+        bits.low = (bits.low & ~op.mask.low) | (op.data.low & op.mask.low);
+        bits.high = (bits.high & ~op.mask.high) | (op.data.high & op.mask.high);
+        write_ram(op.index, encode_entry(bits));
+        result.rdata = bits;
+        break;
+
+    // Only the valid bit is cleared, and the word gets fresh check bits.
+    // After an uncorrectable error the other bits are whatever the decoder
+    // gave, which is allowed because they read back as undefined.
+    case code_invalidate:
+        result.status = ecc_status;
+        set_bits(bits, 0, 1, 0);
+        write_ram(op.index, encode_entry(bits));
+        write_cnp(op.index, cleared_cnp());
+        break;
+
+    // Moves go between the halves or to or from the stash, because the
+    // source and the destination are written in the same slot
+    case code_move: {
+        unsigned source = op.index;
+        unsigned target = op.index2;
+        bool same_ram = !(source & stash_flag) && !(target & stash_flag) &&
+                        ((source >> 11) & 1) == ((target >> 11) & 1);
+        if (same_ram || !get_bits(bits, 0, 1) || entry_at(target).valid) {
+            result.status = status_refused;
+            break;
+        }
+        write_ram(target, encode_entry(bits));
+        for (unsigned port = 0; port < 8; port++)
+            if (owed(port, uint32_t(get_bits(bits, 1, 24))) != kind_none)
+                owed_bits_[port][storage_index(target)] = true;
+        Word128 cleared = bits;
+        set_bits(cleared, 0, 1, 0);
+        write_ram(source, encode_entry(cleared));
+
+        // The CNP word goes along, repaired if it was bad, and a pending
+        // one pushes the destination to the port it names
+        write_cnp(target, cnp_pack(cnp_word));
+        if (cnp_word.pending) owed_bits_[cnp_word.port][storage_index(target)] = true;
+        write_cnp(source, cleared_cnp());
+        result.rdata = bits;
+        result.status = ecc_status;
+        break;
+    }
+    }
 }
 
 MgmtResult Responder::write_context(unsigned location, const ContextEntry &entry, int64_t cycle) {
@@ -787,7 +845,9 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
 
     // A bad descriptor still takes its slot and looks its QP up, so a
     // single-bit error it meets is repaired, but nothing else changes
+    engine_reads(request_reads(desc.qpn));
     Lookup found = lookup_and_repair(desc.qpn, &outcome);
+    inject_pool_frame(desc, outcome);
 
     // A good request that finds its QP reads the CNP word, also when it is
     // then dropped for its P_Key or an uncorrectable entry, and one that
@@ -800,6 +860,7 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
     bool decided = decide_context(port, desc, parsed, found, outcome);
     if (decided && cnp_reads && desc.ecn_ce && !cnp_bad)
         claim_cnp(port, unsigned(found.location), cnp_word, outcome);
+    engine_done();
 }
 
 // Verdict of a request, false when it is dropped before its context decision
@@ -889,6 +950,12 @@ bool Responder::decide_context(unsigned port, const Descriptor &desc, const Pars
     if (refused) event(&outcome, event_refused);
 
     std::vector<Unit> units = make_units(desc, parsed, entry.queue, refused);
+    if (outcome.pool_fault && !units.empty()) {
+        PoolFault fault;
+        fault.data_bits = inject_.double_bit ? 3 : 1;
+        units.front().pool_faults.push_back(fault);
+    }
+    take_pool_faults(port, units, outcome);
     for (const Unit &unit : units) queues_[entry.queue].push_back(unit);
     count_[entry.queue] += unsigned(units.size());
     outcome.units_linked = unsigned(units.size());
@@ -1039,7 +1106,9 @@ AckResult Responder::ack_read(unsigned port, uint32_t qpn, int64_t cycle) {
     step_++;
     advance(cycle);
     clear_bit(port, qpn);
+    engine_reads(request_reads(qpn));
     Lookup found = lookup_and_repair(qpn, nullptr);
+    engine_done();
     CnpRead cnp;
     if (found.location >= 0) cnp = read_cnp_for_ack(port, unsigned(found.location));
     if (found.location < 0 || found.ecc_error) {
@@ -1090,17 +1159,19 @@ AckResult Responder::serve(unsigned port, unsigned location, int64_t cycle) {
     CnpRead cnp = read_cnp_for_ack(port, location);
     Word128 bits;
     bool corrected, uncorrectable;
+    std::vector<unsigned> reads;
+    add_bucket_reads(location, reads);
+    engine_reads(reads);
     decode_at(location, bits, corrected, uncorrectable);
+    if (corrected && !uncorrectable) write_ram(location, encode_entry(bits));
+    engine_done();
     if (uncorrectable) {
         counters_[event_ecc_uncorrectable]++;
         result.ecc_flag = int(location);
         result.kind = kind_qp_gone;
         return result;
     }
-    if (corrected) {
-        ram_[storage_index(location)] = encode_entry(bits);
-        counters_[event_ecc_corrected]++;
-    }
+    if (corrected) counters_[event_ecc_corrected]++;
     ContextEntry entry = ContextEntry::unpack(bits);
     if (!entry.valid) {
         result.kind = kind_qp_gone;
@@ -1226,7 +1297,7 @@ UnitFrame Responder::send_unit(unsigned queue) {
     ReplayEntry entry;
     entry.seq = next_seq_[link];
     entry.unit = queues_[queue].front();
-    entry.frame = unit_frame(entry.unit, entry.seq);
+    entry.frame = unit_frame(read_for_send(link, entry.seq, entry.unit).unit, entry.seq);
     queues_[queue].pop_front();
     replay_[link].push_back(entry);
     next_seq_[link] = seq_add(next_seq_[link], 1);
@@ -1237,10 +1308,33 @@ UnitFrame Responder::send_unit(unsigned queue) {
 UnitCheck Responder::check_unit_frame(unsigned link, const UnitFrame &frame) {
     UnitCheck check;
     step_++;
-    DecodedUnit decoded = decode_unit_frame(frame);
+    char text[160];
+    if (lane_test_[link]) {
+        lane_test_violations_[link]++;
+        std::snprintf(text, sizeof text, "link %u: unit frame during a lane test", link);
+        check.detail = text;
+        return check;
+    }
+
+    // The armed CRC fault inverts bit 0 of the next frame's CRC word
+    UnitFrame received = frame;
+    if (crc_fault_armed_[link]) {
+        unsigned crc_word = unit_frame_size(received) - 1;
+        received[crc_word] ^= 1;
+        if (!decode_unit_frame(received).crc_ok) {
+            std::snprintf(text, sizeof text, "link %u: the frame after the CRC fault was armed has no CRC fault",
+                          link);
+            check.detail = text;
+            return check;
+        }
+        crc_fault_armed_[link] = false;
+        check.crc_fault = true;
+    }
+
+    DecodedUnit decoded = decode_unit_frame(received);
     check.seq = decoded.seq;
     check.queue = decoded.unit.queue;
-    char text[160];
+    check.poisoned = decoded.unit.poisoned;
 
     if (!decoded.crc_ok || !decoded.format_ok) {
         std::snprintf(text, sizeof text, "link %u seq %u: %s", link, decoded.seq,
@@ -1251,23 +1345,26 @@ UnitCheck Responder::check_unit_frame(unsigned link, const UnitFrame &frame) {
 
     if (decoded.seq == next_seq_[link]) {
         unsigned queue = decoded.unit.queue;
-        if ((queue >> 5) != link || queues_[queue].empty() ||
-            !same_unit(queues_[queue].front(), decoded.unit)) {
+        bool head = (queue >> 5) == link && !queues_[queue].empty();
+        if (!head || !same_unit(read_unit(queues_[queue].front()).unit, decoded.unit)) {
             std::snprintf(text, sizeof text,
-                          "link %u seq %u queue %u: not the head unit of its queue (%zu queued)",
-                          link, decoded.seq, queue, queues_[queue].size());
+                          "link %u seq %u queue %u: not the head unit of its queue as read (%zu queued)",
+                          link, decoded.seq, queue, head ? queues_[queue].size() : size_t(0));
             check.detail = text;
             return check;
         }
         send_unit(queue);
         check.ok = true;
+        if (check.crc_fault) fault_applied(decoded.seq);
         return check;
     }
 
     for (const ReplayEntry &entry : replay_[link]) {
         if (entry.seq != decoded.seq) continue;
         check.resend = true;
-        check.ok = same_unit_frame(entry.frame, frame);
+        check.ok = same_unit_frame(entry.frame, received);
+        if (check.ok) read_for_send(link, entry.seq, entry.unit);
+        if (check.ok && check.crc_fault) fault_applied(decoded.seq);
         if (!check.ok) {
             std::snprintf(text, sizeof text, "link %u seq %u: resend differs from first send",
                           link, decoded.seq);
@@ -1285,6 +1382,10 @@ UnitCheck Responder::check_unit_frame(unsigned link, const UnitFrame &frame) {
 unsigned Responder::link_acknowledge(unsigned link, unsigned next_expected) {
     unsigned taken = 0;
     step_++;
+    if (lane_test_[link]) {
+        lane_test_violations_[link]++;
+        return 0;
+    }
     while (!replay_[link].empty() && seq_before(replay_[link].front().seq, next_expected)) {
         acknowledged_[link].push_back(replay_[link].front().unit.queue);
         replay_[link].pop_front();

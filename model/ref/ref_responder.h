@@ -67,6 +67,60 @@ inline unsigned event_ce_marked(unsigned port) { return 128 + port; }
 inline unsigned event_cnp_sent(unsigned port) { return 136 + port; }
 inline unsigned event_response_sent(unsigned port) { return 12 * port + 11; }
 const unsigned event_cnp_parity = 144;
+const unsigned event_pool_corrected = 103;
+const unsigned event_pool_uncorrectable = 104;
+const unsigned event_pool_empty = 105;
+inline unsigned event_link_lost(unsigned link) { return 112 + 8 * link; }
+inline unsigned event_poisoned_sent(unsigned link) { return 122 + link; }
+inline unsigned event_lost_for_control(unsigned link) { return 124 + link; }
+
+// Error injection registers
+enum InjectTarget {
+    inject_context = 0,
+    inject_pool = 1,
+    inject_cnp = 2,
+    inject_link_crc = 3,
+};
+
+enum InjectState {
+    inject_idle = 0,
+    inject_armed = 1,
+    inject_applied = 2,
+    inject_overwritten = 3,
+};
+
+struct InjectStatus {
+    unsigned target = inject_context;
+    bool double_bit = false;
+    unsigned state = inject_idle;
+    bool refused = false;
+    // INJECT_TARGET as armed
+    uint32_t armed_value = 0;
+    // INJECT_LOCATION as latched. A pool fault latches word 0 here, and the
+    // testbench adds the unit (bits 9:0), which the model does not number.
+    uint32_t location = 0;
+    // INJECT_CONTROL as read
+    uint32_t control() const;
+};
+
+// POOL_ECC_FLAG as the model sees it: the word, and the link and seq of the
+// frame whose read set it, from which the testbench knows the unit
+struct PoolFlag {
+    bool valid = false;
+    unsigned word = 0;
+    unsigned link = 0;
+    unsigned seq = 0;
+};
+
+// Link loss causes that the model counts
+enum LossCause {
+    loss_other = 0,
+    loss_control_words = 1,
+};
+
+// While up, a link that takes no control word with a good CRC for this many
+// core_clk cycles (1,024 word times) is declared lost
+const int64_t control_loss_cycles = 640;
 
 const unsigned queue_count_total = 64;
 const unsigned link_unit_cap = 444;
@@ -160,6 +214,9 @@ struct Outcome {
     bool cnp = false;
     // The location's CNP word had bad parity and was written back
     bool cnp_parity_error = false;
+    // The frame's first pool word took the armed pool fault, or a planted
+    // fault went into one of its units
+    bool pool_fault = false;
     std::vector<unsigned> events;
     uint64_t step = 0;
 };
@@ -253,6 +310,10 @@ struct UnitCheck {
     bool resend = false;
     unsigned queue = 0;
     unsigned seq = 0;
+    // The frame carries the armed link CRC fault (CRC bit 0 inverted), so
+    // the controller must NAK it and the link resend it
+    bool crc_fault = false;
+    bool poisoned = false;
     std::string detail;
 };
 
@@ -264,15 +325,23 @@ class Responder {
     void set_port(unsigned port, uint64_t mac, uint32_t ip);
     void set_queue_limit(unsigned queue, unsigned limit);
     void set_rnr_timer(unsigned timer);
-    // ECN_CONTROL, ECN_INTERVAL and ECN_DSCP as applied. The interval is
-    // stored as at most 124, which is returned. A change applies from the
-    // next operation given to the model.
-    void set_ecn_enable(bool enable);
-    unsigned set_ecn_interval(unsigned interval);
-    void set_ecn_dscp(unsigned dscp);
-    bool ecn_enable() const { return ecn_enable_; }
-    unsigned ecn_interval() const { return ecn_interval_; }
-    unsigned ecn_dscp() const { return ecn_dscp_; }
+    // ECN_CONTROL, ECN_INTERVAL and ECN_DSCP as the engine's inputs hold
+    // them from core_clk cycle `from` on. Every operation takes the values
+    // of its own cycle 7, two cycles before the cycle it is given with, so a
+    // change is seen by the operations whose cycle 7 is `from` or later.
+    // Without `from` the change applies from the next operation given. The
+    // interval is stored as at most 124, which is returned.
+    void set_ecn_enable(bool enable, int64_t from = -1);
+    unsigned set_ecn_interval(unsigned interval, int64_t from = -1);
+    void set_ecn_dscp(unsigned dscp, int64_t from = -1);
+    unsigned set_ecn(const EcnSettings &settings, int64_t from = -1);
+    // Values in force for the last operation given
+    bool ecn_enable() const { return ecn_.enable; }
+    unsigned ecn_interval() const { return ecn_.interval; }
+    unsigned ecn_dscp() const { return ecn_.dscp; }
+    const EcnSettings &ecn_settings() const { return ecn_; }
+    // Changes given with a cycle that no operation has reached yet
+    size_t ecn_changes_waiting() const { return ecn_changes_.size(); }
 
     // Time of the operations below: the core_clk cycle, counted from the
     // core reset release (see tick_of_cycle), in which the operation checks
@@ -375,6 +444,49 @@ class Responder {
     unsigned protocol_errors(unsigned link) const { return protocol_errors_[link]; }
     size_t replay_size(unsigned link) const { return replay_[link].size(); }
 
+    // Link state that decides the loss rule and the lane test, with cycles
+    // counted as for the other calls. link_up() starts the rule when the
+    // link has trained, link_control_word() restarts it at each control
+    // word with a good CRC that link_core takes, and link_loss_due() gives
+    // the cycle by which the link must be declared lost (-1 while it is not
+    // up or is in a lane test).
+    void link_up(unsigned link, int64_t cycle);
+    void link_control_word(unsigned link, int64_t cycle);
+    int64_t link_loss_due(unsigned link) const;
+    bool link_is_up(unsigned link) const { return link_up_[link]; }
+    // The link declared lost: event 112 + 8l, and 124 + l for want of
+    // control words. Units stay in the replay list until TRAIN_RESUME.
+    void link_lost(unsigned link, LossCause cause);
+    // A lane test holds the link as a loss does but counts no loss. No unit
+    // frame and no ACK may pass while it runs, and the link then trains
+    // with TRAIN_RESUME as after a loss. An abandoned test ends the same way.
+    void lane_test_start(unsigned link);
+    void lane_test_end(unsigned link);
+    bool in_lane_test(unsigned link) const { return lane_test_[link]; }
+    // Frames and ACKs that arrived during a lane test
+    unsigned lane_test_violations(unsigned link) const { return lane_test_violations_[link]; }
+
+    // Error injection through INJECT_CONTROL and INJECT_TARGET. An arm
+    // applies to the operations given to the model after it. False when the
+    // register refuses it (stash slot or a location above 4,111 for the
+    // context and CNP targets, DOUBLE on the CNP or link target), which sets
+    // REFUSED and changes nothing else.
+    bool inject_arm(unsigned target, uint32_t target_value, bool double_bit);
+    // ARM written 0: an armed fault not yet applied goes back to idle
+    void inject_disarm();
+    // A core reset disarms an armed fault and keeps an applied one
+    void inject_core_reset();
+    const InjectStatus &inject_status() const { return inject_; }
+
+    // Pool words damaged by a testbench. plant_pool_fault() puts the fault
+    // into unit `unit_index` of the next frame decided from the port that
+    // stores units, and plant_queued_pool_fault() into a unit already
+    // queued, `position` units behind the head of its queue.
+    void plant_pool_fault(unsigned port, unsigned unit_index, const PoolFault &fault);
+    bool plant_queued_pool_fault(unsigned queue, unsigned position, const PoolFault &fault);
+    const PoolFlag &pool_flag() const { return pool_flag_; }
+    void clear_pool_flag() { pool_flag_ = PoolFlag(); }
+
     uint32_t counter(unsigned index) const { return counters_[index]; }
     uint64_t step() const { return step_; }
 
@@ -448,11 +560,50 @@ class Responder {
     uint32_t counters_[statistics_count];
     uint64_t step_ = 0;
 
+    void manage_context(const MgmtOp &op, MgmtResult &result);
+    // Context and CNP word writes and reads that injection watches
+    void write_ram(unsigned location, const RamWord &word);
+    void write_cnp(unsigned location, uint16_t bits);
+    void engine_reads(const std::vector<unsigned> &locations);
+    void engine_done();
+    bool inject_pool_frame(const Descriptor &desc, Outcome &outcome);
+    void take_pool_faults(unsigned port, std::vector<Unit> &units, Outcome &outcome);
+    UnitRead read_for_send(unsigned link, unsigned seq, const Unit &stored);
+    void fault_applied(unsigned seq);
+
+    struct ContextWatch {
+        bool watching = false;
+        unsigned location = 0;
+        int64_t applied_cycle = 0;
+        RamWord clean;
+        // The running operation read the word before the fault's write
+        // reached the RAM, so it sees the clean word
+        bool hidden = false;
+        bool written = false;
+    } context_watch_;
+    bool cnp_watching_ = false;
+    InjectStatus inject_;
+    std::deque<std::pair<unsigned, std::pair<unsigned, PoolFault>>> planted_;
+    PoolFlag pool_flag_;
+    bool crc_fault_armed_[2] = {false, false};
+
+    bool link_up_[2] = {false, false};
+    bool lane_test_[2] = {false, false};
+    int64_t last_control_[2] = {0, 0};
+    unsigned lane_test_violations_[2] = {0, 0};
+
     std::vector<uint16_t> cnp_;
     std::deque<CnpParams> cnp_frames_[8];
-    bool ecn_enable_ = false;
-    unsigned ecn_interval_ = ecn_interval_default;
-    unsigned ecn_dscp_ = ecn_dscp_default;
+    struct EcnChange {
+        int64_t from;
+        int field;
+        unsigned value;
+    };
+    void apply_ecn_change(int field, unsigned value);
+    void schedule_ecn_change(int field, unsigned value, int64_t from);
+
+    EcnSettings ecn_;
+    std::deque<EcnChange> ecn_changes_;
     int64_t cycle_ = 0;
 };
 

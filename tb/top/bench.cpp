@@ -263,9 +263,7 @@ void TopBench::core_reset_model() {
     }
     fresh.set_rnr_timer(rnr_timer);
     for (unsigned queue = 0; queue < queue_count_total; queue++) fresh.set_queue_limit(queue, queue_limits[queue]);
-    fresh.set_ecn_enable(snapshot.ecn[2].enable);
-    fresh.set_ecn_interval(snapshot.ecn[2].interval);
-    fresh.set_ecn_dscp(snapshot.ecn[2].dscp);
+    fresh.set_ecn(ecn_given);
     // The engine's sweep after the release rewrites every CNP word
     fresh.sweep_cnp_words();
     model = fresh;
@@ -425,13 +423,9 @@ void TopBench::observe_core() {
     // The engine's own reset synchronizer releases it, and its tick, a few
     // cycles after core_rst_n
     snapshot.core_released = root->nvmeof_top__DOT__engine_rst_n & 1;
-    // The engine takes its ECN inputs in an operation's cycle 7, two cycles
-    // before the model is given the operation
-    snapshot.ecn[2] = snapshot.ecn[1];
-    snapshot.ecn[1] = snapshot.ecn[0];
-    snapshot.ecn[0].enable = root->nvmeof_top__DOT__engine__DOT__ecn_enable & 1;
-    snapshot.ecn[0].interval = root->nvmeof_top__DOT__engine__DOT__ecn_interval & 0x7F;
-    snapshot.ecn[0].dscp = root->nvmeof_top__DOT__ecn_dscp & 0x3F;
+    snapshot.ecn.enable = root->nvmeof_top__DOT__engine__DOT__ecn_enable & 1;
+    snapshot.ecn.interval = root->nvmeof_top__DOT__engine__DOT__ecn_interval & 0x7F;
+    snapshot.ecn.dscp = root->nvmeof_top__DOT__ecn_dscp & 0x3F;
     snapshot.release = root->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__lists__DOT__free_ack;
     snapshot.release_queue = root->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__lists__DOT__free_queue;
     sample_result();
@@ -601,8 +595,7 @@ void TopBench::handshake(unsigned port, int64_t cycle9) {
         frame->valid_cycle = valid_since[port];
         frame->valid_time = valid_since_time[port];
         frame->issue_time = sim.now;
-        // The model judges the request in its cycle 9, with the ECN
-        // settings the engine holds then
+        // The model judges the request in its cycle 9
         defer(cycle9, [this, frame, port, status, no_unit, cycle9] {
             if (status == status_cut_off) {
                 Descriptor desc;

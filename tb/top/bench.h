@@ -215,6 +215,8 @@ class TopBench {
     // a release reaches the model five edges after it is seen
     static const int64_t release_delay = 4;
     void follow_ecn_settings();
+    // ECN inputs last handed to the model
+    refmodel::EcnSettings ecn_given;
     void check_tick();
     bool tick_checked = false;
     void decided(SentFrame &frame);
@@ -248,12 +250,8 @@ class TopBench {
         uint8_t read_valid = 0;
         unsigned read_location[8] = {0, 0, 0, 0, 0, 0, 0, 0};
         bool core_released = false;
-        // ECN inputs of the engine in this cycle and the two before it
-        struct {
-            bool enable = false;
-            unsigned interval = 18;
-            unsigned dscp = 0x30;
-        } ecn[3];
+        // ECN inputs of the engine in this cycle
+        refmodel::EcnSettings ecn;
         bool result_cnp = false;
     } snapshot;
     // Operations handed to the model in their cycle 9, in issue order

@@ -103,11 +103,14 @@ void TopBench::forget_cnp(uint32_t remote_qpn, uint32_t local_qpn) { cnp_history
 
 // The engine's ECN inputs as they stood in the cycle 7 of the operations
 // handed to the model next
+// The sample was taken in the cycle before this edge. The model applies it
+// to every operation whose cycle 7 is that cycle or later.
 void TopBench::follow_ecn_settings() {
-    const auto &engine = snapshot.ecn[2];
-    if (engine.enable != model.ecn_enable()) model.set_ecn_enable(engine.enable);
-    if (engine.interval != model.ecn_interval()) {
-        unsigned stored = model.set_ecn_interval(engine.interval);
+    const EcnSettings &engine = snapshot.ecn;
+    int64_t from = released_cycles ? int64_t(released_cycles) - 1 : -1;
+    if (engine.enable != ecn_given.enable) model.set_ecn_enable(engine.enable, from);
+    if (engine.interval != ecn_given.interval) {
+        unsigned stored = model.set_ecn_interval(engine.interval, from);
         if (stored != engine.interval) {
             char text[96];
             snprintf(text, sizeof text, "engine interval input %u ticks, above the register's limit of 124",
@@ -115,7 +118,8 @@ void TopBench::follow_ecn_settings() {
             error(text);
         }
     }
-    if (engine.dscp != model.ecn_dscp()) model.set_ecn_dscp(engine.dscp);
+    if (engine.dscp != ecn_given.dscp) model.set_ecn_dscp(engine.dscp, from);
+    ecn_given = engine;
 }
 
 // The engine's tick counter runs two cycles ahead of the cycle count that
@@ -135,7 +139,7 @@ void TopBench::check_tick() {
 
 // After an apply the core side must hold what was written, clamped
 bool TopBench::check_ecn_applied() {
-    const auto &core = snapshot.ecn[0];
+    const auto &core = snapshot.ecn;
     bool held = sim.run_until(sim.now + 2 * microseconds, [&] {
         return core.enable == ecn_written.enable && core.interval == ecn_written.interval &&
                core.dscp == ecn_written.dscp;

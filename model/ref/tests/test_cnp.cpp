@@ -690,3 +690,57 @@ TEST(cnp_spacing_across_core_reset) {
     for (const std::string &error : spacing.errors()) std::printf("  %s\n", error.c_str());
     CHECK(spacing.closest() >= interval);
 }
+
+// Settings given with the cycle they reach the engine's inputs apply from
+// the operations whose cycle 7 is that cycle or later
+TEST(ecn_settings_taken_in_cycle_7) {
+    Fixture f;
+    f.model.set_ecn_interval(0);
+    Outcome claim = f.model.receive(0, ce_capsule(0, qp_a, 0x100), false, 1000);
+    CHECK(claim.cnp);
+
+    f.model.set_ecn_dscp(0x2E, 3000);
+    CHECK_EQ(f.model.ecn_changes_waiting(), size_t(1));
+    CHECK(f.model.serve(0, f.location, 3001).cnp);
+    CHECK_EQ(f.model.ecn_dscp(), ecn_dscp_default);
+    CHECK(!f.model.cnp_frames(0).empty() && f.model.cnp_frames(0).back().dscp == ecn_dscp_default);
+
+    CHECK(f.model.receive(0, ce_capsule(0, qp_a, 0x101), false, 4000).cnp);
+    CHECK(f.model.serve(0, f.location, 4002).cnp);
+    CHECK_EQ(f.model.ecn_dscp(), 0x2Eu);
+    CHECK(f.model.cnp_frames(0).back().dscp == 0x2E);
+
+    // Disabled from cycle 6000: a request in cycle 9 = 6001 still claims,
+    // and the read in cycle 9 = 7000 clears the word without a CNP
+    f.model.set_ecn_enable(false, 6000);
+    CHECK(f.model.receive(0, ce_capsule(0, qp_a, 0x102), false, 6001).cnp);
+    CHECK(f.model.ecn_enable());
+    CnpRead read = f.model.ack_read_cnp(0, f.location, 7000);
+    CHECK(read.cleared);
+    CHECK(!read.cnp);
+    CHECK(!f.model.receive(0, ce_capsule(0, qp_a, 0x103), false, 8000).cnp);
+    CHECK_EQ(f.model.ecn_changes_waiting(), size_t(0));
+}
+
+// Changes given out of order wait in cycle order, and a later interval of
+// the same cycle wins
+TEST(ecn_settings_in_cycle_order) {
+    Fixture f;
+    CHECK_EQ(f.model.set_ecn_interval(200, 900), ecn_interval_max);
+    f.model.set_ecn_interval(4, 500);
+    f.model.set_ecn_interval(6, 500);
+    f.model.receive(0, capsule_frame(0, qp_a, 0x100), false, 501);
+    CHECK_EQ(f.model.ecn_interval(), ecn_interval_default);
+    f.model.receive(0, capsule_frame(0, qp_a, 0x101), false, 502);
+    CHECK_EQ(f.model.ecn_interval(), 6u);
+    f.model.receive(0, capsule_frame(0, qp_a, 0x102), false, 902);
+    CHECK_EQ(f.model.ecn_interval(), ecn_interval_max);
+
+    EcnSettings settings;
+    settings.enable = false;
+    settings.interval = 9;
+    settings.dscp = 0x0A;
+    CHECK_EQ(f.model.set_ecn(settings), 9u);
+    CHECK(!f.model.ecn_enable());
+    CHECK_EQ(f.model.ecn_dscp(), 0x0Au);
+}

@@ -5,7 +5,7 @@ BUILD ?= $(ROOT)/build/refmodel
 CXXFLAGS ?= -O2 -Wall -Wextra -Wshadow -Werror
 STANDARD := -std=c++17
 
-SOURCES := ref_crc.cpp ref_secded.cpp ref_frame.cpp ref_link.cpp ref_cnp.cpp ref_responder.cpp ref_faults.cpp
+SOURCES := ref_crc.cpp ref_secded.cpp ref_frame.cpp ref_link.cpp ref_cnp.cpp ref_responder.cpp ref_faults.cpp ref_pool.cpp
 TEST_SOURCES := $(wildcard tests/*.cpp)
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 TEST_OBJECTS := $(TEST_SOURCES:tests/%.cpp=$(BUILD)/tests/%.o)

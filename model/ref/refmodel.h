@@ -6,6 +6,7 @@
 #include "ref_crc.h"
 #include "ref_frame.h"
 #include "ref_link.h"
+#include "ref_pool.h"
 #include "ref_responder.h"
 #include "ref_secded.h"
 

@@ -57,6 +57,13 @@ void Responder::inject_disarm() {
 
 void Responder::inject_core_reset() { inject_disarm(); }
 
+void Responder::keep_through_core_reset(const Responder &before) {
+    step_++;
+    inject_ = before.inject_;
+    pool_flag_ = before.pool_flag_;
+    if (inject_.state == inject_armed) inject_.state = inject_idle;
+}
+
 // Context RAM words
 
 // The fault lands in the RAM only: data bit 0, and bit 1 for two bits, of

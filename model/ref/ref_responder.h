@@ -477,6 +477,10 @@ class Responder {
     // A core reset disarms an armed fault and keeps an applied one
     void inject_core_reset();
     const InjectStatus &inject_status() const { return inject_; }
+    // For a model rebuilt at a core reset: the injection state and the pool
+    // flag of the model before it, an armed fault disarmed. A fault already
+    // in a RAM word is not carried over.
+    void keep_through_core_reset(const Responder &before);
 
     // Pool words damaged by a testbench. plant_pool_fault() puts the fault
     // into unit `unit_index` of the next frame decided from the port that

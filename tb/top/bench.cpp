@@ -264,6 +264,7 @@ void TopBench::core_reset_model() {
     fresh.set_rnr_timer(rnr_timer);
     for (unsigned queue = 0; queue < queue_count_total; queue++) fresh.set_queue_limit(queue, queue_limits[queue]);
     fresh.set_ecn(ecn_given);
+    fresh.keep_through_core_reset(model);
     // The engine's sweep after the release rewrites every CNP word
     fresh.sweep_cnp_words();
     model = fresh;

@@ -57,6 +57,20 @@ TEST(inject_register_refusals) {
     CHECK(model.inject_arm(inject_link_crc, 1, false));
     model.inject_core_reset();
     CHECK_EQ(model.inject_status().state, unsigned(inject_idle));
+
+    // A core reset keeps an applied fault's state and location
+    Responder before;
+    load_tables(before);
+    CHECK(before.inject_arm(inject_context, location_a, false));
+    before.receive(0, capsule_frame(0, qp_a, 0x100));
+    Responder rebuilt;
+    rebuilt.keep_through_core_reset(before);
+    CHECK_EQ(rebuilt.inject_status().state, unsigned(inject_applied));
+    CHECK_EQ(rebuilt.inject_status().location, location_a);
+    CHECK(before.inject_arm(inject_cnp, 7, false));
+    rebuilt.keep_through_core_reset(before);
+    CHECK_EQ(rebuilt.inject_status().state, unsigned(inject_idle));
+    CHECK_EQ(rebuilt.inject_status().target, unsigned(inject_cnp));
 }
 
 // One bit at the next write, corrected at the next read with the entry intact

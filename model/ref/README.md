@@ -132,9 +132,17 @@ does not enable ECN handling can leave it out, and then it sees exactly the
 release-1.0 verdicts, responses and counters, apart from the new CE-marked
 count (event 128 + p).
 
-Configuration calls take effect for the operations given after them, so a
-testbench calls `set_ecn_interval` between the last operation issued before the
-apply and the first one after it.
+The engine registers ECN_CONTROL, ECN_INTERVAL and ECN_DSCP in each
+operation's cycle 7, two cycles before the cycle the model is given. A
+testbench therefore passes each change of the engine's inputs with the cycle
+from which the inputs hold it (`set_ecn_enable(enable, from)` and the like,
+or `set_ecn(settings, from)` for all three), and the model applies it to
+every operation whose cycle 7 is `from` or later. Changes wait in cycle
+order until an operation reaches them, and `ecn_changes_waiting()` counts
+them. For example, with the interval changed from cycle 5,000 on, a request
+given with cycle 5,001 still uses the old interval and one given with cycle
+5,002 the new one. A change passed without a cycle applies from the next
+operation given, as before.
 
 ### Frame
 
@@ -159,11 +167,12 @@ a CNP sent (136 + p).
 | engine | each ACK read | `serve(port, location, cycle)`, which includes the CNP word |
 | top | each ACK read taken from a builder | `ack_read_cnp(port, location, cycle)`, while the ACK frames stay matched by candidates |
 | engine and top | each management operation | `management(op, cycle)` |
-| both | CONFIG_APPLY | `set_ecn_enable`, `set_ecn_interval`, `set_ecn_dscp` |
+| top | each change of the engine's ECN inputs | `set_ecn_enable`, `set_ecn_interval`, `set_ecn_dscp` with the cycle of the change |
+| engine | CONFIG_APPLY | the same calls, without a cycle, between the last operation before the apply and the first after it |
 | both | a forced bad word in the RAM | `set_cnp_word` or `flip_cnp_bit` |
 | top | a CNP at the pins | `match_response`, then `CnpSpacing::departed(qpn, time, interval)` |
 | top | a write or an invalidate | `CnpSpacing::forget(qpn)` for the QP that was there |
-| top | core reset | after rebuilding the model, copy the ECN settings and call `sweep_cnp_words()` last |
+| top | core reset | after rebuilding the model, give it the engine's present ECN inputs with `set_ecn` and call `sweep_cnp_words()` last |
 | both | end of a case | `cnp_outstanding()` must be empty |
 
 `CnpSpacing` works in the testbench's own time unit. `interval_length(ticks,
@@ -287,7 +296,131 @@ the choice below, and the RTL must agree with it or the testbench will say so.
   builder takes them when it builds the frame. A testbench changes them only
   while no CNP is on its way.
 
-The pool timing is outside the model, so `desc_no_unit` is an argument of `receive`.
+The verdict model does not see the pool's timing, so `desc_no_unit` is an
+argument of `receive`. `UnitPool` predicts it (see below).
+
+## Unit pool and prefetches
+
+Each parser takes its units from a prefetch of two that the pool refills.
+`UnitPool` follows the pool cycle by cycle, so a testbench can compare the
+prefetches, the free count and event 105 with the image on every edge. The
+testbench calls `step(inputs)` once per rising `core_clk` edge from the core
+reset release, with what the pool saw in the cycle before the edge: each
+parser's `unit_take` and `unit_wait` as the pool receives them, whether a link
+pop issued, and how many units were spliced onto the free list (a freed
+verdict chain counts its units, a release one).
+
+| Call | Gives |
+|---|---|
+| `unit_valid(p)`, `level(p)` | the prefetch as the parser sees it, and its units plus the one granted last cycle |
+| `prefetch_units()`, `free_count()`, `fresh()` | the bench-visible `prefetch_units`, `free_count` and fresh counter of `queue_list` |
+| `free_units()`, `held()` | units free (fresh or listed), and units in frames in arrival or in queues |
+| `granted()` | the port granted in the last cycle, one bit per port |
+| `empty_event()`, `empty_events()` | event 105 at this edge, and its count |
+| `take_short(p)` | the port's frame ran short of units, read once at its descriptor as `desc_no_unit` |
+| `errors()` | a take from an empty prefetch, a pop of an empty free list |
+
+The model makes these assumptions, taken from the pool's design:
+
+- The first edge after the reset only wakes the pool, and refills start in
+  the next cycle.
+- The refill select looks only at the pool's own state. A prefetch whose
+  level is below two wants a unit, the pool grants one port a cycle round
+  robin from the port after its last grant, fresh units go first, and the
+  free list pops only when neither of the two previous cycles popped it and
+  no link pop issues in the cycle.
+- A grant lands in the prefetch one cycle later, and `unit_valid` shows it a
+  cycle after that, so a unit granted in cycle c can be taken in cycle c + 2.
+- Event 105 pulses when any parser's `unit_wait` rises, once a cycle however
+  many rise together.
+- A parser counts its wait cycles from its last take and gives up after 15,
+  which makes its frame short of units. The rest of that frame is dropped
+  and the verdict is an RNR NAK, as for a full queue.
+
+A unit in a prefetch counts as taken from the free list, so at any edge
+`free_units() + prefetch_units() + held()` is 1,024, and the units a
+testbench sees in frames and queues must equal `held()`. With the links
+held at their cap of 444 units each and 16 units prefetched, 120 units are
+left for frames in arrival, which is why a pool-dry case needs every port
+busy with long frames.
+
+## Poisoned units
+
+A unit read from the pool with an uncorrectable 72-bit word goes out with
+word 1 bit 7 set, on its first send and on every resend, and the CRC covers
+the mark. A testbench tells the model which stored words are damaged:
+`plant_pool_fault(port, unit_index, fault)` puts a fault into a unit of the
+next frame decided from that port, and `plant_queued_pool_fault(queue,
+position, fault)` into a unit already queued. A `PoolFault` names the 72-bit
+word of the unit (word w holds bytes 8w to 8w + 7) and the data and check
+bits inverted. Data bit 63 is the MSB of byte 8w and bit 0 the LSB of byte
+8w + 7.
+
+The link reads the 16-byte words that the unit's length covers. Each read
+counts event 103 when one of its two 72-bit words has one bit wrong and 104
+when one has two, once a read each, and an uncorrectable word goes out as
+read, with its inverted data bits in the frame where they fall inside the
+length. `pool_flag()` holds the first failing word since `clear_pool_flag()`,
+with the link and seq of the frame that set it. Event 122 + l counts every
+poisoned frame on link l. `check_unit_frame` compares a first send with the
+head unit as read and returns `poisoned`. A 36-byte unit with an
+uncorrectable word 5 (bytes 40 to 47) is therefore poisoned although no byte
+it sends differs, and one with the error in word 6 is not read there at all.
+
+## Error injection
+
+`inject_arm(target, target_value, double_bit)` is a write of INJECT_CONTROL
+with ARM, `target_value` being INJECT_TARGET. It returns false and sets
+REFUSED for a stash slot or a location above 4,111 on the context and CNP
+targets, and for DOUBLE on the CNP and link targets. `inject_status()` gives
+STATE, the latched INJECT_LOCATION and the register as read (`control()`),
+`inject_disarm()` is a write of ARM 0 and `inject_core_reset()` disarms a
+fault that is not yet applied. A testbench that rebuilds the model at a core
+reset calls `keep_through_core_reset(old)` on the new one, which keeps the
+injection state and the pool flag and disarms a waiting fault. A fault
+already in a RAM word is not carried over, because the rebuild copies
+decoded entries. An arm applies to the operations given to
+the model after it, so the testbench gives it when the core side takes it.
+
+| Target | Applied at | What the model then does |
+|---|---|---|
+| context entry | the next write of the location's RAM word by any operation | data bit 0 (and 1) of the low word inverted in the model's RAM; the next read corrects one bit (event 98, entry intact) or finds two uncorrectable (event 99, ECC_FLAG, the QP unknown, a management read with status 2) |
+| CNP word | the next write of the location's word | bit 0 inverted; the next read repairs it and counts event 144 |
+| pool word | the first frame of the armed QPN that writes pool words, on any port and whatever its verdict | data bit 0 (and 1) of word 0 of its first unit, as for a planted fault; INJECT_LOCATION latches word 0 and the testbench adds the unit |
+| link CRC | the next unit frame checked on the link, first send or resend | `check_unit_frame` expects CRC bit 0 inverted, returns `crc_fault`, latches the seq and keeps the unit for the resend after the NAK |
+
+A context fault is watched until the word is read. Every operation reads
+the four ways of each bucket it names in its cycle 0 (a request both hashed
+buckets, an edit or an ACK read the bucket of its location, a move also that
+of its target), and the RAM takes a write at the end of the writer's cycle
+9. An operation given at most 9 cycles after the one that applied the fault
+therefore reads the clean word, and if it writes the location the state
+becomes overwritten. A later read ends the watch and the state stays
+applied. For example, two capsules of one QP given with cycles 1,000 and
+1,003 leave STATE overwritten and count nothing, while a management read in
+cycle 1,010 finds the fault. A CNP word is read in cycle 7 and written in
+cycle 9, so the next operation always sees it, and only a move's target,
+which is written without a read, can overwrite a CNP fault. Operations given
+with the same cycle are taken one after the other, as a testbench without
+cycles would mean them.
+
+## Link loss and lane test
+
+`link_up(l, cycle)` starts the loss rule when the link has trained, and
+`link_control_word(l, cycle)` restarts it at each control word with a good
+CRC that link_core takes. `link_loss_due(l)` is the cycle by which the link
+must be declared lost, 640 `core_clk` cycles (1,024 word times) after the
+last good control word, or -1 while the link is down or in a lane test.
+`link_lost(l, cause)` counts event 112 + 8l, and 124 + l for
+`loss_control_words`.
+
+`lane_test_start(l)` and `lane_test_end(l)` bracket a lane test, from the
+first LANE_TEST to the training words after it, an abandoned test included.
+The test counts no loss. Every unit stays in its queue or the replay list,
+and a unit frame or an ACK given to the model during the test is refused and
+counted in `lane_test_violations(l)`. After the test, `link_train_resume`
+frees the units below the controller's value, and the resends and new sends
+that follow are checked as after a loss, so no unit is lost or sent twice.
 
 ## Changes after the second review round
 
@@ -345,6 +478,22 @@ A bench that expects a push only where `Outcome::owed` is not kind 0 misses
 the pushes of due requests, so it should take `owed_location` instead. An ACK
 result of kind 0 can now carry a CNP.
 
+## Changes for release 1.2
+
+Every call from before keeps its meaning, apart from the two rows marked.
+
+| Call | Change |
+|---|---|
+| `set_ecn_enable`, `set_ecn_interval`, `set_ecn_dscp` | optional `from` cycle, applied at each operation's cycle 7 |
+| `set_ecn`, `ecn_settings`, `ecn_changes_waiting`, `EcnSettings` | new |
+| `Unit::poisoned`, `Unit::pool_faults`, `read_unit`, `UnitRead` | new; word 1 bit 7 is the poison mark and no longer a format error (marked) |
+| `check_unit_frame` | compares a first send with the unit as read, and returns `poisoned` and `crc_fault` (marked) |
+| `plant_pool_fault`, `plant_queued_pool_fault`, `pool_flag`, `clear_pool_flag` | new |
+| `inject_arm`, `inject_disarm`, `inject_core_reset`, `inject_status`, `keep_through_core_reset` | new |
+| `link_up`, `link_control_word`, `link_loss_due`, `link_lost`, `lane_test_start`, `lane_test_end`, `lane_test_violations` | new |
+| `UnitPool` | new |
+| `counter` | events 103, 104, 112 + 8l, 122 + l and 124 + l now counted by the model |
+
 ## Tests
 
 The unit tests live in `tests/`. Hand-worked cases are in `tests/cases/refmodel`:
@@ -365,3 +514,29 @@ With the model at c7d613b and ECN handling left off, `make refmodel-test`
 passes 11,727 checks, the engine bench 46 of 46 cases and the top-level bench
 26 of 26 short cases. Neither bench passes cycles or enables ECN handling yet,
 so they show only that the release-1.0 behaviour is unchanged.
+
+The release 1.2 rules have their cases in `tests/test_cnp.cpp` (ECN settings
+at cycle 7), `tests/test_inject.cpp`, `tests/test_link_faults.cpp` (poison
+mark, pool reads, loss rule, lane test) and `tests/test_pool.cpp`. Each was
+seen to fail once on a copy of the model at 98f6200 with one wrong rule
+planted, one plant a run:
+
+| Wrong rule planted | Checks failed | Cases that failed |
+|---|---|---|
+| ECN inputs taken in cycle 9 instead of 7 | 6 | `ecn_settings_taken_in_cycle_7`, `ecn_settings_in_cycle_order` |
+| stash slots armable | 7 | `inject_register_refusals` |
+| no history window for the context fault | 6 | `inject_context_overwritten` |
+| a resend not read again | 4 | `inject_pool_by_qpn`, `poison_planted_units` |
+| all four 16-byte words read whatever the length | 2 | `poison_read_rules` |
+| an uncorrectable word sent corrected | 12 | `inject_pool_by_qpn`, `poison_read_rules` |
+| event 124 + l for every loss | 1 | `link_loss_for_want_of_control_words` |
+| an ACK taken during a lane test | 8 | `link_lane_test_holds_units` |
+| the CRC fault left armed after its frame | 2 | `inject_link_crc` |
+| free list popped every other cycle | 14 | `pool_free_list_spacing` |
+| event 105 counted per waiting port | 3 | `pool_empty_event_and_short_frame` |
+| a wait limit of 16 cycles | 1 | `pool_empty_event_and_short_frame` |
+| the CNP fault left out of the word | 4 | `inject_cnp_word` |
+| an armed fault kept through a core reset (at the next commit) | 1 | `inject_register_refusals` |
+
+At 98f6200 `make refmodel-test` passed 12,026 checks, and 12,032 with the
+core reset case added at the next commit.

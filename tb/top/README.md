@@ -255,10 +255,11 @@ stops at the drain because a move pushes its destination with no verdict.
 
 ## Congestion notification
 
-The engine's ECN inputs are followed as it registers them, in each
-operation's cycle 7, and handed to the model before the operations whose
-cycle 9 follows, so an apply, a disable or a new interval lands in the
-model at the request where it lands in the image. After every apply the
+Each change of the engine's ECN inputs is handed to the model with the
+cycle in which the inputs first hold it, and the model applies it from the
+operations whose cycle 7 is that cycle or later, as the engine registers
+them. An apply, a disable or a new interval therefore lands in the model at
+the request where it lands in the image. After every apply the
 engine's inputs must hold what was written, with the interval clamped to
 124. The bench counts `core_clk` edges from the release of the engine's
 reset, which gives the model its tick, and checks that count against the

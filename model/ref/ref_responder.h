@@ -418,6 +418,9 @@ class Responder {
     unsigned room(unsigned queue) const;
     unsigned queue_count(unsigned queue) const { return count_[queue]; }
     unsigned link_count(unsigned link) const;
+    // Units linked to queues and not yet released, which the pool holds
+    // beside the frames in arrival (UnitPool::held)
+    unsigned units_linked() const { return link_count(0) + link_count(1); }
     const std::deque<Unit> &queue_units(unsigned queue) const { return queues_[queue]; }
     unsigned next_seq(unsigned link) const { return next_seq_[link]; }
     // Take the head unit of a queue as the link sends it next

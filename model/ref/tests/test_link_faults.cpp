@@ -158,6 +158,7 @@ TEST(link_lane_test_holds_units) {
     CHECK_EQ(model.lane_test_violations(0), 3u);
     CHECK_EQ(model.replay_size(0), size_t(3));
     CHECK_EQ(model.queue_count(queue_a), 5u);
+    CHECK_EQ(model.units_linked(), 5u);
     CHECK_EQ(model.counter(event_link_lost(0)), 0u);
 
     model.lane_test_end(0);

@@ -338,8 +338,10 @@ The model makes these assumptions, taken from the pool's design:
   and the verdict is an RNR NAK, as for a full queue.
 
 A unit in a prefetch counts as taken from the free list, so at any edge
-`free_units() + prefetch_units() + held()` is 1,024, and the units a
-testbench sees in frames and queues must equal `held()`. With the links
+`free_units() + prefetch_units() + held()` is 1,024. Once every frame is
+decided and every release has reached the pool, `held()` must equal
+`Responder::units_linked()`, the units in queues that the pool has not yet
+released. With the links
 held at their cap of 444 units each and 16 units prefetched, 120 units are
 left for frames in arrival, which is why a pool-dry case needs every port
 busy with long frames.
@@ -491,7 +493,7 @@ Every call from before keeps its meaning, apart from the two rows marked.
 | `plant_pool_fault`, `plant_queued_pool_fault`, `pool_flag`, `clear_pool_flag` | new |
 | `inject_arm`, `inject_disarm`, `inject_core_reset`, `inject_status`, `keep_through_core_reset` | new |
 | `link_up`, `link_control_word`, `link_loss_due`, `link_lost`, `lane_test_start`, `lane_test_end`, `lane_test_violations` | new |
-| `UnitPool` | new |
+| `UnitPool`, `units_linked` | new |
 | `counter` | events 103, 104, 112 + 8l, 122 + l and 124 + l now counted by the model |
 
 ## Tests

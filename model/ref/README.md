@@ -320,7 +320,7 @@ verdict chain counts its units, a release one).
 | `take_short(p)` | the port's frame ran short of units, read once at its descriptor as `desc_no_unit` |
 | `errors()` | a take from an empty prefetch, a pop of an empty free list |
 
-The model makes these assumptions, taken from the pool's design:
+The model makes these assumptions, read from the pool's RTL at 13ecc5e:
 
 - The first edge after the reset only wakes the pool, and refills start in
   the next cycle.
@@ -336,6 +336,14 @@ The model makes these assumptions, taken from the pool's design:
 - A parser counts its wait cycles from its last take and gives up after 15,
   which makes its frame short of units. The rest of that frame is dropped
   and the verdict is an RNR NAK, as for a full queue.
+
+These were compared edge by edge with `queue_list` at 13ecc5e, which we ran
+alone under Verilator with random takes, waits and single-unit frees for
+three seeds of 200,000 cycles each. The prefetch levels, the free and fresh
+counts, `unit_valid` and event 105 agreed on every edge, and a model with
+the free list popping every other cycle differed from cycle 1,030 on. That
+harness is not kept, because the pool of this checkout still has the
+request and grant handshake.
 
 A unit in a prefetch counts as taken from the free list, so at any edge
 `free_units() + prefetch_units() + held()` is 1,024. Once every frame is

@@ -341,7 +341,7 @@ These were compared edge by edge with `queue_list` at 13ecc5e, which we ran
 alone under Verilator with random takes, waits and single-unit frees for
 three seeds of 200,000 cycles each. The prefetch levels, the free and fresh
 counts, `unit_valid` and event 105 agreed on every edge, and a model with
-the free list popping every other cycle differed from cycle 1,030 on. That
+the free list popping every other cycle differed from cycle 1,027 on. That
 harness is not kept, because the pool of this checkout still has the
 request and grant handshake.
 

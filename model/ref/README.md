@@ -549,4 +549,10 @@ planted, one plant a run:
 | an armed fault kept through a core reset (at the next commit) | 1 | `inject_register_refusals` |
 
 At 98f6200 `make refmodel-test` passed 12,026 checks, and 12,032 with the
-core reset case added at the next commit.
+core reset case added at the next commit. The top-level bench, which now
+hands the engine's ECN inputs over with their cycles, passed 41 of 41 short
+cases at 98f6200, the 11 `ecn_*` cases among them. At 8de13f0 the engine
+bench passed 57 of 57 cases, and `ecn_core_reset`, `ecn_disable`,
+`reset_core_mgmt` and `resets` passed again with the rebuild keeping the
+injection state. Neither bench plants a pool fault, arms an injection or
+runs a lane test yet, so those rules are checked by the unit tests alone.

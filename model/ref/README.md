@@ -349,10 +349,9 @@ A unit in a prefetch counts as taken from the free list, so at any edge
 `free_units() + prefetch_units() + held()` is 1,024. Once every frame is
 decided and every release has reached the pool, `held()` must equal
 `Responder::units_linked()`, the units in queues that the pool has not yet
-released. With the links
-held at their cap of 444 units each and 16 units prefetched, 120 units are
-left for frames in arrival, which is why a pool-dry case needs every port
-busy with long frames.
+released. With the links held at their cap of 444 units each and 16 units
+prefetched, 120 units are left for frames in arrival, which is why a
+pool-dry case needs every port busy with long frames.
 
 ## Poisoned units
 
@@ -389,8 +388,8 @@ fault that is not yet applied. A testbench that rebuilds the model at a core
 reset calls `keep_through_core_reset(old)` on the new one, which keeps the
 injection state and the pool flag and disarms a waiting fault. A fault
 already in a RAM word is not carried over, because the rebuild copies
-decoded entries. An arm applies to the operations given to
-the model after it, so the testbench gives it when the core side takes it.
+decoded entries. An arm applies to the operations given to the model
+after it, so the testbench gives it when the core side takes it.
 
 | Target | Applied at | What the model then does |
 |---|---|---|
@@ -403,12 +402,15 @@ A context fault is watched until the word is read. Every operation reads
 the four ways of each bucket it names in its cycle 0 (a request both hashed
 buckets, an edit or an ACK read the bucket of its location, a move also that
 of its target), and the RAM takes a write at the end of the writer's cycle
-9. An operation given at most 9 cycles after the one that applied the fault
-therefore reads the clean word, and if it writes the location the state
-becomes overwritten. A later read ends the watch and the state stays
-applied. For example, two capsules of one QP given with cycles 1,000 and
-1,003 leave STATE overwritten and count nothing, while a management read in
-cycle 1,010 finds the fault. A CNP word is read in cycle 7 and written in
+9. The engine also reads the other half for an edit or an ACK read, at the
+bucket of the management port's second index, and the model does not count
+that as a read. An operation given at most 9 cycles after the one that
+applied the fault therefore reads the clean word, and if it writes the
+location the state becomes overwritten. A later read ends the watch and the
+state stays applied. For example, two capsules of one QP given with cycles
+1,000 and 1,003 leave STATE overwritten and count nothing. After the first
+capsule alone, a management read given with cycle 1,009 still reads the
+clean word and one with cycle 1,010 finds the fault. A CNP word is read in cycle 7 and written in
 cycle 9, so the next operation always sees it, and only a move's target,
 which is written without a read, can overwrite a CNP fault. Operations given
 with the same cycle are taken one after the other, as a testbench without

@@ -149,33 +149,35 @@ bool Responder::plant_queued_pool_fault(unsigned queue, unsigned position, const
     return true;
 }
 
-// The armed QP's next frame that writes a pool word takes the fault in its
-// first word, whatever its verdict. A frame whose units are freed takes it
-// with them, and the next frame to use the unit writes over it.
-bool Responder::inject_pool_frame(const Descriptor &desc, Outcome &outcome) {
-    if (inject_.state != inject_armed || inject_.target != inject_pool) return false;
-    if (desc.qpn != inject_.armed_value || desc.unit_count == 0 || desc.no_unit ||
-        desc.status == status_malformed)
-        return false;
-    inject_.state = inject_applied;
-    inject_.location = 0;
-    outcome.pool_fault = true;
-    return true;
-}
-
-void Responder::take_pool_faults(unsigned port, std::vector<Unit> &units, Outcome &outcome) {
+// A frame that writes pool words takes the faults planted for its port,
+// and the armed QP's next such frame takes the injected one in its first
+// word, whatever its verdict. A frame whose units are freed takes its faults
+// with it, and the next frame to use a unit writes over them.
+void Responder::pool_faults_for_frame(unsigned port, const Descriptor &desc, Outcome &outcome) {
+    frame_faults_.clear();
+    if (desc.unit_count == 0 || desc.no_unit || desc.status == status_malformed) return;
     for (auto it = planted_.begin(); it != planted_.end();) {
         if (it->first != port) {
             ++it;
             continue;
         }
-        unsigned index = it->second.first;
-        if (index < units.size()) {
-            units[index].pool_faults.push_back(it->second.second);
-            outcome.pool_fault = true;
-        }
+        frame_faults_.push_back(it->second);
         it = planted_.erase(it);
     }
+    if (inject_.state == inject_armed && inject_.target == inject_pool && desc.qpn == inject_.armed_value) {
+        inject_.state = inject_applied;
+        inject_.location = 0;
+        PoolFault fault;
+        fault.data_bits = inject_.double_bit ? 3 : 1;
+        frame_faults_.push_back({0, fault});
+    }
+    outcome.pool_fault = !frame_faults_.empty();
+}
+
+void Responder::take_pool_faults(std::vector<Unit> &units) {
+    for (const auto &item : frame_faults_)
+        if (item.first < units.size()) units[item.first].pool_faults.push_back(item.second);
+    frame_faults_.clear();
 }
 
 UnitRead Responder::read_for_send(unsigned link, unsigned seq, const Unit &stored) {

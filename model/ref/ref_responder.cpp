@@ -847,7 +847,7 @@ void Responder::decide_into(unsigned port, const Descriptor &desc, const ParsedF
     // single-bit error it meets is repaired, but nothing else changes
     engine_reads(request_reads(desc.qpn));
     Lookup found = lookup_and_repair(desc.qpn, &outcome);
-    inject_pool_frame(desc, outcome);
+    pool_faults_for_frame(port, desc, outcome);
 
     // A good request that finds its QP reads the CNP word, also when it is
     // then dropped for its P_Key or an uncorrectable entry, and one that
@@ -950,12 +950,7 @@ bool Responder::decide_context(unsigned port, const Descriptor &desc, const Pars
     if (refused) event(&outcome, event_refused);
 
     std::vector<Unit> units = make_units(desc, parsed, entry.queue, refused);
-    if (outcome.pool_fault && !units.empty()) {
-        PoolFault fault;
-        fault.data_bits = inject_.double_bit ? 3 : 1;
-        units.front().pool_faults.push_back(fault);
-    }
-    take_pool_faults(port, units, outcome);
+    take_pool_faults(units);
     for (const Unit &unit : units) queues_[entry.queue].push_back(unit);
     count_[entry.queue] += unsigned(units.size());
     outcome.units_linked = unsigned(units.size());

@@ -573,8 +573,8 @@ class Responder {
     void write_cnp(unsigned location, uint16_t bits);
     void engine_reads(const std::vector<unsigned> &locations);
     void engine_done();
-    bool inject_pool_frame(const Descriptor &desc, Outcome &outcome);
-    void take_pool_faults(unsigned port, std::vector<Unit> &units, Outcome &outcome);
+    void pool_faults_for_frame(unsigned port, const Descriptor &desc, Outcome &outcome);
+    void take_pool_faults(std::vector<Unit> &units);
     UnitRead read_for_send(unsigned link, unsigned seq, const Unit &stored);
     void fault_applied(unsigned seq);
 
@@ -591,6 +591,7 @@ class Responder {
     bool cnp_watching_ = false;
     InjectStatus inject_;
     std::deque<std::pair<unsigned, std::pair<unsigned, PoolFault>>> planted_;
+    std::vector<std::pair<unsigned, PoolFault>> frame_faults_;
     PoolFlag pool_flag_;
     bool crc_fault_armed_[2] = {false, false};
 

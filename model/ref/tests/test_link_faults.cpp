@@ -86,11 +86,19 @@ TEST(poison_planted_units) {
     CHECK(outcome.pool_fault);
     Outcome data = model.receive(2, write_frame(2, qp_a, 0x102, op_write_only, 20));
     CHECK(!data.pool_fault);
+
+    // A fault planted in a frame that is then dropped goes with its units
+    model.plant_pool_fault(2, 0, fault(0, 3));
+    Outcome duplicate = model.receive(2, capsule_frame(2, qp_a, 0x100));
+    CHECK_EQ(duplicate.verdict, int(verdict_duplicate));
+    CHECK(duplicate.pool_fault);
+    CHECK(!model.receive(2, capsule_frame(2, qp_a, 0x103)).pool_fault);
+    CHECK(model.plant_queued_pool_fault(queue_a, 6, fault(0, 0, 0x01)));
     CHECK(model.plant_queued_pool_fault(queue_a, 5, fault(2, 0, 0x03)));
-    CHECK(!model.plant_queued_pool_fault(queue_a, 6, fault(0, 3)));
+    CHECK(!model.plant_queued_pool_fault(queue_a, 7, fault(0, 3)));
 
     std::deque<Unit> units = model.queue_units(queue_a);
-    CHECK_EQ(units.size(), size_t(6));
+    CHECK_EQ(units.size(), size_t(7));
     unsigned poisoned = 0;
     for (unsigned seq = 0; seq < units.size(); seq++) {
         UnitRead read = read_unit(units[seq]);
@@ -101,6 +109,7 @@ TEST(poison_planted_units) {
     }
     CHECK_EQ(poisoned, 2u);
     CHECK_EQ(model.counter(event_pool_uncorrectable), 2u);
+    CHECK_EQ(model.counter(event_pool_corrected), 1u);
     CHECK_EQ(model.counter(event_poisoned_sent(0)), 2u);
     CHECK_EQ(model.pool_flag().seq, 3u);
     CHECK_EQ(model.pool_flag().word, 0u);

@@ -359,8 +359,9 @@ A unit read from the pool with an uncorrectable 72-bit word goes out with
 word 1 bit 7 set, on its first send and on every resend, and the CRC covers
 the mark. A testbench tells the model which stored words are damaged:
 `plant_pool_fault(port, unit_index, fault)` puts a fault into a unit of the
-next frame decided from that port, and `plant_queued_pool_fault(queue,
-position, fault)` into a unit already queued. A `PoolFault` names the 72-bit
+next frame from that port that writes pool words, and
+`plant_queued_pool_fault(queue, position, fault)` into a unit already
+queued. A frame that is then dropped takes its faults away with its units. A `PoolFault` names the 72-bit
 word of the unit (word w holds bytes 8w to 8w + 7) and the data and check
 bits inverted. Data bit 63 is the MSB of byte 8w and bit 0 the LSB of byte
 8w + 7.
@@ -549,9 +550,11 @@ planted, one plant a run:
 | a wait limit of 16 cycles | 1 | `pool_empty_event_and_short_frame` |
 | the CNP fault left out of the word | 4 | `inject_cnp_word` |
 | an armed fault kept through a core reset (at the next commit) | 1 | `inject_register_refusals` |
+| a planted fault kept for the next accepted frame when its own frame is dropped (the model at 4e8ef84, before the fix) | 7 | `poison_planted_units` |
 
-At 98f6200 `make refmodel-test` passed 12,026 checks, and 12,032 with the
-core reset case added at the next commit. The top-level bench, which now
+At 98f6200 `make refmodel-test` passed 12,026 checks, 12,032 with the core
+reset case added at the next commit, and 12,040 once a dropped frame took
+its planted faults away. The top-level bench, which now
 hands the engine's ECN inputs over with their cycles, passed 41 of 41 short
 cases at 98f6200, the 11 `ecn_*` cases among them. At 8de13f0 the engine
 bench passed 57 of 57 cases, and `ecn_core_reset`, `ecn_disable`,

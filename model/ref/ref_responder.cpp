@@ -397,8 +397,19 @@ CnpRead Responder::ack_read_cnp(unsigned port, unsigned location, int64_t cycle)
     CnpRead read = read_cnp_for_ack(port, location);
     Word128 bits;
     bool corrected, uncorrectable;
-    if (decode_at(location, bits, corrected, uncorrectable))
-        send_cnp(port, ContextEntry::unpack(bits), read);
+    std::vector<unsigned> reads;
+    add_bucket_reads(location, reads);
+    engine_reads(reads);
+    decode_at(location, bits, corrected, uncorrectable);
+    if (corrected && !uncorrectable) write_ram(location, encode_entry(bits));
+    engine_done();
+    if (uncorrectable) {
+        counters_[event_ecc_uncorrectable]++;
+        read.ecc_flag = int(location);
+        return read;
+    }
+    if (corrected) counters_[event_ecc_corrected]++;
+    send_cnp(port, ContextEntry::unpack(bits), read);
     return read;
 }
 

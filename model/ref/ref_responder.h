@@ -245,6 +245,8 @@ struct CnpRead {
     // ackres_cnp, with the frame's fields as of the read
     bool cnp = false;
     CnpParams params;
+    // The entry's word had an uncorrectable error, -1 for none
+    int ecc_flag = -1;
 };
 
 // A CNP still to go: a pending word, or a read whose frame has not been seen
@@ -395,9 +397,10 @@ class Responder {
     // none. Pass -1 for a builder that has served nothing yet.
     int next_owed_bit(unsigned port, int after) const;
     AckResult serve(unsigned port, unsigned location, int64_t cycle = -1);
-    // Only the CNP word part of an ACK read of a location, for a testbench
-    // that matches the ACK frames to the candidates instead of calling
-    // serve(). A CNP owed by the read is expected on the port.
+    // The CNP word part of an ACK read of a location, with the repair or
+    // count of an ECC error in the entry's word, for a testbench that
+    // matches the ACK frames to the candidates instead of calling serve().
+    // A CNP owed by the read is expected on the port.
     CnpRead ack_read_cnp(unsigned port, unsigned location, int64_t cycle = -1);
     // CNP frames read and not yet seen, in read order
     const std::deque<CnpParams> &cnp_frames(unsigned port) const { return cnp_frames_[port]; }

@@ -287,3 +287,23 @@ TEST(inject_link_crc) {
     CHECK(resend.ok && resend.resend && !resend.crc_fault);
     CHECK(!model.check_unit_frame(0, faulty).ok);
 }
+
+// The top bench's ACK read by location repairs or counts the entry's word
+// like any other read of it
+TEST(inject_context_met_by_ack_read) {
+    Responder model;
+    load_tables(model);
+    CHECK(model.inject_arm(inject_context, location_a, false));
+    model.receive(0, capsule_frame(0, qp_a, 0x100), false, 1000);
+    CnpRead read = model.ack_read_cnp(0, location_a, 1020);
+    CHECK_EQ(read.ecc_flag, -1);
+    CHECK_EQ(model.counter(98), 1u);
+    CHECK(word_is_clean(model.ram_word(location_a)));
+
+    CHECK(model.inject_arm(inject_context, location_a, true));
+    model.receive(0, capsule_frame(0, qp_a, 0x101), false, 2000);
+    CHECK_EQ(model.ack_read_cnp(0, location_a, 2006).ecc_flag, -1);
+    CHECK_EQ(model.ack_read_cnp(0, location_a, 2020).ecc_flag, int(location_a));
+    CHECK_EQ(model.counter(99), 1u);
+    CHECK_EQ(model.inject_status().state, unsigned(inject_applied));
+}

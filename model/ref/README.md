@@ -35,7 +35,7 @@ against the order within each queue.
 | `match_response(port, frame)` | checks a response seen on a port |
 | `expected_response`, `mark_sent`, `ack_read` | the response at the present state |
 | `owed_bit`, `owed_bits`, `next_owed_bit`, `serve` | a builder's owed bitmap and its ACK read by location |
-| `ack_read_cnp` | the CNP word part of an ACK read alone |
+| `ack_read_cnp` | the CNP word and the entry's ECC part of an ACK read, without the owed state |
 | `cnp_word`, `set_cnp_word`, `flip_cnp_bit`, `sweep_cnp_words` | CNP words, a forced bad word, the core reset sweep |
 | `cnp_frames`, `cnp_outstanding`, `CnpSpacing` | CNPs still to go, and the spacing of each QP's CNPs at the pins |
 | `check_unit_frame(link, words)` | checks a unit frame seen on a link |
@@ -501,6 +501,7 @@ Every call from before keeps its meaning, apart from the two rows marked.
 | `set_ecn`, `ecn_settings`, `ecn_changes_waiting`, `EcnSettings` | new |
 | `Unit::poisoned`, `Unit::pool_faults`, `read_unit`, `UnitRead` | new; word 1 bit 7 is the poison mark and no longer a format error (marked) |
 | `check_unit_frame` | compares a first send with the unit as read, and returns `poisoned` and `crc_fault` (marked) |
+| `ack_read_cnp` | also repairs a single-bit error of the entry's word (event 98) or counts an uncorrectable one (event 99, `CnpRead::ecc_flag`), as `serve` does (marked) |
 | `plant_pool_fault`, `plant_queued_pool_fault`, `pool_flag`, `clear_pool_flag` | new |
 | `inject_arm`, `inject_disarm`, `inject_core_reset`, `inject_status`, `keep_through_core_reset` | new |
 | `link_up`, `link_control_word`, `link_loss_due`, `link_lost`, `lane_test_start`, `lane_test_end`, `lane_test_violations` | new |
@@ -551,10 +552,11 @@ planted, one plant a run:
 | the CNP fault left out of the word | 4 | `inject_cnp_word` |
 | an armed fault kept through a core reset (at the next commit) | 1 | `inject_register_refusals` |
 | a planted fault kept for the next accepted frame when its own frame is dropped (the model at 4e8ef84, before the fix) | 7 | `poison_planted_units` |
+| an ACK read by location that ignores the entry's ECC | 5 | `inject_context_met_by_ack_read` |
 
 At 98f6200 `make refmodel-test` passed 12,026 checks, 12,032 with the core
-reset case added at the next commit, and 12,040 once a dropped frame took
-its planted faults away. The top-level bench, which now
+reset case added at the next commit, 12,040 once a dropped frame took its
+planted faults away, and 12,049 with the ECC part of `ack_read_cnp`. The top-level bench, which now
 hands the engine's ECN inputs over with their cycles, passed 41 of 41 short
 cases at 98f6200, the 11 `ecn_*` cases among them. At 8de13f0 the engine
 bench passed 57 of 57 cases, and `ecn_core_reset`, `ecn_disable`,

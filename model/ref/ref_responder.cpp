@@ -396,6 +396,14 @@ CnpRead Responder::ack_read_cnp(unsigned port, unsigned location, int64_t cycle)
     if (!location_ok(location)) return CnpRead();
     CnpRead read = read_cnp_for_ack(port, location);
     Word128 bits;
+    read.ecc_flag = read_by_location(location, bits);
+    if (read.ecc_flag < 0) send_cnp(port, ContextEntry::unpack(bits), read);
+    return read;
+}
+
+// An ACK read by location reads its bucket, repairs a single-bit error of
+// the entry's word and counts what it found, -1 or the location flagged
+int Responder::read_by_location(unsigned location, Word128 &bits) {
     bool corrected, uncorrectable;
     std::vector<unsigned> reads;
     add_bucket_reads(location, reads);
@@ -405,12 +413,10 @@ CnpRead Responder::ack_read_cnp(unsigned port, unsigned location, int64_t cycle)
     engine_done();
     if (uncorrectable) {
         counters_[event_ecc_uncorrectable]++;
-        read.ecc_flag = int(location);
-        return read;
+        return int(location);
     }
     if (corrected) counters_[event_ecc_corrected]++;
-    send_cnp(port, ContextEntry::unpack(bits), read);
-    return read;
+    return -1;
 }
 
 std::vector<CnpOutstanding> Responder::cnp_outstanding() const {
@@ -1164,20 +1170,11 @@ AckResult Responder::serve(unsigned port, unsigned location, int64_t cycle) {
     owed_bits_[port][storage_index(location)] = false;
     CnpRead cnp = read_cnp_for_ack(port, location);
     Word128 bits;
-    bool corrected, uncorrectable;
-    std::vector<unsigned> reads;
-    add_bucket_reads(location, reads);
-    engine_reads(reads);
-    decode_at(location, bits, corrected, uncorrectable);
-    if (corrected && !uncorrectable) write_ram(location, encode_entry(bits));
-    engine_done();
-    if (uncorrectable) {
-        counters_[event_ecc_uncorrectable]++;
-        result.ecc_flag = int(location);
+    result.ecc_flag = read_by_location(location, bits);
+    if (result.ecc_flag >= 0) {
         result.kind = kind_qp_gone;
         return result;
     }
-    if (corrected) counters_[event_ecc_corrected]++;
     ContextEntry entry = ContextEntry::unpack(bits);
     if (!entry.valid) {
         result.kind = kind_qp_gone;

@@ -571,6 +571,7 @@ class Responder {
     uint64_t step_ = 0;
 
     void manage_context(const MgmtOp &op, MgmtResult &result);
+    int read_by_location(unsigned location, Word128 &bits);
     // Context and CNP word writes and reads that injection watches
     void write_ram(unsigned location, const RamWord &word);
     void write_cnp(unsigned location, uint16_t bits);

@@ -489,9 +489,10 @@ class Responder {
     void keep_through_core_reset(const Responder &before);
 
     // Pool words damaged by a testbench. plant_pool_fault() puts the fault
-    // into unit `unit_index` of the next frame decided from the port that
-    // stores units, and plant_queued_pool_fault() into a unit already
-    // queued, `position` units behind the head of its queue.
+    // into unit `unit_index` of the next frame from the port that writes
+    // pool words, which takes it away if it is dropped, and
+    // plant_queued_pool_fault() into a unit already queued, `position`
+    // units behind the head of its queue.
     void plant_pool_fault(unsigned port, unsigned unit_index, const PoolFault &fault);
     bool plant_queued_pool_fault(unsigned queue, unsigned position, const PoolFault &fault);
     const PoolFlag &pool_flag() const { return pool_flag_; }

@@ -101,8 +101,6 @@ void TopBench::cnp_at_pins(const TransmittedFrame &frame) {
 
 void TopBench::forget_cnp(uint32_t remote_qpn, uint32_t local_qpn) { cnp_history.erase(cnp_key(remote_qpn, local_qpn)); }
 
-// The engine's ECN inputs as they stood in the cycle 7 of the operations
-// handed to the model next
 // The sample was taken in the cycle before this edge. The model applies it
 // to every operation whose cycle 7 is that cycle or later.
 void TopBench::follow_ecn_settings() {

@@ -552,14 +552,13 @@ planted, one plant a run:
 | the CNP fault left out of the word | 4 | `inject_cnp_word` |
 | an armed fault kept through a core reset (at the next commit) | 1 | `inject_register_refusals` |
 | a planted fault kept for the next accepted frame when its own frame is dropped (the model at 4e8ef84, before the fix) | 7 | `poison_planted_units` |
-| an ACK read by location that ignores the entry's ECC | 5 | `inject_context_met_by_ack_read` |
+| an ACK read by location that ignores the entry's ECC (at 48b4a01) | 5 | `inject_context_met_by_ack_read` |
 
-At 98f6200 `make refmodel-test` passed 12,026 checks, 12,032 with the core
-reset case added at the next commit, 12,040 once a dropped frame took its
-planted faults away, and 12,049 with the ECC part of `ack_read_cnp`. The top-level bench, which now
+At 98f6200 `make refmodel-test` passed 12,026 checks, at 06274a1, with the
+core reset case and the faults of dropped frames, 12,040, and at 48b4a01,
+with the ECC part of `ack_read_cnp`, 12,049. The top-level bench, which now
 hands the engine's ECN inputs over with their cycles, passed 41 of 41 short
-cases at 98f6200, the 11 `ecn_*` cases among them. At 8de13f0 the engine
-bench passed 57 of 57 cases, and `ecn_core_reset`, `ecn_disable`,
-`reset_core_mgmt` and `resets` passed again with the rebuild keeping the
-injection state. Neither bench plants a pool fault, arms an injection or
-runs a lane test yet, so those rules are checked by the unit tests alone.
+cases at 98f6200 and again at 48b4a01, the 11 `ecn_*` cases among them. At
+8de13f0 the engine bench passed 57 of 57 cases. Neither bench plants a pool
+fault, arms an injection or runs a lane test yet, so those rules are checked
+by the unit tests alone.

@@ -11,3 +11,10 @@ yosys -q -l "$out/synth.log" -p "
   synth_ecp5 -nowidelut -top nvmeof_top -json $out/nvmeof.json
   tee -o $out/synth_stat.txt stat
 "
+
+# Yosys only warns when ABC aborts inside a step and keeps the mapping it had,
+# so the run is failed here.
+if grep -E "^Warning: ABC: execution of command .* failed|^ABC: .*Assertion .* failed" "$out/synth.log"; then
+  echo "synth.sh: ABC failed inside synthesis, see $out/synth.log" >&2
+  exit 1
+fi

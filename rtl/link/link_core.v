@@ -98,6 +98,7 @@ module link_core #(
   reg  [4:0]  deaf_count;
   reg  [9:0]  control_quiet;
   reg         control_lost;
+  reg         test_ended;
 
   sync_bit #(.W(4)) status_sync (
     .clk(clk), .d({rx_activity, rx_training, rx_aligned, rx_prbs_locked}),
@@ -138,8 +139,10 @@ module link_core #(
         training_count <= training_count + 7'd1;
 
       // A link lost for want of control words may have slipped a lane, so
-      // the receive domain is reset for 16 cycles to realign every lane.
-      if (link_up && control_lost)
+      // the receive domain is reset for 16 cycles to realign every lane. The
+      // end of a lane test resets it too, so TRAIN_BASE waits until the lanes
+      // have aligned again on the controller's training words.
+      if (link_up && control_lost || test_ended)
         deaf_count <= 5'd16;
       else if (deaf_count != 5'd0)
         deaf_count <= deaf_count - 5'd1;
@@ -448,6 +451,7 @@ module link_core #(
       fault_spent    <= 1'b0;
       crc_fault_applied <= 1'b0;
       test_on        <= 1'b0;
+      test_ended     <= 1'b0;
       test_closed    <= 1'b0;
       test_wanted    <= 1'b0;
       lock_expired   <= 1'b0;
@@ -589,6 +593,7 @@ module link_core #(
       if (test_active && !locked_seen)
         lock_cleared <= 1'b1;
       test_wanted  <= test_seen && test_closed && !test_on;
+      test_ended   <= test_on && test_stop;
       lock_expired <= test_active && lane_waiting && lock_timer == LOCK_TIMEOUT[11:0] - 12'd2;
       if (test_active && lane_waiting)
         lock_timer <= lock_timer + 12'd1;

@@ -66,6 +66,8 @@ def check_for(path):
             "engine": "tb/unit/engine", "queue": "tb/unit/backend", "link": "tb/unit/backend",
             "resp": "tb/unit/respmgmt", "mgmt": "tb/unit/respmgmt"}.get(block)
     checks = []
+    if os.path.basename(path).startswith(("link_rx", "link_lane")):
+        unit = "tb/unit/link_rx"
     if unit and os.path.exists(os.path.join(unit, "Makefile")):
         checks.append(f"make -C {unit} test")
     if block == "engine":

@@ -9,6 +9,8 @@
 
 #include "bench.h"
 #include "cases_ecn.h"
+#include "cases_inject.h"
+#include "cases_lane.h"
 #include "cases_table.h"
 #include "cases_traffic.h"
 
@@ -25,7 +27,8 @@ struct QueuePairInfo {
 class CaseRunner {
   public:
     explicit CaseRunner(TopBench &bench)
-        : bench(bench), traffic(bench, *this), table(bench, *this), ecn(bench, *this) {}
+        : bench(bench), traffic(bench, *this), table(bench, *this), ecn(bench, *this), lane(bench, *this),
+          inject(bench, *this) {}
 
     bool run_file(const std::string &path);
     bool run_line(const std::string &line);
@@ -36,6 +39,8 @@ class CaseRunner {
     friend class ResetCommands;
     friend class TableCommands;
     friend class EcnCommands;
+    friend class LaneCommands;
+    friend class InjectCommands;
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
@@ -65,6 +70,8 @@ class CaseRunner {
     TrafficCommands traffic;
     TableCommands table;
     EcnCommands ecn;
+    LaneCommands lane;
+    InjectCommands inject;
     std::shared_ptr<ResetCommands> reset_commands;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;

@@ -7,6 +7,10 @@
 
 using namespace refmodel;
 
+namespace {
+const unsigned lane_test_type = 6;
+}
+
 LinkController::LinkController(Sim &sim_, Responder &model_, unsigned link_, double offset_ppm)
     : link(link_), sim(sim_), model(model_) {
     half_period_ps = 1e6 / 600.0 * (1.0 + offset_ppm * 1e-6);
@@ -42,16 +46,20 @@ void LinkController::reboot(Time stopped_for) {
 // The controller's clock is edge-aligned with its data, as the interface
 // document gives for the links. A word starts on a rising edge with bit 0.
 void LinkController::edge() {
-    if (state == State::rebooting && bit_time == 0) {
+    bool stopped = sim.now < clock_stopped_until;
+    if ((state == State::rebooting || stopped) && bit_time == 0) {
         sim.top->link_rx_clk &= uint8_t(~(1u << link));
         sim.top->link_rx_data &= uint16_t(~(0xFFu << (8 * link)));
         clock_level = false;
-        if (sim.now < stopped_until) {
-            next_edge_ps = double(stopped_until);
-            sim.at(stopped_until, [this] { edge(); });
+        lane_generation++;
+        lanes_sent = 0;
+        Time resume = std::max(state == State::rebooting ? stopped_until : Time(0), clock_stopped_until);
+        if (sim.now < resume) {
+            next_edge_ps = double(resume);
+            sim.at(resume, [this] { edge(); });
             return;
         }
-        state = State::training;
+        if (state == State::rebooting) state = State::training;
     }
 
     clock_level = !clock_level;
@@ -60,13 +68,74 @@ void LinkController::edge() {
     for (unsigned lane = 0; lane < 8; lane++) lanes |= ((word_out >> (4 * lane + bit_time)) & 1u) << lane;
 
     uint8_t clock_bit = uint8_t(1u << link);
-    sim.top->link_rx_clk = clock_level ? (sim.top->link_rx_clk | clock_bit) : (sim.top->link_rx_clk & ~clock_bit);
-    uint16_t mask = uint16_t(0xFFu << (8 * link));
-    sim.top->link_rx_data = uint16_t((sim.top->link_rx_data & ~mask) | (lanes << (8 * link)));
+    if (impaired()) {
+        bool level = clock_level;
+        uint64_t generation = lane_generation;
+        sim.at(Time(std::llround(double(sim.now) + clock_lag_ps)), [this, level, clock_bit, generation] {
+            if (generation != lane_generation) return;
+            sim.top->link_rx_clk = level ? (sim.top->link_rx_clk | clock_bit) : (sim.top->link_rx_clk & ~clock_bit);
+        });
+    } else {
+        sim.top->link_rx_clk = clock_level ? (sim.top->link_rx_clk | clock_bit) : (sim.top->link_rx_clk & ~clock_bit);
+    }
+    // a slipped lane sends the bit of the previous bit time
+    unsigned late = (lanes & ~unsigned(slipped)) | (lanes_driven & slipped);
+    lanes_driven = lanes;
+    drive_lanes(late);
     bit_time = (bit_time + 1) % 4;
 
     next_edge_ps += half_period_ps;
     sim.at(Time(std::llround(next_edge_ps)), [this] { edge(); });
+}
+
+// With skew or a closure window the clock edge moves clock_lag_ps later and
+// each lane changes on its own event, random from skew - window / 2 after
+// the clock edge and the new bit from skew + window / 2. A lane that keeps
+// its bit has no transition and stays clean.
+bool LinkController::impaired() const {
+    bool any = eye_window_ps > 0.0;
+    for (double skew : skew_ps) any = any || skew != 0.0;
+    return any;
+}
+
+void LinkController::drive_lanes(unsigned lanes) {
+    uint16_t mask = uint16_t(0xFFu << (8 * link));
+    if (!impaired()) {
+        sim.top->link_rx_data = uint16_t((sim.top->link_rx_data & ~mask) | (lanes << (8 * link)));
+        lanes_sent = lanes;
+        return;
+    }
+    double edge_ps = double(sim.now) + clock_lag_ps;
+    uint64_t generation = lane_generation;
+    for (unsigned lane = 0; lane < 8; lane++) {
+        unsigned bit = (lanes >> lane) & 1u;
+        if (bit == ((lanes_sent >> lane) & 1u)) continue;
+        uint16_t lane_bit = uint16_t(1u << (8 * link + lane));
+        if (eye_window_ps > 0.0) {
+            noise ^= noise << 13;
+            noise ^= noise >> 7;
+            noise ^= noise << 17;
+            bool random = noise & 1;
+            Time from = Time(std::llround(edge_ps + skew_ps[lane] - eye_window_ps / 2));
+            sim.at(from, [this, generation, lane_bit, random] {
+                if (generation != lane_generation) return;
+                sim.top->link_rx_data = random ? (sim.top->link_rx_data | lane_bit) : (sim.top->link_rx_data & ~lane_bit);
+            });
+        }
+        Time settled = Time(std::llround(edge_ps + skew_ps[lane] + eye_window_ps / 2));
+        sim.at(settled, [this, generation, lane_bit, bit] {
+            if (generation != lane_generation) return;
+            sim.top->link_rx_data = bit ? (sim.top->link_rx_data | lane_bit) : (sim.top->link_rx_data & ~lane_bit);
+        });
+    }
+    lanes_sent = lanes;
+}
+
+uint32_t LinkController::prbs_word(Prbs31 *lanes) {
+    uint32_t word = 0;
+    for (unsigned lane = 0; lane < 8; lane++)
+        for (unsigned t = 0; t < 4; t++) word |= lanes[lane].next() << (4 * lane + t);
+    return word;
 }
 
 void LinkController::queue_control(unsigned type, unsigned value) {
@@ -85,6 +154,24 @@ unsigned LinkController::ack_point() {
 }
 
 uint32_t LinkController::next_word() {
+    // In a lane test every data lane carries PRBS-31 from its seed
+    if (state == State::test) {
+        if (!prbs_sending) {
+            prbs_sending = true;
+            for (unsigned lane = 0; lane < 8; lane++) transmit_prbs[lane].seed(lane);
+        }
+        uint32_t word = prbs_word(transmit_prbs);
+        prbs_words_sent++;
+        for (unsigned lane = 0; lane < 8; lane++)
+            if ((inverted >> lane) & 1) word ^= 0xFu << (4 * lane);
+        if (bit_error_lane >= 0) {
+            word ^= 1u << (4 * unsigned(bit_error_lane));
+            bit_error_lane = -1;
+            bit_errors_sent++;
+        }
+        return word;
+    }
+
     // While idle we repeat ACK and CREDIT every 64 words, so a lost control
     // word cannot stall a link with nothing left to acknowledge
     if (outgoing.empty() && state == State::up && !holding && ++idle_words >= 64) {
@@ -123,6 +210,7 @@ uint32_t LinkController::next_word() {
     unsigned type = 0;
     unsigned value = 0;
     decode_control_word(word, type, value);
+    last_control_at = sim.now;
     if (log_words) fprintf(stderr, "link %u %.1f ns: sends %08X\n", link, sim.now / 1e3, word);
     unsigned model_value = (value - seq_offset) & 0xFFF;
     if (type == control_ack && value != ack_sent) {
@@ -186,6 +274,10 @@ void LinkController::receive_word(uint32_t word) {
         fprintf(stderr, "link %u %.1f ns: %08X state %d\n", link, sim.now / 1e3, word, int(state));
     if (state == State::rebooting) return;
     if (word != idle_word && word != training_word) words_busy++;
+    if (state == State::test) {
+        receive_test_word(word);
+        return;
+    }
 
     // After a bad CRC the length cannot be trusted, so words are dropped
     // until an idle word, as the interface requires of a receiver
@@ -220,7 +312,25 @@ void LinkController::receive_word(uint32_t word) {
     if ((word >> 24) == 0xBC) {
         unsigned type = 0;
         unsigned value = 0;
-        if (!decode_control_word(word, type, value)) {
+        bool good = decode_control_word(word, type, value);
+        if (good && type == lane_test_type) {
+            lane_tests_seen++;
+            // a planted fault: damaged on the lanes, so its CRC fails and it is
+            // dropped like any other bad control word
+            if (lane_test_corrupt) {
+                lane_tests_ignored++;
+                lane_test_corrupt = false;
+                return;
+            }
+            if (value != 0) error("LANE_TEST with a value other than 0");
+            if (state != State::up) {
+                error("LANE_TEST while the link is not up");
+                return;
+            }
+            enter_test();
+            return;
+        }
+        if (!good) {
             char text[80];
             snprintf(text, sizeof text, "control word 0x%08X with a bad CRC-8", word);
             error(text);
@@ -281,9 +391,127 @@ void LinkController::receive_word(uint32_t word) {
     }
 }
 
+// A LANE_TEST with a good CRC while up: no more control words or ACKs, our
+// lanes go to PRBS-31 at the next word, and the FPGA's lanes are checked from
+// its first PRBS word on
+void LinkController::enter_test() {
+    state = State::test;
+    lane_tests_entered++;
+    test_entered_at = sim.now;
+    outgoing.clear();
+    control_gap = false;
+    ack_due = false;
+    pending_nak = false;
+    nak_sent = false;
+    acks_waiting.clear();
+    prbs_sending = false;
+    prbs_seen = false;
+    prbs_stopped = false;
+}
+
+// Training words end the test. We train as after a loss and answer the next
+// TRAIN_BASE with our kept number.
+void LinkController::end_test() {
+    state = State::training;
+    lane_tests_ended++;
+    test_ended_at = sim.now;
+    prbs_sending = false;
+    prbs_seen = false;
+    prbs_stopped = false;
+    outgoing.clear();
+    ack_due = false;
+    credit_valid = false;
+}
+
+void LinkController::receive_test_word(uint32_t word) {
+    unsigned type = 0;
+    unsigned value = 0;
+    if (word == training_word) {
+        end_test();
+        return;
+    }
+    if (!prbs_seen || prbs_stopped) {
+        if (word == idle_word) return;
+        if (!prbs_stopped && decode_control_word(word, type, value) && type == lane_test_type) {
+            lane_tests_seen++;
+            return;
+        }
+        if (prbs_stopped) {
+            char text[80];
+            snprintf(text, sizeof text, "word 0x%08X after the FPGA's PRBS ended", word);
+            error(text);
+            return;
+        }
+        // The FPGA's generators start from their seeds, so its first PRBS word
+        // is known exactly
+        prbs_seen = true;
+        for (unsigned lane = 0; lane < 8; lane++) receive_prbs[lane].seed(lane);
+        uint32_t expected = prbs_word(receive_prbs);
+        prbs_words_checked++;
+        if (word != expected) {
+            char text[120];
+            snprintf(text, sizeof text, "first word 0x%08X in the lane test, PRBS-31 from the seeds starts 0x%08X",
+                     word, expected);
+            error(text);
+            prbs_stopped = true;
+        }
+        return;
+    }
+    uint32_t expected = prbs_word(receive_prbs);
+    if (word == idle_word) {
+        prbs_stopped = true;
+        return;
+    }
+    prbs_words_checked++;
+    if (word == expected) return;
+    for (unsigned lane = 0; lane < 8; lane++) {
+        unsigned wrong = ((word ^ expected) >> (4 * lane)) & 0xF;
+        prbs_errors[lane] += unsigned(__builtin_popcount(wrong));
+    }
+    char text[120];
+    snprintf(text, sizeof text, "PRBS word 0x%08X from the FPGA, expected 0x%08X", word, expected);
+    error(text);
+}
+
 void LinkController::receive_unit() {
     uint64_t index = units_seen++;
+    // A poisoned unit is checked as the model's unit with the mark, so the
+    // mark is taken off and the CRC over the marked word checked first
+    bool poisoned = (frame[1] >> 7) & 1;
+    unsigned size = unit_frame_size(frame);
+    bool crc_good = unit_frame_crc(frame) == frame[size - 1];
+    if (poisoned && crc_good) {
+        frame[1] &= ~0x80u;
+        frame[size - 1] = unit_frame_crc(frame);
+    }
     DecodedUnit decoded = decode_unit_frame(frame);
+    if (poisoned && crc_good) {
+        poisoned_frames++;
+        poisoned_qpn[decoded.seq] = decoded.unit.qpn;
+        if (log_words) fprintf(stderr, "link %u %.1f ns: seq %u poisoned\n", link, sim.now / 1e3, decoded.seq);
+    }
+    if (crc_good) {
+        auto mark = marks_seen.find(decoded.seq);
+        if (mark != marks_seen.end() && mark->second != poisoned && poisoned_qpn.count(decoded.seq)) {
+            char text[96];
+            snprintf(text, sizeof text, "seq %u sent again %s the poison mark", decoded.seq,
+                     poisoned ? "with" : "without");
+            error(text);
+        }
+        marks_seen[decoded.seq] = poisoned;
+    }
+    if (!crc_good && crc_faults_expected) {
+        // an injected CRC fault: NAKed as any bad frame, not an error here
+        crc_faults_expected--;
+        crc_faults_seen.push_back(decoded.seq);
+        units_bad++;
+        skipping = true;
+        if (!nak_sent && state == State::up) {
+            nak_sent = true;
+            pending_nak = true;
+        }
+        return;
+    }
     if (!decoded.crc_ok || !decoded.format_ok) {
         units_bad++;
         skipping = true;
@@ -303,6 +531,11 @@ void LinkController::receive_unit() {
     // the model as sent, before any fault of ours.
     bool old = seq_before(decoded.seq, expected);
     if (old) {
+        auto damage = damaged_bytes.find(decoded.seq);
+        if (poisoned && damage != damaged_bytes.end()) {
+            frame[2 + damage->second / 4] ^= 0x03u << (24 - 8 * (damage->second % 4));
+            frame[size - 1] = unit_frame_crc(frame);
+        }
         auto copy = delivered.find(decoded.seq);
         if (copy != delivered.end() && copy->second != frame) {
             char text[80];
@@ -314,6 +547,22 @@ void LinkController::receive_unit() {
     if (plant_unit) checked[2] ^= 0x00010000u;
         if (seq_offset != 0) checked = unit_frame(decoded.unit, (decoded.seq - seq_offset) & 0xFFF);
         UnitCheck check = model.check_unit_frame(link, checked);
+        // An injected two-bit fault leaves the unit as read, so a poisoned
+        // unit may differ in bits 0 and 1 of byte 7 of one 16-byte word
+        for (unsigned word = 0; !check.ok && poisoned && crc_good && damage_allowed && word < 4; word++) {
+            unsigned byte = 16 * word + 7;
+            if (byte >= decoded.unit.length) break;
+            UnitFrame restored = checked;
+            restored[2 + byte / 4] ^= 0x03u << (24 - 8 * (byte % 4));
+            restored[size - 1] = unit_frame_crc(restored);
+            UnitCheck again = model.check_unit_frame(link, restored);
+            if (!again.ok) continue;
+            check = again;
+            damaged_bytes[decoded.seq] = byte;
+            frame[2 + byte / 4] ^= 0x03u << (24 - 8 * (byte % 4));
+            frame[size - 1] = unit_frame_crc(frame);
+            decoded.unit.data[byte] ^= 0x03;
+        }
         if (!check.ok) error("unit frame differs from the model: " + check.detail);
     }
 
@@ -337,6 +586,9 @@ void LinkController::receive_unit() {
         ack_due = true;
         if (ack_delay) acks_waiting.push_back({sim.now, expected});
         delivered[decoded.seq] = frame;
+        // a seq half the number space back belongs to an older unit
+        marks_seen.erase((decoded.seq + seq_modulus / 2) % seq_modulus);
+        poisoned_qpn.erase((decoded.seq + seq_modulus / 2) % seq_modulus);
         if (on_delivery) on_delivery(Delivery{link, decoded.seq, decoded.unit, payload_end});
         if (reboot_pending) {
             reboot(reboot_pending);

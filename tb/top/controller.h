@@ -46,7 +46,31 @@ class LinkController {
     // Reboot as soon as the next unit is delivered, before its ACK leaves
     void reboot_after_delivery(Time stopped_for) { reboot_pending = stopped_for; }
 
+    // Lane impairments at our transmit pins: data of lane k changes skew[k]
+    // ps after the forwarded clock edge, and with a closure window it reads
+    // as random for that long around each transition. skew >= window / 2.
+    void set_skew(unsigned lane, double picoseconds) { skew_ps[lane] = picoseconds; }
+    void set_eye_window(double picoseconds) { eye_window_ps = picoseconds; }
+    double lane_skew(unsigned lane) const { return skew_ps[lane]; }
+    double eye_window() const { return eye_window_ps; }
+    double bit_time_ps() const { return half_period_ps; }
+    // With any impairment the clock edge moves this much later, so a lane
+    // may lead the clock by up to clock_lag_ps - window / 2
+    static constexpr double clock_lag_ps = 1000.0;
+    // Every PRBS bit of the lane inverted in what we send, or not
+    void invert_lane(unsigned lane, bool on) { inverted = on ? uint8_t(inverted | (1u << lane)) : uint8_t(inverted & ~(1u << lane)); }
+    // One bit of the lane inverted in the next PRBS word we send
+    void plant_bit_error(unsigned lane) { bit_error_lane = int(lane); }
+    // The lane sends each bit one bit time late from now on, or on time again
+    void slip(unsigned lane, bool on) { slipped = on ? uint8_t(slipped | (1u << lane)) : uint8_t(slipped & ~(1u << lane)); }
+    // The first LANE_TEST received is taken as damaged on the lanes
+    void corrupt_first_lane_test() { lane_test_corrupt = true; }
+    // Forwarded clock and data held low for a while, state kept
+    void stop_clock(Time stopped_for) { clock_stopped_until = sim.now + stopped_for; }
+
     bool up() const { return state == State::up; }
+    bool in_test() const { return state == State::test; }
+    bool fpga_prbs_seen() const { return state == State::test && prbs_seen; }
     bool quiet() const { return outgoing.empty() && !ack_due && acks_waiting.empty(); }
 
     unsigned link;
@@ -77,8 +101,47 @@ class LinkController {
     unsigned expected = 0;
     unsigned kept = 0;
 
+    // lane test
+    uint64_t lane_tests_seen = 0;
+    uint64_t lane_tests_ignored = 0;
+    uint64_t lane_tests_entered = 0;
+    uint64_t lane_tests_ended = 0;
+    Time test_entered_at = 0;
+    Time test_ended_at = 0;
+    // the FPGA's PRBS words checked and the bit errors per lane
+    uint64_t prbs_words_checked = 0;
+    uint64_t prbs_errors[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    uint64_t prbs_words_sent = 0;
+    uint64_t bit_errors_sent = 0;
+    // Unit frames seen with the poison mark, and the QPN of each seq so seen.
+    // A seq seen poisoned must carry the mark on every send.
+    uint64_t poisoned_frames = 0;
+    std::map<unsigned, uint32_t> poisoned_qpn;
+    std::map<unsigned, bool> marks_seen;
+    // With an injected two-bit pool fault, the payload byte each poisoned seq
+    // carried damaged
+    bool damage_allowed = false;
+    std::map<unsigned, unsigned> damaged_bytes;
+    // Unit frames with a bad CRC that an injected fault accounts for, and
+    // the seq of each one taken
+    unsigned crc_faults_expected = 0;
+    std::vector<unsigned> crc_faults_seen;
+    // control words we sent, and the last one before the test
+    Time last_control_at = 0;
+
   private:
-    enum class State { training, answering, up, rebooting };
+    enum class State { training, answering, up, rebooting, test };
+
+    struct Prbs31 {
+        uint32_t state = 0x7FFFFFFF;
+        void seed(unsigned lane) { state = 0x7FFFFFFFu ^ (lane << 8); }
+        unsigned next() {
+            unsigned bit = (state >> 30) & 1u;
+            state = ((state << 1) | (((state >> 30) ^ (state >> 27)) & 1u)) & 0x7FFFFFFFu;
+            return bit;
+        }
+    };
+    static uint32_t prbs_word(Prbs31 *lanes);
 
     void receive_bit(unsigned lanes);
     void receive_word(uint32_t word);
@@ -86,6 +149,11 @@ class LinkController {
     void edge();
     uint32_t next_word();
     void queue_control(unsigned type, unsigned value);
+    bool impaired() const;
+    void drive_lanes(unsigned lanes);
+    void enter_test();
+    void end_test();
+    void receive_test_word(uint32_t word);
     void error(const std::string &text);
 
     Sim &sim;
@@ -137,6 +205,26 @@ class LinkController {
     unsigned idle_words = 0;
     std::vector<uint64_t> drop_control_at;
     std::vector<uint64_t> corrupt_control_at;
+
+    // lane test: our generators, and the checkers of the FPGA's lanes
+    Prbs31 transmit_prbs[8];
+    Prbs31 receive_prbs[8];
+    bool prbs_sending = false;
+    bool prbs_seen = false;
+    bool prbs_stopped = false;
+    bool lane_test_corrupt = false;
+    int bit_error_lane = -1;
+
+    // lane impairments
+    double skew_ps[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    double eye_window_ps = 0.0;
+    uint8_t slipped = 0;
+    uint8_t inverted = 0;
+    unsigned lanes_sent = 0;
+    unsigned lanes_driven = 0;
+    uint64_t lane_generation = 0;
+    uint64_t noise = 0x9E3779B97F4A7C15ull;
+    Time clock_stopped_until = 0;
 };
 
 #endif

@@ -51,3 +51,11 @@ public_flat_rd -module "ctx_engine" -var "ackres_cnp"
 public_flat_rd -module "ctx_engine" -var "tick_ahead"
 public_flat_rd -module "nvmeof_top" -var "engine_rst_n"
 public_flat_rd -module "nvmeof_top" -var "ecn_dscp"
+// lane test: the gate on the receive FIFO and link_core's reads of it, and
+// the lanes' delay cells at each alignment
+public_flat_rd -module "link_core" -var "test_active"
+public_flat_rd -module "link_core" -var "rx_rd_en"
+public_flat_rd -module "link_core" -var "rx_rd_empty"
+public_flat_rd -module "link_core" -var "rx_enable"
+public_flat_rd -module "link_rx_word" -var "fifo_write"
+public_flat_rd -module "link_rx_phy" -var "rx_aligned"

@@ -29,18 +29,7 @@ const unsigned counted[8] = {98, 99, 103, 104, 144, 110, 107, 111};
 
 }  // namespace
 
-InjectCommands::InjectCommands(TopBench &bench_, CaseRunner &runner_) : bench(bench_), runner(runner_) {
-    // A CNP word fault lands in the image at the write of the word by the
-    // next operation on the location, so the model's copy is flipped once
-    // that operation has been given to it
-    auto previous = bench.on_decision;
-    bench.on_decision = [this, previous](unsigned port, const Outcome &outcome, SentFrame &frame) {
-        if (previous) previous(port, outcome, frame);
-        if (!cnp_waiting || frame.qpn != qpn) return;
-        cnp_waiting = false;
-        if (bench.plant != "inject_model") bench.model.flip_cnp_bit(location, 0);
-    };
-}
+InjectCommands::InjectCommands(TopBench &bench_, CaseRunner &runner_) : bench(bench_), runner(runner_) {}
 
 bool InjectCommands::handles(const std::string &command) const { return command == "inject" || command == "poison"; }
 
@@ -78,13 +67,29 @@ bool InjectCommands::command_inject(const Words &words) {
     if (what == "counts" || what == "mark") return check_counts(words);
     if (what == "disarm") {
         bench.management.write(inject_control, target);
+        bench.model.inject_disarm();
         armed = false;
-        cnp_waiting = false;
         return true;
+    }
+    if (what == "repair") {
+        // the entry as it was when the fault was armed, written back
+        MgmtOp op;
+        op.table = table_context;
+        op.code = code_write;
+        op.index = location;
+        op.data = saved_entry.pack();
+        return bench.table_op(op);
     }
     if (what == "ecc_flag") {
         uint32_t seen = bench.management.read(ecc_flag_address);
-        uint32_t expected = words.at(1) == "none" ? 0 : 0x80000000u | uint32_t(hex_number(words.at(1)));
+        uint32_t expected = 0;
+        if (words.at(1) == "model") {
+            // the flag the model's last management result raised
+            int flagged = bench.model_results.empty() ? -1 : bench.model_results.back().ecc_flag;
+            expected = flagged < 0 ? 0 : 0x80000000u | unsigned(flagged);
+        } else if (words.at(1) != "none") {
+            expected = 0x80000000u | uint32_t(hex_number(words.at(1)));
+        }
         bench.management.write(ecc_flag_address, 0x80000000u);
         if (seen == expected) return true;
         char text[96];
@@ -109,11 +114,10 @@ bool InjectCommands::command_inject(const Words &words) {
         uint32_t where = bench.management.read(inject_location) & 0xFFF;
         size_t seen = controller.crc_faults_seen.size() - crc_faults_base[which];
         char text[160];
-        snprintf(text, sizeof text, "link %u: %zu frames with a bad CRC taken as injected, INJECT_LOCATION seq %u%s", which,
-                 seen, where, controller.crc_faults_expected ? ", one still expected" : "");
+        snprintf(text, sizeof text, "link %u: %zu frames with a bad CRC taken as injected, INJECT_LOCATION seq %u", which,
+                 seen, where);
         runner.notes.push_back(text);
-        if (seen != 1 || controller.crc_faults_expected || controller.crc_faults_seen.back() != where)
-            return fail(text);
+        if (seen != 1 || controller.crc_faults_seen.back() != where) return fail(text);
         return true;
     }
     return fail("unknown inject action " + what);
@@ -142,12 +146,15 @@ bool InjectCommands::arm(const Words &words) {
     uint32_t before = bench.management.read(inject_control);
     bench.management.write(inject_target, value);
     bench.management.write(inject_control, inject_arm | (wants_double ? inject_double : 0) | target);
+    // the model takes the arm for the operations given to it from now on
+    bool model_armed = bench.model.inject_arm(target, value, wants_double);
     uint32_t after = bench.management.read(inject_control);
     unsigned state = (after >> 4) & 3;
     char text[160];
     snprintf(text, sizeof text, "INJECT_CONTROL 0x%08X after arming %s 0x%X%s (0x%08X before)", after, kind.c_str(), value,
              wants_double ? " with two bits" : "", before);
     runner.notes.push_back(text);
+    if (model_armed == refused) return fail("the model and the case disagree on the refusal: " + std::string(text));
 
     if (refused) {
         // nothing armed and the state as before
@@ -156,21 +163,13 @@ bool InjectCommands::arm(const Words &words) {
     }
     if ((after & inject_refused) || state != 1 || (after & 3) != target) return fail(text);
     armed = true;
-    double_bits = wants_double;
-    model_flipped = false;
-    if (target == 0 || target == 2) location = value;
-    if (target == 1) {
-        qpn = value;
-        for (auto &controller : bench.links) controller->damage_allowed = wants_double;
+    if (target == 0 || target == 2) {
+        location = value;
+        saved_entry = bench.model.entry_at(value);
     }
-    if (target == 2) {
-        for (auto &entry : runner.queue_pairs)
-            if (bench.model.find_qp(entry.first) == int(value)) qpn = entry.first;
-        cnp_waiting = true;
-    }
+    if (target == 1) qpn = value;
     if (target == 3) {
         link = value;
-        bench.links[link]->crc_faults_expected++;
         crc_faults_base[link] = bench.links[link]->crc_faults_seen.size();
     }
     return true;
@@ -185,18 +184,32 @@ bool InjectCommands::check_state(const Words &words) {
     char text[160];
     snprintf(text, sizeof text, "INJECT_CONTROL 0x%08X (%s), INJECT_LOCATION 0x%08X", control, state_names[state], where);
     runner.notes.push_back(text);
-    bool good = words.at(1) == state_names[state];
+    // the model's state and location too; a pool fault's unit is the
+    // image's own numbering, so only its word is compared
+    const InjectStatus &model_status = bench.model.inject_status();
+    uint32_t model_where = model_status.location;
+    uint32_t compared = target == 1 ? where & ~0x3FFu : where;
+    bool good = words.at(1) == state_names[state] && model_status.state == state &&
+                (state < 2 || compared == model_where) && model_status.refused == bool(control & inject_refused);
+    if (!good) {
+        char more[120];
+        snprintf(more, sizeof more, "; the model: state %s, location 0x%08X, refused %d", state_names[model_status.state & 3],
+                 model_where, model_status.refused);
+        runner.notes.push_back(text + std::string(more));
+    }
     std::string value;
-    if (runner.option(words, "location", value) && where != uint32_t(hex_number(value))) good = false;
+    if (runner.option(words, "location", value)) {
+        // a hex location, or "here" for the armed location
+        uint32_t expected = value == "here" ? location : uint32_t(hex_number(value));
+        if (where != expected) good = false;
+    }
     if (runner.flag(words, "refused") != bool(control & inject_refused)) good = false;
     if (!good) return fail(text);
     return true;
 }
 
-// A masked write of the host field. When a context fault is armed on the
-// location and not yet applied, this write applies it, so the model's copy
-// of the RAM word takes the same bits once the write is done. The location
-// is quiet, so nothing reads it in between.
+// A masked write of the host field, which applies a context fault armed on
+// the location in the image and in the model alike
 bool InjectCommands::write_location(const Words &words) {
     uint32_t written_qpn = uint32_t(hex_number(words.at(1)));
     int where = bench.model.find_qp(written_qpn);
@@ -212,15 +225,7 @@ bool InjectCommands::write_location(const Words &words) {
     ContextEntry mask;
     mask.host = 0xFF;
     op.mask = mask.pack();
-    if (!bench.table_op(op)) return false;
-    if (armed && target == 0 && unsigned(where) == location && !model_flipped) {
-        model_flipped = true;
-        if (bench.plant != "inject_model") {
-            bench.model.flip_ram_bit(location, 0);
-            if (double_bits) bench.model.flip_ram_bit(location, 1);
-        }
-    }
-    return true;
+    return bench.table_op(op);
 }
 
 // two_ports <qpn> <port a> <port b> <cycles>: a capsule of the QP on each
@@ -231,9 +236,9 @@ bool InjectCommands::two_ports(const Words &words) {
     unsigned first = number(words.at(2));
     unsigned second = number(words.at(3));
     unsigned cycles = number(words.at(4));
-    int where = bench.model.find_qp(target_qpn);
-    if (where < 0) return fail("QP not in the table");
-    uint32_t psn = bench.model.entry_at(unsigned(where)).expected_psn;
+    int place = bench.model.find_qp(target_qpn);
+    if (place < 0) return fail("QP not in the table");
+    uint32_t psn = bench.model.entry_at(unsigned(place)).expected_psn;
     double start = bench.sim.now / 1e6 + 2.0;
     double offset = cycles * bench.core_period_ps() / 1e6;
     char text[96];
@@ -243,11 +248,36 @@ bool InjectCommands::two_ports(const Words &words) {
     snprintf(text, sizeof text, "send %u %06X %06X at %.6f", second, target_qpn, (psn + 1) & 0xFFFFFF, start + offset);
     if (!runner.run_line(text)) return false;
     auto frame_b = runner.last_frame;
-    if (!bench.run_until_decided(bench.sim.now + 100 * microseconds)) return fail("two-port frames never decided");
+    if (!bench.drain(bench.sim.now + 300 * microseconds)) return fail("not drained after the two-port frames");
     snprintf(text, sizeof text, "frames ended %.1f ns apart, verdicts %s and %s",
              (double(frame_b->end) - double(frame_a->end)) / 1e3, verdict_name(frame_a->outcome.verdict),
              verdict_name(frame_b->outcome.verdict));
     runner.notes.push_back(text);
+
+    // Exactly one pool word took the fault. If its unit went to the link it
+    // was poisoned there and POOL_ECC_FLAG names INJECT_LOCATION, and if its
+    // frame was dropped nothing was poisoned and the flag is clear.
+    uint32_t control = bench.management.read(inject_control);
+    uint32_t where = bench.management.read(inject_location);
+    uint32_t flag = bench.management.read(pool_flag_address);
+    bench.management.write(pool_flag_address, 0x80000000u);
+    unsigned link_of_qp = bench.model.entry_at(unsigned(place)).queue / 32;
+    LinkController &controller = *bench.links[link_of_qp];
+    unsigned seqs = 0;
+    for (auto &entry : controller.poisoned_qpn) {
+        const auto &before = poisoned_at_mark[link_of_qp];
+        if (std::find(before.begin(), before.end(), entry.first) == before.end() && entry.second == target_qpn) seqs++;
+    }
+    unsigned state = (control >> 4) & 3;
+    bool both_accepted = frame_a->outcome.verdict == verdict_accept && frame_b->outcome.verdict == verdict_accept;
+    snprintf(text, sizeof text, "two ports: INJECT_CONTROL 0x%08X (%s), INJECT_LOCATION 0x%08X, POOL_ECC_FLAG 0x%08X, %u units poisoned",
+             control, state_names[state], where, flag, seqs);
+    runner.notes.push_back(text);
+    bool reported = state == 2 && seqs == 1 && flag == (0x80000000u | (where & 0x1FFF));
+    bool dropped = state == 2 && seqs == 0 && flag == 0 && !both_accepted;
+    bool overwritten = state == 3 && seqs == 0 && flag == 0;
+    if (bench.plant == "inject_two_ports") reported = dropped = overwritten = false;
+    if (!reported && !dropped && !overwritten) return fail(text);
     return true;
 }
 
@@ -299,6 +329,7 @@ bool InjectCommands::check_counts(const Words &words) {
     return good;
 }
 
+// poison plant <port>
 // poison mark
 // poison check <link> <seqs> <frames> qpn <hex>   poisoned units on the link
 //                                                 since the mark
@@ -316,6 +347,18 @@ bool InjectCommands::command_poison(const Words &words) {
         statistic_base[0] = bench.management.statistic(104);
         statistic_base[1] = bench.management.statistic(122);
         statistic_base[2] = bench.management.statistic(123);
+        return true;
+    }
+    if (what == "plant") {
+        // Two check bits of bytes 8 to 15 of the next pool word stored, the
+        // first word of the next frame from the port, so the unit goes out
+        // as stored and only its mark tells of the damage
+        unsigned port = number(words.at(1));
+        if (!runner.run_line("ecc pool 66,69")) return false;
+        PoolFault fault;
+        fault.word = 1;
+        fault.check_bits = (1u << 2) | (1u << 5);
+        if (bench.plant != "poison_model") bench.model.plant_pool_fault(port, 0, fault);
         return true;
     }
     if (what == "check") {

@@ -35,14 +35,11 @@ class InjectCommands {
 
     // the fault as armed, and what the bench expects of it
     unsigned target = 0;
-    bool double_bits = false;
     unsigned location = 0;
     uint32_t qpn = 0;
     unsigned link = 0;
     bool armed = false;
-    bool model_flipped = false;
-    // a CNP word fault reaches the model after the next decision of the QP
-    bool cnp_waiting = false;
+    refmodel::ContextEntry saved_entry;
 
     // statistics and controller figures at the last mark
     uint64_t poisoned_base[2] = {0, 0};

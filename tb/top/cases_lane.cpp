@@ -105,13 +105,25 @@ void LaneCommands::observe(unsigned link) {
         bool written = LINK_RX(link, words__DOT__fifo_write) & 1;
         if (written && state.window_open && bench.sim.now > state.active_since + 50 * nanoseconds)
             state.gated_writes++;
-        // at each alignment every lane's delay cell must sit at its target
+        // at each alignment every lane's delay cell must sit at its target,
+        // and no cell may move while the link is up
+        bool up = (ROOT->nvmeof_top__DOT__link_up >> link) & 1;
+        for (unsigned lane = 0; lane < 8 && up && state.alignments; lane++) {
+            unsigned tap = LINK_RX(link, lane_tap[lane]);
+            if (tap == state.taps[lane] || state.moved_while_up) continue;
+            state.moved_while_up++;
+            char text[120];
+            snprintf(text, sizeof text, "link %u lane %u delay cell moved from tap %u to %u while the link was up", link,
+                     lane, state.taps[lane], tap);
+            bench.error(text);
+        }
         bool aligned = LINK_RX(link, rx_aligned) & 1;
         if (aligned && !state.aligned) {
             state.alignments++;
             std::string wrong;
             for (unsigned lane = 0; lane < 8; lane++) {
                 unsigned tap = LINK_RX(link, lane_tap[lane]);
+                state.taps[lane] = tap;
                 if (bench.plant == "lane_restore" && lane == 0) tap++;
                 if (int(tap) == target_tap(link, lane)) continue;
                 char text[48];
@@ -233,6 +245,20 @@ bool LaneCommands::command_lane(const Words &words) {
         if (state.misplaced_alignments) return fail(state.misplaced);
         return true;
     }
+    if (what == "aligned") {
+        // aligned <least>: alignments since the last check, each with every
+        // cell at its target
+        Watch &state = watch[link];
+        uint64_t count = state.alignments - state.alignments_checked;
+        state.alignments_checked = state.alignments;
+        char text[120];
+        snprintf(text, sizeof text, "link %u: %llu alignments since the last check, %llu with a cell off its target", link,
+                 (unsigned long long)count, (unsigned long long)state.misplaced_alignments);
+        runner.notes.push_back(text);
+        if (state.misplaced_alignments) return fail(state.misplaced);
+        if (count < number(rest.at(0))) return fail(text);
+        return true;
+    }
     if (what == "counters") {
         unsigned indices[4] = {link_event(link, 6), link_event(link, 7), starved_event(link), link_event(link, 3)};
         if (rest.at(0) == "mark") {
@@ -295,6 +321,10 @@ bool LaneCommands::start_test(unsigned link, const Words &words) {
         runner.notes.push_back(text);
         if ((status & (status_waiting | status_counting | status_abandoned)) != status_counting) return fail(text);
         if (controller.lane_tests_entered != entered + 1) return fail("the controller entered its test more than once");
+        // with the first LANE_TEST lost, the test must start on a repeat
+        if (runner.flag(words, "repeat") && (controller.lane_tests_ignored != 1 || controller.lane_tests_seen < 2))
+            return fail("the test did not start on a repeated LANE_TEST");
+        other_delivered[link] = bench.links[1 - link]->units_delivered;
         return true;
     }
     if (expect == "waiting") {
@@ -337,6 +367,14 @@ bool LaneCommands::stop_test(unsigned link, const Words &words) {
     }
     if (!bench.sim.run_until(bench.sim.now + 40 * microseconds, [&controller] { return !controller.in_test(); }))
         return fail("link " + std::to_string(link) + ": the controller never saw training words after the test");
+    if (runner.flag(words, "clean") && (controller.prbs_words_checked == 0 || controller.errors.size()))
+        return fail("link " + std::to_string(link) + ": no clean PRBS from the FPGA in the test");
+    char text[160];
+    snprintf(text, sizeof text, "link %u test: %llu PRBS words sent by the controller, %llu checked from the FPGA, "
+             "%llu units delivered on link %u meanwhile", link, (unsigned long long)controller.prbs_words_sent,
+             (unsigned long long)controller.prbs_words_checked,
+             (unsigned long long)(bench.links[1 - link]->units_delivered - other_delivered[link]), 1 - link);
+    runner.notes.push_back(text);
     if (!bench.wait_links(bench.sim.now + 80 * microseconds)) return false;
     uint32_t status = bench.management.read(lane_status(link));
     if (status & (status_waiting | status_counting | status_abandoned)) {
@@ -353,6 +391,7 @@ bool LaneCommands::snapshot(unsigned link, bool stale_expected) {
     bench.management.write(lane_snapshot(link), 1);
     uint32_t flags = bench.management.read(lane_snapshot(link));
     if (flags & 1) return fail("LANE_SNAPSHOT still busy one SPI frame after the write");
+    Snapshot before = last[link];
     Snapshot &taken = last[link];
     taken.stale = (flags >> 1) & 1;
     taken.status = bench.management.read(lane_status(link));
@@ -368,6 +407,10 @@ bool LaneCommands::snapshot(unsigned link, bool stale_expected) {
     bool status_stale_bit = taken.status & status_stale;
     if (taken.stale != stale_expected || status_stale_bit != stale_expected)
         return fail(std::string(stale_expected ? "snapshot not stale: " : "snapshot stale: ") + text);
+    // a stale snapshot keeps the values of the last one that completed
+    bool same = taken.words == before.words && (taken.status & 0xFF1F) == (before.status & 0xFF1F);
+    for (unsigned lane = 0; lane < 8; lane++) same = same && taken.errors[lane] == before.errors[lane];
+    if (stale_expected && !same) return fail("a stale snapshot changed the counts of the last one");
     return true;
 }
 
@@ -423,10 +466,12 @@ bool LaneCommands::scan(unsigned link, const Words &words) {
     double within_us = 1000.0;
     if (runner.option(words, "within", value)) within_us = std::stod(value);
     Time started = bench.sim.now;
-    bench.management.write(lane_control(link), control_written[link] | control_scan);
-    uint32_t control = bench.management.read(lane_control(link));
-    if (!(control & control_scan)) return fail("LANE_CONTROL SCAN reads 0 just after the scan started");
-    if (runner.flag(words, "nowait")) return true;
+    if (!runner.flag(words, "wait")) {
+        bench.management.write(lane_control(link), control_written[link] | control_scan);
+        uint32_t control = bench.management.read(lane_control(link));
+        if (!(control & control_scan)) return fail("LANE_CONTROL SCAN reads 0 just after the scan started");
+        if (runner.flag(words, "nowait")) return true;
+    }
 
     Time limit = bench.sim.now + Time(within_us * microseconds);
     bool done = false;
@@ -574,9 +619,7 @@ bool LaneCommands::reset_during_scan(unsigned link, const Words &words) {
         bench.sim.run_for(50 * microseconds);
     } else if (what == "clock") {
         controller.stop_clock(hold);
-        if (!read_after_release(
-                link, [this, link] { return (ROOT->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__link__BRA__0__KET____DOT__core__DOT__rx_enable & 1) || link; },
-                "link clock loss"))
+        if (!read_after_release(link, [this, link] { return LINK_CORE(link, rx_enable) & 1; }, "link clock loss"))
             return false;
     } else if (what == "mgmt") {
         ROOT->nvmeof_top__DOT__mgmt_reset__DOT__stages = 0;
@@ -606,7 +649,9 @@ bool LaneCommands::reset_during_scan(unsigned link, const Words &words) {
 // Waits for the release and starts a read of LANE_DELAY(l,0) at once, then
 // LANE_CONTROL; both hold configuration and must read as written
 bool LaneCommands::read_after_release(unsigned link, const std::function<bool()> &released, const std::string &what) {
-    if (!bench.sim.run_until(bench.sim.now + 200 * microseconds, [&released] { return !released(); }))
+    // the core's release follows the end of the SPI frame that clears the
+    // reset bit by a few cycles, so it may already be under way
+    if (what != "core reset" && !bench.sim.run_until(bench.sim.now + 200 * microseconds, [&released] { return !released(); }))
         return fail(what + " never took effect");
     if (!bench.sim.run_until(bench.sim.now + 200 * microseconds, released)) return fail(what + " never ended");
     uint32_t delay = bench.management.read(lane_delay(link, 0)) & 0xFF;

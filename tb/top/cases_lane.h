@@ -44,6 +44,9 @@ class LaneCommands {
         bool core_clk = false;
         bool aligned = false;
         uint64_t alignments = 0;
+        uint64_t alignments_checked = 0;
+        unsigned taps[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+        uint64_t moved_while_up = 0;
         // lanes whose delay cell differed from its target at an alignment
         uint64_t misplaced_alignments = 0;
         std::string misplaced;
@@ -78,6 +81,7 @@ class LaneCommands {
     bool map_read[2] = {false, false};
     int delay_offset[2][8];
     uint32_t control_written[2] = {0, 0};
+    uint64_t other_delivered[2] = {0, 0};
     uint64_t statistics_base[2][24];
     bool base_taken = false;
 };

@@ -315,6 +315,8 @@ void LinkController::receive_word(uint32_t word) {
         bool good = decode_control_word(word, type, value);
         if (good && type == lane_test_type) {
             lane_tests_seen++;
+            // the FPGA holds the link from its first LANE_TEST, even one we lose
+            if (!model.in_lane_test(link)) model.lane_test_start(link);
             // a planted fault: damaged on the lanes, so its CRC fails and it is
             // dropped like any other bad control word
             if (lane_test_corrupt) {
@@ -395,6 +397,7 @@ void LinkController::receive_word(uint32_t word) {
 // lanes go to PRBS-31 at the next word, and the FPGA's lanes are checked from
 // its first PRBS word on
 void LinkController::enter_test() {
+    if (!model.in_lane_test(link)) model.lane_test_start(link);
     state = State::test;
     lane_tests_entered++;
     test_entered_at = sim.now;
@@ -412,6 +415,7 @@ void LinkController::enter_test() {
 // Training words end the test. We train as after a loss and answer the next
 // TRAIN_BASE with our kept number.
 void LinkController::end_test() {
+    if (model.in_lane_test(link)) model.lane_test_end(link);
     state = State::training;
     lane_tests_ended++;
     test_ended_at = sim.now;
@@ -475,22 +479,16 @@ void LinkController::receive_test_word(uint32_t word) {
 
 void LinkController::receive_unit() {
     uint64_t index = units_seen++;
-    // A poisoned unit is checked as the model's unit with the mark, so the
-    // mark is taken off and the CRC over the marked word checked first
-    bool poisoned = (frame[1] >> 7) & 1;
-    unsigned size = unit_frame_size(frame);
-    bool crc_good = unit_frame_crc(frame) == frame[size - 1];
-    if (poisoned && crc_good) {
-        frame[1] &= ~0x80u;
-        frame[size - 1] = unit_frame_crc(frame);
-    }
+    // The mark is part of the unit the model checks, and a seq once seen
+    // poisoned must carry it on every send
     DecodedUnit decoded = decode_unit_frame(frame);
-    if (poisoned && crc_good) {
+    bool poisoned = decoded.unit.poisoned;
+    if (decoded.crc_ok && poisoned) {
         poisoned_frames++;
         poisoned_qpn[decoded.seq] = decoded.unit.qpn;
         if (log_words) fprintf(stderr, "link %u %.1f ns: seq %u poisoned\n", link, sim.now / 1e3, decoded.seq);
     }
-    if (crc_good) {
+    if (decoded.crc_ok) {
         auto mark = marks_seen.find(decoded.seq);
         if (mark != marks_seen.end() && mark->second != poisoned && poisoned_qpn.count(decoded.seq)) {
             char text[96];
@@ -500,18 +498,23 @@ void LinkController::receive_unit() {
         }
         marks_seen[decoded.seq] = poisoned;
     }
-    if (!crc_good && crc_faults_expected) {
-        // an injected CRC fault: NAKed as any bad frame, not an error here
-        crc_faults_expected--;
-        crc_faults_seen.push_back(decoded.seq);
-        units_bad++;
-        skipping = true;
-        if (!nak_sent && state == State::up) {
-            nak_sent = true;
-            pending_nak = true;
+
+    // A bad CRC that the model's armed link CRC fault accounts for is NAKed
+    // as any bad frame, and is not an error
+    if (!decoded.crc_ok && decoded.format_ok && !seq_before(decoded.seq, expected) && seq_offset == 0) {
+        UnitCheck check = model.check_unit_frame(link, frame);
+        if (check.crc_fault) {
+            crc_faults_seen.push_back(decoded.seq);
+            units_bad++;
+            skipping = true;
+            if (!nak_sent && state == State::up) {
+                nak_sent = true;
+                pending_nak = true;
+            }
+            return;
         }
-        return;
     }
+
     if (!decoded.crc_ok || !decoded.format_ok) {
         units_bad++;
         skipping = true;
@@ -531,11 +534,6 @@ void LinkController::receive_unit() {
     // the model as sent, before any fault of ours.
     bool old = seq_before(decoded.seq, expected);
     if (old) {
-        auto damage = damaged_bytes.find(decoded.seq);
-        if (poisoned && damage != damaged_bytes.end()) {
-            frame[2 + damage->second / 4] ^= 0x03u << (24 - 8 * (damage->second % 4));
-            frame[size - 1] = unit_frame_crc(frame);
-        }
         auto copy = delivered.find(decoded.seq);
         if (copy != delivered.end() && copy->second != frame) {
             char text[80];
@@ -547,22 +545,6 @@ void LinkController::receive_unit() {
     if (plant_unit) checked[2] ^= 0x00010000u;
         if (seq_offset != 0) checked = unit_frame(decoded.unit, (decoded.seq - seq_offset) & 0xFFF);
         UnitCheck check = model.check_unit_frame(link, checked);
-        // An injected two-bit fault leaves the unit as read, so a poisoned
-        // unit may differ in bits 0 and 1 of byte 7 of one 16-byte word
-        for (unsigned word = 0; !check.ok && poisoned && crc_good && damage_allowed && word < 4; word++) {
-            unsigned byte = 16 * word + 7;
-            if (byte >= decoded.unit.length) break;
-            UnitFrame restored = checked;
-            restored[2 + byte / 4] ^= 0x03u << (24 - 8 * (byte % 4));
-            restored[size - 1] = unit_frame_crc(restored);
-            UnitCheck again = model.check_unit_frame(link, restored);
-            if (!again.ok) continue;
-            check = again;
-            damaged_bytes[decoded.seq] = byte;
-            frame[2 + byte / 4] ^= 0x03u << (24 - 8 * (byte % 4));
-            frame[size - 1] = unit_frame_crc(frame);
-            decoded.unit.data[byte] ^= 0x03;
-        }
         if (!check.ok) error("unit frame differs from the model: " + check.detail);
     }
 

@@ -118,13 +118,8 @@ class LinkController {
     uint64_t poisoned_frames = 0;
     std::map<unsigned, uint32_t> poisoned_qpn;
     std::map<unsigned, bool> marks_seen;
-    // With an injected two-bit pool fault, the payload byte each poisoned seq
-    // carried damaged
-    bool damage_allowed = false;
-    std::map<unsigned, unsigned> damaged_bytes;
-    // Unit frames with a bad CRC that an injected fault accounts for, and
-    // the seq of each one taken
-    unsigned crc_faults_expected = 0;
+    // seq of each unit frame whose bad CRC the model's injected fault
+    // accounts for
     std::vector<unsigned> crc_faults_seen;
     // control words we sent, and the last one before the test
     Time last_control_at = 0;

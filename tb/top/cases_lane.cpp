@@ -53,6 +53,31 @@ unsigned starved_event(unsigned link) { return 124 + link; }
     ((l) ? ROOT->nvmeof_top__DOT__queues_and_links__DOT__link__BRA__1__KET____DOT__receive__DOT__##name \
          : ROOT->nvmeof_top__DOT__queues_and_links__DOT__link__BRA__0__KET____DOT__receive__DOT__##name)
 
+#define DELAY_TAP(l, k) \
+    ROOT->nvmeof_top__DOT__queues_and_links__DOT__link__BRA__##l##__KET____DOT__receive__DOT__lane__BRA__##k##__KET____DOT__data_delay__DOT__tap
+
+// the tap each lane's DELAYF model holds now
+unsigned LaneCommands::delay_tap(unsigned link, unsigned lane) const {
+    switch (8 * link + lane) {
+    case 0: return unsigned(DELAY_TAP(0, 0));
+    case 1: return unsigned(DELAY_TAP(0, 1));
+    case 2: return unsigned(DELAY_TAP(0, 2));
+    case 3: return unsigned(DELAY_TAP(0, 3));
+    case 4: return unsigned(DELAY_TAP(0, 4));
+    case 5: return unsigned(DELAY_TAP(0, 5));
+    case 6: return unsigned(DELAY_TAP(0, 6));
+    case 7: return unsigned(DELAY_TAP(0, 7));
+    case 8: return unsigned(DELAY_TAP(1, 0));
+    case 9: return unsigned(DELAY_TAP(1, 1));
+    case 10: return unsigned(DELAY_TAP(1, 2));
+    case 11: return unsigned(DELAY_TAP(1, 3));
+    case 12: return unsigned(DELAY_TAP(1, 4));
+    case 13: return unsigned(DELAY_TAP(1, 5));
+    case 14: return unsigned(DELAY_TAP(1, 6));
+    default: return unsigned(DELAY_TAP(1, 7));
+    }
+}
+
 LaneCommands::LaneCommands(TopBench &bench_, CaseRunner &runner_) : bench(bench_), runner(runner_) {
     for (auto &link : delay_offset)
         for (int &offset : link) offset = 0;
@@ -109,7 +134,7 @@ void LaneCommands::observe(unsigned link) {
         // and no cell may move while the link is up
         bool up = (ROOT->nvmeof_top__DOT__link_up >> link) & 1;
         for (unsigned lane = 0; lane < 8 && up && state.alignments; lane++) {
-            unsigned tap = LINK_RX(link, lane_tap[lane]);
+            unsigned tap = delay_tap(link, lane);
             if (tap == state.taps[lane] || state.moved_while_up) continue;
             state.moved_while_up++;
             char text[120];
@@ -122,7 +147,7 @@ void LaneCommands::observe(unsigned link) {
             state.alignments++;
             std::string wrong;
             for (unsigned lane = 0; lane < 8; lane++) {
-                unsigned tap = LINK_RX(link, lane_tap[lane]);
+                unsigned tap = delay_tap(link, lane);
                 state.taps[lane] = tap;
                 if (bench.plant == "lane_restore" && lane == 0) tap++;
                 if (int(tap) == target_tap(link, lane)) continue;

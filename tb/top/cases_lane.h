@@ -70,6 +70,7 @@ class LaneCommands {
     bool reset_during_scan(unsigned link, const Words &words);
     bool read_after_release(unsigned link, const std::function<bool()> &released, const std::string &what);
     int target_tap(unsigned link, unsigned lane) const;
+    unsigned delay_tap(unsigned link, unsigned lane) const;
     void observe(unsigned link);
     void close_window(unsigned link);
 

@@ -59,3 +59,4 @@ public_flat_rd -module "link_core" -var "rx_rd_empty"
 public_flat_rd -module "link_core" -var "rx_enable"
 public_flat_rd -module "link_rx_word" -var "fifo_write"
 public_flat_rd -module "link_rx_phy" -var "rx_aligned"
+public_flat_rd -module "DELAYF" -var "tap"

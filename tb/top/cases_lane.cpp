@@ -53,28 +53,23 @@ unsigned starved_event(unsigned link) { return 124 + link; }
     ((l) ? ROOT->nvmeof_top__DOT__queues_and_links__DOT__link__BRA__1__KET____DOT__receive__DOT__##name \
          : ROOT->nvmeof_top__DOT__queues_and_links__DOT__link__BRA__0__KET____DOT__receive__DOT__##name)
 
-#define DELAY_TAP(l, k) \
-    ROOT->nvmeof_top__DOT__queues_and_links__DOT__link__BRA__##l##__KET____DOT__receive__DOT__lane__BRA__##k##__KET____DOT__data_delay__DOT__tap
+// Each lane's DELAYF tap as its controls set it: the preset while LOADN is
+// low, and one tap per fall of MOVE, more delay with DIRECTION 0. The model
+// keeps its tap in a process of its own, so the bench follows the pins.
+unsigned LaneCommands::delay_tap(unsigned link, unsigned lane) const { return watch[link].cell_taps[lane]; }
 
-// the tap each lane's DELAYF model holds now
-unsigned LaneCommands::delay_tap(unsigned link, unsigned lane) const {
-    switch (8 * link + lane) {
-    case 0: return unsigned(DELAY_TAP(0, 0));
-    case 1: return unsigned(DELAY_TAP(0, 1));
-    case 2: return unsigned(DELAY_TAP(0, 2));
-    case 3: return unsigned(DELAY_TAP(0, 3));
-    case 4: return unsigned(DELAY_TAP(0, 4));
-    case 5: return unsigned(DELAY_TAP(0, 5));
-    case 6: return unsigned(DELAY_TAP(0, 6));
-    case 7: return unsigned(DELAY_TAP(0, 7));
-    case 8: return unsigned(DELAY_TAP(1, 0));
-    case 9: return unsigned(DELAY_TAP(1, 1));
-    case 10: return unsigned(DELAY_TAP(1, 2));
-    case 11: return unsigned(DELAY_TAP(1, 3));
-    case 12: return unsigned(DELAY_TAP(1, 4));
-    case 13: return unsigned(DELAY_TAP(1, 5));
-    case 14: return unsigned(DELAY_TAP(1, 6));
-    default: return unsigned(DELAY_TAP(1, 7));
+void LaneCommands::follow_cells(unsigned link) {
+    Watch &state = watch[link];
+    unsigned loadn = LINK_RX(link, delay_loadn);
+    unsigned move = LINK_RX(link, delay_move);
+    unsigned direction = LINK_RX(link, delay_direction);
+    unsigned falling = state.last_move & ~move;
+    state.last_move = move;
+    for (unsigned lane = 0; lane < 8; lane++) {
+        unsigned &tap = state.cell_taps[lane];
+        if (!((loadn >> lane) & 1)) tap = preset_tap;
+        else if (((falling >> lane) & 1) && !((direction >> lane) & 1) && tap < tap_count - 1) tap++;
+        else if (((falling >> lane) & 1) && ((direction >> lane) & 1) && tap > 0) tap--;
     }
 }
 
@@ -105,6 +100,7 @@ bool LaneCommands::fail(const std::string &text) { return runner.fail(text); }
 // covers its synchronizer into the word clock.
 void LaneCommands::observe(unsigned link) {
     Watch &state = watch[link];
+    follow_cells(link);
     LinkController &controller = *bench.links[link];
     bool active = LINK_CORE(link, test_active) & 1;
     if (active && !state.test_active) {

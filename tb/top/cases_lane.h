@@ -46,6 +46,8 @@ class LaneCommands {
         uint64_t alignments = 0;
         uint64_t alignments_checked = 0;
         unsigned taps[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+        unsigned cell_taps[8] = {11, 11, 11, 11, 11, 11, 11, 11};
+        unsigned last_move = 0;
         uint64_t moved_while_up = 0;
         // lanes whose delay cell differed from its target at an alignment
         uint64_t misplaced_alignments = 0;
@@ -72,6 +74,7 @@ class LaneCommands {
     int target_tap(unsigned link, unsigned lane) const;
     unsigned delay_tap(unsigned link, unsigned lane) const;
     void observe(unsigned link);
+    void follow_cells(unsigned link);
     void close_window(unsigned link);
 
     TopBench &bench;

@@ -59,4 +59,6 @@ public_flat_rd -module "link_core" -var "rx_rd_empty"
 public_flat_rd -module "link_core" -var "rx_enable"
 public_flat_rd -module "link_rx_word" -var "fifo_write"
 public_flat_rd -module "link_rx_phy" -var "rx_aligned"
-public_flat_rd -module "DELAYF" -var "tap"
+public_flat_rd -module "link_rx_phy" -var "delay_loadn"
+public_flat_rd -module "link_rx_phy" -var "delay_move"
+public_flat_rd -module "link_rx_phy" -var "delay_direction"

@@ -427,14 +427,18 @@ void LinkController::end_test() {
     credit_valid = false;
 }
 
+// Lanes started from nearby seeds run much alike, so the FPGA's PRBS holds
+// idle, training and 0xBC words now and then (276 training words in the
+// first 200,000). A word ends the PRBS only when it is not the one
+// predicted, and a training word then ends the test.
 void LinkController::receive_test_word(uint32_t word) {
     unsigned type = 0;
     unsigned value = 0;
-    if (word == training_word) {
-        end_test();
-        return;
-    }
     if (!prbs_seen || prbs_stopped) {
+        if (word == training_word) {
+            end_test();
+            return;
+        }
         if (word == idle_word) return;
         if (!prbs_stopped && decode_control_word(word, type, value) && type == lane_test_type) {
             lane_tests_seen++;
@@ -462,12 +466,16 @@ void LinkController::receive_test_word(uint32_t word) {
         return;
     }
     uint32_t expected = prbs_word(receive_prbs);
-    if (word == idle_word) {
+    if (word == expected) {
+        prbs_words_checked++;
+        return;
+    }
+    if (word == training_word || word == idle_word) {
         prbs_stopped = true;
+        if (word == training_word) end_test();
         return;
     }
     prbs_words_checked++;
-    if (word == expected) return;
     for (unsigned lane = 0; lane < 8; lane++) {
         unsigned wrong = ((word ^ expected) >> (4 * lane)) & 0xF;
         prbs_errors[lane] += unsigned(__builtin_popcount(wrong));

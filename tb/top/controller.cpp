@@ -256,7 +256,9 @@ void LinkController::receive_bit(unsigned lanes) {
     }
     bit_count++;
 
-    if (training_seen && !in_frame && (!aligned || bit_count % 4 != phase)) {
+    // The FPGA's PRBS lanes run alike enough to look like training words on
+    // every lane at times, and its word phase holds through a test
+    if (training_seen && !in_frame && state != State::test && (!aligned || bit_count % 4 != phase)) {
         aligned = true;
         phase = unsigned(bit_count % 4);
     }

@@ -97,7 +97,8 @@ bool LaneCommands::fail(const std::string &text) { return runner.fail(text); }
 // The receive domain must take no word into its FIFO, and link_core none out
 // of it, from test_active until the controller sends its first control word
 // after the test. Writes are counted from 50 ns after test_active, which
-// covers its synchronizer into the word clock.
+// covers its synchronizer into the word clock, and reads from 200 ns, by
+// when link_core has drained what was written before.
 void LaneCommands::observe(unsigned link) {
     Watch &state = watch[link];
     follow_cells(link);
@@ -115,7 +116,9 @@ void LaneCommands::observe(unsigned link) {
     bool plant = bench.plant == "lane_gate";
 
     bool core_clock = ROOT->nvmeof_top__DOT__core_clk & 1;
-    if (core_clock && !state.core_clk && (state.window_open || plant)) {
+    // words still in the FIFO when the gate closes may be drained and dropped
+    bool drained = bench.sim.now > state.active_since + 200 * nanoseconds;
+    if (core_clock && !state.core_clk && ((state.window_open && drained) || plant)) {
         bool taken = (LINK_CORE(link, rx_rd_en) & 1) && !(LINK_CORE(link, rx_rd_empty) & 1);
         if (taken) state.gated_reads++;
     }
@@ -346,6 +349,7 @@ bool LaneCommands::start_test(unsigned link, const Words &words) {
         if (runner.flag(words, "repeat") && (controller.lane_tests_ignored != 1 || controller.lane_tests_seen < 2))
             return fail("the test did not start on a repeated LANE_TEST");
         other_delivered[link] = bench.links[1 - link]->units_delivered;
+        early_bases[link] = controller.early_train_bases;
         return true;
     }
     if (expect == "waiting") {
@@ -390,12 +394,15 @@ bool LaneCommands::stop_test(unsigned link, const Words &words) {
         return fail("link " + std::to_string(link) + ": the controller never saw training words after the test");
     if (runner.flag(words, "clean") && (controller.prbs_words_checked == 0 || controller.errors.size()))
         return fail("link " + std::to_string(link) + ": no clean PRBS from the FPGA in the test");
-    char text[160];
+    char text[200];
     snprintf(text, sizeof text, "link %u test: %llu PRBS words sent by the controller, %llu checked from the FPGA, "
-             "%llu units delivered on link %u meanwhile", link, (unsigned long long)controller.prbs_words_sent,
-             (unsigned long long)controller.prbs_words_checked,
-             (unsigned long long)(bench.links[1 - link]->units_delivered - other_delivered[link]), 1 - link);
+             "%llu units delivered on link %u meanwhile, %llu TRAIN_BASE ahead of the training words", link,
+             (unsigned long long)controller.prbs_words_sent, (unsigned long long)controller.prbs_words_checked,
+             (unsigned long long)(bench.links[1 - link]->units_delivered - other_delivered[link]), 1 - link,
+             (unsigned long long)(controller.early_train_bases - early_bases[link]));
     runner.notes.push_back(text);
+    // with "strict" the FPGA must send training words before any TRAIN_BASE
+    if (runner.flag(words, "strict") && controller.early_train_bases != early_bases[link]) return fail(text);
     if (!bench.wait_links(bench.sim.now + 80 * microseconds)) return false;
     uint32_t status = bench.management.read(lane_status(link));
     if (status & (status_waiting | status_counting | status_abandoned)) {

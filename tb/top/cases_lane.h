@@ -86,6 +86,7 @@ class LaneCommands {
     int delay_offset[2][8];
     uint32_t control_written[2] = {0, 0};
     uint64_t other_delivered[2] = {0, 0};
+    uint64_t early_bases[2] = {0, 0};
     uint64_t statistics_base[2][24];
     bool base_taken = false;
 };

@@ -447,6 +447,12 @@ void LinkController::receive_test_word(uint32_t word) {
             return;
         }
         if (prbs_stopped) {
+            // a TRAIN_BASE ahead of the training words is ignored in test, and
+            // counted, since the interface sends it only once the lanes align
+            if (decode_control_word(word, type, value) && type == control_train_base) {
+                early_train_bases++;
+                return;
+            }
             char text[80];
             snprintf(text, sizeof text, "word 0x%08X after the FPGA's PRBS ended", word);
             error(text);

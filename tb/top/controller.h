@@ -112,6 +112,9 @@ class LinkController {
     uint64_t prbs_words_checked = 0;
     uint64_t prbs_errors[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     uint64_t prbs_words_sent = 0;
+    // TRAIN_BASE words from the FPGA after its PRBS and before its training
+    // words at the end of a test
+    uint64_t early_train_bases = 0;
     uint64_t bit_errors_sent = 0;
     // Unit frames seen with the poison mark, and the QPN of each seq so seen.
     // A seq seen poisoned must carry the mark on every send.

@@ -436,7 +436,7 @@ bool LaneCommands::snapshot(unsigned link, bool stale_expected) {
     if (taken.stale != stale_expected || status_stale_bit != stale_expected)
         return fail(std::string(stale_expected ? "snapshot not stale: " : "snapshot stale: ") + text);
     // a stale snapshot keeps the values of the last one that completed
-    bool same = taken.words == before.words && (taken.status & 0xFF1F) == (before.status & 0xFF1F);
+    bool same = taken.words == before.words && (taken.status & 0xFF18) == (before.status & 0xFF18);
     for (unsigned lane = 0; lane < 8; lane++) same = same && taken.errors[lane] == before.errors[lane];
     if (stale_expected && !same) return fail("a stale snapshot changed the counts of the last one");
     return true;

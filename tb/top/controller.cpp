@@ -256,11 +256,19 @@ void LinkController::receive_bit(unsigned lanes) {
     }
     bit_count++;
 
-    // The FPGA's PRBS lanes run alike enough to look like training words on
-    // every lane at times, and its word phase holds through a test
-    if (training_seen && !in_frame && state != State::test && (!aligned || bit_count % 4 != phase)) {
-        aligned = true;
-        phase = unsigned(bit_count % 4);
+    // The FPGA's PRBS lanes run alike enough to look like a training word on
+    // every lane at times, so in a test the new phase must hold for four
+    // words in a row. A reset of the FPGA's transmit side can move it.
+    if (training_seen && !in_frame && (!aligned || bit_count % 4 != phase)) {
+        unsigned seen_phase = unsigned(bit_count % 4);
+        bool next_word = seen_phase == realign_phase && bit_count - realign_bit == 4;
+        realign_run = next_word ? realign_run + 1 : 1;
+        realign_phase = seen_phase;
+        realign_bit = bit_count;
+        if (state != State::test || realign_run >= 4) {
+            aligned = true;
+            phase = seen_phase;
+        }
     }
     if (!aligned || bit_count % 4 != phase) return;
 

@@ -165,6 +165,9 @@ class LinkController {
     uint32_t history[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     bool aligned = false;
     unsigned phase = 0;
+    unsigned realign_phase = 0;
+    unsigned realign_run = 0;
+    uint64_t realign_bit = 0;
     bool in_frame = false;
     refmodel::UnitFrame frame{};
     int frame_words = 0;

@@ -51,6 +51,8 @@ int InjectCommands::location_of(const std::string &text) {
 // inject arm pool <qpn> [double], inject arm crc <link> [double] [refused]
 // inject disarm
 // inject state idle|armed|applied|overwritten [refused] [location <hex>]
+// inject read | repair          a management read of the armed location, or a
+//                               write of the entry it held when armed
 // inject write <qpn>            a masked write of the QP's host, which
 //                               applies an armed context fault there
 // inject ecc_flag <hex>|none    ECC_FLAG, then cleared
@@ -71,6 +73,15 @@ bool InjectCommands::command_inject(const Words &words) {
         armed = false;
         return true;
     }
+    if (what == "read") {
+        // a management read of the armed location, which a damaged tag
+        // would hide from a read by QPN
+        MgmtOp op;
+        op.table = table_context;
+        op.code = code_read;
+        op.index = location;
+        return bench.table_op(op);
+    }
     if (what == "repair") {
         // the entry as it was when the fault was armed, written back
         MgmtOp op;
@@ -84,13 +95,17 @@ bool InjectCommands::command_inject(const Words &words) {
         uint32_t seen = bench.management.read(ecc_flag_address);
         uint32_t expected = 0;
         if (words.at(1) == "model") {
-            // the flag the model's last management result raised
-            int flagged = bench.model_results.empty() ? -1 : bench.model_results.back().ecc_flag;
+            // the first flag the model's management results raised since the
+            // last check, which the register holds until it is cleared
+            int flagged = -1;
+            for (size_t i = results_checked; i < bench.model_results.size() && flagged < 0; i++)
+                flagged = bench.model_results[i].ecc_flag;
             expected = flagged < 0 ? 0 : 0x80000000u | unsigned(flagged);
         } else if (words.at(1) != "none") {
             expected = 0x80000000u | uint32_t(hex_number(words.at(1)));
         }
         bench.management.write(ecc_flag_address, 0x80000000u);
+        results_checked = bench.model_results.size();
         if (seen == expected) return true;
         char text[96];
         snprintf(text, sizeof text, "ECC_FLAG reads 0x%08X, expected 0x%08X", seen, expected);

@@ -40,6 +40,7 @@ class InjectCommands {
     unsigned link = 0;
     bool armed = false;
     refmodel::ContextEntry saved_entry;
+    size_t results_checked = 0;
 
     // statistics and controller figures at the last mark
     uint64_t poisoned_base[2] = {0, 0};

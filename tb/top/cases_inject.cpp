@@ -80,7 +80,16 @@ bool InjectCommands::command_inject(const Words &words) {
         op.table = table_context;
         op.code = code_read;
         op.index = location;
-        return bench.table_op(op);
+        MgmtResult result;
+        if (!bench.table_op(op, &result)) return false;
+        std::string value;
+        if (runner.option(words, "status", value) && result.status != number(value)) {
+            char text[96];
+            snprintf(text, sizeof text, "read of location 0x%04X returned status %u, expected %s", location,
+                     result.status, value.c_str());
+            return fail(text);
+        }
+        return true;
     }
     if (what == "repair") {
         // the entry as it was when the fault was armed, written back

@@ -294,14 +294,16 @@ bool InjectCommands::two_ports(const Words &words) {
     }
     unsigned state = (control >> 4) & 3;
     bool both_accepted = frame_a->outcome.verdict == verdict_accept && frame_b->outcome.verdict == verdict_accept;
-    snprintf(text, sizeof text, "two ports: INJECT_CONTROL 0x%08X (%s), INJECT_LOCATION 0x%08X, POOL_ECC_FLAG 0x%08X, %u units poisoned",
+    char report[200];
+    snprintf(report, sizeof report,
+             "two ports: INJECT_CONTROL 0x%08X (%s), INJECT_LOCATION 0x%08X, POOL_ECC_FLAG 0x%08X, %u units poisoned",
              control, state_names[state], where, flag, seqs);
-    runner.notes.push_back(text);
+    runner.notes.push_back(report);
     bool reported = state == 2 && seqs == 1 && flag == (0x80000000u | (where & 0x1FFF));
     bool dropped = state == 2 && seqs == 0 && flag == 0 && !both_accepted;
     bool overwritten = state == 3 && seqs == 0 && flag == 0;
     if (bench.plant == "inject_two_ports") reported = dropped = overwritten = false;
-    if (!reported && !dropped && !overwritten) return fail(text);
+    if (!reported && !dropped && !overwritten) return fail(report);
     return true;
 }
 

@@ -136,6 +136,7 @@ bool InjectCommands::command_inject(const Words &words) {
         unsigned which = number(words.at(1));
         LinkController &controller = *bench.links[which];
         uint32_t where = bench.management.read(inject_location) & 0xFFF;
+        if (bench.plant == "inject_crc") where++;
         size_t seen = controller.crc_faults_seen.size() - crc_faults_base[which];
         char text[160];
         snprintf(text, sizeof text, "link %u: %zu frames with a bad CRC taken as injected, INJECT_LOCATION seq %u", which,

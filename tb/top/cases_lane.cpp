@@ -297,6 +297,7 @@ bool LaneCommands::command_lane(const Words &words) {
         std::string seen = "link " + std::to_string(link) + " since the mark:";
         for (unsigned i = 0; i < 4; i++) {
             long delta = long(bench.management.statistic(indices[i])) - long(statistics_base[link][i]);
+            if (bench.plant == "lane_counters" && i == 1) delta++;
             seen += " " + std::string(names[i]) + " " + std::to_string(delta);
             if (i >= rest.size() || rest[i] == "-") continue;
             if (delta != std::stol(rest[i])) {
@@ -319,6 +320,7 @@ void LaneCommands::close_window(unsigned link) {
 
 bool LaneCommands::start_test(unsigned link, const Words &words) {
     LinkController &controller = *bench.links[link];
+    controller.plant_prbs = bench.plant == "prbs";
     std::string expect = "counting";
     std::string value;
     if (runner.option(words, "expect", value)) expect = value;
@@ -422,6 +424,7 @@ bool LaneCommands::snapshot(unsigned link, bool stale_expected) {
     Snapshot before = last[link];
     Snapshot &taken = last[link];
     taken.stale = (flags >> 1) & 1;
+    if (bench.plant == "lane_stale") taken.stale = !taken.stale;
     taken.status = bench.management.read(lane_status(link));
     for (unsigned lane = 0; lane < 8; lane++) taken.errors[lane] = bench.management.read(lane_errors(link, lane));
     taken.words = bench.management.read(lane_words(link));

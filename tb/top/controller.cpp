@@ -482,6 +482,7 @@ void LinkController::receive_test_word(uint32_t word) {
         return;
     }
     uint32_t expected = prbs_word(receive_prbs);
+    if (plant_prbs && prbs_words_checked == 100) expected ^= 1;
     if (word == expected) {
         prbs_words_checked++;
         return;

@@ -80,6 +80,7 @@ class LinkController {
     unsigned seq_offset = 0;
     bool plant_unit = false;
     bool plant_early_release = false;
+    bool plant_prbs = false;
     // lane bits as taken at each forwarded clock edge, up to the limit
     std::vector<std::pair<Time, unsigned>> lane_capture;
     size_t capture_limit = 0;

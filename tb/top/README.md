@@ -106,6 +106,63 @@ has the board's pull-up, so an absent PHY reads 0xFFFF. The build uses
 `--pins-inout-enables` so that the bench sees `mdio__en` and `mdio__out`
 apart from the pin.
 
+## Lane test, eye scan and error injection
+
+In a lane test the controller model switches its eight data lanes to
+PRBS-31 from the seeds on the first LANE_TEST with a good CRC, and checks
+the FPGA's lanes word for word from their first PRBS word, which is known
+from the seeds. Lanes started from such near seeds run much alike, so the
+FPGA's PRBS holds idle, training and 0xBC words now and then (276 training
+words in the first 200,000). The model therefore ends the test only on a
+training word that is not the predicted PRBS word, and takes a new word phase
+in a test only after four training words in a row at that phase. It then
+trains as after a loss.
+
+Each of the controller's data lanes can be given its own skew against the
+forwarded clock, and an eye closure window during which a lane reads as a
+random bit around each of its transitions. With any of these set, the clock
+edge moves 1 ns later and each lane changes on its own event. A lane can slip
+one bit late, send its PRBS inverted or with one bit wrong, and the first
+LANE_TEST can be lost. The bench follows each receive lane's DELAYF tap from
+its LOADN, MOVE and DIRECTION pins, and checks at every alignment of the
+receive lanes that each cell is at its LANE_DELAY target, and while the link
+is up that no cell moves. From `test_active` on, nothing may be written into
+the link's receive FIFO (after 50 ns for the synchronizer) and link_core may
+take nothing out of it (after 200 ns, by when what came before the gate is
+drained), until the controller sends its first control word after the test.
+
+Error injection goes through the INJECT registers only, and every arm is
+given to the model at the same time, so the model decides where each fault
+lands and what follows: ECC_FLAG, POOL_ECC_FLAG, the poisoned unit with its
+data as read, the statistics, and the NAK and replay of a CRC fault. A pool
+fault planted by the bench (`poison plant`) flips two check bits of the next
+pool word stored and tells the model which frame's unit it is in.
+
+| Command | Effect |
+|---|---|
+| `lane <l> start [expect counting\|waiting\|abandoned] [repeat]`, `lane <l> stop [clean] [strict] [down <us>]` | TEST set or cleared; `repeat` needs the test to start on a repeated LANE_TEST, `strict` fails a TRAIN_BASE ahead of the FPGA's training words after the test |
+| `lane <l> snapshot [stale]`, `lane <l> counts <e0> .. <e7> [words <least>] [locked <hex>]`, `lane <l> status <mask> <value>` | counts through LANE_SNAPSHOT, a stale one keeping the last values |
+| `lane <l> skew <lane> <ps>`, `eye <ps>`, `slip <lane> on\|off`, `invert <lane> on\|off`, `bit_error <lane>`, `corrupt_first`, `stop_clock <us>` | controller impairments |
+| `lane <l> delay <lane> <taps>`, `lane <l> aligned <least>` | LANE_DELAY written and read back, alignments with every cell at its target |
+| `lane <l> scan [dwell <words>] [nowait\|wait]`, `lane <l> map`, `lane <l> centres [lane <k>]` | a scan and its map, each tap against the planted skew within one tap of an edge, and each lane's centre written |
+| `lane <l> reset core\|clock\|mgmt [hold <us>]` | a reset during a running scan, with a lane register read as soon as it ends |
+| `lane <l> gate`, `lane <l> down <us>`, `lane <l> counters mark\|<lost> <trained> <starved> <crc>` | the gate check, a link that must stay down, link statistics since the mark |
+| `inject arm context\|cnp <qpn>\|0x<location> [double] [refused]`, `inject arm pool <qpn> [double]`, `inject arm crc <link>`, `inject disarm` | INJECT_TARGET and INJECT_CONTROL, read back |
+| `inject state <state> [refused] [location here\|<hex>]`, `inject write <qpn>`, `inject read [status <n>]`, `inject repair` | state and location against the model, the writes and reads that meet a context fault |
+| `inject ecc_flag model\|none\|<hex>`, `inject pool_flag [none]`, `inject crc_seen <l>`, `inject mark`, `inject counts ...`, `inject two_ports <qpn> <a> <b> <cycles>` | flags, the CRC fault's seq, statistics since the mark |
+| `poison plant <port>`, `poison mark`, `poison check <l> <seqs> <frames> [qpn <hex>]`, `poison counts` | poisoned units at the controller, STAT 104 and 122 + l against them |
+
+Each new check was seen failing with a planted fault: `TOP_PLANT=poison`
+loses one poisoned frame from the count, `poison_model` keeps a planted pool
+fault from the model, `lane_gate` counts link_core's reads outside the test,
+`lane_count` adds one to lane 0's error count, `lane_map` flips one tap of
+lane 3's map, `lane_restore` moves lane 0's cell one tap off at each
+alignment, `lane_stale` inverts a snapshot's STALE, `lane_counters` adds a
+training, `prbs` makes the controller expect one wrong bit of the FPGA's
+PRBS, `inject_state` flips the injection state read, `inject_crc` the CRC
+fault's seq, and `inject_two_ports` refuses every outcome of the two-port
+case.
+
 ## Case files
 
 One command a line, `#` starts a comment. QPN, PSN, MAC, IP and P_Key values

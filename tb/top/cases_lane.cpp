@@ -127,7 +127,7 @@ void LaneCommands::observe(unsigned link) {
     bool sclk = LINK_RX(link, sclk) & 1;
     if (sclk && !state.sclk) {
         bool written = LINK_RX(link, words__DOT__fifo_write) & 1;
-        if (written && state.window_open && bench.sim.now > state.active_since + 50 * nanoseconds)
+        if (written && ((state.window_open && bench.sim.now > state.active_since + 50 * nanoseconds) || plant))
             state.gated_writes++;
         // at each alignment every lane's delay cell must sit at its target,
         // and no cell may move while the link is up

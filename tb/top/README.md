@@ -154,7 +154,8 @@ pool word stored and tells the model which frame's unit it is in.
 
 Each new check was seen failing with a planted fault: `TOP_PLANT=poison`
 loses one poisoned frame from the count, `poison_model` keeps a planted pool
-fault from the model, `lane_gate` counts link_core's reads outside the test,
+fault from the model, `lane_gate` counts the receive FIFO's writes and link_core's reads outside
+the test,
 `lane_count` adds one to lane 0's error count, `lane_map` flips one tap of
 lane 3's map, `lane_restore` moves lane 0's cell one tap off at each
 alignment, `lane_stale` inverts a snapshot's STALE, `lane_counters` adds a

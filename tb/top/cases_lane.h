@@ -4,7 +4,6 @@
 
 #include <cstdint>
 #include <functional>
-#include <memory>
 #include <string>
 #include <vector>
 
@@ -34,7 +33,6 @@ class LaneCommands {
     struct Watch {
         bool test_active = false;
         Time active_since = never;
-        Time active_until = never;
         uint64_t tests = 0;
         // words the receive domain wrote and link_core took while gated
         uint64_t gated_writes = 0;
@@ -52,8 +50,6 @@ class LaneCommands {
         // lanes whose delay cell differed from its target at an alignment
         uint64_t misplaced_alignments = 0;
         std::string misplaced;
-        uint64_t lost_expected = 0;
-        uint64_t lost_for_words_expected = 0;
     };
 
     bool fail(const std::string &text);
@@ -68,7 +64,6 @@ class LaneCommands {
     bool read_map(unsigned link);
     bool check_map(unsigned link, const Words &words);
     bool write_centres(unsigned link, const Words &words);
-    bool check_statistics(unsigned link);
     bool reset_during_scan(unsigned link, const Words &words);
     bool read_after_release(unsigned link, const std::function<bool()> &released, const std::string &what);
     int target_tap(unsigned link, unsigned lane) const;
@@ -87,7 +82,7 @@ class LaneCommands {
     uint32_t control_written[2] = {0, 0};
     uint64_t other_delivered[2] = {0, 0};
     uint64_t early_bases[2] = {0, 0};
-    uint64_t statistics_base[2][24];
+    uint64_t statistics_base[2][4];
     bool base_taken = false;
 };
 

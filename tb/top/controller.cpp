@@ -438,9 +438,9 @@ void LinkController::end_test() {
 }
 
 // Lanes started from nearby seeds run much alike, so the FPGA's PRBS holds
-// idle, training and 0xBC words now and then (276 training words in the
-// first 200,000). A word ends the PRBS only when it is not the one
-// predicted, and a training word then ends the test.
+// idle, training and 0xBC words now and then (the seeds give 276 training
+// words in the first 200,000). A word ends the PRBS only when it is not the
+// one predicted, and a training word then ends the test.
 void LinkController::receive_test_word(uint32_t word) {
     unsigned type = 0;
     unsigned value = 0;

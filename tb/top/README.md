@@ -108,15 +108,15 @@ apart from the pin.
 
 ## Lane test, eye scan and error injection
 
-In a lane test the controller model switches its eight data lanes to
-PRBS-31 from the seeds on the first LANE_TEST with a good CRC, and checks
-the FPGA's lanes word for word from their first PRBS word, which is known
-from the seeds. Lanes started from such near seeds run much alike, so the
-FPGA's PRBS holds idle, training and 0xBC words now and then (276 training
-words in the first 200,000). The model therefore ends the test only on a
-training word that is not the predicted PRBS word, and takes a new word phase
-in a test only after four training words in a row at that phase. It then
-trains as after a loss.
+In a lane test the controller model switches its eight data lanes to PRBS-31
+from the seeds on the first LANE_TEST with a good CRC, and checks the FPGA's
+lanes word for word from their first PRBS word, which is known from the
+seeds. Lanes started from such near seeds run much alike, so the FPGA's PRBS
+holds idle, training and 0xBC words now and then (the seeds give 276
+training words in the first 200,000). The model therefore ends the test only
+on a training word that is not the predicted PRBS word, and takes a new word
+phase in a test only after four training words in a row at that phase. It
+then trains as after a loss.
 
 Each of the controller's data lanes can be given its own skew against the
 forwarded clock, and an eye closure window during which a lane reads as a

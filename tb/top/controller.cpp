@@ -174,10 +174,12 @@ uint32_t LinkController::next_word() {
 
     // While idle we repeat ACK and CREDIT every 64 words, so a lost control
     // word cannot stall a link with nothing left to acknowledge
-    if (outgoing.empty() && state == State::up && !holding && ++idle_words >= 64) {
+    // While held, the values sent last are repeated, as a controller with a
+    // full buffer must, so that the link is not lost for want of control words
+    if (outgoing.empty() && state == State::up && ++idle_words >= 64) {
         idle_words = 0;
-        queue_control(control_ack, ack_point());
-        queue_control(control_credit, expected + buffer_units);
+        queue_control(control_ack, holding ? ack_sent : ack_point());
+        queue_control(control_credit, holding && credit_valid ? credit_sent : expected + buffer_units);
     }
     if (outgoing.empty() && state == State::up) {
         unsigned point = ack_point();

@@ -32,7 +32,7 @@ class LinkController {
     void drop_control(unsigned after_words) { drop_control_at.push_back(control_sent + after_words); }
     void corrupt_control(unsigned after_words) { corrupt_control_at.push_back(control_sent + after_words); }
     void send_nak() { pending_nak = true; }
-    // Stop ACK and CREDIT, or let them go again
+    // Hold ACK and CREDIT at the values last sent, or let them go again
     void hold(bool on) { holding = on; }
     // Acknowledge each unit only this long after its delivery
     void delay_acks(Time delay) {

@@ -25,8 +25,9 @@ of the data sheet's capture window for an undelayed input.
 The controller acknowledges a unit as soon as it is delivered, grants 64
 units of credit beyond its kept number, repeats ACK and CREDIT every 64 idle
 words and leaves an idle word between control words. It can drop or corrupt
-unit frames and control words, send a NAK, hold back ACK and CREDIT, and
-reboot with its kept next-expected number.
+unit frames and control words, send a NAK, hold ACK and CREDIT at the values
+last sent (still repeated every 64 idle words, or the link would be lost for
+want of control words), and reboot with its kept next-expected number.
 
 The model is handed each descriptor, ACK read and management edit in the
 order the engine's arbiter grants them (`ctx_engine.grant`), so two requests

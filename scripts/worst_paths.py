@@ -22,6 +22,17 @@ from collections import defaultdict
 
 COMBINATIONAL = {"TRELLIS_COMB", "CCU2C", "LUT4", "PFUMX", "L6MUX21"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK"}
+# Slice arcs of speed grade 8, the slowest corner of the Trellis database's
+# SLOGICB and SCCU2C entries, for arcs that no critical path printed
+SLICE_ARCS = {("FCI", "FCO"): 0.056, ("FCI", "F"): 0.349, ("FXA", "OFX"): 0.180, ("FXB", "OFX"): 0.180,
+              ("M", "OFX"): 0.193}
+for _lut_input in "ABCD":
+    SLICE_ARCS[(_lut_input, "F")] = 0.180
+    SLICE_ARCS[(_lut_input, "FCO")] = 0.355
+    SLICE_ARCS[(_lut_input, "OFX")] = 0.306
+
+# write side of a LUT RAM slice, which ends a path at the write clock
+WRITE_PORTS = {"WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD", "DI0", "DI1"}
 
 
 def fail(text):
@@ -97,7 +108,8 @@ def main():
         return False
 
     sequential = {name for name, cell in cells.items() if cell["type"] not in COMBINATIONAL}
-    ours = {name for name in sequential if clocked(name)}
+    ours = {name for name, cell in cells.items()
+            if (name in sequential or cell["parameters"].get("MODE") == "DPRAM") and clocked(name)}
 
     graph = defaultdict(list)
     for net in nets:
@@ -107,19 +119,22 @@ def main():
     for name, cell in cells.items():
         if name in sequential:
             continue
-        ins = [p for p, d in cell["port_directions"].items() if d == "input"]
+        ins = [p for p, d in cell["port_directions"].items()
+               if d == "input" and p not in WRITE_PORTS and p not in CLOCK_PORTS]
         outs = [p for p, d in cell["port_directions"].items() if d == "output"]
         for port in ins:
             for out in outs:
                 key = (cell["type"], port, out)
                 if key in arcs:
                     graph[(name, port)].append(((name, out), arcs[key], False))
+                elif cell["type"] == "TRELLIS_COMB" and (port, out) in SLICE_ARCS:
+                    graph[(name, port)].append(((name, out), SLICE_ARCS[(port, out)], False))
                 elif cell["type"] in slowest:
                     graph[(name, port)].append(((name, out), slowest[cell["type"]], True))
 
     # longest arrival by depth-first relaxation in topological order
-    starts = [(name, port) for name in ours
-              for port, d in cells[name]["port_directions"].items() if d == "output"]
+    starts = {(name, port) for name in ours if name in sequential
+              for port, d in cells[name]["port_directions"].items() if d == "output"}
     reach = set()
     stack = list(starts)
     while stack:
@@ -157,7 +172,9 @@ def main():
     results = []
     for node, time in arrival.items():
         name, port = node
-        if name in ours and cells[name]["port_directions"].get(port) == "input" and port not in CLOCK_PORTS:
+        if name not in ours or cells[name]["port_directions"].get(port) != "input" or port in CLOCK_PORTS:
+            continue
+        if name in sequential or port in WRITE_PORTS:
             total = time + setup.get((cells[name]["type"], port), slowest_setup)
             results.append((total, node))
     results.sort(reverse=True)
@@ -170,7 +187,13 @@ def main():
 
     print(f"{args.clock}: period {period:.3f} ns, nextpnr's worst path {nextpnr_total:.3f} ns, "
           f"{len(results)} endpoints timed")
-    for rank, (total, end) in enumerate(results[:args.count], 1):
+    # One path per start and bus of endpoints, so that a wide register fed by
+    # one path does not fill the list
+    listed = set()
+    rank = 0
+    for total, end in results:
+        if rank == args.count:
+            break
         chain = [end]
         guessed = False
         while chain[-1] in previous:
@@ -178,6 +201,11 @@ def main():
             guessed |= was_guessed
             chain.append(node)
         chain.reverse()
+        key = (chain[0][0], re.sub(r"(_TRELLIS_FF_Q)?(_\d+)?$", "", end[0]))
+        if key in listed:
+            continue
+        listed.add(key)
+        rank += 1
         path_cells = []
         for name, _ in chain:
             if not path_cells or path_cells[-1] != name:

@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 RTL_DIRS := rtl/common rtl/mac rtl/parser rtl/engine rtl/queue rtl/link rtl/resp rtl/mgmt rtl/top
 RTL := $(foreach d,$(RTL_DIRS),$(wildcard $(ROOT)/$(d)/*.v))
 MODELS := $(wildcard $(ROOT)/tb/models/*.v)
-SOURCES := $(abspath main.cpp sim.cpp rgmii.cpp controller.cpp spi.cpp bench.cpp cases.cpp responses.cpp cnp.cpp cases_traffic.cpp cases_table.cpp cases_ecn.cpp cases_reset.cpp mdio_phy.cpp)
+SOURCES := $(abspath main.cpp sim.cpp rgmii.cpp controller.cpp spi.cpp bench.cpp cases.cpp responses.cpp cnp.cpp cases_traffic.cpp cases_table.cpp cases_ecn.cpp cases_reset.cpp cases_pool.cpp mdio_phy.cpp)
 HEADERS := $(wildcard *.h)
 REFMODEL := $(BUILD)/refmodel/librefmodel.a
 JOBS ?= 2

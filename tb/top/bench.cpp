@@ -435,6 +435,7 @@ void TopBench::observe_core() {
     snapshot.release = root->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__lists__DOT__free_ack;
     snapshot.release_queue = root->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__lists__DOT__free_queue;
     sample_result();
+    sample_pool();
     snapshot.push = root->nvmeof_top__DOT__resp_push;
     snapshot.push_location = root->nvmeof_top__DOT__resp_loc;
     snapshot.read_valid = root->nvmeof_top__DOT__ackrd_valid;
@@ -477,12 +478,14 @@ void TopBench::core_edge() {
         if ((rising >> port) & 1) {
             valid_since[port] = core_cycles;
             valid_since_time[port] = sim.now;
+            pool_descriptor(port, (snapshot.desc_no_unit >> port) & 1, (snapshot.desc_status >> (3 * port)) & 7);
         }
     valid_last = snapshot.desc_valid;
     uint8_t reads_taken = uint8_t(snapshot.read_valid & (snapshot.grant >> 8));
     take_result();
     track_owed();
     release_units();
+    pool_edge();
 
     uint32_t grant = snapshot.grant;
     if (!grant) return;
@@ -677,6 +680,11 @@ bool TopBench::drain(Time limit) {
     if (sim.run_until(limit, settled)) {
         sim.run_for(3 * microseconds);
         bool pushed = true;
+        std::string balance;
+        if (!pool_balance(balance)) {
+            error(balance);
+            pushed = false;
+        }
         for (unsigned port = 0; port < 8 && check_pushes; port++) {
             for (unsigned location : pushes_expected[port]) {
                 char text[96];

@@ -205,9 +205,30 @@ class TopBench {
     // units each link released, as the pool shows them
     uint64_t releases[2] = {0, 0};
 
+    // The pool's prefetches and free list against the model's UnitPool,
+    // stepped on every core_clk edge with the image's takes, waits, pop
+    // issues and frees (cases_pool.cpp)
+    refmodel::UnitPool unit_pool;
+    refmodel::PoolInputs pool_inputs;
+    uint64_t pool_mismatches = 0;
+    // event 105 pulses of the image since the pool's reset
+    uint64_t pool_events_seen = 0;
+    uint64_t wait_starts[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    uint64_t wait_cycles[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    uint8_t waits_last = 0;
+    bool take_planted = false;
+    // fewest free units (free list and fresh) seen since the last reset of it
+    unsigned free_least = 1024;
+    // Free, prefetched, in arrival, queued and in flight must add up to
+    // 1,024. It is checked only with every frame decided.
+    bool pool_balance(std::string &text);
+
   private:
     void observe_core();
     void core_edge();
+    void sample_pool();
+    void pool_edge();
+    void pool_descriptor(unsigned port, bool no_unit, unsigned status);
     void handshake(unsigned port, int64_t cycle9);
     void defer(int64_t cycle, std::function<void()> action);
     void run_deferred(bool all);

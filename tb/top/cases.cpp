@@ -217,6 +217,7 @@ bool CaseRunner::run_line(const std::string &line) {
         if (traffic.handles(command)) return traffic.run(command, words);
         if (table.handles(command)) return table.run(command, words);
         if (ecn.handles(command)) return ecn.run(command, words);
+        if (pool.handles(command)) return pool.run(command, words);
         if (!reset_commands) reset_commands = std::make_shared<ResetCommands>(bench, *this);
         if (reset_commands->handles(command)) return reset_commands->run(command, words);
     } catch (const std::exception &problem) {

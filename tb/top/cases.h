@@ -9,6 +9,7 @@
 
 #include "bench.h"
 #include "cases_ecn.h"
+#include "cases_pool.h"
 #include "cases_table.h"
 #include "cases_traffic.h"
 
@@ -25,7 +26,7 @@ struct QueuePairInfo {
 class CaseRunner {
   public:
     explicit CaseRunner(TopBench &bench)
-        : bench(bench), traffic(bench, *this), table(bench, *this), ecn(bench, *this) {}
+        : bench(bench), traffic(bench, *this), table(bench, *this), ecn(bench, *this), pool(bench, *this) {}
 
     bool run_file(const std::string &path);
     bool run_line(const std::string &line);
@@ -36,6 +37,7 @@ class CaseRunner {
     friend class ResetCommands;
     friend class TableCommands;
     friend class EcnCommands;
+    friend class PoolCommands;
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
@@ -65,6 +67,7 @@ class CaseRunner {
     TrafficCommands traffic;
     TableCommands table;
     EcnCommands ecn;
+    PoolCommands pool;
     std::shared_ptr<ResetCommands> reset_commands;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;

@@ -52,7 +52,6 @@ const uint16_t pool_flag_address = 0x0024;
 #define ROOT bench.sim.root
 #define WAY_RAM(g) &ROOT->nvmeof_top__DOT__engine__DOT__way_column__BRA__##g##__KET____DOT__ram__DOT__mem
 #define POOL_SLICE(s) &ROOT->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__pool__DOT__slice__BRA__##s##__KET____DOT__payload_ram
-#define HAND(p) ROOT->nvmeof_top__DOT__receive__BRA__##p##__KET____DOT__path__DOT__parser__DOT__hand_valid
 #define POOL(name) ROOT->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__pool__DOT__##name
 #define LISTS(name) ROOT->nvmeof_top__DOT__queues_and_links__DOT__core__DOT__lists__DOT__##name
 #define LINK_PHY(l, side, name)                                                                     \
@@ -68,7 +67,7 @@ ResetCommands::ResetCommands(TopBench &bench_, CaseRunner &runner_) : bench(benc
 }
 
 bool ResetCommands::handles(const std::string &command) const {
-    static const std::set<std::string> names = {"pool",         "pll",        "oscillator",       "core_first",
+    static const std::set<std::string> names = {"pll",          "oscillator", "core_first",
                                                 "mgmt_reset",   "commit_reset", "edit_reset_sweep", "ecc",
                                                 "mdio",         "word_reset"};
     return names.count(command) != 0;
@@ -76,7 +75,6 @@ bool ResetCommands::handles(const std::string &command) const {
 
 bool ResetCommands::run(const std::string &command, const Words &words) {
     note_flags();
-    if (command == "pool") return command_pool(words);
     if (command == "pll") return command_pll(words);
     if (command == "oscillator") return command_oscillator(words);
     if (command == "core_first") return command_core_first(words);
@@ -94,22 +92,6 @@ bool ResetCommands::fail(const std::string &text) { return runner.fail(text); }
 bool ResetCommands::wait_signal(const std::function<bool()> &condition, Time limit, const std::string &what) {
     if (bench.sim.run_until(bench.sim.now + limit, condition)) return true;
     return fail(what);
-}
-
-// Free units: the free list, the units never yet handed out since the core
-// reset, and one unit in hand per parser that holds one
-bool ResetCommands::command_pool(const Words &) {
-    unsigned free_list = LISTS(free_count);
-    unsigned fresh = LISTS(fresh);
-    unsigned fresh_left = (fresh & 0x400) ? 0 : 1024 - (fresh & 0x3FF);
-    unsigned in_hand = HAND(0) + HAND(1) + HAND(2) + HAND(3) + HAND(4) + HAND(5) + HAND(6) + HAND(7);
-    unsigned total = free_list + fresh_left + in_hand;
-    char text[160];
-    snprintf(text, sizeof text, "pool: %u on the free list, %u never used, %u in hand, %u of 1024", free_list,
-             fresh_left, in_hand, total);
-    runner.notes.push_back(text);
-    if (bench.plant == "pool" || total != 1024) return fail(text);
-    return true;
 }
 
 uint8_t &ResetCommands::upset(const std::string &which) {

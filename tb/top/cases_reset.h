@@ -23,7 +23,6 @@ class ResetCommands {
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
-    bool command_pool(const Words &words);
     bool command_pll(const Words &words);
     bool command_oscillator(const Words &words);
     bool command_core_first(const Words &words);

@@ -286,6 +286,7 @@ bool TopBench::check_all_statistics() {
         expected.push_back({index, value});
     }
     for (unsigned index = 102; index <= 104; index++) expected.push_back({index, 0});
+    expected.push_back({event_pool_empty, long(unit_pool.empty_events())});
     for (unsigned link = 0; link < 2; link++) {
         long trainings = long(links[link]->trainings);
         expected.push_back({110 + 8 * link, long(links[link]->naks_sent)});

@@ -42,7 +42,18 @@ public_flat_rd -module "link_rx_phy" -var "sclk"
 public_flat_rd -module "link_rx_phy" -var "sclk_rst_n"
 public_flat_rd -module "link_rx_phy" -var "lanes"
 public_flat_rd -module "queue_list" -var "free_queue"
-public_flat_rd -module "rx_parser" -var "hand_valid"
+// pool inputs and prefetches, stepped against the model's pool
+public_flat_rd -module "queue_list" -var "unit_valid"
+public_flat_rd -module "queue_list" -var "unit_next"
+public_flat_rd -module "queue_list" -var "unit_take"
+public_flat_rd -module "queue_list" -var "unit_wait"
+public_flat_rd -module "queue_list" -var "pop_issue"
+public_flat_rd -module "queue_list" -var "splice"
+public_flat_rd -module "queue_list" -var "splice_count"
+public_flat_rd -module "queue_list" -var "prefetch_units"
+public_flat_rd -module "queue_list" -var "pool_empty_event"
+public_flat_rd -module "queue_list" -var "alive"
+public_flat_rw -module "queue_list" -var "room_held"
 // ECN inputs and tick of the engine, the CNP flag of its ACK result and
 // the DSCP that the builders take
 public_flat_rd -module "ctx_engine" -var "ecn_enable"

@@ -208,7 +208,7 @@ bool PoolCommands::command_held(const Words &words) {
 // Every port p sends WRITE Only frames to QP qpn + p, frame i of every
 // port starting at one instant, one frame every 102 byte times of the
 // slowest port clock the bench runs (8 ns + 100 ppm). Frame i of port p
-// carries the length (i + p) mod n of the list.
+// carries the length (i + p) mod n of the list, padded to a whole word.
 bool PoolCommands::command_lockstep(const Words &words) {
     unsigned frames = number(words.at(0));
     uint32_t base = uint32_t(hex_number(words.at(1)));
@@ -232,8 +232,9 @@ bool PoolCommands::command_lockstep(const Words &words) {
         for (unsigned port = 0; port < 8; port++) {
             uint32_t qpn = base + port;
             unsigned length = lengths[(i + port) % lengths.size()];
-            char at[48];
-            snprintf(at, sizeof at, " at %.6f", (double(first) + i * spacing) / 1e6);
+            // the payload is padded to whole words, as a host pads it
+            char at[64];
+            snprintf(at, sizeof at, " pad %u at %.6f", (4 - length % 4) % 4, (double(first) + i * spacing) / 1e6);
             if (!runner.run_line(frame_line(port, qpn, psn[port] + i, true, length) + at)) return false;
             size_t size = runner.last_frame->bytes.size();
             // the spacing holds only for frames of one size

@@ -216,7 +216,10 @@ class TopBench {
     uint64_t wait_starts[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     uint64_t wait_cycles[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     uint8_t waits_last = 0;
+    uint8_t pool_valid_last = 0;
+    uint8_t pool_take_last = 0;
     bool take_planted = false;
+    bool wait_planted = false;
     // fewest free units (free list and fresh) seen since the last reset of it
     unsigned free_least = 1024;
     // Free, prefetched, in arrival, queued and in flight must add up to

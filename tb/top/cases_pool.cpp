@@ -1,7 +1,6 @@
 #include "cases_pool.h"
 
 #include <algorithm>
-#include <cmath>
 #include <cstdio>
 #include <set>
 
@@ -262,6 +261,23 @@ void TopBench::sample_pool() {
         pool_inputs.take &= 0xFE;
     }
     pool_inputs.wait = BENCH_LISTS(unit_wait);
+    uint8_t valid = BENCH_LISTS(unit_valid);
+    // planted wait of port 0 with a unit at hand
+    if (plant == "pool_wait" && (pool_valid_last & ~pool_take_last & 1) && !wait_planted) {
+        wait_planted = true;
+        pool_inputs.wait |= 1;
+    }
+
+    // A parser registers its wait from the cycle before, in which its
+    // prefetch must have shown no unit or its front unit just taken
+    uint8_t stray = uint8_t(pool_inputs.wait & pool_valid_last & ~pool_take_last);
+    if (stray && pool_mismatches++ < 8) {
+        char text[96];
+        snprintf(text, sizeof text, "pool: parsers %02X wait with a unit in their prefetch", stray);
+        error(text);
+    }
+    pool_valid_last = valid;
+    pool_take_last = pool_inputs.take;
     pool_inputs.pop_issue = BENCH_LISTS(pop_issue) & 1;
     pool_inputs.freed = (BENCH_LISTS(splice) & 1) ? unsigned(BENCH_LISTS(splice_count)) : 0;
 }

@@ -26,12 +26,21 @@ int main(int argc, char **argv) {
     CaseRunner runner(bench);
     if (!trace_path.empty()) bench.sim.trace(trace_path);
 
-    bench.power_on();
-    bool good = bench.wait_ready(200 * microseconds);
-    if (good) good = runner.run_file(case_path);
-    // Whatever a case leaves in flight must still come out right
-    if (good) good = bench.drain(bench.sim.now + 300 * microseconds);
-    good = good && bench.passed();
+    bool good = false;
+    try {
+        bench.power_on();
+        good = bench.wait_ready(200 * microseconds);
+        if (good) good = runner.run_file(case_path);
+        // Whatever a case leaves in flight must still come out right
+        if (good) good = bench.drain(bench.sim.now + 300 * microseconds);
+        good = good && bench.passed();
+    } catch (const SimulationStopped &stop) {
+        char text[96];
+        snprintf(text, sizeof text, "%.1f ns: the image stopped the simulation ($stop, $error or $finish)",
+                 stop.when / 1e3);
+        bench.errors.push_back(text);
+        good = false;
+    }
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     printf("%llu evaluations\n", (unsigned long long)bench.sim.evaluations);

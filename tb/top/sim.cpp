@@ -6,6 +6,8 @@
 Sim::Sim(int argc, char **argv) {
     context = new VerilatedContext;
     context->commandArgs(argc, argv);
+    // $stop and $error end the run through the bench, which reports the case
+    context->fatalOnError(false);
     top = new Vnvmeof_top{context};
     root = top->rootp;
     top->eval();
@@ -46,6 +48,7 @@ bool Sim::step(Time limit) {
     }
     top->eval();
     evaluations++;
+    if (context->gotFinish()) throw SimulationStopped{now};
 #if VM_TRACE
     if (tracer) tracer->dump(now);
 #endif

@@ -23,6 +23,12 @@ const Time nanoseconds = 1000;
 const Time microseconds = 1000000;
 const Time never = UINT64_MAX;
 
+// Thrown when the image calls $stop, $error or $finish. It does not derive
+// from std::exception, so that no case command can take it for a bad line.
+struct SimulationStopped {
+    Time when;
+};
+
 class Sim {
   public:
     Sim(int argc, char **argv);

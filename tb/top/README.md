@@ -57,8 +57,13 @@ is compared, which must fail any case with traffic. `TOP_PLANT=sweep` takes
 every ACK read as one of location 0, which must fail any case in which two
 locations owe on one port. `TOP_PLANT=push` loses the first push from the
 bitmap the bench keeps, which must fail `sweep_table` and `owe_table`.
-`TOP_PLANT=pool` fails every `pool` check, and
-`TOP_PLANT=ecc` flips context bits in the image only, so the model expects
+`TOP_PLANT=pool` counts one prefetched unit twice in the pool's balance,
+which must fail every `pool` check and every drain. `TOP_PLANT=pool_take`
+hides port 0's first unit take from the model's pool, `TOP_PLANT=pool_wait`
+makes port 0 wait once with a unit at hand, and
+`TOP_PLANT=pool_room` shows queue 5 to the engine with room for anything,
+which must stop `r1_adjacent_queue` on the pool's room assertion (see Unit
+pool and prefetches). `TOP_PLANT=ecc` flips context bits in the image only, so the model expects
 no error. `TOP_PLANT=cnp_double` checks the spacing of every CNP twice, as
 if it had left twice, which must fail any case in which a CNP leaves while
 the interval is above 0.
@@ -95,8 +100,8 @@ goes out as read still matches the model byte for byte. The pool flag's word
 is `2 x word + half`, with half 0 for bits 143 to 72 of the stored word
 (bytes 0 to 7), the first failing half of the read.
 
-The pool has no register for its free count, so `pool` reads `free_count`
-and `fresh` in `queue_list` and each parser's `hand_valid`.
+The pool has no register for its free count, so `pool` reads `free_count`,
+`fresh` and `prefetch_units` in `queue_list`.
 
 The MDIO PHY model (`mdio_phy.cpp`) answers at one address, checks the
 preamble, the start and turnaround bits, MDC high, low and period and the
@@ -149,7 +154,14 @@ consecutive sends on different ports overlap on the wire.
 | `edit_reset_sweep <qpn> <from> <to> [table namespace\|access\|host\|pkey <index>]` | a core reset at every `core_clk` cycle around an edit's issue, against TABLE_STATUS and a read back. The edit is a masked write of the QP's host, or a write that flips bit 0 of the named entry |
 | `word_reset <l> transmit\|receive <us>` | one direction's word clock domain reset alone (PLL out of lock, or the controller's clock stopped), with the word the gearbox takes at the first edge after the release checked at the lanes, then one loss and one training counted |
 | `cap_rounds <rounds> <us> <link> <qpn> <len> [<qpn> <len>...] [cap]` | rounds of one capsule per port to each QP named (QP qpn + port), each from the PSN the model expects, so a PSN refused for room is sent again; with `cap`, half the rounds must meet the link's cap with units released in them |
-| `pool` | free list, units not yet used and units in hand add up to 1,024 |
+| `pool` | once every frame is decided and the pool is still, free (free list and units not yet used), prefetched, in arrival, queued and in flight units add up to 1,024 |
+| `adjacent <port a> <qpn a> <port b> <qpn b> write\|send <len> [one] [lead <n>] [send options]` | two frames aimed so that both descriptors turn valid in one cycle (b's n cycles earlier with `lead`), which must be issued in adjacent slots; with `one`, one of them must be queued and the other refused for room |
+| `fill <link> <units> <qpn> [ports <p>...]` | 1,024-byte WRITEs and two-byte capsules from port p to QP qpn + p until the model holds exactly that many units on the link |
+| `held link\|queue <index> <units> [within <us>]` | the model's count of a link or queue, now or once it gets there |
+| `waits begin`, `waits end [none] [waited] [dry]` | parser waits for a unit over a window, event 105 of the image and of the model's pool, statistic 105, and the fewest free units, see below |
+| `fresh used` | every unit handed out once since the core reset |
+| `prefetch reset <port>...` | soft resets of idle ports, after which every prefetch holds the units it held |
+| `lockstep <frames> <qpn> <length>,...` | WRITE Only frames on all eight ports, frame i of every port starting at one instant, one every 102 byte times of the slowest port clock |
 | `ecc context <qpn> <bits> [neighbour]`, `ecc pool <bits>` | flip stored bits of a context entry (or of the next way of its bucket), or of the next pool word stored |
 | `ecc read\|repair <qpn>` | read the damaged location, or write back what it held |
 | `ecc counts`, `ecc flag`, `ecc pool_flag` | STAT 98, 99, 103 and 104, then ECC_FLAG or POOL_ECC_FLAG, which is cleared |
@@ -208,6 +220,47 @@ of 0), so the case reports the peak of pending words.
 
 The full case takes well over twice as long as any other full case, because
 the 119 ms of traffic that the rates demand cannot be shortened.
+
+## Unit pool and prefetches
+
+The model's `UnitPool` runs beside the image's pool, one step for every
+rising `core_clk` edge once the pool is out of reset. It is given the
+image's own takes and waits of the eight parsers (`unit_take`, `unit_wait`),
+its pop issues and the units spliced onto the free list, so the refill
+order, the free list pops and the wait rule are the model's. After each
+edge the prefetch valid bits, the units prefetched, the free list count, the
+fresh counter and event 105 must be the model's, and a descriptor's
+`desc_no_unit` must be set exactly when the model's pool ran its frame
+short of units. `statistics` reads counter 105 against the model's count.
+
+At the end of every drain, and with `pool`, the units must balance: free
+(the free list and the units never yet used), prefetched, in arrival,
+queued and in flight add up to 1,024. The queued and in-flight terms are the
+model's, and the units in arrival are what the model's pool holds beyond
+the model's queues, which must be zero with every port idle. The check is
+taken only with every frame decided, because a frame in arrival holds units
+that no verdict has counted yet.
+
+A parser registers `unit_wait` from the cycle before, so a wait must follow
+a cycle in which its prefetch showed no unit or its front unit was just
+taken. The bench checks that too, since the model takes the waits as given.
+
+The pool's room assertion (`ASSERTION pool_room`) is compiled into every
+case, since the bench does not define `SYNTHESIS`. The bench turns
+Verilator's fatal error path off, so a `$stop`, `$error` or `$finish` of the
+image ends the run with a `FAIL` line that names the case and the time,
+after the assertion's own message. `TOP_PLANT=pool_room`
+forces queue 5's room register to 511 after every edge, so both frames of
+the first pair of `r1_adjacent_queue` are admitted into a limit of 17, and
+the run stops with `ASSERTION pool_room: queue 5 holds 34 units, limit 17`.
+
+`waits` counts, for each parser, the cycles with `unit_wait` set and the
+starts of a wait, and the pulses of event 105 from the image and from the
+model. With `none` no parser may wait, with `waited` some parser must, and
+with `dry` the free list and the fresh units must run out at some edge.
+
+| Case (bench 7815853, pool RTL 2947f55, model 64773d5) | Result | Simulated | Wall time |
+|---|---|---|---|
 
 ## Edits, the link cap and word clock resets
 

@@ -125,14 +125,14 @@ bool PoolCommands::command_adjacent(const Words &words) {
 
     int valid_gap = int(int64_t(b->valid_cycle) - int64_t(a->valid_cycle));
     int issue_gap = int(int64_t(b->issue_cycle) - int64_t(a->issue_cycle));
-    unsigned queue = a->outcome.queue;
+    unsigned queue_a = a->outcome.queue, queue_b = b->outcome.queue;
     char text[240];
     snprintf(text, sizeof text,
              "adjacent: port %u QPN 0x%06X %s, port %u QPN 0x%06X %s, valid %d and issue %d cycles apart, "
-             "link %u holds %u, queue %u holds %u",
+             "link %u holds %u, queues %u and %u hold %u and %u",
              port_a, qpn_a, verdict_name(a->outcome.verdict), port_b, qpn_b, verdict_name(b->outcome.verdict),
-             valid_gap, issue_gap, queue >> 5, bench.model.link_count(queue >> 5), queue,
-             bench.model.queue_count(queue));
+             valid_gap, issue_gap, queue_a >> 5, bench.model.link_count(queue_a >> 5), queue_a, queue_b,
+             bench.model.queue_count(queue_a), bench.model.queue_count(queue_b));
     runner.notes.push_back(text);
     if (issue_gap != 3 && issue_gap != -3) return fail(std::string(text) + ": not in adjacent slots");
     if (one) {

@@ -259,19 +259,21 @@ starts of a wait, and the pulses of event 105 from the image and from the
 model. With `none` no parser may wait, with `waited` some parser must, and
 with `dry` the free list and the fresh units must run out at some edge.
 
-| Case (bench 7fb8c03, pool RTL 7f03f8a, model d38a89b) | Result | Simulated | Wall time |
+| Case (bench 87c7d32, pool RTL 2aa52e8, model 6beb269) | Result | Simulated | Wall time |
 |---|---|---|---|
-| `r1_adjacent_queue` | four pairs issued 3 cycles apart into room for one frame (17, 1, 17 above 17 held, 5 units), each in both orders at least once: one queued, one RNR NAK, the queue exactly at its limit | 2.96 ms | 105 s |
-| `r1_adjacent_link` | three pairs on two queues of a link held at 427, 443 and 439 units: one queued, one RNR NAK, the link exactly at 444 | 3.78 ms | 137 s |
-| `r8_stopped_link_cap` | link 0 at 444, link 1 at 427 and seven 17-unit frames in arrival: the eighth port's 17-unit frame queued whole with 0.1, 0.6 and 1 us of stagger, the fewest free units 1, 1 and 2; at 437 a 7-unit frame, fewest 1; no parser waited | 3.72 ms | 134 s |
-| `r11_pool_dry_statistics` | both links at 444: eight frames ending together run the free units to 0 with no wait and no event 105; with port 7 500 to 700 ns behind it waits twice for 15 cycles, both frames short of units, event 105 counted 2 as the model's, every counter as the model says | 3.47 ms | 138 s |
-| `prefetch_port_reset` | idle resets of port 2 and of all eight ports keep every prefetch (valid FF, 16 units, same next unit), a reset in mid-frame and one late in a frame, 1,008 free and 16 prefetched after every drain | 1.84 ms | 75 s |
-| `full/write_tiny_lockstep` | 1,088 units used first, every fresh unit handed out; then 400 frames a port in lockstep, over 260.6 us 9.794 M frames/s offered against 9.804 M, 19.600 M lookups/s, 9.806 and 9.810 M units/s on the links, no wait, no RNR, no frame cut off, the fewest free units 982 | 3.28 ms | 136 s |
+| `r1_adjacent_queue` | four pairs issued 3 cycles apart into room for one frame (17, 1, 17 above 17 held, 5 units), each in both orders at least once: one queued, one RNR NAK, the queue exactly at its limit | 2.96 ms | 97 s |
+| `r1_adjacent_link` | three pairs on two queues of a link held at 427, 443 and 439 units: one queued, one RNR NAK, the link exactly at 444 | 3.78 ms | 122 s |
+| `r8_stopped_link_cap` | link 0 at 444, link 1 at 427 and seven 17-unit frames in arrival: the eighth port's 17-unit frame queued whole with 0.1, 0.6 and 1 us of stagger, the fewest free units 1, 1 and 2; at 437 a 7-unit frame, fewest 1; no parser waited | 3.72 ms | 118 s |
+| `r11_pool_dry_statistics` | both links at 444: eight frames ending together run the free units to 0 with no wait and no event 105; with port 7 500 to 700 ns behind it waits twice for 15 cycles, both frames short of units, event 105 counted 2 as the model's, every counter as the model says | 3.47 ms | 128 s |
+| `prefetch_port_reset` | idle resets of port 2 and of all eight ports keep every prefetch (valid FF, 16 units, same next unit), a reset in mid-frame and one late in a frame, 1,008 free and 16 prefetched after every drain | 1.84 ms | 64 s |
+| `full/write_tiny_lockstep` | 1,088 units used first, every fresh unit handed out; then 400 frames a port in lockstep, over 260.6 us 9.794 M frames/s offered against 9.804 M, 19.600 M lookups/s, 9.806 and 9.810 M units/s on the links, no wait, no RNR, no frame cut off, the fewest free units 982 | 3.28 ms | 113 s |
 
 A frame runs short of units only in `r11_pool_dry_statistics`, where both
 links are at their cap and it is refused for room anyway. In
 `r8_stopped_link_cap` the headroom leaves the neighbour of a stopped link
-exactly the one unit to spare that the specification derives.
+exactly the one unit to spare that the specification derives. The short
+set at that commit, all 46 cases with these five among them, passed with
+two cases at a time in 44 minutes.
 
 ## Edits, the link cap and word clock resets
 

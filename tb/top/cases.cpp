@@ -219,6 +219,7 @@ bool CaseRunner::run_line(const std::string &line) {
         if (ecn.handles(command)) return ecn.run(command, words);
         if (lane.handles(command)) return lane.run(command, words);
         if (inject.handles(command)) return inject.run(command, words);
+        if (pool.handles(command)) return pool.run(command, words);
         if (!reset_commands) reset_commands = std::make_shared<ResetCommands>(bench, *this);
         if (reset_commands->handles(command)) return reset_commands->run(command, words);
     } catch (const std::exception &problem) {

@@ -11,6 +11,7 @@
 #include "cases_ecn.h"
 #include "cases_inject.h"
 #include "cases_lane.h"
+#include "cases_pool.h"
 #include "cases_table.h"
 #include "cases_traffic.h"
 
@@ -27,8 +28,8 @@ struct QueuePairInfo {
 class CaseRunner {
   public:
     explicit CaseRunner(TopBench &bench)
-        : bench(bench), traffic(bench, *this), table(bench, *this), ecn(bench, *this), lane(bench, *this),
-          inject(bench, *this) {}
+        : bench(bench), traffic(bench, *this), table(bench, *this), ecn(bench, *this), pool(bench, *this),
+          lane(bench, *this), inject(bench, *this) {}
 
     bool run_file(const std::string &path);
     bool run_line(const std::string &line);
@@ -41,6 +42,7 @@ class CaseRunner {
     friend class EcnCommands;
     friend class LaneCommands;
     friend class InjectCommands;
+    friend class PoolCommands;
     using Words = std::vector<std::string>;
 
     bool fail(const std::string &text);
@@ -72,6 +74,7 @@ class CaseRunner {
     EcnCommands ecn;
     LaneCommands lane;
     InjectCommands inject;
+    PoolCommands pool;
     std::shared_ptr<ResetCommands> reset_commands;
     std::map<uint32_t, QueuePairInfo> queue_pairs;
     std::map<unsigned, std::pair<uint64_t, uint32_t>> hosts;

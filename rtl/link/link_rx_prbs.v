@@ -42,6 +42,13 @@ module link_rx_prbs (
   always @(posedge sclk)
     clear <= restart || !run;
 
+  // The all-zero test is a cycle late, which still never lets a stuck lane
+  // lock: its state stays zero, so good is cleared again every cycle.
+  reg stuck;
+
+  always @(posedge sclk)
+    stuck <= state == 31'd0;
+
   initial clear = 1'b1;
 
   always @(posedge sclk or negedge rst_n)
@@ -60,7 +67,7 @@ module link_rx_prbs (
         fill <= fill + 4'd1;
       else if (locked)
         errors <= {2'd0, wrong[0]} + {2'd0, wrong[1]} + {2'd0, wrong[2]} + {2'd0, wrong[3]};
-      else if (wrong != 4'd0 || state == 31'd0)
+      else if (wrong != 4'd0 || stuck)
         good <= 4'd0;
       else if (good == 4'd15)
         locked <= 1'b1;

@@ -102,7 +102,8 @@ module resp_owed (
   reg        d2_clear;
   reg  [7:0] d2_word;
   reg  [4:0] d2_set_bit;
-  reg  [4:0] d2_clear_bit;
+  reg  [31:0] set_mask;
+  reg  [31:0] clear_mask;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -133,7 +134,10 @@ module resp_owed (
     d2_clear     <= d1_clear;
     d2_word      <= d1_word;
     d2_set_bit   <= d1_set_bit;
-    d2_clear_bit <= d1_clear_bit;
+
+    // decoded a cycle early, which keeps the summary write within the cycle
+    set_mask     <= d1_set   ? 32'd1 << d1_set_bit   : 32'd0;
+    clear_mask   <= d1_clear ? 32'd1 << d1_clear_bit : 32'd0;
   end
 
   // bitmap RAM
@@ -142,8 +146,6 @@ module resp_owed (
   reg  [31:0] merge_base;
   reg  [31:0] last_merged;
 
-  wire [31:0] set_mask   = d2_set   ? 32'd1 << d2_set_bit   : 32'd0;
-  wire [31:0] clear_mask = d2_clear ? 32'd1 << d2_clear_bit : 32'd0;
   wire [31:0] merged     = (merge_base | set_mask) & ~clear_mask;
 
   always @(posedge clk)

@@ -20,7 +20,7 @@ import re
 import sys
 from collections import defaultdict
 
-COMBINATIONAL = {"TRELLIS_COMB", "CCU2C", "LUT4", "PFUMX", "L6MUX21"}
+COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "CCU2C", "LUT4", "PFUMX", "L6MUX21"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK"}
 # Slice arcs of speed grade 8, the slowest corner of the Trellis database's
 # SLOGICB and SCCU2C entries, for arcs that no critical path printed
@@ -30,6 +30,9 @@ for _lut_input in "ABCD":
     SLICE_ARCS[(_lut_input, "F")] = 0.180
     SLICE_ARCS[(_lut_input, "FCO")] = 0.355
     SLICE_ARCS[(_lut_input, "OFX")] = 0.306
+
+# Setup of the same corner, for endpoints that no critical path printed
+SETUPS = {("TRELLIS_FF", "LSR"): 0.287, ("TRELLIS_COMB", "WRE"): 0.266}
 
 # write side of a LUT RAM slice, which ends a path at the write clock
 WRITE_PORTS = {"WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD", "DI0", "DI1"}
@@ -129,6 +132,9 @@ def main():
                     graph[(name, port)].append(((name, out), arcs[key], False))
                 elif cell["type"] == "TRELLIS_COMB" and (port, out) in SLICE_ARCS:
                     graph[(name, port)].append(((name, out), SLICE_ARCS[(port, out)], False))
+                elif cell["type"] == "TRELLIS_RAMW":
+                    # the write port buffer only passes the slice's inputs on
+                    graph[(name, port)].append(((name, out), 0.0, False))
                 elif cell["type"] in slowest:
                     graph[(name, port)].append(((name, out), slowest[cell["type"]], True))
 
@@ -175,7 +181,8 @@ def main():
         if name not in ours or cells[name]["port_directions"].get(port) != "input" or port in CLOCK_PORTS:
             continue
         if name in sequential or port in WRITE_PORTS:
-            total = time + setup.get((cells[name]["type"], port), slowest_setup)
+            key = (cells[name]["type"], port)
+            total = time + setup.get(key, SETUPS.get(key, 0.0 if key[0] in COMBINATIONAL else slowest_setup))
             results.append((total, node))
     results.sort(reverse=True)
     if not results:

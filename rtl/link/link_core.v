@@ -99,6 +99,7 @@ module link_core #(
   reg  [9:0]  control_quiet;
   reg         control_lost;
   reg         test_ended;
+  reg         realign_wait;
 
   sync_bit #(.W(4)) status_sync (
     .clk(clk), .d({rx_activity, rx_training, rx_aligned, rx_prbs_locked}),
@@ -394,7 +395,7 @@ module link_core #(
       emit_a     = emit_lane ? LANE_TEST_WORD : IDLE_WORD;
     end else if (!link_up) begin
       emit_count = 2'd2;
-      emit_base  = base_timer == 7'd0 && aligned_seen;
+      emit_base  = base_timer == 7'd0 && aligned_seen && !realign_wait;
       emit_a     = emit_base ? base_word : TRAIN_WORD;
       emit_b     = TRAIN_WORD;
     end else
@@ -452,6 +453,7 @@ module link_core #(
       crc_fault_applied <= 1'b0;
       test_on        <= 1'b0;
       test_ended     <= 1'b0;
+      realign_wait   <= 1'b0;
       test_closed    <= 1'b0;
       test_wanted    <= 1'b0;
       lock_expired   <= 1'b0;
@@ -594,6 +596,14 @@ module link_core #(
         lock_cleared <= 1'b1;
       test_wanted  <= test_seen && test_closed && !test_on;
       test_ended   <= test_on && test_stop;
+
+      // After the receive domain is reset for a test's end or a deaf link,
+      // the aligned flag still shows the lanes of before until the reset
+      // reaches it, so TRAIN_BASE waits until it has been seen low.
+      if (test_on && test_stop || test_ended || deaf_count != 5'd0)
+        realign_wait <= 1'b1;
+      else if (!aligned_seen)
+        realign_wait <= 1'b0;
       lock_expired <= test_active && lane_waiting && lock_timer == LOCK_TIMEOUT[11:0] - 12'd2;
       if (test_active && lane_waiting)
         lock_timer <= lock_timer + 12'd1;

@@ -25,3 +25,6 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-21-ecn-image-9c13e79` | first whole image with congestion notification: seeds 1, 2 and 4 meet every clock, setup and hold (core_clk 98.9 to 102.7 MHz), seed 3 stopped while still routing; 62,342 logic cells and 126 block RAMs; `owed_every_location_cnp` fails on a demand that the guard and the wrap rule out, and the case is corrected |
 | `2026-12-21-release-1.1-116d23e` | Release 1.1: `make full` from a clean clone at 116d23e in 139 minutes, every clock met on all four seeds with no hold violation (core_clk 94.2 to 102.7 MHz, 0.05 ns to spare on seed 3), crossing check passes, all packed; 17 of 17 full-length cases (every location owing both a CNP and an ACK on one port included) and the netlist smoke test with its CE-marked capsule pass; `make ci` 12 passed, 0 failed |
 | `2026-12-21-delayf-trial.md` | DELAYF in `ECLK_CENTERED` mode on two link receive pins with LOADN, MOVE and DIRECTION from fabric: placed, routed and packed by nextpnr-ecp5 0.11.1 and ecppack, preset 11 taps as DELAYG's; the tied-off copy is rejected |
+| `2026-12-21-backend-prefetch-ooc.md` | pool and links out of context with the unit prefetch: 133.3, 130.3 and 127.7 MHz at 4a25161 against 129.0, 130.1 and 135.7 before it; the refill select, the admission room and the pool fetch choice are the worst paths |
+| `2026-12-21-release-1.2-units-ooc.md` | every unit that release 1.2 changed out of context on three seeds: engine, parser and receive word clock logic meet their aims; `backend_core` misses on one seed each at 2aa52e8 and 5070246 on paths the work did not touch |
+| `2026-12-21-prefetch-image-f3abec1` | first whole image with the release 1.2 work, seeds 1 to 4: seed 1 meets every clock with 0.486 ns of core_clk slack, seed 2 misses core_clk (84.5 MHz, builder 0's owed bitmap), seed 3 misses link 1's receive word clock (149.2 MHz, PRBS checker), seed 4 stopped while routing; ten worst paths of each seed read, none through a flop merged between units |

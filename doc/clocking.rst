@@ -132,9 +132,13 @@ the domain has a ``reset_sync`` of its own, so no reset net spans two units
 and the units leave reset together, three edges after the domain. The
 synchronizer's process carries a keep attribute, because Yosys otherwise
 merges synchronizers with the same clock and input back into one. In the
-synthesized image the core reset drove 11,637 flip-flops at fd5777c, and
-the largest unit reset, the backend's, drives 1,951 at 645c6ae (run record
-``runs/2026-12-20-ooc-mac-parser-mgmt.md``). The rules for what a reset of
+synthesized image of db63ee1, 8,715 of the 49,429 flip-flops have an
+asynchronous reset, on 140 nets (``scripts/reset_fanout.py``). The largest
+unit reset is the pool's, which drives 981, then management's with 847
+(the lane registers included), the statistics' 332, each link core's 315
+and each port's receive reset 276. At 116d23e the pool's drove 926 of
+7,590. Before the unit synchronizers, at fd5777c, the core reset alone
+drove 11,637 (run record ``runs/2026-12-20-ooc-mac-parser-mgmt.md``). The rules for what a reset of
 one domain alone may do are those of the specification, section Resets.
 The table gives the sources of each reset as built.
 
@@ -526,17 +530,17 @@ two links.
      - not timed
 
 The crossings counted one by one, with each port and link apart and each
-synchronizer register counted once, come to 256 (``make cdc-check`` at
-116d23e).
+synchronizer register counted once, come to 292 (``make cdc-check`` at
+32fa042), against 256 at 116d23e.
 
-=============================  =====
-Method                         Count
-=============================  =====
-two-flop synchronizer          141
-reset synchronizer             73
-dual-clock FIFO read           32
-quasi-static (handshake data)  10
-=============================  =====
+=============================  =====  ==========
+Method                         Count  At 116d23e
+=============================  =====  ==========
+two-flop synchronizer          156    141
+reset synchronizer             73     73
+dual-clock FIFO read           32     32
+quasi-static (handshake data)  31     10
+=============================  =====  ==========
 
 The two-flop synchronizers are the 112 pointer and reset-done pairs of the
 28 FIFOs (8 frame, 8 transmit data, 8 token, 2 link transmit, 2 link
@@ -558,11 +562,13 @@ Crossings added in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane test, the receive delays, the snapshots and error injection add
-the crossings below. The table gives the design's intent as the RTL is
-written, with the signal names of the block interfaces page rather than
-instance paths. It will be replaced by the list that ``make cdc-check``
-prints for the release, and the counts above are those of release 1.1. No
-routed delay has been taken for these rows yet.
+the crossings below, named by the signals of the block interfaces page
+rather than by instance paths. ``make cdc-check`` at 32fa042 finds
+every one of them and judges none unsafe. They account for the 15 new
+two-flop synchronizer groups and 21 new quasi-static entries of the table
+above. The routed check of seed 1 of f3abec1 found 40 cross-domain paths,
+none over one destination period
+(``runs/2026-12-21-prefetch-image-f3abec1``).
 
 .. list-table::
    :header-rows: 1
@@ -702,15 +708,17 @@ named in their ``expect`` line: a register sampling another domain's bus
 directly, logic between the two stages of a synchronizer, logic ahead of the
 first stage, a first stage that also feeds logic, a FIFO that compares a raw
 write pointer, an asynchronous reset taken straight from another domain, a
-one-stage reset synchronizer and a gated clock. ``ok_common_blocks`` uses
+one-stage reset synchronizer, a gated clock, a snapshot register copied
+straight from the receive word clock and a delay cell whose controls come
+from two domains. ``ok_common_blocks`` uses
 ``async_fifo``, ``sync_bit`` and ``reset_sync`` correctly and must pass. The
 ``--planted`` mode fails unless every case behaves so.
 
 ==========================================================  ============================
-Command                                                     Result at 116d23e
+Command                                                     Result at 32fa042
 ==========================================================  ============================
-``python3 scripts/check_cdc.py``                            256 crossings, 0 unsafe
-``python3 scripts/check_cdc.py --planted tests/cases/cdc``  9 cases, 0 not as expected
+``python3 scripts/check_cdc.py``                            292 crossings, 0 unsafe
+``python3 scripts/check_cdc.py --planted tests/cases/cdc``  11 cases, 0 not as expected
 ==========================================================  ============================
 
 Being structural, the check leaves some things to review and test.

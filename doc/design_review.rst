@@ -832,8 +832,11 @@ same way, with the requirements, the whole plan and the documents and RTL
 of release 1.1 at hand. Twelve faults were shown, five of them serious, and
 each was checked against the documents of release 1.1 that it cites. The
 plan was fixed in every case and no requirement was eased. The poison mark
-itself came from row R3. The tests and runs below are those planned for the
-release, and none of them has been run yet.
+itself came from row R3. The last column gives each row's tests and
+their results: the top-level cases in CI's short set (``make ci`` at
+32fa042), the backend and receive-side unit benches, the link model
+(``make model`` at 8c6f5a1) and the place-and-route record of f3abec1.
+The release run of release 1.2 has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +865,9 @@ release, and none of them has been run yet.
      - The ``pool_room`` check in the pool, on in every bench. Top level
        ``r1_adjacent_queue.case`` (two ports on one queue in adjacent
        slots) and ``r1_adjacent_link.case`` (two queues of one link with
-       room for one frame). ``r8_stopped_link_cap.case``. Not yet run.
+       room for one frame). ``r8_stopped_link_cap.case``. All pass, and
+       the check stays silent; forcing queue 5's room to 511 stops
+       ``r1_adjacent_queue`` with ``ASSERTION pool_room``.
    * - R2
      - An injection armed for "the next word written" lands on a live
        host's traffic. Two bits flipped in a capsule's NSID turn NS 1 into
@@ -882,7 +887,7 @@ release, and none of them has been run yet.
        ``inject_context.case`` (a quiet location, then a management read
        with status 2 and ECC_FLAG), ``inject_pool_two_ports.case`` (two
        ports on the armed QP 3 cycles apart), ``inject_cnp.case`` and
-       ``inject_link_crc.case``. Not yet run.
+       ``inject_link_crc.case``. All pass.
    * - R3
      - Without injection, a real uncorrectable pool read is sent with its
        data as read and a good CRC, so a damaged capsule or damaged write
@@ -894,7 +899,8 @@ release, and none of them has been run yet.
      - Top level ``poison_capsule.case`` and ``poison_write.case``
        (two-bit pool errors on a capsule and on WRITE data, poisoned at
        the link, resent poisoned after a NAK, the model in agreement). A
-       plant that clears the mark must make them fail. Not yet run.
+       plant that clears the mark must make them fail. Both pass, and
+       ``TOP_PLANT=poison`` and planted fault M12 fail them.
    * - R4
      - A tap offset written while the link is up moves a lane past a bit
        edge. Its nibble offset then cuts every word wrongly, every ACK and
@@ -909,7 +915,9 @@ release, and none of them has been run yet.
      - Top level ``lane_delay_under_traffic.case`` (a one-bit offset
        written under traffic, no change until training) and
        ``lane_slip.case`` (a lane slipped by one bit while up, loss by the
-       new rule, retraining, no unit lost or duplicated). Not yet run.
+       new rule, retraining, no unit lost or duplicated). Both pass; the
+       backend bench declares the loss 641 cycles after the last good
+       control word.
    * - R5
      - LANE_TEST was sent once and not answered. One bit error in it, on
        exactly the marginal links the test is for, leaves the controller
@@ -923,7 +931,8 @@ release, and none of them has been run yet.
      - Top level ``lane_test_lost_first.case`` (the first LANE_TEST
        corrupted, the test starts on a repeat and clean lanes count zero),
        ``lane_bit_error.case`` and ``lane_skew_scan.case``. The link model
-       with a lost LANE_TEST and a lost answer. Not yet run.
+       with a lost LANE_TEST and a lost answer. The cases pass, and the
+       model passes with 713,978 states.
    * - R6
      - A link held as lost has its receive domain in reset, which would
        stop the checkers. Running it instead lets PRBS words reach the
@@ -936,7 +945,10 @@ release, and none of them has been run yet.
        lanes align again on training words.
      - Top level ``lane_test_traffic.case`` (a test with traffic on both
        links, no control word or frame taken during it, every unit
-       delivered once after it). Not yet run.
+       delivered once after it). Passes. Its first run found TRAIN_BASE
+       sent before the lanes realigned after the test, fixed in the link
+       core. The link model's variant without the gate fails
+       (``link_prbs_taken_as_resume.txt``).
    * - R7
      - The refill argument used one unit every 6 cycles and a pop every
        cycle. Eight ports of 1 to 4-byte WRITEs need 19.6 M units a
@@ -948,7 +960,8 @@ release, and none of them has been run yet.
        every four cycles (specification, Unit prefetch).
      - Full case ``write_tiny_lockstep`` (eight ports of 1 to 4-byte
        WRITEs in lockstep after the fresh units are used up, no payload
-       dropped). Not yet run.
+       dropped). Passed on the prefetch RTL of 2aa52e8 (19.60 M lookups/s,
+       no wait for a unit, no RNR); not yet run in ``make full``.
    * - R8
      - The plan said 16 units sit in prefetches. A port holds up to 19
        units (17 in arrival and 2 prefetched) against 18 before, so 8 more
@@ -959,14 +972,15 @@ release, and none of them has been run yet.
      - Top level ``r8_stopped_link_cap.case`` (the stopped link of R1 with
        every other port holding a 17-unit frame in arrival) and
        ``prefetch_port_reset.case`` (prefetched units kept through a port
-       reset). Not yet run.
+       reset). Both pass; the pool balance of 1,024 units holds after the
+       port resets.
    * - R9
      - The stash has no ECC, so a context injection on a stash slot would
        silently damage a live entry.
      - low
      - The arm is refused for a stash slot.
      - Top level ``inject_stash_refused.case`` (REFUSED set, nothing
-       written). Not yet run.
+       written). Passes.
    * - R10
      - A receive-domain reset in the middle of a scan leaves the cell at
        its scan tap while the stepper assumes the preset.
@@ -975,14 +989,16 @@ release, and none of them has been run yet.
        the stepper starts again from it.
      - Top level ``lane_scan_resets.case`` (a core reset and a link loss
        during a scan, the lane settings restored before the lanes align).
-       Not yet run.
+       Passes.
    * - R11
      - Event 105, "pool empty at allocation", would fire on an idle
        parser's prefetch refill.
      - low
      - Defined for a parser that needs a unit and finds its prefetch
        empty, once a cycle, and the model counts it so.
-     - Top level ``r11_pool_dry_statistics.case``. Not yet run.
+     - Top level ``r11_pool_dry_statistics.case``. Passes: no event 105
+       while the pool runs dry with no parser waiting, two when port 7
+       trails and waits twice, as the model says.
    * - R12
      - No snapshot path existed from the link receive domains, whose clock
        stops while a controller reboots, and a handshake into a stopped
@@ -993,4 +1009,4 @@ release, and none of them has been run yet.
        stale flag, and never blocks other reads.
      - Top level ``lane_counts_stopped_clock.case`` (lane counts read
        while the controller's clock is stopped, other statistics read in
-       between). Not yet run.
+       between). Passes.

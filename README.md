@@ -10,7 +10,11 @@ to the storage controllers, and each port returns the ACK, NAK and RNR NAK
 packets its hosts are owed. Requests that arrive marked congestion
 experienced bring a congestion notification packet (CNP) back to the sending
 host, at most one per QP per interval. A management controller edits every
-table through an SPI slave while traffic runs.
+table through an SPI slave while traffic runs. For bring-up and the field,
+each link can run a PRBS-31 lane test with a receive eye scan through
+per-lane delay cells, a unit read with an uncorrectable pool error reaches
+the controller marked as poisoned, and management can arm one-shot faults
+in the context table, the pool, the CNP words and the link CRC.
 
 ## Documents
 
@@ -34,7 +38,8 @@ The test command is
     make ci
 
 It lints the RTL with Verilator, checks the pin plan against the Trellis
-database, checks every clock crossing, runs the block unit tests, the
+database, checks every clock crossing, places, routes and packs the DELAYF
+trial (`make delayf-trial`), runs the block unit tests, the
 reference model's unit tests, the context engine bench, the transmit delay
 bench and a short run of the top-level testbench against the reference
 model, runs a four-state reset check in Icarus, synthesizes the whole design
@@ -44,12 +49,13 @@ Independent steps run side by side, each step's output is printed whole
 when it ends, and a crash or a step over one hour fails. `.ci/run` installs
 the Debian packages it needs and calls it. Yosys, nextpnr-ecp5, ecppack,
 Verilator and Icarus Verilog come with the machine under `/usr/local`, and
-a missing one fails the run. `make ci` took 19 min 5 s at 116d23e, beside a
-`make full` on the same machine, and ended 12 passed, 0 failed. `.ci/run`
-from a clean clone at e0dde76, with an empty `HOME` on an idle machine,
-ended the same way in 16 min 43 s. The top-level bench (17 to 19
-minutes) and synthesis are the longest steps, and the planted faults run
-four at a time (12 minutes).
+a missing one fails the run. `make ci` from an empty build folder at
+32fa042 took 27 min 29 s, beside four place-and-route seeds and other
+benches on the same machine, and ended 13 passed, 0 failed; synthesis ran twice there, because ABC aborted in its first pass (known issue 37). The top-level bench
+(63 cases, 19 min 12 s) and synthesis are the longest steps, and the planted
+faults run four at a time. At 116d23e `make ci` took 19 min 5 s with 41
+top-level cases, and `.ci/run` from a clean clone at e0dde76 took 16 min
+43 s on an idle machine.
 
 Full-size runs are outside CI:
 
@@ -61,12 +67,18 @@ Full-size runs are outside CI:
     make model           # Murphi models (needs the Debian package rumur)
     make growth          # parser, engine and builder synthesized alone against release 1.0
     make results         # all of the above, then the engine and builder out of context
+    make ooc-backend     # the pool and links (core_clk part) out of context on three seeds
+    make ooc-parser      # one parser out of context on three seeds
+    make -C tb/unit/link_rx planted   # the receive side's bench against 14 planted faults
 
 `make full` took 139 minutes at 116d23e, most of it for the full-length cases
 `owed_every_location` and `owed_every_location_cnp`, which run side by side.
 `make results` rebuilds every figure of a release from the committed files.
 It was added after 116d23e and has not yet run as one target; its parts
-ran one by one at 116d23e for release 1.1.
+ran one by one at 116d23e for release 1.1. `scripts/worst_paths.py SEED_DIR`
+lists the ten worst core_clk paths of a routed seed with each cell's source
+line, from the net delays that `flow/pnr.sh` now dumps after routing; its
+worst path must agree with nextpnr's within 0.05 ns.
 `make full FLOORPLAN=flow/floorplan.py` adds region constraints, which do
 not place yet (`doc/floorplan.rst`). `build/` is scratch space and is never
 committed.
@@ -87,21 +99,32 @@ every clock on the committed seed and the three others, setup and hold,
 passes the routed crossing check on every seed, packs every seed, and
 passes all 17 full-length cases and the netlist smoke test. `make ci` at
 that commit ends 12 passed, 0 failed (run record
-`runs/2026-12-21-release-1.1-116d23e`). The commits after it change only
-documents, the comment of one test case and a make target that gathers the
-release runs (`make results`). The tables below give what is
-met and what is open, each with its figure and run, and the known issues
-list every miss and weakness.
+`runs/2026-12-21-release-1.1-116d23e`). The tables "Met" and "Open" below
+give what is met and what is open for that image, each with its figure and
+run, and the known issues list every miss and weakness.
+
+The work of release 1.2 has landed on top of it: the unit prefetch at the
+parsers, the poison mark, the loss rule for a link that is up but deaf,
+the lane test with PRBS-31 on every lane, the DELAYF receive delays with
+their steppers and the eye scan, the lane registers with their snapshot,
+and error injection at four targets. Release 1.2 itself is not made: its
+run of `make results` from a clean checkout has not been done, and neither
+`make full` nor line coverage has run on this RTL. The table "Release 1.2
+work" gives what that work was checked with so far, and "Open in release
+1.2" what is missing.
 
 Every unit of the plan is built at full size: eight RGMII receive and
 transmit paths with FCS, eight parsers with the iCRC check, the context
 engine with 4,096 entries in 32 block RAMs, a 16-entry stash, the owed
 responses of every location and port and a CNP word for every location,
 the namespace, access, host and P_Key tables, the pool of 1,024 units with
-ECC and 64 queues, two backend links with framing, replay and training,
-eight response builders with a bitmap of owed locations and the CNP frame,
-and the SPI management block with MDIO. Figures below name the commit or
-run they come from.
+ECC, 64 queues and a two-unit prefetch for each parser, two backend links
+with framing, replay, training, the poison mark and the lane test (8
+PRBS-31 generators and 8 checkers a link, a DELAYF with its stepper on
+each of the 16 receive lanes, the eye scan), eight response builders with
+a bitmap of owed locations and the CNP frame, and the SPI management block
+with MDIO, the lane registers and the injection registers. Figures below
+name the commit or run they come from.
 
 ### Met
 
@@ -191,6 +214,33 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 |---|---|---|
 | none | | Every target of the specification is met at 116d23e. The thinnest margin, core_clk on seed 3 (0.05 ns), and the other weaknesses are in the known issues. |
 
+### Release 1.2 work
+
+| Item | Figure | Where |
+|---|---|---|
+| Unit prefetch, no path from a parser through the pool's select and back | two units a port through a registered grant; the allocation path of release 1.1 is in none of the 30 worst core_clk paths of seeds 1 to 3; backend bench 96 passed, with 800 lockstep WRITE Only frames on eight ports after the fresh units, no empty prefetch | runs/2026-12-21-prefetch-image-f3abec1; `tb/unit/backend`, 32fa042 |
+| Admission exact in adjacent slots, no queue over its limit, no link over 444 | `pool_room` check in the pool, on in every bench case; `r1_adjacent_queue`, `r1_adjacent_link`, `r8_stopped_link_cap` (the eighth port's frame keeps its payload with one unit to spare) pass; `TOP_PLANT=pool_room` stops `r1_adjacent_queue` | `make ci`, 32fa042 |
+| Pool balance and event 105 | free, prefetched, in arrival, queued and in flight add up to 1,024 at every drain and after port resets with full prefetches (`prefetch_port_reset`); the image's pool stepped against the model's every cycle; `r11_pool_dry_statistics` reads event 105 as 2 as the model says | `make ci`, 32fa042 |
+| Eight ports of 1 to 4-byte WRITE Only in lockstep, no payload dropped | 19.60 M lookups/s, about 9.81 M units/s a link, no wait for a unit, no RNR | `full/write_tiny_lockstep`, run on the prefetch RTL of 2aa52e8 with the case's own merge, not yet in a `make full` |
+| Poison mark | two-bit pool errors on a capsule and on WRITE data go out marked, resends too, as the model says (`poison_capsule`, `poison_write`); `TOP_PLANT=poison` fails them; planted fault M12 caught | `make ci`, 32fa042 |
+| Link lost when up and deaf | declared lost 641 cycles after the last good control word, receive domain reset for 16 cycles (backend bench); a lane slipped by one bit under traffic retrains with nothing lost or delivered twice (`lane_slip`) | `make ci`, 32fa042 |
+| Lane test, no unit lost or duplicated | link model with lane tests passes (713,978 states), and its variant without the receive gate fails when a PRBS word passes as TRAIN_RESUME; `lane_test_traffic`, `lane_test_lost_first`, `lane_bit_error`, `lane_saturate` pass, nothing written to the receive FIFO or taken by the link core during a test | `make model` at 8c6f5a1; `make ci`, 32fa042 |
+| Receive delays and eye scan | DELAYF in `ECLK_CENTERED` mode placed, routed and packed with fabric-driven control (preset 11 taps, as DELAYG); per-lane skews planted at the controller show in each lane's map within one tap and the link trains once the centres are written (`lane_skew_scan`); no move while up (`lane_delay_under_traffic`); settings restored after core reset, link loss and management reset during a scan (`lane_scan_resets`); counts read stale with the controller's clock stopped while other reads go on (`lane_counts_stopped_clock`) | runs/2026-12-21-delayf-trial.md; `make ci`, 32fa042 |
+| Error injection through SPI | context one and two bits on a quiet location (status 2 and ECC_FLAG), pool fault armed for QP B with QP A live, two ports on the armed QP, CNP word repaired (event 144), link CRC fault NAKed and replayed, stash slot refused (`inject_*`, six cases); planted faults M16 caught and M14 shown equivalent | `make ci`, 32fa042 |
+| The model stands alone for ECN settings | the reference model takes ECN settings at each operation's own cycle 7, and the bench's compensation is gone; all 11 `ecn_*` cases pass | `make ci`, 32fa042 |
+| Clock crossings | 292 crossings, none unsafe (256 at 116d23e); routed check 40 cross-domain paths on seed 1 of f3abec1, none over one destination period | `make cdc-check`, 32fa042; runs/2026-12-21-prefetch-image-f3abec1 |
+| Top-level bench | 63 of 63 short cases pass, with no listed miss; 22 of them are new for release 1.2 | `make ci`, 32fa042 |
+| CI | `make ci` from an empty build folder ends with 13 passed, 0 failed, in 27 min 29 s, over the aim of about twenty minutes because synthesis ran twice (known issue 37) | 32fa042 |
+
+### Open in release 1.2
+
+| Target | Best figure | Cause and next step |
+|---|---|---|
+| core_clk with 0.4 ns of setup slack (97.4 MHz) on four seeds | first attempt (f3abec1): seed 1 98.23 MHz (0.486 ns), seed 3 95.75 MHz (0.222 ns), seed 2 84.48 MHz (misses the 93.75 MHz clock on the owed bitmap's summary write in builder 0), seed 4 stopped while routing after 9,303 s | second attempt (db63ee1, with the owed bitmap's masks decoded a cycle early and the checker's all-zero test registered) was still routing when this was landed; the parser unit handshake and the builder reset fanout are the next worst paths (runs/2026-12-21-prefetch-image-f3abec1) |
+| Link receive word clocks, 150 MHz | seed 3 of f3abec1 missed link 1 at 149.23 MHz on the PRBS checker's lock path | checker's all-zero test registered in 5aa5cd5, in the second attempt |
+| Release 1.2 from a clean checkout (`make results`) | not run | every clock on four seeds, the full-length cases, the netlist smoke test with a short lane test, line coverage and a growth table of the link, pool, parser and management units against 116d23e are still to run |
+| Netlist smoke test with a lane test | not built | the smoke test still sends one capsule and one CE-marked capsule only |
+
 ## Known issues
 
 Misses, failing tests, unbuilt parts and weaknesses found by the benches,
@@ -207,7 +257,10 @@ Timing and size
    None runs through the congestion notification logic. tx_clk keeps 0.89
    ns or more. Release 1.0 closed core_clk at the fourth attempt (c629479),
    after the registered verdict at the pool, the history compares a cycle
-   earlier and the issue slot every third cycle.
+   earlier and the issue slot every third cycle. With the release 1.2 work
+   the parsers' allocation path is gone, but the image grew and core_clk
+   misses on seed 2 of f3abec1 (84.48 MHz on builder 0's owed bitmap) and
+   keeps 0.22 ns on seed 3; see "Open in release 1.2".
 2. Hold comes from nextpnr alone: one speed grade, one corner, no
    common-path pessimism removal, and the log lists the 10 worst paths only.
    The planted hold case shows that the violation line appears, not that
@@ -281,17 +334,27 @@ Tests
     undercount when a verdict lands between an ACK read and its result.
     The bitmap copy of item 11 does not have this fault, and the response
     checks do not use either count.
-16. The CNP parity plant of the top-level bench reaches the table's words
-    only, not the stash's, which the engine bench covers. The error can be
-    injected only by the bench forcing the RAM; management has no
-    injection path.
-17. The reference model takes the ECN settings at the call for an
-    operation's cycle 9, while the engine registers them in cycle 7. The
-    top-level bench hands the model the engine's cycle 7 values, so a
-    model used without that bench can differ by two cycles around a
-    change.
+16. Management can now inject faults (INJECT_CONTROL), but not into a
+    stash slot, which is refused for both the context and the CNP targets.
+    A stash CNP word's parity error is still reached by the engine bench
+    only. A pool fault whose frame is dropped after the fault was applied
+    vanishes while STATE still reads applied, and a new arm in the very
+    cycle that the old fault is applied leaves the old fault in the RAM with
+    no report.
+17. Closed for the ECN settings: the reference model takes them at each
+    operation's own cycle 7. The model's pool still steps on the image's
+    own takes, waits and pops, so a parser that waits or takes at the wrong
+    moment is caught through the descriptors, the unit frames and the
+    bench's wait check, not by the model alone, and `r11_pool_dry_statistics`
+    needs one frame to trail the others to make a parser wait. A core reset
+    rebuilds the model without a fault already in a RAM word.
 18. Planted fault M4 left the table because its line in the builder went
-    with the CNP frame (8b83bf9); M11 was drawn in the builder instead.
+    with the CNP frame (8b83bf9); M11 was drawn in the builder instead. M13
+    left because its line in the PRBS checker changed with the registered
+    all-zero test (5aa5cd5), and M17 was drawn there instead. M14, a changed
+    initial value of the injection controller's `grace`, is listed as
+    equivalent, since the synchronous reset clears it before it is read,
+    and M16 was drawn in its place.
 
 Design
 19. The links send one unit every 6 core_clk cycles against the 8.06
@@ -332,3 +395,43 @@ Design
 31. Two pin-plan changes were made before the freeze, each with its reason
     in the pin plan: port 3 moved to PCLKT3_1 on the right side, and each
     link keeps both directions in one bank.
+
+Release 1.2 work
+32. The PRBS seeds 0x7FFFFFFF ^ (k << 8) make the eight lanes nearly alike
+    for their first 20 bits, and the streams hold idle, training and 0xBC
+    words. A controller must therefore end a test only on a run of training
+    words at any bit offset (the bench's model waits for four), not on the
+    first one.
+33. A one-bit slip on a lane that carries value bits lets some control
+    words pass their CRC, so the link stays up with CRC errors (130 on lane
+    3 in one bench run) and the loss rule does not fire. Only a slip that
+    breaks every control word, such as one on lane 6 with the sync byte,
+    is lost and retrained. A slip across a word boundary is not taken up by
+    the nibble alignment and was not planted.
+34. The lane aligner cannot tell a lane delayed by a whole word from an
+    aligned one, so a centre written in a different eye of the scan trains
+    and then fails its control words, and the loss rule retrains it again
+    and again. The specification tells firmware to use the eye nearest the
+    preset; nothing enforces it.
+35. Each link's receive side is about 2,250 LUTs and its lane registers
+    about 970 out of context, about 5.5k LUTs in all, above the "few
+    thousand" of the plan.
+36. The pool's room check compares a rising count with the highest limit
+    of the last 4 cycles, so a rise above a limit that management raised
+    and lowered within 4 cycles escapes it, and a count left above a
+    lowered limit is not flagged, which is intended.
+37. ABC's `&mfs` step aborts on an internal assertion on some netlists of
+    this design (13ecc5e, cba9241 and 32fa042), which Yosys only warns
+    about, keeping the mapping written before the step. `flow/synth.sh`
+    then synthesizes once more with the default ABC9 script less `&mfs`,
+    leaves `abc_without_mfs` in its folder and keeps the aborted log, and
+    fails if ABC aborts again. The netlists of f3abec1 and db63ee1, which
+    were placed and routed, did not hit it; the landed tree does, so its
+    netlist is mapped without `&mfs` and has not been placed and routed.
+    The second synthesis adds about 14 minutes to CI.
+38. After a lane test ends, the link core resets the receive domain and
+    sends TRAIN_BASE only once it has seen the aligned flag low, which
+    `lane_test_traffic` showed was needed (the first version sent it 190 ns
+    after the test, before realignment). The second place-and-route
+    attempt (db63ee1) was started before this change, so its netlist lacks
+    it.

@@ -236,8 +236,8 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| core_clk with 0.4 ns of setup slack (97.4 MHz) on four seeds | first attempt (f3abec1): seed 1 98.23 MHz (0.486 ns), seed 3 95.75 MHz (0.222 ns), seed 2 84.48 MHz (misses the 93.75 MHz clock on the owed bitmap's summary write in builder 0), seed 4 stopped while routing after 9,303 s | second attempt (db63ee1, with the owed bitmap's masks decoded a cycle early and the checker's all-zero test registered) was still routing when this was landed; the parser unit handshake and the builder reset fanout are the next worst paths (runs/2026-12-21-prefetch-image-f3abec1) |
-| Link receive word clocks, 150 MHz | seed 3 of f3abec1 missed link 1 at 149.23 MHz on the PRBS checker's lock path | checker's all-zero test registered in 5aa5cd5, in the second attempt |
+| core_clk with 0.4 ns of setup slack (97.4 MHz) on four seeds | first attempt (f3abec1): seed 1 98.23 MHz (0.486 ns), seed 3 95.75 MHz (0.222 ns), seed 2 84.48 MHz (misses the 93.75 MHz clock on the owed bitmap's summary write in builder 0), seed 4 stopped while routing after 9,303 s | second attempt (db63ee1, the owed bitmap's masks decoded a cycle early and the checker's all-zero test registered): seed 2 99.54 MHz (0.620 ns), every clock met; seed 3 87.96 MHz, missing core_clk by 0.70 ns on builder 7's reset, whose inverter LUT the placer put mid-die; seeds 1 and 4 were still routing when this was landed (runs/2026-12-21-image-db63ee1). A third attempt would keep that inverter off the reset net |
+| Link receive word clocks, 150 MHz | seed 3 of f3abec1 missed link 1 at 149.23 MHz on the PRBS checker's lock path | met on seeds 2 and 3 of db63ee1 (155.67 MHz or more) with the checker's all-zero test registered (5aa5cd5); seeds 1 and 4 not yet routed |
 | Release 1.2 from a clean checkout (`make results`) | not run | every clock on four seeds, the full-length cases, the netlist smoke test with a short lane test, line coverage and a growth table of the link, pool, parser and management units against 116d23e are still to run |
 | Netlist smoke test with a lane test | not built | the smoke test still sends one capsule and one CE-marked capsule only |
 

@@ -28,3 +28,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-21-backend-prefetch-ooc.md` | pool and links out of context with the unit prefetch: 133.3, 130.3 and 127.7 MHz at 4a25161 against 129.0, 130.1 and 135.7 before it; the refill select, the admission room and the pool fetch choice are the worst paths |
 | `2026-12-21-release-1.2-units-ooc.md` | every unit that release 1.2 changed out of context on three seeds: engine, parser and receive word clock logic meet their aims; `backend_core` misses on one seed each at 2aa52e8 and 5070246 on paths the work did not touch |
 | `2026-12-21-prefetch-image-f3abec1` | first whole image with the release 1.2 work, seeds 1 to 4: seed 1 meets every clock with 0.486 ns of core_clk slack, seed 2 misses core_clk (84.5 MHz, builder 0's owed bitmap), seed 3 misses link 1's receive word clock (149.2 MHz, PRBS checker), seed 4 stopped while routing; ten worst paths of each seed read, none through a flop merged between units |
+| `2026-12-21-image-db63ee1` | second attempt at the core_clk aim with the owed bitmap's masks decoded early and the checker's zero test registered: seed 2 meets every clock with 0.620 ns of core_clk slack, seed 3 misses core_clk by 0.70 ns on builder 7's reset inverter placed mid-die, both word clock misses gone; seeds 1 and 4 still routing when recorded |

@@ -435,3 +435,7 @@ Release 1.2 work
     after the test, before realignment). The second place-and-route
     attempt (db63ee1) was started before this change, so its netlist lacks
     it.
+39. The top-level bench checks each link's loss, training and CRC error
+    statistics as changes since a mark in the case, and does not call the
+    reference model's loss rule, so the model's 640-cycle deadline is
+    checked by the model's unit tests and the backend bench only.

@@ -332,6 +332,7 @@ module link_core #(
   reg          frame_fault;
   reg          fault_spent;
   reg          fault_armed;
+  reg          idle_owed;
   wire         fault_due = fault_armed && !fault_spent;
   wire [7:0]   base_crc;
   wire [31:0]  base_word = {8'hBC, TYPE_BASE, ack_target, base_crc};
@@ -348,6 +349,10 @@ module link_core #(
   reg  [3:0]   write_run;
   wire         pack_ok = write_run[3];
 
+  // After a NAK or a replay timeout the receiver drops words until an idle
+  // word, so a rewind owes one ahead of the next frame. The frame on the wire
+  // ends with its idle pad unpacked, and an idle pair goes out if the framer
+  // is between frames.
   // A frame carries header, ceil(length / 4) payload words and its CRC, so an
   // odd word count ends with the last payload word and the CRC side by side.
   // Two words every cycle keep the framer ahead of the link even for the
@@ -382,11 +387,11 @@ module link_core #(
         emit_b = pair_words[31:0];
       else if (frame_left[0]) begin
         emit_b = ~crc_odd ^ {31'd0, frame_fault};
-        load   = next_ready;
+        load   = next_ready && !idle_owed;
       end else begin
         emit_a = ~frame_crc ^ {31'd0, frame_fault};
         load   = next_ready;
-        if (next_ready && (hold_valid || pack_ok))
+        if (next_ready && !idle_owed && (hold_valid || pack_ok))
           emit_count = 2'd1;
       end
     end else if (test_on) begin
@@ -398,9 +403,14 @@ module link_core #(
       emit_base  = base_timer == 7'd0 && aligned_seen && !realign_wait;
       emit_a     = emit_base ? base_word : TRAIN_WORD;
       emit_b     = TRAIN_WORD;
-    end else
+    end else begin
       load = next_ready;
+      if (idle_owed)
+        emit_count = 2'd2;
+    end
   end
+
+  wire idle_written = can_write && emit_count == 2'd2 && (frame_active ? frame_left == 5'd0 : link_up && !test_on);
 
   assign tx_wr_en   = can_write && (emit_count == 2'd2 || hold_valid);
   assign tx_wr_data = hold_valid ? {hold_word, emit_a} : {emit_a, emit_b};
@@ -450,6 +460,7 @@ module link_core #(
       unit_poison    <= 1'b0;
       fault_armed    <= 1'b0;
       fault_spent    <= 1'b0;
+      idle_owed      <= 1'b0;
       crc_fault_applied <= 1'b0;
       test_on        <= 1'b0;
       test_ended     <= 1'b0;
@@ -583,6 +594,17 @@ module link_core #(
           test_active <= 1'b1;
       end
 
+      if (!link_up || idle_written)
+        idle_owed <= 1'b0;
+
+      // A transmit FIFO reset cuts the frame on the wire. The rest of it is
+      // dropped, and the unit goes again from the replay list after training.
+      if (!tx_wr_ready) begin
+        frame_active <= 1'b0;
+        hold_valid   <= 1'b0;
+        write_run    <= 4'd0;
+      end
+
       fault_armed <= crc_fault_armed;
       if (!fault_armed)
         fault_spent <= 1'b0;
@@ -622,6 +644,7 @@ module link_core #(
       end
       if (got_nak) begin
         send_seq  <= control_value;
+        idle_owed <= 1'b1;
         events[4] <= 1'b1;
       end
       if (got_credit)
@@ -633,6 +656,7 @@ module link_core #(
         if (replay_due) begin
           replay_timer <= 16'd0;
           send_seq     <= ack_target;
+          idle_owed    <= 1'b1;
           events[5]    <= 1'b1;
         end
       end else

@@ -22,6 +22,7 @@ module link_tx_word (
   reg [31:0] low_word;
   reg        draining;
   reg [2:0]  settle;
+  reg        started;
 
   // After the FIFO has run dry we wait six cycles of data before reading
   // again. The core writes faster than we read, so this head start keeps the
@@ -35,15 +36,18 @@ module link_tx_word (
       low_valid <= 1'b0;
       draining  <= 1'b0;
       settle    <= 3'd0;
+      started   <= 1'b0;
     end else if (!fifo_ready) begin
       low_valid <= 1'b0;
       draining  <= 1'b0;
       settle    <= 3'd0;
+      started   <= 1'b0;
     end else if (low_valid)
       low_valid <= 1'b0;
     else if (fifo_read) begin
       low_valid <= 1'b1;
       draining  <= 1'b1;
+      started   <= 1'b1;
     end else begin
       draining <= 1'b0;
       if (fifo_empty)
@@ -75,8 +79,10 @@ module link_tx_word (
   endgenerate
 
   // The FIFO's read side is not ready while this domain is in reset, so the
-  // word register sends training words then without a reset of its own. The
-  // FIFO keeps draining under a lane test.
+  // word register sends training words then without a reset of its own. It
+  // goes on sending them until the first entry is read, because an idle word
+  // would tell the controller that the link is up. The FIFO keeps draining
+  // under a lane test.
   always @(posedge sclk) begin
     if (!fifo_ready)
       word <= TRAIN_WORD;
@@ -86,6 +92,8 @@ module link_tx_word (
       word <= low_word;
     else if (fifo_read)
       word <= fifo_data[63:32];
+    else if (!started)
+      word <= TRAIN_WORD;
     else
       word <= IDLE_WORD;
     if (fifo_read)

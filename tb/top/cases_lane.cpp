@@ -653,7 +653,7 @@ bool LaneCommands::reset_during_scan(unsigned link, const Words &words) {
         if (!read_after_release(link, [this, link] { return LINK_CORE(link, rx_enable) & 1; }, "link clock loss"))
             return false;
     } else if (what == "mgmt") {
-        ROOT->nvmeof_top__DOT__mgmt_reset__DOT__stages = 0;
+        ROOT->nvmeof_top__DOT__mgmt_reset__DOT__stages = 7;
         if (!bench.sim.run_until(bench.sim.now + 100 * nanoseconds, [this] { return !(ROOT->nvmeof_top__DOT__mgmt_rst_n & 1); }))
             return fail("management reset not asserted");
         if (!read_after_release(link, [this] { return ROOT->nvmeof_top__DOT__mgmt_rst_n & 1; }, "management reset"))

@@ -257,9 +257,9 @@ bool ResetCommands::command_core_first(const Words &words) {
 }
 
 // A management reset alone. Only the pin resets this domain in the built
-// image, so the bench clears the stages of its synchronizer, as a reset of
+// image, so the bench sets the stages of its synchronizer, as a reset of
 // this domain alone would, and it lets go three edges later.
-void ResetCommands::force_mgmt_reset() { ROOT->nvmeof_top__DOT__mgmt_reset__DOT__stages = 0; }
+void ResetCommands::force_mgmt_reset() { ROOT->nvmeof_top__DOT__mgmt_reset__DOT__stages = 7; }
 
 // mgmt_reset [traffic <port> <qpn> <count>] [mid_frame]: the register values
 // the register map gives for a management reset, and an access in the first

@@ -87,7 +87,7 @@ taken out of lock. The bench stops `clk25` with `oscillator_stop_at`, so an
 oscillator stop reaches all three PLLs and freezes `mgmt_clk` with no reset.
 
 Only the pin resets the management domain in the built image. For a
-management reset alone, the bench clears the three stages of `mgmt_reset`,
+management reset alone, the bench sets the three stages of `mgmt_reset`,
 which then lets go after three `mgmt_clk` edges as it would after the pin.
 
 RAM errors are planted by writing the Verilator arrays directly

@@ -458,9 +458,9 @@ bytes) for a full unit. It is sent back to back with no idle inside.
 
 A corrupted length moves where a receiver thinks the frame ends, so a
 receiver that finds a bad CRC drops every word until it sees an idle word,
-and only then looks for 0xD5 or 0xBC again. The transmitter sends at least
-one idle word before it resends from a NAK's value, so the receiver finds
-its step again at the resent frame.
+and only then looks for 0xD5 or 0xBC again. After a NAK or a replay
+timeout the transmitter sends at least one idle word before the frame it
+resends, so the receiver finds its step again at the resent frame.
 
 ==========  =========================================================
 Word        Contents

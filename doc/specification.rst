@@ -1546,7 +1546,10 @@ first cycle after a reset ends waits for it and is never lost.
        duplicated. The FIFO's read side is not ready in the first word
        clock cycle after the release, so the gearbox takes a training word
        at the first edge after it, which leaves on the next word period,
-       bit 0 first, with the first edges of the forwarded clock.
+       bit 0 first, with the first edges of the forwarded clock. The word
+       side sends training words until it reads its first FIFO entry, and
+       the link core drops the rest of a cut frame, so nothing but
+       training words goes out until TRAIN_BASE.
    * - link l receive
      - Held while the forwarded clock is lost, by a link soft reset, and
        for at least 16 core_clk cycles after a loss for want of control

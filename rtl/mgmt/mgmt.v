@@ -95,9 +95,19 @@ module mgmt (
   wire [1:0] link_up_seen;
   wire       core_running;
 
+  // The core reset is the inverse of its synchronizer's last stage, so it
+  // crosses from a flop of its own rather than through that inverter.
+  reg        core_out_of_reset;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_out_of_reset <= 1'b0;
+    else
+      core_out_of_reset <= 1'b1;
+
   sync_bit #(.W(6)) status_sync (
     .clk(mgmt_clk),
-    .d({pll_lock, link_up, core_rst_n}),
+    .d({pll_lock, link_up, core_out_of_reset}),
     .q({pll_lock_seen, link_up_seen, core_running})
   );
 

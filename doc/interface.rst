@@ -136,10 +136,15 @@ The PHYs must be strapped for RGMII internal delay in both directions, at
 each data change), and the PHY delays the edge-aligned transmit clock itself.
 Inside the FPGA, RXD and RX_CTL pass a DELAYG in ``SCLK_ZEROHOLD`` mode ahead
 of their IDDRX1F, which delays the data by the insertion of the RXC clock
-network. The timing budgets are in the pin and bank plan.
+network. The timing budgets are in the pin and bank plan. In RTL simulation
+the receive data must lead each RXC edge by 2.7 to 6.7 ns (4.7 ns at the
+centre), because the DELAYG model delays RXD and RX_CTL by 2.7 ns and RXC
+has no clock network there.
 
-After ``rst_n`` rises every table is empty. A port receives as soon as its
-PHY runs, and each link trains as described below.
+Every table is empty after the FPGA is configured. ``rst_n`` and a core reset
+keep every table except the stash of the context table, which they empty. A
+port receives as soon as its PHY runs, and each link trains as described
+below.
 
 Ethernet
 --------
@@ -570,18 +575,33 @@ Training
 A link trains after ``rst_n``, after either of its domains or the core is
 reset, whenever its inbound clock is lost, and whenever the link is up and
 training words arrive. A side that enters training sends training words. A
-controller that receives training words must drop to training and send
-training words itself until it has answered a TRAIN_BASE, so that a reset on
-the FPGA side alone retrains both directions.
+controller that is up must drop to training on a run of training words (row
+controller drop below) and send training words itself until it has answered
+a TRAIN_BASE, so that a reset on the FPGA side alone retrains both
+directions.
 
 =====================  ========================================================
 Step                   Rule
 =====================  ========================================================
 clock loss             no activity of ``link_rx_clk`` seen for 64 core_clk
                        cycles, link declared lost within 69 core_clk cycles
-                       (736 ns) of the last clock edge
+                       (736 ns) of the last clock edge. The activity is a
+                       toggle that the receive word clock flips every 2.5
+                       core_clk cycles, so a stop shorter than 61 core_clk
+                       cycles (650 ns) is no clock loss. After such a stop
+                       the restarted controller's training words take the
+                       link down by the training-word rule, or by the
+                       control-word rule within 6.83 µs of the last good
+                       control word when its lanes no longer fall on the old
+                       word boundary
 training words         the link is up and training words arrive for 64
                        core_clk cycles, link declared lost
+controller drop        a controller that is up drops to training on 300
+                       training words in a row. The run must be longer than
+                       the 52 training words that can still arrive after its
+                       CREDIT, and shorter than the 413 that the FPGA sends
+                       after ``rst_n`` or a core reset before the FPGA's
+                       lanes need the controller's training words
 control words          the link is up and no control word with a good CRC
                        arrives for 640 core_clk cycles (6.83 µs, 1,024
                        words), link declared lost and the receive domain
@@ -597,16 +617,22 @@ controller answer      TRAIN_RESUME with its kept next expected seq, then
 resume                 at TRAIN_RESUME the FPGA frees every unit below the
                        value, at the next CREDIT the link is up and units
                        are resent from the value
-replay timeout         units outstanding and no ACK progress for 4,096
-                       core_clk cycles (43.7 µs), resend from the oldest
+replay timeout         4,096 core_clk cycles (43.7 µs) counted while sent
+                       units are unacknowledged, resend from the oldest. The
+                       count restarts at every ACK that moves, at every NAK,
+                       whenever nothing is outstanding and while the link is
+                       not up
 =====================  ========================================================
 
 Before TRAIN_RESUME the FPGA ignores every other control word, and after it
 the FPGA ignores a second TRAIN_RESUME. A TRAIN_RESUME value below the oldest
 unacknowledged seq or beyond the next new seq is a protocol error. The FPGA
-counts it (event 109+8l), keeps its base and goes on training. With no unit
-outstanding any value is valid, and the FPGA takes it as its next seq. The
-other link and the Ethernet ports are not affected by any of this.
+counts it (event 109+8l), keeps its base and goes on training. The next new
+seq is the seq of the next unit taken from the queues, so the range includes
+units already taken into the replay list and not yet sent, and a
+TRAIN_RESUME up to it frees them unsent. With no unit outstanding any value
+is valid, and the FPGA takes it as its next seq. The other link and the
+Ethernet ports are not affected by any of this.
 
 Lane test
 ~~~~~~~~~

@@ -392,7 +392,7 @@ Index      Event
            empty and did not wait in the cycle before)
 106 + 8l   link l unit frame sent (first send)
 107 + 8l   link l unit frame resent
-108 + 8l   link l units acknowledged
+108 + 8l   link l unit returned to the pool (ACK or TRAIN_RESUME)
 109 + 8l   link l control word CRC error
 110 + 8l   link l NAK received
 111 + 8l   link l replay timeout
@@ -486,8 +486,9 @@ unacknowledged seq or beyond the next seq is a protocol error: it is counted,
 the FPGA resumes from its own base and stays in training until a valid one
 arrives. The controller repeats ACK and CREDIT at least every 256 words while
 the link is up, so a lost CREDIT never stalls an idle link. A side that
-receives training words while up drops to training and sends training words
-itself, so a link soft reset or core reset alone retrains both directions.
+receives a run of training words while up drops to training and sends
+training words itself, so a link soft reset or core reset alone retrains
+both directions.
 The controller forwards its clock centre-aligned on the data, and the FPGA
 takes each receive lane through a DELAYF with ``DEL_MODE = "ECLK_CENTERED"``.
 While the link is up, a control word with a good CRC must arrive at least

@@ -31,11 +31,12 @@ read data               32    read frames only, on MISO
 
 MISO changes 80 to 120 ns after each rising SCK edge, so the master has at
 least 40 ns of setup at 6.25 MHz. MISO is driven low outside the read data
-(the pin is never tri-stated). A write is carried out after its 56th rising
-edge even if CS_N rises right after it, while a read whose CS_N rises before
-the data is dropped. Each frame carries one access, and further clocks are
-ignored until CS_N rises. The turnaround byte covers the longest read, a
-statistics counter, which takes at most 16 ``mgmt_clk`` cycles.
+(the pin is never tri-stated). A write is carried out when CS_N stays low for
+43 ns after its 56th rising edge, as the pin and bank plan requires of the
+master, while a read whose CS_N rises before the data is dropped. Each frame
+carries one access, and further clocks are ignored until CS_N rises. The
+turnaround byte covers the longest read, a statistics counter, which takes at
+most 16 ``mgmt_clk`` cycles.
 
 For example, to release the PHYs and both controllers we write 0x00003800 to
 CONTROL (address 0x0003). MOSI carries the seven bytes 02 00 03 00 00 38 00.
@@ -420,7 +421,7 @@ Address           Counter
 0x0169            pool empty at allocation (a parser found its prefetch empty)
 0x016A + 8l       link l unit frames sent (first send)
 0x016B + 8l       link l unit frames resent
-0x016C + 8l       link l units acknowledged
+0x016C + 8l       link l units returned to the pool, by an ACK or a TRAIN_RESUME
 0x016D + 8l       link l control word CRC errors
 0x016E + 8l       link l NAKs received
 0x016F + 8l       link l replay timeouts
@@ -440,6 +441,10 @@ response frames sent by port 2 are at 0x0100 + 24 + 11 = 0x0123, and the
 CNPs sent by port 2 at 0x018A. A CE-marked request is counted by its parser
 when its descriptor goes to the engine, whatever the engine decides. A CNP
 is counted both at 0x0188 + p and among the response frames of its port.
+A unit frame counts at 0x016A + 8l or 0x016B + 8l when the link fetches its
+unit from the pool for sending. A unit fetched just before a loss therefore
+counts as sent although it never reached the lanes, and counts again as
+resent after the training.
 
 Resets
 ------

@@ -1031,8 +1031,9 @@ A NAK from the controller names its next expected number. We rewind the
 transmitter to it and resend the replay list from there, and free nothing.
 The controller may still hold the units below the NAK value in buffers that
 its firmware update clears, so only an ACK, which it ties to its kept number,
-frees them. If units are outstanding and the ACK has not moved for 4,096
-core_clk cycles (43.7 µs), we resend from the oldest unacknowledged unit.
+frees them. If sent units stay unacknowledged for 4,096 core_clk cycles
+(43.7 µs) with no ACK that moves and no NAK, we resend from the oldest
+unacknowledged unit.
 The timeout is far longer than a working controller takes to acknowledge. A
 resend that turns out to be unneeded is dropped by the controller as an old
 sequence number and answered with an ACK, so an early timeout costs only
@@ -1062,11 +1063,11 @@ eight ports carry on.
 
 Both sides fall back to training on the other's training words. Whenever our
 link side enters training (clock loss, a link soft reset or a core reset) it
-sends training words, and a controller that receives them drops to training
-and sends training words too, until it has answered a TRAIN_BASE. Without
-this, after a link soft reset or a core reset alone, the controller's clock
-never stops and it keeps sending idles and control words, on which our lanes
-can't realign, so the link never comes back. In the other direction, a link
+sends training words, and a controller that receives a run of them drops to
+training and sends training words too, until it has answered a TRAIN_BASE.
+Without this, after a link soft reset or a core reset alone, the controller's
+clock never stops and it keeps sending idles and control words, on which our
+lanes can't realign, so the link never comes back. In the other direction, a link
 that is up and receives training words for 64 core_clk cycles is declared
 lost, which covers a controller that restarted with its clock running.
 
@@ -1349,7 +1350,8 @@ entry that an operation selects is corrected, counted (event 98) and written
 back in the same operation, whatever the verdict. This holds for requests,
 ACK reads and management operations alike. A descriptor with a bad status
 still takes its slot and looks its QP up, so it repairs a single-bit error
-in the same way, but changes nothing else.
+in the same way and counts and flags an uncorrectable candidate as every
+lookup does, but changes nothing else.
 
 An uncorrectable low word hides the valid bit and the tag, so that candidate
 never matches. When it holds the QP's own entry, a request is dropped as an
@@ -1522,11 +1524,11 @@ first cycle after a reset ends waits for it and is never lost.
        owed RAM and the stash bodies and rewrites every CNP word as not
        pending in a sweep of 4,096 cycles (44 µs) after the release, and
        issues nothing until the sweep ends. The builders' bitmaps are
-       emptied at once, and the tick counter restarts at 0. Every
-       crossing FIFO is reset on both sides, so frames in arrival are cut off and both links
-       retrain with an empty replay list. Block RAM tables keep their
-       contents, but every connection has lost its queued commands, so
-       management rewrites or invalidates the context table before traffic
+       emptied at once, and the tick counter restarts at 0. Every crossing FIFO
+       is reset on both sides, so frames in arrival are cut off and both links
+       retrain with an empty replay list. Block RAM tables and the P_Key table
+       keep their contents, but every connection has lost its queued commands,
+       so management rewrites or invalidates the context table before traffic
        resumes. The register bus answers busy throughout. A lane test
        stops (state off) and an armed injection fault is disarmed.
    * - mgmt_clk
@@ -1704,7 +1706,7 @@ Errors
    * - TRAIN_RESUME out of range
      - ignored, training goes on
      - 109+8l
-   * - replay timeout, no ACK progress
+   * - replay timeout
      - resend from the oldest unacknowledged unit
      - 111+8l, 107+8l
    * - link clock lost

@@ -186,6 +186,7 @@ bool CaseRunner::run_line(const std::string &line) {
         if (command == "write") return command_write(words);
         if (command == "burst") return command_burst(words);
         if (command == "stream") return command_stream(words);
+        if (command == "spread") return command_spread(words);
         if (command == "rate") return command_rate(words);
         if (command == "expect") return command_expect(words);
         if (command == "wait") {
@@ -519,7 +520,76 @@ bool CaseRunner::command_link(const Words &words) {
     else if (what == "reboot") link.reboot(Time(std::stod(words.at(2)) * microseconds));
     else if (what == "reboot_after_delivery") link.reboot_after_delivery(Time(std::stod(words.at(2)) * microseconds));
     else if (what == "wait_up") return bench.wait_links(bench.sim.now + Time(std::stod(words.at(2)) * microseconds));
+    else if (what == "drop_nak") link.drop_nak();
+    else if (what == "buffer") {
+        unsigned units = number(words.at(2));
+        if (units >= 1604) return fail("a controller's buffer must stay under 1,604 units");
+        link.buffer_units = units;
+    } else if (what == "restarts") return command_restarts(link, words);
+    else if (what == "resends") return command_resends(link, words);
     else return fail("unknown link action " + what);
+    return true;
+}
+
+// restarts mark|<count> [cut <least>]: since the mark the link restarted
+// count times, each checked to its first TRAIN_BASE, and at least least of
+// the clock stops cut a unit frame
+bool CaseRunner::command_restarts(LinkController &link, const Words &words) {
+    size_t &mark = restarts_mark[link.link];
+    if (words.at(2) == "mark") {
+        mark = link.restarts.size();
+        return true;
+    }
+    unsigned count = number(words.at(2));
+    std::string value;
+    unsigned least_cut = option(words, "cut", value) ? number(value) : 0;
+    unsigned clean = 0, cut = 0;
+    std::string list;
+    for (size_t i = mark; i < link.restarts.size(); i++) {
+        const LinkController::Restart &restart = link.restarts[i];
+        clean += restart.clean;
+        char one[96];
+        if (restart.cut_word >= 0) {
+            cut++;
+            snprintf(one, sizeof one, " %.2f us (cut at word %d of %d, %u training words)", restart.at / 1e6,
+                     restart.cut_word, restart.cut_size, restart.training_words);
+        } else {
+            snprintf(one, sizeof one, " %.2f us (%s, %u training words)", restart.at / 1e6,
+                     restart.reboot ? "reboot" : "no frame cut", restart.training_words);
+        }
+        list += one;
+    }
+    char text[120];
+    snprintf(text, sizeof text, "link %u: %zu restarts, %u with training words only up to TRAIN_BASE:", link.link,
+             link.restarts.size() - mark, clean);
+    notes.push_back(text + list);
+    if (link.restarts.size() - mark != count || clean != count)
+        return fail("link " + std::to_string(link.link) + ": expected " + std::to_string(count) +
+                    " restarts, each with training words only up to TRAIN_BASE");
+    if (cut < least_cut)
+        return fail("link " + std::to_string(link.link) + ": only " + std::to_string(cut) +
+                    " clock stops cut a unit frame");
+    return true;
+}
+
+// resends mark|<after NAK> <without NAK>: at least so many resends of a
+// NAK's seq, and rewinds with no NAK (replay timeouts), since the mark
+bool CaseRunner::command_resends(LinkController &link, const Words &words) {
+    uint64_t *mark = resends_mark[link.link];
+    if (words.at(2) == "mark") {
+        mark[0] = link.nak_resends;
+        mark[1] = link.timeout_resends;
+        return true;
+    }
+    uint64_t behind_nak = link.nak_resends - mark[0];
+    uint64_t timed_out = link.timeout_resends - mark[1];
+    char text[160];
+    snprintf(text, sizeof text, "link %u: %llu resends behind a NAK, %llu rewinds with no NAK in flight, %llu NAKs lost",
+             link.link, (unsigned long long)behind_nak, (unsigned long long)timed_out,
+             (unsigned long long)link.naks_lost);
+    notes.push_back(text);
+    if (behind_nak < number(words.at(2)) || timed_out < number(words.at(3)))
+        return fail("link " + std::to_string(link.link) + ": fewer resends than the case needs");
     return true;
 }
 
@@ -899,6 +969,30 @@ bool CaseRunner::command_stream(const Words &words) {
                  words.at(3).c_str(), words.at(4).c_str());
         if (!run_line(text + extra)) return false;
     }
+    return true;
+}
+
+// spread <qpn> <count> <kind> <bytes> ports <p>...: RDMA WRITE packets of
+// one QP from several ports, count on each, the PSNs from the expected one
+// dealt to the ports in turn. Each port starts 100 ns behind the one before
+// it, far more than the ports' clock offsets move a frame's end, so the
+// packets are decided in PSN order.
+bool CaseRunner::command_spread(const Words &words) {
+    uint32_t qpn = uint32_t(hex_number(words.at(0)));
+    unsigned count = number(words.at(1));
+    auto ports = std::find(words.begin(), words.end(), "ports");
+    if (ports == words.end() || ports + 1 == words.end()) return fail("spread names no ports");
+    std::vector<unsigned> list;
+    for (auto word = ports + 1; word != words.end(); ++word) list.push_back(number(*word));
+    uint32_t psn = expected_psn(qpn);
+    for (unsigned i = 0; i < count; i++)
+        for (size_t k = 0; k < list.size(); k++) {
+            char text[120];
+            snprintf(text, sizeof text, "write %u %06X %06X %s %s in %.1f", list[k], qpn, psn & 0xFFFFFF,
+                     words.at(2).c_str(), words.at(3).c_str(), 0.1 * double(k));
+            psn++;
+            if (!run_line(text)) return false;
+        }
     return true;
 }
 

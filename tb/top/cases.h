@@ -59,10 +59,13 @@ class CaseRunner {
     bool command_write(const Words &words);
     bool command_burst(const Words &words);
     bool command_stream(const Words &words);
+    bool command_spread(const Words &words);
     bool command_rate(const Words &words);
     bool command_expect(const Words &words);
     bool command_mgmt(const Words &words);
     bool command_link(const Words &words);
+    bool command_restarts(LinkController &link, const Words &words);
+    bool command_resends(LinkController &link, const Words &words);
     bool command_reset(const Words &words);
     bool command_latency(const Words &words);
     bool command_sweep_ports(const Words &words);
@@ -88,6 +91,8 @@ class CaseRunner {
     uint64_t rate_ack_reads = 0;
     uint64_t rate_busy[2] = {0, 0};
     uint64_t rate_words[2] = {0, 0};
+    size_t restarts_mark[2] = {0, 0};
+    uint64_t resends_mark[2][2] = {{0, 0}, {0, 0}};
 };
 
 #endif

@@ -31,6 +31,7 @@ void LinkController::start() {
 
 void LinkController::reboot(Time stopped_for) {
     state = State::rebooting;
+    reboot_started = sim.now;
     stopped_until = sim.now + stopped_for;
     outgoing.clear();
     ack_due = false;
@@ -39,6 +40,8 @@ void LinkController::reboot(Time stopped_for) {
     credit_valid = false;
     aligned = false;
     in_frame = false;
+    skipping = false;
+    forget_stream();
 }
 
 // transmit side
@@ -59,7 +62,19 @@ void LinkController::edge() {
             sim.at(resume, [this] { edge(); });
             return;
         }
-        if (state == State::rebooting) state = State::training;
+        if (state == State::rebooting) {
+            state = State::training;
+            // The FPGA declares the link lost within 0.74 us of our clock
+            // stopping, so after 2 us it sends nothing but training words
+            // until its TRAIN_BASE
+            if (sim.now - reboot_started >= 2 * microseconds && !restart_bits) {
+                Restart restart;
+                restart.at = sim.now;
+                restart.reboot = true;
+                restarts.push_back(restart);
+                restart_words = true;
+            }
+        }
     }
 
     clock_level = !clock_level;
@@ -212,16 +227,33 @@ uint32_t LinkController::next_word() {
     unsigned type = 0;
     unsigned value = 0;
     decode_control_word(word, type, value);
+    if (type == control_nak && naks_to_drop) {
+        naks_to_drop--;
+        naks_lost++;
+        return idle_word;
+    }
+    // The window starts once the NAK's last bit is at the FPGA's pins. An
+    // idle word that left before then was sent without the NAK, so it does
+    // not count.
+    if (type == control_nak) {
+        nak_watch = NakWatch();
+        nak_watch.armed = true;
+        nak_watch.seq = value;
+        nak_watch.sent_at = sim.now;
+        nak_watch.from = sim.now + Time(std::llround(4 * half_period_ps + (impaired() ? clock_lag_ps : 0.0)));
+    }
     last_control_at = sim.now;
     if (log_words) fprintf(stderr, "link %u %.1f ns: sends %08X\n", link, sim.now / 1e3, word);
     unsigned model_value = (value - seq_offset) & 0xFFF;
     if (type == control_ack && value != ack_sent) {
         ack_sent = value;
+        ack_moved_at = sim.now;
         model.link_acknowledge(link, model_value);
         // planted fault: the model frees at the ACK word, as it once did
         if (plant_early_release) model.link_release_all(link);
     } else if (type == control_train_resume) {
         ack_sent = value;
+        ack_moved_at = sim.now;
         model.link_acknowledge(link, model_value);
         if (plant_early_release) model.link_release_all(link);
     } else if (type == control_credit) {
@@ -238,9 +270,23 @@ void LinkController::observe() {
     bool level = (sim.top->link_tx_clk >> link) & 1;
     if (level == clock_seen) return;
     clock_seen = level;
+    // The FPGA's transmit side was reset. Its first word back starts on this
+    // edge, and a frame on the lanes at the stop is cut.
     if (sim.now - last_toggle > 10 * nanoseconds) {
+        Restart restart;
+        restart.at = sim.now;
+        if (in_frame) {
+            restart.cut_word = frame_words;
+            restart.cut_size = frame_size;
+        }
+        restarts.push_back(restart);
+        restart_bits = true;
+        restart_words = false;
+        restart_bit_count = 0;
         aligned = false;
         in_frame = false;
+        skipping = false;
+        forget_stream();
     }
     last_toggle = sim.now;
     unsigned lanes = (sim.top->link_tx_data >> (8 * link)) & 0xFF;
@@ -257,6 +303,8 @@ void LinkController::receive_bit(unsigned lanes) {
         if ((history[lane] & 0xFF) != 0x88) training_seen = false;
     }
     bit_count++;
+    bit_times[bit_count % 4] = sim.now;
+    if (restart_bits && ++restart_bit_count % 4 == 0) check_restart_word(history_word());
 
     // The FPGA's PRBS lanes run alike enough to look like a training word on
     // every lane at times, so in a test the new phase must hold for four
@@ -273,11 +321,89 @@ void LinkController::receive_bit(unsigned lanes) {
         }
     }
     if (!aligned || bit_count % 4 != phase) return;
+    word_started = bit_times[(bit_count + 1) % 4];
+    receive_word(history_word());
+}
 
+// the word of the last four bits of every lane
+uint32_t LinkController::history_word() const {
     uint32_t word = 0;
     for (unsigned lane = 0; lane < 8; lane++)
         for (unsigned t = 0; t < 4; t++) word |= ((history[lane] >> (3 - t)) & 1u) << (4 * lane + t);
-    receive_word(word);
+    return word;
+}
+
+void LinkController::check_restart_word(uint32_t word) {
+    Restart &restart = restarts.back();
+    if (word == training_word) {
+        restart.training_words++;
+        return;
+    }
+    restart_bits = false;
+    restart_words = false;
+    unsigned type = 0;
+    unsigned value = 0;
+    if (decode_control_word(word, type, value) && type == control_train_base) {
+        restart.clean = true;
+        return;
+    }
+    char text[200];
+    snprintf(text, sizeof text,
+             "word 0x%08X after %u training words from the %s at %.1f ns, where only training words may come "
+             "before TRAIN_BASE",
+             word, restart.training_words, restart.reboot ? "end of our reboot" : "forwarded clock's return",
+             restart.at / 1e3);
+    error(text);
+}
+
+void LinkController::forget_stream() {
+    nak_watch.armed = false;
+    header_valid = false;
+}
+
+// A receiver that found a bad CRC drops words up to an idle word, so the
+// FPGA owes one after every rewind and ahead of the frame it resends. Behind
+// a NAK the idle word must leave after the NAK reached the FPGA. A rewind
+// with no NAK in flight is a replay timeout, which can fire no earlier than
+// 4,096 core_clk cycles after our last ACK that moved reached the FPGA.
+// While dropping, every 0xD5 word with the NAK's seq is taken for the resend.
+void LinkController::watch_resends(uint32_t word) {
+    if (word == idle_word) {
+        last_idle_at = word_started;
+        return;
+    }
+    if ((word >> 24) != 0xD5 || (in_frame && !skipping)) return;
+    unsigned seq = (word >> 12) & 0xFFF;
+    bool behind_nak = nak_watch.armed;
+    char text[200];
+    if (nak_watch.armed && seq == nak_watch.seq && word_started >= nak_watch.from) {
+        nak_watch.armed = false;
+        nak_resends++;
+        if (last_idle_at < nak_watch.from) {
+            snprintf(text, sizeof text, "seq %u resent with no idle word since the NAK(%u) that left at %.1f ns", seq,
+                     nak_watch.seq, nak_watch.sent_at / 1e3);
+            error(text);
+        }
+    }
+    if (skipping) {
+        header_valid = false;
+        return;
+    }
+    // a skip forward past units the controller acknowledged is no rewind
+    if (header_valid && seq_before(seq, (header_seq + 1) % seq_modulus) && !behind_nak) {
+        timeout_resends++;
+        const double timeout_ps = 4096 * 1e6 / 93.75;
+        Time from = ack_moved_at + Time(std::llround(4 * half_period_ps + timeout_ps));
+        if (last_idle_at < from) {
+            snprintf(text, sizeof text,
+                     "seq %u resent after seq %u with no NAK of ours in flight, and no idle word since %.1f ns, the "
+                     "earliest the replay timeout could fire",
+                     seq, header_seq, from / 1e3);
+            error(text);
+        }
+    }
+    header_valid = true;
+    header_seq = seq;
 }
 
 void LinkController::receive_word(uint32_t word) {
@@ -285,11 +411,13 @@ void LinkController::receive_word(uint32_t word) {
     if (log_words && word != idle_word)
         fprintf(stderr, "link %u %.1f ns: %08X state %d\n", link, sim.now / 1e3, word, int(state));
     if (state == State::rebooting) return;
+    if (restart_words) check_restart_word(word);
     if (word != idle_word && word != training_word) words_busy++;
     if (state == State::test) {
         receive_test_word(word);
         return;
     }
+    watch_resends(word);
 
     // After a bad CRC the length cannot be trusted, so words are dropped
     // until an idle word, as the interface requires of a receiver
@@ -356,6 +484,7 @@ void LinkController::receive_word(uint32_t word) {
             error(text);
             return;
         }
+        forget_stream();
         // TRAIN_BASE past our next expected number means units were freed
         // that we never delivered
         if (core_reset_pending) {
@@ -389,6 +518,7 @@ void LinkController::receive_word(uint32_t word) {
     // over and needs our training words to align.
     training_run = word == training_word ? training_run + 1 : 0;
     if (word == training_word) {
+        forget_stream();
         if (state == State::up && training_run >= 300) {
             state = State::training;
             outgoing.clear();
@@ -413,6 +543,7 @@ void LinkController::enter_test() {
     state = State::test;
     lane_tests_entered++;
     test_entered_at = sim.now;
+    forget_stream();
     outgoing.clear();
     control_gap = false;
     ack_due = false;

@@ -32,6 +32,8 @@ class LinkController {
     void drop_control(unsigned after_words) { drop_control_at.push_back(control_sent + after_words); }
     void corrupt_control(unsigned after_words) { corrupt_control_at.push_back(control_sent + after_words); }
     void send_nak() { pending_nak = true; }
+    // The next NAK we send is lost on the lanes
+    void drop_nak() { naks_to_drop++; }
     // Hold ACK and CREDIT at the values last sent, or let them go again
     void hold(bool on) { holding = on; }
     // Acknowledge each unit only this long after its delivery
@@ -128,6 +130,24 @@ class LinkController {
     // control words we sent, and the last one before the test
     Time last_control_at = 0;
 
+    // Each return of the FPGA's forwarded clock, and each end of our own
+    // reboot, is followed by training words only up to the first TRAIN_BASE.
+    // A clock stop that cut a unit frame keeps how far the frame had come.
+    struct Restart {
+        Time at = 0;
+        bool reboot = false;
+        int cut_word = -1;
+        int cut_size = 0;
+        unsigned training_words = 0;
+        bool clean = false;
+    };
+    std::vector<Restart> restarts;
+    // resends of a NAK's seq, and rewinds with no NAK of ours in flight,
+    // which only a replay timeout makes
+    uint64_t nak_resends = 0;
+    uint64_t timeout_resends = 0;
+    uint64_t naks_lost = 0;
+
   private:
     enum class State { training, answering, up, rebooting, test };
 
@@ -143,7 +163,11 @@ class LinkController {
     static uint32_t prbs_word(Prbs31 *lanes);
 
     void receive_bit(unsigned lanes);
+    uint32_t history_word() const;
     void receive_word(uint32_t word);
+    void watch_resends(uint32_t word);
+    void forget_stream();
+    void check_restart_word(uint32_t word);
     void receive_unit();
     void edge();
     uint32_t next_word();
@@ -180,6 +204,28 @@ class LinkController {
     unsigned training_run = 0;
     uint64_t answered_at = 0;
     bool log_words = false;
+    // time of the first bit of the word being taken
+    Time bit_times[4] = {0, 0, 0, 0};
+    Time word_started = 0;
+    // training words only, from the first edge after a clock stop at the
+    // phase of that edge, or from our alignment after a reboot
+    bool restart_bits = false;
+    bool restart_words = false;
+    uint64_t restart_bit_count = 0;
+    // The FPGA owes an idle word between a NAK's arrival and the first word
+    // of the frame that carries the NAK's seq
+    struct NakWatch {
+        bool armed = false;
+        unsigned seq = 0;
+        Time sent_at = 0;
+        Time from = 0;
+    } nak_watch;
+    // the last frame header taken in step, the first bit of the last idle
+    // word, and our last ACK or TRAIN_RESUME that moved
+    bool header_valid = false;
+    unsigned header_seq = 0;
+    Time last_idle_at = 0;
+    Time ack_moved_at = 0;
     std::map<unsigned, refmodel::UnitFrame> delivered;
     std::vector<uint64_t> drop_at;
     std::vector<uint64_t> corrupt_at;
@@ -203,8 +249,10 @@ class LinkController {
     unsigned ack_ready = 0;
     unsigned ack_point();
     Time stopped_until = 0;
+    Time reboot_started = 0;
     Time reboot_pending = 0;
     unsigned idle_words = 0;
+    unsigned naks_to_drop = 0;
     std::vector<uint64_t> drop_control_at;
     std::vector<uint64_t> corrupt_control_at;
 

@@ -13,7 +13,7 @@ pins with it.
 |---|---|---|
 | RGMII receive | eight drivers, each 125 MHz with its own offset (-90 to +88 ppm) and a 10 ppm wander | data placed at the skew limits of the receive budget, alternating per frame |
 | RGMII transmit | one monitor for eight ports | preamble, gap, TX_ER, every response and CNP byte against the model, CNP spacing per QP |
-| Backend links | one controller model per link | lane alignment, frame CRC, sequence, order within a queue, every header and payload byte |
+| Backend links | one controller model per link | lane alignment, frame CRC, sequence, order within a queue, every header and payload byte, an idle word ahead of every resend, training words only from a restart up to TRAIN_BASE |
 | SPI | mode 0 master at 6.25 MHz | table edits, configuration, statistics |
 | MDIO | one clause 22 PHY model with the board's pull-up, added by `mdio phy` | preamble, start, turnaround, MDC timing, setup and hold, read and write data |
 
@@ -25,9 +25,37 @@ of the data sheet's capture window for an undelayed input.
 The controller acknowledges a unit as soon as it is delivered, grants 64
 units of credit beyond its kept number, repeats ACK and CREDIT every 64 idle
 words and leaves an idle word between control words. It can drop or corrupt
-unit frames and control words, send a NAK, hold ACK and CREDIT at the values
-last sent (still repeated every 64 idle words, or the link would be lost for
-want of control words), and reboot with its kept next-expected number.
+unit frames and control words, send a NAK, lose its next NAK on the lanes,
+grant more credit, hold ACK and CREDIT at the values last sent (still
+repeated every 64 idle words, or the link would be lost for want of control
+words), and reboot with its kept next-expected number.
+
+Two rules of the link's transmitter are checked by the controller in every
+case. The first is the idle word that a receiver needs after a bad CRC to
+find its step again. After each NAK we send, an idle word must leave the
+FPGA between the moment the NAK's last bit reached its pins and the first
+word of the frame that carries the NAK's seq. An idle word that left before
+then was sent without the NAK, so it does not count, and a frame with that
+seq which starts before then is not the resend. A rewind to an older seq
+with no NAK of ours in flight is a replay timeout, which can fire no earlier
+than 4,096 `core_clk` cycles after our last ACK or TRAIN_RESUME that moved
+reached the FPGA, so an idle word must leave between that moment and the
+rewound frame. A skip forward past acknowledged units needs none.
+
+The second rule covers every restart of the link's transmit side (`rst_n`,
+the link PLL, a link soft reset, a core reset). The forwarded clock stops
+while the gearboxes are held, so a gap of more than 10 ns marks a restart.
+From the first edge after the gap, at the word phase of that edge, every
+word must be a training word until the first TRAIN_BASE. After our own
+reboot of 2 us or more the FPGA has declared the link lost, so the same
+holds from our alignment on. A clock stop in the middle of a unit frame is
+noted with the word it cut.
+
+Both rules fail on the link transmitter at 35307c1, before it sent an idle
+word after a rewind and training words across a transmit FIFO reset. There
+every restart, power-up included, gives 8 training words and then idle
+words, and a resend behind a NAK or a timeout follows the CRC of the frame
+before it directly.
 
 The model is handed each descriptor, ACK read and management edit in the
 order the engine's arbiter grants them (`ctx_engine.grant`), so two requests
@@ -185,11 +213,13 @@ consecutive sends on different ports overlap on the wire.
 | `send <port> <qpn> <psn>\|next [nsid] [len] [pkey] [pad] [vlan] [ce] [fault ...] [runt <bytes>] [in <us>]` | one SEND Only or, with `opcode`, another request |
 | `write <port> <qpn> <psn> first\|middle\|last\|only <bytes> [send options]` | one RDMA WRITE packet |
 | `stream <port> <qpn> <count> first\|middle\|last\|only <bytes> [send options]` | RDMA WRITE packets from the expected PSN |
+| `spread <qpn> <count> first\|middle\|last\|only <bytes> ports <p>...` | RDMA WRITE packets of one QP from several ports, the PSNs dealt to the ports in turn, each port 100 ns behind the one before so that they are decided in PSN order |
 | `burst <port> <qpn> <count> [len]` | capsules from the expected PSN |
 | `expect <verdict> [owed <kind>]` | the model's verdict for the last frame, to keep a case honest |
 | `wait <us>`, `drain [us]`, `links`, `stats`, `show <index>...` | time, settling, link training, counters |
 | `mgmt read\|host\|move\|invalidate\|restore <qpn>` | edits of a live QP |
-| `link <l> drop_unit\|corrupt_unit\|drop_control\|corrupt_control <n>`, `nak`, `hold on\|off`, `ack_delay <us>`, `reboot <us>`, `reboot_after_delivery <us>`, `wait_up <us>` | controller faults, and ACKs that follow each delivery by a delay |
+| `link <l> drop_unit\|corrupt_unit\|drop_control\|corrupt_control <n>`, `nak`, `drop_nak`, `buffer <units>`, `hold on\|off`, `ack_delay <us>`, `reboot <us>`, `reboot_after_delivery <us>`, `wait_up <us>` | controller faults, credit beyond the kept number, and ACKs that follow each delivery by a delay |
+| `link <l> resends mark\|<after NAK> <without NAK>`, `link <l> restarts mark\|<count> [cut <least>]` | resends behind a NAK and timeout rewinds since the mark (at least so many), restarts since the mark (exactly so many, each clean, at least `least` of them cutting a frame) |
 | `reset port <p>\|link <l>\|core [hold <us>] [first <qpn>]` | soft resets through CONTROL |
 | `latency <port> <qpn> <bytes>` | no-load latency against 1.5 us |
 | `sweep_ports <qpn> <port a> <port b> <cycles>` | one QP from two ports at every descriptor spacing |

@@ -51,12 +51,6 @@ reboot of 2 us or more the FPGA has declared the link lost, so the same
 holds from our alignment on. A clock stop in the middle of a unit frame is
 noted with the word it cut.
 
-Both rules fail on the link transmitter at 35307c1, before it sent an idle
-word after a rewind and training words across a transmit FIFO reset. There
-every restart, power-up included, gives 8 training words and then idle
-words, and a resend behind a NAK or a timeout follows the CRC of the frame
-before it directly.
-
 The model is handed each descriptor, ACK read and management edit in the
 order the engine's arbiter grants them (`ctx_engine.grant`), so two requests
 of one QP that meet in the pipeline are judged in the order the image took
@@ -383,6 +377,30 @@ direction of each link alone with traffic on it.
 | `edit_reset_tables` | 4 x 13 offsets, 3 ran and 10 aborted for each table, 0 against the rule | 8.2 ms | 183 s |
 | `link_cap` | 19 of 20 rounds at the cap, 1,132 units released in them, 74 RNR NAKs for want of link room, 246 accepted | 3.5 ms | 80 s |
 | `word_resets` | four resets, each with its first word as expected, one loss and one training | 2.5 ms | 62 s |
+
+## Resends and restarts
+
+Four cases aim the controller's link rules at the moments where they bite.
+`link_nak_idle` NAKs frames in the middle of 1,024-byte writes on port 0,
+and `link_replay_idle` loses a frame and its NAK while eight ports load
+link 0 through one QP (`spread`), with 512 units of credit so that the
+replay timeout fires while frames still go out back to back.
+`link_reset_training` resets each link three times with six ports loading
+it, and `core_reset_training` resets the core with both links busy. The
+last two require every clock stop to have cut a unit frame.
+
+| Case (bench c0e0b12, RTL fab1bc8) | Result | Simulated | Wall time | RTL 35307c1 |
+|---|---|---|---|---|
+| `link_nak_idle` | 4 resends behind a NAK | 1.06 ms | 35 s | 3 resends with no idle word since the NAK |
+| `link_replay_idle` | 1 rewind with no NAK in flight | 1.06 ms | 32 s | seq 3 directly after seq 367 |
+| `link_reset_training` | 6 restarts, frames cut at words 1 to 13 of 19, 529 or 530 training words before TRAIN_BASE | 1.26 ms | 40 s | an idle word after 8 training words at every restart, then stale frame words |
+| `core_reset_training` | both links restart clean, frames cut at word 12 of 19 and 6 of 7 | 1.24 ms | 37 s | an idle word after 8 training words on both links |
+
+The wall times are for the four cases run side by side. At 35307c1 the
+power-up fails the restart rule as well, ahead of any case command, with 8
+training words and then idle words on both links. With the rules in place
+the short set at c0e0b12 gave 67 passed, 0 failed in 14 min 18 s with
+`JOBS=14`.
 
 ## Owed responses
 

@@ -1,7 +1,8 @@
 // Reset pairing of a dual-clock FIFO. A reset of either side resets both:
-// the two inputs are combined and released through one synchronizer per
-// side, and a side reports ready only after the far side's release has
-// crossed back, so the two pointers never disagree.
+// each side takes the far side's reset through a synchronizer of its own,
+// and a side reports ready only after the far side's release has crossed
+// back, so the two pointers never disagree. Each input must be a reset
+// released in its own side's clock.
 module fifo_reset (
   input  wr_clk,
   input  wr_rst_n,
@@ -13,10 +14,19 @@ module fifo_reset (
   output rd_ready
 );
 
-  wire both_rst_n = wr_rst_n & rd_rst_n;
+  // Each side synchronizes only the far side's reset and combines it with
+  // its own, which is already in its clock. Its own reset then never runs
+  // into a synchronizer of the same clock, a path that nextpnr times as
+  // ordinary logic and that crossed the die when a domain's reset flop was
+  // placed between its two sides.
+  wire rd_reset_at_wr_n;
+  wire wr_reset_at_rd_n;
 
-  reset_sync wr_reset (.clk(wr_clk), .arst_n(both_rst_n), .rst_n(wr_side_rst_n));
-  reset_sync rd_reset (.clk(rd_clk), .arst_n(both_rst_n), .rst_n(rd_side_rst_n));
+  reset_sync wr_reset (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_reset_at_wr_n));
+  reset_sync rd_reset (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(wr_reset_at_rd_n));
+
+  assign wr_side_rst_n = wr_rst_n & rd_reset_at_wr_n;
+  assign rd_side_rst_n = rd_rst_n & wr_reset_at_rd_n;
 
   reg wr_alive;
   reg rd_alive;

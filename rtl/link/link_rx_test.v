@@ -149,6 +149,10 @@ module link_rx_test (
   wire [23:0] lane_errors;
   wire        checker_restart = test_start || scan_restart;
 
+  // Kept apart from the word aligner's register of the same lanes, which
+  // synthesis would otherwise merge with this one and place by the pins,
+  // far from the checkers.
+  (* keep *)
   always @(posedge sclk)
     lanes_q <= lanes;
 

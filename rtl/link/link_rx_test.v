@@ -144,21 +144,17 @@ module link_rx_test (
       moving <= step_enable && settled != 8'hFF;
 
   // checkers
-  reg  [31:0] lanes_pins;
   reg  [31:0] lanes_q;
   wire [7:0]  locked;
   wire [23:0] lane_errors;
   wire        checker_restart = test_start || scan_restart;
 
-  // Two registers carry the lanes from the pins to the checkers, so the
-  // hop across the die is register to register. The first is kept apart
-  // from the word aligner's register of the same lanes, which synthesis
-  // would otherwise merge with it.
+  // Kept apart from the word aligner's register of the same lanes, which
+  // synthesis would otherwise merge with this one and place by the pins,
+  // far from the checkers.
   (* keep *)
-  always @(posedge sclk) begin
-    lanes_pins <= lanes;
-    lanes_q    <= lanes_pins;
-  end
+  always @(posedge sclk)
+    lanes_q <= lanes;
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : check

@@ -131,13 +131,16 @@ three edges of its own clock by a ``reset_sync``. Behind it every unit of
 the domain has a ``reset_sync`` of its own, so no reset net spans two units
 and the units leave reset together, three edges after the domain. The
 synchronizer's process carries a keep attribute, because Yosys otherwise
-merges synchronizers with the same clock and input back into one. In the
-synthesized image of db63ee1, 8,715 of the 49,429 flip-flops have an
-asynchronous reset, on 140 nets (``scripts/reset_fanout.py``). The largest
-unit reset is the pool's, which drives 981, then management's with 847
-(the lane registers included), the statistics' 332, each link core's 315
-and each port's receive reset 276. At 116d23e the pool's drove 926 of
-7,590. Before the unit synchronizers, at fd5777c, the core reset alone
+merges synchronizers with the same clock and input back into one. Its
+stages hold the reset high and its output is their inverse. Synthesis puts
+an inverter on every active-low reset to drive the flops' LSR, which then
+cancels ours, so every LSR of a unit is driven by the last stage itself and
+no LUT on a reset net can be placed away from it. In the synthesized image
+of 8e10851, 8,722 of the 49,436 flip-flops have an asynchronous reset, on
+130 nets (``scripts/reset_fanout.py``). The largest unit reset is the
+pool's, which drives 981, then management's with 847 (the lane registers
+included), the statistics' 332, each link's receive word clock reset 318
+and each parser's 279. At 116d23e the pool's drove 926 of 7,590. Before the unit synchronizers, at fd5777c, the core reset alone
 drove 11,637 (run record ``runs/2026-12-20-ooc-mac-parser-mgmt.md``). The rules for what a reset of
 one domain alone may do are those of the specification, section Resets.
 The table gives the sources of each reset as built.
@@ -219,10 +222,12 @@ The activity counter has its own reset so that it keeps toggling while the
 rest of its domain is held, which is what lets the monitor see the clock
 return.
 
-Every crossing FIFO ANDs the resets of its two sides and releases each side
-through its own ``reset_sync`` (``fifo_reset``, in both ``frame_fifo`` and
-``async_fifo``). Either reset therefore
-resets both pointers, and each side's ready stays low until the other side's
+Each side of a crossing FIFO takes the far side's reset through a
+``reset_sync`` of its own and ANDs it with its own reset, which is already
+released in its clock (``fifo_reset``, in both ``frame_fifo`` and
+``async_fifo``). No reset then runs into a synchronizer of its own clock,
+a path that nextpnr times as ordinary logic. Either reset therefore resets
+both pointers, and each side's ready stays low until the other side's
 release has crossed back through a two-flop synchronizer. A side whose ready
 is low does not move, so the two Gray pointers never disagree. Ready rises one
 far-side edge and two near-side edges after the later release (specification,
@@ -250,8 +255,8 @@ A core soft reset (CONTROL bit 10) resets every FIFO that has a ``core_clk``
 side, both link cores (so both links retrain with an empty replay list), the
 builders and the statistics, while ``rx_clk`` and ``tx_clk`` logic only waits
 for ready. The register bus answers busy to commits and applies and returns
-zero for statistics reads, because ``core_rst_n`` reaches ``mgmt_clk`` through
-``management.status_sync``.
+zero for statistics reads, because the core reset reaches ``mgmt_clk`` from
+a flop on it (``core_out_of_reset``) through ``management.status_sync``.
 
 A link soft reset (CONTROL bit 8 + l) is synchronized into ``core_clk`` first.
 The link core then declares the link lost, ``tx_fifo_rst_n`` resets the
@@ -486,7 +491,7 @@ two links.
    * - ``core_clk``
      - ``mgmt_clk``
      - core reset and link status, ``management.status_sync`` (core
-       ``core_rst_n``, ``link_up[1:0]``)
+       ``core_out_of_reset``, ``link_up[1:0]``)
      - two-flop synchronizer
      - levels
      - 2.95 ns

@@ -59,10 +59,11 @@ def read_points(path, lines, modules):
                 continue
             if "/rtl/" not in "/" + fields.get("f", ""):
                 continue
-            # An if without an else has a branch point for the missing else,
-            # which holds no statement
+            # An if without an else has a point for the missing else, which
+            # holds no statement. Verilator gives it as a branch point, or as
+            # a line point named else inside an always block of checks.
             if "S" not in fields:
-                if kind == "v_branch":
+                if kind == "v_branch" or fields.get("o") == "else":
                     continue
                 raise ValueError(f"{path}:{number}: point without a line list")
             count = int(match.group(2))

@@ -49,13 +49,12 @@ Independent steps run side by side, each step's output is printed whole
 when it ends, and a crash or a step over one hour fails. `.ci/run` installs
 the Debian packages it needs and calls it. Yosys, nextpnr-ecp5, ecppack,
 Verilator and Icarus Verilog come with the machine under `/usr/local`, and
-a missing one fails the run. `make ci` from an empty build folder at
-32fa042 took 27 min 29 s, beside four place-and-route seeds and other
-benches on the same machine, and ended 13 passed, 0 failed; synthesis ran twice there, because ABC aborted in its first pass (known issue 37). The top-level bench
-(63 cases, 19 min 12 s) and synthesis are the longest steps, and the planted
-faults run four at a time. At 116d23e `make ci` took 19 min 5 s with 41
-top-level cases, and `.ci/run` from a clean clone at e0dde76 took 16 min
-43 s on an idle machine.
+a missing one fails the run. `.ci/run` from a clean clone at 8e10851, with
+an empty `HOME` and beside four place-and-route seeds, took 18 min 15 s and
+ended 13 passed, 0 failed. The top-level bench (67 cases, 18 min 12 s) and
+synthesis (11 min 14 s) are the longest steps, and the planted faults run
+four at a time. At 32fa042 `make ci` took 27 min 29 s because ABC aborted
+in the first synthesis and it ran twice (known issue 37).
 
 Full-size runs are outside CI:
 
@@ -107,11 +106,19 @@ The work of release 1.2 has landed on top of it: the unit prefetch at the
 parsers, the poison mark, the loss rule for a link that is up but deaf,
 the lane test with PRBS-31 on every lane, the DELAYF receive delays with
 their steppers and the eye scan, the lane registers with their snapshot,
-and error injection at four targets. Release 1.2 itself is not made: its
-run of `make results` from a clean checkout has not been done, and neither
-`make full` nor line coverage has run on this RTL. The table "Release 1.2
-work" gives what that work was checked with so far, and "Open in release
-1.2" what is missing.
+and error injection at four targets. The links also keep two transmit
+rules of the interface: at least one idle word after a NAK or a replay
+timeout before the resent frame, and nothing but training words after a
+reset of a link's transmit side until TRAIN_BASE. `make full` from a clean clone at
+8e10851, the RTL landed here, meets every clock, setup and hold, on the
+committed seed 1 and on seeds 2 and 4, and seed 3 misses link 0's receive
+word clock. All four pack and pass the routed crossing check, and the 18
+full-length cases and the netlist smoke test pass (run record
+`runs/2026-12-22-link-transmit-images`). Release 1.2
+itself is not made: its run of `make results` from a clean checkout has not
+been done, and line coverage has not run on this RTL. The table "Release
+1.2 work" gives what that work was checked with so far, and "Open in
+release 1.2" what is missing.
 
 Every unit of the plan is built at full size: eight RGMII receive and
 transmit paths with FCS, eight parsers with the iCRC check, the context
@@ -228,17 +235,20 @@ The one module under 80 % is `secded72.vh`, whose lines 4, 6 to 15, 21 and
 | Receive delays and eye scan | DELAYF in `ECLK_CENTERED` mode placed, routed and packed with fabric-driven control (preset 11 taps, as DELAYG); per-lane skews planted at the controller show in each lane's map within one tap and the link trains once the centres are written (`lane_skew_scan`); no move while up (`lane_delay_under_traffic`); settings restored after core reset, link loss and management reset during a scan (`lane_scan_resets`); counts read stale with the controller's clock stopped while other reads go on (`lane_counts_stopped_clock`) | runs/2026-12-21-delayf-trial.md; `make ci`, 32fa042 |
 | Error injection through SPI | context one and two bits on a quiet location (status 2 and ECC_FLAG), pool fault armed for QP B with QP A live, two ports on the armed QP, CNP word repaired (event 144), link CRC fault NAKed and replayed, stash slot refused (`inject_*`, six cases); planted faults M16 caught and M14 shown equivalent | `make ci`, 32fa042 |
 | The model stands alone for ECN settings | the reference model takes ECN settings at each operation's own cycle 7, and the bench's compensation is gone; all 11 `ecn_*` cases pass | `make ci`, 32fa042 |
-| Clock crossings | 292 crossings, none unsafe (256 at 116d23e); routed check 40 cross-domain paths on seed 1 of f3abec1, none over one destination period | `make cdc-check`, 32fa042; runs/2026-12-21-prefetch-image-f3abec1 |
-| Top-level bench | 63 of 63 short cases pass, with no listed miss; 22 of them are new for release 1.2 | `make ci`, 32fa042 |
-| CI | `make ci` from an empty build folder ends with 13 passed, 0 failed, in 27 min 29 s, over the aim of about twenty minutes because synthesis ran twice (known issue 37) | 32fa042 |
+| Idle word ahead of every resend | after a NAK or a replay timeout at least one idle word leaves before the resent frame: `link_nak_idle` (four resends after NAKs in back-to-back frames), `link_replay_idle` (one rewind by the timeout), and the controller model checks every resend of every case; both cases fail on the RTL of 35307c1 ("seq 4 resent with no idle word since the NAK(4)") | `make ci`, 8e10851 |
+| Training words only until TRAIN_BASE after a restart | `link_reset_training` (three link soft resets a link under traffic, frames cut at words 1 to 13 of 19, 529 training words before TRAIN_BASE, every unit as the model says), `core_reset_training`, and the controller model checks every restart of the forwarded clock in every case; both cases fail on 35307c1 with idle words and the rest of the cut frame | `make ci`, 8e10851 |
+| Clock crossings | 292 crossings, none unsafe (256 at 116d23e); routed check 40 cross-domain paths on seed 1 of f3abec1, none over one destination period | `make cdc-check`, 8e10851; runs/2026-12-21-prefetch-image-f3abec1 |
+| Top-level bench | 67 of 67 short cases pass, with no listed miss; 26 of them are new for release 1.2 | `make ci`, 8e10851 |
+| CI | `.ci/run` from a clean clone ends with 13 passed, 0 failed, in 18 min 15 s | 8e10851 |
 
 ### Open in release 1.2
 
 | Target | Best figure | Cause and next step |
 |---|---|---|
-| core_clk with 0.4 ns of setup slack (97.4 MHz) on four seeds | first attempt (f3abec1): seed 1 98.23 MHz (0.486 ns), seed 3 95.75 MHz (0.222 ns), seed 2 84.48 MHz (misses the 93.75 MHz clock on the owed bitmap's summary write in builder 0), seed 4 stopped while routing after 9,303 s | second attempt (db63ee1, the owed bitmap's masks decoded a cycle early and the checker's all-zero test registered): seed 2 99.54 MHz (0.620 ns), every clock met; seed 3 87.96 MHz, missing core_clk by 0.70 ns on builder 7's reset, whose inverter LUT the placer put mid-die; seeds 1 and 4 were still routing when this was landed (runs/2026-12-21-image-db63ee1). A third attempt would keep that inverter off the reset net |
-| Link receive word clocks, 150 MHz | seed 3 of f3abec1 missed link 1 at 149.23 MHz on the PRBS checker's lock path | met on seeds 2 and 3 of db63ee1 (155.67 MHz or more) with the checker's all-zero test registered (5aa5cd5); seeds 1 and 4 not yet routed |
-| Release 1.2 from a clean checkout (`make results`) | not run | every clock on four seeds, the full-length cases, the netlist smoke test with a short lane test, line coverage and a growth table of the link, pool, parser and management units against 116d23e are still to run |
+| core_clk with 0.4 ns of setup slack (97.4 MHz) on four seeds | 8e10851: 97.38 MHz on the committed seed 1 (0.397 ns, 0.003 ns short of the aim, builder 0's owed bitmap summary), 99.28, 102.30 and 101.19 MHz on seeds 2 to 4 | third attempt, the reset synchronizers holding the reset high so that no inverter LUT sits on a reset net, and each FIFO side synchronizing only the far side's reset (runs/2026-12-22-link-transmit-images). The earlier attempts, f3abec1 and db63ee1, missed the 93.75 MHz clock on one seed each. The aim stays open with the best figure of seed 1 |
+| Link receive word clocks, 150 MHz, on every seed | 8e10851: met on seeds 1, 2 and 4 (150.06 MHz or more), seed 3 misses link 0 at 144.91 MHz | a lane bit crosses the die from the checkers' lane register, placed by the pins, into six LUT levels of a PRBS checker's lock logic. A second lane register (dc27af7) met both link receive clocks on seeds 1 and 4, but seed 1 then missed core_clk by 0.009 ns on builder 2's owed bitmap and seeds 2 and 3 had not finished routing after 5,900 s, so it was reverted |
+| Line coverage on this RTL | 97.3 % of statement lines (3,649 of 3,749) under the 67 short cases, every module but `secded72.vh` at 85 % or more (`mgmt_inject` 85.5 %) | `make -C tb/top coverage` at dc27af7, whose RTL differs from 8e10851 only in the checkers' second lane register. The line coverage script now skips the empty else that Verilator reports in the pool's room check |
+| Release 1.2 from a clean checkout (`make results`) | not run as one target | `make full` ran at 8e10851 (above). The growth table of the link, pool, parser and management units against 116d23e and the units out of context are still to run |
 | Netlist smoke test with a lane test | not built | the smoke test still sends one capsule and one CE-marked capsule only |
 
 ## Known issues
@@ -260,7 +270,9 @@ Timing and size
    earlier and the issue slot every third cycle. With the release 1.2 work
    the parsers' allocation path is gone, but the image grew and core_clk
    misses on seed 2 of f3abec1 (84.48 MHz on builder 0's owed bitmap) and
-   keeps 0.22 ns on seed 3; see "Open in release 1.2".
+   keeps 0.22 ns on seed 3. At 8e10851 core_clk is met on all four seeds
+   (97.38 to 102.30 MHz), with 0.397 ns on the committed seed, whose router
+   took 6,489 s; see "Open in release 1.2".
 2. Hold comes from nextpnr alone: one speed grade, one corner, no
    common-path pessimism removal, and the log lists the 10 worst paths only.
    The planted hold case shows that the violation line appears, not that
@@ -425,17 +437,51 @@ Release 1.2 work
     about, keeping the mapping written before the step. `flow/synth.sh`
     then synthesizes once more with the default ABC9 script less `&mfs`,
     leaves `abc_without_mfs` in its folder and keeps the aborted log, and
-    fails if ABC aborts again. The netlists of f3abec1 and db63ee1, which
-    were placed and routed, did not hit it; the landed tree does, so its
-    netlist is mapped without `&mfs` and has not been placed and routed.
-    The second synthesis adds about 14 minutes to CI.
+    fails if ABC aborts again. The netlists of f3abec1, db63ee1, fab1bc8,
+    5171214 and 8e10851 did not hit it. When it aborts, the second
+    synthesis adds about 14 minutes to CI.
 38. After a lane test ends, the link core resets the receive domain and
     sends TRAIN_BASE only once it has seen the aligned flag low, which
     `lane_test_traffic` showed was needed (the first version sent it 190 ns
-    after the test, before realignment). The second place-and-route
-    attempt (db63ee1) was started before this change, so its netlist lacks
-    it.
+    after the test, before realignment).
 39. The top-level bench checks each link's loss, training and CRC error
     statistics as changes since a mark in the case, and does not call the
     reference model's loss rule, so the model's 640-cycle deadline is
     checked by the model's unit tests and the backend bench only.
+
+Link transmit rules
+40. The idle word owed after a NAK or a replay timeout goes out after the
+    frame on the wire, ahead of the frames already fetched past the rewind,
+    so the resent frame follows those frames with no idle word of its own
+    (`link_nak_idle` sees, for example, 9, idle, 10 and then the resend of
+    4). This meets the interface rule, but a second damaged frame among
+    them makes a controller drop words until the next idle word, and its
+    NAK of the resend then waits for the replay timeout.
+41. The bench's controller does not drop words after a frame it marks
+    damaged, because the model compares every frame the FPGA sends in
+    order; the idle word rule is checked explicitly instead. The replay
+    timeout check takes its window from the earliest moment the timeout
+    could fire, so on a link with natural idle gaps a transmitter that
+    owed no idle word after a timeout could still pass it.
+42. After a link soft reset the FPGA's receive side is released about two
+    core_clk cycles after its transmit side and needs the controller's
+    training words at once, so the link waits for the controller's drop
+    run of 300 training words (interface, section Training) before it
+    aligns. After PLL L or R loses lock the receive lanes stay aligned, and
+    TRAIN_BASE follows the first 15 to 18 training words, so the link comes
+    back only because the controller answers every TRAIN_BASE, also while
+    it is up. Both figures come from the backend bench with its
+    instrumentation, not from a committed case.
+43. The management register document asks the SPI master for 80 ns from
+    CS_N falling to the first SCK edge and for SCK high and low of 80 ns,
+    while the pin and bank plan's SPI table asks for 43 ns and allows a
+    40 % duty cycle. The two are not reconciled.
+44. The top bench matches each decision to the first waiting frame of the
+    same port, QPN and PSN, so a frame cut by a reset could take the
+    decision of a later frame that reuses its PSN. `core_reset_training`
+    sends its later traffic from other ports to avoid it.
+45. Seed 3 of 8e10851 misses link 0's receive word clock (144.91 MHz
+    against 150) on the lane bits into a PRBS checker's lock logic, and
+    seed 4 meets link 1's by 0.002 ns on the same path. `make full`
+    therefore ends with exit 1, since it asks all four seeds to meet every
+    clock, while the sign-off needs the committed seed and one other.

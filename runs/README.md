@@ -29,3 +29,4 @@ picture drawn by `scripts/placement_png.py`.
 | `2026-12-21-release-1.2-units-ooc.md` | every unit that release 1.2 changed out of context on three seeds: engine, parser and receive word clock logic meet their aims; `backend_core` misses on one seed each at 2aa52e8 and 5070246 on paths the work did not touch |
 | `2026-12-21-prefetch-image-f3abec1` | first whole image with the release 1.2 work, seeds 1 to 4: seed 1 meets every clock with 0.486 ns of core_clk slack, seed 2 misses core_clk (84.5 MHz, builder 0's owed bitmap), seed 3 misses link 1's receive word clock (149.2 MHz, PRBS checker), seed 4 stopped while routing; ten worst paths of each seed read, none through a flop merged between units |
 | `2026-12-21-image-db63ee1` | second attempt at the core_clk aim with the owed bitmap's masks decoded early and the checker's zero test registered: seed 2 meets every clock with 0.620 ns of core_clk slack, seed 3 misses core_clk by 0.70 ns on builder 7's reset inverter placed mid-die, both word clock misses gone; seeds 1 and 4 still routing when recorded |
+| `2026-12-22-link-transmit-images` | images with the link transmit rules: fab1bc8 missed rgmii_rxc[7] and a link receive clock on seed 4 through a reset path and a merged lane register; 8e10851 meets every clock, setup and hold, on seeds 1, 2 and 4 (core_clk 97.38 to 101.19 MHz), seed 3 misses link 0's receive word clock at 144.91 MHz, all packed, crossing check passes, 18 of 18 full-length cases and the netlist smoke test pass; dc27af7 missed core_clk on seed 1 by 0.009 ns and was reverted |
